@@ -1,0 +1,217 @@
+===============================================
+Sync correlator and beam tracker: design review
+===============================================
+
+Before design work, Correlator block architecture was worked through concrete
+cases against Emmental-CORR requirements, and its budgets were recomputed.
+Findings 1 to 9 are those of Design review of the correlator plan. Findings A
+to F came from a second reading of Correlator block architecture after
+those fixes. Every fix is part of
+Correlator specification and Correlator interface.
+
+Severity is high where results are lost or wrong, or the block hangs, in
+normal operation, and medium where a rarer case gives wrong results or a
+budget is missed. Tests are testbench runs selected with ``+case=<name>``.
+A status of planned means that the test is not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - With ``m_axis_tready`` low, the FIFO had room for one pass, but passes
+       started 32 and 64 cycles later also passed the room check, since no
+       record is written until about 80 cycles after a start. Records were
+       lost or the detector stalled.
+     - high
+     - Credit for a pass's record words is taken when the pass starts and
+       returned as words leave ``m_axis``.
+     - ``+case=credit``, ``+case=workload16``
+     - planned
+   * - 2
+     - At LAGS 12 and lag base 12, cycle 1 reads banks 1 and 2 and cycle 2
+       banks 3 and 0, so the fixed idle pairs let a capture write meet a read
+       on a single-port bank. LAGS 13 to 15 need five words at some lag
+       bases.
+     - high
+     - Banks are busy in the cycles they are read and writes go to banks
+       that are not busy. Read data is registered and rotated by whole words,
+       and the half-word shift follows the window register. Only LAGS 12 and
+       16 elaborate.
+     - ``+case=workload16``, ``+case=workload12``, assertion that no bank is
+       read and written in one cycle, elaboration check rejecting other LAGS
+     - planned
+   * - 3
+     - The window moved in whole words, so the prompt lag saw-toothed as the
+       delay drifted, and a co-drifting candidate spread over about 8 bin
+       rows in 8 bursts.
+     - medium
+     - The window is placed to the sample by realigning each beam's words.
+     - ``+case=drift``
+     - planned
+   * - 4
+     - During a search the replica store is read in every cycle while ring
+       words arrive, so a one-deep crossing lost words, and a tracking pass
+       queued mid-load read half of each of two replicas.
+     - high
+     - Pending-word register with BUSY answers, loads into the spare slot,
+       and a pointer swap on commit at a pass boundary.
+     - ``+case=replica_load``
+     - planned
+   * - 5
+     - The first FFT read was tied to the pass boundary. One more upstream
+       stage made pair 0, sub-block 7 be read in the cycle it is written,
+       and two made it return the word of two passes earlier, corrupting
+       lags 0, 1, 8 and 9 silently.
+     - medium
+     - The first FFT read is timed from the write of pair 0, sub-block 7.
+     - assertions that no corner-turn read meets a write to its address and
+       that every FFT read returns the current pass's word,
+       ``+case=workload16`` (all bins against the model)
+     - planned
+   * - 6
+     - With a toggle handshake, a ring reset after a completed write made the
+       core apply the held write again, and a core reset replayed the last
+       write (a search start or replica word).
+     - high
+     - Four-phase level handshake. Each side's reset clears only its own
+       level, and the core leaving reset waits for the request to fall.
+     - ``+case=ring_reset``, ``+case=core_reset``
+     - planned
+   * - 7
+     - The result FIFO's gated clock stopped during reset with
+       ``m_axis_tready`` low, so ``m_axis_tvalid`` stayed high and stale
+       words left afterwards. Gated valid bits in the FFT and detector kept
+       power-up values and could write the bin memories.
+     - high
+     - Each clock gate is enabled while its domain's reset is asserted.
+     - ``+case=core_reset`` with ``m_axis_tready`` low, gate-level
+       simulations of the sign-off from random and all-ones starts (no bin
+       write before the first pass)
+     - planned
+   * - 8
+     - A search accepted shortly before the beam's next burst had its window
+       rewritten between replicas. A tracking pass held back by a full FIFO
+       read a mixed window.
+     - medium
+     - A beam is locked from queueing to the last capture read of its work,
+       a burst start on a locked beam is skipped and reported, and searches
+       wait for a complete window.
+     - ``+case=skip``
+     - planned
+   * - 9
+     - The 40 um array channel would reach 53% density at the scan netlist
+       and 60 to 69% after hold buffers and routing growth, against 32% for
+       the rest of the block.
+     - medium
+     - The channel is at least 55 um, sized for about 45%, with the outline
+       unchanged.
+     - placement run with a density map of the array channel, project
+       floorplan check of channel width and macro positions
+     - planned
+   * - A
+     - The window started at the tracked SSS, so a handover search could not
+       see the PSS of a cell with similar timing, which lies 1,096 samples
+       before its SSS.
+     - high
+     - The tracked SSS sits at window sample 1,518 and tracking passes use
+       lag base 1,512 with the prompt at lag 6. The search then covers cells
+       from about 422 samples before the tracked one to 1,113 after.
+     - ``+case=workload16``, ``+case=workload12`` (a cell ahead of the
+       tracked one is found)
+     - planned
+   * - B
+     - A short core reset during a register access left the core waiting for
+       the request to fall and the ring side waiting for the acknowledge.
+     - high
+     - On leaving reset the core acknowledges a request it finds high with
+       ERROR, without applying it, and waits for the request to fall.
+     - ``+case=core_reset``
+     - planned
+   * - C
+     - Four tracking passes back to back delivered early, prompt and late
+       values faster than the sequential tracker took them.
+     - high
+     - One holding register per beam, served in turn, and a beam's tracking
+       pass starts only when its register is free.
+     - ``+case=tracker_burst``
+     - planned
+   * - D
+     - When the tracker moved the window between bursts, a bin row referred
+       to another delay, so noncoherent integration added unrelated cells.
+     - medium
+     - Each cell keeps a reference delay from burst start. Lag bases come
+       from it and the window start, and rows are offset by the remainder
+       (five passes at LAGS 16, six at 12).
+     - ``+case=drift``
+     - planned
+   * - E
+     - A skipped burst left the window prediction and the carrier phase of a
+       tracked beam one burst behind.
+     - medium
+     - The tracker runs a coast step with zero errors on a skipped burst.
+     - ``+case=skip``
+     - planned
+   * - F
+     - A commit right after the last replica word could swap the pointer
+       while that word was still pending.
+     - high
+     - The commit waits until the pending word is written and the pointers
+       then swap at the next pass boundary.
+     - ``+case=commit``
+     - planned
+
+Runs and checks
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run or check
+     - What it shows
+   * - ``+case=workload16``
+     - sustained workload at LAGS 16 with capture on all four beams: records
+       equal the model's and the FIGURE lines meet their goals
+   * - ``+case=workload12``
+     - the same on a LAGS 12 build
+   * - ``+case=credit``
+     - ``m_axis_tready`` held low and released at random during back-to-back
+       passes: no record lost, passes held only by credit
+   * - ``+case=drift``
+     - delay drifting across bursts: the prompt stays at lag 6 and the bins
+       of a co-drifting candidate grow as the model predicts
+   * - ``+case=replica_load``
+     - SSS load over the ring during a handover search: BUSY answers retried,
+       no word lost, pass rate unchanged
+   * - ``+case=ring_reset``
+     - ring reset alone in mid-transfer and after a completed write, then an
+       access in the first cycle after the reset
+   * - ``+case=core_reset``
+     - core reset alone in mid-transfer (ERROR, then a working access) and
+       after a completed write, with ``m_axis_tready`` low, then an access in
+       the first cycle after the reset
+   * - ``+case=skip``
+     - burst start on a locked beam: skipped, reported, coast step, and the
+       search results equal the model's on the old window
+   * - ``+case=tracker_burst``
+     - four tracking passes back to back
+   * - ``+case=commit``
+     - commit right after the last replica word during back-to-back passes
+   * - RTL assertions
+     - no bank read and written in one cycle, no corner-turn or bin-memory
+       read meeting a write to its address, every FFT read returning the
+       current pass's word
+   * - elaboration check
+     - LAGS other than 12 and 16 fails elaboration
+   * - gate-level simulations
+     - the sign-off runs of the testbench on the synthesized and final
+       netlists from random and all-ones starts
+   * - placement run
+     - density map of the array channel, and the project floorplan check

@@ -1,0 +1,718 @@
+=================================================
+Sync correlator and beam tracker: interface
+=================================================
+
+``correlator`` takes samples on an AXI4-Stream slave on the west edge, sends
+result records on an AXI4-Stream master on the east edge, and is set up
+through a register ring on the north edge. The arithmetic behind every
+result field is given in Correlator specification, section Data path.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 12 8 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - west
+     - sample word valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - west
+     - sample word accepted when high with ``s_axis_tvalid``
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - clk
+     - west
+     - eight samples
+   * - ``s_axis_tuser``
+     - in
+     - 3
+     - clk
+     - west
+     - beam and burst start
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - east
+     - result word valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - east
+     - result word taken when high with ``m_axis_tvalid``
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk
+     - east
+     - result word
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - east
+     - last word of a record
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - ring clock, 100 MHz in both modes
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring reset, active low
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring_clk
+     - north
+     - ring byte from the previous node
+   * - ``ring_in_strobe``
+     - in
+     - 1
+     - ring_clk
+     - north
+     - ``ring_in_data`` valid
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring_clk
+     - north
+     - ring byte to the next node
+   * - ``ring_out_strobe``
+     - out
+     - 1
+     - ring_clk
+     - north
+     - ``ring_out_data`` valid
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - south
+     - scan shift enable, held low in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     - clk, ring_clk
+     - south
+     - chain inputs, bits 6:0 on ``clk``, bit 7 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - clk, ring_clk
+     - south
+     - chain outputs, same clocks as ``scan_in``
+
+Port timing is referenced to the mean clock arrival at the port registers.
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Mode
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``s_axis_*``
+     - func
+     - 0.4
+     - 0.5
+   * - ``m_axis_*``
+     - func
+     - 0.5
+     - 0.5
+   * - ``ring_*``
+     - func
+     - 4.5
+     - 4.5
+   * - ``scan_*``, ``rst_n``
+     - func
+     - 0.5
+     - 0.5
+   * - every port
+     - shift
+     - 4.5
+     - 4.5
+
+Clock uncertainty is 30 ps for setup on ``clk`` and 300 ps on ``ring_clk``,
+and 8 ps for hold on both.
+
+Sample input
+============
+
+A word is transferred in a cycle in which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. ``s_axis_tready`` does not depend on
+``s_axis_tvalid`` or on the beam. It is low while the core is in reset and
+while the bank write queue holds four words, and high otherwise. A word that is
+presented must be held until it is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Field
+   * - ``tdata[8k+3:8k]``
+     - I of sample k (k = 0 to 7), two's complement
+   * - ``tdata[8k+7:8k+4]``
+     - Q of sample k, two's complement
+   * - ``tuser[1:0]``
+     - beam
+   * - ``tuser[2]``
+     - burst start: sample 0 of this word is sample 0 of a synchronization
+       burst of the beam
+
+Sample 0 is the first in time. Words of different beams may be interleaved in
+any order. The block stores, for each beam, a 2,048-sample window starting at
+the burst sample predicted by the tracker, and drops every other word after
+accepting it. How burst starts open, restart or skip a window is specified in
+Correlator specification, section Capture window.
+
+Result output
+=============
+
+A word leaves in a cycle in which ``m_axis_tvalid`` and ``m_axis_tready`` are
+both high. While ``m_axis_tvalid`` is high and ``m_axis_tready`` is low,
+``m_axis_tdata`` and ``m_axis_tlast`` hold. ``m_axis_tvalid`` is low while the
+core is in reset. Each record is a header word followed by its payload, with
+``m_axis_tlast`` on its last word. Records never interleave, but
+``m_axis_tvalid`` may fall between two words of one record.
+
+Records of one kind, beam and cell appear in the order of their passes, and
+the peak list follows the record of the last pass of its search. A tracker
+update follows the tracking pass record of its beam, and its place among
+records of other passes is free. ``m_axis_tready`` may be held low for any
+time. Passes then stop starting once the result credit runs out, and no record
+is lost.
+
+Header word
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 63:60
+     - kind: 1 search pass, 2 confirmation pass, 3 tracking pass, 4 peak
+       list, 5 tracker update
+   * - 59:56
+     - payload words after the header (1, 1, 4, 8 and 3 for kinds 1 to 5)
+   * - 55:54
+     - beam
+   * - 53
+     - skipped: a burst of this beam was skipped since the previous record
+       for the beam. The flag is kept per beam and cleared when a header for
+       the beam is written.
+   * - 52:50
+     - replica slot (pass records), first slot (peak list), 0 otherwise
+   * - 49
+     - cell (confirmation pass), 0 otherwise
+   * - 48:38
+     - lag base L0 (pass records), 0 otherwise
+   * - 37:32
+     - 0
+   * - 31:0
+     - cycle: the start cycle (pass records), the cycle in which the search
+       was accepted (peak list), the cycle in which the update was written
+       (tracker update)
+
+The start cycle is the cycle counter in pass cycle 0, the pass's first
+capture read. The counter reads 0 in the first cycle after the core reset
+ends.
+
+Payloads
+--------
+
+Search pass, one word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 15:0
+     - largest magnitude of the pass
+   * - 26:16
+     - its lag, L0 + l
+   * - 29:27
+     - its bin
+   * - 31:30
+     - 0
+   * - 63:32
+     - cycle of the pass's last bin write
+
+Confirmation pass, one word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 15:0
+     - largest updated bin of the pass (0 if the pass wrote no row)
+   * - 21:16
+     - its row
+   * - 26:22
+     - 0
+   * - 29:27
+     - its bin
+   * - 31:30
+     - 0
+   * - 63:32
+     - cycle of the pass's last bin write
+
+Tracking pass, four words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Word
+     - Bits 63:32
+     - Bits 31:0
+   * - 0
+     - early Q, sign-extended
+     - early I, sign-extended
+   * - 1
+     - prompt Q, sign-extended
+     - prompt I, sign-extended
+   * - 2
+     - late Q, sign-extended
+     - late I, sign-extended
+   * - 3
+     - 0
+     - cycle of the pass's last bin write
+
+Peak list, eight words in descending magnitude:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 15:0
+     - magnitude
+   * - 26:16
+     - lag
+   * - 29:27
+     - bin
+   * - 31:30
+     - replica index r (slot = first slot + r)
+   * - 32
+     - valid (0 for entries beyond the number of passes)
+   * - 63:33
+     - 0
+
+Tracker update, three words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Word
+     - Bits 63:32
+     - Bits 31:0
+   * - 0
+     - carrier frequency word
+     - carrier phase
+   * - 1
+     - next window start in bits 51:32, 0 above
+     - delay NCO
+   * - 2
+     - delay rate of the beam
+     - e_d in bits 31:16, e_c in bits 15:0
+
+The pass latency, last bin write cycle minus start cycle, is at most 90.
+
+Register ring
+=============
+
+Framing
+-------
+
+Bytes move on ``ring_in_data`` and ``ring_out_data``, one per ``ring_clk``
+cycle while the strobe is high. A frame is exactly seven strobed bytes in
+consecutive cycles, and frames are separated by at least one cycle with the
+strobe low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Byte
+     - Content
+   * - 0
+     - hop count
+   * - 1
+     - command
+   * - 2
+     - register address
+   * - 3 to 6
+     - data, least significant byte first
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Command bits
+     - Field
+   * - 1:0
+     - op: 1 write, 2 read (0 and 3 are bad ops)
+   * - 3:2
+     - 0
+   * - 6:4
+     - status, in responses
+   * - 7
+     - 1 in a response, 0 in a request
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Status
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     - applied once
+   * - 1
+     - BUSY
+     - not applied, retry
+   * - 2
+     - ERROR
+     - not applied, because the core was in reset or a core reset aborted the
+       access
+   * - 3
+     - BAD
+     - not applied: unmapped address, write to a read-only register, or bad op
+
+Nodes and responses
+-------------------
+
+A request with a hop count other than 0 is forwarded with the count less one.
+A response is forwarded unchanged. A request with hop count 0 is for this node
+and is not forwarded. Forwarding delays a frame by one ``ring_clk`` cycle.
+The node answers a request for itself with a response frame: hop 0, command
+``0x80 | status << 4 | op``, the same address, and the read data (reads) or
+the written data (writes). A response is sent only while the output is not
+forwarding a frame.
+
+The ring master keeps one transaction outstanding, and waits for its response
+before sending the next request. A request for this node that arrives while
+the node still owes a response is dropped without a response. A strobe run of
+other than seven bytes is not a frame: this node never answers it, its bytes
+may be forwarded, and the master discards such runs.
+
+A register access crosses into the core as a four-phase level handshake. The
+ring side raises the request with op, address and data held. The core applies
+the access once and raises the acknowledge with the status and read data
+held. The ring side takes the response and drops the request, the core drops
+the acknowledge, and the ring side waits for the acknowledge to fall before it
+raises the next request. Every access is therefore applied at most once.
+
+Registers
+=========
+
+Addresses are 8-bit word addresses and data is 32-bit. Unlisted bits read 0
+and are ignored on writes. An unmapped address is answered BAD. A read of a
+write-only register returns 0 with status OK. Every register returns to its
+reset value on a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0xC0AA0000 + LAGS
+     - 0xC0AA0010 at LAGS 16, 0xC0AA000C at LAGS 12
+   * - 0x01
+     - STATUS
+     - RO
+     - 0
+     - [3:0] window COMPLETE per beam, [7:4] locked per beam, [8] search
+       queued or running, [9] search waiting for its window, [10] replica word
+       pending, [11] commit waiting, [13:12] cell out of window
+   * - 0x02
+     - TRACK_ENABLE
+     - RW
+     - 0
+     - [3:0] tracking enabled per beam
+   * - 0x03
+     - SEARCH_SETUP
+     - RW
+     - 0
+     - [1:0] beam, [4:2] first slot s0, [6:5] replica count R, [14:7] passes
+       per replica P
+   * - 0x04
+     - SEARCH_START
+     - WO
+     -
+     - any write starts the search set in SEARCH_SETUP
+   * - 0x05
+     - CARRIER_GAIN_P
+     - RW
+     - 0
+     - [15:0] KP
+   * - 0x06
+     - CARRIER_GAIN_F
+     - RW
+     - 0
+     - [15:0] KF
+   * - 0x07
+     - DELAY_GAIN
+     - RW
+     - 0
+     - [15:0] KD
+   * - 0x08 + b
+     - BEAM_DELAY
+     - RW
+     - 0
+     - delay NCO of beam b (20.12 samples); a write also sets the beam's next
+       window start
+   * - 0x0C + b
+     - BEAM_RATE
+     - RW
+     - 0
+     - delay rate of beam b per burst, signed
+   * - 0x10 + b
+     - BEAM_FREQ
+     - RW
+     - 0
+     - carrier frequency word of beam b
+   * - 0x14 + b
+     - BEAM_PHASE
+     - RW
+     - 0
+     - carrier phase of beam b
+   * - 0x18 + b
+     - BEAM_SLOT
+     - RO
+     - 3 + b
+     - [2:0] SSS slot pointer of beam b
+   * - 0x1C
+     - SPARE_SLOT
+     - RO
+     - 7
+     - [2:0] spare slot pointer
+   * - 0x20
+     - REPLICA_ADDR
+     - RW
+     - 0
+     - [4:0] word, [7:5] slot. The word field increments, wrapping from 31 to
+       0 within the slot, after each accepted REPLICA_DATA.
+   * - 0x21
+     - REPLICA_DATA
+     - WO
+     -
+     - chip word for the replica store, taken into the pending register
+   * - 0x22
+     - REPLICA_COMMIT
+     - WO
+     -
+     - [1:0] beam whose SSS slot pointer swaps with the spare pointer
+   * - 0x24 + n
+     - CELL_SETUP
+     - RW
+     - 0
+     - [0] enable, [2:1] beam, [5:3] slot, [31:12] reference delay D in
+       samples from burst start. A write makes cell n fresh.
+   * - 0x28
+     - CYCLE
+     - RO
+     - 0
+     - cycle counter
+
+SEARCH_SETUP must hold R from 1 to 3, P of at least 1, P x LAGS of at most
+1,536 and s0 + R of at most 8 when SEARCH_START is written. Other values give
+passes that this document does not specify. A handover search uses slot 0,
+R = 3, and P = 96 at LAGS 16 or 128 at LAGS 12.
+
+After a core reset the replica store keeps its words, but the slot pointers
+return to their reset values. If a commit has swapped a pointer, the SSS
+replica of a beam must be loaded again before its tracking is enabled. A
+slot must be loaded before a pass uses it, because the store is not cleared.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - capture write and pass read on one bank
+     - The write waits for a cycle in which no pass reads the bank, at most
+       three cycles. The pass is never stalled. ``s_axis_tready`` falls only
+       when four words wait.
+   * - pass read of a window word still in the write queue
+     - Cannot happen. Passes read only COMPLETE windows, and the last queued
+       words are written before any pass can reach them (Correlator
+       specification, section Scheduler).
+   * - burst start on a locked beam
+     - The burst is skipped. The window keeps its old contents and stays
+       COMPLETE, no work is queued for it, the next header of the beam has
+       bit 53 set, and a tracked beam runs a coast step (no record).
+   * - burst start while the beam's window is FILLING
+     - The fill restarts from the new burst, with W_b latched again.
+   * - burst start and a BEAM_DELAY write or tracker step in one cycle
+     - The order is free. W_b takes the next window start from before or
+       after the change.
+   * - SEARCH_START while a search waits, is queued or runs
+     - BUSY, not applied.
+   * - SEARCH_START while the search beam's window is not COMPLETE
+     - OK. The search waits (STATUS bit 9) and is queued when the window
+       completes, after the tracking and confirmation passes that the
+       completion queues.
+   * - REPLICA_DATA while a word is pending
+     - BUSY, not applied. REPLICA_ADDR does not move.
+   * - pending replica word and pass reads
+     - The word is written in the first cycle in which no pass reads the
+       store. During back-to-back passes (a search) it waits until the queue
+       runs dry, so a load during a handover search sees BUSY until the
+       search ends. The pass rate does not change.
+   * - replica load into a slot that a queued or running pass uses
+     - Not prevented. That pass may read a mix of old and new words. Loads
+       are meant for the slot in SPARE_SLOT, which no pass uses.
+   * - REPLICA_COMMIT with a word pending
+     - OK. The commit waits (STATUS bit 11) until the word has been written,
+       then the beam's slot pointer and the spare pointer swap at the first
+       pass boundary (a cycle in which a pass starts, or a cycle with no pass
+       running).
+   * - REPLICA_COMMIT while a commit waits
+     - BUSY, not applied.
+   * - commit and tracking passes
+     - A tracking pass takes its slot pointer when it starts. Passes started
+       before the swap use the old slot and those started after it the new
+       one. No pass reads a partly loaded slot if the spare slot is loaded.
+   * - bin read-modify-write of consecutive passes on one cell
+     - No hazard. The passes of one burst use disjoint rows, and a cell's
+       next burst starts its passes at least 256 cycles after the beam
+       unlocks. Every bin equals the reference model's.
+   * - corner-turn read and write
+     - Never on one address in one cycle, and every FFT read returns the
+       word of its own pass (Correlator specification, section Memories).
+   * - result credit with ``m_axis_tready`` low
+     - A pass starts only when the credit covers its record words. Passes
+       wait, none is lost, and the pass rate is 32 cycles again once
+       ``m_axis_tready`` is high.
+   * - records of the detector and the tracker ready together
+     - Each record is sent whole. The order between the two is free.
+   * - write to BEAM_DELAY, BEAM_RATE, BEAM_FREQ or BEAM_PHASE during a
+       tracker step of the beam
+     - The order is free, and the step may overwrite the written value.
+       These registers are written while the beam's TRACK_ENABLE bit is 0.
+   * - CELL_SETUP write while the cell's passes are queued or running
+     - Those passes keep their descriptors. The new setting and the fresh
+       flag apply from the cell's next window completion.
+   * - TRACK_ENABLE bit cleared while a tracking pass of the beam is queued
+     - The queued pass runs and its records are sent.
+   * - request for this node while a response is owed
+     - Dropped without a response.
+
+Resets
+======
+
+Each reset is synchronized in its own domain, two cycles of its clock after
+the port changes, and acts only on that domain. The memories keep their
+contents through either reset. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * -
+     - Core reset alone (``rst_n``)
+     - Ring reset alone (``ring_rst_n``)
+   * - Clears
+     - registers, tracker state, window states (EMPTY), pass queue and
+       pipeline, credit (32), result FIFO, skipped flags, peak list,
+       pending replica word, waiting commit, slot pointers. The cycle
+       counter reads 0 in the first cycle after the reset.
+     - framing state, response state and the ring side of the handshake
+   * - Ports during the reset
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low. A record being sent is
+       cut off without ``m_axis_tlast`` and must be discarded by the
+       receiver.
+     - ``ring_out_strobe`` low. Incoming bytes are neither forwarded nor
+       answered.
+   * - The other domain sees
+     - The ring node forwards frames as usual and answers requests for this
+       node with ERROR, without raising a request.
+     - The core sees the request fall and completes the handshake. An access
+       that the core has applied stays applied, and its response is lost.
+   * - First cycle after
+     - ``s_axis_tready`` is high and a word is accepted. A burst-start word
+       opens a window at W_b = 0. ``m_axis_tvalid`` stays low until a record
+       is ready.
+     - A frame whose first byte arrives in this cycle is received. Its
+       request waits, if need be, until the core has dropped the acknowledge
+       of an earlier access, and is then applied and answered.
+
+Transfers in the two cycles between ``rst_n`` falling and the synchronized
+reset are lost with the rest of the core state.
+
+A core reset in the middle of a ring access ends that access with ERROR. If
+the request was raised before or during the reset, the core, on leaving
+reset, acknowledges it with ERROR without applying it and waits for it to
+fall. If the frame ends while the ring node sees the core in reset, the node
+answers ERROR at once. The only exception is an access that the core had
+applied and acknowledged before the reset, which ends with OK. Its effect on
+registers is then cleared by the reset, although a REPLICA_DATA word may
+already be in the replica store. In each case the next access is handled
+normally. The ring node sees the core leave reset up to four ``ring_clk``
+cycles late, so an access that ends within four cycles of the release of
+``rst_n`` is answered ERROR (not applied) or OK (applied once).
+
+A ring reset in the middle of a ring access loses the frame if its last byte
+had not arrived. An access whose frame was complete is applied exactly once
+and its response may be lost. The master can tell whether such a write took
+effect by reading back the register, REPLICA_ADDR (for REPLICA_DATA) or
+STATUS (for SEARCH_START and REPLICA_COMMIT). Neither reset creates or
+replays an access.

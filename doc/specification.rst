@@ -1,0 +1,704 @@
+=========================================
+Sync correlator and beam tracker
+=========================================
+
+Design
+======
+
+``correlator`` is the sync correlator and beam tracker of the positioning
+chip, built as one flat hard macro in the ASAP7 PDK with a 1.0 GHz core clock.
+It captures 4-bit I/Q samples of up to four beams after the front-end has
+removed each beam's predicted Doppler, correlates each capture window with
+PSS and SSS replicas, turns the correlations of each lag into Doppler bins,
+integrates bin magnitudes over bursts, keeps peak lists, and tracks the timing
+and carrier of every tracked beam once per synchronization burst. Results
+leave on an AXI4-Stream master to the positioning engine. A daisy-chained
+register ring on its own 100 MHz clock carries setup, loop gains and replica
+loads. The ports, result records and registers are specified in Correlator
+interface. The targets are those of Emmental-CORR requirements.
+
+Data flows from west to east. Samples enter on the west edge, pass through
+the capture banks and the correlator array, the corner turn, the Doppler FFT
+and the detector, and results leave on the east edge. The register ring
+enters and leaves on the north edge.
+
+The build parameter ``LAGS`` sets the lags formed per pass. It is 16 by
+default (the project define ``CORRELATOR_LAGS`` in ``rtl/correlator_pkg.sv``)
+and 12 is the only other value accepted. Elaboration fails for any other
+value, because the pass needs ``LAGS + 15 + (L0 mod 8)`` samples from a
+32-sample window for every valid lag base ``L0`` (16 + 15 + 0 and 12 + 15 + 4
+both fit, while LAGS 14 at lag base 14 would need 35).
+
+Units
+-----
+
+The cell counts are estimates made before synthesis. Synthesized and placed
+counts are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Function
+     - Estimated cells
+   * - ``capture``
+     - AXI input, burst counters and window placement per beam, sample
+       realignment, bank write queue, pass read addressing, replica store
+       port, window register (one copy per half of the array)
+     - 3,500
+   * - ``lag_array``
+     - LAGS lag slices of 16 complex sign products, adder trees, 64-sample
+       accumulators
+     - 16,000
+   * - ``corner_turn``
+     - sub-block holding register, ping-pong addressing of the two 64x64
+       memories
+     - 2,000
+   * - ``doppler_fft``
+     - four streaming radix-2 8-point FFT datapaths
+     - 5,000
+   * - ``detector``
+     - magnitude, noncoherent read-modify-write, pass maxima, peak list,
+       early/prompt/late hand-off
+     - 6,000
+   * - ``tracker``
+     - discriminators, carrier and delay loops, NCOs, next window start
+     - 8,000
+   * - ``scheduler``
+     - pass queue, priorities, window locks, result credit, pass
+       descriptors, cycle counter
+     - 2,500
+   * - ``result_stream``
+     - record formatting, 32-word result FIFO, AXI master
+     - 3,000
+   * - ``ring_node``, ``register_file``
+     - ring framing, clock-domain handshake, registers
+     - 3,000
+   * - total
+     -
+     - about 49,000
+
+A pass is one replica, LAGS lags, 8 Doppler bins and 512 samples, and takes
+32 cycles. The scheduler sends a pass descriptor (kind, beam, replica slot,
+lag base, candidate cell, fresh flag, row offset, replica index, last-pass
+flag, start cycle) with a one-cycle ``pass_start`` pulse. Pass cycle 0, the
+first capture read, is the cycle after the pulse, and the descriptor's start
+cycle is the cycle counter in pass cycle 0. Every later unit works from the
+descriptor that travels with its data.
+
+There are three kinds of pass:
+
+* A search pass correlates one PSS replica over LAGS lags of a complete window
+  and reports its largest magnitude. A search is R x P passes and ends with a
+  peak list record.
+* A confirmation pass integrates the bins of one of two candidate cells over
+  bursts.
+* A tracking pass takes the early, prompt and late correlations of a tracked
+  beam at 0 Hz and hands them to the tracker.
+
+Data path
+=========
+
+Capture window
+--------------
+
+Each beam b has a 20-bit sample counter n that counts samples since the
+beam's last accepted burst start (sample 0 of the burst-start word is n = 0)
+and saturates at 2^20 - 1. At each accepted burst start the active window
+start W_b (20 bits) is latched from the beam's next window start, which the
+tracker or a BEAM_DELAY write sets. The window is 2,048 samples, and window
+sample i is burst sample W_b + i. A window whose end lies beyond the
+counter's range never completes.
+
+Window word j (0 to 255) holds window samples 8j to 8j + 7, sample 8j + k in
+bits 8k + 7 to 8k, with I in the low nibble and Q in the high nibble. The
+write path realigns the beam's input words by W_b mod 8 samples, using the
+beam's previous input word, so the window starts exactly at the predicted
+sample. Word j of beam b is stored in capture bank j mod 4 at address
+{b, j div 4}.
+
+Each beam's window is EMPTY after reset, FILLING from an accepted burst start
+until complete, and COMPLETE once word 255 has been queued for writing. The
+``window_complete`` pulse of the beam is given in that cycle. A burst start
+while FILLING restarts the fill. A burst start while the beam is locked
+(section Scheduler) is skipped: nothing of that burst is stored, the window
+stays COMPLETE with its old contents, the skip is reported in the beam's next
+record, and the tracker runs a coast step for the beam if its tracking is
+enabled. Words of a beam that is EMPTY or COMPLETE, or that lie before the
+window, are accepted and dropped.
+
+Capture banks and window register
+---------------------------------
+
+In pass cycle c the array takes window samples L0 + 16c to L0 + 16c + 31,
+that is window words L0/8 + 2c to L0/8 + 2c + 3 (with L0 mod 8 = 4 at LAGS
+12, L0/8 is rounded down). The window register keeps its upper two words, so
+pass cycle 0 reads all four banks and every later cycle reads only the two
+new words. The two banks read in cycle c and in cycle c + 1 are complementary
+pairs, so after pass cycle 0 a bank is never busy in two consecutive cycles of
+a pass. Read data is registered beside each bank and rotated by whole words
+(a 4:1 selection) into the window register. A half-word shift for lag bases
+with L0 mod 8 = 4 is fixed for the pass and is applied after the window
+register.
+
+A bank is marked busy in each cycle in which a pass reads it. Capture writes
+pass through a four-word queue and are written in order, the head word in the
+first cycle in which its bank is not busy. A bank can be busy in at most three
+consecutive cycles (cycle 31 of one pass and cycles 0 and 1 of the next), so a
+queued word waits at most three cycles and the queue drains four words within
+12 cycles. The array is never stalled by capture. With all four beams at
+7.68 Msps, a word arrives every 260 cycles on average.
+
+Replica store
+-------------
+
+The replica store has eight slots of 32 words. Word w of slot s lies at
+address {s, w} and holds chips 16w to 16w + 15. Bit i is the sign of I of
+chip 16w + i and bit 16 + i the sign of Q, where 0 means +1 and 1 means -1.
+After reset the PSS replicas are expected in slots 0 to 2, the SSS slot
+pointer of beam b is 3 + b, and the spare slot pointer is 7. Pass cycle c
+reads word c of the pass's slot.
+
+A replica word from the ring is held in a pending register and written in the
+first cycle in which no pass reads the store. Back-to-back passes read the
+store in every cycle, so the pending word waits for the first gap between
+passes. A commit swaps a beam's SSS slot pointer with the spare pointer. It is
+held until no word is pending and then takes effect at the first pass
+boundary, which is a cycle in which a pass starts or a cycle with no pass
+running. A tracking pass takes the beam's slot pointer when it starts, so a
+swap changes the slot of every tracking pass that starts after it and of none
+that has started. The visible rules are given in Correlator interface,
+section Requests that meet.
+
+Products and sub-block sums
+---------------------------
+
+A pass with replica slot s and lag base L0 covers lags l = 0 to LAGS - 1.
+With window samples x[i] = xi + j xq (4-bit signed each) and chip k
+(k = 0 to 511) with signs ci[k] and cq[k] in {+1, -1}::
+
+   S_l[m] = sum over k = 64m .. 64m + 63 of x[L0 + l + k] * conj(c[k]),   m = 0 .. 7
+   x * conj(c) = (xi*ci + xq*cq) + j (xq*ci - xi*cq)
+
+A product is a conditional negation and needs no multiplier. Pass cycle c
+covers chips 16c to 16c + 15, so each lag slice adds 16 complex products per
+cycle through a three-stage adder tree, and its accumulator completes one
+sub-block sum every four cycles. Each S_l[m] is exact in 12-bit signed I and
+Q (range -1,024 to 1,024).
+
+Valid lag bases are L0 mod 8 = 0 at LAGS 16 (L0 mod 16 = 0 for search
+passes) and L0 mod 4 = 0 at LAGS 12, with L0 + LAGS - 1 + 511 <= 2,047.
+
+Corner turn
+-----------
+
+The corner turn holds the sums of one sub-block while it writes them, two
+lags (48 bits) per word and one word per memory per cycle. Memory 0 takes lags
+0 to 7 and memory 1 takes lags 8 to 15. A word holds lag 2p in bits 23:0 and
+lag 2p + 1 in bits 47:24 of its memory, each as {Q[11:0], I[11:0]}. The word
+address is {half, p, m}, where p (0 to 3) is the lag pair, m the sub-block,
+and half the parity of the pass number since reset. At LAGS 12 memory 1 holds
+only pairs 0 and 1.
+
+The FFT side reads one word of each memory per cycle, pair 0 sub-blocks 0 to
+7, then pair 1, and so on, feeding four FFT lanes: lane 0 takes lag 2p, lane 1
+lag 2p + 1, lane 2 lag 8 + 2p and lane 3 lag 9 + 2p. The first FFT read of a
+pass is made in the cycle after the write of pair 0, sub-block 7 of that pass.
+Because the reads are timed from that write and not from the pass boundary,
+added pipeline stages upstream move the reads with the writes.
+
+Doppler FFT
+-----------
+
+For each lag, x[n] = S_l[n] (n = 0 to 7) goes through an 8-point radix-2
+decimation-in-frequency FFT with full growth (12, 13, 14 and 15 bits) and
+this exact arithmetic::
+
+   R(v) = floor((v*181 + 128) / 256)                    181/256, rounded half up
+
+   stage 1, n = 0 .. 3:  u[n] = x[n] + x[n+4],  d[n] = x[n] - x[n+4]
+       v[0] = d[0]
+       v[1] = R(d1.re + d1.im) + j R(d1.im - d1.re)      times (1 - j)/sqrt(2)
+       v[2] = d2.im - j d2.re                            times -j
+       v[3] = R(d3.im - d3.re) + j R(-d3.re - d3.im)     times (-1 - j)/sqrt(2)
+
+   stage 2, n = 0, 1:    p[n]  = u[n] + u[n+2],  q[n]  = u[n] - u[n+2],  then q[1]  *= -j
+                         p'[n] = v[n] + v[n+2],  q'[n] = v[n] - v[n+2],  then q'[1] *= -j
+       a * (-j) = a.im - j a.re
+
+   stage 3:  X0 = p0 + p1    X4 = p0 - p1    X2 = q0 + q1    X6 = q0 - q1
+             X1 = p'0 + p'1  X5 = p'0 - p'1  X3 = q'0 + q'1  X7 = q'0 - q'1
+
+FFT output X_k is bin b = (k + 4) mod 8, at (b - 4) x 15 kHz, so bin 0 is
+-60 kHz, bin 4 is 0 Hz and bin 7 is +45 kHz. Outputs are 15-bit signed. Each
+lane is a single-path delay-feedback pipeline (delay lines of 4, 2 and 1
+cycles and one register stage per butterfly stage), so a lag's outputs leave
+in the order X0, X4, X2, X6, X1, X5, X3, X7.
+
+Magnitude and detector
+----------------------
+
+The magnitude is ``mag = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, unsigned and
+truncated. It fits 15 bits and is carried as 16.
+
+Search pass. The pass maximum is the largest magnitude over its LAGS x 8
+(lag, bin) cells. Ties go to the smaller lag, then the smaller bin. Its lag is
+reported as L0 + l. The peak list keeps the 8 largest pass maxima of the
+search in descending magnitude, and a maximum equal to one already listed goes
+after it. The list is cleared when a search is accepted and is written as a
+record after the last pass of the search.
+
+Confirmation pass. Candidate cell n (0 or 1) has a reference delay D in
+samples from burst start. When the window of the cell's beam completes and
+the cell is enabled, d = D - W_b (signed). If d < 0 or (d & ~7) > 1,440, no
+pass is queued and the cell's out-of-window status bit is set until passes are
+next queued. Otherwise NC passes are queued (NC = 5 at LAGS 16, 6 at LAGS 12).
+Pass i (0 to NC - 1) has lag base (d & ~7) + LAGS x i, and its lag l updates
+bin row ``row = LAGS*i + l - (d & 7)``. Row r therefore always holds delay
+D + r from burst start, wherever the tracker has moved the window. Only rows 0
+to 63 are read and written. The NC passes span 80 lags at LAGS 16 and 72 at
+LAGS 12, which covers the 64 rows plus an offset of up to 7. At LAGS 16 with
+d & 7 = 0 the fifth pass writes no row.
+
+Each bin is 16-bit unsigned and is updated as ``bin = min(65535, bin + mag)``,
+except in the first burst after a CELL_SETUP write of the cell (the cell is
+fresh), when ``bin = mag``. The fresh flag is taken into the descriptors when
+the passes are queued. The bins of cell n live in bin memory n at word address
+{row[5:0], half}, where half 0 holds bins 0 to 3 and half 1 bins 4 to 7, bin
+4 x half + i in bits 16i + 15 to 16i. Bins are kept across bursts and resets.
+The pass reports its largest updated bin (ties go to the smaller row, then the
+smaller bin). A pass that writes no row reports 0 at row 0, bin 0.
+
+The four lanes carry four lags, so one output cycle touches four words of
+the cell's memory, while the memory takes one read and one write per cycle.
+The detector therefore gathers the magnitudes of each lag pair, reads every
+old word ahead of its magnitudes, and writes one summed word per cycle. A
+lag's half 1 (X0 to X3) is complete at its seventh output and half 0 at its
+eighth, so each pair leaves eight words to write, which the write port clears
+in the eight cycles of the next pair.
+
+Tracking pass. The pass uses the beam's SSS slot, lag base 1,512, and bin 4 of
+pass lags 5, 6 and 7 as early E, prompt P and late L (15-bit complex). The
+window is placed with the tracked SSS at window sample 1,518, so the prompt is
+pass lag 6. The PSS of the tracked cell then lies at about window sample 422
+(1,096 samples before its SSS), and a handover search over lags 0 to 1,535
+sees cells from about 422 samples before the tracked one to 1,113 after it.
+E, P and L go to the beam's own holding register in the tracker. A tracking
+pass of a beam is started only when that register is free.
+
+Tracker
+-------
+
+The tracker serves the holding registers in round-robin order, lowest beam
+first, one step at a time with one shared multiplier. Every step is
+32-bit wrap-around::
+
+   e_c    = (P.I >= 0) ? P.Q : -P.Q                  16-bit signed
+   e_d    = mag(L) - mag(E)                          16-bit signed
+   freq  <= freq + e_c * KF
+   phase <= phase + freq_new + e_c * KP
+   delay <= delay + rate_b + e_d * KD
+   next window start = (delay[31:12] >= 1518) ? delay[31:12] - 1518 : 0
+
+freq_new is the frequency word just updated. KP, KF and KD are 16-bit
+unsigned. A product of a 16-bit signed error and a
+16-bit unsigned gain lies between -2,147,450,880 and 2,147,385,345, so it is
+exact in 32-bit signed. The delay NCO is in units of 1/4,096 sample, and its
+integer part is the SSS offset from burst start. rate_b is the beam's 32-bit
+signed delay rate per burst. The next window start takes effect at the
+beam's next accepted burst start. A step takes at most 32 cycles, which the
+result credit below relies on.
+
+A skipped burst of a tracked beam runs a coast step, the same step with
+e_c = e_d = 0, so the window prediction and the carrier phase stay in step
+with the bursts. A coast step writes no record.
+
+Scheduler
+=========
+
+Tracking passes go first, then confirmation passes, then search passes. One
+pass starts at most every 32 cycles, and back-to-back passes start exactly 32
+cycles apart. A pass starts when work is queued and the result credit covers
+its record words. A tracking pass also needs its beam's holding register free.
+
+Work is queued when a beam's window completes. A tracking pass is queued if
+TRACK_ENABLE has the beam set, and the confirmation passes of every enabled
+cell on the beam are queued. A search is queued when its SEARCH_START write
+has been accepted and the beam's window is COMPLETE, at once if it already
+is. Search passes are replica-major: replica r (0 to R - 1) uses slot s0 + r
+with lag bases 0, LAGS, up to (P - 1) x LAGS.
+
+A beam is locked while any queued or running work on it has not made its last
+capture read. A search locks its beam from being queued to the last capture
+read of its last pass. A burst start on a locked beam is skipped (section
+Capture window), so a pass never reads a window that capture is rewriting.
+
+Every queued word of a complete window is written before any pass reads it.
+Words 252 to 255 are the only ones that can still be queued when the window
+completes, the queue drains within 12 cycles, and the earliest read of word
+252 is pass cycle 30 of a tracking pass started after the window completed.
+
+The cycle counter is 32-bit and free-running. It reads 0 in the first cycle
+after the synchronized core reset ends.
+
+Result credit
+-------------
+
+The result FIFO holds 32 words and the credit starts at 32. The credit for a
+pass's record words is taken when the pass starts and returned one word at a
+time as words leave ``m_axis``, because the records of a pass are written
+about 80 cycles after it starts, when later passes have already started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Pass
+     - Record words
+   * - search pass
+     - 2
+   * - last pass of a search (pass record and peak list)
+     - 11
+   * - confirmation pass
+     - 2
+   * - tracking pass (pass record 5, tracker update 4)
+     - 9
+
+With ``m_axis_tready`` high, a pass record has left within about 95 cycles of
+its pass start, so at a pass start at most two earlier passes hold credit for
+unsent pass records, plus the four update words of the tracking pass started
+96 cycles before, whose step may still be running. Four tracking passes back
+to back, the heaviest case, reserve 9 + 9 + 4 words when the fourth starts,
+leaving 10 for its 9. The last pass of a search right after three tracking
+passes needs 9 + 9 + 4 + 11 = 33 words and waits for one word to leave.
+Because every word is reserved before its pass starts, the FIFO never
+overflows and the detector and tracker never wait for room. With
+``m_axis_tready`` low, passes stop starting once the credit runs out and no
+record is lost.
+
+Pass latency
+============
+
+The pass latency runs from pass cycle 0 to the pass's last bin write and must
+not exceed 90 cycles, because the tracker time-stamps by cycle count. For
+search and tracking passes the last bin write is the cycle in which the
+detector takes the magnitude of the pass's last FFT output. The schedule at
+LAGS 16, in cycles after pass cycle 0, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycle
+   * - capture read of chunk c (two new words, all four in cycle 0)
+     - c
+   * - window register holds chunk c
+     - c + 2
+   * - adder trees (three stages) hold chunk c
+     - c + 5
+   * - accumulators hold chunk c (sub-block m complete at 4m + 9)
+     - c + 6, chunk 31 at 37
+   * - corner-turn write of pair p, sub-block m
+     - 4m + 10 + p, pair 0 of sub-block 7 at 38, last at 41
+   * - FFT read of pair p, sub-block m
+     - 39 + 8p + m, first 39, last 70
+   * - last read data registered
+     - 71
+   * - last FFT output (delay lines 7, stages 3)
+     - 81
+   * - magnitude of the last output (search and tracking passes end here)
+     - 82
+   * - eight bin words of the last pair written (confirmation passes)
+     - 82 to 89
+
+The worst pass latency is 89 cycles, on confirmation passes, which leaves one
+cycle below the bound. A search or tracking pass ends at 82. At LAGS 12 the
+last pair carries only lanes 0 and 1, so a confirmation pass ends at 85.
+The latency does not change with capture traffic, because capture never stalls
+the array.
+
+Throughput and handover
+=======================
+
+A pass starts every 32 cycles while work is queued and credit is available.
+The pass rate is limited by the array, which takes a full window in every
+cycle, and by nothing else.
+
+A handover search covers three PSS replicas over 1,536 lags of one capture,
+which is 3 x 1,536 / 16 = 288 passes at LAGS 16 (SEARCH_SETUP with R = 3 and
+P = 96). With the four tracking passes of a burst that is 292 passes, or
+9,344 cycles. The last search record follows at most one pass latency (90)
+and the 9 words of the peak list record later, so the handover ends within
+about 9,443 cycles of the accepted SEARCH_START, 557 cycles inside the 10,000
+cycle bound. The count starts at the accept cycle of a search whose window is
+already COMPLETE and ends when the last word of the peak list leaves
+``m_axis``, with capture running on all four beams and ``m_axis_tready``
+high.
+
+At LAGS 12 a search needs 3 x 1,536 / 12 = 384 passes (P = 128), so the
+handover takes 388 passes, 12,416 cycles, and about 12,515 in all, against a
+bound of 10,000 x 16 / 12 = 13,333. Both figures scale by 16/12, apart from
+the four tracking passes.
+
+Memories
+========
+
+Every memory sits behind a wrapper with its own behavioural model, because
+the kit's models are wrong or missing. The macros have typical-only views, so
+timing carries a 10% derate on them and every figure that rests on them is an
+estimate. All macro pins lie on one edge on M4 (the west edge when placed R0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 14 14 18 14 14
+
+   * - Count
+     - Macro
+     - Size (um)
+     - Words x bits
+     - Use
+     - Accesses per cycle
+     - Power for IR
+   * - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 256 x 64
+     - capture banks 0 to 3
+     - 1 read or write
+     - 4 mW each
+   * - 1
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 256 x 32
+     - replica store
+     - 1 read or write
+     - 2 mW
+   * - 2
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 64 x 64
+     - corner turn, lags 0 to 7 and 8 to 15
+     - 1 read and 1 write
+     - 3 mW each
+   * - 2
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 128 x 64
+     - noncoherent bins of cells 0 and 1
+     - 1 read and 1 write
+     - 3 mW each
+
+The single-port memories never see a read and a write in one cycle. A capture
+write waits for a cycle in which its bank is not read, and a replica word is
+written only in a cycle without a pass read.
+
+The two-port memories never see a read and a write of one address in one
+cycle, for these reasons:
+
+* Corner turn. Within a pass, word (p, m) is written at 4m + 10 + p and read
+  at 39 + 8p + m, at least 8 cycles later (p = 0, m = 7). The next pass writes
+  the other half. The pass after that writes the same word at
+  64 + 4m + 10 + p, at least 14 cycles after this pass read it (p = 3,
+  m = 0). Every read therefore returns the word of the current pass, and the
+  margins hold whatever stages are added upstream, because the reads are timed
+  from the writes.
+* Bin memories. Within one burst the passes of a cell use disjoint rows, and
+  each word of a row is read once, ahead of its single write. The next
+  burst's passes on the cell can start only after the window has refilled,
+  which takes at least 256 cycles after the beam unlocks, while the last bin
+  write of a pass comes 58 cycles after its last capture read.
+
+Clocks, resets and modes
+========================
+
+``clk`` clocks everything but the ring node. ``ring_clk`` clocks the ring
+node and its side of the register handshake. The two clocks are asynchronous.
+Register accesses cross as a four-phase level handshake with the address,
+data and status held stable while the request or acknowledge is high (a
+qualified crossing through two-flop ``sync_cell`` synchronizers). Each
+crossing has a ``set_max_delay`` of 1 ns with the hold check cut, and so do
+the asynchronous reset inputs. No other clock is created in either mode.
+
+The ring node decides whether a hop-0 frame is a response to pass on or a
+request for itself from bit 7 of the command byte, which arrives in the cycle
+in which byte 0 must leave. ``ring_out_strobe`` of that byte is therefore
+gated by ``ring_in_data[7]`` through logic alone. This port-to-port path gets
+the 10 ns period less both 4.5 ns port budgets and the 0.3 ns uncertainty,
+0.7 ns in all.
+
+Each reset is synchronized in its own domain by ``reset_sync`` (two flops)
+and used as a synchronous reset, because ASAP7 scan flops have no reset pin.
+A reset of one domain clears only that domain's registers, and memories keep
+their contents through resets.
+
+* Core reset alone (``rst_n``). The pass pipeline, queues, window states,
+  result FIFO and credit, registers, slot pointers and tracker state return to
+  their reset values. ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
+  ring node keeps forwarding frames and answers those for this node with
+  ERROR. When the core leaves reset and finds a request high, it answers it
+  with ERROR without applying it, then waits for the request to fall.
+* Ring reset alone (``ring_rst_n``). The ring node drops frames and returns
+  its side of the handshake to idle. After the reset it waits for the
+  acknowledge to fall before it raises a new request, so an access the core
+  has applied stays applied and is never applied again. The core domain runs
+  on.
+
+Clock gates stop the lag array, FFT, detector, tracker and result FIFO storage
+when idle. They sit behind the ``clock_gate`` wrapper around
+``ICGx1_ASAP7_75t_L``, enabled by the unit's input strobe or its ``active``
+output, with the test enable on ``scan_en``. The wrapper also enables the
+clock while its domain's reset is asserted (``force_on``), because every
+register has a synchronous reset and a gated register would otherwise keep
+its state through reset.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz and ``scan_en`` is 1 by case analysis. Full scan uses eight chains:
+seven on ``clk`` (``scan_in[6:0]``) and one on ``ring_clk`` (``scan_in[7]``).
+They are stitched by location after global placement, and no chain ends on a
+synchronizer's first stage. Until stitching the RTL drives ``scan_out`` low,
+so that the RTL, the netlist and the LEF have the same ports.
+
+LVT cells may be used freely and SLVT cells make up at most 35% of the cells.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle near 1.3:1, wider than tall, sized so that the scan
+netlist's standard cells and the macros fill 48% of the core, a figure set by
+die cost. The standard cells are estimated at 7,000 um2 (49,000 cells at
+about 0.14 um2) and the nine macros take 4,190 um2, so the core is
+(7,000 + 4,190) / 0.48 = 23,300 um2, which is 174 x 134 um at 1.30:1. The
+outline is fixed at RTL freeze from the synthesized scan netlist, rounded to
+whole rows of 0.27 um, and the figures measured then are recorded in runs/.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Region, west to east
+     - Width (um)
+     - Contents
+   * - west column
+     - 16.72
+     - capture bank 0 at the south edge and bank 1 at the north edge, both
+       MY (pins east) and flush with the west edge. The 50 um between them
+       holds the ``s_axis`` pins and the sample input logic.
+   * - array channel
+     - at least 55
+     - bank write queue, window register copies, lag slices in lag order,
+       accumulators
+   * - second column
+     - 16.72
+     - bank 2 at the south edge, the replica store, bank 3 at the north
+       edge, all R0 (pins west)
+   * - middle
+     - about 77 with the east strip
+     - corner-turn memories MY (pins east) on the west side, FFT datapaths,
+       magnitude and detector logic
+   * - third column
+     - 8.36
+     - bin memories R0 (pins west), facing the detector logic
+   * - east strip
+     - (see middle)
+     - peak lists, tracker, scheduler, result FIFO, ``m_axis`` pins
+   * - north strip
+     - across middle and east
+     - ring node, register file, ring pins
+
+The second column stacks 126 um of macros in the 134 um core height, and its
+remaining rows run through from the channel to the middle region. The clock,
+reset and scan pins are on the south edge, with ``clk`` below the array,
+which holds most of the registers. ``ring_clk`` and ``ring_rst_n`` are on the
+north edge. Macros are placed R0 or MY only, so their M4 pins keep their
+direction, and each stands flush with the core edge or with a channel wide
+enough for tap cells.
+
+Array channel
+-------------
+
+Every sample and chip bit fans out to as many as 16 lag adder trees between
+the capture banks and the corner turn, so the array is the densest and most
+congested region, and it follows a 218 ps capture read and the bank rotation.
+The channel is sized for about 45% cell density rather than the block's
+average:
+
+* At the scan netlist the channel holds the array (16,000 cells) and about
+  2,000 capture cells, 2,570 um2.
+* The 338 inputs of the capture banks and the replica store (4 x 74 + 42)
+  need hold buffers for the macros' 50 ps hold time. With those and the growth
+  through routing the channel reaches about 3,300 um2.
+* 3,300 / (0.45 x 134) = 54.7, so the channel is at least 55 um wide. That is
+  7,370 um2, and 6,830 um2 after 2 um halos beside the macros on both sides,
+  giving 38% at the scan netlist and 48% at the end.
+
+The 15 um beyond a 40 um channel are taken from the middle and east regions,
+and the outline is unchanged. The remaining 4,430 um2 of cells then fill
+11,750 um2 outside the channel and the macros, 38%.
+
+The lag slices are placed in lag order, so that each sample bit runs along
+the slices that use it. The window register is duplicated per half of the
+array to halve its fanout, and synthesis keeps both copies.
+
+Routing and power grid
+----------------------
+
+Signals route on M1 to M7. The supply grid has M1 and M2 rails along the cell
+rows and M8 (horizontal) and M9 (vertical) straps, joined by via stacks to the
+rails and to the M4 supply stripes of the macros. The block's supply pins are
+its M9 straps. The clock tree is built with M5 wire estimates, and the
+memories' clock pins join the register tree after it is built.
+
+The static IR drop is at most 3% per rail, 18.9 mV on VDD and on VSS at
+0.63 V, measured from the block's M9 pins. The IR check takes the macro powers
+in the memory table (30 mW in all, 47.6 mA at 0.63 V, with 6.3 mA for each
+capture bank) and the cell power from the workload activity. The largest
+local load is the array channel between the four capture banks. The measured
+drop is recorded in runs/.
+
+Sign-off figures
+================
+
+The workload run of the testbench prints these lines, which the sign-off goals
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Line
+     - Meaning
+     - Goal
+   * - ``FIGURE pass_cycles N``
+     - mean cycles per pass over the workload's back-to-back passes
+     - at most 32
+   * - ``FIGURE pass_latency_cycles N``
+     - worst pass latency in the workload
+     - at most 90
+   * - ``FIGURE handover_cycles N``
+     - handover search plus four tracking passes
+     - at most 10,000 x 16 / LAGS
+   * - ``FIGURE lags_per_pass N``
+     - LAGS as built
+     - 12 or 16
+
+Utilization, aspect ratio, skew at port registers, insertion delay, the SLVT
+share, pin sides, macro orientation, channel width and chain count are
+measured by the project's own scripts. No figure of synthesis, placement,
+timing or power exists in this document. They are recorded in runs/.
+
+Verification
+============
+
+The Python reference model in model/ computes every record bit-exactly from
+the rules above, and writes the bench cases in tests/cases/. The self-checking
+testbench in tb/ compares the block's records with the model's. The cases, the
+assertions and the runs that cover each design hazard are listed in Correlator
+design review.
