@@ -1,0 +1,595 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+import zlib
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import correlator_model as cm  # noqa: E402
+from model import datapath as dp  # noqa: E402
+
+CASES = Path(__file__).resolve().parent
+
+SAMPLE_RATE = 7.68e6
+WORD_PERIOD = 1042
+BEAM_STAGGER = 260
+PASS_CYCLES = 32
+PASS_LATENCY = 90
+
+# ring transaction time in ring cycles, from the request's first byte to the response's last
+TRANSACTION_MIN = 16
+TRANSACTION_MAX = 40
+
+RING_FAST = 1000
+RING_SLOW = 2500
+
+FLAG_COMPARE_SKIPPED = 1
+FLAG_WORKLOAD = 2
+FLAG_RANDOM_READY = 4
+
+MASK32 = 0xFFFFFFFF
+
+
+class Replica:
+    def __init__(self, name):
+        rng = np.random.default_rng(zlib.crc32(name.encode()))
+        self.name = name
+        self.chip_i = rng.choice([-1, 1], dp.CHIPS)
+        self.chip_q = rng.choice([-1, 1], dp.CHIPS)
+        self.words = dp.replica_words(self.chip_i, self.chip_q)
+
+
+PSS = [Replica(f"pss_nid{nid}") for nid in range(3)]
+SSS = [Replica(f"sss_beam{beam}") for beam in range(4)]
+SSS_NEXT = {beam: Replica(f"sss_beam{beam}_next") for beam in range(4)}
+
+
+class Burst:
+    """One burst of one beam in burst sample time, from its burst start word."""
+
+    def __init__(self, rng, words, noise=1.2):
+        self.length = 8 * words
+        self.signal = rng.normal(0, noise, self.length) + 1j * rng.normal(0, noise, self.length)
+
+    def plant(self, replica, position, amplitude, doppler_hz, phase=0.0):
+        time = position + np.arange(dp.CHIPS)
+        rotation = np.exp(1j * (2 * np.pi * doppler_hz * time / SAMPLE_RATE + phase))
+        self.signal[position:position + dp.CHIPS] += (
+            amplitude * (replica.chip_i + 1j * replica.chip_q) * rotation)
+
+    def words(self):
+        i_values = np.clip(np.round(self.signal.real), -8, 7).astype(np.int64)
+        q_values = np.clip(np.round(self.signal.imag), -8, 7).astype(np.int64)
+        return dp.samples_to_words(i_values, q_values)
+
+
+def last_window_word(window_start):
+    return (window_start + dp.WINDOW_SAMPLES - 1) // 8
+
+
+class Case:
+    def __init__(self, name, lags=16, ring_half_ps=RING_FAST, flags=0):
+        self.name = name
+        self.lags = lags
+        self.flags = flags
+        self.ring_half_ps = ring_half_ps
+        self.ring_period = 2 * ring_half_ps / 1000
+        self.rng = np.random.default_rng(zlib.crc32(name.encode()))
+        self.model = cm.Correlator(lags)
+        self.samples = []
+        self.ring = []
+        self.clock = 0
+        self.ring_early = 0.0
+        self.ring_late = 0.0
+        self.notes = []
+
+    # ring side
+    def _transactions(self, count=1):
+        self.ring_early += count * TRANSACTION_MIN * self.ring_period
+        self.ring_late += count * TRANSACTION_MAX * self.ring_period
+
+    def _entry(self, op, address=0, mask=0, compare=0, data=0):
+        self.ring.append((0, op, address, mask & MASK32, compare & MASK32, data & MASK32))
+
+    def write(self, address, data, retry=False):
+        status = self.model.write(address, data)
+        if status != cm.OK:
+            raise RuntimeError(f"{self.name}: write {address:#x} answers {status} in the model")
+        self._entry(2 if retry else 1, address, data=data)
+        self._transactions()
+
+    def read(self, address, mask=MASK32):
+        status, value = self.model.read(address)
+        if status != cm.OK:
+            raise RuntimeError(f"{self.name}: read {address:#x} answers {status} in the model")
+        self._entry(3, address, mask, value & mask)
+        self._transactions()
+
+    def poll(self, address, mask, compare, event):
+        status, value = self.model.read(address)
+        if status != cm.OK or value & mask != compare:
+            raise RuntimeError(f"{self.name}: poll of {address:#x} would not end in the model")
+        self._entry(4, address, mask, compare)
+        early, late = event
+        self.ring_early = max(self.ring_early, early) + TRANSACTION_MIN * self.ring_period
+        self.ring_late = max(self.ring_late, late) + 2 * TRANSACTION_MAX * self.ring_period
+
+    def wait_records(self, event, count=None):
+        count = len(self.model.records) if count is None else count
+        self._entry(5, data=count)
+        early, late = event
+        self.ring_early = max(self.ring_early, early)
+        self.ring_late = max(self.ring_late, late) + 4 * self.ring_period
+
+    def mark(self):
+        self._entry(6)
+
+    def load_replica(self, slot, replica, words=range(dp.REPLICA_WORDS)):
+        self.write(cm.REPLICA_ADDR, (slot << 5) | words[0])
+        for word in words:
+            self.write(cm.REPLICA_DATA, replica.words[word])
+
+    # sample side
+    def send(self, beam, data, start=False, at=None):
+        at = self.clock + 1 if at is None else max(int(np.ceil(at)), self.clock + 1)
+        idle = at - self.clock - 1
+        if idle > 0xFFFF:
+            raise RuntimeError(f"{self.name}: idle gap of {idle} cycles is too long")
+        self.samples.append((idle, beam | (int(start) << 2), data))
+        self.clock = at
+        return self.model.push_word(beam, data, burst_start=start)
+
+    def send_burst(self, beam, words, at):
+        results = [self.send(beam, words[0], start=True, at=at)]
+        results += [self.send(beam, word) for word in words[1:]]
+        return results
+
+    def new_burst(self, beam, signals, extra_words=4):
+        """Burst words placed around the model's next window start of the beam."""
+        window_start = self.model.next_window_start(beam)
+        burst = Burst(self.rng, last_window_word(window_start) + 1 + extra_words)
+        for replica, position, amplitude, doppler_hz in signals:
+            burst.plant(replica, window_start + position, amplitude, doppler_hz,
+                        phase=self.rng.uniform(0, 2 * np.pi))
+        return window_start, burst.words()
+
+    def after_passes(self, passes_ahead, passes=1, latency=PASS_LATENCY):
+        """Bounds on the records of work queued now behind passes_ahead passes."""
+        early = self.clock + 64 + PASS_CYCLES * passes_ahead
+        late = self.clock + PASS_CYCLES * (passes_ahead + passes + 1) + latency + 150
+        return early, late
+
+    # files
+    def write_files(self):
+        watchdog_cycles = 2 * max(self.clock, self.ring_late) + 20000
+        folder = CASES / self.name
+        folder.mkdir(exist_ok=True)
+        with open(folder / "samples.hex", "w") as handle:
+            for idle, flags, data in self.samples:
+                handle.write(f"{idle:04x}{flags:02x}00{data:016x}\n")
+            handle.write(f"{0:04x}ff00{0:016x}\n")
+        with open(folder / "ring.hex", "w") as handle:
+            for idle, op, address, mask, compare, data in self.ring:
+                handle.write(f"{idle:04x}{op:02x}{address:02x}{mask:08x}{compare:08x}{data:08x}\n")
+            handle.write(f"{0:04x}ff{0:026x}\n")
+        with open(folder / "expect.hex", "w") as handle:
+            for record in self.model.records:
+                for word in record.words:
+                    handle.write(f"{word:016x}\n")
+            handle.write("ffffffffffffffff\n")
+        config = [len(self.model.records), self.flags, self.ring_half_ps,
+                  -(-int(watchdog_cycles) // 1024), self.lags, MASK32]
+        with open(folder / "case.cfg", "w") as handle:
+            for value in config:
+                handle.write(f"{value:08x}\n")
+        kinds = {}
+        for record in self.model.records:
+            kinds[record.kind] = kinds.get(record.kind, 0) + 1
+        size = sum(path.stat().st_size for path in folder.iterdir())
+        print(f"{self.name:14} records {len(self.model.records):4} {dict(sorted(kinds.items()))} "
+              f"samples end {self.clock:6} ring late {int(self.ring_late):6} "
+              f"watchdog {int(watchdog_cycles):6} size {size // 1024} KB")
+        for note in self.notes:
+            print(f"{'':14} {note}")
+
+
+def setup_gains(case, kp=0x0120, kf=0x0011, kd=0x0040):
+    case.read(cm.ID)
+    case.write(cm.CARRIER_GAIN_P, kp)
+    case.write(cm.CARRIER_GAIN_F, kf)
+    case.write(cm.DELAY_GAIN, kd)
+
+
+def setup_beam(case, beam, window_start, rate=0, freq=0, phase=0, fraction=0x400):
+    case.write(cm.BEAM_DELAY + beam, ((window_start + cm.PROMPT_SAMPLE) << 12) | fraction)
+    case.write(cm.BEAM_RATE + beam, rate)
+    case.write(cm.BEAM_FREQ + beam, freq)
+    case.write(cm.BEAM_PHASE + beam, phase)
+
+
+def search_setup(beam, first_slot, replicas, passes):
+    return beam | (first_slot << 2) | (replicas << 5) | (passes << 7)
+
+
+def cell_setup(beam, slot, reference, enable=True):
+    return int(enable) | (beam << 1) | (slot << 3) | (reference << 12)
+
+
+def interleave(case, bursts, counts, start_at):
+    """Words 0 to counts[beam] - 1 of every burst, round-robin, one per cycle from start_at."""
+    at = start_at
+    for index in range(max(counts.values())):
+        for beam, words in bursts.items():
+            if index < counts[beam]:
+                case.send(beam, words[index], start=index == 0, at=at)
+                at = None
+
+
+def serving_signals(beam, sss, doppler_hz, pss_nid):
+    return [(PSS[pss_nid], cm.PROMPT_SAMPLE - 1096, 1.8, doppler_hz),
+            (sss, cm.PROMPT_SAMPLE, 2.0, doppler_hz)]
+
+
+# cases
+
+def workload(lags):
+    passes = 1536 // lags
+    case = Case(f"workload{lags}", lags=lags, flags=FLAG_WORKLOAD)
+    window_starts = [37, 21, 50, 12]
+    dopplers = [1200, -2100, 600, -900]
+    rates = [0x1800, -0x800 & MASK32, 0x3000, 0]
+    setup_gains(case)
+    for beam in range(4):
+        setup_beam(case, beam, window_starts[beam], rate=rates[beam],
+                   freq=0x00100000 * (beam + 1), phase=0x10000000 * beam)
+    case.write(cm.TRACK_ENABLE, 0xF)
+    case.write(cm.SEARCH_SETUP, search_setup(0, 0, 3, passes))
+    case.read(cm.SEARCH_SETUP)
+    for slot in range(3):
+        case.load_replica(slot, PSS[slot])
+    for beam in range(4):
+        case.load_replica(3 + beam, SSS[beam])
+
+    # beam 0 carries its own cell (PSS 0) and two neighbours, at -300 and +700 samples
+    bursts = {}
+    counts = {}
+    tails = {0: 0, 1: 2, 2: 4, 3: 6}
+    for beam in range(4):
+        signals = serving_signals(beam, SSS[beam], dopplers[beam], beam % 3)
+        if beam == 0:
+            signals += [(PSS[1], cm.PROMPT_SAMPLE - 1096 - 300, 1.5, 22000),
+                        (PSS[2], cm.PROMPT_SAMPLE - 1096 + 700, 1.2, -37000)]
+        window_start, bursts[beam] = case.new_burst(beam, signals, extra_words=48)
+        counts[beam] = last_window_word(window_start) + 1 - tails[beam]
+
+    # fill at full speed; beam 0 completes, the others stop short of their last words
+    start = case.ring_late + 300
+    interleave(case, bursts, counts, start)
+    if case.model.windows[0].state != cm.COMPLETE:
+        raise RuntimeError("beam 0 did not complete")
+    complete = case.clock
+    case.model.run()
+    case.poll(cm.STATUS, 0x1, 0x1, (complete, complete + 10))
+    case.write(cm.SEARCH_START, 1)
+    case.mark()
+    accept_late = case.ring_late
+
+    # the rest of every burst at 7.68 Msps while the search runs
+    slow_start = complete + 200
+    handover = passes * 3 * PASS_CYCLES
+    sent = dict(counts)
+    events = []
+    for beam in range(4):
+        for index in range(sent[beam], len(bursts[beam])):
+            at = slow_start + BEAM_STAGGER * beam + WORD_PERIOD * (index - sent[beam])
+            if at > complete + handover + 1500:
+                break
+            events.append((at, beam, index))
+    for at, beam, index in sorted(events):
+        if case.send(beam, bursts[beam][index], at=at) == "complete":
+            if not accept_late + 200 < case.clock < case.ring_early + handover - 1000:
+                raise RuntimeError(f"beam {beam} completes outside the search")
+            case.notes.append(f"beam {beam} window completes at {case.clock}, "
+                              f"search accepted by {int(accept_late)}")
+    case.model.run()
+    case.wait_records((case.ring_early + handover, accept_late + handover + 1000))
+    for beam in range(4):
+        case.read(cm.BEAM_DELAY + beam)
+        case.read(cm.BEAM_SLOT + beam)
+    case.read(cm.STATUS, 0x3FFF)
+    return case
+
+
+def credit():
+    case = Case("credit", flags=FLAG_RANDOM_READY)
+    setup_gains(case)
+    setup_beam(case, 2, 29)
+    setup_beam(case, 3, 44, rate=0x2000, freq=0x40000)
+    case.write(cm.TRACK_ENABLE, 0x8)
+    case.write(cm.SEARCH_SETUP, search_setup(2, 0, 2, 48))
+    case.load_replica(0, PSS[0])
+    case.load_replica(1, PSS[1])
+    case.load_replica(6, SSS[3])
+
+    _, search_words = case.new_burst(2, [(PSS[0], 300, 1.6, 10000), (PSS[1], 600, 1.6, -25000)])
+    _, track_words = case.new_burst(3, serving_signals(3, SSS[3], 1500, 2))
+    start = case.ring_late + 300
+    case.send_burst(2, search_words, start)
+    complete = case.clock
+    case.poll(cm.STATUS, 0x4, 0x4, (complete, complete + 10))
+    case.write(cm.SEARCH_START, 1)
+    case.send_burst(3, track_words, case.ring_late + 800)
+    case.model.run()
+    case.wait_records((case.clock, case.clock + 30000))
+    case.read(cm.STATUS, 0x3FFF)
+    return case
+
+
+def drift():
+    case = Case("drift")
+    bursts = 6
+    start_delay = 1555
+    rate = 12800
+    fraction = 0x400
+    setup_gains(case, kp=0x0100, kf=0x0020, kd=0x0001)
+    case.write(cm.BEAM_DELAY, (start_delay << 12) | fraction)
+    case.write(cm.BEAM_RATE, rate)
+    case.write(cm.BEAM_FREQ, 0x00200000)
+    case.write(cm.TRACK_ENABLE, 0x1)
+
+    # cell 0 sits still in burst time, cell 1 moves with the serving cell
+    window_start = start_delay - cm.PROMPT_SAMPLE
+    still_position = window_start + 1003
+    moving_offset = 618
+    shifts = [(fraction + rate * number) // 4096 for number in range(bursts)]
+
+    # at LAGS 16 the fifth pass updates no row when the offset is a multiple of 8
+    def usable(reference):
+        return all((reference - window_start - shift) & 7 for shift in shifts)
+
+    references = []
+    for reference in (still_position - 20, window_start + moving_offset - 24):
+        while not usable(reference):
+            reference -= 1
+        references.append(reference)
+    case.write(cm.CELL_SETUP, cell_setup(0, 1, references[0]))
+    case.write(cm.CELL_SETUP + 1, cell_setup(0, 2, references[1]))
+    case.load_replica(1, PSS[1])
+    case.load_replica(2, PSS[2])
+    case.load_replica(3, SSS[0])
+
+    at = case.ring_late + 300
+    for number in range(bursts):
+        true_delay = start_delay + (fraction + rate * number) // 4096
+        window_start = case.model.next_window_start(0)
+        if window_start + cm.PROMPT_SAMPLE != true_delay:
+            raise RuntimeError(f"burst {number}: window start {window_start} lost the delay")
+        signals = serving_signals(0, SSS[0], 1500, 0)
+        signals.append((PSS[1], still_position - window_start, 1.4, 7000))
+        signals.append((PSS[2], moving_offset, 1.4, -16000))
+        _, words = case.new_burst(0, signals)
+        case.send_burst(0, words, at)
+        case.model.run()
+        case.notes.append(f"burst {number}: window start {window_start}, "
+                          f"prompt at burst sample {true_delay}")
+        at = case.clock + 1900
+    case.wait_records((case.clock, case.clock + 1000))
+    case.read(cm.BEAM_DELAY)
+    case.read(cm.STATUS, 0x3FFF)
+    return case
+
+
+def replica_load():
+    case = Case("replica_load", ring_half_ps=RING_SLOW)
+    passes = 96
+    setup_gains(case)
+    setup_beam(case, 0, 20)
+    setup_beam(case, 2, 45, rate=0x800, freq=0x30000)
+    case.write(cm.TRACK_ENABLE, 0x4)
+    case.write(cm.SEARCH_SETUP, search_setup(0, 0, 1, passes))
+    case.load_replica(0, PSS[0])
+    case.load_replica(5, SSS[2])
+
+    _, search_words = case.new_burst(0, [(PSS[0], 422, 1.8, 3000), (PSS[0], 1200, 1.2, -8000)])
+    _, track_words = case.new_burst(2, serving_signals(2, SSS[2], -700, 2))
+    interleave(case, {0: search_words, 2: track_words},
+               {0: len(search_words), 2: len(track_words)}, case.ring_late + 300)
+    case.model.run()
+    case.poll(cm.STATUS, 0x5, 0x5, (case.clock, case.clock + 10))
+    case.wait_records(case.after_passes(0))
+    case.write(cm.SEARCH_START, 1)
+    case.mark()
+    accept_early, accept_late = case.ring_early, case.ring_late
+
+    # the first word waits in the pending register for the whole search
+    case.write(cm.REPLICA_ADDR, 7 << 5)
+    case.write(cm.REPLICA_DATA, SSS_NEXT[2].words[0], retry=True)
+    if case.ring_late > accept_early + passes * PASS_CYCLES - 500:
+        raise RuntimeError("the first replica word may arrive after the search")
+    case.model.run()
+    search_end = (accept_early + passes * PASS_CYCLES, accept_late + (passes + 2) * PASS_CYCLES)
+    case.ring_early = max(case.ring_early, search_end[0])
+    case.ring_late = max(case.ring_late, search_end[1]) + TRANSACTION_MAX * case.ring_period
+    for word in range(1, dp.REPLICA_WORDS):
+        case.write(cm.REPLICA_DATA, SSS_NEXT[2].words[word], retry=True)
+    case.write(cm.REPLICA_COMMIT, 2)
+    case.poll(cm.STATUS, 0xD00, 0, (0, 0))
+    case.read(cm.BEAM_SLOT + 2)
+    case.read(cm.SPARE_SLOT)
+
+    _, next_words = case.new_burst(2, serving_signals(2, SSS_NEXT[2], -700, 2))
+    case.send_burst(2, next_words, case.ring_late + 300)
+    case.model.run()
+    case.wait_records(case.after_passes(0))
+    case.read(cm.STATUS, 0x3FFF)
+    return case
+
+
+def skip():
+    case = Case("skip", flags=FLAG_COMPARE_SKIPPED)
+    passes = 40
+    setup_gains(case)
+    setup_beam(case, 0, 33, rate=22528, freq=0x00012345, phase=0x01000000)
+    setup_beam(case, 1, 18, rate=0x1000, freq=0x20000)
+    case.write(cm.TRACK_ENABLE, 0x3)
+    window_1 = case.model.next_window_start(1)
+    case.write(cm.CELL_SETUP, cell_setup(1, 0, window_1 + 700 - 19))
+    case.write(cm.CELL_SETUP + 1, cell_setup(1, 0, window_1 + 300 - 27))
+    case.write(cm.SEARCH_SETUP, search_setup(0, 0, 1, passes))
+    case.load_replica(0, PSS[0])
+    case.load_replica(3, SSS[0])
+    case.load_replica(4, SSS[1])
+    case.write(cm.SEARCH_START, 1)
+    case.read(cm.STATUS, 0x300)
+
+    # beam 1 completes one cycle before beam 0: 2 tracking and 10 confirmation
+    # passes run ahead of the search, which keeps beam 0 locked
+    window_0, words_0 = case.new_burst(0, serving_signals(0, SSS[0], 900, 0)
+                                       + [(PSS[0], 560, 1.5, 12000)])
+    window_1, words_1 = case.new_burst(1, serving_signals(1, SSS[1], -1300, 0)
+                                       + [(PSS[0], 700, 1.5, 5000), (PSS[0], 300, 1.2, -9000)])
+    lasts = {0: last_window_word(window_0), 1: last_window_word(window_1)}
+    interleave(case, {0: words_0, 1: words_1}, lasts, case.ring_late + 300)
+    case.send(1, words_1[lasts[1]])
+    if case.send(0, words_0[lasts[0]]) != "complete":
+        raise RuntimeError("beam 0 did not complete")
+    complete = case.clock
+    ahead = case.model.queued_passes() - passes
+    case.model.run(passes=ahead)
+
+    # the skip must fall after beam 0's tracking records and before search pass 0's record,
+    # the tracking pass of beam 0 being second and its tracker step taking up to 32 cycles
+    tracking_written = complete + 2 * PASS_CYCLES + PASS_LATENCY + 32
+    search_written = complete + ahead * PASS_CYCLES + 64
+    skipped_burst = Burst(case.rng, 40).words()
+    if case.send(0, skipped_burst[0], start=True, at=complete + 280) != "skipped":
+        raise RuntimeError("burst start on beam 0 was not skipped")
+    if not tracking_written + 50 < case.clock < search_written - 50:
+        raise RuntimeError("the skip does not fall between the records of beam 0")
+    for word in skipped_burst[1:]:
+        case.send(0, word, at=case.clock + 12)
+    case.model.run()
+
+    search_end = complete + (ahead + passes + 1) * PASS_CYCLES + PASS_LATENCY
+    _, words_0 = case.new_burst(0, serving_signals(0, SSS[0], 900, 0))
+    case.send_burst(0, words_0, search_end + 800)
+    case.model.run()
+    case.wait_records((case.clock, case.clock + 1000))
+    case.read(cm.BEAM_DELAY)
+    case.read(cm.BEAM_PHASE)
+    case.read(cm.STATUS, 0x3FFF)
+    return case
+
+
+def tracker_burst():
+    case = Case("tracker_burst")
+    window_starts = [5, 30, 63, 16]
+    dopplers = [2500, -400, -3200, 800]
+    setup_gains(case, kp=0x0200, kf=0x0030, kd=0x0080)
+    for beam in range(4):
+        setup_beam(case, beam, window_starts[beam], rate=(beam - 1) * 0x1400 & MASK32,
+                   freq=0x00080000 * beam, phase=0x20000000 * beam)
+    case.write(cm.TRACK_ENABLE, 0xF)
+    for beam in range(4):
+        case.load_replica(3 + beam, SSS[beam])
+
+    # the last words of all four windows arrive in four consecutive cycles
+    at = case.ring_late + 300
+    for _ in range(2):
+        bursts = {}
+        for beam in range(4):
+            _, bursts[beam] = case.new_burst(beam, serving_signals(beam, SSS[beam],
+                                                                   dopplers[beam], beam % 3))
+        lasts = {beam: last_window_word(case.model.next_window_start(beam)) for beam in range(4)}
+        interleave(case, bursts, lasts, at)
+        for beam in range(4):
+            case.send(beam, bursts[beam][lasts[beam]])
+        if case.model.queued_passes() != 4:
+            raise RuntimeError("four tracking passes expected")
+        case.model.run()
+        at = case.clock + 2500
+    case.wait_records((case.clock, case.clock + 1000))
+    for beam in range(4):
+        case.read(cm.BEAM_DELAY + beam)
+        case.read(cm.BEAM_FREQ + beam)
+        case.read(cm.BEAM_PHASE + beam)
+    return case
+
+
+def commit():
+    case = Case("commit")
+    passes = 96
+    setup_gains(case)
+    setup_beam(case, 0, 26, rate=0x1000, freq=0x50000)
+    setup_beam(case, 1, 8)
+    case.write(cm.TRACK_ENABLE, 0x1)
+    case.write(cm.SEARCH_SETUP, search_setup(1, 0, 1, passes))
+    case.load_replica(0, PSS[0])
+    case.load_replica(3, SSS[0])
+    case.load_replica(7, SSS_NEXT[0], words=range(dp.REPLICA_WORDS - 1))
+
+    _, words_0 = case.new_burst(0, serving_signals(0, SSS[0], 1800, 1))
+    _, words_1 = case.new_burst(1, [(PSS[0], 500, 1.6, 4000)])
+    interleave(case, {0: words_0, 1: words_1}, {0: len(words_0), 1: len(words_1)},
+               case.ring_late + 300)
+    case.model.run()
+    case.wait_records(case.after_passes(0))
+    case.poll(cm.STATUS, 0x2, 0x2, (0, 0))
+    case.write(cm.SEARCH_START, 1)
+    accept_early, accept_late = case.ring_early, case.ring_late
+
+    # last word pending behind back-to-back passes, so the commit waits
+    case.write(cm.REPLICA_DATA, SSS_NEXT[0].words[dp.REPLICA_WORDS - 1])
+    case.read(cm.STATUS, cm.STATUS_REPLICA_PENDING)
+    case.write(cm.REPLICA_COMMIT, 0)
+    case.read(cm.STATUS, cm.STATUS_REPLICA_PENDING | cm.STATUS_COMMIT_WAITING)
+    case.read(cm.BEAM_SLOT)
+
+    # burst B completes mid-search: its tracking pass still reads the old slot
+    _, words_0 = case.new_burst(0, serving_signals(0, SSS[0], 1800, 1))
+    case.send_burst(0, words_0, case.ring_late + 200)
+    if case.clock + 2 * PASS_CYCLES > accept_early + passes * PASS_CYCLES - 500:
+        raise RuntimeError("burst B may complete after the search")
+    case.model.run()
+    search_end = (accept_early + passes * PASS_CYCLES,
+                  accept_late + (passes + 3) * PASS_CYCLES + PASS_LATENCY)
+    case.poll(cm.STATUS, 0xD00, 0, search_end)
+    case.read(cm.BEAM_SLOT)
+    case.read(cm.SPARE_SLOT)
+
+    # burst C uses the committed slot
+    _, words_0 = case.new_burst(0, serving_signals(0, SSS_NEXT[0], 1800, 1))
+    case.send_burst(0, words_0, case.ring_late + 300)
+    case.model.run()
+    case.wait_records(case.after_passes(0))
+    case.read(cm.STATUS, 0x3FFF)
+    return case
+
+
+GENERATORS = {
+    "workload16": lambda: workload(16),
+    "workload12": lambda: workload(12),
+    "credit": credit,
+    "drift": drift,
+    "replica_load": replica_load,
+    "skip": skip,
+    "tracker_burst": tracker_burst,
+    "commit": commit,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("cases", nargs="*", choices=[[]] + list(GENERATORS),
+                        help="cases to write (all by default)")
+    arguments = parser.parse_args()
+    for name in arguments.cases or GENERATORS:
+        GENERATORS[name]().write_files()
+
+
+if __name__ == "__main__":
+    main()
