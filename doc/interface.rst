@@ -559,8 +559,9 @@ reset value on a core reset.
      - CELL_SETUP
      - RW
      - 0
-     - [0] enable, [2:1] beam, [5:3] slot, [31:12] reference delay D in
-       samples from burst start. A write makes cell n fresh.
+     - [0] enable, [2:1] beam, [5:3] slot, [6] follow, [31:12] reference
+       delay D in samples from burst start (follow 0) or from the window
+       start (follow 1). A write makes cell n fresh.
    * - 0x28
      - CYCLE
      - RO

@@ -249,17 +249,24 @@ search in descending magnitude, and a maximum equal to one already listed goes
 after it. The list is cleared when a search is accepted and is written as a
 record after the last pass of the search.
 
-Confirmation pass. Candidate cell n (0 or 1) has a reference delay D in
-samples from burst start. When the window of the cell's beam completes and
-the cell is enabled, d = D - W_b (signed). If d < 0 or (d & ~7) > 1,440, no
-pass is queued and the cell's out-of-window status bit is set until passes are
-next queued. Otherwise NC passes are queued (NC = 5 at LAGS 16, 6 at LAGS 12).
-Pass i (0 to NC - 1) has lag base (d & ~7) + LAGS x i, and its lag l updates
-bin row ``row = LAGS*i + l - (d & 7)``. Row r therefore always holds delay
-D + r from burst start, wherever the tracker has moved the window. Only rows 0
+Confirmation pass. Candidate cell n (0 or 1) has a reference delay D and a
+follow bit. When the window of the cell's beam completes and the cell is
+enabled, its offset in the window is d = D - W_b (signed) with follow 0, and
+d = D with follow 1. If d < 0 or (d & ~7) > 1,440, no pass is queued and the
+cell's out-of-window status bit is set until passes are next queued.
+Otherwise NC passes are queued (NC = 5 at LAGS 16, 6 at LAGS 12). Pass i (0
+to NC - 1) has lag base (d & ~7) + LAGS x i, and its lag l updates bin row
+``row = LAGS*i + l - (d & 7)``, which is window sample d + row. Only rows 0
 to 63 are read and written. The NC passes span 80 lags at LAGS 16 and 72 at
 LAGS 12, which covers the 64 rows plus an offset of up to 7. At LAGS 16 with
 d & 7 = 0 the fifth pass writes no row.
+
+With follow 0, D counts samples from burst start, and row r holds delay
+D + r from burst start wherever the tracker has moved the window. This suits
+a candidate at a steady delay from burst start, such as a cell of another
+satellite. With follow 1, D counts samples from the window start, so the rows
+move with the window. A candidate that drifts with the tracked cell then
+stays in its row from burst to burst.
 
 Each bin is 16-bit unsigned and is updated as ``bin = min(65535, bin + mag)``,
 except in the first burst after a CELL_SETUP write of the cell (the cell is

@@ -153,6 +153,7 @@ class CellSetup:
     beam: int = 0
     slot: int = 0
     reference: int = 0
+    follow: bool = False
     fresh: bool = False
     out_of_window: bool = False
     register: int = 0
@@ -235,10 +236,11 @@ class Correlator:
             return self._replica_commit(data & 0x3)
         elif CELL_SETUP <= address < CELL_SETUP + CELLS:
             cell = self.cells[address - CELL_SETUP]
-            cell.register = data & 0xFFFFF03F
+            cell.register = data & 0xFFFFF07F
             cell.enable = bool(data & 1)
             cell.beam = (data >> 1) & 0x3
             cell.slot = (data >> 3) & 0x7
+            cell.follow = bool(data & 0x40)
             cell.reference = (data >> 12) & 0xFFFFF
             cell.fresh = True
         else:
@@ -432,7 +434,8 @@ class Correlator:
             self._queue_search()
 
     def _queue_cell(self, index, cell, window_start):
-        offset = cell.reference - window_start
+        # in follow mode D is taken from the window start, so rows move with the tracker
+        offset = cell.reference if cell.follow else cell.reference - window_start
         base = offset & ~7
         if offset < 0 or base > CELL_LAG_LIMIT:
             cell.out_of_window = True

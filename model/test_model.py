@@ -1,3 +1,5 @@
+from collections import deque
+
 import numpy as np
 import pytest
 
@@ -268,6 +270,66 @@ def test_cell_window_limits():
     offsets = [desc.row_offset for desc in model.confirm_queue]
     assert bases == [1440, 1456, 1472, 1488, 1504]
     assert offsets == [-3, 13, 29, 45, 61]
+
+
+def fill_window(model, beam):
+    model.push_word(beam, 0, burst_start=True)
+    for _ in range(300):
+        if model.push_word(beam, 0) == "complete":
+            return
+    raise AssertionError("window did not complete")
+
+
+def queued_cell(model, cell):
+    passes = [desc for desc in model.confirm_queue if desc.cell == cell]
+    return [desc.lag_base for desc in passes], [desc.row_offset for desc in passes]
+
+
+def test_cell_rows_fixed_in_burst_time():
+    model = cm.Correlator()
+    model.write(cm.BEAM_DELAY, (100 + 1518) << 12)
+    model.write(cm.CELL_SETUP, 1 | (2 << 3) | ((100 + 203) << 12))
+    assert model.read(cm.CELL_SETUP)[1] & 0x40 == 0
+    fill_window(model, 0)
+    assert queued_cell(model, 0) == ([200, 216, 232, 248, 264], [-3, 13, 29, 45, 61])
+
+    # the window moves 30 samples later, so d drops by 30
+    model.run()
+    model.write(cm.BEAM_DELAY, (130 + 1518) << 12)
+    fill_window(model, 0)
+    assert queued_cell(model, 0) == ([168, 184, 200, 216, 232], [-5, 11, 27, 43, 59])
+
+    model.run()
+    model.write(cm.BEAM_DELAY, (310 + 1518) << 12)
+    fill_window(model, 0)
+    assert model.confirm_queue == deque()
+    assert model.status() & (1 << 12)
+
+
+def test_cell_rows_follow_the_window():
+    model = cm.Correlator()
+    model.write(cm.BEAM_DELAY, (100 + 1518) << 12)
+    model.write(cm.CELL_SETUP + 1, 1 | 0x40 | (2 << 3) | (203 << 12))
+    assert model.read(cm.CELL_SETUP + 1)[1] == 0x40 | 1 | (2 << 3) | (203 << 12)
+    fill_window(model, 0)
+    assert queued_cell(model, 1) == ([200, 216, 232, 248, 264], [-3, 13, 29, 45, 61])
+
+    model.run()
+    model.write(cm.BEAM_DELAY, (130 + 1518) << 12)
+    fill_window(model, 0)
+    assert queued_cell(model, 1) == ([200, 216, 232, 248, 264], [-3, 13, 29, 45, 61])
+    assert not model.status() & (1 << 13)
+
+    # the range rule applies to D itself
+    model.run()
+    model.write(cm.CELL_SETUP + 1, 1 | 0x40 | (1447 << 12))
+    fill_window(model, 0)
+    assert queued_cell(model, 1)[0][0] == 1440
+    model.run()
+    model.write(cm.CELL_SETUP + 1, 1 | 0x40 | (1448 << 12))
+    fill_window(model, 0)
+    assert model.confirm_queue == deque()
+    assert model.status() & (1 << 13)
 
 
 def test_lags_parameter():

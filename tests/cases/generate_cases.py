@@ -215,18 +215,21 @@ def search_setup(beam, first_slot, replicas, passes):
     return beam | (first_slot << 2) | (replicas << 5) | (passes << 7)
 
 
-def cell_setup(beam, slot, reference, enable=True):
-    return int(enable) | (beam << 1) | (slot << 3) | (reference << 12)
+def cell_setup(beam, slot, reference, enable=True, follow=False):
+    return int(enable) | (beam << 1) | (slot << 3) | (int(follow) << 6) | (reference << 12)
 
 
 def interleave(case, bursts, counts, start_at):
     """Words 0 to counts[beam] - 1 of every burst, round-robin, one per cycle from start_at."""
     at = start_at
+    completions = {}
     for index in range(max(counts.values())):
         for beam, words in bursts.items():
             if index < counts[beam]:
-                case.send(beam, words[index], start=index == 0, at=at)
+                if case.send(beam, words[index], start=index == 0, at=at) == "complete":
+                    completions[beam] = case.clock
                 at = None
+    return completions
 
 
 def serving_signals(beam, sss, doppler_hz, pss_nid):
@@ -235,6 +238,26 @@ def serving_signals(beam, sss, doppler_hz, pss_nid):
 
 
 # cases
+
+def pass_starts(queued, first):
+    """Start cycles of passes queued as (cycle, priority, label), highest priority first."""
+    waiting = sorted(queued)
+    ready = []
+    starts = []
+    cycle = first
+    while waiting or ready:
+        while waiting and waiting[0][0] <= cycle:
+            queued_at, priority, label = waiting.pop(0)
+            ready.append((priority, queued_at, label))
+        if not ready:
+            cycle = waiting[0][0]
+            continue
+        ready.sort(key=lambda item: item[:2])
+        _, _, label = ready.pop(0)
+        starts.append((cycle, label))
+        cycle += PASS_CYCLES
+    return starts
+
 
 def workload(lags):
     passes = 1536 // lags
@@ -255,48 +278,82 @@ def workload(lags):
         case.load_replica(3 + beam, SSS[beam])
 
     # beam 0 carries its own cell (PSS 0) and two neighbours, at -300 and +700 samples
+    def signals(beam):
+        planted = serving_signals(beam, SSS[beam], dopplers[beam], beam % 3)
+        if beam == 0:
+            planted += [(PSS[1], cm.PROMPT_SAMPLE - 1096 - 300, 1.5, 22000),
+                        (PSS[2], cm.PROMPT_SAMPLE - 1096 + 700, 1.2, -37000)]
+        return planted
+
     bursts = {}
     counts = {}
-    tails = {0: 0, 1: 2, 2: 4, 3: 6}
+    tails = {0: 1, 1: 0, 2: 3, 3: 6}
     for beam in range(4):
-        signals = serving_signals(beam, SSS[beam], dopplers[beam], beam % 3)
-        if beam == 0:
-            signals += [(PSS[1], cm.PROMPT_SAMPLE - 1096 - 300, 1.5, 22000),
-                        (PSS[2], cm.PROMPT_SAMPLE - 1096 + 700, 1.2, -37000)]
-        window_start, bursts[beam] = case.new_burst(beam, signals, extra_words=48)
+        window_start, bursts[beam] = case.new_burst(beam, signals(beam), extra_words=48)
         counts[beam] = last_window_word(window_start) + 1 - tails[beam]
 
-    # fill at full speed; beam 0 completes, the others stop short of their last words
-    start = case.ring_late + 300
-    interleave(case, bursts, counts, start)
-    if case.model.windows[0].state != cm.COMPLETE:
-        raise RuntimeError("beam 0 did not complete")
-    complete = case.clock
+    # full speed fill: only beam 1 completes, and its tracking pass runs before the search
+    filled = interleave(case, bursts, counts, case.ring_late + 300)
+    if list(filled) != [1]:
+        raise RuntimeError("only beam 1 may complete in the fill")
+    marker = filled[1]
     case.model.run()
-    case.poll(cm.STATUS, 0x1, 0x1, (complete, complete + 10))
+
+    # the search start lands while beam 0 still waits for its last window word
+    case.poll(cm.STATUS, 0x2, 0x2, (marker, marker + 10))
+    accept_early = case.ring_early
     case.write(cm.SEARCH_START, 1)
     case.mark()
     accept_late = case.ring_late
+    case.read(cm.STATUS, cm.STATUS_SEARCH_WAITING | cm.STATUS_SEARCH_ACTIVE | 0x1)
 
-    # the rest of every burst at 7.68 Msps while the search runs
-    slow_start = complete + 200
-    handover = passes * 3 * PASS_CYCLES
-    sent = dict(counts)
-    events = []
-    for beam in range(4):
-        for index in range(sent[beam], len(bursts[beam])):
-            at = slow_start + BEAM_STAGGER * beam + WORD_PERIOD * (index - sent[beam])
-            if at > complete + handover + 1500:
+    # beam 0's last window word a little after the latest accept, so its completion
+    # queues its tracking pass and the search together
+    last_word = accept_late + 200
+    if case.ring_late > last_word - 50:
+        raise RuntimeError("the STATUS read may see beam 0 complete")
+    handover = (passes * 3 + 4) * PASS_CYCLES
+    _, next_burst = case.new_burst(1, signals(1), extra_words=48)
+    next_last = last_window_word(case.model.next_window_start(1))
+    events = [(last_word, 0, counts[0], bursts[0], False)]
+    for index in range(next_last + 1):
+        events.append((last_word + 400 + index, 1, index, next_burst, index == 0))
+    for beam, first, start in ((0, counts[0] + 1, last_word), (1, next_last + 1, last_word + 400),
+                               (2, counts[2], last_word + 200), (3, counts[3], last_word + 200)):
+        words = next_burst if beam == 1 else bursts[beam]
+        for index in range(first, len(words)):
+            at = start + BEAM_STAGGER * beam + WORD_PERIOD * (index - first + 1)
+            if at > last_word + handover + 1500:
                 break
-            events.append((at, beam, index))
-    for at, beam, index in sorted(events):
-        if case.send(beam, bursts[beam][index], at=at) == "complete":
-            if not accept_late + 200 < case.clock < case.ring_early + handover - 1000:
-                raise RuntimeError(f"beam {beam} completes outside the search")
-            case.notes.append(f"beam {beam} window completes at {case.clock}, "
-                              f"search accepted by {int(accept_late)}")
+            events.append((at, beam, index, words, False))
+
+    completions = {}
+    for at, beam, index, words, start in sorted(events, key=lambda event: event[:3]):
+        if case.send(beam, words[index], start=start, at=at) == "complete":
+            completions[beam] = case.clock
+    if sorted(completions) != [0, 1, 2, 3]:
+        raise RuntimeError(f"windows completed during the search: {sorted(completions)}")
     case.model.run()
-    case.wait_records((case.ring_early + handover, accept_late + handover + 1000))
+
+    # every tracking pass must start between the accept and the last search pass
+    queued = [(completions[0] + 3, 0, "track 0")]
+    queued += [(completions[0] + 3, 2, f"search {number}") for number in range(3 * passes)]
+    queued += [(completions[beam] + 3, 0, f"track {beam}") for beam in (1, 2, 3)]
+    starts = pass_starts(queued, completions[0] + 3)
+    last_search = max(cycle for cycle, label in starts if label.startswith("search"))
+    tracking = [cycle for cycle, label in starts if label.startswith("track")]
+    if len(tracking) != 4 or min(tracking) < accept_late or max(tracking) > last_search - 500:
+        raise RuntimeError(f"tracking passes at {tracking}, search accepted by {int(accept_late)} "
+                           f"and last started at {last_search}")
+    end = last_search + PASS_CYCLES + PASS_LATENCY + 9
+    case.notes.append(f"search accepted between {int(accept_early)} and {int(accept_late)}, "
+                      f"beam 0 completes at {completions[0]}")
+    case.notes.append(f"windows of beams 1 to 3 complete at "
+                      f"{', '.join(str(completions[beam]) for beam in (1, 2, 3))}")
+    case.notes.append(f"handover at most {end - int(accept_early)} cycles "
+                      f"(wait {completions[0] - int(accept_early)}, {len(starts)} passes)")
+
+    case.wait_records((completions[0] + handover, end + 1000))
     for beam in range(4):
         case.read(cm.BEAM_DELAY + beam)
         case.read(cm.BEAM_SLOT + beam)
@@ -341,28 +398,30 @@ def drift():
     case.write(cm.BEAM_FREQ, 0x00200000)
     case.write(cm.TRACK_ENABLE, 0x1)
 
-    # cell 0 sits still in burst time, cell 1 moves with the serving cell
+    # cell 0 sits still in burst time, cell 1 moves with the serving cell and follows the window
     window_start = start_delay - cm.PROMPT_SAMPLE
     still_position = window_start + 1003
     moving_offset = 618
     shifts = [(fraction + rate * number) // 4096 for number in range(bursts)]
 
     # at LAGS 16 the fifth pass updates no row when the offset is a multiple of 8
-    def usable(reference):
-        return all((reference - window_start - shift) & 7 for shift in shifts)
+    def usable(offsets):
+        return all(offset & 7 for offset in offsets)
 
-    references = []
-    for reference in (still_position - 20, window_start + moving_offset - 24):
-        while not usable(reference):
-            reference -= 1
-        references.append(reference)
-    case.write(cm.CELL_SETUP, cell_setup(0, 1, references[0]))
-    case.write(cm.CELL_SETUP + 1, cell_setup(0, 2, references[1]))
+    still_reference = still_position - 20
+    while not usable(still_reference - window_start - shift for shift in shifts):
+        still_reference -= 1
+    moving_reference = moving_offset - 24
+    while not usable([moving_reference]):
+        moving_reference -= 1
+    case.write(cm.CELL_SETUP, cell_setup(0, 1, still_reference))
+    case.write(cm.CELL_SETUP + 1, cell_setup(0, 2, moving_reference, follow=True))
     case.load_replica(1, PSS[1])
     case.load_replica(2, PSS[2])
     case.load_replica(3, SSS[0])
 
     at = case.ring_late + 300
+    peaks = [[] for _ in range(cm.CELLS)]
     for number in range(bursts):
         true_delay = start_delay + (fraction + rate * number) // 4096
         window_start = case.model.next_window_start(0)
@@ -374,11 +433,25 @@ def drift():
         _, words = case.new_burst(0, signals)
         case.send_burst(0, words, at)
         case.model.run()
+        for cell in range(cm.CELLS):
+            table = case.model.cell_bins(cell)
+            row, bin_index = np.unravel_index(np.argmax(table), table.shape)
+            peaks[cell].append((int(table[row, bin_index]), int(row), int(bin_index)))
         case.notes.append(f"burst {number}: window start {window_start}, "
                           f"prompt at burst sample {true_delay}")
         at = case.clock + 1900
+
+    # both candidates must build up in one bin, each burst adding at least half of the first
+    for cell, history in enumerate(peaks):
+        values = [value for value, _, _ in history]
+        steps = [later - earlier for earlier, later in zip(values, values[1:])]
+        if len({(row, bin_index) for _, row, bin_index in history}) != 1 or min(steps) < values[0] // 2:
+            raise RuntimeError(f"cell {cell} does not grow in one bin: {history}")
+        case.notes.append(f"cell {cell}: row {history[0][1]} bin {history[0][2]}, "
+                          f"largest bin {' '.join(str(value) for value in values)}")
     case.wait_records((case.clock, case.clock + 1000))
     case.read(cm.BEAM_DELAY)
+    case.read(cm.CELL_SETUP + 1)
     case.read(cm.STATUS, 0x3FFF)
     return case
 
