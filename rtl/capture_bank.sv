@@ -1,0 +1,26 @@
+module capture_bank (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] ram_out;
+
+  fakeram_256x64 u_ram (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(write),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(ram_out)
+  );
+
+  // output register beside the macro
+  always_ff @(posedge clk) begin
+    read_data <= ram_out;
+  end
+
+endmodule
