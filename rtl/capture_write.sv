@@ -189,7 +189,7 @@ module capture_write
       head <= '0;
       tail <= '0;
       count <= '0;
-      tready_q <= 1'b0;
+      tready_q <= 1'b1;
     end else begin
       if (store) begin
         tail <= tail + 2'd1;
