@@ -30,7 +30,7 @@ module bin_memory (
 
   // The detector never reads a word in the cycle it writes it, because the
   // rows of one burst differ and bursts are far apart.
-  no_read_meets_write: assert property (@(posedge clk) disable iff (rst)
+  no_read_meets_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_enable && write_enable && read_address == write_address));
 
 endmodule

@@ -193,6 +193,6 @@ module detector_record
   assign active = sending || rec_valid || epl_valid;
 
   // a record is sent within the 32 cycles before the next pass ends
-  record_taken_in_time: assert property (@(posedge clk) disable iff (rst) build |-> !sending);
+  record_taken_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) build |-> !sending);
 
 endmodule

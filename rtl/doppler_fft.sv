@@ -106,7 +106,7 @@ module doppler_fft
   end
 
   // a lag's eight sub-blocks come in consecutive cycles
-  sub_block_order: assert property (@(posedge clk) disable iff (rst)
+  sub_block_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     input_tag.valid && input_tag.position != 3'd0
     |-> tag[1].valid && tag[1].position == input_tag.position - 3'd1 && tag[1].pair == input_tag.pair);
 

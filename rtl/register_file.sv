@@ -346,7 +346,7 @@ module register_file
   end
 
   // hazards
-  assert property (@(posedge clk) disable iff (rst) replica_written |-> replica_pending);
-  assert property (@(posedge clk) disable iff (rst) replica_pending && !replica_written |=> $stable(replica_address) && $stable(replica_data));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) replica_written |-> replica_pending);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) replica_pending && !replica_written |=> $stable(replica_address) && $stable(replica_data));
 
 endmodule

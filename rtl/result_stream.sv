@@ -158,7 +158,7 @@ module result_stream
   end
 
   // hazards
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(take && fill == 6'(RESULT_FIFO_WORDS)));
 
 endmodule

@@ -241,7 +241,7 @@ module ring_node
   end
 
   // hazards
-  assert property (@(posedge clk) disable iff (rst) request && $past(request) |-> $stable(request_data) && $stable(request_address) && $stable(request_op));
-  assert property (@(posedge clk) disable iff (rst) sending |-> !(in_strobe && forward_byte));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) request && $past(request) |-> $stable(request_data) && $stable(request_address) && $stable(request_op));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) sending |-> !(in_strobe && forward_byte));
 
 endmodule

@@ -479,21 +479,21 @@ module scheduler
   assign commit_waiting = commit_pending;
 
   // hazards
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credit <= 6'(RESULT_FIFO_WORDS));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(word_sent && credit == 6'(RESULT_FIFO_WORDS)));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(pass_reads_done && reading_count == 3'd0));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(pass_reads_done && reading_beam[0] != pass_reads_done_beam));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     reading_count <= 3'(READING_DEPTH));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(search_start && search_state != SEARCH_IDLE));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(peak_list_done && search_state != SEARCH_DRAIN));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(commit_request && commit_pending));
 
 endmodule

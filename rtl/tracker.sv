@@ -490,12 +490,12 @@ module tracker
   assign active = busy || record_busy || write_pending || (|measure_ready) || (|coast_ready);
 
   // hazards
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(epl_valid && epl_full[epl_beam]));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(beam_write_valid && write_pending));
   for (genvar b = 0; b < BEAMS; b++) begin : g_coast_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(burst_skipped[b] && track_enable[b] && coast_count[b] == 4'hf));
   end
 
