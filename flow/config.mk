@@ -1,0 +1,59 @@
+DESIGN = correlator
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+RESULTS = build/flow
+
+# kit views, slow corner
+# LVT comes first: it gives the flops and the buffers that the tools reach for.
+MACROS = fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+    SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+LIBERTY_FILES = $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_LIBS)))) \
+    $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# synthesis
+# the design's own list of sources, in order, else every file in rtl/
+RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
+    rtl/correlator_pkg.sv $(sort $(filter-out rtl/correlator_pkg.sv,$(wildcard rtl/*.sv))))
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+
+# floorplan
+# The outline follows the synthesized netlist until RTL freeze. To fix it, set
+# CORE_WIDTH and CORE_HEIGHT here.
+CORE_UTILIZATION = 0.48
+CORE_ASPECT = 1.3
+CORE_MARGIN = 1.08
+CORE_WIDTH =
+CORE_HEIGHT =
+ARRAY_CHANNEL_MIN = 55
+ARRAY_DENSITY = 0.45
+ARRAY_UNITS = u_lag_array u_capture
+MIDDLE_UNITS = u_corner_turn u_doppler_fft u_detector
+EAST_UNITS = u_tracker u_scheduler u_result_stream u_register_file u_ring_node
+MACRO_HALO_X = 2.16
+MACRO_HALO_Y = 1.08
+TAP_DISTANCE = 25
+
+# pins
+PIN_LAYER_HORIZONTAL = M4
+PIN_LAYER_VERTICAL = M5
+
+# power grid
+M9_STRAP_WIDTH = 0.4
+M9_STRAP_PITCH = 7.56
+M8_STRAP_WIDTH = 0.08
+M8_STRAP_PITCH = 21.6
+
+# scan
+ASYNC_INPUTS = rst_n ring_rst_n
+SCAN_CHAINS_CORE = 7
+SCAN_CHAINS_RING = 1
+
+# placement
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS = M4-M7
+PLACE_DENSITY = 0.5

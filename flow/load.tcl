@@ -1,0 +1,12 @@
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS)
+set design $::env(DESIGN)
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach library $::env(LIBERTY_FILES) {
+    read_liberty $library
+}
+
+# the smallest cells crowd the pins, and only DFFHQN and SDFH flops are wanted
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
