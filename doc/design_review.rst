@@ -70,7 +70,9 @@ A status of planned means that the test is not yet written.
        and two made it return the word of two passes earlier, corrupting
        lags 0, 1, 8 and 9 silently.
      - medium
-     - The first FFT read is timed from the write of pair 0, sub-block 7.
+     - The FFT reads of a pass are timed from that pass's own writes (from
+       the write of pair 0, sub-block 5), so pair 0, sub-block 7 is read one
+       cycle after it is written.
      - assertions that no corner-turn read meets a write to its address and
        that every FFT read returns the current pass's word,
        ``+case=workload16`` (all bins against the model)
@@ -110,8 +112,8 @@ A status of planned means that the test is not yet written.
        and 60 to 69% after hold buffers and routing growth, against 32% for
        the rest of the block.
      - medium
-     - The channel is at least 55 um, sized for about 45%, with the outline
-       unchanged.
+     - The channel is at least 55 um, sized for about 45%, and takes its
+       width from the middle and east regions, not from the outline.
      - placement run with a density map of the array channel, project
        floorplan check of channel width and macro positions
      - planned

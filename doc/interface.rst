@@ -174,10 +174,15 @@ Sample input
 ============
 
 A word is transferred in a cycle in which ``s_axis_tvalid`` and
-``s_axis_tready`` are both high. ``s_axis_tready`` does not depend on
-``s_axis_tvalid`` or on the beam. It is low while the core is in reset and
-while the bank write queue holds four words, and high otherwise. A word that is
-presented must be held until it is accepted.
+``s_axis_tready`` are both high. ``s_axis_tready`` comes from a register and
+does not depend on ``s_axis_tvalid`` or on the beam in the same cycle. It is
+low while the core is in reset and while four words wait to be written, the
+word in the input register counted as one of them. It is also low for one
+cycle two cycles after the word that completes a window is accepted, which is
+the cycle of the completion (Correlator specification, section Capture
+window). It is high otherwise. A word that is presented must be held until it
+is accepted. Words are written to the capture banks in the order in which they
+are accepted.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +242,8 @@ Header word
    * - 53
      - skipped: a burst of this beam was skipped since the previous record
        for the beam. The flag is kept per beam and cleared when a header for
-       the beam is written.
+       the beam is written. A skip in the cycle in which a header of the beam
+       is written is reported in that header.
    * - 52:50
      - replica slot (pass records), first slot (peak list), 0 otherwise
    * - 49
@@ -286,7 +292,8 @@ Confirmation pass, one word:
    * - Bits
      - Field
    * - 15:0
-     - largest updated bin of the pass (0 if the pass wrote no row)
+     - largest updated bin of the pass (0, at row 0 and bin 0, if the pass
+       wrote no row)
    * - 21:16
      - its row
    * - 26:22
@@ -360,7 +367,9 @@ Tracker update, three words:
      - delay rate of the beam
      - e_d in bits 31:16, e_c in bits 15:0
 
-The pass latency, last bin write cycle minus start cycle, is at most 90.
+The pass latency, last bin write cycle minus start cycle, is at most 90. The
+last bin write of each kind of pass is defined in Correlator specification,
+section Pass latency.
 
 Register ring
 =============
@@ -419,7 +428,7 @@ strobe low.
    * - 2
      - ERROR
      - not applied, because the core was in reset or a core reset aborted the
-       access
+       access. ERROR takes precedence over BAD while the core is in reset.
    * - 3
      - BAD
      - not applied: unmapped address, write to a read-only register, or bad op
@@ -429,17 +438,26 @@ Nodes and responses
 
 A request with a hop count other than 0 is forwarded with the count less one.
 A response is forwarded unchanged. A request with hop count 0 is for this node
-and is not forwarded. Forwarding delays a frame by one ``ring_clk`` cycle.
+and is not forwarded. Forwarding delays a frame by two ``ring_clk`` cycles,
+because a response and a request for this node both carry hop 0 and only the
+command byte, which arrives one cycle after the hop count, tells them apart.
+
 The node answers a request for itself with a response frame: hop 0, command
-``0x80 | status << 4 | op``, the same address, and the read data (reads) or
-the written data (writes). A response is sent only while the output is not
-forwarding a frame.
+``0x80 | status << 4 | op``, the same address, and 32 bits of data. A read
+answered OK returns the register value, and any other read returns 0. A
+write, and a request with a bad op, returns the request's data whatever its
+status. The response starts only when the input register, ``ring_in_strobe``
+and the output are all idle, and it is followed by at least one idle cycle.
+An access takes 23 to 25 ``ring_clk`` cycles from the first byte of the
+request to the last byte of the response.
 
 The ring master keeps one transaction outstanding, and waits for its response
 before sending the next request. A request for this node that arrives while
-the node still owes a response is dropped without a response. A strobe run of
-other than seven bytes is not a frame: this node never answers it, its bytes
-may be forwarded, and the master discards such runs.
+the node still owes a response is dropped without a response. A frame of any
+kind that arrives while the node sends its response (seven bytes and the idle
+cycle after them) is dropped whole. A strobe run of other than seven bytes is
+not a frame: this node never answers it, its bytes may be forwarded, and the
+master discards such runs.
 
 A register access crosses into the core as a four-phase level handshake. The
 ring side raises the request with op, address and data held. The core applies
@@ -475,8 +493,9 @@ reset value on a core reset.
      - RO
      - 0
      - [3:0] window COMPLETE per beam, [7:4] locked per beam, [8] search
-       queued or running, [9] search waiting for its window, [10] replica word
-       pending, [11] commit waiting, [13:12] cell out of window
+       queued or running, until the last word of its peak list has been
+       taken by the result stream, [9] search waiting for its window, [10]
+       replica word pending, [11] commit waiting, [13:12] cell out of window
    * - 0x02
      - TRACK_ENABLE
      - RW
@@ -492,7 +511,8 @@ reset value on a core reset.
      - SEARCH_START
      - WO
      -
-     - any write starts the search set in SEARCH_SETUP
+     - any write starts the search set in SEARCH_SETUP, BUSY while STATUS
+       bit 8 or 9 is set
    * - 0x05
      - CARRIER_GAIN_P
      - RW
@@ -568,10 +588,17 @@ reset value on a core reset.
      - 0
      - cycle counter
 
-SEARCH_SETUP must hold R from 1 to 3, P of at least 1, P x LAGS of at most
-1,536 and s0 + R of at most 8 when SEARCH_START is written. Other values give
-passes that this document does not specify. A handover search uses slot 0,
-R = 3, and P = 96 at LAGS 16 or 128 at LAGS 12.
+SEARCH_SETUP is taken when SEARCH_START is accepted. R = 0 acts as R = 1 and
+P = 0 as P = 1. P x LAGS must not exceed 1,536 and s0 + R must not exceed 8.
+Neither is checked: the lag base wraps at 11 bits and the slot at 3 bits, and
+a lag base beyond the window gives results that this document does not
+specify. A handover search uses slot 0, R = 3, and P = 96 at LAGS 16 or 128
+at LAGS 12.
+
+A write to BEAM_DELAY, BEAM_RATE, BEAM_FREQ or BEAM_PHASE waits in a one-word
+buffer in the tracker and is applied between two tracker steps. A step takes
+about 18 core cycles, so the buffer is empty long before the next access can
+arrive over the ring.
 
 After a core reset the replica store keeps its words, but the slot pointers
 return to their reset values. If a commit has swapped a pointer, the SSS
@@ -601,6 +628,11 @@ Requests that meet
        bit 53 set, and a tracked beam runs a coast step (no record).
    * - burst start while the beam's window is FILLING
      - The fill restarts from the new burst, with W_b latched again.
+   * - burst start accepted right behind the word that completes the beam's
+       window
+     - The burst start waits one cycle and then sees the lock of any work
+       that the completion queued. It is skipped if work was queued, and
+       opens a new window otherwise.
    * - burst start and a BEAM_DELAY write or tracker step in one cycle
      - The order is free. W_b takes the next window start from before or
        after the change.
@@ -628,9 +660,10 @@ Requests that meet
    * - REPLICA_COMMIT while a commit waits
      - BUSY, not applied.
    * - commit and tracking passes
-     - A tracking pass takes its slot pointer when it starts. Passes started
-       before the swap use the old slot and those started after it the new
-       one. No pass reads a partly loaded slot if the spare slot is loaded.
+     - A tracking pass takes its slot pointer when it is chosen, the cycle
+       before its ``pass_start``. Passes chosen before the swap use the old
+       slot, and a pass chosen in the swap cycle or later the new one. No pass
+       reads a partly loaded slot if the spare slot is loaded.
    * - bin read-modify-write of consecutive passes on one cell
      - No hazard. The passes of one burst use disjoint rows, and a cell's
        next burst starts its passes at least 256 cycles after the beam
@@ -646,11 +679,17 @@ Requests that meet
      - Each record is sent whole. The order between the two is free.
    * - write to BEAM_DELAY, BEAM_RATE, BEAM_FREQ or BEAM_PHASE during a
        tracker step of the beam
-     - The order is free, and the step may overwrite the written value.
-       These registers are written while the beam's TRACK_ENABLE bit is 0.
+     - The write is applied after the step, so it replaces the step's result
+       and the next step starts from it. These registers are meant to be
+       written while the beam's TRACK_ENABLE bit is 0.
+   * - CELL_SETUP write and a window completion
+     - The write applies to window completions from two cycles after it is
+       applied. A completion earlier than that uses the old setting.
    * - CELL_SETUP write while the cell's passes are queued or running
      - Those passes keep their descriptors. The new setting and the fresh
-       flag apply from the cell's next window completion.
+       flag apply from the cell's next window completion. If the write moves
+       the cell to another beam, a completion of that beam while the cell's
+       passes are still queued is ignored for the cell.
    * - TRACK_ENABLE bit cleared while a tracking pass of the beam is queued
      - The queued pass runs and its records are sent.
    * - request for this node while a response is owed
@@ -692,24 +731,28 @@ behind it is in reset.
      - ``s_axis_tready`` is high and a word is accepted. A burst-start word
        opens a window at W_b = 0. ``m_axis_tvalid`` stays low until a record
        is ready.
-     - A frame whose first byte arrives in this cycle is received. Its
-       request waits, if need be, until the core has dropped the acknowledge
-       of an earlier access, and is then applied and answered.
+     - A frame whose first byte is on ``ring_in_data`` in the last cycle of
+       the synchronized reset, or later, is received. A frame that began
+       earlier is neither received nor forwarded. A received request waits,
+       if need be, until the core has dropped the acknowledge of an earlier
+       access, and is then applied and answered.
 
 Transfers in the two cycles between ``rst_n`` falling and the synchronized
 reset are lost with the rest of the core state.
 
-A core reset in the middle of a ring access ends that access with ERROR. If
-the request was raised before or during the reset, the core, on leaving
-reset, acknowledges it with ERROR without applying it and waits for it to
-fall. If the frame ends while the ring node sees the core in reset, the node
-answers ERROR at once. The only exception is an access that the core had
-applied and acknowledged before the reset, which ends with OK. Its effect on
-registers is then cleared by the reset, although a REPLICA_DATA word may
-already be in the replica store. In each case the next access is handled
-normally. The ring node sees the core leave reset up to four ``ring_clk``
-cycles late, so an access that ends within four cycles of the release of
-``rst_n`` is answered ERROR (not applied) or OK (applied once).
+A core reset in the middle of a ring access ends that access with ERROR, and
+ERROR always means that the access is not in effect. Once the ring node has
+raised its request it waits for the core's own answer. If the request was
+raised before or during the reset, the core, on leaving reset, acknowledges it
+with ERROR without applying it and waits for it to fall. If the frame ends
+while the ring node sees the core in reset, the node answers ERROR at once.
+The only exception is an access that the core had applied and acknowledged
+before the reset, which ends with OK. Its effect on registers is then cleared
+by the reset, although a REPLICA_DATA word may already be in the replica
+store. In each case the next access is handled normally. The ring node sees
+the core leave reset up to four ``ring_clk`` cycles late, so an access that
+ends within four cycles of the release of ``rst_n`` is answered ERROR (not
+applied) or OK (applied once).
 
 A ring reset in the middle of a ring access loses the frame if its last byte
 had not arrived. An access whose frame was complete is applied exactly once

@@ -32,52 +32,70 @@ both fit, while LAGS 14 at lag base 14 would need 35).
 Units
 -----
 
-The cell counts are estimates made before synthesis. Synthesized and placed
-counts are recorded in runs/.
+The estimates made before synthesis stand beside the counts of the first
+synthesis of the whole top (run placed_first in runs/). Later counts are
+recorded in runs/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 18 50 14 18
 
    * - Unit
      - Function
      - Estimated cells
+     - First synthesis
    * - ``capture``
      - AXI input, burst counters and window placement per beam, sample
        realignment, bank write queue, pass read addressing, replica store
        port, window register (one copy per half of the array)
      - 3,500
+     - 6,461
    * - ``lag_array``
      - LAGS lag slices of 16 complex sign products, adder trees, 64-sample
        accumulators
      - 16,000
+     - 13,146
    * - ``corner_turn``
      - sub-block holding register, ping-pong addressing of the two 64x64
        memories
      - 2,000
+     - 1,529
    * - ``doppler_fft``
      - four streaming radix-2 8-point FFT datapaths
      - 5,000
+     - 5,652
    * - ``detector``
      - magnitude, noncoherent read-modify-write, pass maxima, peak list,
        early/prompt/late hand-off
      - 6,000
+     - 7,233
    * - ``tracker``
      - discriminators, carrier and delay loops, NCOs, next window start
      - 8,000
+     - 6,011
    * - ``scheduler``
      - pass queue, priorities, window locks, result credit, pass
        descriptors, cycle counter
      - 2,500
+     - 1,477
    * - ``result_stream``
      - record formatting, 32-word result FIFO, AXI master
      - 3,000
+     - 7,680 (FIFO 6,402)
    * - ``ring_node``, ``register_file``
      - ring framing, clock-domain handshake, registers
      - 3,000
+     - 502 and 1,040
+   * - top level
+     - cells outside the units
+     -
+     - 797
    * - total
      -
      - about 49,000
+     - 51,572
+
+The result FIFO (32 words of 65 bits) is built from flops.
 
 A pass is one replica, LAGS lags, 8 Doppler bins and 512 samples, and takes
 32 cycles. The scheduler sends a pass descriptor (kind, beam, replica slot,
@@ -108,8 +126,8 @@ beam's last accepted burst start (sample 0 of the burst-start word is n = 0)
 and saturates at 2^20 - 1. At each accepted burst start the active window
 start W_b (20 bits) is latched from the beam's next window start, which the
 tracker or a BEAM_DELAY write sets. The window is 2,048 samples, and window
-sample i is burst sample W_b + i. A window whose end lies beyond the
-counter's range never completes.
+sample i is burst sample W_b + i. A window with W_b above 2^20 - 2,048 never
+completes, because its last sample lies beyond the counter's range.
 
 Window word j (0 to 255) holds window samples 8j to 8j + 7, sample 8j + k in
 bits 8k + 7 to 8k, with I in the low nibble and Q in the high nibble. The
@@ -125,8 +143,14 @@ while FILLING restarts the fill. A burst start while the beam is locked
 (section Scheduler) is skipped: nothing of that burst is stored, the window
 stays COMPLETE with its old contents, the skip is reported in the beam's next
 record, and the tracker runs a coast step for the beam if its tracking is
-enabled. Words of a beam that is EMPTY or COMPLETE, or that lie before the
+enabled. A FILLING beam is never locked, so a burst start is never skipped
+on it. Words of a beam that is EMPTY or COMPLETE, or that lie before the
 window, are accepted and dropped.
+
+A burst-start word that reaches the write path in the cycle in which its own
+beam's window completes waits there for one cycle, so that it sees the lock
+that the completion raises. ``s_axis_tready`` is low in that cycle (Correlator
+interface, section Sample input).
 
 Capture banks and window register
 ---------------------------------
@@ -165,11 +189,10 @@ first cycle in which no pass reads the store. Back-to-back passes read the
 store in every cycle, so the pending word waits for the first gap between
 passes. A commit swaps a beam's SSS slot pointer with the spare pointer. It is
 held until no word is pending and then takes effect at the first pass
-boundary, which is a cycle in which a pass starts or a cycle with no pass
-running. A tracking pass takes the beam's slot pointer when it starts, so a
-swap changes the slot of every tracking pass that starts after it and of none
-that has started. The visible rules are given in Correlator interface,
-section Requests that meet.
+boundary, which is a cycle in which a pass is chosen (section Scheduler) or a
+cycle with no pass running. A pass chosen in the swap cycle already uses the
+new pointers. The visible rules are given in Correlator interface, section
+Requests that meet.
 
 Products and sub-block sums
 ---------------------------
@@ -181,11 +204,14 @@ With window samples x[i] = xi + j xq (4-bit signed each) and chip k
    S_l[m] = sum over k = 64m .. 64m + 63 of x[L0 + l + k] * conj(c[k]),   m = 0 .. 7
    x * conj(c) = (xi*ci + xq*cq) + j (xq*ci - xi*cq)
 
-A product is a conditional negation and needs no multiplier. Pass cycle c
-covers chips 16c to 16c + 15, so each lag slice adds 16 complex products per
-cycle through a three-stage adder tree, and its accumulator completes one
-sub-block sum every four cycles. Each S_l[m] is exact in 12-bit signed I and
-Q (range -1,024 to 1,024).
+The window register holds each sample as s = xi + xq and d = xq - xi (5 bits
+each). Each part of a product is then s or d, chosen by whether the chip's two
+signs differ, and negated or not, so no multiplier is needed. A negation is a
+one's complement, and the missing ones are added as a count of the negated
+terms, formed once for all lags. Pass cycle c covers chips 16c to 16c + 15, so
+each lag slice adds 16 complex products per cycle through a two-stage adder
+tree, and its accumulator completes one sub-block sum every four cycles. Each
+S_l[m] is exact in 12-bit signed I and Q (range -1,024 to 1,024).
 
 Valid lag bases are L0 mod 8 = 0 at LAGS 16 (L0 mod 16 = 0 for search
 passes) and L0 mod 4 = 0 at LAGS 12, with L0 + LAGS - 1 + 511 <= 2,047.
@@ -193,20 +219,24 @@ passes) and L0 mod 4 = 0 at LAGS 12, with L0 + LAGS - 1 + 511 <= 2,047.
 Corner turn
 -----------
 
-The corner turn holds the sums of one sub-block while it writes them, two
-lags (48 bits) per word and one word per memory per cycle. Memory 0 takes lags
-0 to 7 and memory 1 takes lags 8 to 15. A word holds lag 2p in bits 23:0 and
-lag 2p + 1 in bits 47:24 of its memory, each as {Q[11:0], I[11:0]}. The word
-address is {half, p, m}, where p (0 to 3) is the lag pair, m the sub-block,
-and half the parity of the pass number since reset. At LAGS 12 memory 1 holds
-only pairs 0 and 1.
+The corner turn writes the sums of one sub-block two lags (48 bits) per word
+and one word per memory per cycle, pair 0 straight from the accumulators and
+pairs 1 to 3 from a holding register. Memory 0 takes lags 0 to 7 and memory 1
+takes lags 8 to 15. A word holds lag 2p in bits 23:0 and lag 2p + 1 in bits
+47:24, each as {Q[11:0], I[11:0]}, and a 2-bit pass tag in bits 49:48. The
+word address is {half, m, p}, where m is the sub-block, p (0 to 3) the lag
+pair, and half the parity of the pass number since reset. At LAGS 12 memory 1
+holds only pairs 0 and 1.
 
 The FFT side reads one word of each memory per cycle, pair 0 sub-blocks 0 to
 7, then pair 1, and so on, feeding four FFT lanes: lane 0 takes lag 2p, lane 1
-lag 2p + 1, lane 2 lag 8 + 2p and lane 3 lag 9 + 2p. The first FFT read of a
-pass is made in the cycle after the write of pair 0, sub-block 7 of that pass.
-Because the reads are timed from that write and not from the pass boundary,
-added pipeline stages upstream move the reads with the writes.
+lag 2p + 1, lane 2 lag 8 + 2p and lane 3 lag 9 + 2p. The reads of a pass are
+timed from that pass's own writes and never from the pass boundary. The write
+strobe of pair 0, sub-block 5 is registered twice to start them, so the first
+read (pair 0, sub-block 0) reaches the memory two cycles after that write and
+six cycles before the write of pair 0, sub-block 7. That word is then read
+exactly one cycle after it is written. Pipeline stages added upstream move the
+reads with the writes. An assertion checks the pass tag of every word read.
 
 Doppler FFT
 -----------
@@ -231,7 +261,8 @@ this exact arithmetic::
              X1 = p'0 + p'1  X5 = p'0 - p'1  X3 = q'0 + q'1  X7 = q'0 - q'1
 
 FFT output X_k is bin b = (k + 4) mod 8, at (b - 4) x 15 kHz, so bin 0 is
--60 kHz, bin 4 is 0 Hz and bin 7 is +45 kHz. Outputs are 15-bit signed. Each
+-60 kHz, bin 4 is 0 Hz and bin 7 is +45 kHz. Outputs are 15-bit signed. An
+input beyond -1,024 to 1,024 would wrap, but the sums cannot reach it. Each
 lane is a single-path delay-feedback pipeline (delay lines of 4, 2 and 1
 cycles and one register stage per butterfly stage), so a lag's outputs leave
 in the order X0, X4, X2, X6, X1, X5, X3, X7.
@@ -247,7 +278,8 @@ Search pass. The pass maximum is the largest magnitude over its LAGS x 8
 reported as L0 + l. The peak list keeps the 8 largest pass maxima of the
 search in descending magnitude, and a maximum equal to one already listed goes
 after it. The list is cleared when a search is accepted and is written as a
-record after the last pass of the search.
+record after the last pass of the search. The record's first slot is the slot
+of that last pass less its replica index.
 
 Confirmation pass. Candidate cell n (0 or 1) has a reference delay D and a
 follow bit. When the window of the cell's beam completes and the cell is
@@ -275,15 +307,14 @@ the passes are queued. The bins of cell n live in bin memory n at word address
 {row[5:0], half}, where half 0 holds bins 0 to 3 and half 1 bins 4 to 7, bin
 4 x half + i in bits 16i + 15 to 16i. Bins are kept across bursts and resets.
 The pass reports its largest updated bin (ties go to the smaller row, then the
-smaller bin). A pass that writes no row reports 0 at row 0, bin 0.
+smaller bin).
 
 The four lanes carry four lags, so one output cycle touches four words of
 the cell's memory, while the memory takes one read and one write per cycle.
-The detector therefore gathers the magnitudes of each lag pair, reads every
-old word ahead of its magnitudes, and writes one summed word per cycle. A
-lag's half 1 (X0 to X3) is complete at its seventh output and half 0 at its
-eighth, so each pair leaves eight words to write, which the write port clears
-in the eight cycles of the next pair.
+Each lane therefore keeps a short history of its magnitudes, and the eight
+words of a lag group (two halves of four lags) go out in eight consecutive
+cycles. Lane 0 writes as soon as its last bin is known and each further lane
+two cycles later. Every old word is read ahead of its write.
 
 Tracking pass. The pass uses the beam's SSS slot, lag base 1,512, and bin 4 of
 pass lags 5, 6 and 7 as early E, prompt P and late L (15-bit complex). The
@@ -314,12 +345,13 @@ unsigned. A product of a 16-bit signed error and a
 exact in 32-bit signed. The delay NCO is in units of 1/4,096 sample, and its
 integer part is the SSS offset from burst start. rate_b is the beam's 32-bit
 signed delay rate per burst. The next window start takes effect at the
-beam's next accepted burst start. A step takes at most 32 cycles, which the
-result credit below relies on.
+beam's next accepted burst start. A step takes about 18 cycles.
 
 A skipped burst of a tracked beam runs a coast step, the same step with
 e_c = e_d = 0, so the window prediction and the carrier phase stay in step
-with the bursts. A coast step writes no record.
+with the bursts. A coast step writes no record. For each beam a measurement
+goes before a coast, and a coast waits while a measurement of the beam is
+still expected, so the steps of a beam follow the order of its bursts.
 
 Scheduler
 =========
@@ -328,6 +360,12 @@ Tracking passes go first, then confirmation passes, then search passes. One
 pass starts at most every 32 cycles, and back-to-back passes start exactly 32
 cycles apart. A pass starts when work is queued and the result credit covers
 its record words. A tracking pass also needs its beam's holding register free.
+A pass is chosen in the cycle before its ``pass_start``.
+
+The priority is strict. If the highest-priority pass that is ready lacks
+credit, no pass starts. Among tracking passes the lowest beam goes first, and
+a beam whose holding register is full is passed over without holding back the
+others. The passes of cell 0 go before those of cell 1.
 
 Work is queued when a beam's window completes. A tracking pass is queued if
 TRACK_ENABLE has the beam set, and the confirmation passes of every enabled
@@ -338,8 +376,10 @@ with lag bases 0, LAGS, up to (P - 1) x LAGS.
 
 A beam is locked while any queued or running work on it has not made its last
 capture read. A search locks its beam from being queued to the last capture
-read of its last pass. A burst start on a locked beam is skipped (section
-Capture window), so a pass never reads a window that capture is rewriting.
+read of its last pass. The lock is raised in the cycle that queues the work,
+which is also the cycle of ``window_complete``. A burst start on a locked beam
+is skipped (section Capture window), so a pass never reads a window that
+capture is rewriting.
 
 Every queued word of a complete window is written before any pass reads it.
 Words 252 to 255 are the only ones that can still be queued when the window
@@ -355,7 +395,9 @@ Result credit
 The result FIFO holds 32 words and the credit starts at 32. The credit for a
 pass's record words is taken when the pass starts and returned one word at a
 time as words leave ``m_axis``, because the records of a pass are written
-about 80 cycles after it starts, when later passes have already started.
+after its last bin write, when later passes have already started. The
+return strobe is registered, so a word's credit comes back in the cycle after
+it leaves.
 
 .. list-table::
    :header-rows: 1
@@ -372,26 +414,22 @@ about 80 cycles after it starts, when later passes have already started.
    * - tracking pass (pass record 5, tracker update 4)
      - 9
 
-With ``m_axis_tready`` high, a pass record has left within about 95 cycles of
-its pass start, so at a pass start at most two earlier passes hold credit for
-unsent pass records, plus the four update words of the tracking pass started
-96 cycles before, whose step may still be running. Four tracking passes back
-to back, the heaviest case, reserve 9 + 9 + 4 words when the fourth starts,
-leaving 10 for its 9. The last pass of a search right after three tracking
-passes needs 9 + 9 + 4 + 11 = 33 words and waits for one word to leave.
-Because every word is reserved before its pass starts, the FIFO never
-overflows and the detector and tracker never wait for room. With
-``m_axis_tready`` low, passes stop starting once the credit runs out and no
-record is lost.
+Three tracking passes back to back reserve 27 of the 32 words, so a fourth
+tracking pass behind them waits until words of the first have left
+``m_axis``, and so does the last pass of a search (11 words). Because every
+word is reserved before its pass starts, the FIFO never overflows and the
+detector and tracker never wait for room. With ``m_axis_tready`` low, passes
+stop starting once the credit runs out and no record is lost.
 
 Pass latency
 ============
 
 The pass latency runs from pass cycle 0 to the pass's last bin write and must
-not exceed 90 cycles, because the tracker time-stamps by cycle count. For
-search and tracking passes the last bin write is the cycle in which the
-detector takes the magnitude of the pass's last FFT output. The schedule at
-LAGS 16, in cycles after pass cycle 0, is:
+not exceed 90 cycles, because the tracker time-stamps by cycle count. For a
+confirmation pass the last bin write is the write of the last word of its last
+valid lane. For search and tracking passes it is the cycle in which the
+magnitude of the pass's last FFT output is registered. The schedule at LAGS
+16, in cycles after pass cycle 0, is:
 
 .. list-table::
    :header-rows: 1
@@ -399,32 +437,41 @@ LAGS 16, in cycles after pass cycle 0, is:
 
    * - Step
      - Cycle
-   * - capture read of chunk c (two new words, all four in cycle 0)
-     - c
-   * - window register holds chunk c
+   * - capture read of chunk c at the bank pins (two new words, all four in
+       cycle 0)
+     - c, ``pass_reads_done`` at 31
+   * - read data registered beside the banks
      - c + 2
-   * - adder trees (three stages) hold chunk c
-     - c + 5
-   * - accumulators hold chunk c (sub-block m complete at 4m + 9)
-     - c + 6, chunk 31 at 37
+   * - window register holds chunk c (chunk 0 at 3)
+     - c + 3
+   * - adder tree stages hold chunk c
+     - c + 4 and c + 5
+   * - accumulators hold chunk c (sub-block m complete at 4m + 9, the first
+       at 9)
+     - c + 6, chunk 31 (sub-block 7) at 37
    * - corner-turn write of pair p, sub-block m
-     - 4m + 10 + p, pair 0 of sub-block 7 at 38, last at 41
-   * - FFT read of pair p, sub-block m
-     - 39 + 8p + m, first 39, last 70
-   * - last read data registered
-     - 71
-   * - last FFT output (delay lines 7, stages 3)
-     - 81
-   * - magnitude of the last output (search and tracking passes end here)
-     - 82
-   * - eight bin words of the last pair written (confirmation passes)
-     - 82 to 89
+     - 4m + 10 + p, 10 to 41, pair 0 of sub-block 7 at 38
+   * - corner-turn read of pair p, sub-block m at the memory
+     - 32 + 8p + m, 32 to 63, pair 0 of sub-block 7 at 39
+   * - FFT lane inputs (``ft_first`` at 34)
+     - 34 to 65
+   * - FFT outputs (delay lines 7, stages 3)
+     - 44 to 75
+   * - bin writes (confirmation passes)
+     - 52 to 83
+   * - magnitude of the last output registered (search and tracking passes
+       end here)
+     - 77
+   * - early, prompt and late to the tracker (``epl_valid``)
+     - 87
+   * - first record word to the result stream
+     - 88
 
-The worst pass latency is 89 cycles, on confirmation passes, which leaves one
-cycle below the bound. A search or tracking pass ends at 82. At LAGS 12 the
-last pair carries only lanes 0 and 1, so a confirmation pass ends at 85.
-The latency does not change with capture traffic, because capture never stalls
-the array.
+A confirmation pass ends at 83, which leaves 7 cycles below the bound, and a
+search or tracking pass ends at 77. At LAGS 12 the last pair carries only
+lanes 0 and 1, so a confirmation pass ends at 79. The latency does not change
+with capture traffic, because capture never stalls the array. The figure that
+the workload run measures is recorded in runs/.
 
 Throughput and handover
 =======================
@@ -434,20 +481,21 @@ The pass rate is limited by the array, which takes a full window in every
 cycle, and by nothing else.
 
 A handover search covers three PSS replicas over 1,536 lags of one capture,
-which is 3 x 1,536 / 16 = 288 passes at LAGS 16 (SEARCH_SETUP with R = 3 and
-P = 96). With the four tracking passes of a burst that is 292 passes, or
-9,344 cycles. The last search record follows at most one pass latency (90)
-and the 9 words of the peak list record later, so the handover ends within
-about 9,443 cycles of the accepted SEARCH_START, 557 cycles inside the 10,000
-cycle bound. The count starts at the accept cycle of a search whose window is
-already COMPLETE and ends when the last word of the peak list leaves
-``m_axis``, with capture running on all four beams and ``m_axis_tready``
-high.
+which is 3 x 1,536 / 16 = 288 passes at LAGS 16 (SEARCH_SETUP with
+R = 3 and P = 96). With the four tracking passes of a burst that is 292
+passes, the last of which starts 291 x 32 = 9,312 cycles after the first.
+Its record reaches the result stream in pass cycle 88 (section Pass latency),
+and the 9 words of the peak list follow its 2 words, so the handover ends
+about 9,412 cycles after the first pass starts, 588 cycles inside the 10,000
+cycle bound. The count runs from the accept cycle of the SEARCH_START write to
+the last word of the peak list on ``m_axis``, with capture running on all four
+beams and ``m_axis_tready`` high. A search accepted before its window
+completes adds that wait, as in the workload run, whose figure is recorded in
+runs/.
 
 At LAGS 12 a search needs 3 x 1,536 / 12 = 384 passes (P = 128), so the
-handover takes 388 passes, 12,416 cycles, and about 12,515 in all, against a
-bound of 10,000 x 16 / 12 = 13,333. Both figures scale by 16/12, apart from
-the four tracking passes.
+handover takes 388 passes and ends about 387 x 32 + 100 = 12,484 cycles after
+the first pass starts, against a bound of 10,000 x 16 / 12 = 13,333.
 
 Memories
 ========
@@ -505,9 +553,9 @@ The two-port memories never see a read and a write of one address in one
 cycle, for these reasons:
 
 * Corner turn. Within a pass, word (p, m) is written at 4m + 10 + p and read
-  at 39 + 8p + m, at least 8 cycles later (p = 0, m = 7). The next pass writes
-  the other half. The pass after that writes the same word at
-  64 + 4m + 10 + p, at least 14 cycles after this pass read it (p = 3,
+  at 32 + 8p + m, at least one cycle later (p = 0, m = 7). The next pass
+  writes the other half. The pass after that writes the same word at
+  64 + 4m + 10 + p, at least 21 cycles after this pass read it (p = 3,
   m = 0). Every read therefore returns the word of the current pass, and the
   margins hold whatever stages are added upstream, because the reads are timed
   from the writes.
@@ -515,7 +563,7 @@ cycle, for these reasons:
   each word of a row is read once, ahead of its single write. The next
   burst's passes on the cell can start only after the window has refilled,
   which takes at least 256 cycles after the beam unlocks, while the last bin
-  write of a pass comes 58 cycles after its last capture read.
+  write of a pass comes 52 cycles after its last capture read.
 
 Clocks, resets and modes
 ========================
@@ -528,12 +576,11 @@ qualified crossing through two-flop ``sync_cell`` synchronizers). Each
 crossing has a ``set_max_delay`` of 1 ns with the hold check cut, and so do
 the asynchronous reset inputs. No other clock is created in either mode.
 
-The ring node decides whether a hop-0 frame is a response to pass on or a
-request for itself from bit 7 of the command byte, which arrives in the cycle
-in which byte 0 must leave. ``ring_out_strobe`` of that byte is therefore
-gated by ``ring_in_data[7]`` through logic alone. This port-to-port path gets
-the 10 ns period less both 4.5 ns port budgets and the 0.3 ns uncertainty,
-0.7 ns in all.
+The ring node's inputs and outputs are registered. A response and a request
+for this node both carry hop 0, and only bit 7 of the command byte tells them
+apart. The node therefore decides on byte 0 while it sits in the input
+register and byte 1 is on ``ring_in_data``. Forwarding delays every byte by
+two ``ring_clk`` cycles, and no path runs from port to port.
 
 Each reset is synchronized in its own domain by ``reset_sync`` (two flops)
 and used as a synchronous reset, because ASAP7 scan flops have no reset pin.
@@ -575,13 +622,21 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle near 1.3:1, wider than tall, sized so that the scan
-netlist's standard cells and the macros fill 48% of the core, a figure set by
-die cost. The standard cells are estimated at 7,000 um2 (49,000 cells at
-about 0.14 um2) and the nine macros take 4,190 um2, so the core is
-(7,000 + 4,190) / 0.48 = 23,300 um2, which is 174 x 134 um at 1.30:1. The
-outline is fixed at RTL freeze from the synthesized scan netlist, rounded to
-whole rows of 0.27 um, and the figures measured then are recorded in runs/.
+The outline is a rectangle of 1.30:1, wider than tall, sized so that the scan
+netlist's standard cells and the nine macros fill 48% of the core, a figure
+set by die cost. The standard cells were estimated at 7,000 um2 before
+synthesis (49,000 cells at about 0.14 um2), which gave a core of about
+174 x 134 um. The first synthesis gave 8,876.7 um2 with every flop counted as
+its scan flop, and the macros take 4,190.0 um2, so the core is::
+
+   area   = (8,876.7 + 4,190.0) / 0.48  = 27,222 um2
+   height = sqrt(27,222 / 1.3)         = 144.71 um, rounded up to 536 rows: 144.720 um
+   width  = 1.3 x 144.720              = 188.136 um (3,484 sites)
+
+The die adds 1.08 um on each side, 190.296 x 146.880 um. Until RTL freeze the
+flow computes the outline in this way from each synthesized netlist. The
+outline is fixed at RTL freeze, which has not yet been reached, and the
+figures of that netlist are then recorded in runs/.
 
 Regions
 -------
@@ -595,38 +650,41 @@ Regions
      - Contents
    * - west column
      - 16.72
-     - capture bank 0 at the south edge and bank 1 at the north edge, both
-       MY (pins east) and flush with the west edge. The 50 um between them
+     - capture bank 0 at the north edge and bank 1 at the south edge, both
+       MY (pins east) and flush with the west edge. The 60.7 um between them
        holds the ``s_axis`` pins and the sample input logic.
    * - array channel
-     - at least 55
+     - 55.046
      - bank write queue, window register copies, lag slices in lag order,
        accumulators
    * - second column
      - 16.72
-     - bank 2 at the south edge, the replica store, bank 3 at the north
+     - banks 2 and 3 and then the replica store, stacked down from the north
        edge, all R0 (pins west)
    * - middle
-     - about 77 with the east strip
-     - corner-turn memories MY (pins east) on the west side, FFT datapaths,
-       magnitude and detector logic
+     - 47.00
+     - corner-turn memories MY (pins east), back to back with banks 2 and 3,
+       then the FFT datapaths, magnitude and detector logic
    * - third column
      - 8.36
-     - bin memories R0 (pins west), facing the detector logic
+     - bin memories R0 (pins west), facing the detector logic, level with
+       the corner-turn memories
    * - east strip
-     - (see middle)
+     - 44.29
      - peak lists, tracker, scheduler, result FIFO, ``m_axis`` pins
    * - north strip
      - across middle and east
      - ring node, register file, ring pins
 
-The second column stacks 126 um of macros in the 134 um core height, and its
-remaining rows run through from the channel to the middle region. The clock,
-reset and scan pins are on the south edge, with ``clk`` below the array,
-which holds most of the registers. ``ring_clk`` and ``ring_rst_n`` are on the
-north edge. Macros are placed R0 or MY only, so their M4 pins keep their
-direction, and each stands flush with the core edge or with a channel wide
-enough for tap cells.
+The logic room between the corner-turn memories and the east edge is divided
+between the middle region and the east strip in proportion to the cell area of
+their units, which places the third column. The second column stacks 126 um
+of macros in the 144.72 um core height, and the 18.7 um of rows below it run
+through from the channel to the middle region. The clock, reset and scan pins
+are on the south edge, with ``clk`` below the array, which holds most of the
+registers. ``ring_clk`` and ``ring_rst_n`` are on the north edge. Macros are
+placed R0 or MY only, so their M4 pins keep their direction, and each stands
+flush with the core edge or with a channel wide enough for tap cells.
 
 Array channel
 -------------
@@ -634,21 +692,20 @@ Array channel
 Every sample and chip bit fans out to as many as 16 lag adder trees between
 the capture banks and the corner turn, so the array is the densest and most
 congested region, and it follows a 218 ps capture read and the bank rotation.
-The channel is sized for about 45% cell density rather than the block's
-average:
+The channel holds the lag array and the capture logic and is sized for about
+45% cell density rather than the block's average:
 
-* At the scan netlist the channel holds the array (16,000 cells) and about
-  2,000 capture cells, 2,570 um2.
-* The 338 inputs of the capture banks and the replica store (4 x 74 + 42)
-  need hold buffers for the macros' 50 ps hold time. With those and the growth
-  through routing the channel reaches about 3,300 um2.
-* 3,300 / (0.45 x 134) = 54.7, so the channel is at least 55 um wide. That is
-  7,370 um2, and 6,830 um2 after 2 um halos beside the macros on both sides,
-  giving 38% at the scan netlist and 48% at the end.
+* At the first synthesis the lag array and capture take 3,286.0 um2.
+* Over the core height at 45% that needs 3,286.0 / (0.45 x 144.72) = 50.46 um,
+  and 54.78 um with the 2.16 um halos beside the macros on both sides.
+* The minimum of 55 um set before synthesis therefore applies. It allows for
+  the hold buffers that the 338 inputs of the capture banks and the replica
+  store (4 x 74 + 42) need for the macros' 50 ps hold time, and for growth
+  through routing. On the site grid the channel is 55.046 um.
 
-The 15 um beyond a 40 um channel are taken from the middle and east regions,
-and the outline is unchanged. The remaining 4,430 um2 of cells then fill
-11,750 um2 outside the channel and the macros, 38%.
+The channel takes its width from the middle and east regions and does not
+enter the outline. The other 5,590.7 um2 of cells then fill the 15,071 um2
+outside the channel and the macros at 37%.
 
 The lag slices are placed in lag order, so that each sample bit runs along
 the slices that use it. The window register is duplicated per half of the
@@ -698,8 +755,8 @@ read.
 
 Utilization, aspect ratio, skew at port registers, insertion delay, the SLVT
 share, pin sides, macro orientation, channel width and chain count are
-measured by the project's own scripts. No figure of synthesis, placement,
-timing or power exists in this document. They are recorded in runs/.
+measured by the project's own scripts. Figures of placement, timing and
+power are recorded in runs/.
 
 Verification
 ============
