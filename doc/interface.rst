@@ -717,7 +717,7 @@ behind it is in reset.
        counter reads 0 in the first cycle after the reset.
      - framing state, response state and the ring side of the handshake
    * - Ports during the reset
-     - ``s_axis_tready`` and ``m_axis_tvalid`` low. A record being sent is
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` low. A record being sent is
        cut off without ``m_axis_tlast`` and must be discarded by the
        receiver.
      - ``ring_out_strobe`` low. Incoming bytes are neither forwarded nor

@@ -151,8 +151,15 @@ module result_stream
   end
 
   always_ff @(posedge clk) begin
-    if (output_load) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (output_load) begin
       m_axis_tlast <= read_word[64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
       m_axis_tdata <= read_word[63:0];
     end
   end
