@@ -24,3 +24,15 @@ SIGNOFF_RUN = signoff run
 
 # the timer's warnings for a name or a list that matches nothing
 PNR_UNMATCHED = grep -E 'STA-(034[0-9]|035[0-9]|036[0-9]|047[0-9]|9730)'
+
+# a layout script with its log at $(1), for work outside the flow's stages
+PNR_SCRIPT = laypnr -no_splash -threads $(THREADS) -exit -log $(1)
+
+# simulation, four-state from an unknown start
+# $(1) is the top module and $(2) the sources. A netlist runs without the
+# cells' specify blocks, so it simulates with zero delay.
+SIM_RTL = poppy sim --threads 2 --seed 1 --timescale 1ns/1ps --top $(1) $(2)
+SIM_GATES = poppy sim --threads 4 --seed 1 --timescale 1ns/1ps -nospecify --top $(1) $(2)
+
+# layout streams
+STREAM_RUN = klayout -b -r
