@@ -16,15 +16,22 @@ OUTLINE_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT ARRAY_CHA
 LAYOUT_SETTINGS = CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
     M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH ASYNC_INPUTS SCAN_CHAINS_CORE SCAN_CHAINS_RING \
     SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
-export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC SHIFT_SDC $(LAYOUT_SETTINGS)
-export LIBERTY_FILES TECH_LEF CELL_LEFS MACRO_LEFS
+ROUTE_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT \
+    ROUTE_THREADS FILL_CELLS PHYSICAL_CELLS CLOCK_FANOUT_LIMIT
+export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC SHIFT_SDC $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS)
+export LIBERTY_FILES FAST_LIBERTY_FILES TECH_LEF CELL_LEFS MACRO_LEFS
 values = $(foreach name,$(1),$(name)="$($(name))")
 
 .PHONY: synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-bad FORCE
+.PHONY: cts route finish eco handoff signoff check-clocks check-clocks-bad
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/3_pdn.odb
 place: $(RESULTS)/reports/placed_timing.txt $(RESULTS)/reports/placed.png check-floorplan
+cts: $(RESULTS)/8_cts.odb
+route: $(RESULTS)/10_detail_route.odb
+finish: $(RESULTS)/11_finish.gds $(RESULTS)/reports/11_finish.png
+eco: $(RESULTS)/12_eco.gds $(RESULTS)/reports/12_eco.png
 ci-flow: $(RESULTS)/reports/ci_checks.txt
 
 # Each stage depends on a digest of its inputs, rewritten only when they change,
@@ -69,7 +76,27 @@ $(eval $(call stage,5_global_place,4_scan_swap,$(FUNC_SDC),SIGNAL_LAYERS CLOCK_L
 $(eval $(call stage,6_scan_stitch,5_global_place,,ASYNC_INPUTS SCAN_CHAINS_CORE SCAN_CHAINS_RING PIN_LAYER_VERTICAL))
 $(eval $(call stage,7_detail_place,6_scan_stitch,$(FUNC_SDC),SIGNAL_LAYERS CLOCK_LAYERS))
 
+
+# From the clock tree on, every stage times the slow and the fast corner.
+CORNERS_LOAD = $(FLOW_DIR)/load_corners.tcl $(FUNC_SDC)
+$(eval $(call stage,8_cts,7_detail_place,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS \
+    CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage,9_global_route,8_cts,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage,10_detail_route,9_global_route,$(CORNERS_LOAD),SIGNAL_LAYERS ROUTE_THREADS FILL_CELLS))
+$(eval $(call stage,11_finish,10_detail_route,$(CORNERS_LOAD)))
+$(eval $(call stage,12_eco,11_finish,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_THREADS \
+    FILL_CELLS PHYSICAL_CELLS))
+
 $(RESULTS)/1_floorplan.odb: $(NETLIST)
+
+# layout streams, with the cells' own layouts; the SRAMs have none and stay
+# black boxes
+CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(RESULTS)/%.gds: $(RESULTS)/%.odb $(FLOW_DIR)/stream_gds.py
+	$(STREAM_RUN) $(FLOW_DIR)/stream_gds.py -rd def_file=$(RESULTS)/$*.def -rd out_file=$@ \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd cells="$(CELL_GDS)" -rd top=$(DESIGN) -rd allow_empty='^fake' 2>&1 | tee $(RESULTS)/logs/stream_$*.log
 
 # reports
 $(RESULTS)/reports/placed_timing.txt: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/report.tcl
@@ -77,6 +104,9 @@ $(RESULTS)/reports/placed_timing.txt: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/
 
 $(RESULTS)/reports/placed.png: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/picture.tcl
 	$(VIEWER_RUN) $(FLOW_DIR)/picture.tcl 2>&1 | tee $(RESULTS)/logs/picture.log
+
+$(RESULTS)/reports/%.png: $(RESULTS)/%.odb $(FLOW_DIR)/picture.tcl
+	PICTURE_STAGE=$* $(VIEWER_RUN) $(FLOW_DIR)/picture.tcl 2>&1 | tee $(RESULTS)/logs/picture_$*.log
 
 # CI holds the stitched design to its constraints in both modes, and fails on
 # a constraint that names nothing, as the timer only warns of it.
@@ -126,8 +156,169 @@ equivalence: $(RESULTS)/6_scan_stitch.odb
 	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd "$$(cd $(EQUIV_DIR) && pwd -P)" && $(EQUIV_RUN) job.yaml
 
+# clock trees
+# The report holds the registers on port paths to their clock's mean arrival.
+# The placed design, which has no tree, must fail it.
+CLOCK_REPORT = $(FLOW_DIR)/clock_report.tcl
+
+check-clocks: $(RESULTS)/12_eco.odb
+	CLOCK_STAGE=12_eco CLOCK_SPEF=$(RESULTS)/12_eco.spef $(call PNR_STAGE,clock_report) $(CLOCK_REPORT)
+
+check-clocks-bad: $(RESULTS)/7_detail_place.odb
+	@CLOCK_STAGE=7_detail_place $(call PNR_STAGE,clock_report_bad) $(CLOCK_REPORT) > /dev/null 2>&1; status=$$?; \
+	grep -E "^(FAIL|clock report)" $(RESULTS)/reports/clocks_7_detail_place.txt; \
+	if [ $$status -ne 0 ] && grep -q "^clock report: failed" $(RESULTS)/reports/clocks_7_detail_place.txt; then \
+	    echo "check-clocks-bad: the design without a tree was refused, as it must be"; \
+	else \
+	    echo "check-clocks-bad: the design without a tree was not refused (exit $$status)"; exit 1; \
+	fi
+
+# hand-off views
+# The Liberty views come from constraints without the port drivers, which
+# name the slow library and would count its buffer into every arc.
+HANDOFF = $(RESULTS)/handoff
+VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef .sdc)
+
+handoff: $(VIEWS)
+
+$(HANDOFF)/view_constraints.sdc: $(FUNC_SDC)
+	@mkdir -p $(HANDOFF)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/12_eco.odb $(HANDOFF)/view_constraints.sdc $(FLOW_DIR)/views.tcl
+	VIEW_CORNER=$* $(call PNR_STAGE,views_$*) $(FLOW_DIR)/views.tcl
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc: $(HANDOFF)/$(DESIGN)_slow.lib
+
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/12_eco.gds
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/$(DESIGN)%: $(RESULTS)/12_eco%
+	cp $< $@
+
+$(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef: $(RESULTS)/12_eco.odb
+
+# sign-off
+# The whole sign-off runs first, then the project's own checks; any failure
+# fails the target, a check that is missing among them.
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset
+
+signoff: $(RESULTS)/12_eco.gds $(RESULTS)/reports/12_eco.png handoff
+	@status=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # sign-off's early checks on the placed design
 early: $(RESULTS)/7_detail_place.odb
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(RESULTS)/7_detail_place.def
 
 FORCE:
+
+# continuous integration
+# Every step runs even after one fails, and the last line counts them.
+CI_SIGNOFF_CHECKS = lock,design,bench
+CI_STEPS = ci-model ci-cases ci-function ci-flow equivalence early check-floorplan check-floorplan-bad
+
+.PHONY: ci ci-model ci-cases ci-function
+
+ci-model:
+	python3 -m pytest model -q
+
+# The committed cases must be what their generator writes.
+ci-cases:
+	python3 tests/cases/generate_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+ci-function:
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/ci/function
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# scan shift and reset checks
+CHECKS = build/checks
+SCAN_NETLIST = $(CHECKS)/7_detail_place.v
+SCAN_DIR = $(CHECKS)/scan
+CELL_MODELS = $(CHECKS)/cells/asap7sc7p5t_L.v $(CHECKS)/cells/asap7sc7p5t_SL.v
+MACRO_MODELS = $(sort $(wildcard rtl/macros/*.sv))
+CELL_MODEL_FILES = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+    $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+.PHONY: check-scan check-scan-bad check-reset check-reset-bad
+
+# The kit models only its RVT cells, and the LVT and SLVT cells behave alike,
+# so the models are copied under their names. The copies leave out the clock
+# gate, whose model in rtl/macros is the one the RTL benches use.
+$(CHECKS)/cells/asap7sc7p5t_%.v: $(CELL_MODEL_FILES)
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODEL_FILES) \
+	    | sed -e '/^module ICGx1_ASAP7_75t_L /,/^endmodule/d' > $@
+
+$(CHECKS)/7_detail_place.v: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/write_netlist.tcl
+	@mkdir -p $(CHECKS)/logs
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ $(call PNR_SCRIPT,$(CHECKS)/logs/write_netlist.log) $(FLOW_DIR)/write_netlist.tcl
+
+# Each chain is traced in the netlist for its length, clock and polarity, and
+# the shift testbench reads them as a package. Any netlist can be given as
+# SCAN_NETLIST, such as the routed one.
+check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	python3 tb/scan_chains.py --netlist $(SCAN_NETLIST) --package $(SCAN_DIR)/scan_chains.sv
+	$(call SIM_GATES,scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.sv \
+	    tb/scan_shift_tb.sv) 2>&1 | tee $(SCAN_DIR)/shift.log
+	@grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log
+
+# Two broken copies of the netlist must be refused by the check itself, not
+# by a crash of it: one with the scan inputs of two flops swapped, which the
+# trace finds, and one with a scan enable left open, which only the shift finds.
+check-scan-bad: $(SCAN_NETLIST)
+	@for fault in swap cut; do \
+	    folder=$(SCAN_DIR)/bad_$$fault; mkdir -p $$folder; \
+	    python3 tests/cases/scan_bad/break_chain.py --netlist $(SCAN_NETLIST) --output $$folder/netlist.v \
+	        --fault $$fault || exit 1; \
+	    $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$$folder/netlist.v SCAN_DIR=$$folder \
+	        > $$folder/check.log 2>&1; status=$$?; \
+	    grep -E "^(scan chains|scan shift|SCAN)" $$folder/check.log; \
+	    if [ $$status -ne 0 ] && grep -qE "^(scan chains: FAIL|SCAN FAIL)" $$folder/check.log; then \
+	        echo "check-scan-bad: the $$fault netlist was refused, as it must be"; \
+	    else \
+	        echo "check-scan-bad: the $$fault netlist was not refused (exit $$status)"; exit 1; \
+	    fi; \
+	done
+
+# The reset check runs the RTL from an unknown start through both resets.
+RESET_DIR = $(CHECKS)/reset
+RESET_RTL = $(RTL_FILES)
+
+check-reset:
+	@mkdir -p $(RESET_DIR)
+	$(call SIM_RTL,reset_check_tb,$(RESET_RTL) $(MACRO_MODELS) tb/reset_check_tb.sv) 2>&1 | tee $(RESET_DIR)/reset.log
+	@grep -q "^RESET PASS" $(RESET_DIR)/reset.log
+
+# The patch takes the reset off m_axis_tvalid, in a copy of the RTL.
+RESET_BAD_DIR = $(CHECKS)/reset_bad
+RESET_BAD_OUTPUT = m_axis_tvalid
+
+check-reset-bad:
+	@rm -rf $(RESET_BAD_DIR) && mkdir -p $(RESET_BAD_DIR)
+	@cp -r rtl $(RESET_BAD_DIR)/
+	@patch -s -p1 -d $(RESET_BAD_DIR) < tests/cases/reset_bad/result_stream.patch
+	@$(MAKE) --no-print-directory check-reset RESET_RTL="$(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES))" \
+	    RESET_DIR=$(RESET_BAD_DIR) > $(RESET_BAD_DIR)/check.log 2>&1; status=$$?; \
+	grep -E "^(reset check|RESET)" $(RESET_BAD_DIR)/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^reset check: $(RESET_BAD_OUTPUT) FAIL" $(RESET_BAD_DIR)/check.log; then \
+	    echo "check-reset-bad: the missing reset of $(RESET_BAD_OUTPUT) was found, as it must be"; \
+	else \
+	    echo "check-reset-bad: the missing reset of $(RESET_BAD_OUTPUT) was not found (exit $$status)"; exit 1; \
+	fi
