@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/config.mk
+include tb/bench.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -16,7 +17,7 @@ OUTLINE_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT ARRAY_CHA
 LAYOUT_SETTINGS = CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
     M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH ASYNC_INPUTS SCAN_CHAINS_CORE SCAN_CHAINS_RING \
     SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
-ROUTE_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT \
+ROUTE_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT \
     ROUTE_THREADS FILL_CELLS PHYSICAL_CELLS CLOCK_FANOUT_LIMIT
 export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC SHIFT_SDC $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS)
 export LIBERTY_FILES FAST_LIBERTY_FILES TECH_LEF CELL_LEFS MACRO_LEFS
@@ -80,7 +81,7 @@ $(eval $(call stage,7_detail_place,6_scan_stitch,$(FUNC_SDC),SIGNAL_LAYERS CLOCK
 # From the clock tree on, every stage times the slow and the fast corner.
 CORNERS_LOAD = $(FLOW_DIR)/load_corners.tcl $(FUNC_SDC)
 $(eval $(call stage,8_cts,7_detail_place,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS \
-    CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN))
+    CTS_MEMORY_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,9_global_route,8_cts,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,10_detail_route,9_global_route,$(CORNERS_LOAD),SIGNAL_LAYERS ROUTE_THREADS FILL_CELLS))
 $(eval $(call stage,11_finish,10_detail_route,$(CORNERS_LOAD)))
@@ -191,9 +192,11 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/12_eco.odb $(HANDOFF)/view_constraints.sd
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc: $(HANDOFF)/$(DESIGN)_slow.lib
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/12_eco.gds
+	@mkdir -p $(HANDOFF)
 	cp $< $@
 
 $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/$(DESIGN)%: $(RESULTS)/12_eco%
+	@mkdir -p $(HANDOFF)
 	cp $< $@
 
 $(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef: $(RESULTS)/12_eco.odb
@@ -221,7 +224,7 @@ FORCE:
 # continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_SIGNOFF_CHECKS = lock,design,bench
-CI_STEPS = ci-model ci-cases ci-function ci-flow equivalence early check-floorplan check-floorplan-bad
+CI_STEPS = ci-model ci-cases ci-function bench-lags12 ci-flow equivalence early check-floorplan check-floorplan-bad
 
 .PHONY: ci ci-model ci-cases ci-function
 
