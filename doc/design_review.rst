@@ -11,8 +11,8 @@ Correlator specification and Correlator interface.
 
 Severity is high where results are lost or wrong, or the block hangs, in
 normal operation, and medium where a rarer case gives wrong results or a
-budget is missed. Tests are testbench runs selected with ``+case=<name>``.
-A status of planned means that the test is not yet written.
+budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
+``+test=<name>``. A status of planned means that the test is not yet written.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ A status of planned means that the test is not yet written.
        that are not busy. Read data is registered and rotated by whole words,
        and the half-word shift follows the window register. Only LAGS 12 and
        16 elaborate.
-     - ``+case=workload16``, ``+case=workload12``, assertion that no bank is
+     - ``+case=workload16``, ``make bench-lags12`` (case workload12), assertion that no bank is
        read and written in one cycle, elaboration check rejecting other LAGS
      - planned
    * - 3
@@ -84,7 +84,7 @@ A status of planned means that the test is not yet written.
      - high
      - Four-phase level handshake. Each side's reset clears only its own
        level, and the core leaving reset waits for the request to fall.
-     - ``+case=ring_reset``, ``+case=core_reset``
+     - ``+test=ring_reset``, ``+test=core_reset``
      - planned
    * - 7
      - The result FIFO's gated clock stopped during reset with
@@ -93,7 +93,7 @@ A status of planned means that the test is not yet written.
        power-up values and could write the bin memories.
      - high
      - Each clock gate is enabled while its domain's reset is asserted.
-     - ``+case=core_reset`` with ``m_axis_tready`` low, gate-level
+     - ``+test=core_reset`` with ``m_axis_tready`` low, gate-level
        simulations of the sign-off from random and all-ones starts (no bin
        write before the first pass)
      - planned
@@ -125,7 +125,7 @@ A status of planned means that the test is not yet written.
      - The tracked SSS sits at window sample 1,518 and tracking passes use
        lag base 1,512 with the prompt at lag 6. The search then covers cells
        from about 422 samples before the tracked one to 1,113 after.
-     - ``+case=workload16``, ``+case=workload12`` (a cell ahead of the
+     - ``+case=workload16``, ``make bench-lags12`` (case workload12) (a cell ahead of the
        tracked one is found)
      - planned
    * - B
@@ -134,7 +134,7 @@ A status of planned means that the test is not yet written.
      - high
      - On leaving reset the core acknowledges a request it finds high with
        ERROR, without applying it, and waits for the request to fall.
-     - ``+case=core_reset``
+     - ``+test=core_reset``
      - planned
    * - C
      - Four tracking passes back to back delivered early, prompt and late
@@ -181,7 +181,7 @@ Runs and checks
    * - ``+case=workload16``
      - sustained workload at LAGS 16 with capture on all four beams: records
        equal the model's and the FIGURE lines meet their goals
-   * - ``+case=workload12``
+   * - ``make bench-lags12`` (case workload12)
      - the same on a LAGS 12 build
    * - ``+case=credit``
      - ``m_axis_tready`` held low and released at random during back-to-back
@@ -192,10 +192,10 @@ Runs and checks
    * - ``+case=replica_load``
      - SSS load over the ring during a handover search: BUSY answers retried,
        no word lost, pass rate unchanged
-   * - ``+case=ring_reset``
+   * - ``+test=ring_reset``
      - ring reset alone in mid-transfer and after a completed write, then an
        access in the first cycle after the reset
-   * - ``+case=core_reset``
+   * - ``+test=core_reset``
      - core reset alone in mid-transfer (ERROR, then a working access) and
        after a completed write, with ``m_axis_tready`` low, then an access in
        the first cycle after the reset
