@@ -81,6 +81,7 @@
       "+case=skip",
       "+case=tracker_burst",
       "+case=commit",
+      "+case=saturate",
       "+test=ring_reset",
       "+test=core_reset"
     ]

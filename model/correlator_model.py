@@ -201,6 +201,7 @@ class Correlator:
         self.search_queue = deque()
         self.skip_flags = [False] * BEAMS
         self.skipped_bursts = []
+        self.reading_beam = None
         self._window_cache = {}
 
     # register ring
@@ -308,10 +309,10 @@ class Correlator:
         if self.search is not None:
             return BUSY
         setup = self.search_setup
+        # R = 0 acts as R = 1 and P = 0 as P = 1
         request = SearchRequest(beam=setup & 0x3, first_slot=(setup >> 2) & 0x7,
-                                replicas=(setup >> 5) & 0x3, passes=(setup >> 7) & 0xFF)
-        if not 1 <= request.replicas <= 3 or request.passes == 0:
-            raise UsageError("search setup needs 1 to 3 replicas and at least one pass")
+                                replicas=max(1, (setup >> 5) & 0x3),
+                                passes=max(1, (setup >> 7) & 0xFF))
         if request.first_slot + request.replicas > SLOTS:
             raise UsageError("search slots run past slot 7")
         last_base = (request.passes - 1) * self.lags
@@ -453,7 +454,8 @@ class Correlator:
         return bool(self.track_queue or self.confirm_queue or self.search_queue)
 
     def locked(self, beam):
-        return (beam in self.track_queue
+        return (beam == self.reading_beam
+                or beam in self.track_queue
                 or any(desc.beam == beam for desc in self.confirm_queue)
                 or any(desc.beam == beam for desc in self.search_queue))
 
@@ -467,13 +469,21 @@ class Correlator:
         return len(self.track_queue) + len(self.confirm_queue) + len(self.search_queue)
 
     def run(self, passes=None):
-        """Start queued passes in scheduler order; each runs to its records."""
+        """Start queued passes in scheduler order; each runs to its records.
+
+        When passes stops the run early, the last pass counts as still reading
+        its window, so its beam stays locked until the next call.
+        """
         started = 0
+        self.reading_beam = None
         while self.has_work() and (passes is None or started < passes):
             if self.commit_beam is not None and self.pending_word is None:
                 self._swap_slot()
-            self.execute(self._next_pass())
+            desc = self._next_pass()
+            self.execute(desc)
             started += 1
+            if passes is not None and started == passes:
+                self.reading_beam = desc.beam
         if not self.has_work():
             self._store_idle()
         return started

@@ -592,7 +592,6 @@ module correlator_tb;
   longint segment_first_start = -1;
   longint segment_last_start = -1;
   longint worst_latency = -1;
-  longint fixed_latency = -1;
   longint worst_handover = -1;
   longint handover_accepts[$];
   bit stream_started[STREAMS] = '{default: 1'b0};
@@ -602,6 +601,13 @@ module correlator_tb;
   logic [2:0] search_slots[$];
   logic [1:0] search_beam = '0;
   int records_by_kind[8] = '{default: 0};
+
+  localparam int SEARCH_LATENCY = 77;
+  localparam int CONFIRM_LATENCY = (BUILD_LAGS == 16) ? 83 : 79;
+
+  function automatic longint pass_latency(input logic [3:0] kind);
+    return (kind == KIND_CONFIRM) ? CONFIRM_LATENCY : SEARCH_LATENCY;
+  endfunction
 
   function automatic bit record_zero_fields(input logic [63:0] words[16], input int length, output string text);
     logic [3:0] kind;
@@ -662,14 +668,12 @@ module correlator_tb;
         fail($sformatf("record %0d (%s) last bin write at cycle %0d for a pass started at %0d, a latency outside 32 to 90",
                        records_received - 1, kind_name(kind), last_write, start));
 
-      // search and tracking passes end with the magnitude of their last FFT output
-      if (kind != KIND_CONFIRM) begin
-        if (fixed_latency < 0)
-          fixed_latency = last_write - start;
-        else if (last_write - start != fixed_latency)
-          fail($sformatf("record %0d (%s) has a latency of %0d cycles, earlier search and tracking passes %0d",
-                         records_received - 1, kind_name(kind), last_write - start, fixed_latency));
-      end
+      // search and tracking passes end with the magnitude of their last FFT output,
+      // confirmation passes with the bin write of their last valid lane
+      if (last_write - start != pass_latency(kind))
+        fail($sformatf("record %0d (%s, beam %0d) last bin write %0d cycles after its start, expected %0d",
+                       records_received - 1, kind_name(kind), header[55:54], last_write - start,
+                       pass_latency(kind)));
       if (last_write - start > worst_latency)
         worst_latency = last_write - start;
       pass_starts.push_back(start);

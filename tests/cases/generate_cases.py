@@ -148,10 +148,10 @@ class Case:
         results += [self.send(beam, word) for word in words[1:]]
         return results
 
-    def new_burst(self, beam, signals, extra_words=4):
+    def new_burst(self, beam, signals, extra_words=4, noise=1.2):
         """Burst words placed around the model's next window start of the beam."""
         window_start = self.model.next_window_start(beam)
-        burst = Burst(self.rng, last_window_word(window_start) + 1 + extra_words)
+        burst = Burst(self.rng, last_window_word(window_start) + 1 + extra_words, noise=noise)
         for replica, position, amplitude, doppler_hz in signals:
             burst.plant(replica, window_start + position, amplitude, doppler_hz,
                         phase=self.rng.uniform(0, 2 * np.pi))
@@ -547,9 +547,16 @@ def skip():
         case.send(0, word, at=case.clock + 12)
     case.model.run()
 
+    # the skipped burst leaves the window COMPLETE until the next burst start
     search_end = complete + (ahead + passes + 1) * PASS_CYCLES + PASS_LATENCY
+    next_start = search_end + 800
+    case.wait_records((case.clock, search_end + 100))
+    case.read(cm.STATUS, 0x3FFF)
+    if case.ring_late > next_start - 100:
+        raise RuntimeError("the STATUS read may see the next burst of beam 0")
+
     _, words_0 = case.new_burst(0, serving_signals(0, SSS[0], 900, 0))
-    case.send_burst(0, words_0, search_end + 800)
+    case.send_burst(0, words_0, next_start)
     case.model.run()
     case.wait_records((case.clock, case.clock + 1000))
     case.read(cm.BEAM_DELAY)
@@ -572,7 +579,7 @@ def tracker_burst():
 
     # the last words of all four windows arrive in four consecutive cycles
     at = case.ring_late + 300
-    for _ in range(2):
+    for round_number in range(2):
         bursts = {}
         for beam in range(4):
             _, bursts[beam] = case.new_burst(beam, serving_signals(beam, SSS[beam],
@@ -583,6 +590,14 @@ def tracker_burst():
             case.send(beam, bursts[beam][lasts[beam]])
         if case.model.queued_passes() != 4:
             raise RuntimeError("four tracking passes expected")
+
+        # in the second round a burst start on beam 2 meets its running pass, the
+        # third, which no longer has queued work to lock the beam
+        if round_number == 1:
+            case.model.run(passes=3)
+            running = case.clock + 2 * PASS_CYCLES + PASS_CYCLES // 2
+            if case.send(2, Burst(case.rng, 1).words()[0], start=True, at=running) != "skipped":
+                raise RuntimeError("burst start on beam 2 was not skipped")
         case.model.run()
         at = case.clock + 2500
     case.wait_records((case.clock, case.clock + 1000))
@@ -643,6 +658,62 @@ def commit():
     return case
 
 
+def saturate():
+    case = Case("saturate")
+    window_start = 0
+    position = 600
+    row = 20
+    setup_beam(case, 0, window_start)
+    case.load_replica(0, PSS[0])
+    case.load_replica(1, PSS[1])
+
+    # cell 0 sits on a strong PSS at half a bin, so bins 3 and 4 of one row both
+    # reach the limit and tie across the two words of the row. Cell 1 lies
+    # beyond the last lag base. The window opens with the burst-start word.
+    case.write(cm.CELL_SETUP, cell_setup(0, 0, window_start + position - row))
+    case.write(cm.CELL_SETUP + 1, cell_setup(0, 1, window_start + 1500))
+    signals = [(PSS[0], position, 6.5, -7500), (PSS[1], position - 250, 3.0, -20000),
+               (PSS[0], 4, 3.0, 2000)]
+
+    at = case.ring_late + 300
+    bursts = 0
+    while True:
+        _, words = case.new_burst(0, signals, noise=0.4)
+        case.send_burst(0, words, at)
+        case.model.run()
+        bursts += 1
+        table = case.model.cell_bins(0)
+        if (table[row] == cm.BIN_LIMIT).sum() >= 2:
+            break
+        if bursts == 30:
+            raise RuntimeError("cell 0 does not saturate")
+        at = case.clock + 500
+    case.notes.append(f"{bursts} bursts until two bins of row {row} reach {cm.BIN_LIMIT}, "
+                      f"largest bins {sorted(table[row])[-3:]}")
+    if not case.model.cells[1].out_of_window:
+        raise RuntimeError("cell 1 must lie outside the window")
+
+    # cell 1 moved into the window for one more burst
+    case.wait_records((case.clock, case.clock + 1000))
+    case.read(cm.STATUS, 0x3FFF)
+    case.write(cm.CELL_SETUP + 1, cell_setup(0, 1, window_start + position - 250 - 30))
+    _, words = case.new_burst(0, signals, noise=0.4)
+    case.send_burst(0, words, case.ring_late + 300)
+    case.model.run()
+    case.wait_records((case.clock, case.clock + 1000))
+    case.read(cm.STATUS, 0x3FFF)
+
+    # R = 0 and P = 0 run one pass of slot 0 at lag base 0, which finds the PSS
+    # at window sample 4
+    case.write(cm.SEARCH_SETUP, search_setup(0, 0, 0, 0))
+    case.write(cm.SEARCH_START, 1)
+    case.model.run()
+    case.wait_records((case.ring_early, case.ring_late + 400))
+    case.read(cm.CELL_SETUP + 1)
+    case.read(cm.STATUS, 0x3FFF)
+    return case
+
+
 GENERATORS = {
     "workload16": lambda: workload(16),
     "workload12": lambda: workload(12),
@@ -652,6 +723,7 @@ GENERATORS = {
     "skip": skip,
     "tracker_burst": tracker_burst,
     "commit": commit,
+    "saturate": saturate,
 }
 
 
