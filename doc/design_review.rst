@@ -12,7 +12,7 @@ Correlator specification and Correlator interface.
 Severity is high where results are lost or wrong, or the block hangs, in
 normal operation, and medium where a rarer case gives wrong results or a
 budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
-``+test=<name>``. A status of planned means that the test is not yet written.
+``+test=<name>``. Statuses are those of commit 3e214d4.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
      - Credit for a pass's record words is taken when the pass starts and
        returned as words leave ``m_axis``.
      - ``+case=credit``, ``+case=workload16``
-     - planned
+     - passes
    * - 2
      - At LAGS 12 and lag base 12, cycle 1 reads banks 1 and 2 and cycle 2
        banks 3 and 0, so the fixed idle pairs let a capture write meet a read
@@ -46,7 +46,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
        16 elaborate.
      - ``+case=workload16``, ``make bench-lags12`` (case workload12), assertion that no bank is
        read and written in one cycle, elaboration check rejecting other LAGS
-     - planned
+     - passes
    * - 3
      - The window moved in whole words, so the prompt lag saw-toothed as the
        delay drifted, and a co-drifting candidate spread over about 8 bin
@@ -54,7 +54,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
      - medium
      - The window is placed to the sample by realigning each beam's words.
      - ``+case=drift``
-     - planned
+     - passes
    * - 4
      - During a search the replica store is read in every cycle while ring
        words arrive, so a one-deep crossing lost words, and a tracking pass
@@ -63,7 +63,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
      - Pending-word register with BUSY answers, loads into the spare slot,
        and a pointer swap on commit at a pass boundary.
      - ``+case=replica_load``
-     - planned
+     - passes
    * - 5
      - The first FFT read was tied to the pass boundary. One more upstream
        stage made pair 0, sub-block 7 be read in the cycle it is written,
@@ -76,7 +76,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
      - assertions that no corner-turn read meets a write to its address and
        that every FFT read returns the current pass's word,
        ``+case=workload16`` (all bins against the model)
-     - planned
+     - passes
    * - 6
      - With a toggle handshake, a ring reset after a completed write made the
        core apply the held write again, and a core reset replayed the last
@@ -85,7 +85,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
      - Four-phase level handshake. Each side's reset clears only its own
        level, and the core leaving reset waits for the request to fall.
      - ``+test=ring_reset``, ``+test=core_reset``
-     - planned
+     - passes
    * - 7
      - The result FIFO's gated clock stopped during reset with
        ``m_axis_tready`` low, so ``m_axis_tvalid`` stayed high and stale
@@ -96,7 +96,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
      - ``+test=core_reset`` with ``m_axis_tready`` low, gate-level
        simulations of the sign-off from random and all-ones starts (no bin
        write before the first pass)
-     - planned
+     - bench passes; gate-level simulation not yet run
    * - 8
      - A search accepted shortly before the beam's next burst had its window
        rewritten between replicas. A tracking pass held back by a full FIFO
@@ -106,7 +106,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
        a burst start on a locked beam is skipped and reported, and searches
        wait for a complete window.
      - ``+case=skip``
-     - planned
+     - passes
    * - 9
      - The 40 um array channel would reach 53% density at the scan netlist
        and 60 to 69% after hold buffers and routing growth, against 32% for
@@ -116,7 +116,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
        width from the middle and east regions, not from the outline.
      - placement run with a density map of the array channel, project
        floorplan check of channel width and macro positions
-     - planned
+     - passes (run placed_first)
    * - A
      - The window started at the tracked SSS, so a handover search could not
        see the PSS of a cell with similar timing, which lies 1,096 samples
@@ -127,7 +127,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
        from about 422 samples before the tracked one to 1,113 after.
      - ``+case=workload16``, ``make bench-lags12`` (case workload12) (a cell ahead of the
        tracked one is found)
-     - planned
+     - passes
    * - B
      - A short core reset during a register access left the core waiting for
        the request to fall and the ring side waiting for the acknowledge.
@@ -135,7 +135,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
      - On leaving reset the core acknowledges a request it finds high with
        ERROR, without applying it, and waits for the request to fall.
      - ``+test=core_reset``
-     - planned
+     - passes
    * - C
      - Four tracking passes back to back delivered early, prompt and late
        values faster than the sequential tracker took them.
@@ -143,23 +143,24 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
      - One holding register per beam, served in turn, and a beam's tracking
        pass starts only when its register is free.
      - ``+case=tracker_burst``
-     - planned
+     - passes
    * - D
      - When the tracker moved the window between bursts, a bin row referred
        to another delay, so noncoherent integration added unrelated cells.
      - medium
      - Each cell keeps a reference delay from burst start. Lag bases come
        from it and the window start, and rows are offset by the remainder
-       (five passes at LAGS 16, six at 12).
+       (five passes at LAGS 16, six at 12). A follow bit makes the rows of a
+       candidate that drifts with the tracked cell follow the window instead.
      - ``+case=drift``
-     - planned
+     - passes
    * - E
      - A skipped burst left the window prediction and the carrier phase of a
        tracked beam one burst behind.
      - medium
      - The tracker runs a coast step with zero errors on a skipped burst.
      - ``+case=skip``
-     - planned
+     - passes
    * - F
      - A commit right after the last replica word could swap the pointer
        while that word was still pending.
@@ -167,7 +168,7 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
      - The commit waits until the pending word is written and the pointers
        then swap at the next pass boundary.
      - ``+case=commit``
-     - planned
+     - passes
 
 Runs and checks
 ===============
