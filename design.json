@@ -74,6 +74,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload16",
+      "+case=power",
       "+case=credit +seed=1",
       "+case=credit +seed=2",
       "+case=drift",

@@ -813,6 +813,8 @@ module correlator_tb;
   logic [95:0] sample_entries[SAMPLE_DEPTH];
   bit samples_done = 1'b0;
   longint samples_sent = 0;
+  // the power window opens at the first burst start, after the ring setup
+  bit activity_started = 1'b0;
 
   task automatic drive_idle(input int cycles);
     if (cycles > 0) begin
@@ -831,6 +833,10 @@ module correlator_tb;
       @(posedge clk);
     while (s_axis_tready !== 1'b1);
     samples_sent++;
+    if (user[2] && !activity_started) begin
+      activity_started = 1'b1;
+      $display("FIGURE activity_start_ns %0d", longint'($realtime));
+    end
   endtask
 
   task automatic run_samples();

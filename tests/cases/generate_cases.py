@@ -26,6 +26,7 @@ TRANSACTION_MAX = 40
 
 RING_FAST = 1000
 RING_SLOW = 2500
+RING_SIGNOFF = 5000
 
 FLAG_COMPARE_SKIPPED = 1
 FLAG_WORKLOAD = 2
@@ -136,12 +137,26 @@ class Case:
     # sample side
     def send(self, beam, data, start=False, at=None):
         at = self.clock + 1 if at is None else max(int(np.ceil(at)), self.clock + 1)
+        while at - self.clock - 1 > 0xFFFF:
+            self._bridge()
         idle = at - self.clock - 1
         if idle > 0xFFFF:
             raise RuntimeError(f"{self.name}: idle gap of {idle} cycles is too long")
         self.samples.append((idle, beam | (int(start) << 2), data))
         self.clock = at
         return self.model.push_word(beam, data, burst_start=start)
+
+    # The idle count holds 16 bits, so a longer gap is split by a word of a beam
+    # that is not filling. The block accepts and drops it.
+    def _bridge(self):
+        beam = next((beam for beam in range(cm.BEAMS)
+                     if self.model.windows[beam].state != cm.FILLING), None)
+        if beam is None:
+            raise RuntimeError(f"{self.name}: every beam is filling during a long idle gap")
+        self.samples.append((0xFFFF, beam, 0))
+        self.clock += 0x10000
+        if self.model.push_word(beam, 0) is not None:
+            raise RuntimeError(f"{self.name}: a bridging word was taken by beam {beam}")
 
     def send_burst(self, beam, words, at):
         results = [self.send(beam, words[0], start=True, at=at)]
@@ -259,9 +274,9 @@ def pass_starts(queued, first):
     return starts
 
 
-def workload(lags):
-    passes = 1536 // lags
-    case = Case(f"workload{lags}", lags=lags, flags=FLAG_WORKLOAD)
+def handover_case(case, cells=False):
+    passes = 1536 // case.lags
+    measured = bool(case.flags & FLAG_WORKLOAD)
     window_starts = [37, 21, 50, 12]
     dopplers = [1200, -2100, 600, -900]
     rates = [0x1800, -0x800 & MASK32, 0x3000, 0]
@@ -272,18 +287,28 @@ def workload(lags):
     case.write(cm.TRACK_ENABLE, 0xF)
     case.write(cm.SEARCH_SETUP, search_setup(0, 0, 3, passes))
     case.read(cm.SEARCH_SETUP)
+
+    # beam 0 carries its own cell (PSS 0) and two neighbours, at -300 and +700 samples
+    neighbours = [(PSS[1], cm.PROMPT_SAMPLE - 1096 - 300, 1.5, 22000),
+                  (PSS[2], cm.PROMPT_SAMPLE - 1096 + 700, 1.2, -37000)]
+
+    def signals(beam):
+        planted = serving_signals(beam, SSS[beam], dopplers[beam], beam % 3)
+        if beam == 0:
+            planted += neighbours
+        return planted
+
+    # candidate cells on the two neighbours, each peak in row 20 of its table
+    if cells:
+        window_start = case.model.next_window_start(0)
+        for cell, (replica, position, _, _) in enumerate(neighbours):
+            case.write(cm.CELL_SETUP + cell,
+                       cell_setup(0, PSS.index(replica), window_start + position - 20))
+
     for slot in range(3):
         case.load_replica(slot, PSS[slot])
     for beam in range(4):
         case.load_replica(3 + beam, SSS[beam])
-
-    # beam 0 carries its own cell (PSS 0) and two neighbours, at -300 and +700 samples
-    def signals(beam):
-        planted = serving_signals(beam, SSS[beam], dopplers[beam], beam % 3)
-        if beam == 0:
-            planted += [(PSS[1], cm.PROMPT_SAMPLE - 1096 - 300, 1.5, 22000),
-                        (PSS[2], cm.PROMPT_SAMPLE - 1096 + 700, 1.2, -37000)]
-        return planted
 
     bursts = {}
     counts = {}
@@ -307,12 +332,16 @@ def workload(lags):
     accept_late = case.ring_late
     case.read(cm.STATUS, cm.STATUS_SEARCH_WAITING | cm.STATUS_SEARCH_ACTIVE | 0x1)
 
-    # beam 0's last window word a little after the latest accept, so its completion
-    # queues its tracking pass and the search together
+    # beam 0's last window word after the STATUS read, so its completion queues its
+    # tracking pass, its confirmations and the search together. A measured run also
+    # needs it within 200 cycles of the latest accept, to keep the handover short.
     last_word = accept_late + 200
     if case.ring_late > last_word - 50:
-        raise RuntimeError("the STATUS read may see beam 0 complete")
-    handover = (passes * 3 + 4) * PASS_CYCLES
+        if measured:
+            raise RuntimeError("the STATUS read may see beam 0 complete")
+        last_word = case.ring_late + 50
+    confirms = 2 * cm.confirm_pass_count(case.lags) if cells else 0
+    handover = (passes * 3 + 4 + confirms) * PASS_CYCLES
     _, next_burst = case.new_burst(1, signals(1), extra_words=48)
     next_last = last_window_word(case.model.next_window_start(1))
     events = [(last_word, 0, counts[0], bursts[0], False)]
@@ -335,14 +364,17 @@ def workload(lags):
         raise RuntimeError(f"windows completed during the search: {sorted(completions)}")
     case.model.run()
 
-    # every tracking pass must start between the accept and the last search pass
+    # in a measured run every tracking pass must start between the accept and the
+    # last search pass
     queued = [(completions[0] + 3, 0, "track 0")]
+    queued += [(completions[0] + 3, 1, f"confirm {number}") for number in range(confirms)]
     queued += [(completions[0] + 3, 2, f"search {number}") for number in range(3 * passes)]
     queued += [(completions[beam] + 3, 0, f"track {beam}") for beam in (1, 2, 3)]
     starts = pass_starts(queued, completions[0] + 3)
     last_search = max(cycle for cycle, label in starts if label.startswith("search"))
     tracking = [cycle for cycle, label in starts if label.startswith("track")]
-    if len(tracking) != 4 or min(tracking) < accept_late or max(tracking) > last_search - 500:
+    if measured and (len(tracking) != 4 or min(tracking) < accept_late
+                     or max(tracking) > last_search - 500):
         raise RuntimeError(f"tracking passes at {tracking}, search accepted by {int(accept_late)} "
                            f"and last started at {last_search}")
     end = last_search + PASS_CYCLES + PASS_LATENCY + 9
@@ -359,6 +391,14 @@ def workload(lags):
         case.read(cm.BEAM_SLOT + beam)
     case.read(cm.STATUS, 0x3FFF)
     return case
+
+
+def workload(lags):
+    return handover_case(Case(f"workload{lags}", lags=lags, flags=FLAG_WORKLOAD))
+
+
+def power():
+    return handover_case(Case("power", ring_half_ps=RING_SIGNOFF), cells=True)
 
 
 def credit():
@@ -724,6 +764,7 @@ GENERATORS = {
     "tracker_burst": tracker_burst,
     "commit": commit,
     "saturate": saturate,
+    "power": power,
 }
 
 
