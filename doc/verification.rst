@@ -39,6 +39,10 @@ Runs
    * - ``+case=saturate``
      - bins saturating at 65,535 with a tie, a cell out of window and back, a
        window at sample 0, and a search setup with zero counts
+   * - ``+case=power``
+     - the workload with ten confirmation passes and ``ring_clk`` at its
+       signed-off 10 ns, the activity for power and IR drop from the first
+       burst start on
    * - ``+test=ring_reset``, ``+test=core_reset``
      - each reset alone in mid-transfer and after a completed write, a short
        core reset between two ring edges, and an access in the first cycle
