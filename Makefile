@@ -14,11 +14,11 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
 OUTLINE_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT ARRAY_CHANNEL_MIN ARRAY_DENSITY \
     ARRAY_UNITS MIDDLE_UNITS EAST_UNITS MACRO_HALO_X
-LAYOUT_SETTINGS = CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
+LAYOUT_SETTINGS = CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
     M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH ASYNC_INPUTS SCAN_CHAINS_CORE SCAN_CHAINS_RING \
     SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
 ROUTE_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT \
-    ROUTE_THREADS FILL_CELLS PHYSICAL_CELLS CLOCK_FANOUT_LIMIT
+    ROUTE_THREADS FILL_CELLS PHYSICAL_CELLS CLOCK_FANOUT_LIMIT PORT_BUFFER
 export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC SHIFT_SDC $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS)
 export LIBERTY_FILES FAST_LIBERTY_FILES TECH_LEF CELL_LEFS MACRO_LEFS
 values = $(foreach name,$(1),$(name)="$($(name))")
@@ -69,7 +69,8 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1) $(RESULTS)/$(2)$(if $(filter outline,$(2)),.
 	$$(call PNR_STAGE,$(1)) $(FLOW_DIR)/$(1).tcl
 endef
 
-$(eval $(call stage,1_floorplan,outline,$(FLOW_DIR)/macros.tcl,CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE))
+$(eval $(call stage,1_floorplan,outline,$(FLOW_DIR)/macros.tcl,CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP \
+    TAP_DISTANCE))
 $(eval $(call stage,2_pins,1_floorplan,,PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MACRO_HALO_Y))
 $(eval $(call stage,3_pdn,2_pins,,M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH MACRO_HALO_X MACRO_HALO_Y))
 $(eval $(call stage,4_scan_swap,3_pdn))
@@ -80,8 +81,8 @@ $(eval $(call stage,7_detail_place,6_scan_stitch,$(FUNC_SDC),SIGNAL_LAYERS CLOCK
 
 # From the clock tree on, every stage times the slow and the fast corner.
 CORNERS_LOAD = $(FLOW_DIR)/load_corners.tcl $(FUNC_SDC)
-$(eval $(call stage,8_cts,7_detail_place,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS \
-    CTS_MEMORY_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage,8_cts,7_detail_place,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS PORT_BUFFER CTS_ROOT_BUFFER \
+    CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,9_global_route,8_cts,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,10_detail_route,9_global_route,$(CORNERS_LOAD),SIGNAL_LAYERS ROUTE_THREADS FILL_CELLS))
 $(eval $(call stage,11_finish,10_detail_route,$(CORNERS_LOAD)))
@@ -206,10 +207,12 @@ $(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef: $(RESULTS)/12_eco.odb
 # fails the target, a check that is missing among them.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset
+# --record here writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS =
 
 signoff: $(RESULTS)/12_eco.gds $(RESULTS)/reports/12_eco.png handoff
 	@status=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -223,7 +226,7 @@ FORCE:
 
 # continuous integration
 # Every step runs even after one fails, and the last line counts them.
-CI_SIGNOFF_CHECKS = lock,design,bench
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = ci-model ci-cases ci-function bench-lags12 ci-flow equivalence early check-floorplan check-floorplan-bad
 
 .PHONY: ci ci-model ci-cases ci-function

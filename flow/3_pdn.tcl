@@ -20,11 +20,12 @@ set pitch $::env(M9_STRAP_PITCH)
 add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
     -offset [expr {$pitch / 4 - $width / 2}]
 # An M8 strap runs along the rails and would cut the stack of every rail it
-# covers, so it lies between two rails, clear of the stacks' M8 pads.
+# covers, so it lies between two rails, clear of the stacks' M8 pads. The
+# offset places the strap's centre line, midway between two rails.
 set width $::env(M8_STRAP_WIDTH)
 set pitch $::env(M8_STRAP_PITCH)
 add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
-    -offset [expr {$pitch / 4 + 0.135 - $width / 2}]
+    -offset [expr {$pitch / 4 + 0.135}]
 add_pdn_connect -grid core -layers {M1 M2}
 # V6 needs 0.078 um between cuts and V8 0.114, more than the default arrays give
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114

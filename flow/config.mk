@@ -10,6 +10,11 @@ CELL_LIBS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nl
     SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 LIBERTY_FILES = $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_LIBS)))) \
     $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+# fast corner, for hold from the clock tree on
+# The SRAMs have only their typical view, which stands in at both corners.
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS))
+FAST_LIBERTY_FILES = $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(FAST_CELL_LIBS)))) \
+    $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -36,6 +41,7 @@ MIDDLE_UNITS = u_corner_turn u_doppler_fft u_detector
 EAST_UNITS = u_tracker u_scheduler u_result_stream u_register_file u_ring_node
 MACRO_HALO_X = 2.16
 MACRO_HALO_Y = 1.08
+MACRO_STACK_GAP = 0.096
 TAP_DISTANCE = 25
 
 # pins
@@ -57,3 +63,29 @@ SCAN_CHAINS_RING = 1
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.5
+
+# clock tree
+# LVT buffers, as for the flops. A BUFx16f root drives the trunk up from the
+# south edge, and the leaves get the smaller sizes. Skew and slew are at the
+# slow corner, in ps.
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_MEMORY_BUFFER = BUFx4_ASAP7_75t_L
+CTS_MAX_SKEW = 30
+CTS_MAX_SLEW = 60
+CLOCK_FANOUT_LIMIT = 80
+
+# port buffers, as the drivers and loads that the constraints give the ports
+PORT_BUFFER = BUFx4_ASAP7_75t_L
+
+# repair, in ps
+SETUP_MARGIN = 10
+HOLD_MARGIN = 15
+
+# routing
+ROUTE_ADJUSTMENT = 0.25
+ROUTE_THREADS = 8
+# Each threshold has its own implant, so the gaps beside LVT and SLVT cells
+# take fillers of the same threshold.
+FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(FILL_CELLS)

@@ -30,6 +30,29 @@ proc on_tracks {y direction} {
     expr {[tcl::mathfunc::$direction $steps] * 0.048}
 }
 
+# Where a vertical M5 track runs over the pins at a macro's edge, the router
+# drops vias onto them whose M4 pads reach the macro's obstruction. Such a
+# macro moves east by whole sites until no track crosses its pins.
+proc clear_of_tracks {x pin_offset} {
+    set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    set pin_width 0.024
+    while 1 {
+        set low [ord::microns_to_dbu [expr {$x + $pin_offset}]]
+        set high [ord::microns_to_dbu [expr {$x + $pin_offset + $pin_width}]]
+        set crossed 0
+        foreach track [$tracks getGridX] {
+            if {$track >= $low && $track <= $high} {
+                set crossed 1
+                break
+            }
+        }
+        if {!$crossed} {
+            return $x
+        }
+        set x [expr {$x + 0.054}]
+    }
+}
+
 set banks [instances_of fakeram_256x64 4]
 set replica [instances_of fakeram7_256x32 1]
 set corner_turn [instances_of fakeregfile_64x64 2]
@@ -48,14 +71,19 @@ place_macro -macro_name [lindex $banks 1] -location [list $left [on_tracks $bott
 # second column
 # Banks 2 and 3 and the replica store hang from the north edge, pins west, on
 # the far side of the array channel.
+# Macros stacked in a column stand a gap apart. Abutted, the wire to the
+# lowest pin of the upper one comes too near the supply stripe at the top of
+# the lower one, and their obstructions stand closer than wide metal may.
+set gap $::env(MACRO_STACK_GAP)
 set column [on_sites [expr {$left + $bank_width + $array_channel}] $left]
-if {$top - 2 * $bank_height - $replica_height < $bottom} {
-    error "the second column needs [expr {2 * $bank_height + $replica_height}] um of core height"
+if {$top - 2 * $bank_height - $replica_height - 2 * $gap < $bottom} {
+    error "the second column needs [expr {2 * $bank_height + $replica_height + 2 * $gap}] um of core height"
 }
 set column_top [on_tracks [expr {$top - $bank_height}] floor]
+set bank3_y [expr {$column_top - $bank_height - $gap}]
 place_macro -macro_name [lindex $banks 2] -location [list $column $column_top] -orientation R0
-place_macro -macro_name [lindex $banks 3] -location [list $column [expr {$column_top - $bank_height}]] -orientation R0
-place_macro -macro_name $replica -location [list $column [expr {$column_top - $bank_height - $replica_height}]] -orientation R0
+place_macro -macro_name [lindex $banks 3] -location [list $column $bank3_y] -orientation R0
+place_macro -macro_name $replica -location [list $column [expr {$bank3_y - $replica_height - $gap}]] -orientation R0
 
 # corner turn
 # Back to back with banks 2 and 3, pins east towards the FFT, centred on the
@@ -63,15 +91,16 @@ place_macro -macro_name $replica -location [list $column [expr {$column_top - $b
 set turn_x [expr {$column + $bank_width}]
 set middle_y $column_top
 place_macro -macro_name [lindex $corner_turn 0] -location [list $turn_x $middle_y] -orientation MY
-place_macro -macro_name [lindex $corner_turn 1] -location [list $turn_x [on_tracks [expr {$middle_y - $turn_height}] floor]] -orientation MY
+place_macro -macro_name [lindex $corner_turn 1] -location [list $turn_x [on_tracks [expr {$middle_y - $turn_height - $gap}] floor]] -orientation MY
 
 # noncoherent bins
 # The third column splits the room east of the corner turn between the FFT and
 # detector logic and the east strip, by their cell area; pins face west.
 set room [expr {$turn_x + $turn_width}]
 set bins_x [on_sites [expr {$room + $middle_share * ($right - $room - $bins_width)}] $left]
+set bins_x [clear_of_tracks $bins_x 0]
 place_macro -macro_name [lindex $bins 0] -location [list $bins_x $middle_y] -orientation R0
-place_macro -macro_name [lindex $bins 1] -location [list $bins_x [on_tracks [expr {$middle_y - $bins_height}] floor]] -orientation R0
+place_macro -macro_name [lindex $bins 1] -location [list $bins_x [on_tracks [expr {$middle_y - $bins_height - $gap}] floor]] -orientation R0
 
 foreach name [concat $banks $replica $corner_turn $bins] {
     set inst [$block findInst $name]

@@ -5,7 +5,9 @@ Runs
 Each row is one run of the layout flow. Figures are at the slow corner (SS,
 0.63 V, 100 C) with 5% derate, 10% on the memories and 30 ps setup
 uncertainty. Before the clock tree the clocks are ideal and parasitics are
-estimated from placement. The memory views are typical only, so every figure
+estimated from placement. Routed runs give sign-off's figures: setup at SS,
+hold at FF (min RC), both in mode ``func``, and DRC as markers of the router's
+check and of the deck. The memory views are typical only, so every figure
 that rests on them is an estimate.
 
 .. list-table::
@@ -31,3 +33,23 @@ that rests on them is an estimate.
      - not run
      - 9,150
      - placed_first.rst
+   * - routed_first
+     - 0310452
+     - ECO, GDS, sign-off
+     - 0 (worst slack +50.9)
+     - 0
+     - 0 (worst slack +12.5)
+     - 0
+     - 676 router, 260 deck
+     - 9,983
+     - routed_first.rst
+   * - routed_second
+     - ddc8361
+     - ECO, GDS, sign-off
+     - 0 (worst slack +73.7)
+     - 0
+     - 0 (worst slack +11.7)
+     - 0 (8 edges over the adjusted capacity)
+     - 0
+     - 10,015
+     - routed_second.rst

@@ -1,0 +1,155 @@
+source $::env(FLOW_DIR)/load_corners.tcl
+read_db $results/7_detail_place.odb
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+set block [ord::get_db_block]
+
+# port buffers
+# Every port meets a buffer, not logic. Repair must not take them out again.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_buffers [get_cells [[$iterm getInst] getName]]
+        }
+    }
+}
+set_dont_touch $port_buffers
+puts "port buffers: [llength $port_buffers]"
+detailed_placement
+
+# memory clock pins
+# The tree builder would give the SRAMs a tree of their own, clocked well ahead
+# of the registers, and hold repair would pay for the difference at every
+# input. Their pins leave the clock nets here and join the register tree below.
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lappend memory_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "clock tree: [llength $memory_pins] memory clock pins taken off"
+
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+
+# the nets of a tree below a net that drive registers, with the tree's
+# inversions counted, as {net inverted}
+proc leaf_nets {net {inverted 0}} {
+    set found {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master kind] && [$iterm isInputSignal]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend found {*}[leaf_nets [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+            }
+        } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+            incr registers
+        }
+    }
+    if {$registers > 0} {
+        lappend found [list $net $inverted]
+    }
+    return $found
+}
+
+proc driver_place {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getAvgXY]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [$bterm getFirstPinLocation]
+    }
+    return {0 0 0}
+}
+
+# Each memory joins the upright leaf net of its own clock whose driver is
+# nearest, through a buffer of its own placed beside that driver. The long
+# wire to the memory then loads only that buffer, not the registers' leaf.
+set memories {}
+foreach entry $memory_pins {
+    lassign $entry inst_name pin_name net_name
+    dict lappend memories [list $inst_name $net_name] $pin_name
+}
+set index 0
+dict for {key pin_names} $memories {
+    lassign $key inst_name net_name
+    set inst [$block findInst $inst_name]
+    set root [$block findNet $net_name]
+    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] - x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [leaf_nets $root] {
+        lassign $leaf net inverted
+        if {$inverted} continue
+        lassign [driver_place $net] - driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+            set best_place [list $driver_x $driver_y]
+        }
+    }
+    if {$best eq ""} {
+        set best $root
+        set best_place [list $x $y]
+    }
+    set loads {}
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $best
+        lappend loads [get_pins $inst_name/$pin_name]
+    }
+    insert_buffer -buffer_cell $::env(CTS_MEMORY_BUFFER) -net [get_nets [$best getName]] -load_pins $loads \
+        -location [lmap coordinate $best_place {ord::dbu_to_microns $coordinate}] \
+        -buffer_name memory_clock_$index -net_name memory_clock_$index
+    puts [format "clock tree: %s (%s) on %s, driver %.1f um away" $inst_name [join $pin_names " "] [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
+    incr index
+}
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts "corner $corner"
+    report_worst_slack -max
+    report_checks -path_delay max -corner $corner -format end -group_path_count 1
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1
+}
+report_wns
+report_tns
+report_wns -min
+report_tns -min
+report_clock_latency
+report_clock_skew
+
+write_db $results/8_cts.odb
+write_def $results/8_cts.def

@@ -1,0 +1,41 @@
+source $::env(FLOW_DIR)/load_corners.tcl
+read_db $results/8_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+
+# The route must end without overflow, or the stage stops here.
+global_route -verbose -congestion_report_file $results/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_wns -min
+report_tns -min
+
+# repair on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $results/reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+set timing $results/reports/global_route_timing.txt
+report_wns > $timing
+report_tns >> $timing
+report_wns -min >> $timing
+report_tns -min >> $timing
+foreach corner {slow fast} {
+    puts $corner
+    report_checks -path_delay max -corner $corner -group_path_count 3 -fields {fanout cap slew} >> $timing
+    report_checks -path_delay min -corner $corner -group_path_count 3 -fields {fanout cap slew} >> $timing
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_clock_skew >> $timing
+
+write_db $results/9_global_route.odb
+write_def $results/9_global_route.def
