@@ -72,7 +72,7 @@ endef
 $(eval $(call stage,1_floorplan,outline,$(FLOW_DIR)/macros.tcl,CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP \
     TAP_DISTANCE))
 $(eval $(call stage,2_pins,1_floorplan,,PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MACRO_HALO_Y))
-$(eval $(call stage,3_pdn,2_pins,,M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH MACRO_HALO_X MACRO_HALO_Y))
+$(eval $(call stage,3_pdn,2_pins,,M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH))
 $(eval $(call stage,4_scan_swap,3_pdn))
 $(eval $(call stage,5_global_place,4_scan_swap,$(FUNC_SDC),SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY))
 $(eval $(call stage,6_scan_stitch,5_global_place,,ASYNC_INPUTS SCAN_CHAINS_CORE SCAN_CHAINS_RING PIN_LAYER_VERTICAL))

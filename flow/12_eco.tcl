@@ -19,10 +19,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Setup repair resizes cells across the whole design once it runs, so it runs
+# only where setup fails. Hold repair touches only the ends under its margin.
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Only new and resized cells may move: the rest are locked while the rows are

@@ -13,8 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# The M9 pitch is tight enough that every macro, 8.36 um at the narrowest, has
-# a strap of each net across it.
+# The corner-turn memories, 8.36 um wide, have a supply stripe only every
+# 1.536 um, and all their current climbs the stacks where M9 crosses those
+# stripes. The M9 pitch gives each of them two straps of each net.
 set width $::env(M9_STRAP_WIDTH)
 set pitch $::env(M9_STRAP_PITCH)
 add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
@@ -33,9 +34,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
 # The SRAMs have their supply on M4 across their whole width; stacks join it to
-# the M9 straps above.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE \
-    -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
+# the M9 straps above. The grid has no halo: the rows, and with them the rails,
+# already stop a halo away from each macro, and a halo here keeps a strap over
+# one macro from stacking where it lies within the halo of the macro beside it.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
 
 pdngen

@@ -51,7 +51,7 @@ proc leaf_nets {net {inverted 0}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master kind] && [$iterm isInputSignal]} {
+        if {[regexp {^(BUF|INV)} $master kind]} {
             set output [$inst findITerm Y]
             if {[$output getNet] ne "NULL"} {
                 lappend found {*}[leaf_nets [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
@@ -107,6 +107,7 @@ dict for {key pin_names} $memories {
     }
     if {$best eq ""} {
         set best $root
+        set best_distance 0
         set best_place [list $x $y]
     }
     set loads {}
@@ -138,16 +139,14 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
 foreach corner {slow fast} {
-    puts "corner $corner"
-    report_worst_slack -max
     report_checks -path_delay max -corner $corner -format end -group_path_count 1
     report_checks -path_delay min -corner $corner -format end -group_path_count 1
 }
-report_wns
-report_tns
-report_wns -min
-report_tns -min
 report_clock_latency
 report_clock_skew
 

@@ -50,7 +50,7 @@ PIN_LAYER_VERTICAL = M5
 
 # power grid
 M9_STRAP_WIDTH = 0.4
-M9_STRAP_PITCH = 7.56
+M9_STRAP_PITCH = 3.78
 M8_STRAP_WIDTH = 0.08
 M8_STRAP_PITCH = 21.6
 
@@ -67,7 +67,10 @@ PLACE_DENSITY = 0.5
 # clock tree
 # LVT buffers, as for the flops. A BUFx16f root drives the trunk up from the
 # south edge, and the leaves get the smaller sizes. Skew and slew are at the
-# slow corner, in ps.
+# slow corner, in ps. Sign-off holds every register on a port path within
+# 50 ps of the mean arrival, and with scan_en free that is every register, so
+# the tree is held to 30 ps and routing keeps the rest. A slew of 60 ps at SS
+# is about 40 ps at TT, against sign-off's 60.
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MEMORY_BUFFER = BUFx4_ASAP7_75t_L
@@ -79,6 +82,8 @@ CLOCK_FANOUT_LIMIT = 80
 PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # repair, in ps
+# Hold keeps 15 ps in hand before routing, for the 50 ps hold of the SRAM
+# inputs and for what extraction adds. The ECO mends what routing still takes.
 SETUP_MARGIN = 10
 HOLD_MARGIN = 15
 

@@ -1,5 +1,3 @@
-# Run by KLayout in batch mode: klayout -b -r flow/stream_gds.py -rd def_file=... -rd out_file=...
-#   -rd lyt=... -rd lefs="..." -rd cells="..." -rd top=... -rd allow_empty=REGEX
 import re
 import sys
 

@@ -53,3 +53,23 @@ that rests on them is an estimate.
      - 0
      - 10,015
      - routed_second.rst
+   * - routed_third
+     - 88fad6f
+     - ECO, GDS, sign-off
+     - 0 (worst slack +72.5)
+     - 0
+     - 0 (worst slack +11.3)
+     - 0 (8 edges over the adjusted capacity)
+     - 0
+     - 10,133
+     - routed_third.rst
+   * - routed_fourth
+     - 88fad6f
+     - ECO, GDS, sign-off (PASS)
+     - 0 (worst slack +76.6)
+     - 0
+     - 0 (worst slack +12.2)
+     - 0 (7 edges over the adjusted capacity)
+     - 0
+     - 10,119
+     - routed_fourth.rst

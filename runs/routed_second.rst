@@ -193,6 +193,10 @@ The project's own checks passed on this layout: the floorplan check, the
 clock report, the scan shift of all eight chains and the four-state reset
 check.
 
+A second sign-off of the same layout, with ``--record``, wrote the 17 main
+figures to ``runs/signoff.csv``. With power and IR drop listed as pending, its
+verdict was SIGNOFF OPEN (26 passed, record not compared).
+
 Open
 ----
 
