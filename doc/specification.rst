@@ -626,17 +626,18 @@ The outline is a rectangle of 1.30:1, wider than tall, sized so that the scan
 netlist's standard cells and the nine macros fill 48% of the core, a figure
 set by die cost. The standard cells were estimated at 7,000 um2 before
 synthesis (49,000 cells at about 0.14 um2), which gave a core of about
-174 x 134 um. The first synthesis gave 8,876.7 um2 with every flop counted as
-its scan flop, and the macros take 4,190.0 um2, so the core is::
+174 x 134 um. The scan netlist of the frozen RTL has 8,874.9 um2 of cells
+with every flop counted as its scan flop, and the macros take 4,190.0 um2, so
+the core is::
 
-   area   = (8,876.7 + 4,190.0) / 0.48  = 27,222 um2
-   height = sqrt(27,222 / 1.3)         = 144.71 um, rounded up to 536 rows: 144.720 um
+   area   = (8,874.9 + 4,190.0) / 0.48  = 27,219 um2
+   height = sqrt(27,219 / 1.3)         = 144.70 um, rounded up to 536 rows: 144.720 um
    width  = 1.3 x 144.720              = 188.136 um (3,484 sites)
 
-The die adds 1.08 um on each side, 190.296 x 146.880 um. Until RTL freeze the
-flow computes the outline in this way from each synthesized netlist. The
-outline is fixed at RTL freeze, which has not yet been reached, and the
-figures of that netlist are then recorded in runs/.
+The die adds 1.08 um on each side, 190.296 x 146.880 um (27,950.7 um2). The
+outline was fixed at these figures at RTL freeze and is set in the flow's
+settings. The first synthesis, before freeze, gave 8,876.7 um2 and the same
+outline.
 
 Regions
 -------

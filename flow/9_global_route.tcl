@@ -30,7 +30,6 @@ report_tns >> $timing
 report_wns -min >> $timing
 report_tns -min >> $timing
 foreach corner {slow fast} {
-    puts $corner
     report_checks -path_delay max -corner $corner -group_path_count 3 -fields {fanout cap slew} >> $timing
     report_checks -path_delay min -corner $corner -group_path_count 3 -fields {fanout cap slew} >> $timing
 }

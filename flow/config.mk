@@ -27,13 +27,14 @@ FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 
 # floorplan
-# The outline follows the synthesized netlist until RTL freeze. To fix it, set
-# CORE_WIDTH and CORE_HEIGHT here.
+# The outline is fixed at RTL freeze: the scan netlist's 8,874.9 um2 of cells
+# and 4,190.0 um2 of memories at 48% give 27,219 um2, drawn at 1.3:1 on whole
+# sites and rows (27,227 um2).
 CORE_UTILIZATION = 0.48
 CORE_ASPECT = 1.3
 CORE_MARGIN = 1.08
-CORE_WIDTH =
-CORE_HEIGHT =
+CORE_WIDTH = 188.136
+CORE_HEIGHT = 144.720
 ARRAY_CHANNEL_MIN = 55
 ARRAY_DENSITY = 0.45
 ARRAY_UNITS = u_lag_array u_capture
