@@ -214,7 +214,8 @@ signoff: $(RESULTS)/12_eco.gds $(RESULTS)/reports/12_eco.png handoff
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(RESULTS)/12_eco.v SCAN_DIR=$(CHECKS)/scan_final \
+	        || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

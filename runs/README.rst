@@ -73,3 +73,13 @@ that rests on them is an estimate.
      - 0
      - 10,119
      - routed_fourth.rst
+   * - signoff_rebuild
+     - aa22c2e
+     - whole flow from an empty build folder, sign-off (PASS)
+     - 0 (worst slack +76.6)
+     - 0
+     - 0 (worst slack +12.2)
+     - 0 (7 edges over the adjusted capacity)
+     - 0
+     - 10,119
+     - signoff_rebuild.rst
