@@ -149,14 +149,22 @@ empty =
 space = $(empty) $(empty)
 quoted_libraries = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(LIBERTY_FILES)))
 
-equivalence: $(RESULTS)/6_scan_stitch.odb
+EQUIV_STAGE = 6_scan_stitch
+
+equivalence: $(RESULTS)/$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	EQUIV_DIR=$(EQUIV_DIR) $(call PNR_STAGE,equivalence_netlist) $(FLOW_DIR)/equivalence_netlist.tcl
+	EQUIV_DIR=$(EQUIV_DIR) EQUIV_STAGE=$(EQUIV_STAGE) $(call PNR_STAGE,equivalence_netlist) \
+	    $(FLOW_DIR)/equivalence_netlist.tcl
 	$(EQUIV_REF) $(addprefix --lib ,$(LIBERTY_FILES)) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
 	cp -r $(RESULTS)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e "s|@LIBERTY_FILES@|$(quoted_libraries)|" -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
 	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd "$$(cd $(EQUIV_DIR) && pwd -P)" && $(EQUIV_RUN) job.yaml
+
+# the same proof on the routed netlist, for sign-off
+.PHONY: equivalence-routed
+equivalence-routed: $(RESULTS)/12_eco.odb
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=12_eco EQUIV_DIR=$(RESULTS)/equivalence_routed
 
 # clock trees
 # The report holds the registers on port paths to their clock's mean arrival.
@@ -206,7 +214,7 @@ $(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef: $(RESULTS)/12_eco.odb
 # The whole sign-off runs first, then the project's own checks; any failure
 # fails the target, a check that is missing among them.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
-PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset
+PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $results/6_scan_stitch.odb
+read_db $results/$::env(EQUIV_STAGE).odb
 
 # The proof holds scan off, so the scan outputs leave the netlist as they leave
 # the reference.
@@ -10,4 +10,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(EQUIV_DIR)/in/netlist.v
+# taps and fill have no function
+set physical_cells {TAPCELL_ASAP7_75t_L}
+if {[info exists ::env(PHYSICAL_CELLS)]} {
+    set physical_cells $::env(PHYSICAL_CELLS)
+}
+write_verilog -remove_cells $physical_cells $::env(EQUIV_DIR)/in/netlist.v

@@ -26,3 +26,7 @@ The scan check of this run shifted through the chains of the detailed-placement
 netlist. It was then run by hand on the routed netlist of the same run
 (``make check-scan SCAN_NETLIST=build/flow/12_eco.v``), where all eight chains
 also passed, and ``make signoff`` now checks the routed netlist.
+
+The routed netlist of this run was also proved equal to the RTL with scan held
+off (``make equivalence-routed``, EQUIVALENT), which ``make signoff`` now runs
+among the project's checks.
