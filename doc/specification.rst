@@ -717,16 +717,23 @@ Routing and power grid
 
 Signals route on M1 to M7. The supply grid has M1 and M2 rails along the cell
 rows and M8 (horizontal) and M9 (vertical) straps, joined by via stacks to the
-rails and to the M4 supply stripes of the macros. The block's supply pins are
-its M9 straps. The clock tree is built with M5 wire estimates, and the
-memories' clock pins join the register tree after it is built.
+rails and to the M4 supply stripes of the macros. The M9 straps are 0.4 um
+wide and alternate between the nets at a 3.78 um pitch, so every memory, even
+an 8.36 um wide one, has two straps of each net across it. The M8 straps are
+0.08 um wide and lie midway between two rails, where they leave the rails' via
+stacks to M9 clear. The block's supply pins are its M9 straps. The clock tree
+is built with M5 wire estimates, and the memories' clock pins join the
+register tree after it is built.
 
 The static IR drop is at most 3% per rail, 18.9 mV on VDD and on VSS at
 0.63 V, measured from the block's M9 pins. The IR check takes the macro powers
 in the memory table (30 mW in all, 47.6 mA at 0.63 V, with 6.3 mA for each
-capture bank) and the cell power from the workload activity. The largest
-local load is the array channel between the four capture banks. The measured
-drop is recorded in runs/.
+capture bank) and the cell power from the workload activity. The sign-off
+power check adds the memories' own Liberty power to these figures, which gave
+61.7 mW in the memories at the power workload. The largest
+local drop is at the corner-turn memories, whose supply stripes are the
+sparsest of the nine, so the strap pitch is set by them. The measured drop is
+recorded in runs/.
 
 Sign-off figures
 ================
