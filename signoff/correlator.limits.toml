@@ -123,3 +123,9 @@ max = 16
 figure = "handover_cycles_at_16_lags"
 value = "bench_handover_cycles * bench_lags_per_pass / 16.0"
 max = 10000
+
+# outline fixed at RTL freeze: 48% starting utilization at 1.3:1,
+# core 188.136 x 144.720 um, die 190.296 x 146.880 um
+[[goal]]
+figure = "die_area_um2"
+max = 27951
