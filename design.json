@@ -81,10 +81,10 @@
       "+case=replica_load",
       "+case=skip",
       "+case=tracker_burst",
+      "+case=collision",
       "+case=commit",
       "+case=saturate",
-      "+test=ring_reset",
-      "+test=core_reset"
+      "+test=ring_reset,core_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -193,13 +193,12 @@ Runs and checks
    * - ``+case=replica_load``
      - SSS load over the ring during a handover search: BUSY answers retried,
        no word lost, pass rate unchanged
-   * - ``+test=ring_reset``
+   * - ``+test=ring_reset,core_reset``
      - ring reset alone in mid-transfer and after a completed write, then an
-       access in the first cycle after the reset
-   * - ``+test=core_reset``
-     - core reset alone in mid-transfer (ERROR, then a working access) and
-       after a completed write, with ``m_axis_tready`` low, then an access in
-       the first cycle after the reset
+       access in the first cycle after the reset; then core reset alone in
+       mid-transfer (ERROR, then a working access) and after a completed
+       write, with ``m_axis_tready`` low, then an access in the first cycle
+       after the reset
    * - ``+case=skip``
      - burst start on a locked beam: skipped, reported, coast step, and the
        search results equal the model's on the old window

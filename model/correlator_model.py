@@ -177,6 +177,7 @@ class Correlator:
         self.replica_store = [0] * 256
         self.bin_memory = [[0] * 128 for _ in range(CELLS)]
         self.records = []
+        self.pass_order = []
         self.reset()
 
     # core reset: memories keep their contents
@@ -488,9 +489,13 @@ class Correlator:
             self._store_idle()
         return started
 
+    # Every pass queued before a call of run() counts as waiting at its first
+    # choice, so a tracking pass that the block starts before another window
+    # completes needs a run(passes=1) of its own.
     def _next_pass(self):
         if self.track_queue:
-            beam = self.track_queue.popleft()
+            beam = min(self.track_queue)
+            self.track_queue.remove(beam)
             return PassDescriptor(kind=TRACK, beam=beam, slot=self.beam_slot[beam],
                                   lag_base=TRACK_LAG_BASE)
         if self.confirm_queue:
@@ -507,6 +512,7 @@ class Correlator:
         return dp.pass_bins(window_i, window_q, chip_i, chip_q, desc.lag_base, self.lags)
 
     def execute(self, desc):
+        self.pass_order.append((desc.kind, desc.beam, desc.cell))
         real, imag, mags = self.pass_bins(desc)
         if desc.kind == SEARCH:
             self._search_result(desc, mags)

@@ -3,6 +3,7 @@ module correlator_tb;
   localparam int SAMPLE_DEPTH = 1 << 17;
   localparam int RING_DEPTH = 1 << 14;
   localparam int EXPECT_DEPTH = 1 << 16;
+  localparam int ORDER_DEPTH = 1 << 12;
   localparam int CONFIG_DEPTH = 16;
   localparam int STREAMS = 64;
   localparam int RESPONSE_TIMEOUT = 400;
@@ -602,6 +603,16 @@ module correlator_tb;
   logic [1:0] search_beam = '0;
   int records_by_kind[8] = '{default: 0};
 
+  // Cycles from a record's stamp to its first request at the result stream:
+  // pass cycle 88 for pass records, and the cycle after the update was written
+  // for tracker updates.
+  localparam int PASS_RECORD_READY = 88;
+  localparam int UPDATE_RECORD_READY = 1;
+
+  logic [63:0] pass_log[$];
+  longint pass_record_ready[$];
+  longint update_record_ready[$];
+
   localparam int SEARCH_LATENCY = 77;
   localparam int CONFIRM_LATENCY = (BUILD_LAGS == 16) ? 83 : 79;
 
@@ -677,12 +688,15 @@ module correlator_tb;
       if (last_write - start > worst_latency)
         worst_latency = last_write - start;
       pass_starts.push_back(start);
+      pass_log.push_back({header[31:0], 25'd0, kind, header[55:54], (kind == KIND_CONFIRM) ? header[49] : 1'b0});
+      pass_record_ready.push_back(start + PASS_RECORD_READY);
     end
 
     // a tracker update follows the tracking pass record of its beam
     if (kind == KIND_TRACK)
       tracks_without_update[header[55:54]]++;
     if (kind == KIND_UPDATE) begin
+      update_record_ready.push_back(longint'(header[31:0]) + UPDATE_RECORD_READY);
       if (tracks_without_update[header[55:54]] == 0)
         fail($sformatf("record %0d: tracker update of beam %0d without a tracking pass record before it",
                        records_received - 1, header[55:54]));
@@ -783,6 +797,9 @@ module correlator_tb;
       segment_first_start = -1;
       segment_last_start = -1;
       pass_starts.delete();
+      pass_log.delete();
+      pass_record_ready.delete();
+      update_record_ready.delete();
       search_first_starts.delete();
       search_last_starts.delete();
       foreach (stream_started[i]) stream_started[i] = 1'b0;
@@ -950,6 +967,9 @@ module correlator_tb;
 
   // case files
   logic [31:0] case_config[CONFIG_DEPTH];
+  logic [23:0] order_entries[ORDER_DEPTH];
+  bit check_order = 1'b0;
+  bit demand_collision = 1'b0;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -996,6 +1016,15 @@ module correlator_tb;
 
     compare_skipped = case_config[1][0];
     random_ready = case_config[1][2];
+    demand_collision = case_config[1][3];
+    check_order = case_config[1][4];
+    if (check_order) begin
+      foreach (order_entries[i]) order_entries[i] = '1;
+      if (!file_exists({case_path, "order.hex"}))
+        fail({"pass order file missing under ", case_path});
+      else
+        $readmemh({case_path, "order.hex"}, order_entries);
+    end
     if (case_config[2] != 0)
       ring_half_ns = real'(case_config[2]) / 1000.0;
     if (case_config[3] != 0)
@@ -1037,6 +1066,45 @@ module correlator_tb;
         fail($sformatf("passes start at cycles %0d and %0d", sorted[i - 1], sorted[i]));
         break;
       end
+  endtask
+
+  // tracker updates and pass records that asked for the result stream together
+  task automatic check_collisions();
+    int together;
+    together = 0;
+    foreach (update_record_ready[u])
+      foreach (pass_record_ready[r])
+        if (pass_record_ready[r] == update_record_ready[u])
+          together++;
+    $display("result stream: %0d cycles with a tracker update and a pass record ready together", together);
+    if (demand_collision && together == 0)
+      fail("no tracker update met a pass record at the result stream");
+  endtask
+
+  // passes in start order against the model's order
+  task automatic check_pass_order();
+    logic [63:0] sorted[$];
+    int count;
+    string got;
+    sorted = pass_log;
+    sorted.sort();
+    count = 0;
+    while (count < ORDER_DEPTH && order_entries[count] !== '1)
+      count++;
+    for (int i = 0; i < count || i < sorted.size(); i++) begin
+      if (i >= sorted.size() || i >= count || sorted[i][6:0] !== {order_entries[i][19:16], order_entries[i][9:8],
+                                                                 order_entries[i][0]}) begin
+        got = (i < sorted.size()) ? $sformatf("%s of beam %0d cell %0d at cycle %0d", kind_name(sorted[i][6:3]),
+                                             sorted[i][2:1], sorted[i][0], sorted[i][63:32]) : "nothing";
+        if (i < count)
+          fail($sformatf("pass %0d in start order is %s, the model starts a %s of beam %0d cell %0d", i, got,
+                         kind_name(order_entries[i][19:16]), order_entries[i][9:8], order_entries[i][0]));
+        else
+          fail($sformatf("pass %0d in start order is %s, beyond the model's %0d passes", i, got, count));
+        return;
+      end
+    end
+    $display("pass order: %0d passes in the model's order", sorted.size());
   endtask
 
   // case run
@@ -1084,6 +1152,9 @@ module correlator_tb;
       fail($sformatf("CYCLE reads %0d, the bench expects %0d to %0d from the reset release", counter, lower, upper));
 
     check_pass_spacing();
+    check_collisions();
+    if (check_order)
+      check_pass_order();
 
     // passes of any kind started while a search kept the scheduler busy
     span = 0;
@@ -1366,6 +1437,36 @@ module correlator_tb;
     check_forwarding({32'h1122_3344, 8'h28, 8'hA2, 8'h00}, {32'h1122_3344, 8'h28, 8'hA2, 8'h00});
     expect_read(REG_CARRIER_GAIN_P, 32'hFFFF_FFFF, 32'h0000_1357, "core registers kept through ring resets");
     traffic_on = 1'b0;
+    run_slow_core();
+  endtask
+
+  // With the core clock ten times slower than the ring clock, the acknowledge
+  // of one access is still high when the next request has been received, so
+  // the node holds that request until it falls. Every access must still be
+  // applied exactly once.
+  localparam real SLOW_CORE_PERIOD_NS = 100.0;
+
+  task automatic run_slow_core();
+    real core_period;
+    logic [31:0] previous;
+    logic [31:0] address;
+    core_period = period_ns;
+    @(negedge clk);
+    period_ns = SLOW_CORE_PERIOD_NS;
+    for (int n = 0; n < 3; n++) begin
+      ring_read(REG_REPLICA_ADDR, previous);
+      ring_write_retry(REG_REPLICA_DATA, 32'h3C3C_0000 + 32'(n));
+      ring_read(REG_REPLICA_ADDR, address);
+      if (address[7:0] != previous[7:0] + 8'd1)
+        fail($sformatf("slow core clock: replica address went from 0x%02h to 0x%02h, expected one step",
+                       previous[7:0], address[7:0]));
+      ring_write(REG_DELAY_GAIN, 32'h0000_0A00 + 32'(n));
+      expect_read(REG_DELAY_GAIN, 32'hFFFF_FFFF, 32'h0000_0A00 + 32'(n), "slow core clock");
+    end
+
+    @(negedge clk);
+    period_ns = core_period;
+    repeat (4) @(posedge clk);
   endtask
 
   task automatic core_reset_at(input real delay_ns, input real low_ns);
@@ -1551,6 +1652,30 @@ module correlator_tb;
     traffic_on = 1'b0;
   endtask
 
+  // directed tests in the order given, each after a core reset but the first
+  task automatic run_tests();
+    string names[$];
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[n]) begin
+      if (n != 0) begin
+        @(negedge clk);
+        core_reset_pulse(20.0);
+        repeat (10) @(posedge clk);
+      end
+      case (names[n])
+        "ring_reset": run_ring_reset();
+        "core_reset": run_core_reset();
+        default: fail({"unknown test ", names[n]});
+      endcase
+    end
+  endtask
+
   // main
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns) == 0)
@@ -1582,11 +1707,7 @@ module correlator_tb;
       fork
         run_traffic();
       join_none
-      case (test_name)
-        "ring_reset": run_ring_reset();
-        "core_reset": run_core_reset();
-        default: fail({"unknown test ", test_name});
-      endcase
+      run_tests();
       repeat (100) @(posedge clk);
       end_run();
     end

@@ -11,6 +11,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import correlator_model as cm  # noqa: E402
 from model import datapath as dp  # noqa: E402
+from model import records as rec  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
 
@@ -31,8 +32,12 @@ RING_SIGNOFF = 5000
 FLAG_COMPARE_SKIPPED = 1
 FLAG_WORKLOAD = 2
 FLAG_RANDOM_READY = 4
+FLAG_COLLISION = 8
+FLAG_PASS_ORDER = 16
 
 MASK32 = 0xFFFFFFFF
+
+PASS_RECORD_KIND = {cm.SEARCH: rec.SEARCH_PASS, cm.CONFIRM: rec.CONFIRM_PASS, cm.TRACK: rec.TRACK_PASS}
 
 
 class Replica:
@@ -196,6 +201,11 @@ class Case:
                 for word in record.words:
                     handle.write(f"{word:016x}\n")
             handle.write("ffffffffffffffff\n")
+        if self.flags & FLAG_PASS_ORDER:
+            with open(folder / "order.hex", "w") as handle:
+                for kind, beam, cell in self.model.pass_order:
+                    handle.write(f"{PASS_RECORD_KIND[kind]:02x}{beam:02x}{cell:02x}\n")
+                handle.write("ffffff\n")
         config = [len(self.model.records), self.flags, self.ring_half_ps,
                   -(-int(watchdog_cycles) // 1024), self.lags, MASK32]
         with open(folder / "case.cfg", "w") as handle:
@@ -568,11 +578,13 @@ def skip():
     lasts = {0: last_window_word(window_0), 1: last_window_word(window_1)}
     interleave(case, {0: words_0, 1: words_1}, lasts, case.ring_late + 300)
     case.send(1, words_1[lasts[1]])
+    case.model.run(passes=1)
     if case.send(0, words_0[lasts[0]]) != "complete":
         raise RuntimeError("beam 0 did not complete")
     complete = case.clock
     ahead = case.model.queued_passes() - passes
     case.model.run(passes=ahead)
+    ahead += 1
 
     # the skip must fall after beam 0's tracking records and before search pass 0's record,
     # the tracking pass of beam 0 being second and its tracker step taking up to 32 cycles
@@ -754,6 +766,88 @@ def saturate():
     return case
 
 
+def collision(offsets=range(114, 121)):
+    case = Case("collision", flags=FLAG_COLLISION | FLAG_PASS_ORDER | FLAG_COMPARE_SKIPPED)
+    window_starts = {1: 24, 2: 40, 3: 9}
+    rates = {1: 0, 2: 0x3000, 3: 0}
+    dopplers = {1: 1100, 2: -2600, 3: 400}
+    cells = [(0, 600), (1, 903)]
+    setup_gains(case, kp=0x0100, kf=0x0020, kd=0x0040)
+    for beam, window_start in window_starts.items():
+        setup_beam(case, beam, window_start, rate=rates[beam], freq=0x00040000 * beam,
+                   phase=0x30000000 * beam)
+    case.write(cm.TRACK_ENABLE, 0xE)
+    for cell, offset in cells:
+        case.write(cm.CELL_SETUP + cell, cell_setup(1, cell, offset, follow=True))
+    for slot in range(2):
+        case.load_replica(slot, PSS[slot])
+    for beam in window_starts:
+        case.load_replica(3 + beam, SSS[beam])
+
+    def new_bursts():
+        bursts = {}
+        for beam in window_starts:
+            signals = serving_signals(beam, SSS[beam], dopplers[beam], beam % 3)
+            if beam == 1:
+                signals += [(PSS[0], 620, 1.5, 6000), (PSS[1], 928, 1.5, -11000)]
+            _, bursts[beam] = case.new_burst(beam, signals)
+        return bursts
+
+    # Beam 1 completes first and its tracking pass starts alone. Beams 3 and 2
+    # complete within that pass, so both wait with the ten confirmation passes
+    # of beam 1. Two burst starts on beam 1 during those passes are skipped, and
+    # the first coast step holds the tracker while the prompt of beam 2
+    # arrives, which moves the update of beam 2 onto the pass record of the
+    # third pass. Each round moves the burst starts by one cycle. The bounds
+    # were found in simulation: from 111 cycles after beam 1's last word the
+    # skip is reported after the header of beam 1's update, and from 114 to 121
+    # the coast delays the update of beam 2 (118 meets the pass record), which
+    # is written 45 cycles after the skip.
+    if min(offsets) < 111 or max(offsets) > 121:
+        raise ValueError("burst start offsets outside 111 to 121")
+    at = case.ring_late + 300
+    bursts = new_bursts()
+    started = set()
+    for number, offset in enumerate(offsets):
+        lasts = {beam: last_window_word(case.model.windows[beam].start if beam in started
+                                        else case.model.next_window_start(beam))
+                 for beam in window_starts}
+        for index in range(max(lasts.values())):
+            for beam in window_starts:
+                if index < lasts[beam] and not (index == 0 and beam in started):
+                    case.send(beam, bursts[beam][index], start=index == 0, at=at)
+                    at = None
+        first = case.clock + 20
+        if case.send(1, bursts[1][lasts[1]], at=first) != "complete":
+            raise RuntimeError("beam 1 did not complete")
+        case.model.run(passes=1)
+        for beam, delay in ((3, 6), (2, 10)):
+            if case.send(beam, bursts[beam][lasts[beam]], at=first + delay) != "complete":
+                raise RuntimeError(f"beam {beam} did not complete")
+        case.model.run(passes=2)
+        for skip in range(2):
+            if case.send(1, Burst(case.rng, 1).words()[0], start=True, at=first + offset + skip) != "skipped":
+                raise RuntimeError("burst start on beam 1 was not skipped")
+        case.model.run()
+
+        # The next burst of beam 2 starts 8 cycles after its update is written,
+        # so its window follows the update. The second coast of beam 1 waits
+        # for that update, because the tracker serves beam 2 next in round-robin
+        # order.
+        bursts = new_bursts()
+        started = set()
+        if number + 1 < len(offsets):
+            case.send(2, bursts[2][0], start=True, at=first + offset + 53)
+            started.add(2)
+        at = case.clock + 600
+    case.wait_records((case.clock, case.clock + 1000))
+    for beam in window_starts:
+        case.read(cm.BEAM_DELAY + beam)
+        case.read(cm.BEAM_PHASE + beam)
+    case.read(cm.STATUS, 0x3FFF)
+    return case
+
+
 GENERATORS = {
     "workload16": lambda: workload(16),
     "workload12": lambda: workload(12),
@@ -765,6 +859,7 @@ GENERATORS = {
     "commit": commit,
     "saturate": saturate,
     "power": power,
+    "collision": collision,
 }
 
 
