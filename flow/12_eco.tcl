@@ -27,7 +27,8 @@ repair_design
 if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new and resized cells may move: the rest are locked while the rows are
 # legalized.

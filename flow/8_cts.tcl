@@ -25,9 +25,8 @@ puts "port buffers: [llength $port_buffers]"
 detailed_placement
 
 # memory clock pins
-# The tree builder would give the SRAMs a tree of their own, clocked well ahead
-# of the registers, and hold repair would pay for the difference at every
-# input. Their pins leave the clock nets here and join the register tree below.
+# The SRAMs leave the clock nets for the tree builder, which would give them a
+# tree of their own, and are hung on the register tree below at a chosen depth.
 set memory_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -42,45 +41,31 @@ puts "clock tree: [llength $memory_pins] memory clock pins taken off"
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
-# the nets of a tree below a net that drive registers, with the tree's
-# inversions counted, as {net inverted}
-proc leaf_nets {net {inverted 0}} {
+# the nets of a tree at a depth in buffers below a net, as {net inverted}
+proc tree_nets {net depth {inverted 0}} {
+    if {$depth == 0} {
+        return [list [list $net $inverted]]
+    }
     set found {}
-    set registers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master kind]} {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName] kind]} {
             set output [$inst findITerm Y]
             if {[$output getNet] ne "NULL"} {
-                lappend found {*}[leaf_nets [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+                lappend found {*}[tree_nets [$output getNet] [expr {$depth - 1}] \
+                    [expr {$inverted ^ ($kind eq "INV")}]]
             }
-        } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
-            incr registers
         }
-    }
-    if {$registers > 0} {
-        lappend found [list $net $inverted]
     }
     return $found
 }
 
-proc driver_place {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getAvgXY]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        return [$bterm getFirstPinLocation]
-    }
-    return {0 0 0}
-}
-
-# Each memory joins the upright leaf net of its own clock whose driver is
-# nearest, through a buffer of its own placed beside that driver. The long
-# wire to the memory then loads only that buffer, not the registers' leaf.
+# Each SRAM is clocked from its clock's tree CTS_MEMORY_DEPTH buffers below
+# the port or the clock gate, ahead of the registers, so that its inputs meet
+# their 50 ps hold with few buffers. Its inputs have setup to spare, and its
+# read path gains. A buffer of its own, placed at the nearest pin of that net,
+# drives the wire to the SRAM.
 set memories {}
 foreach entry $memory_pins {
     lassign $entry inst_name pin_name net_name
@@ -94,21 +79,21 @@ dict for {key pin_names} $memories {
     lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] - x y
     set best ""
     set best_distance 1e30
-    foreach leaf [leaf_nets $root] {
-        lassign $leaf net inverted
+    foreach candidate [tree_nets $root $::env(CTS_MEMORY_DEPTH)] {
+        lassign $candidate net inverted
         if {$inverted} continue
-        lassign [driver_place $net] - driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-            set best_place [list $driver_x $driver_y]
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] - pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+                set best_place [list $pin_x $pin_y]
+            }
         }
     }
     if {$best eq ""} {
-        set best $root
-        set best_distance 0
-        set best_place [list $x $y]
+        error "clock tree: no net $::env(CTS_MEMORY_DEPTH) buffers below $net_name for $inst_name"
     }
     set loads {}
     foreach pin_name $pin_names {
@@ -118,7 +103,7 @@ dict for {key pin_names} $memories {
     insert_buffer -buffer_cell $::env(CTS_MEMORY_BUFFER) -net [get_nets [$best getName]] -load_pins $loads \
         -location [lmap coordinate $best_place {ord::dbu_to_microns $coordinate}] \
         -buffer_name memory_clock_$index -net_name memory_clock_$index
-    puts [format "clock tree: %s (%s) on %s, driver %.1f um away" $inst_name [join $pin_names " "] [$best getName] \
+    puts [format "clock tree: %s (%s) on %s, %.1f um away" $inst_name [join $pin_names " "] [$best getName] \
         [ord::dbu_to_microns $best_distance]]
     incr index
 }
@@ -134,7 +119,8 @@ report_clock_skew
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement
 

@@ -74,7 +74,11 @@ PLACE_DENSITY = 0.5
 # is about 40 ps at TT, against sign-off's 60.
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-CTS_MEMORY_BUFFER = BUFx4_ASAP7_75t_L
+CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_L
+# The SRAMs hang two buffers below the clock port or their clock gate, ahead
+# of the registers at FF, each through a buffer strong enough for a wire of
+# up to 65 um (runs/hold_repair.rst).
+CTS_MEMORY_DEPTH = 2
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60
 CLOCK_FANOUT_LIMIT = 80
@@ -83,10 +87,17 @@ CLOCK_FANOUT_LIMIT = 80
 PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # repair, in ps
-# Hold keeps 15 ps in hand before routing, for the 50 ps hold of the SRAM
-# inputs and for what extraction adds. The ECO mends what routing still takes.
+# Each estimate moves the hold slack of the ends near zero by a few ps either
+# way, so a margin held at both the tree and global route pays for both tails.
+# After the tree, hold is mended only where it fails. At global route it keeps
+# 5 ps, as extraction took up to 4.9 ps from 19 of 20 ends there. The ECO keeps
+# 5 ps on the extracted layout, where sign-off read 3.2 ps less
+# (runs/hold_repair.rst). Hold repair alone may use the kit's hold-delay cells.
 SETUP_MARGIN = 10
-HOLD_MARGIN = 15
+CTS_HOLD_MARGIN = 0
+HOLD_MARGIN = 5
+ECO_HOLD_MARGIN = 5
+HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
 ROUTE_ADJUSTMENT = 0.25
