@@ -197,10 +197,29 @@ $(HANDOFF)/view_constraints.sdc: $(FUNC_SDC)
 	@mkdir -p $(HANDOFF)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/12_eco.odb $(HANDOFF)/view_constraints.sdc $(FLOW_DIR)/views.tcl
+$(HANDOFF)/$(DESIGN)_%.model: $(RESULTS)/12_eco.odb $(HANDOFF)/view_constraints.sdc $(FLOW_DIR)/views.tcl
 	VIEW_CORNER=$* $(call PNR_STAGE,views_$*) $(FLOW_DIR)/views.tcl
 
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc: $(HANDOFF)/$(DESIGN)_slow.lib
+$(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).occupied.lef $(HANDOFF)/$(DESIGN).supply.txt: $(HANDOFF)/$(DESIGN)_slow.model
+
+.SECONDARY: $(HANDOFF)/$(DESIGN)_slow.model $(HANDOFF)/$(DESIGN)_fast.model
+
+# the delivered views name the target that writes them
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.model $(FLOW_DIR)/mark_view.py
+	python3 $(FLOW_DIR)/mark_view.py $< $@ --target handoff
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN).occupied.lef $(HANDOFF)/$(DESIGN).supply.txt $(FLOW_DIR)/abstract_lef.py \
+    $(FLOW_DIR)/mark_view.py
+	python3 $(FLOW_DIR)/abstract_lef.py --abstract $(HANDOFF)/$(DESIGN).occupied.lef \
+	    --supply $(HANDOFF)/$(DESIGN).supply.txt --out $(HANDOFF)/$(DESIGN).abstract.lef
+	python3 $(FLOW_DIR)/mark_view.py $(HANDOFF)/$(DESIGN).abstract.lef $@ --target handoff
+
+# the views that are committed, for sign-off to hold the next build to
+RELEASE_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.lef _slow.lib _fast.lib)
+
+.PHONY: views
+views: $(RELEASE_VIEWS)
+	cp $(RELEASE_VIEWS) views/
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/12_eco.gds
 	@mkdir -p $(HANDOFF)
@@ -216,7 +235,7 @@ $(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef: $(RESULTS)/12_eco.odb
 # The whole sign-off runs first, then the project's own checks; any failure
 # fails the target, a check that is missing among them.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
-PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed
+PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed check-handoff
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
@@ -351,3 +370,65 @@ hold-report: $(RESULTS)/$(HOLD_STAGE).odb $(FLOW_DIR)/hold_report.tcl $(FLOW_DIR
 	HOLD_STAGE=$(HOLD_STAGE) HOLD_TABLE=$(HOLD_TABLE) $(call PNR_SCRIPT,$(RESULTS)/logs/hold_$(HOLD_STAGE).log) \
 	    $(FLOW_DIR)/hold_report.tcl
 	python3 $(FLOW_DIR)/hold_summary.py $(HOLD_TABLE) | tee $(RESULTS)/reports/hold_$(HOLD_STAGE).txt
+
+# hand-off check
+# The views are tried as the chip integrator gets them: a fresh session a
+# corner and mode, with only the views and the kit, and a top that wires every
+# pin of the block to a port of its own.
+HANDOFF_VIEWS ?= $(HANDOFF)
+HANDOFF_LEF ?= $(HANDOFF_VIEWS)/$(DESIGN).lef
+HANDOFF_SLOW_LIB ?= $(HANDOFF_VIEWS)/$(DESIGN)_slow.lib
+HANDOFF_FAST_LIB ?= $(HANDOFF_VIEWS)/$(DESIGN)_fast.lib
+HANDOFF_SDC ?= $(HANDOFF_VIEWS)/$(DESIGN).sdc
+HANDOFF_CHECK ?= build/handoff_check/views
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+# the layout as sign-off names it among its inputs
+HANDOFF_SIGNOFF_GDS = $(RESULTS)/12_eco.gds
+CHECK_HANDOFF = python3 $(FLOW_DIR)/check_handoff.py
+KIT_CELL_LIBERTY = $(filter-out $(LIB_DIR)/fake%,$(LIBERTY_FILES))
+KIT_FAST_CELL_LIBERTY = $(filter-out $(LIB_DIR)/fake%,$(FAST_LIBERTY_FILES))
+# model against sign-off, in ps: a share of the insertion of the port's clock,
+# for the derates on the clock paths, sign-off's worst port register from the
+# mean, and a fixed part (runs/handoff_check.rst)
+HANDOFF_DERATE = 0.1
+HANDOFF_TOLERANCE = 5
+
+.PHONY: check-handoff check-handoff-bad
+
+check-handoff: THREADS = 4
+check-handoff:
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)/logs
+	$(CHECK_HANDOFF) prepare --design $(DESIGN) --lef $(HANDOFF_LEF) --slow-lib $(HANDOFF_SLOW_LIB) \
+	    --fast-lib $(HANDOFF_FAST_LIB) --sdc $(HANDOFF_SDC) --integration doc/integration.rst \
+	    --interface doc/interface.rst --folder $(HANDOFF_CHECK)
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then library=$(HANDOFF_SLOW_LIB); cells="$(KIT_CELL_LIBERTY)"; \
+	    else library=$(HANDOFF_FAST_LIB); cells="$(KIT_FAST_CELL_LIBERTY)"; fi; \
+	    for mode in func shift; do \
+	        HANDOFF_CHECK=$(HANDOFF_CHECK) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_LIBERTY=$$library \
+	        HANDOFF_CELL_LIBERTY="$$cells" CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	            $(call PNR_SCRIPT,$(HANDOFF_CHECK)/logs/$${mode}_$$corner.log) $(FLOW_DIR)/check_handoff.tcl \
+	            > /dev/null || { echo "handoff check: the $$mode session at the $$corner corner stopped"; exit 1; }; \
+	    done; \
+	done
+	@if $(PNR_UNMATCHED) $(HANDOFF_CHECK)/logs/*.log; then echo "handoff check: a constraint matches nothing"; exit 1; fi
+	$(CHECK_HANDOFF) judge --folder $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF) --gds $(HANDOFF_VIEWS)/$(DESIGN).gds \
+	    --signoff-gds $(HANDOFF_SIGNOFF_GDS) --derate $(HANDOFF_DERATE) --tolerance $(HANDOFF_TOLERANCE)
+
+# A copy of the LEF with s_axis_tvalid mirrored onto the east edge must be
+# refused by the pin check itself, whatever else the check finds.
+HANDOFF_BAD_PIN = s_axis_tvalid
+
+check-handoff-bad:
+	@rm -rf build/handoff_check/bad && mkdir -p build/handoff_check/bad
+	@$(CHECK_HANDOFF) move-pin --lef $(HANDOFF_LEF) --pin $(HANDOFF_BAD_PIN) --axis x \
+	    --output build/handoff_check/bad/$(DESIGN).lef
+	@$(MAKE) --no-print-directory check-handoff HANDOFF_LEF=build/handoff_check/bad/$(DESIGN).lef \
+	    HANDOFF_CHECK=build/handoff_check/bad/views > build/handoff_check/bad/check.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|handoff check)" build/handoff_check/bad/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL pin $(HANDOFF_BAD_PIN): east edge on M4, expected west edge on M4" \
+	    build/handoff_check/bad/check.log; then \
+	    echo "check-handoff-bad: the moved pin was found, as it must be"; \
+	else \
+	    echo "check-handoff-bad: the moved pin was not found (exit $$status)"; exit 1; \
+	fi

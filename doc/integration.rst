@@ -3,43 +3,53 @@ Integration notes
 =================
 
 ``correlator`` is delivered as a flat hard macro with its own supply straps.
-The chip integrator receives the views below, built by ``make handoff`` (also
-part of ``make signoff``) from the signed-off layout. They are not kept in the
-repository and are rebuilt from it.
+Every figure below comes from the sign-off run release_rebuild (``make
+signoff`` from an empty build folder, then the release sign-off), whose record
+is in ``runs/``.
 
 Views
 =====
 
+``make handoff`` (also part of ``make signoff``) writes the views into
+``build/flow/handoff/`` from the signed-off layout. The abstract and the two
+timing views are also committed in ``views/`` by ``make views``, and sign-off
+holds them to the ones just built (check ``rebuilt``), so the committed files
+are those of the signed-off layout. The rest is rebuilt and not kept in the
+repository.
+
 .. list-table::
    :header-rows: 1
 
-   * - File in ``build/flow/handoff/``
+   * - File
      - Contents
-   * - ``correlator.gds``
+   * - ``views/correlator.lef``
+     - abstract: outline, pins, supply pins and obstructions
+   * - ``views/correlator_slow.lib``, ``views/correlator_fast.lib``
+     - timing views of mode ``func`` at SS (0.63 V, 100 C) and FF, each
+       written in a session with only its own corner loaded
+   * - ``build/flow/handoff/correlator.gds``
      - layout, with the kit cells as instances; the memories have no layout
        in the kit and stay empty cells (black boxes) of their own names
-   * - ``correlator.lef``
-     - abstract: outline, pins and obstructions
-   * - ``correlator_slow.lib``, ``correlator_fast.lib``
-     - timing views at SS 0.63 V 100 C and FF, each written in a session with
-       only its own corner loaded
-   * - ``correlator.v``
+   * - ``build/flow/handoff/correlator.v``
      - scan netlist of the final layout
-   * - ``correlator.spef``
+   * - ``build/flow/handoff/correlator.spef``
      - parasitics of the final layout
-   * - ``correlator.sdc``
+   * - ``build/flow/handoff/correlator.sdc``
      - constraints of mode ``func`` as used for the views
 
-The memories have typical views only, so every figure that rests on them
-(memory paths, memory power) is an estimate.
+The timing views are written from constraints without ``set_driving_cell``,
+because the model would otherwise count the clock port's driver into every
+arc. ``make check-handoff`` reads the views in a fresh session with only the
+kit, places the block in a test outline, checks its pins and metal against
+these notes and times its ports against the budgets below. Its record is
+``runs/handoff_check.rst``.
 
 Outline and pins
 ================
 
 The die is 190.296 x 146.880 um (27,950.7 um2), with a core of
-188.136 x 144.720 um inside a 1.08 um margin. Signals are routed on M1 to M7
-and the supply grid uses M8 and M9, so the whole outline is an obstruction up
-to M9.
+188.136 x 144.720 um inside a 1.08 um margin. Signals are routed on M2 to M7.
+The abstract blocks M1 to M7 over the whole outline.
 
 .. list-table::
    :header-rows: 1
@@ -61,43 +71,115 @@ to M9.
      - M5
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
 
-Every signal port has its own buffer inside the block.
+Every signal port has its own ``BUFx4_ASAP7_75t_L`` buffer inside the block.
 
 Supplies
 ========
 
 ``VDD`` and ``VSS`` are the block's M9 straps, 0.4 um wide, running north to
 south over the full core height and alternating at a 3.78 um pitch (7.56 um
-between straps of one net). The chip grid must contact these straps. Fed over
-all its straps, the block's own static drop at the power workload is 1.39% on
-``VDD`` and 1.36% on ``VSS`` (83.8 mW, of which 61.7 mW in the memories). The
-3% limit per rail covers the block and the chip grid together, so the chip
-grid's drop up to the straps must stay within 1.6%.
+between straps of one net). They are the supply pins of the abstract, and the
+chip grid must contact them from above, with vias on every strap it crosses.
+M8 carries the block's horizontal supply straps, 0.08 um wide, with centre
+lines 10.8 um apart from 6.615 um above the die's south edge, alternating
+``VDD`` and ``VSS`` and broken around the memories. Under each M9 strap, via
+stacks from the rails leave small M8 pads. The abstract shows this M8 metal as
+obstructions, and the rest of M8 and M9 is free for the chip.
 
-Clocks, resets and timing
-=========================
+Fed over all its straps, the block's own static drop at the power workload is
+1.39% on ``VDD`` and 1.36% on ``VSS``, at 83.0 mW, both at the lower
+corner-turn memory. The 3% limit per rail covers the block and the chip grid
+together, so the chip grid's drop up to the straps must stay within 1.6%.
+Of the 83.0 mW, 61.7 mW is counted in the memories: 31.7 mW from the
+memories' own typical views at the workload's activity and 30.0 mW added by
+the specification's fixed figures for each memory.
+
+Clocks
+======
 
 ``clk`` (1.0 GHz) enters on the south edge and ``ring_clk`` (100 MHz) on the
 north edge. They are asynchronous to each other. The insertion delay of
-``clk`` to its registers is 220 ps at SS and 136 ps at FF, with 13.5 ps of
-skew, and that of ``ring_clk`` 61 ps at SS and 37 ps at FF. The timing views
-include these delays.
+``clk`` to its registers is 229.2 ps at SS and 143.1 ps at FF, and that of
+``ring_clk`` 62.4 ps at SS and 37.5 ps at FF. These are mean arrivals at the
+registers, and the timing views include them. The skew of ``clk`` is 18.6 ps,
+and every register on a port path lies within 10.2 ps of the mean. The SRAMs
+are clocked from the upper part of the tree, ahead of the registers, which the
+views also include.
 
 Port budgets are counted from the mean clock arrival at the registers:
-400 ps of input delay on ``s_axis_*``, 500 ps on ``m_axis_*`` in both
-directions, and 4.5 ns on ``ring_*``, with ``BUFx4_ASAP7_75t_L`` drivers and
-5 fF loads. The paths between the two clocks and from the reset ports are held
-to 1 ns by ``set_max_delay`` with their hold checks cut. ``rst_n`` and
-``ring_rst_n`` may be asserted at any time; each is synchronized in its own
-domain, so the domain leaves reset two of its clock cycles after the pin rises.
-What each reset does alone is described in Correlator interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``s_axis_*``
+     - func
+     - 0.4
+     - 0.5
+   * - ``m_axis_*``
+     - func
+     - 0.5
+     - 0.5
+   * - ``ring_*``
+     - func
+     - 4.5
+     - 4.5
+   * - ``scan_*``
+     - func
+     - 0.5
+     - 0.5
+   * - every port
+     - shift
+     - 4.5
+     - 4.5
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs drive 5 fF. Clock
+uncertainty is 30 ps for setup on ``clk``, 300 ps on ``ring_clk`` and 8 ps
+for hold on both. The paths between the two clocks are held to 1 ns by
+``set_max_delay`` with their hold checks cut.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and may change
+at any time. Each reaches only the first of two flops of its own clock, within
+1 ns of its pin, and the registers of the domain take the synchronized reset
+as a synchronous reset, because the scan flops have no reset pin. A domain
+therefore enters reset two of its clock cycles after its pin falls and leaves
+it two cycles after the pin rises, and its clock must run in between. Each pin
+must stay low for at least two cycles of its clock (2 ns for ``rst_n``, 20 ns
+for ``ring_rst_n``). At power-up both clocks must run before either pin
+rises, and the pins may then rise in either order. The ring node sees the
+core leave reset up to four ``ring_clk`` cycles late and answers ERROR until
+then. The memories keep their contents through either reset. What each reset
+does alone, and to an access in flight, is described in Correlator interface,
+section Resets.
+
+Register ring
+=============
+
+Bytes move on ``ring_in_data`` and ``ring_out_data`` with their strobes, one
+per ``ring_clk`` cycle, launched and captured on its rising edge. A frame is
+seven strobed bytes in consecutive cycles, and frames are separated by at
+least one idle cycle. Inputs must arrive within 4.5 ns of the mean clock
+arrival and outputs are valid 4.5 ns after it, which leaves 1.0 ns of the
+10 ns cycle for the wires between ring nodes. A frame passing through is
+delayed by two cycles, and an access for this node takes 23 to 25 cycles
+from the first byte of the request to the last byte of the response. The
+master keeps one transaction outstanding. The frame format, statuses and
+handshake are in Correlator interface, section Register ring.
 
 Test
 ====
 
-In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1. All
-ports are then held to 4.5 ns of the 10 ns period. There are eight chains, from
-``scan_in[n]`` to ``scan_out[n]``:
+In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1.
+Every port is then held to 4.5 ns of the 10 ns period. Mode ``func`` holds
+``scan_en`` at 0. The timing views are of mode ``func`` with ``scan_en``
+free, so they also carry the arcs of the scan ports. There are eight chains,
+from ``scan_in[n]`` to ``scan_out[n]``:
 
 .. list-table::
    :header-rows: 1
@@ -125,5 +207,22 @@ ports are then held to 4.5 ns of the 10 ns period. There are eight chains, from
 
 The scan flops have only an inverted output, so a chain with an odd number of
 flops returns its input inverted. The clock gates take ``scan_en`` as their
-test enable, so every register shifts. In mode ``func`` ``scan_en`` must be
-held at 0.
+test enable, so every register shifts. ``make check-scan`` shifts a pattern
+through every chain of the routed netlist.
+
+Estimates and omissions
+=======================
+
+* The memories have typical views only. Their timing carries twice the
+  derate of the cells, and their power is an estimate, so every figure that
+  rests on them (memory paths, memory power, the drop) is an estimate.
+* The GDS holds no layout for the memories. Sign-off checks their pins
+  against their LEF.
+* Sign-off runs the DRC deck on 60 of the die's 300 windows, as it samples an
+  ASAP7 die.
+* The timing views carry one arc for each port. Sign-off counts each budget
+  from a reference register's derated arrival and derates the data paths,
+  while the views carry the mean, so a view's port slack may lie a few ps
+  from sign-off's. ``runs/handoff_check.rst`` gives the differences.
+* No timing view of mode ``shift`` is delivered; holding ``scan_en`` at 1 at
+  the chip does not reach the block's internal clock gates.

@@ -158,7 +158,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
      - func
      - 4.5
      - 4.5
-   * - ``scan_*``, ``rst_n``
+   * - ``scan_*``
      - func
      - 0.5
      - 0.5
@@ -166,6 +166,10 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
      - shift
      - 4.5
      - 4.5
+
+The resets ``rst_n`` and ``ring_rst_n`` are asynchronous. They have no budget
+against a clock; each must reach the first stage of its synchronizer within
+1 ns of leaving its port, and their hold is not checked.
 
 Clock uncertainty is 30 ps for setup on ``clk`` and 300 ps on ``ring_clk``,
 and 8 ps for hold on both.
@@ -755,8 +759,8 @@ ends within four cycles of the release of ``rst_n`` is answered ERROR (not
 applied) or OK (applied once).
 
 A ring reset in the middle of a ring access loses the frame if its last byte
-had not arrived. An access whose frame was complete is applied exactly once
-and its response may be lost. The master can tell whether such a write took
+had not arrived. With ``clk`` at its 1 ns period, an access whose frame was
+complete is applied exactly once and its response may be lost. The master can tell whether such a write took
 effect by reading back the register, REPLICA_ADDR (for REPLICA_DATA) or
 STATUS (for SEARCH_START and REPLICA_COMMIT). Neither reset creates or
 replays an access.

@@ -721,16 +721,32 @@ rails and to the M4 supply stripes of the macros. The M9 straps are 0.4 um
 wide and alternate between the nets at a 3.78 um pitch, so every memory, even
 an 8.36 um wide one, has two straps of each net across it. The M8 straps are
 0.08 um wide and lie midway between two rails, where they leave the rails' via
-stacks to M9 clear. The block's supply pins are its M9 straps. The clock tree
-is built with M5 wire estimates, and the memories' clock pins join the
-register tree after it is built.
+stacks to M9 clear. The block's supply pins are its M9 straps.
+
+Clock tree and hold
+-------------------
+
+The clock tree is built with M5 wire estimates. The memories' clock pins are
+taken off before it is built, and each memory then hangs, through a buffer of
+its own, two buffers below its clock's port or clock gate. It is then clocked
+ahead of the registers that drive it, which gives its inputs their 50 ps hold
+with few buffers. The inputs lose that lead in setup slack, of which they keep
+over 500 ps, and the 218 ps read path gains it.
+
+Hold is mended where it fails after the tree, with 5 ps in hand at global
+route and 5 ps again on the extracted layout. Each estimate moves the hold
+slack of an end by a few ps either way, so a margin held at two stages pays
+for both tails. Hold repair may use the kit's HB delay cells. The measured
+classes of hold buffers and the shifts behind these margins are in
+runs/hold_repair.rst.
 
 The static IR drop is at most 3% per rail, 18.9 mV on VDD and on VSS at
 0.63 V, measured from the block's M9 pins. The IR check takes the macro powers
 in the memory table (30 mW in all, 47.6 mA at 0.63 V, with 6.3 mA for each
 capture bank) and the cell power from the workload activity. The sign-off
-power check adds the memories' own Liberty power to these figures, which gave
-61.7 mW in the memories at the power workload. The largest
+power check adds the memories' own Liberty power at the workload's activity
+(31.7 mW) to these figures, which gave 61.7 mW in the memories at the power
+workload. The largest
 local drop is at the corner-turn memories, whose supply stripes are the
 sparsest of the nine, so the strap pitch is set by them. The measured drop is
 recorded in runs/.

@@ -17,9 +17,25 @@ set ::clock_tree_built 1
 read_sdc $views/view_constraints.sdc
 read_spef $results/12_eco.spef
 
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.model
 
 if {$corner eq "slow"} {
-    write_abstract_lef $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design.occupied.lef
     write_sdc -no_timestamp $views/$design.sdc
+
+    # supply metal on M8 and M9, for the abstract
+    set supply [open $views/$design.supply.txt w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                foreach shape [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
+                    set layer [$shape getTechLayer]
+                    if {$layer eq "NULL" || [$layer getName] ni {M8 M9}} continue
+                    puts $supply "[$net getName] [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+                }
+            }
+        }
+    }
+    close $supply
 }

@@ -97,3 +97,16 @@ reason = "the corner turn marks lanes 0 and 1 valid in every slot and lanes 2 an
 module = "search_maximum"
 text = ["end else if (cycle_first) begin"]
 reason = "lanes 0 and 1 are valid in every slot, so the first cycle of a pass always holds a candidate and always wins"
+
+# delivered views, held to the ones that make handoff builds
+[[rebuilt]]
+committed = "views/correlator.lef"
+built = "build/flow/handoff/correlator.lef"
+
+[[rebuilt]]
+committed = "views/correlator_slow.lib"
+built = "build/flow/handoff/correlator_slow.lib"
+
+[[rebuilt]]
+committed = "views/correlator_fast.lib"
+built = "build/flow/handoff/correlator_fast.lib"
