@@ -11,6 +11,7 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 MODES = ("func", "shift")
 SUPPLY_NETS = ("VDD", "VSS")
 STRAP_LAYERS = ("M8", "M9")
+SIGNAL_LAYERS = tuple(f"M{number}" for number in range(1, 8))
 # record kinds of sign-off's timing facts, of which only slack is read
 SIGNOFF_KINDS = {"sdc", "call", "loaded", "worst", "clock", "nearest", "reference", "port", "cell", "cell_arc",
                  "macro_pin", "register", "sink", "slack", "width", "end", "warning", "included"}
@@ -441,6 +442,12 @@ def check_shapes(shapes, specification, failures):
             failures.append(f"supply straps at {left} ({left_net}) and {right} ({right_net}) do not alternate "
                             f"at {strap['pitch']} um")
             break
+    # the signal layers are blocked over the whole outline
+    for layer in SIGNAL_LAYERS:
+        if not any(obstruction_layer == layer and all(abs(a - b) < 0.001 for a, b in zip(box, block))
+                   for obstruction_layer, *box in shapes["obstructions"]):
+            failures.append(f"obstructions on {layer}: the outline is not blocked whole")
+
     # Beside the pins, M8 and M9 may hold only the M8 straps and the via stacks' pads under the M9 straps.
     lower = strap["lower"]
 
