@@ -33,6 +33,9 @@ PNR_SCRIPT = laypnr -no_splash -threads $(THREADS) -exit -log $(1)
 # cells' specify blocks, so it simulates with zero delay.
 SIM_RTL = poppy sim --threads 2 --seed 1 --timescale 1ns/1ps --top $(1) $(2)
 SIM_GATES = poppy sim --threads 4 --seed 1 --timescale 1ns/1ps -nospecify --top $(1) $(2)
+# the bench at another build of the RTL: $(1) are defines and plusargs, $(2) the
+# sources
+SIM_BENCH = poppy sim --threads 4 --seed 1 --timescale 1ns/1ps --top correlator_tb $(1) $(2)
 
 # layout streams
 STREAM_RUN = klayout -b -r
