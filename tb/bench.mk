@@ -7,8 +7,7 @@ BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")
 .PHONY: bench-lags12
 bench-lags12:
 	@mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DCORRELATOR_LAGS=12 --top correlator_tb \
-	    -Mdir $(BENCH_BUILD)/obj -j 4 $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1
-	$(BENCH_BUILD)/obj/Vcorrelator_tb +case=workload12 +period_ns=1 > $(BENCH_BUILD)/workload12.log 2>&1
+	$(call SIM_BENCH,-DCORRELATOR_LAGS=12 +case=workload12 +period_ns=1,$(BENCH_FILES)) \
+	    > $(BENCH_BUILD)/workload12.log 2>&1
 	@grep -E '^(FIGURE|BENCH)' $(BENCH_BUILD)/workload12.log
 	@test "$$(grep -v '^- ' $(BENCH_BUILD)/workload12.log | tail -n 1)" = "BENCH PASS"
