@@ -83,3 +83,25 @@ that rests on them is an estimate.
      - 0
      - 10,119
      - signoff_rebuild.rst
+   * - hold_repair
+     - 34925f6
+     - clock tree to sign-off (all checks but record, which the smaller layout
+       moves)
+     - 0 (worst slack +65.6)
+     - 0
+     - 0 (worst slack +5.4)
+     - 0 (8 edges over the adjusted capacity)
+     - 0
+     - 9,509
+     - hold_repair.rst
+   * - release_rebuild
+     - b64d15c
+     - whole flow from an empty build folder, sign-off and release sign-off
+       (PASS)
+     - 0 (worst slack +65.6)
+     - 0
+     - 0 (worst slack +5.4)
+     - 0 (8 edges over the adjusted capacity)
+     - 0
+     - 9,509
+     - release_rebuild.rst
