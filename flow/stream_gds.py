@@ -48,7 +48,10 @@ def main():
     if errors:
         sys.exit(f"stream: {errors} errors")
 
-    stream.write(out_file)
+    # no dates in the stream, so that a rebuild writes the same bytes
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    stream.write(out_file, save)
     print(f"stream: wrote {out_file} with {stream.cells()} cells")
 
 
