@@ -204,9 +204,12 @@ $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).occupied.lef $(HANDOFF)/$(DESIGN).
 
 .SECONDARY: $(HANDOFF)/$(DESIGN)_slow.model $(HANDOFF)/$(DESIGN)_fast.model
 
-# the delivered views name the target that writes them
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.model $(FLOW_DIR)/mark_view.py
-	python3 $(FLOW_DIR)/mark_view.py $< $@ --target handoff
+# The setup arcs of the bounds that ignore clock latency come from the model
+# with ideal clocks, and the delivered views name the target that writes them.
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.model $(FLOW_DIR)/bound_arcs.py $(FLOW_DIR)/mark_view.py
+	python3 $(FLOW_DIR)/bound_arcs.py --model $< --ideal $(HANDOFF)/$(DESIGN)_$*.ideal.model \
+	    --constraints $(HANDOFF)/$(DESIGN)_$*.constraints.sdc --out $(HANDOFF)/$(DESIGN)_$*.bound.model
+	python3 $(FLOW_DIR)/mark_view.py $(HANDOFF)/$(DESIGN)_$*.bound.model $@ --target handoff
 
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN).occupied.lef $(HANDOFF)/$(DESIGN).supply.txt $(FLOW_DIR)/abstract_lef.py \
     $(FLOW_DIR)/mark_view.py
@@ -371,10 +374,32 @@ hold-report: $(RESULTS)/$(HOLD_STAGE).odb $(FLOW_DIR)/hold_report.tcl $(FLOW_DIR
 	    $(FLOW_DIR)/hold_report.tcl
 	python3 $(FLOW_DIR)/hold_summary.py $(HOLD_TABLE) | tee $(RESULTS)/reports/hold_$(HOLD_STAGE).txt
 
+# power over the busy and idle parts of the power workload
+# A probe beside the bench prints the pass starts; the busy window is the
+# longest run of back-to-back passes and the idle window follows it. Each
+# window is a sign-off power run of its own on the routed layout.
+POWER_DIR = build/power
+
+.PHONY: power-windows
+power-windows: $(RESULTS)/12_eco.gds
+	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	$(call SIM_RTL,power_windows,$(BENCH_FILES) flow/power_windows.sv +case=power +period_ns=1) \
+	    > $(POWER_DIR)/workload.log 2>&1
+	python3 $(FLOW_DIR)/power_windows.py --log $(POWER_DIR)/workload.log --config $(SIGNOFF_CONFIG) \
+	    --folder $(POWER_DIR)
+	for window in busy idle; do \
+	    $(SIGNOFF_RUN) $(POWER_DIR)/$$window.toml --only power --out $(POWER_DIR)/$$window \
+	        > $(POWER_DIR)/$$window.log 2>&1 || { tail -n 20 $(POWER_DIR)/$$window.log; exit 1; }; \
+	done
+	python3 $(FLOW_DIR)/power_classes.py whole=$(SIGNOFF_OUT) busy=$(POWER_DIR)/busy idle=$(POWER_DIR)/idle \
+	    --windows $(POWER_DIR)/windows.txt | tee $(POWER_DIR)/classes.tsv
+
 # hand-off check
-# The views are tried as the chip integrator gets them: a fresh session a
-# corner and mode, with only the views and the kit, and a top that wires every
-# pin of the block to a port of its own.
+# The views are tried as the chip integrator gets them: a fresh session for
+# each corner and mode, with only the views and the kit, and a top that wires
+# every pin of the block to a port of its own. The same top is timed again
+# with the routed netlist and its parasitics in place of the views, and every
+# port's slack from the views is held to the block's.
 HANDOFF_VIEWS ?= $(HANDOFF)
 HANDOFF_LEF ?= $(HANDOFF_VIEWS)/$(DESIGN).lef
 HANDOFF_SLOW_LIB ?= $(HANDOFF_VIEWS)/$(DESIGN)_slow.lib
@@ -385,35 +410,36 @@ HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 # the layout as sign-off names it among its inputs
 HANDOFF_SIGNOFF_GDS = $(RESULTS)/12_eco.gds
 CHECK_HANDOFF = python3 $(FLOW_DIR)/check_handoff.py
-KIT_CELL_LIBERTY = $(filter-out $(LIB_DIR)/fake%,$(LIBERTY_FILES))
-KIT_FAST_CELL_LIBERTY = $(filter-out $(LIB_DIR)/fake%,$(FAST_LIBERTY_FILES))
-# model against sign-off, in ps: a share of the insertion of the port's clock,
-# for the derates on the clock paths, sign-off's worst port register from the
-# mean, and a fixed part (runs/handoff_check.rst)
-HANDOFF_DERATE = 0.1
-HANDOFF_TOLERANCE = 5
+# most that a view may be more optimistic than the block, in ps, for the
+# interpolation in the views' tables (runs/handoff_check.rst)
+HANDOFF_ALLOWANCE = 2
 
-.PHONY: check-handoff check-handoff-bad
+.PHONY: check-handoff check-handoff-bad check-handoff-bad-timing
 
 check-handoff: THREADS = 4
 check-handoff:
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)/logs
-	$(CHECK_HANDOFF) prepare --design $(DESIGN) --lef $(HANDOFF_LEF) --slow-lib $(HANDOFF_SLOW_LIB) \
-	    --fast-lib $(HANDOFF_FAST_LIB) --sdc $(HANDOFF_SDC) --integration doc/integration.rst \
-	    --interface doc/interface.rst --folder $(HANDOFF_CHECK)
+	$(CHECK_HANDOFF) prepare --design $(DESIGN) --lef $(HANDOFF_LEF) --sdc $(HANDOFF_SDC) \
+	    --liberty $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB) --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) \
+	    --integration doc/integration.rst --interface doc/interface.rst --folder $(HANDOFF_CHECK)
 	for corner in slow fast; do \
-	    if [ $$corner = slow ]; then library=$(HANDOFF_SLOW_LIB); cells="$(KIT_CELL_LIBERTY)"; \
-	    else library=$(HANDOFF_FAST_LIB); cells="$(KIT_FAST_CELL_LIBERTY)"; fi; \
+	    if [ $$corner = slow ]; then library=$(HANDOFF_SLOW_LIB); cells="$(LIBERTY_FILES)"; \
+	    else library=$(HANDOFF_FAST_LIB); cells="$(FAST_LIBERTY_FILES)"; fi; \
 	    for mode in func shift; do \
-	        HANDOFF_CHECK=$(HANDOFF_CHECK) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_LIBERTY=$$library \
-	        HANDOFF_CELL_LIBERTY="$$cells" CHECK_CORNER=$$corner CHECK_MODE=$$mode \
-	            $(call PNR_SCRIPT,$(HANDOFF_CHECK)/logs/$${mode}_$$corner.log) $(FLOW_DIR)/check_handoff.tcl \
-	            > /dev/null || { echo "handoff check: the $$mode session at the $$corner corner stopped"; exit 1; }; \
+	        for side in views flat; do \
+	            HANDOFF_CHECK=$(HANDOFF_CHECK) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_LIBERTY=$$library \
+	            HANDOFF_NETLIST=$(RESULTS)/12_eco.v HANDOFF_PARASITICS=$(RESULTS)/12_eco.spef \
+	            HANDOFF_CELL_LIBERTY="$$cells" CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SIDE=$$side \
+	                $(call PNR_SCRIPT,$(HANDOFF_CHECK)/logs/$${side}_$${mode}_$$corner.log) $(FLOW_DIR)/check_handoff.tcl \
+	                > /dev/null || { echo "handoff check: the $$side session of $$mode at the $$corner corner stopped"; \
+	                exit 1; }; \
+	        done; \
 	    done; \
 	done
 	@if $(PNR_UNMATCHED) $(HANDOFF_CHECK)/logs/*.log; then echo "handoff check: a constraint matches nothing"; exit 1; fi
 	$(CHECK_HANDOFF) judge --folder $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF) --gds $(HANDOFF_VIEWS)/$(DESIGN).gds \
-	    --signoff-gds $(HANDOFF_SIGNOFF_GDS) --derate $(HANDOFF_DERATE) --tolerance $(HANDOFF_TOLERANCE)
+	    --signoff-gds $(HANDOFF_SIGNOFF_GDS) --allowance $(HANDOFF_ALLOWANCE)
+	$(MAKE) --no-print-directory check-abstract
 
 # A copy of the LEF with s_axis_tvalid mirrored onto the east edge must be
 # refused by the pin check itself, whatever else the check finds.
@@ -431,4 +457,55 @@ check-handoff-bad:
 	    echo "check-handoff-bad: the moved pin was found, as it must be"; \
 	else \
 	    echo "check-handoff-bad: the moved pin was not found (exit $$status)"; exit 1; \
+	fi
+
+# A copy of the FF view with the hold check of m_axis_tready 10 ps shorter
+# must be refused by the comparison with the block, at that port alone and in
+# both modes, which share the view.
+HANDOFF_BAD_TIMING_PIN = m_axis_tready
+HANDOFF_BAD_TIMING = build/handoff_check/bad_timing
+
+check-handoff-bad-timing:
+	@rm -rf $(HANDOFF_BAD_TIMING) && mkdir -p $(HANDOFF_BAD_TIMING)
+	@$(CHECK_HANDOFF) move-check --lib $(HANDOFF_FAST_LIB) --pin $(HANDOFF_BAD_TIMING_PIN) --check hold --by -10 \
+	    --output $(HANDOFF_BAD_TIMING)/$(DESIGN)_fast.lib
+	@$(MAKE) --no-print-directory check-handoff HANDOFF_FAST_LIB=$(HANDOFF_BAD_TIMING)/$(DESIGN)_fast.lib \
+	    HANDOFF_CHECK=$(HANDOFF_BAD_TIMING)/views > $(HANDOFF_BAD_TIMING)/check.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|handoff check)" $(HANDOFF_BAD_TIMING)/check.log; \
+	faults=$$(grep -c "^FAIL" $(HANDOFF_BAD_TIMING)/check.log); \
+	found=$$(grep -c "^FAIL [a-z]* FF $(HANDOFF_BAD_TIMING_PIN) hold: .* optimistic" $(HANDOFF_BAD_TIMING)/check.log); \
+	if [ $$status -ne 0 ] && [ $$found -gt 0 ] && [ $$found -eq $$faults ]; then \
+	    echo "check-handoff-bad-timing: the optimistic hold check was found, as it must be"; \
+	else \
+	    echo "check-handoff-bad-timing: the optimistic hold check was not found alone (exit $$status)"; exit 1; \
+	fi
+
+# abstract against layout
+# The delivered LEF is compared shape by shape with the delivered GDS, which
+# the chip takes to DRC and LVS while its router sees only the LEF.
+ABSTRACT_CHECK = build/abstract_check
+CHECK_ABSTRACT = $(or $(PYTHON_EXE),python3) $(FLOW_DIR)/check_abstract.py
+ABSTRACT_ARGUMENTS = --design $(DESIGN) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+.PHONY: check-abstract check-abstract-bad
+
+check-abstract:
+	$(CHECK_ABSTRACT) check $(ABSTRACT_ARGUMENTS) --lef $(HANDOFF_LEF) --gds $(HANDOFF_VIEWS)/$(DESIGN).gds
+
+# A copy of the LEF with one pin a routing track away must be refused by the
+# comparison itself, not by a crash of it.
+ABSTRACT_BAD_PIN = s_axis_tvalid
+
+check-abstract-bad:
+	@rm -rf $(ABSTRACT_CHECK)/bad && mkdir -p $(ABSTRACT_CHECK)/bad
+	@$(CHECK_ABSTRACT) move-pin --lef $(HANDOFF_LEF) --tech-lef $(TECH_LEF) --pin $(ABSTRACT_BAD_PIN) \
+	    --output $(ABSTRACT_CHECK)/bad/$(DESIGN).lef
+	@$(CHECK_ABSTRACT) check $(ABSTRACT_ARGUMENTS) --lef $(ABSTRACT_CHECK)/bad/$(DESIGN).lef \
+	    --gds $(HANDOFF_VIEWS)/$(DESIGN).gds > $(ABSTRACT_CHECK)/bad/check.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|abstract check: (passed|failed))" $(ABSTRACT_CHECK)/bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^abstract check: failed" $(ABSTRACT_CHECK)/bad/check.log \
+	    && grep -q "^FAIL pin $(ABSTRACT_BAD_PIN):" $(ABSTRACT_CHECK)/bad/check.log; then \
+	    echo "check-abstract-bad: the moved pin was found, as it must be"; \
+	else \
+	    echo "check-abstract-bad: the moved pin was not found (exit $$status)"; exit 1; \
 	fi

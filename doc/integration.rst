@@ -25,8 +25,8 @@ repository.
    * - ``views/correlator.lef``
      - abstract: outline, pins, supply pins and obstructions
    * - ``views/correlator_slow.lib``, ``views/correlator_fast.lib``
-     - timing views of mode ``func`` at SS (0.63 V, 100 C) and FF, each
-       written in a session with only its own corner loaded
+     - timing views at SS (0.63 V, 100 C) and FF, for mode ``func`` and mode
+       ``shift``, each written in a session with only its own corner loaded
    * - ``build/flow/handoff/correlator.gds``
      - layout, with the kit cells as instances; the memories have no layout
        in the kit and stay empty cells (black boxes) of their own names
@@ -39,10 +39,28 @@ repository.
 
 The timing views are written from constraints without ``set_driving_cell``,
 because the model would otherwise count the clock port's driver into every
-arc. ``make check-handoff`` reads the views in a fresh session with only the
-kit, places the block in a test outline, checks its pins and metal against
-these notes and times its ports against the budgets below. Its record is
-``runs/handoff_check.rst``.
+arc. The model writer folds the capture clock's insertion into every setup
+arc, which a bound with ``-ignore_clock_latency`` at the chip cannot take back
+out. The setup arcs of ``rst_n``, ``ring_rst_n`` and of ``scan_en`` against
+``ring_clk``, which only such bounds constrain, are therefore taken from a
+second model of the same session with ideal clocks (``flow/bound_arcs.py``),
+and carry a comment saying so.
+
+The setup and hold arcs of the inputs already carry the block's derates, late
+on the clock tree and early on the data for hold, and the reverse for setup.
+The clock-to-output arcs are written at nominal delay and take the derate of
+the chip's constraints, so the chip must derate the block's cell delays by
+0.95 early and 1.05 late, as ``constraints/func.sdc`` derates the block's
+cells. Left at 1.0, the outputs read up to 5% of their clock-to-output time
+optimistic. The chip adds its own clock uncertainty, which the arcs do not
+hold.
+
+``make check-handoff`` reads the views in a fresh session with only the kit,
+places the block in a test outline and checks its pins and metal against
+these notes. It times the ports of a top that holds the block against the
+budgets below, once with the views and once with the routed netlist and its
+parasitics, and refuses any port whose slack from the views exceeds the
+block's by more than 2 ps. Its record is ``runs/handoff_check.rst``.
 
 Outline and pins
 ================
@@ -178,8 +196,9 @@ Test
 In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1.
 Every port is then held to 4.5 ns of the 10 ns period. Mode ``func`` holds
 ``scan_en`` at 0. The timing views are of mode ``func`` with ``scan_en``
-free, so they also carry the arcs of the scan ports. There are eight chains,
-from ``scan_in[n]`` to ``scan_out[n]``:
+free, so they also carry the arcs of the scan ports, and they serve mode
+``shift`` as well. There are eight chains, from ``scan_in[n]`` to
+``scan_out[n]``:
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +239,19 @@ Estimates and omissions
   against their LEF.
 * Sign-off runs the DRC deck on 60 of the die's 300 windows, as it samples an
   ASAP7 die.
-* The timing views carry one arc for each port. Sign-off counts each budget
-  from a reference register's derated arrival and derates the data paths,
-  while the views carry the mean, so a view's port slack may lie a few ps
-  from sign-off's. ``runs/handoff_check.rst`` gives the differences.
-* No timing view of mode ``shift`` is delivered; holding ``scan_en`` at 1 at
-  the chip does not reach the block's internal clock gates.
+* The timing views carry one arc for each port and edge. In a top with the
+  block's constraints, every port's slack from the views lay within 0.9 ps
+  above and 1.3 ps below that of the routed block, at both corners and in
+  both modes (run release_1_0 of the hand-off check). The arcs from ideal
+  clocks (``rst_n``, ``ring_rst_n``, and ``scan_en`` against ``ring_clk``)
+  are up to 8.6 ps pessimistic, because their setup times are those of an
+  ideal clock edge.
+* Sign-off counts each budget from the early arrival of a reference register,
+  while these notes and the views count from the mean arrival. Sign-off's port
+  hold slacks are therefore lower than those of a top that counts from the
+  mean, by about 17 ps at FF on ``m_axis_tready`` (19.8 ps at sign-off,
+  36.4 ps with the routed block in the test top).
+* No view of mode ``shift`` is delivered. Holding ``scan_en`` at 1 does not
+  switch off the data checks of the scan flops in the timer, and the clock
+  passes the clock gates in both modes, so the views of mode ``func`` give
+  mode ``shift`` within the same limits.

@@ -17,7 +17,9 @@ set ::clock_tree_built 1
 read_sdc $views/view_constraints.sdc
 read_spef $results/12_eco.spef
 
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.model
+set view ${design}_$corner
+write_timing_model -library_name $view $views/$view.model
+write_sdc -no_timestamp $views/$view.constraints.sdc
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.occupied.lef
@@ -39,3 +41,8 @@ if {$corner eq "slow"} {
     }
     close $supply
 }
+
+# The same model with ideal clocks, whose setup arcs serve the bounds that
+# ignore clock latency (flow/bound_arcs.py).
+unset_propagated_clock [all_clocks]
+write_timing_model -library_name $view $views/$view.ideal.model
