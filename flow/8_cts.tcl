@@ -108,6 +108,8 @@ dict for {key pin_names} $memories {
     incr index
 }
 
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

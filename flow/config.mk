@@ -82,6 +82,10 @@ CTS_MEMORY_DEPTH = 2
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60
 CLOCK_FANOUT_LIMIT = 80
+# The chains are ordered again once the tree is built. A hop into a branch
+# that is clocked later is taken only where it saves more than this many um
+# of chain wire per ps of later arrival.
+SCAN_STEP_WEIGHT = 2
 
 # port buffers, as the drivers and loads that the constraints give the ports
 PORT_BUFFER = BUFx4_ASAP7_75t_L
