@@ -25,18 +25,31 @@ puts "port buffers: [llength $port_buffers]"
 detailed_placement
 
 # memory clock pins
-# The SRAMs leave the clock nets for the tree builder, which would give them a
-# tree of their own, and are hung on the register tree below at a chosen depth.
-set memory_pins {}
+# Each SRAM clock pin has a clock gate of its own. The gates leave the clock
+# nets for the tree builder, which would give them a tree of their own, and
+# are hung on the register tree below at a chosen depth.
+set memory_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {![regexp {clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        lappend memory_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-        $iterm disconnect
+        set net [$iterm getNet]
+        set gate ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+                set gate [$other getInst]
+            }
+        }
+        if {$gate eq "" || [llength [$net getITerms]] != 2} {
+            error "clock tree: [$inst getName] [[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+        }
+        set clock_pin [$gate findITerm CLK]
+        lappend memory_clocks [list [$inst getName] [[$iterm getMTerm] getName] [$gate getName] \
+            [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
     }
 }
-puts "clock tree: [llength $memory_pins] memory clock pins taken off"
+puts "clock tree: [llength $memory_clocks] memory clock gates taken off"
 
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
@@ -61,51 +74,88 @@ proc tree_nets {net depth {inverted 0}} {
     return $found
 }
 
-# Each SRAM is clocked from its clock's tree CTS_MEMORY_DEPTH buffers below
-# the port or the clock gate, ahead of the registers, so that its inputs meet
-# their 50 ps hold with few buffers. Its inputs have setup to spare, and its
-# read path gains. A buffer of its own, placed at the nearest pin of that net,
-# drives the wire to the SRAM.
-set memories {}
-foreach entry $memory_pins {
-    lassign $entry inst_name pin_name net_name
-    dict lappend memories [list $inst_name $net_name] $pin_name
+# the latest arrival of the rising clock edge at a pin at FF, in ps
+proc fast_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene fast -digits 3 [get_pins $pin]}
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "clock tree: no clock arrival at $pin"
+    }
+    return $late
 }
-set index 0
-dict for {key pin_names} $memories {
-    lassign $key inst_name net_name
-    set inst [$block findInst $inst_name]
+
+# Each SRAM clock gate hangs on its clock's tree at most CTS_MEMORY_DEPTH
+# buffers below the port, ahead of the registers, so that the SRAM inputs
+# meet their 50 ps hold with few buffers. The inputs have setup to spare, and
+# the read path gains. The gate's own delay made the nearest pin too late for
+# some SRAMs, so the gate is tried at each pin of those nets, with its buffer
+# beside it or at the SRAM, and kept where the latest of the SRAMs hung so far
+# is clocked first at FF (to within 1 ps), then its own SRAM. An SRAM clock
+# pin loads its wire with 25 fF.
+set_propagated_clock [all_clocks]
+set gate_names [lmap entry $memory_clocks {lindex $entry 2}]
+set hung {}
+foreach entry $memory_clocks {
+    lassign $entry memory_name terminal gate_name net_name
+    set pin_name $memory_name/$terminal
+    set gate [$block findInst $gate_name]
     set root [$block findNet $net_name]
-    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] - x y
-    set best ""
-    set best_distance 1e30
-    foreach candidate [tree_nets $root $::env(CTS_MEMORY_DEPTH)] {
-        lassign $candidate net inverted
-        if {$inverted} continue
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] - pin_x pin_y
-            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-                set best_place [list $pin_x $pin_y]
+    set memory_pin [[$block findInst $memory_name] findITerm $terminal]
+    set candidates {}
+    for {set depth 1} {$depth <= $::env(CTS_MEMORY_DEPTH)} {incr depth} {
+        foreach candidate [tree_nets $root $depth] {
+            lassign $candidate net inverted
+            if {$inverted} continue
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getInst] getName] in $gate_names} continue
+                lappend candidates [list $net [lrange [$iterm getAvgXY] 1 2]]
             }
         }
     }
-    if {$best eq ""} {
-        error "clock tree: no net $::env(CTS_MEMORY_DEPTH) buffers below $net_name for $inst_name"
+    if {![llength $candidates]} {
+        error "clock tree: no net within $::env(CTS_MEMORY_DEPTH) buffers below $net_name for $pin_name"
     }
-    set loads {}
-    foreach pin_name $pin_names {
-        [$inst findITerm $pin_name] connect $best
-        lappend loads [get_pins $inst_name/$pin_name]
+
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin connect [lindex $candidates 0 0]
+    set gated [[$gate findITerm GCLK] getNet]
+    insert_buffer -buffer_cell $::env(CTS_MEMORY_BUFFER) -net [get_nets [$gated getName]] \
+        -load_pins [get_pins $pin_name] -buffer_name memory_clock -net_name memory_clock
+    foreach iterm [[$memory_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
     }
-    insert_buffer -buffer_cell $::env(CTS_MEMORY_BUFFER) -net [get_nets [$best getName]] -load_pins $loads \
-        -location [lmap coordinate $best_place {ord::dbu_to_microns $coordinate}] \
-        -buffer_name memory_clock_$index -net_name memory_clock_$index
-    puts [format "clock tree: %s (%s) on %s, %.1f um away" $inst_name [join $pin_names " "] [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
-    incr index
+    $gate setPlacementStatus PLACED
+    lappend hung $pin_name
+    set memory_place [lrange [$memory_pin getAvgXY] 1 2]
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net gate_place
+        foreach buffer_place [list $gate_place $memory_place] {
+            $clock_pin disconnect
+            $clock_pin connect $net
+            $gate setLocation {*}$gate_place
+            $buffer setLocation {*}$buffer_place
+            estimate_parasitics -placement
+            set own [fast_arrival $pin_name]
+            set latest [tcl::mathfunc::max {*}[lmap pin $hung {fast_arrival $pin}]]
+            lassign $best best_latest best_own
+            if {$best eq "" || $latest < $best_latest - 1.0 || ($latest < $best_latest + 1.0 && $own < $best_own)} {
+                set best [list $latest $own $net $gate_place $buffer_place]
+            }
+        }
+    }
+    lassign $best latest own net gate_place buffer_place
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $gate setLocation {*}$gate_place
+    $buffer setLocation {*}$buffer_place
+    estimate_parasitics -placement
+    set distance [expr {abs([lindex $gate_place 0] - [lindex $memory_place 0]) \
+        + abs([lindex $gate_place 1] - [lindex $memory_place 1])}]
+    puts [format "clock tree: %s (%s) on %s, %.1f um away, buffer at the %s, %.1f ps at FF" $pin_name $gate_name \
+        [$net getName] [ord::dbu_to_microns $distance] [expr {$buffer_place eq $memory_place ? "SRAM" : "gate"}] \
+        [fast_arrival $pin_name]]
 }
 
 # port budgets from the built tree

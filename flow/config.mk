@@ -75,9 +75,9 @@ PLACE_DENSITY = 0.5
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_L
-# The SRAMs hang two buffers below the clock port or their clock gate, ahead
-# of the registers at FF, each through a buffer strong enough for a wire of
-# up to 65 um (runs/hold_repair.rst).
+# Each SRAM clock pin has a clock gate of its own, which hangs at most two
+# buffers below the clock port, ahead of the registers at FF
+# (runs/hold_repair.rst), and drives the pin through a buffer of its own.
 CTS_MEMORY_DEPTH = 2
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60

@@ -3,6 +3,8 @@ module bin_accumulator
 (
   input  logic clk,
   input  logic rst,
+  input  logic ungated_clk,
+  input  logic scan_en,
   input  logic [3:0][15:0] magnitude,
   input  logic [14:0] lane0_larger,
   input  logic [13:0] lane0_half_smaller,
@@ -167,6 +169,8 @@ module bin_accumulator
   for (genvar index = 0; index < 2; index++) begin : g_memory
     bin_memory u_memory (
       .clk(clk),
+      .ungated_clk(ungated_clk),
+      .scan_en(scan_en),
       .rst(rst),
       .read_enable(read_enable[index]),
       .read_address(read_address),
@@ -175,6 +179,14 @@ module bin_accumulator
       .write_address(write_address),
       .write_data(write_data)
     );
+  end
+
+  // The memories' gates take the ungated clock, so every access must fall in
+  // a cycle that the detector's own gate passes.
+  always_ff @(posedge ungated_clk) begin
+    if (!rst) begin
+      assert (!(|read_enable || |write_enable) || active);
+    end
   end
 
   // largest updated bin: pairs of bins

@@ -1,5 +1,7 @@
 module bin_memory (
   input  logic clk,
+  input  logic ungated_clk,
+  input  logic scan_en,
   input  logic rst,
   input  logic read_enable,
   input  logic [6:0] read_address,
@@ -11,12 +13,34 @@ module bin_memory (
 
   logic [63:0] macro_read_data;
 
+  // Each port's gate takes the ungated clock, not the detector's, so that the
+  // macro is clocked ahead of the registers that drive it. An access enable
+  // implies the detector's gate enable (see bin_accumulator).
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk_in(ungated_clk),
+    .enable(read_enable),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk_in(ungated_clk),
+    .enable(write_enable),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(macro_read_data),
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),

@@ -5,6 +5,7 @@ module capture
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic                          s_axis_tvalid,
   output logic                          s_axis_tready,
@@ -73,6 +74,7 @@ module capture
   ) u_read (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .pass_start(pass_start),
     .pass_desc(pass_desc),
     .pass_reads_done(pass_reads_done),
@@ -128,6 +130,7 @@ module capture
   for (genvar q = 0; q < 4; q++) begin : g_bank
     capture_bank u_bank (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(bank_enable[q]),
       .write(bank_write[q]),
       .address(bank_address[q]),

@@ -1,5 +1,6 @@
 module capture_bank (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,9 +9,19 @@ module capture_bank (
 );
 
   logic [63:0] ram_out;
+  logic        ram_clk;
+
+  // the macro's clock runs only in its access cycles
+  clock_gate u_gate (
+    .clk_in(clk),
+    .enable(enable),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(ram_clk)
+  );
 
   fakeram_256x64 u_ram (
-    .clk(clk),
+    .clk(ram_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

@@ -5,6 +5,7 @@ module capture_read
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic                          pass_start,
   input  pass_desc_t                    pass_desc,
@@ -130,6 +131,7 @@ module capture_read
 
   replica_store u_replica_store (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(replica_enable),
     .write(replica_write),
     .address(replica_store_address),

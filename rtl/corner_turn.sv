@@ -5,6 +5,7 @@ module corner_turn
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  sum_valid,
   input  logic [2:0]            sum_sub,
@@ -226,6 +227,7 @@ module corner_turn
     .READ_BITS(WORD_BITS)
   ) u_lower (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(lower_read),
     .read_address(read_address),
     .read_data(read_data[0]),
@@ -238,6 +240,7 @@ module corner_turn
     .READ_BITS(WORD_BITS)
   ) u_upper (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(upper_read),
     .read_address(read_address),
     .read_data(read_data[1]),

@@ -241,6 +241,7 @@ module correlator
   ) u_capture (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
     .s_axis_tdata(s_axis_tdata),
@@ -318,6 +319,7 @@ module correlator
   ) u_corner_turn (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .sum_valid(sum_valid),
     .sum_sub(sum_sub),
     .sum_desc(sum_desc),
@@ -394,6 +396,8 @@ module correlator
   detector u_detector (
     .clk(detector_clk),
     .rst(rst),
+    .ungated_clk(clk),
+    .scan_en(scan_en),
     .fo_valid(fo_valid),
     .fo_bin(fo_bin),
     .fo_pair(fo_pair),

@@ -3,6 +3,8 @@ module detector
 (
   input  logic clk,
   input  logic rst,
+  input  logic ungated_clk,
+  input  logic scan_en,
   input  logic fo_valid,
   input  logic [2:0] fo_bin,
   input  logic [1:0] fo_pair,
@@ -151,6 +153,8 @@ module detector
   bin_accumulator u_bin_accumulator (
     .clk(clk),
     .rst(rst),
+    .ungated_clk(ungated_clk),
+    .scan_en(scan_en),
     .magnitude(lane_magnitude),
     .lane0_larger(larger[0]),
     .lane0_half_smaller(smaller[0][14:1]),
