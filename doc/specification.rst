@@ -607,6 +607,27 @@ clock while its domain's reset is asserted (``force_on``), because every
 register has a synchronous reset and a gated register would otherwise keep
 its state through reset.
 
+Inside the units, each group of registers that loads under one enable has a
+gate of its own, enabled by exactly that condition, and the registers behind
+it have no enable of their own. A gated group without a reset has
+``force_on`` tied low. In the lag array, FFT and detector, which have unit
+gates, the groups are gated from the free-running clock, so that no register
+sits behind two gates in series. Each such enable implies the unit enable, so
+these registers load in the same cycles as they would on the unit's clock.
+
+The smallest gated group is 16 flip-flops. From the TT Liberty at a 20 ps
+input slew, ``ICGx1_ASAP7_75t_L`` costs about 1.5 fJ a cycle while closed
+(0.39 fJ at its clock pin and 2.27 fF of pin load), the same as one idle
+``SDFHx1`` (1.25 fJ at its clock pin and 0.49 fF), so energy alone would allow
+groups of two or three. The limit comes from the tree instead. In the SS
+Liberty the gate's output reaches the 60 ps clock slew limit at about 5 fF,
+which is eight flip-flops with their wire. A group of at least 16 therefore
+always has a buffer below its gate, and the tree builder balances the gate as
+a branch of the tree, as it does the unit gates. Smaller groups stay on the
+unit's clock with their enables, and so do the register file's access
+registers at the ring crossing, which the scan stitch would otherwise take for
+synchronizer first stages.
+
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz and ``scan_en`` is 1 by case analysis. Full scan uses eight chains:
 seven on ``clk`` (``scan_in[6:0]``) and one on ``ring_clk`` (``scan_in[7]``).

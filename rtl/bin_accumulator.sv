@@ -19,7 +19,10 @@ module bin_accumulator
   output logic [15:0] best_value,
   output logic [5:0] best_row,
   output logic [2:0] best_bin,
-  output logic active
+  output logic active,
+
+  input  logic free_clk,
+  input  logic scan_en
 );
 
   // One output position of the FFT is one word slot: slot s updates half
@@ -275,25 +278,49 @@ module bin_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gated from the free-running clock, word_valid implies the unit enable
+  logic running_clk;
+  logic best_clk;
+
+  clock_gate u_gate_running (
+    .clk_in(free_clk),
+    .enable(word_valid),
+    .test_enable(scan_en),
+    .force_on(rst),
+    .clk_out(running_clk)
+  );
+
+  clock_gate u_gate_best (
+    .clk_in(free_clk),
+    .enable(word_valid && word_last),
+    .test_enable(scan_en),
+    .force_on(rst),
+    .clk_out(best_clk)
+  );
+
+  always_ff @(posedge running_clk) begin
     if (rst) begin
       running_found <= 1'b0;
       running_value <= '0;
       running_row <= '0;
       running_bin <= '0;
-      best_value <= '0;
-      best_row <= '0;
-      best_bin <= '0;
-    end else if (word_valid) begin
+    end else begin
       running_found <= next_found;
       running_value <= next_value;
       running_row <= next_row;
       running_bin <= next_bin;
-      if (word_last) begin
-        best_value <= next_value;
-        best_row <= next_row;
-        best_bin <= next_bin;
-      end
+    end
+  end
+
+  always_ff @(posedge best_clk) begin
+    if (rst) begin
+      best_value <= '0;
+      best_row <= '0;
+      best_bin <= '0;
+    end else begin
+      best_value <= next_value;
+      best_row <= next_row;
+      best_bin <= next_bin;
     end
   end
 

@@ -35,7 +35,9 @@ module capture
   output logic [LAGS/2+14:0][9:0]       window_high,
   output logic [31:0]                   chips_low,
   output logic [31:0]                   chips_high,
-  output pass_desc_t                    window_desc
+  output pass_desc_t                    window_desc,
+
+  input  logic                          scan_en
 );
 
   logic              queue_valid;
@@ -65,7 +67,8 @@ module capture
     .queue_bank(queue_bank),
     .queue_address(queue_address),
     .queue_data(queue_data),
-    .queue_pop(queue_pop)
+    .queue_pop(queue_pop),
+    .scan_en(scan_en)
   );
 
   capture_read #(
@@ -113,16 +116,30 @@ module capture
     end
   end
 
-  // write data is held once per bank column (banks 0 and 1, banks 2 and 3)
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       bank_address[q] <= bank_read[q] ? bank_read_address[q] : queue_address;
     end
-    for (int side = 0; side < 2; side++) begin
-      if (queue_pop && queue_bank[1] == side[0]) begin
-        side_write_data[side] <= queue_data;
-      end
+  end
+
+  // write data is held once per bank column (banks 0 and 1, banks 2 and 3)
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    logic [63:0] data;
+    logic        side_clk;
+
+    clock_gate u_gate_side (
+      .clk_in(clk),
+      .enable(queue_pop && queue_bank[1] == 1'(side)),
+      .test_enable(scan_en),
+      .force_on(1'b0),
+      .clk_out(side_clk)
+    );
+
+    always_ff @(posedge side_clk) begin
+      data <= queue_data;
     end
+
+    assign side_write_data[side] = data;
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_bank

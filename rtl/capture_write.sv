@@ -21,7 +21,9 @@ module capture_write
   output logic [1:0]                    queue_bank,
   output logic [7:0]                    queue_address,
   output logic [63:0]                   queue_data,
-  input  logic                          queue_pop
+  input  logic                          queue_pop,
+
+  input  logic                          scan_en
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -47,12 +49,20 @@ module capture_write
 
   assign hold = in_valid & in_burst_start & window_complete[in_beam];
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      in_data <= s_axis_tdata;
-      in_beam <= s_axis_tuser[1:0];
-      in_burst_start <= s_axis_tuser[2];
-    end
+  logic input_clk;
+
+  clock_gate u_gate_input (
+    .clk_in(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_data <= s_axis_tdata;
+    in_beam <= s_axis_tuser[1:0];
+    in_burst_start <= s_axis_tuser[2];
   end
 
   always_ff @(posedge clk) begin
@@ -128,20 +138,57 @@ module capture_write
                      : (beam_offset >= 19'(WINDOW_WORDS)) ? beam_offset : beam_offset + 19'sd1;
 
   always_ff @(posedge clk) begin
-    if (taken) begin
-      previous_word[in_beam] <= in_data[63:8];
-      word_offset[in_beam] <= next_offset;
-    end
     if (start_accepted) begin
       out_of_range[in_beam] <= start_position > LAST_WINDOW_START;
     end
+  end
+
+  // per-beam gates, one for the placement state and one for the window start
+  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
+    logic [63:8]        previous;
+    logic signed [18:0] offset;
+    logic [19:0]        start;
+    logic               placement_clk;
+    logic               start_clk;
+
+    clock_gate u_gate_placement (
+      .clk_in(clk),
+      .enable(taken && in_beam == 2'(b)),
+      .test_enable(scan_en),
+      .force_on(1'b0),
+      .clk_out(placement_clk)
+    );
+
+    always_ff @(posedge placement_clk) begin
+      previous <= in_data[63:8];
+      offset <= next_offset;
+    end
+
+    clock_gate u_gate_start (
+      .clk_in(clk),
+      .enable(start_accepted && in_beam == 2'(b)),
+      .test_enable(scan_en),
+      .force_on(rst),
+      .clk_out(start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      if (rst) begin
+        start <= '0;
+      end else begin
+        start <= start_position;
+      end
+    end
+
+    assign previous_word[b] = previous;
+    assign word_offset[b] = offset;
+    assign window_start[b] = start;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int b = 0; b < BEAMS; b++) begin
         window_state[b] <= WINDOW_EMPTY;
-        window_start[b] <= '0;
       end
       window_complete <= '0;
       burst_skipped <= '0;
@@ -150,7 +197,6 @@ module capture_write
       burst_skipped <= '0;
       if (start_accepted) begin
         window_state[in_beam] <= WINDOW_FILLING;
-        window_start[in_beam] <= start_position;
       end
       if (start_skipped) begin
         burst_skipped[in_beam] <= 1'b1;
@@ -174,12 +220,29 @@ module capture_write
   logic [2:0]  count;
   logic [2:0]  next_count;
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      entry_bank[tail] <= word_index[1:0];
-      entry_address[tail] <= {in_beam, word_index[7:2]};
-      entry_data[tail] <= aligned;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic [1:0]  bank;
+    logic [7:0]  address;
+    logic [63:0] data;
+    logic        entry_clk;
+
+    clock_gate u_gate_entry (
+      .clk_in(clk),
+      .enable(store && tail == 2'(i)),
+      .test_enable(scan_en),
+      .force_on(1'b0),
+      .clk_out(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bank <= word_index[1:0];
+      address <= {in_beam, word_index[7:2]};
+      data <= aligned;
     end
+
+    assign entry_bank[i] = bank;
+    assign entry_address[i] = address;
+    assign entry_data[i] = data;
   end
 
   assign next_count = count + 3'(store) - 3'(queue_pop);

@@ -17,7 +17,9 @@ module corner_turn
   output logic [2:0]            ft_sub,
   output logic [3:0]            ft_lane_valid,
   output logic [3:0][23:0]      ft_lane,
-  output pass_desc_t            ft_desc
+  output pass_desc_t            ft_desc,
+
+  input  logic                  scan_en
 );
 
   localparam int UPPER_PAIRS = (LAGS - 8) / 2;
@@ -27,19 +29,24 @@ module corner_turn
   // holding register for pairs 1 to 3, pair 0 goes straight from the sums
   logic [3:1][47:0] held_lower;
   logic [3:1][47:0] held_upper;
+  logic             hold_clk;
+
+  clock_gate u_gate_hold (
+    .clk_in(clk),
+    .enable(sum_valid),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(hold_clk)
+  );
 
   for (genvar p = 1; p < 4; p++) begin : g_hold
-    always_ff @(posedge clk) begin
-      if (sum_valid) begin
-        held_lower[p] <= {sums[2 * p + 1], sums[2 * p]};
-      end
+    always_ff @(posedge hold_clk) begin
+      held_lower[p] <= {sums[2 * p + 1], sums[2 * p]};
     end
 
     if (p < UPPER_PAIRS) begin : g_upper
-      always_ff @(posedge clk) begin
-        if (sum_valid) begin
-          held_upper[p] <= {sums[8 + 2 * p + 1], sums[8 + 2 * p]};
-        end
+      always_ff @(posedge hold_clk) begin
+        held_upper[p] <= {sums[8 + 2 * p + 1], sums[8 + 2 * p]};
       end
     end else begin : g_no_upper
       assign held_upper[p] = '0;
@@ -82,10 +89,18 @@ module corner_turn
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_begins) begin
-      write_desc <= sum_desc;
-    end
+  logic write_desc_clk;
+
+  clock_gate u_gate_write_desc (
+    .clk_in(clk),
+    .enable(pass_begins),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(write_desc_clk)
+  );
+
+  always_ff @(posedge write_desc_clk) begin
+    write_desc <= sum_desc;
   end
 
   // memory write ports, straight from flops
@@ -213,10 +228,18 @@ module corner_turn
     ft_lane_valid <= {{2{macro_upper}}, 2'b11};
   end
 
-  always_ff @(posedge clk) begin
-    if (macro_valid && macro_index == 5'd0) begin
-      ft_desc <= write_desc;
-    end
+  logic ft_desc_clk;
+
+  clock_gate u_gate_ft_desc (
+    .clk_in(clk),
+    .enable(macro_valid && macro_index == 5'd0),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(ft_desc_clk)
+  );
+
+  always_ff @(posedge ft_desc_clk) begin
+    ft_desc <= write_desc;
   end
 
   // lags 0 to 7 in the lower memory, the others in the upper one

@@ -168,7 +168,8 @@ module correlator
     .cell_out_of_window(cell_out_of_window),
     .window_ready(window_ready),
     .beam_locked(beam_locked),
-    .cycle_count(cycle_count)
+    .cycle_count(cycle_count),
+    .scan_en(scan_en)
   );
 
   // pass scheduling
@@ -224,7 +225,8 @@ module correlator
     .beam_slot(beam_slot),
     .spare_slot(spare_slot),
     .word_sent(word_sent),
-    .peak_list_done(peak_list_done)
+    .peak_list_done(peak_list_done),
+    .scan_en(scan_en)
   );
 
   // capture
@@ -266,7 +268,8 @@ module correlator
     .window_high(window_high),
     .chips_low(chips_low),
     .chips_high(chips_high),
-    .window_desc(window_desc)
+    .window_desc(window_desc),
+    .scan_en(scan_en)
   );
 
   // lag array
@@ -301,7 +304,9 @@ module correlator
     .sum_sub(sum_sub),
     .sum_desc(sum_desc),
     .sums(sums),
-    .active(lag_active)
+    .active(lag_active),
+    .free_clk(clk),
+    .scan_en(scan_en)
   );
 
   // corner turn
@@ -328,7 +333,8 @@ module correlator
     .ft_sub(ft_sub),
     .ft_lane_valid(ft_lane_valid),
     .ft_lane(ft_lane),
-    .ft_desc(ft_desc)
+    .ft_desc(ft_desc),
+    .scan_en(scan_en)
   );
 
   // doppler fft
@@ -367,7 +373,9 @@ module correlator
     .fo_lane(fo_lane),
     .fo_last(fo_last),
     .fo_desc(fo_desc),
-    .active(fft_active)
+    .active(fft_active),
+    .free_clk(clk),
+    .scan_en(scan_en)
   );
 
   // detector
@@ -413,7 +421,9 @@ module correlator
     .rec_ready(detector_rec_ready),
     .rec_data(detector_rec_data),
     .rec_last(detector_rec_last),
-    .active(detector_active)
+    .active(detector_active),
+    .free_clk(clk),
+    .scan_en(scan_en)
   );
 
   // tracker
@@ -495,7 +505,8 @@ module correlator
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready),
     .m_axis_tdata(m_axis_tdata),
-    .m_axis_tlast(m_axis_tlast)
+    .m_axis_tlast(m_axis_tlast),
+    .scan_en(scan_en)
   );
 
 endmodule

@@ -22,7 +22,10 @@ module detector
   input  logic rec_ready,
   output logic [63:0] rec_data,
   output logic rec_last,
-  output logic active
+  output logic active,
+
+  input  logic free_clk,
+  input  logic scan_en
 );
 
   localparam int DEPTH = 8;
@@ -52,11 +55,29 @@ module detector
   assign fo_first = fo_valid && fo_pair == 2'd0 && fo_position == 3'd0;
   assign input_tag = '{fo_valid, fo_first, fo_last, parity ^ fo_first, fo_pair, fo_position, fo_bin, fo_lane_valid};
 
+  // The groups below are gated from the free-running clock. Each enable
+  // implies the unit enable, so they load exactly as on the unit's clock.
+  for (genvar b = 0; b < 2; b++) begin : g_desc_bank
+    pass_desc_t desc;
+    logic       desc_clk;
+
+    clock_gate u_gate_desc (
+      .clk_in(free_clk),
+      .enable(fo_first && parity != 1'(b)),
+      .test_enable(scan_en),
+      .force_on(1'b0),
+      .clk_out(desc_clk)
+    );
+
+    always_ff @(posedge desc_clk) begin
+      desc <= fo_desc;
+    end
+
+    assign desc_bank[b] = desc;
+  end
+
   always_ff @(posedge clk) begin
     tag <= {tag[DEPTH-1:1], input_tag};
-    if (fo_first) begin
-      desc_bank[!parity] <= fo_desc;
-    end
     if (rst) begin
       for (int k = 1; k <= DEPTH; k++) begin
         tag[k].valid <= 1'b0;
@@ -79,16 +100,37 @@ module detector
 
   assign at_prompt_bin = fo_valid && fo_desc.kind == PASS_TRACK && fo_bin == 3'(PROMPT_BIN);
 
-  always_ff @(posedge clk) begin
-    if (at_prompt_bin && fo_pair == EARLY_LAG[2:1]) begin
-      early <= fo_lane[{EARLY_LAG[3], EARLY_LAG[0]}];
-    end
-    if (at_prompt_bin && fo_pair == PROMPT_LAG_BITS[2:1]) begin
-      prompt <= fo_lane[{PROMPT_LAG_BITS[3], PROMPT_LAG_BITS[0]}];
-    end
-    if (at_prompt_bin && fo_pair == LATE_LAG[2:1]) begin
-      late <= fo_lane[{LATE_LAG[3], LATE_LAG[0]}];
-    end
+  // prompt and late share one gate, which needs an even prompt lag
+  if (PROMPT_LAG % 2 != 0) begin : g_prompt_check
+    prompt_lag_must_be_even u_odd_prompt_lag ();
+  end
+
+  logic early_clk;
+  logic prompt_clk;
+
+  clock_gate u_gate_early (
+    .clk_in(free_clk),
+    .enable(at_prompt_bin && fo_pair == EARLY_LAG[2:1]),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(early_clk)
+  );
+
+  clock_gate u_gate_prompt (
+    .clk_in(free_clk),
+    .enable(at_prompt_bin && fo_pair == PROMPT_LAG_BITS[2:1]),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(prompt_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    early <= fo_lane[{EARLY_LAG[3], EARLY_LAG[0]}];
+  end
+
+  always_ff @(posedge prompt_clk) begin
+    prompt <= fo_lane[{PROMPT_LAG_BITS[3], PROMPT_LAG_BITS[0]}];
+    late <= fo_lane[{LATE_LAG[3], LATE_LAG[0]}];
   end
 
   // magnitudes
@@ -151,6 +193,8 @@ module detector
   bin_accumulator u_bin_accumulator (
     .clk(clk),
     .rst(rst),
+    .free_clk(free_clk),
+    .scan_en(scan_en),
     .magnitude(lane_magnitude),
     .lane0_larger(larger[0]),
     .lane0_half_smaller(smaller[0][14:1]),
@@ -199,10 +243,21 @@ module detector
     end
   end
 
+  logic last_write_clk;
+
+  clock_gate u_gate_last_write (
+    .clk_in(free_clk),
+    .enable(pass_end),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(last_write_clk)
+  );
+
+  always_ff @(posedge last_write_clk) begin
+    last_write_cycle <= cycle_count - 32'(end_offset);
+  end
+
   always_ff @(posedge clk) begin
-    if (pass_end) begin
-      last_write_cycle <= cycle_count - 32'(end_offset);
-    end
     build_parity <= {build_parity[2:1], tag[DEPTH].parity};
     if (rst) begin
       build_pending <= '0;
@@ -219,6 +274,8 @@ module detector
   detector_record u_record (
     .clk(clk),
     .rst(rst),
+    .free_clk(free_clk),
+    .scan_en(scan_en),
     .build(build),
     .desc(desc_bank[build_parity[3]]),
     .last_write_cycle(last_write_cycle),

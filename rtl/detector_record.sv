@@ -28,7 +28,10 @@ module detector_record
   input  logic rec_ready,
   output logic [63:0] rec_data,
   output logic rec_last,
-  output logic active
+  output logic active,
+
+  input  logic free_clk,
+  input  logic scan_en
 );
 
   // record of the finished pass
@@ -48,32 +51,51 @@ module detector_record
 
   assign search_position = desc.lag_base + 11'(search_lag);
 
-  always_ff @(posedge clk) begin
-    if (build) begin
-      kind <= desc.kind;
-      beam <= desc.beam;
-      slot <= desc.slot;
-      cell_index <= desc.kind == PASS_CONFIRM && desc.cell_index;
-      lag_base <= desc.lag_base;
-      start_cycle <= desc.start_cycle;
-      write_cycle <= last_write_cycle;
-      first_slot <= desc.slot - 3'(desc.replica_index);
-      if (desc.kind == PASS_CONFIRM) begin
-        value <= confirm_value;
-        position <= 11'(confirm_row);
-        bin <= confirm_bin;
-      end else begin
-        value <= search_magnitude;
-        position <= search_position;
-        bin <= search_bin;
-      end
+  // gated from the free-running clock, build and load imply the unit enable
+  logic build_clk;
+  logic track_clk;
+
+  clock_gate u_gate_build (
+    .clk_in(free_clk),
+    .enable(build),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(build_clk)
+  );
+
+  clock_gate u_gate_track (
+    .clk_in(free_clk),
+    .enable(build && desc.kind == PASS_TRACK),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(track_clk)
+  );
+
+  always_ff @(posedge build_clk) begin
+    kind <= desc.kind;
+    beam <= desc.beam;
+    slot <= desc.slot;
+    cell_index <= desc.kind == PASS_CONFIRM && desc.cell_index;
+    lag_base <= desc.lag_base;
+    start_cycle <= desc.start_cycle;
+    write_cycle <= last_write_cycle;
+    first_slot <= desc.slot - 3'(desc.replica_index);
+    if (desc.kind == PASS_CONFIRM) begin
+      value <= confirm_value;
+      position <= 11'(confirm_row);
+      bin <= confirm_bin;
+    end else begin
+      value <= search_magnitude;
+      position <= search_position;
+      bin <= search_bin;
     end
-    if (build && desc.kind == PASS_TRACK) begin
-      epl_beam <= desc.beam;
-      epl_early <= early;
-      epl_prompt <= prompt;
-      epl_late <= late;
-    end
+  end
+
+  always_ff @(posedge track_clk) begin
+    epl_beam <= desc.beam;
+    epl_early <= early;
+    epl_prompt <= prompt;
+    epl_late <= late;
   end
 
   always_ff @(posedge clk) begin
@@ -89,12 +111,15 @@ module detector_record
   end
 
   // peak list of the running search
+  // It runs on the free-running clock behind its own gate, because clear and
+  // insert both imply the unit enable.
   logic [2:0] peak_index;
   logic [32:0] peak_entry;
 
   peak_list u_peak_list (
-    .clk(clk),
+    .clk(free_clk),
     .rst(rst),
+    .scan_en(scan_en),
     .clear(search_accepted),
     .insert(build && desc.kind == PASS_SEARCH),
     .insert_magnitude(search_magnitude),
@@ -163,11 +188,22 @@ module detector_record
 
   assign load = sending && (!rec_valid || rec_ready);
 
+  logic load_clk;
+
+  clock_gate u_gate_load (
+    .clk_in(free_clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    rec_data <= next_data;
+    rec_last <= next_last;
+  end
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      rec_data <= next_data;
-      rec_last <= next_last;
-    end
     if (rst) begin
       sending <= 1'b0;
       word_index <= '0;

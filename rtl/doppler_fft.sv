@@ -17,7 +17,10 @@ module doppler_fft
   output logic [3:0][29:0] fo_lane,
   output logic fo_last,
   output pass_desc_t fo_desc,
-  output logic active
+  output logic active,
+
+  input  logic free_clk,
+  input  logic scan_en
 );
 
   localparam int LATENCY = 10;
@@ -92,10 +95,19 @@ module doppler_fft
   assign fo_lane_valid = tag[LATENCY].lane_valid;
   assign fo_last = tag[LATENCY].valid && tag[LATENCY].pair == 2'd3 && tag[LATENCY].position == 3'd7;
 
-  always_ff @(posedge clk) begin
-    if (tag[LATENCY-1].valid && tag[LATENCY-1].first) begin
-      fo_desc <= ft_desc;
-    end
+  // gated from the free-running clock, a valid tag implies the unit enable
+  logic fo_desc_clk;
+
+  clock_gate u_gate_fo_desc (
+    .clk_in(free_clk),
+    .enable(tag[LATENCY-1].valid && tag[LATENCY-1].first),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(fo_desc_clk)
+  );
+
+  always_ff @(posedge fo_desc_clk) begin
+    fo_desc <= ft_desc;
   end
 
   always_comb begin

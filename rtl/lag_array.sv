@@ -18,7 +18,10 @@ module lag_array
   output logic [2:0]            sum_sub,
   output pass_desc_t            sum_desc,
   output logic [LAGS-1:0][23:0] sums,
-  output logic                  active
+  output logic                  active,
+
+  input  logic                  free_clk,
+  input  logic                  scan_en
 );
 
   // only 16 and 12 lags fit the 32-sample window at every lag base, and for any
@@ -55,10 +58,19 @@ module lag_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (total_valid && total_cycle == 5'd0) begin
-      sum_desc <= window_desc;
-    end
+  // gated from the free-running clock, total_valid implies the unit enable
+  logic sum_desc_clk;
+
+  clock_gate u_gate_sum_desc (
+    .clk_in(free_clk),
+    .enable(total_valid && total_cycle == 5'd0),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(sum_desc_clk)
+  );
+
+  always_ff @(posedge sum_desc_clk) begin
+    sum_desc <= window_desc;
   end
 
   assign sum_valid = sum_held & sum_cycle[1:0] == 2'd3;

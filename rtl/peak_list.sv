@@ -8,7 +8,9 @@ module peak_list (
   input  logic [2:0] insert_bin,
   input  logic [1:0] insert_replica,
   input  logic [2:0] read_index,
-  output logic [32:0] read_entry
+  output logic [32:0] read_entry,
+
+  input  logic scan_en
 );
 
   // entries in payload layout: valid, replica, bin, lag, magnitude
@@ -31,10 +33,20 @@ module peak_list (
   assign previous_stays = {stays[6:0], 1'b1};
   assign shifted = {entry[6:0], new_entry};
 
-  always_ff @(posedge clk) begin
+  logic entry_clk;
+
+  clock_gate u_gate_entry (
+    .clk_in(clk),
+    .enable(clear || insert),
+    .test_enable(scan_en),
+    .force_on(rst),
+    .clk_out(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (rst || clear) begin
       entry <= '0;
-    end else if (insert) begin
+    end else begin
       for (int i = 0; i < 8; i++) begin
         if (!stays[i]) begin
           entry[i] <= previous_stays[i] ? new_entry : shifted[i];

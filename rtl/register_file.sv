@@ -56,7 +56,9 @@ module register_file
 
   input  logic [3:0]            window_ready,
   input  logic [3:0]            beam_locked,
-  input  logic [31:0]           cycle_count
+  input  logic [31:0]           cycle_count,
+
+  input  logic                  scan_en
 );
 
   // register addresses
@@ -101,6 +103,9 @@ module register_file
   logic [7:0]  access_address;
   logic [31:0] access_data;
 
+  // Kept ungated. Without the enable mux these flops would take the ring
+  // side's registers directly, and the scan stitch would treat them as
+  // synchronizer first stages.
   always_ff @(posedge clk) begin
     if (state == IDLE && request_seen) begin
       access_op <= ring_op;
@@ -258,12 +263,35 @@ module register_file
       ring_status <= RING_STATUS_ERROR;
     end else if (state == APPLY) begin
       ring_status <= access_status;
-      ring_read_data <= is_read && access_status == RING_STATUS_OK ? read_value : '0;
     end
   end
 
+  logic response_clk;
+
+  clock_gate u_gate_response (
+    .clk_in(clk),
+    .enable(state == APPLY),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    ring_read_data <= is_read && access_status == RING_STATUS_OK ? read_value : '0;
+  end
+
   // configuration registers
-  always_ff @(posedge clk) begin
+  logic config_clk;
+
+  clock_gate u_gate_config (
+    .clk_in(clk),
+    .enable(write_enable),
+    .test_enable(scan_en),
+    .force_on(rst),
+    .clk_out(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       track_enable <= '0;
       search_beam <= '0;
@@ -280,7 +308,7 @@ module register_file
       cell_slot <= '0;
       cell_delay <= '0;
       cell_follow <= '0;
-    end else if (write_enable) begin
+    end else begin
       case (access_address)
         ADDR_TRACK_ENABLE: track_enable <= access_data[3:0];
         ADDR_SEARCH_SETUP: begin
@@ -338,11 +366,19 @@ module register_file
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_enable && access_address == ADDR_REPLICA_DATA) begin
-      replica_address <= replica_pointer;
-      replica_data <= access_data;
-    end
+  logic replica_clk;
+
+  clock_gate u_gate_replica (
+    .clk_in(clk),
+    .enable(write_enable && access_address == ADDR_REPLICA_DATA),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(replica_clk)
+  );
+
+  always_ff @(posedge replica_clk) begin
+    replica_address <= replica_pointer;
+    replica_data <= access_data;
   end
 
   // hazards

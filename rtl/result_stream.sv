@@ -23,7 +23,9 @@ module result_stream
   output logic m_axis_tvalid,
   input  logic m_axis_tready,
   output logic [63:0] m_axis_tdata,
-  output logic m_axis_tlast
+  output logic m_axis_tlast,
+
+  input  logic scan_en
 );
 
   // record port grant
@@ -158,10 +160,18 @@ module result_stream
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      m_axis_tdata <= read_word[63:0];
-    end
+  logic data_clk;
+
+  clock_gate u_gate_data (
+    .clk_in(clk),
+    .enable(output_load),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    m_axis_tdata <= read_word[63:0];
   end
 
   // hazards

@@ -47,7 +47,9 @@ module scheduler
   output logic [2:0] spare_slot,
 
   input  logic word_sent,
-  input  logic peak_list_done
+  input  logic peak_list_done,
+
+  input  logic scan_en
 );
 
   localparam int CONFIRM_PASSES = (LAGS == 12) ? 6 : 5;
@@ -238,16 +240,32 @@ module scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_start <= 1'b0;
-      pass_desc <= '0;
       gap <= '0;
     end else begin
       pass_start <= start_now;
       if (start_now) begin
-        pass_desc <= start_desc;
         gap <= 5'(PASS_CYCLES - 1);
       end else if (gap != 5'd0) begin
         gap <= gap - 5'd1;
       end
+    end
+  end
+
+  logic pass_desc_clk;
+
+  clock_gate u_gate_pass_desc (
+    .clk_in(clk),
+    .enable(start_now),
+    .test_enable(scan_en),
+    .force_on(rst),
+    .clk_out(pass_desc_clk)
+  );
+
+  always_ff @(posedge pass_desc_clk) begin
+    if (rst) begin
+      pass_desc <= '0;
+    end else begin
+      pass_desc <= start_desc;
     end
   end
 
@@ -280,6 +298,7 @@ module scheduler
   // new window, which can only happen after its beam field was rewritten
   logic [CELLS-1:0] confirm_queue;
   logic [CELLS-1:0] confirm_reject;
+  logic [CELLS-1:0] confirm_advance;
 
   always_comb begin
     for (int n = 0; n < CELLS; n++) begin
@@ -287,6 +306,7 @@ module scheduler
       hit = cell_enable_b[n] && window_complete[cell_beam_b[n]] && !confirm_pending[n];
       confirm_queue[n] = hit && cell_in_window_b[n];
       confirm_reject[n] = hit && !cell_in_window_b[n];
+      confirm_advance[n] = start_now && !track_chosen && confirm_chosen && (confirm_cell == 1'(n));
     end
   end
 
@@ -299,8 +319,7 @@ module scheduler
       for (int n = 0; n < CELLS; n++) begin
         if (confirm_queue[n]) begin
           confirm_pending[n] <= 1'b1;
-        end else if (start_now && !track_chosen && confirm_chosen && (confirm_cell == 1'(n))
-                     && (confirm_left[n] == 3'd1)) begin
+        end else if (confirm_advance[n] && (confirm_left[n] == 3'd1)) begin
           confirm_pending[n] <= 1'b0;
         end
 
@@ -319,21 +338,44 @@ module scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < CELLS; n++) begin
+  for (genvar n = 0; n < CELLS; n++) begin : g_confirm
+    logic [1:0]  beam;
+    logic [2:0]  slot;
+    logic        fresh;
+    logic [10:0] base;
+    logic [7:0]  row_offset;
+    logic [2:0]  left;
+    logic        confirm_clk;
+
+    clock_gate u_gate_confirm (
+      .clk_in(clk),
+      .enable(confirm_queue[n] || confirm_advance[n]),
+      .test_enable(scan_en),
+      .force_on(1'b0),
+      .clk_out(confirm_clk)
+    );
+
+    always_ff @(posedge confirm_clk) begin
       if (confirm_queue[n]) begin
-        confirm_beam[n] <= cell_beam_b[n];
-        confirm_slot[n] <= cell_slot_b[n];
-        confirm_fresh[n] <= cell_fresh[n] || cell_write_b[n];
-        confirm_base[n] <= {cell_base_b[n], 3'b000};
-        confirm_row_offset[n] <= 8'd0 - {5'd0, cell_fine_b[n]};
-        confirm_left[n] <= 3'(CONFIRM_PASSES);
-      end else if (start_now && !track_chosen && confirm_chosen && (confirm_cell == 1'(n))) begin
-        confirm_base[n] <= confirm_base[n] + 11'(LAGS);
-        confirm_row_offset[n] <= confirm_row_offset[n] + 8'(LAGS);
-        confirm_left[n] <= confirm_left[n] - 3'd1;
+        beam <= cell_beam_b[n];
+        slot <= cell_slot_b[n];
+        fresh <= cell_fresh[n] || cell_write_b[n];
+        base <= {cell_base_b[n], 3'b000};
+        row_offset <= 8'd0 - {5'd0, cell_fine_b[n]};
+        left <= 3'(CONFIRM_PASSES);
+      end else begin
+        base <= base + 11'(LAGS);
+        row_offset <= row_offset + 8'(LAGS);
+        left <= left - 3'd1;
       end
     end
+
+    assign confirm_beam[n] = beam;
+    assign confirm_slot[n] = slot;
+    assign confirm_fresh[n] = fresh;
+    assign confirm_base[n] = base;
+    assign confirm_row_offset[n] = row_offset;
+    assign confirm_left[n] = left;
   end
 
   // search
@@ -344,11 +386,14 @@ module scheduler
   assign search_queue = (search_state == SEARCH_WAITING)
                         && (window_state[search_beam_q] == WINDOW_COMPLETE);
 
+  logic search_load;
+
+  assign search_load = search_state == SEARCH_IDLE && search_start;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       search_state <= SEARCH_IDLE;
       search_accepted <= 1'b0;
-      search_accept_cycle <= '0;
     end else begin
       search_accepted <= 1'b0;
       case (search_state)
@@ -356,7 +401,6 @@ module scheduler
           if (search_start) begin
             search_state <= SEARCH_WAITING;
             search_accepted <= 1'b1;
-            search_accept_cycle <= cycle_count;
           end
         end
         SEARCH_WAITING: begin
@@ -381,8 +425,36 @@ module scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (search_state == SEARCH_IDLE && search_start) begin
+  logic accept_cycle_clk;
+
+  clock_gate u_gate_accept_cycle (
+    .clk_in(clk),
+    .enable(search_load),
+    .test_enable(scan_en),
+    .force_on(rst),
+    .clk_out(accept_cycle_clk)
+  );
+
+  always_ff @(posedge accept_cycle_clk) begin
+    if (rst) begin
+      search_accept_cycle <= '0;
+    end else begin
+      search_accept_cycle <= cycle_count;
+    end
+  end
+
+  logic search_clk;
+
+  clock_gate u_gate_search (
+    .clk_in(clk),
+    .enable(search_load || search_chosen),
+    .test_enable(scan_en),
+    .force_on(1'b0),
+    .clk_out(search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
+    if (search_load) begin
       search_beam_q <= search_beam;
       search_slot_q <= search_first_slot;
       search_last_replica <= (search_replica_count == 2'd0) ? 2'd0 : search_replica_count - 2'd1;
@@ -390,7 +462,7 @@ module scheduler
       search_replica <= '0;
       search_pass <= '0;
       search_lag_base <= '0;
-    end else if (search_chosen) begin
+    end else begin
       if (search_pass == search_last_pass) begin
         search_pass <= '0;
         search_lag_base <= '0;
