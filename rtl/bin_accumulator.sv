@@ -3,8 +3,6 @@ module bin_accumulator
 (
   input  logic clk,
   input  logic rst,
-  input  logic ungated_clk,
-  input  logic scan_en,
   input  logic [3:0][15:0] magnitude,
   input  logic [14:0] lane0_larger,
   input  logic [13:0] lane0_half_smaller,
@@ -21,7 +19,10 @@ module bin_accumulator
   output logic [15:0] best_value,
   output logic [5:0] best_row,
   output logic [2:0] best_bin,
-  output logic active
+  output logic active,
+
+  input  logic free_clk,
+  input  logic scan_en
 );
 
   // One output position of the FFT is one word slot: slot s updates half
@@ -169,7 +170,7 @@ module bin_accumulator
   for (genvar index = 0; index < 2; index++) begin : g_memory
     bin_memory u_memory (
       .clk(clk),
-      .ungated_clk(ungated_clk),
+      .free_clk(free_clk),
       .scan_en(scan_en),
       .rst(rst),
       .read_enable(read_enable[index]),
@@ -183,7 +184,7 @@ module bin_accumulator
 
   // The memories' gates take the ungated clock, so every access must fall in
   // a cycle that the detector's own gate passes.
-  always_ff @(posedge ungated_clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst) begin
       assert (!(|read_enable || |write_enable) || active);
     end
@@ -287,25 +288,49 @@ module bin_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gated from the free-running clock, word_valid implies the unit enable
+  logic running_clk;
+  logic best_clk;
+
+  clock_gate u_gate_running (
+    .clk_in(free_clk),
+    .enable(word_valid),
+    .test_enable(scan_en),
+    .force_on(rst),
+    .clk_out(running_clk)
+  );
+
+  clock_gate u_gate_best (
+    .clk_in(free_clk),
+    .enable(word_valid && word_last),
+    .test_enable(scan_en),
+    .force_on(rst),
+    .clk_out(best_clk)
+  );
+
+  always_ff @(posedge running_clk) begin
     if (rst) begin
       running_found <= 1'b0;
       running_value <= '0;
       running_row <= '0;
       running_bin <= '0;
-      best_value <= '0;
-      best_row <= '0;
-      best_bin <= '0;
-    end else if (word_valid) begin
+    end else begin
       running_found <= next_found;
       running_value <= next_value;
       running_row <= next_row;
       running_bin <= next_bin;
-      if (word_last) begin
-        best_value <= next_value;
-        best_row <= next_row;
-        best_bin <= next_bin;
-      end
+    end
+  end
+
+  always_ff @(posedge best_clk) begin
+    if (rst) begin
+      best_value <= '0;
+      best_row <= '0;
+      best_bin <= '0;
+    end else begin
+      best_value <= next_value;
+      best_row <= next_row;
+      best_bin <= next_bin;
     end
   end
 

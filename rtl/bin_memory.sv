@@ -1,6 +1,6 @@
 module bin_memory (
   input  logic clk,
-  input  logic ungated_clk,
+  input  logic free_clk,
   input  logic scan_en,
   input  logic rst,
   input  logic read_enable,
@@ -20,7 +20,7 @@ module bin_memory (
   logic write_clk;
 
   clock_gate u_read_gate (
-    .clk_in(ungated_clk),
+    .clk_in(free_clk),
     .enable(read_enable),
     .test_enable(scan_en),
     .force_on(1'b0),
@@ -28,7 +28,7 @@ module bin_memory (
   );
 
   clock_gate u_write_gate (
-    .clk_in(ungated_clk),
+    .clk_in(free_clk),
     .enable(write_enable),
     .test_enable(scan_en),
     .force_on(1'b0),
