@@ -183,8 +183,18 @@ def check_start(check, design, cells, settings):
         area += cell["size"][0] * cell["size"][1]
     utilization = area / (width * height)
     check.note(f"core {width:.3f} x {height:.3f} um, starting utilization {100 * utilization:.1f} %")
-    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {100 * utilization:.1f} %, not {100 * UTILIZATION:.0f} %")
+    # Once the outline is fixed at RTL freeze, at 48% of that netlist, later
+    # netlists must still fit it at no more than 48%, and the core must be
+    # the fixed one.
+    if settings.get("CORE_WIDTH"):
+        fixed = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
+        check.expect(abs(width - fixed[0]) < 1e-3 and abs(height - fixed[1]) < 1e-3,
+                     f"core {width:.3f} x {height:.3f} um, not the fixed {fixed[0]:.3f} x {fixed[1]:.3f} um")
+        check.expect(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+                     f"starting utilization {100 * utilization:.1f} %, over {100 * UTILIZATION:.0f} % of the fixed outline")
+    else:
+        check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"starting utilization {100 * utilization:.1f} %, not {100 * UTILIZATION:.0f} %")
     check.expect(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
                  f"core aspect {width / height:.3f}:1, not {ASPECT}:1")
     check.expect(abs(float(settings.get("CORE_UTILIZATION", 0)) - UTILIZATION) < 1e-6,
