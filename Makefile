@@ -17,7 +17,7 @@ OUTLINE_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT ARRAY_CHA
 LAYOUT_SETTINGS = CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
     M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH ASYNC_INPUTS SCAN_CHAINS_CORE SCAN_CHAINS_RING \
     SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
-ROUTE_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_DEPTH CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN CTS_HOLD_MARGIN \
+ROUTE_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_GATE CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN CTS_HOLD_MARGIN \
     SCAN_STEP_WEIGHT HOLD_MARGIN ECO_HOLD_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT \
     ROUTE_THREADS FILL_CELLS PHYSICAL_CELLS CLOCK_FANOUT_LIMIT PORT_BUFFER
 export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC SHIFT_SDC $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS)
@@ -83,7 +83,7 @@ $(eval $(call stage,7_detail_place,6_scan_stitch,$(FUNC_SDC),SIGNAL_LAYERS CLOCK
 # From the clock tree on, every stage times the slow and the fast corner.
 CORNERS_LOAD = $(FLOW_DIR)/load_corners.tcl $(FUNC_SDC)
 $(eval $(call stage,8_cts,7_detail_place,$(CORNERS_LOAD) $(FLOW_DIR)/scan_restitch.tcl,SIGNAL_LAYERS CLOCK_LAYERS \
-    PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_DEPTH CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN \
+    PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_GATE CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN \
     CTS_HOLD_MARGIN HOLD_CELLS SCAN_STEP_WEIGHT))
 $(eval $(call stage,9_global_route,8_cts,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
     HOLD_CELLS))
@@ -374,6 +374,31 @@ hold-report: $(RESULTS)/$(HOLD_STAGE).odb $(FLOW_DIR)/hold_report.tcl $(FLOW_DIR
 	HOLD_STAGE=$(HOLD_STAGE) HOLD_TABLE=$(HOLD_TABLE) $(call PNR_SCRIPT,$(RESULTS)/logs/hold_$(HOLD_STAGE).log) \
 	    $(FLOW_DIR)/hold_report.tcl
 	python3 $(FLOW_DIR)/hold_summary.py $(HOLD_TABLE) | tee $(RESULTS)/reports/hold_$(HOLD_STAGE).txt
+
+# clock arrival at the SRAM clock pins
+# Every SRAM clock pin is held to its arrival at FF on the release 1.0 layout
+# (runs/memory_arrivals_release_1_0.tsv, written by this target on that
+# layout). The bad case moves one pin 1 ps later and must fail.
+MEMORY_STAGE ?= 12_eco
+MEMORY_TABLE = $(RESULTS)/reports/memory_arrivals_$(MEMORY_STAGE).tsv
+MEMORY_REFERENCE = runs/memory_arrivals_release_1_0.tsv
+
+.PHONY: memory-arrivals memory-arrivals-bad
+memory-arrivals: $(RESULTS)/$(MEMORY_STAGE).odb $(FLOW_DIR)/memory_arrivals.tcl
+	@mkdir -p $(RESULTS)/reports
+	MEMORY_STAGE=$(MEMORY_STAGE) MEMORY_TABLE=$(MEMORY_TABLE) \
+	    $(call PNR_SCRIPT,$(RESULTS)/logs/memory_arrivals_$(MEMORY_STAGE).log) $(FLOW_DIR)/memory_arrivals.tcl
+	python3 $(FLOW_DIR)/check_memory_arrivals.py $(MEMORY_TABLE) $(MEMORY_REFERENCE) \
+	    | tee $(RESULTS)/reports/memory_arrivals_$(MEMORY_STAGE).txt
+
+memory-arrivals-bad:
+	@mkdir -p $(RESULTS)/reports
+	awk -F'\t' -v OFS='\t' '!done && $$1 ~ /clk$$/ {$$3 = sprintf("%.1f", $$3 + 1.0); done = 1} {print}' \
+	    $(MEMORY_REFERENCE) > $(RESULTS)/reports/memory_arrivals_bad.tsv
+	@if python3 $(FLOW_DIR)/check_memory_arrivals.py $(RESULTS)/reports/memory_arrivals_bad.tsv \
+	    $(MEMORY_REFERENCE); then \
+	    echo "memory-arrivals-bad: a pin 1 ps later was not refused"; exit 1; \
+	else echo "memory-arrivals-bad: a pin 1 ps later was refused, as it must be"; fi
 
 # power over the busy and idle parts of the power workload
 # A probe beside the bench prints the pass starts; the busy window is the

@@ -54,26 +54,6 @@ puts "clock tree: [llength $memory_clocks] memory clock gates taken off"
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
-# the nets of a tree at a depth in buffers below a net, as {net inverted}
-proc tree_nets {net depth {inverted 0}} {
-    if {$depth == 0} {
-        return [list [list $net $inverted]]
-    }
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName] kind]} {
-            set output [$inst findITerm Y]
-            if {[$output getNet] ne "NULL"} {
-                lappend found {*}[tree_nets [$output getNet] [expr {$depth - 1}] \
-                    [expr {$inverted ^ ($kind eq "INV")}]]
-            }
-        }
-    }
-    return $found
-}
-
 # the latest arrival of the rising clock edge at a pin at FF, in ps
 proc fast_arrival {pin} {
     with_output_to_variable text {report_arrival -scene fast -digits 3 [get_pins $pin]}
@@ -83,79 +63,162 @@ proc fast_arrival {pin} {
     return $late
 }
 
-# Each SRAM clock gate hangs on its clock's tree at most CTS_MEMORY_DEPTH
-# buffers below the port, ahead of the registers, so that the SRAM inputs
-# meet their 50 ps hold with few buffers. The inputs have setup to spare, and
-# the read path gains. The gate's own delay made the nearest pin too late for
-# some SRAMs, so the gate is tried at each pin of those nets, with its buffer
-# beside it or at the SRAM, and kept where the latest of the SRAMs hung so far
-# is clocked first at FF (to within 1 ps), then its own SRAM. An SRAM clock
-# pin loads its wire with 25 fF.
+# Memory clock spines
+# Each SRAM has a clock spine of its own from the clock port's net: a chain of
+# CTS_MEMORY_BUFFER repeaters from the port towards the SRAM, and at its end
+# the SRAM's clock gates (one for each clock pin), resized to CTS_MEMORY_GATE
+# and placed beside the SRAM, each driving its pin alone. The spines share no
+# net with the register tree below the port, so that the registers' gates and
+# deeper tree leave the SRAMs' arrival alone, and no gate sits on a long wire
+# or on a trunk that the registers need. The number of repeaters on a spine is
+# the one that clocks the SRAM's latest pin first at FF. An SRAM clock pin
+# loads its wire with 25 fF.
 set_propagated_clock [all_clocks]
-set gate_names [lmap entry $memory_clocks {lindex $entry 2}]
-set hung {}
+foreach entry $memory_clocks {
+    replace_cell [get_cells [lindex $entry 2]] $::env(CTS_MEMORY_GATE)
+}
+
+set core_area [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# a point in the core and outside every macro by a margin, moved out of a
+# macro to its nearest side
+proc free_point {x y} {
+    set margin [ord::microns_to_dbu 1.0]
+    for {set round 0} {$round < 4} {incr round} {
+        set moved 0
+        foreach box $::macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+                set ways [list [list [expr {$x0 - $margin - $x}] 0] [list [expr {$x1 + $margin - $x}] 0] \
+                    [list 0 [expr {$y0 - $margin - $y}]] [list 0 [expr {$y1 + $margin - $y}]]]
+                set best [lindex [lsort -real -index 2 [lmap way $ways {
+                    lassign $way dx dy
+                    list $dx $dy [expr {abs($dx) + abs($dy)}]
+                }]] 0]
+                set x [expr {$x + [lindex $best 0]}]
+                set y [expr {$y + [lindex $best 1]}]
+                set moved 1
+            }
+        }
+        set x [expr {max([$::core_area xMin], min([$::core_area xMax] - $margin, $x))}]
+        set y [expr {max([$::core_area yMin], min([$::core_area yMax] - $margin, $y))}]
+        if {!$moved} break
+    }
+    return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+# group the gates by SRAM
+set spines {}
 foreach entry $memory_clocks {
     lassign $entry memory_name terminal gate_name net_name
-    set pin_name $memory_name/$terminal
-    set gate [$block findInst $gate_name]
-    set root [$block findNet $net_name]
-    set memory_pin [[$block findInst $memory_name] findITerm $terminal]
-    set candidates {}
-    for {set depth 1} {$depth <= $::env(CTS_MEMORY_DEPTH)} {incr depth} {
-        foreach candidate [tree_nets $root $depth] {
-            lassign $candidate net inverted
-            if {$inverted} continue
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getInst] getName] in $gate_names} continue
-                lappend candidates [list $net [lrange [$iterm getAvgXY] 1 2]]
-            }
-        }
-    }
-    if {![llength $candidates]} {
-        error "clock tree: no net within $::env(CTS_MEMORY_DEPTH) buffers below $net_name for $pin_name"
-    }
+    dict lappend spines $memory_name [list $terminal $gate_name $net_name]
+}
 
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin connect [lindex $candidates 0 0]
-    set gated [[$gate findITerm GCLK] getNet]
-    insert_buffer -buffer_cell $::env(CTS_MEMORY_BUFFER) -net [get_nets [$gated getName]] \
-        -load_pins [get_pins $pin_name] -buffer_name memory_clock -net_name memory_clock
-    foreach iterm [[$memory_pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set buffer [$iterm getInst]
-        }
-    }
-    $gate setPlacementStatus PLACED
-    lappend hung $pin_name
-    set memory_place [lrange [$memory_pin getAvgXY] 1 2]
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate net gate_place
-        foreach buffer_place [list $gate_place $memory_place] {
-            $clock_pin disconnect
-            $clock_pin connect $net
-            $gate setLocation {*}$gate_place
-            $buffer setLocation {*}$buffer_place
-            estimate_parasitics -placement
-            set own [fast_arrival $pin_name]
-            set latest [tcl::mathfunc::max {*}[lmap pin $hung {fast_arrival $pin}]]
-            lassign $best best_latest best_own
-            if {$best eq "" || $latest < $best_latest - 1.0 || ($latest < $best_latest + 1.0 && $own < $best_own)} {
-                set best [list $latest $own $net $gate_place $buffer_place]
+# build a spine of n repeaters for one SRAM, taking down the one before
+proc build_spine {memory_name pins count} {
+    set block [ord::get_db_block]
+    set index [lsearch -exact $::spine_names $memory_name]
+    foreach name [dict get $::spine_parts $memory_name] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            set output [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
             }
         }
     }
-    lassign $best latest own net gate_place buffer_place
-    $clock_pin disconnect
-    $clock_pin connect $net
-    $gate setLocation {*}$gate_place
-    $buffer setLocation {*}$buffer_place
-    estimate_parasitics -placement
-    set distance [expr {abs([lindex $gate_place 0] - [lindex $memory_place 0]) \
-        + abs([lindex $gate_place 1] - [lindex $memory_place 1])}]
-    puts [format "clock tree: %s (%s) on %s, %.1f um away, buffer at the %s, %.1f ps at FF" $pin_name $gate_name \
-        [$net getName] [ord::dbu_to_microns $distance] [expr {$buffer_place eq $memory_place ? "SRAM" : "gate"}] \
-        [fast_arrival $pin_name]]
+    set parts {}
+    set root [$block findNet [lindex $pins 0 2]]
+    lassign [dict get $::spine_ends $memory_name] start_x start_y end_x end_y
+    set net $root
+    set master [[ord::get_db] findMaster $::env(CTS_MEMORY_BUFFER)]
+    for {set i 0} {$i < $count} {incr i} {
+        set x [expr {$start_x + ($end_x - $start_x) * $i / double($count)}]
+        set y [expr {$start_y + ($end_y - $start_y) * $i / double($count)}]
+        set name "memory_clock_${index}_$i"
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation {*}[free_point $x $y]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block "memory_clock_net_${index}_$i"]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+        lappend parts $name
+    }
+    foreach pin $pins {
+        lassign $pin terminal gate_name
+        set clock_pin [[$block findInst $gate_name] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    dict set ::spine_parts $memory_name $parts
+}
+
+set port_place {}
+set spine_names [dict keys $spines]
+set spine_parts {}
+set spine_ends {}
+foreach memory_name $spine_names {
+    set pins [dict get $spines $memory_name]
+    set root [$block findNet [lindex $pins 0 2]]
+    if {[llength [$root getBTerms]] != 1} {
+        error "clock tree: the clock net [$root getName] of $memory_name is not a port's net"
+    }
+    set port_box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
+    set start [free_point [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+        [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+    # the gates sit just outside the SRAM, by the middle of its clock pins
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [lrange [[[$block findInst $memory_name] findITerm [lindex $pin 0]] getAvgXY] 1 2] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set end [free_point [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] \
+        [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
+    foreach pin $pins {
+        set gate [$block findInst [lindex $pin 1]]
+        $gate setLocation {*}$end
+        $gate setPlacementStatus PLACED
+    }
+    dict set spine_ends $memory_name [concat $start $end]
+    dict set spine_parts $memory_name {}
+}
+
+foreach memory_name $spine_names {
+    set pins [dict get $spines $memory_name]
+    lassign [dict get $spine_ends $memory_name] x0 y0 x1 y1
+    set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    set best ""
+    for {set count 1} {$count <= max(2, int(ceil($length / 30.0)))} {incr count} {
+        build_spine $memory_name $pins $count
+        estimate_parasitics -placement
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins {fast_arrival $memory_name/[lindex $pin 0]}]]
+        if {$best eq "" || $latest < [lindex $best 1]} {
+            set best [list $count $latest]
+        }
+    }
+    build_spine $memory_name $pins [lindex $best 0]
+    set spine_length($memory_name) $length
+}
+global_connect
+estimate_parasitics -placement
+foreach memory_name $spine_names {
+    foreach pin [dict get $spines $memory_name] {
+        lassign $pin terminal gate_name
+        puts [format "clock tree: %s/%s (%s) on a spine of %d repeaters over %.1f um, %.1f ps at FF" \
+            $memory_name $terminal $gate_name [llength [dict get $spine_parts $memory_name]] \
+            $spine_length($memory_name) [fast_arrival $memory_name/$terminal]]
+    }
 }
 
 source $::env(FLOW_DIR)/scan_restitch.tcl

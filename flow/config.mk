@@ -75,10 +75,12 @@ PLACE_DENSITY = 0.5
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_L
-# Each SRAM clock pin has a clock gate of its own, which hangs at most two
-# buffers below the clock port, ahead of the registers at FF
-# (runs/hold_repair.rst), and drives the pin through a buffer of its own.
-CTS_MEMORY_DEPTH = 2
+# Each SRAM has a clock spine of its own from the clock port: repeaters of
+# CTS_MEMORY_BUFFER and, beside the SRAM, one clock gate for each clock pin,
+# resized to CTS_MEMORY_GATE. The synthesized ICGx1 took 17 ps into a BUFx12f
+# and over 30 ps into a long wire at FF; ICGx5 has the same function and
+# drives the SRAM pin alone.
+CTS_MEMORY_GATE = ICGx5_ASAP7_75t_L
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60
 CLOCK_FANOUT_LIMIT = 80

@@ -1,0 +1,63 @@
+"""Hold every SRAM clock pin's arrival at FF to a reference table.
+
+Both tables are written by memory_arrivals.tcl. The check fails when a pin of
+the reference is missing, when a pin is clocked later at FF than in the
+reference, or when a line can't be read.
+"""
+import argparse
+import sys
+
+
+def read_table(path):
+    pins = {}
+    with open(path) as table:
+        lines = [line.rstrip("\n") for line in table if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split("\t") != ["pin", "ss", "ff"]:
+        sys.exit(f"memory arrivals: {path} has no header 'pin ss ff'")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 3:
+            sys.exit(f"memory arrivals: unparsed line in {path}: {line!r}")
+        try:
+            pins[fields[0]] = (float(fields[1]), float(fields[2]))
+        except ValueError:
+            sys.exit(f"memory arrivals: unparsed line in {path}: {line!r}")
+    if "register_mean" not in pins:
+        sys.exit(f"memory arrivals: {path} has no register_mean line")
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("table")
+    parser.add_argument("reference")
+    args = parser.parse_args()
+    table = read_table(args.table)
+    reference = read_table(args.reference)
+    failures = 0
+    mean = table["register_mean"][1]
+    reference_mean = reference["register_mean"][1]
+    print(f"{'pin':44} {'ff':>8} {'reference':>10} {'change':>8} {'to mean':>8}")
+    for pin, (_, reference_ff) in sorted(reference.items()):
+        if pin == "register_mean":
+            continue
+        if pin not in table:
+            print(f"{pin:44} missing")
+            failures += 1
+            continue
+        ff = table[pin][1]
+        verdict = "" if ff <= reference_ff else "  LATER"
+        failures += ff > reference_ff
+        print(f"{pin:44} {ff:8.1f} {reference_ff:10.1f} {ff - reference_ff:+8.1f} {ff - mean:+8.1f}{verdict}")
+    for pin in sorted(set(table) - set(reference)):
+        print(f"{pin:44} not in the reference")
+        failures += 1
+    print(f"{'register_mean':44} {mean:8.1f} {reference_mean:10.1f} {mean - reference_mean:+8.1f}")
+    if failures:
+        print(f"memory arrivals: FAILED, {failures} pins later at FF than the reference or unmatched")
+        sys.exit(1)
+    print("memory arrivals: passed, no SRAM clock pin later at FF than the reference")
+
+
+if __name__ == "__main__":
+    main()
