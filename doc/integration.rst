@@ -60,7 +60,11 @@ places the block in a test outline and checks its pins and metal against
 these notes. It times the ports of a top that holds the block against the
 budgets below, once with the views and once with the routed netlist and its
 parasitics, and refuses any port whose slack from the views exceeds the
-block's by more than 2 ps. Its record is ``runs/handoff_check.rst``.
+block's by more than 2 ps. It then compares the abstract with the GDS shape
+by shape: the outline, every pin's name, layer and rectangle against the
+GDS's pin shapes and labels, the M9 supply pins against the drawn straps, and
+every drawn shape on M1 to M9 against the abstract's pins and obstructions.
+Its records are ``runs/handoff_check.rst`` and ``runs/abstract_check.rst``.
 
 Outline and pins
 ================

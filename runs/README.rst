@@ -105,3 +105,14 @@ that rests on them is an estimate.
      - 0
      - 9,509
      - release_rebuild.rst
+   * - release_1_0
+     - cf407af
+     - whole flow from an empty build folder, sign-off and release sign-off
+       (PASS); release 1.0
+     - 0 (worst slack +65.6)
+     - 0
+     - 0 (worst slack +5.4)
+     - 0 (8 edges over the adjusted capacity)
+     - 0
+     - 9,509
+     - release_1_0.rst

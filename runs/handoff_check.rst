@@ -345,4 +345,7 @@ Not checked
   constraints on both sides and not compared.
 * Sign-off's port slacks still count from its reference register, and the
   notes give the difference for hold.
-* The GDS is read only for its hash here. The scan netlist is not used.
+* The GDS is read only for its hash in the timing part. ``make
+  check-abstract``, which check-handoff runs last, compares it with the
+  abstract shape by shape (``runs/abstract_check.rst``). The scan netlist is
+  not used.
