@@ -400,6 +400,16 @@ memory-arrivals-bad:
 	    echo "memory-arrivals-bad: a pin 1 ps later was not refused"; exit 1; \
 	else echo "memory-arrivals-bad: a pin 1 ps later was refused, as it must be"; fi
 
+# clock gates and the share of registers behind them
+CLOCK_GATES_STAGE ?= 12_eco
+
+.PHONY: clock-gates
+clock-gates: $(RESULTS)/$(CLOCK_GATES_STAGE).odb $(FLOW_DIR)/clock_gates.tcl
+	@mkdir -p $(RESULTS)/reports
+	CLOCK_GATES_STAGE=$(CLOCK_GATES_STAGE) CLOCK_GATES_TABLE=$(RESULTS)/reports/clock_gates_$(CLOCK_GATES_STAGE).tsv \
+	    $(call PNR_SCRIPT,$(RESULTS)/logs/clock_gates_$(CLOCK_GATES_STAGE).log) $(FLOW_DIR)/clock_gates.tcl \
+	    | grep '^clock gates:'
+
 # power over the busy and idle parts of the power workload
 # A probe beside the bench prints the pass starts; the busy window is the
 # longest run of back-to-back passes and the idle window follows it. Each
