@@ -239,7 +239,7 @@ $(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef: $(RESULTS)/12_eco.odb
 # The whole sign-off runs first, then the project's own checks; any failure
 # fails the target, a check that is missing among them.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
-PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed check-handoff
+PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
@@ -261,7 +261,7 @@ FORCE:
 # continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-cases ci-function bench-lags12 ci-flow equivalence early check-floorplan check-floorplan-bad
+CI_STEPS = ci-model ci-cases ci-function bench-lags12 ci-flow equivalence early check-floorplan check-floorplan-bad memory-arrivals-bad
 
 .PHONY: ci ci-model ci-cases ci-function
 

@@ -92,7 +92,8 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
        words left afterwards. Gated valid bits in the FFT and detector kept
        power-up values and could write the bin memories.
      - high
-     - Each clock gate is enabled while its domain's reset is asserted.
+     - Each clock gate of registers with a synchronous reset is enabled while
+       its domain's reset is asserted.
      - ``+test=core_reset`` with ``m_axis_tready`` low, gate-level
        simulations of the sign-off from random and all-ones starts (no bin
        write before the first pass)

@@ -615,6 +615,16 @@ gates, the groups are gated from the free-running clock, so that no register
 sits behind two gates in series. Each such enable implies the unit enable, so
 these registers load in the same cycles as they would on the unit's clock.
 
+Each memory clock pin has a gate of its own, read and write apart on the
+register files, enabled by the registered access enable of that port
+(``ce_in``, ``ren_in`` or ``wen_in``) with the test enable on ``scan_en``. The
+memories have no reset, so ``force_on`` is tied low. Every memory view charges
+its clock pin on both edges whether or not the port is accessed, so a port
+clocked in a cycle without an access costs about 2.7 mW at 1 GHz. The bin
+memories' gates take the free-running clock beside the memories, not the
+detector's gated clock, and an assertion in ``bin_accumulator`` holds every
+bin memory access to a cycle in which the detector's own gate is open.
+
 The smallest gated group is 16 flip-flops. From the TT Liberty at a 20 ps
 input slew, ``ICGx1_ASAP7_75t_L`` costs about 1.5 fJ a cycle while closed
 (0.39 fJ at its clock pin and 2.27 fF of pin load), the same as one idle
@@ -632,7 +642,9 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz and ``scan_en`` is 1 by case analysis. Full scan uses eight chains:
 seven on ``clk`` (``scan_in[6:0]``) and one on ``ring_clk`` (``scan_in[7]``).
 They are stitched by location after global placement, and no chain ends on a
-synchronizer's first stage. Until stitching the RTL drives ``scan_out`` low,
+synchronizer's first stage. Once the clock tree is built, each chain keeps its
+flip-flops and port ends and is reordered by a walk of the tree, so that a
+shift hop rarely steps to a later clock branch and needs no hold buffer. Until stitching the RTL drives ``scan_out`` low,
 so that the RTL, the netlist and the LEF have the same ports.
 
 LVT cells may be used freely and SLVT cells make up at most 35% of the cells.
@@ -747,12 +759,19 @@ stacks to M9 clear. The block's supply pins are its M9 straps.
 Clock tree and hold
 -------------------
 
-The clock tree is built with M5 wire estimates. The memories' clock pins are
-taken off before it is built, and each memory then hangs, through a buffer of
-its own, two buffers below its clock's port or clock gate. It is then clocked
-ahead of the registers that drive it, which gives its inputs their 50 ps hold
-with few buffers. The inputs lose that lead in setup slack, of which they keep
-over 500 ps, and the 218 ps read path gains it.
+The clock tree is built with M5 wire estimates. The memories' clock gates are
+taken off before it is built. Each memory then gets a clock spine of its own
+from the clock port's net: one or two BUFx12f repeaters on the way from the
+port to the memory, as many as give the earliest arrival at FF, and beside the
+memory its clock gates, resized to ICGx5, each driving one clock pin alone. No
+spine shares a net with the register tree below the port, so the register
+gates and the deeper tree behind them leave the memories' arrival alone. Every
+memory is then clocked at FF no later than at release 1.0, which
+``make memory-arrivals`` holds pin by pin to the figures measured on that
+layout (``runs/memory_arrivals_release_1_0.tsv``), and well ahead of the
+registers that drive it, which gives its inputs their 50 ps hold without
+buffers. The inputs lose that lead in setup slack, of which they keep over
+500 ps, and the 218 ps read path gains it.
 
 Hold is mended where it fails after the tree, with 5 ps in hand at global
 route and 5 ps again on the extracted layout. Each estimate moves the hold
