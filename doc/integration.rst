@@ -109,12 +109,13 @@ stacks from the rails leave small M8 pads. The abstract shows this M8 metal as
 obstructions, and the rest of M8 and M9 is free for the chip.
 
 Fed over all its straps, the block's own static drop at the power workload is
-1.39% on ``VDD`` and 1.36% on ``VSS``, at 83.0 mW, both at the lower
+1.02% on ``VDD`` and 1.00% on ``VSS``, at 60.1 mW, both at the lower
 corner-turn memory. The 3% limit per rail covers the block and the chip grid
-together, so the chip grid's drop up to the straps must stay within 1.6%.
-Of the 83.0 mW, 61.7 mW is counted in the memories: 31.7 mW from the
-memories' own typical views at the workload's activity and 30.0 mW added by
-the specification's fixed figures for each memory.
+together, so the chip grid's drop up to the straps must stay within 1.98%.
+Of the 60.1 mW, 42.5 mW is counted in the memories: 12.5 mW from the
+memories' own typical views at the workload's activity, with each memory
+port clocked only in the cycles that access it, and 30.0 mW added by the
+specification's fixed figures for each memory.
 
 Clocks
 ======

@@ -785,8 +785,9 @@ The static IR drop is at most 3% per rail, 18.9 mV on VDD and on VSS at
 in the memory table (30 mW in all, 47.6 mA at 0.63 V, with 6.3 mA for each
 capture bank) and the cell power from the workload activity. The sign-off
 power check adds the memories' own Liberty power at the workload's activity
-(31.7 mW) to these figures, which gave 61.7 mW in the memories at the power
-workload. The largest
+to these figures: 12.5 mW with the memory clock gates (31.7 mW without them
+at release 1.0), which gives 42.5 mW in the memories at the power workload.
+The largest
 local drop is at the corner-turn memories, whose supply stripes are the
 sparsest of the nine, so the strap pitch is set by them. The measured drop is
 recorded in runs/.

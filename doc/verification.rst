@@ -96,9 +96,10 @@ between them, because the bench takes at most twelve runs.
 Coverage
 ========
 
-The runs of 2026-12-20 (``signoff run --only bench,coverage``, folder
-``build/gaps/signoff_bench``) pass and together reach 100% of the RTL's lines
-(1,467 of 1,467) and 100% of its branches (633 of 633). Three branches are
+The runs of sign-off in run release_1_1 (the RTL of release 1.1, with its
+clock gates) pass and together reach 100% of the RTL's lines (1,468 of
+1,468) and 100% of its branches (596 of 596). At the RTL of release 1.0 the
+runs of 2026-12-20 reached 1,467 of 1,467 lines and 633 of 633 branches. Three branches are
 excluded in ``signoff/correlator.toml``, each with the reason no input reaches
 it. Two points are reached only by the runs made for them:
 
@@ -123,12 +124,21 @@ only.
 Mutants
 =======
 
-The mutant runs of 2026-12-20 use the bench runs above. On the configured
-draw (``build/gaps/signoff_mutants``) the bench catches 29 of 30 mutants over
-all modules and 18 of 20 in control logic, one more than before the
-``collision`` run was added: that run catches a round-robin pointer that
-moves only on register writes. On the second draw (``--seed 2``,
-``build/gaps/signoff_mutants_seed2``) it catches 29 of 30 and 15 of 20, one
+In run release_1_1, on the configured draw at the RTL of release 1.1, the
+bench catches 28 of 30 mutants over all modules and 18 of 20 in control logic
+(two more, one in each draw, were set aside by sign-off's rule and redrawn).
+The clock gates changed the RTL, so the draw lands on other places than at
+release 1.0: one survivor is new (``capture_write`` below), and the other three
+lie in the same modules and logic as the three that survived before. The bench is locked for this work, so
+the new survivor stays listed and no test was added for it. The second draw
+(``--seed 2``) was not run at this RTL.
+
+The mutant runs of 2026-12-20, at the RTL of release 1.0, used the same bench
+runs. On the configured draw (``build/gaps/signoff_mutants``) the bench caught
+29 of 30 mutants over all modules and 18 of 20 in control logic, one more than
+before the ``collision`` run was added: that run catches a round-robin pointer
+that moves only on register writes. On the second draw (``--seed 2``,
+``build/gaps/signoff_mutants_seed2``) it caught 29 of 30 and 15 of 20, one
 more than before: the ``collision`` run catches the inverted result stream
 grant.
 
@@ -138,13 +148,18 @@ grant.
    * - Draw
      - Place
      - Reason it survives
-   * - configured
+   * - configured (both RTLs)
      - ``search_maximum``, clock enable forced on
      - costs power only
-   * - configured
+   * - configured (release 1.1)
+     - ``capture_write``, bit 11 of beam 1's previous input word inverted
+     - the bit is read only when a word is realigned by one sample (window
+       start 1 mod 8); whether any bench case places beam 1's window so was
+       not traced
+   * - configured (both RTLs)
      - ``capture_read``, pass cycle counter in idle cycles
      - reloaded at every pass start and read only during a pass
-   * - configured
+   * - configured (both RTLs)
      - ``lag_array``, accumulator enable terms
      - redundant with the window valid, which stays high for a whole pass
    * - seed 2

@@ -116,3 +116,16 @@ that rests on them is an estimate.
      - 0
      - 9,509
      - release_1_0.rst
+   * - release_1_1
+     - 0257fcf
+     - whole flow from an empty build folder, sign-off and release sign-off
+       (PASS); release 1.1, the power work (60.06 mW against 83.00 mW), with
+       the memory clock gates, register group gates, re-stitched chains and
+       memory clock spines each also built on its own commit
+     - 0 (worst slack +41.4)
+     - 0
+     - 0 (worst slack +7.2)
+     - 0 (8 edges over the adjusted capacity)
+     - 0
+     - 9,092
+     - release_1_1.rst

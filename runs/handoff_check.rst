@@ -65,7 +65,9 @@ Result
 The run recorded here is release_1_0. It uses the layout of run
 release_rebuild (commit b64d15c) and its sign-off (verdict PASS), with the
 views that ``make handoff`` rebuilt from that layout, which ``make views``
-copied into ``views/``. The whole check took about 15 s.
+copied into ``views/``. The whole check took about 15 s. The check was run
+again on the layout of release 1.1 in run release_1_1, with the allowance
+unchanged, and passed; its figures are in ``runs/release_1_1.rst``.
 
 .. code-block:: text
 
