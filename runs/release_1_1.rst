@@ -28,11 +28,14 @@ release 1.0.
     clock report: passed (0 failures)
     SCAN PASS: 8 chains
     RESET PASS: 6 control outputs
-    Verdict: EQUIVALENT (exit 0)
     memory arrivals: passed, no SRAM clock pin later at FF than the reference
     handoff check: passed
     abstract check: passed
     EXIT 0 after 1549 s
+
+The routed netlist's equivalence with the RTL (``make equivalence-routed``,
+among the project's checks) ended with exit 0, a proof of equivalence; the
+excerpt leaves out the equivalence tool's own verdict line.
 
 The release sign-off compared the lock and the figures with the file just
 written, in 16 minutes 16 seconds:
