@@ -139,6 +139,26 @@ the clock gates and the memory clock spines.
      - 0, 0, pass
      - 0, 0, pass
 
+Right after the clock tree (stage ``8_cts``, placement estimates: the clock
+report and ``make hold-report HOLD_STAGE=8_cts`` on both layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - skew of ``clk``, SS / FF
+     - 22.2 / 23.1 ps
+     - 24.9 / 20.9 ps
+   * - worst register from the mean, SS / FF (limit 50 ps)
+     - 13.4 / 15.5 ps
+     - 12.6 / 11.7 ps
+   * - hold buffers from the tree stage's repair: chain hops / SRAM inputs /
+       register to register / total
+     - 1,147 / 329 / 156 / 1,632
+     - 42 / 0 / 369 / 411
+
 What each change gained
 =======================
 
