@@ -130,8 +130,16 @@ bench catches 28 of 30 mutants over all modules and 18 of 20 in control logic
 The clock gates changed the RTL, so the draw lands on other places than at
 release 1.0: one survivor is new (``capture_write`` below), and the other three
 lie in the same modules and logic as the three that survived before. The bench is locked for this work, so
-the new survivor stays listed and no test was added for it. The second draw
-(``--seed 2``) was not run at this RTL.
+the new survivor stays listed and no test was added for it.
+
+The second draw (``--seed 2``, ``signoff run --only bench,coverage,mutants
+--seed 2`` at commit 0f795ad, folder ``build/gaps/signoff_mutants_seed2``)
+catches 30 of 30 mutants over all modules (one more was proved equivalent) but
+only 13 of 20 in control logic, 65% against the 70% that the configured draw
+must reach, so that run's mutant check fails. Five of its seven survivors lie
+in the same places as the release 1.0 survivors of this draw; two are new
+(``scheduler`` search load and ``doppler_fft`` unit enable, below). This is a
+listed weakness of the bench, which is locked for this work.
 
 The mutant runs of 2026-12-20, at the RTL of release 1.0, used the same bench
 runs. On the configured draw (``build/gaps/signoff_mutants``) the bench caught
@@ -162,6 +170,16 @@ grant.
    * - configured (both RTLs)
      - ``lag_array``, accumulator enable terms
      - redundant with the window valid, which stays high for a whole pass
+   * - seed 2 (release 1.1)
+     - ``scheduler``, ``search_start`` inverted in the search registers' load
+       enable
+     - by reasoning, not traced in a run: the registers load register-file
+       settings, which no access changes between the idle cycles before a
+       search start and the start itself, so loading them in every idle cycle
+       but the start leaves the same values
+   * - seed 2 (release 1.1)
+     - ``doppler_fft``, unit clock enable forced on
+     - costs power only
    * - seed 2
      - ``corner_turn_memory``, write clock inverted
      - not visible in zero-delay simulation

@@ -280,7 +280,9 @@ Open
   and hold repair mends what it leaves.
 * The mutant draw at this RTL catches 28 of 30 and 18 of 20
   (``doc/verification.rst``); the bench is locked for this work, so the new
-  survivor stays listed.
+  survivor stays listed. The second draw (``--seed 2``), run afterwards on
+  commit 0f795ad, catches 30 of 30 but only 13 of 20 control mutants (65%,
+  under 70%).
 
 The picture of this layout is ``runs/release_1_1.png``, the build's
 ``12_eco.png`` scaled to 800 pixels.
