@@ -17,7 +17,7 @@ OUTLINE_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT ARRAY_CHA
 LAYOUT_SETTINGS = CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
     M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH ASYNC_INPUTS SCAN_CHAINS_CORE SCAN_CHAINS_RING \
     SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
-ROUTE_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_GATE CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN CTS_HOLD_MARGIN \
+ROUTE_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_GATE CTS_MEMORY_GUARD CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN CTS_HOLD_MARGIN \
     SCAN_STEP_WEIGHT HOLD_MARGIN ECO_HOLD_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT \
     ROUTE_THREADS FILL_CELLS PHYSICAL_CELLS CLOCK_FANOUT_LIMIT PORT_BUFFER
 export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC SHIFT_SDC $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS)
@@ -81,9 +81,12 @@ $(eval $(call stage,7_detail_place,6_scan_stitch,$(FUNC_SDC),SIGNAL_LAYERS CLOCK
 
 
 # From the clock tree on, every stage times the slow and the fast corner.
+# The SRAMs' clocks are held to their arrivals on the release 1.0 layout.
 CORNERS_LOAD = $(FLOW_DIR)/load_corners.tcl $(FUNC_SDC)
-$(eval $(call stage,8_cts,7_detail_place,$(CORNERS_LOAD) $(FLOW_DIR)/scan_restitch.tcl,SIGNAL_LAYERS CLOCK_LAYERS \
-    PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_GATE CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN \
+MEMORY_REFERENCE = runs/memory_arrivals_release_1_0.tsv
+export MEMORY_REFERENCE
+$(eval $(call stage,8_cts,7_detail_place,$(CORNERS_LOAD) $(FLOW_DIR)/scan_restitch.tcl $(MEMORY_REFERENCE),SIGNAL_LAYERS \
+    CLOCK_LAYERS PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_GATE CTS_MEMORY_GUARD CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN \
     CTS_HOLD_MARGIN HOLD_CELLS SCAN_STEP_WEIGHT))
 $(eval $(call stage,9_global_route,8_cts,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
     HOLD_CELLS))
@@ -375,13 +378,27 @@ hold-report: $(RESULTS)/$(HOLD_STAGE).odb $(FLOW_DIR)/hold_report.tcl $(FLOW_DIR
 	    $(FLOW_DIR)/hold_report.tcl
 	python3 $(FLOW_DIR)/hold_summary.py $(HOLD_TABLE) | tee $(RESULTS)/reports/hold_$(HOLD_STAGE).txt
 
+# the clock branches of the registers at each end of the register-to-register
+# hold repairs: ends from a hold table, arrivals at FF on a stage's layout
+TRACE_STAGE ?= 12_eco
+TRACE_PARASITICS ?= extracted
+TRACE_HOLD_TABLE ?= $(RESULTS)/reports/hold_12_eco.tsv
+TRACE_TABLE = $(RESULTS)/reports/hold_trace_$(TRACE_STAGE)_$(TRACE_PARASITICS).tsv
+
+.PHONY: hold-trace
+hold-trace: $(RESULTS)/$(TRACE_STAGE).odb $(FLOW_DIR)/hold_trace.tcl
+	@mkdir -p $(RESULTS)/reports
+	awk -F'\t' 'NR > 1 && $$2 == "register" {print $$1}' $(TRACE_HOLD_TABLE) > $(RESULTS)/reports/hold_trace_ends.txt
+	TRACE_STAGE=$(TRACE_STAGE) TRACE_PARASITICS=$(TRACE_PARASITICS) TRACE_ENDS=$(RESULTS)/reports/hold_trace_ends.txt \
+	    TRACE_TABLE=$(TRACE_TABLE) $(call PNR_SCRIPT,$(RESULTS)/logs/hold_trace_$(TRACE_STAGE)_$(TRACE_PARASITICS).log) \
+	    $(FLOW_DIR)/hold_trace.tcl
+
 # clock arrival at the SRAM clock pins
 # Every SRAM clock pin is held to its arrival at FF on the release 1.0 layout
 # (runs/memory_arrivals_release_1_0.tsv, written by this target on that
 # layout). The bad case moves one pin 1 ps later and must fail.
 MEMORY_STAGE ?= 12_eco
 MEMORY_TABLE = $(RESULTS)/reports/memory_arrivals_$(MEMORY_STAGE).tsv
-MEMORY_REFERENCE = runs/memory_arrivals_release_1_0.tsv
 
 .PHONY: memory-arrivals memory-arrivals-bad
 memory-arrivals: $(RESULTS)/$(MEMORY_STAGE).odb $(FLOW_DIR)/memory_arrivals.tcl

@@ -70,9 +70,8 @@ proc fast_arrival {pin} {
 # and placed beside the SRAM, each driving its pin alone. The spines share no
 # net with the register tree below the port, so that the registers' gates and
 # deeper tree leave the SRAMs' arrival alone, and no gate sits on a long wire
-# or on a trunk that the registers need. The number of repeaters on a spine is
-# the one that clocks the SRAM's latest pin first at FF. An SRAM clock pin
-# loads its wire with 25 fF.
+# or on a trunk that the registers need. An SRAM clock pin loads its wire with
+# 25 fF.
 set_propagated_clock [all_clocks]
 foreach entry $memory_clocks {
     replace_cell [get_cells [lindex $entry 2]] $::env(CTS_MEMORY_GATE)
@@ -194,17 +193,74 @@ foreach memory_name $spine_names {
     dict set spine_parts $memory_name {}
 }
 
+# the worst hold slack into an SRAM's data pins and out of its read data, at
+# either corner. The SRAMs have one view for both, so their read data is
+# tightest at SS, where the registers' tree is slowest.
+proc memory_hold {memory_name} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [[[ord::get_db_block] findInst $memory_name] getITerms] {
+        set net [$iterm getNet]
+        set terminal [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {clk$} $terminal]} continue
+        if {[$iterm isInputSignal]} {
+            lappend inputs $memory_name/$terminal
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs $memory_name/$terminal
+        }
+    }
+    set worst_in 1e6
+    foreach path [find_timing_paths -to [get_pins $inputs] -path_delay min -group_path_count 1] {
+        set worst_in [expr {min($worst_in, [get_property $path slack])}]
+    }
+    set worst_out 1e6
+    foreach path [find_timing_paths -from [get_pins $outputs] -path_delay min -group_path_count 1] {
+        set worst_out [expr {min($worst_out, [get_property $path slack])}]
+    }
+    return [list $worst_in $worst_out]
+}
+
+# SRAM clock arrivals at FF on the release 1.0 layout, which no SRAM may pass
+set reference {}
+set table [open $::env(MEMORY_REFERENCE)]
+while {[gets $table line] >= 0} {
+    if {[regexp {^([^#\s]\S*clk)\t\S+\t(\S+)$} $line -> pin ff]} {
+        dict set reference $pin $ff
+    }
+}
+close $table
+
+# Each spine takes the number of repeaters that leaves the most hold slack
+# on the worse side of its SRAM, data in or read data out, with every clock
+# pin of the SRAM at least CTS_MEMORY_GUARD ps ahead of its release 1.0
+# arrival. The earliest spine clocked the read data too early for the
+# registers that take it. Every spine is first built with one repeater, so
+# that the clock port's net carries its full load while each one is chosen.
+foreach memory_name $spine_names {
+    build_spine $memory_name [dict get $spines $memory_name] 1
+}
 foreach memory_name $spine_names {
     set pins [dict get $spines $memory_name]
     lassign [dict get $spine_ends $memory_name] x0 y0 x1 y1
     set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
     set best ""
-    for {set count 1} {$count <= max(2, int(ceil($length / 30.0)))} {incr count} {
+    for {set count 1} {$count <= max(2, int(ceil($length / 30.0))) + 2} {incr count} {
         build_spine $memory_name $pins $count
         estimate_parasitics -placement
-        set latest [tcl::mathfunc::max {*}[lmap pin $pins {fast_arrival $memory_name/[lindex $pin 0]}]]
-        if {$best eq "" || $latest < [lindex $best 1]} {
-            set best [list $count $latest]
+        set late -1e6
+        foreach pin $pins {
+            set name $memory_name/[lindex $pin 0]
+            if {![dict exists $reference $name]} {
+                error "clock tree: $name has no arrival in $::env(MEMORY_REFERENCE)"
+            }
+            set late [expr {max($late, [fast_arrival $name] - [dict get $reference $name] + $::env(CTS_MEMORY_GUARD))}]
+        }
+        lassign [memory_hold $memory_name] worst_in worst_out
+        set score [expr {$late > 0 ? -1e6 - $late : min($worst_in, $worst_out)}]
+        puts [format "clock tree: %s on %d repeaters: %.1f ps to spare on the reference, hold in %.1f out %.1f ps" \
+            $memory_name $count [expr {-$late}] $worst_in $worst_out]
+        if {$best eq "" || $score > [lindex $best 1]} {
+            set best [list $count $score]
         }
     }
     build_spine $memory_name $pins [lindex $best 0]

@@ -81,6 +81,10 @@ CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_L
 # and over 30 ps into a long wire at FF; ICGx5 has the same function and
 # drives the SRAM pin alone.
 CTS_MEMORY_GATE = ICGx5_ASAP7_75t_L
+# Each spine is held this many ps at FF ahead of its SRAM's release 1.0
+# arrival. The routed arrival came 1 to 9 ps earlier than the tree stage's
+# estimate.
+CTS_MEMORY_GUARD = 2
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60
 CLOCK_FANOUT_LIMIT = 80
