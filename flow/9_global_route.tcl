@@ -18,8 +18,13 @@ report_tns -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Hold is repaired on the tree stage's estimate. The global route's estimate
+# put the free registers' clock 7 to 9 ps later than both that estimate and
+# the extracted layout, so repair there padded ends that met.
+estimate_parasitics -placement
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+estimate_parasitics -global_routing
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/reports/congestion_repaired.rpt

@@ -100,9 +100,10 @@ PORT_BUFFER = BUFx4_ASAP7_75t_L
 # Each estimate moves the hold slack of the ends near zero by a few ps either
 # way, so a margin held at both the tree and global route pays for both tails.
 # After the tree, hold is mended only where it fails. At global route it keeps
-# 5 ps, as extraction took up to 4.9 ps from 19 of 20 ends there. The ECO keeps
-# 5 ps on the extracted layout, where sign-off read 3.2 ps less
-# (runs/hold_repair.rst). Hold repair alone may use the kit's hold-delay cells.
+# 5 ps on the tree stage's estimate, as extraction took up to 4.9 ps from 19 of
+# 20 ends there. The ECO keeps 5 ps on the extracted layout, where sign-off
+# read 3.2 ps less (runs/hold_repair.rst). Hold repair alone may use the kit's
+# hold-delay cells.
 SETUP_MARGIN = 10
 CTS_HOLD_MARGIN = 0
 HOLD_MARGIN = 5
