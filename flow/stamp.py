@@ -4,6 +4,14 @@ import sys
 from pathlib import Path
 
 
+# A long NAME=VALUE is no path at all, and the system refuses to look it up.
+def exists(path):
+    try:
+        return path.exists()
+    except OSError:
+        return False
+
+
 # The stamp is rewritten only when the digest of the inputs changes, so make
 # reruns a stage when what it reads has changed, not when a file was saved
 # again or rebuilt to the same content.
@@ -14,7 +22,7 @@ def main():
     digest = hashlib.sha256()
     for item in sys.argv[2:]:
         path = Path(item)
-        if "=" in item and not path.exists():
+        if "=" in item and not exists(path):
             digest.update(b"value " + item.encode() + b"\n")
         elif path.is_file():
             digest.update(b"file " + item.encode() + b"\n")
