@@ -20,7 +20,8 @@ LAYOUT_SETTINGS = CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP TAP_DIST
 ROUTE_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_GATE CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN CTS_HOLD_MARGIN \
     SCAN_STEP_WEIGHT HOLD_MARGIN ECO_HOLD_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT \
     ROUTE_THREADS FILL_CELLS PHYSICAL_CELLS CLOCK_FANOUT_LIMIT PORT_BUFFER
-export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC SHIFT_SDC $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS)
+SPARE_SETTINGS = SPARE_CONTROL_UNITS
+export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC SHIFT_SDC $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(SPARE_SETTINGS)
 export LIBERTY_FILES FAST_LIBERTY_FILES TECH_LEF CELL_LEFS MACRO_LEFS
 values = $(foreach name,$(1),$(name)="$($(name))")
 
@@ -409,6 +410,16 @@ clock-gates: $(RESULTS)/$(CLOCK_GATES_STAGE).odb $(FLOW_DIR)/clock_gates.tcl
 	CLOCK_GATES_STAGE=$(CLOCK_GATES_STAGE) CLOCK_GATES_TABLE=$(RESULTS)/reports/clock_gates_$(CLOCK_GATES_STAGE).tsv \
 	    $(call PNR_SCRIPT,$(RESULTS)/logs/clock_gates_$(CLOCK_GATES_STAGE).log) $(FLOW_DIR)/clock_gates.tcl \
 	    | grep '^clock gates:'
+
+# cell functions of the control units by unit
+CELL_FUNCTIONS_STAGE ?= 12_eco
+
+.PHONY: cell-functions
+cell-functions: $(RESULTS)/$(CELL_FUNCTIONS_STAGE).odb $(FLOW_DIR)/cell_functions.tcl
+	@mkdir -p $(RESULTS)/reports
+	CELL_FUNCTIONS_STAGE=$(CELL_FUNCTIONS_STAGE) \
+	    $(call PNR_SCRIPT,$(RESULTS)/logs/cell_functions_$(CELL_FUNCTIONS_STAGE).log) $(FLOW_DIR)/cell_functions.tcl \
+	    | sed -n '/^family/,/^cell functions:/p' | tee $(RESULTS)/reports/cell_functions_$(CELL_FUNCTIONS_STAGE).txt
 
 # power over the busy and idle parts of the power workload
 # A probe beside the bench prints the pass starts; the busy window is the

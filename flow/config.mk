@@ -65,6 +65,10 @@ SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.5
 
+# spare cells
+# units whose logic a functional fix is most likely to touch
+SPARE_CONTROL_UNITS = u_ring_node u_register_file u_scheduler u_tracker u_detector u_result_stream u_capture.u_write
+
 # clock tree
 # LVT buffers, as for the flops. A BUFx16f root drives the trunk up from the
 # south edge, and the leaves get the smaller sizes. Skew and slew are at the
