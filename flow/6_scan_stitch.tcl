@@ -1,6 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $results/5_global_place.odb
 
+# Spare cells go in first, so that their flops join the chains.
+source $::env(FLOW_DIR)/spare_cells.tcl
+
 set block [ord::get_db_block]
 
 # the port at the root of a clock net, through buffers, inverters and clock gates

@@ -66,8 +66,32 @@ CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.5
 
 # spare cells
-# units whose logic a functional fix is most likely to touch
+# Groups go in after global placement and stay fixed, and their flops join the
+# chains. A window of about SPARE_PITCH um that holds a register of a control
+# unit gets a group, and of the other windows every SPARE_SPARSE_STEP-th in
+# each direction. A group lies within SPARE_SEARCH um of its window's centre.
 SPARE_CONTROL_UNITS = u_ring_node u_register_file u_scheduler u_tracker u_detector u_result_stream u_capture.u_write
+SPARE_PITCH = 17
+SPARE_SPARSE_STEP = 2
+SPARE_GROUP_WIDTH = 3.5
+SPARE_SEARCH = 15
+# A group and 2 um around it may use at most this share of the tracks that the
+# trial route may use. On the globally placed layout, 0.65 leaves out about
+# the busiest tenth of the places where a group fits.
+SPARE_CONGESTION_LIMIT = 0.65
+# Each group holds these gates, SPARE_FLOPS scan flops and one tie cell of each
+# kind. ASAP7 has no MUX2, so AO22x1 with a spare inverter on the select stands
+# in for one. The hold cells are the ones that hold repair takes. Spares are
+# placed by script, so set_dont_use, which keeps the xp sizes from repair,
+# does not bar them. The inputs of SPARE_HIGH_GATES sit on the tie-high cell.
+SPARE_GATES = INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+    NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO22x1_ASAP7_75t_L \
+    AO32x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L $(HOLD_CELLS)
+SPARE_HIGH_GATES = NOR2x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+SPARE_FLOP = SDFHx1_ASAP7_75t_L
+SPARE_FLOPS = 2
+SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 
 # clock tree
 # LVT buffers, as for the flops. A BUFx16f root drives the trunk up from the
