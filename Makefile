@@ -243,7 +243,8 @@ $(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef: $(RESULTS)/12_eco.odb
 # The whole sign-off runs first, then the project's own checks; any failure
 # fails the target, a check that is missing among them.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
-PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff
+PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff \
+    spares
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
@@ -423,6 +424,49 @@ cell-functions: $(RESULTS)/$(CELL_FUNCTIONS_STAGE).odb $(FLOW_DIR)/cell_function
 	CELL_FUNCTIONS_STAGE=$(CELL_FUNCTIONS_STAGE) \
 	    $(call PNR_SCRIPT,$(RESULTS)/logs/cell_functions_$(CELL_FUNCTIONS_STAGE).log) $(FLOW_DIR)/cell_functions.tcl \
 	    | sed -n '/^family/,/^cell functions:/p' | tee $(RESULTS)/reports/cell_functions_$(CELL_FUNCTIONS_STAGE).txt
+
+# spare cells
+# The table of every spare, the control registers and the chains is written
+# from a database, and the verdict is Python's.
+SPARES_STAGE ?= 12_eco
+SPARES_DATABASE ?= $(RESULTS)/$(SPARES_STAGE).odb
+SPARES_FOLDER ?= $(RESULTS)/reports
+SPARES_CHECK = python3 $(FLOW_DIR)/check_spares.py --gates $(SPARE_GATES) --high-gates $(SPARE_HIGH_GATES) \
+    --flop $(SPARE_FLOP) --flops $(SPARE_FLOPS) --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) \
+    --reach $(SPARE_REACH) --halo $(MACRO_HALO_X) $(MACRO_HALO_Y)
+
+.PHONY: spares spares-bad
+spares: $(SPARES_DATABASE) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/check_spares.py
+	@mkdir -p $(SPARES_FOLDER) $(RESULTS)/logs
+	rm -f $(SPARES_FOLDER)/spares.tsv
+	SPARES_DATABASE=$(SPARES_DATABASE) SPARES_TABLE=$(SPARES_FOLDER)/spares.tsv \
+	    $(call PNR_SCRIPT,$(SPARES_FOLDER)/spares.log) $(FLOW_DIR)/spares.tcl > /dev/null
+	$(SPARES_CHECK) $(SPARES_FOLDER)/spares.tsv | tee $(SPARES_FOLDER)/spares.txt
+
+# Two broken copies of the routed database must be refused by the check
+# itself: one where a spare gate drives a scheduler gate, and one where a
+# spare gate is gone.
+SPARES_BAD = build/spares_bad
+
+spares-bad: $(RESULTS)/12_eco.odb
+	@for fault in drive missing; do \
+	    folder=$(SPARES_BAD)/$$fault; rm -rf $$folder; mkdir -p $$folder; \
+	    SPARES_FAULT=$$fault SPARES_DATABASE=$(RESULTS)/12_eco.odb SPARES_COPY=$$folder/12_eco.odb \
+	        $(call PNR_SCRIPT,$$folder/break.log) tests/cases/spares_bad/break_spares.tcl > $$folder/break.txt \
+	        || { echo "spares-bad: the $$fault copy could not be made"; exit 1; }; \
+	    read -r _ _ _ name group load < <(grep "^spares bad:" $$folder/break.txt); \
+	    echo "spares-bad: $$fault, $$name of group $$group $${load:+drives $$load}"; \
+	    $(MAKE) --no-print-directory spares SPARES_DATABASE=$$folder/12_eco.odb SPARES_FOLDER=$$folder \
+	        > $$folder/check.log 2>&1; status=$$?; \
+	    grep -E "^(FAIL|spares: (passed|failed))" $$folder/check.log; \
+	    if [ $$fault = drive ]; then expected="^FAIL spare $$name output drives"; \
+	    else expected="^FAIL group $$group holds 0 of"; fi; \
+	    if [ $$status -ne 0 ] && [ -n "$$name" ] && grep -q "$$expected" $$folder/check.log; then \
+	        echo "spares-bad: the $$fault copy was refused, as it must be"; \
+	    else \
+	        echo "spares-bad: the $$fault copy was not refused (exit $$status)"; exit 1; \
+	    fi; \
+	done
 
 # power over the busy and idle parts of the power workload
 # A probe beside the bench prints the pass starts; the busy window is the

@@ -70,11 +70,14 @@ PLACE_DENSITY = 0.5
 # chains. A window of about SPARE_PITCH um that holds a register of a control
 # unit gets a group, and of the other windows every SPARE_SPARSE_STEP-th in
 # each direction. A group lies within SPARE_SEARCH um of its window's centre.
+# SPARE_REACH, in um along x and y, is what make spares allows from a control
+# register to the farthest gate of its nearest group and to a spare flop.
 SPARE_CONTROL_UNITS = u_ring_node u_register_file u_scheduler u_tracker u_detector u_result_stream u_capture.u_write
 SPARE_PITCH = 17
 SPARE_SPARSE_STEP = 2
 SPARE_GROUP_WIDTH = 3.5
 SPARE_SEARCH = 15
+SPARE_REACH = 20
 # A group and 2 um around it may use at most this share of the tracks that the
 # trial route may use. On the globally placed layout, 0.65 leaves out about
 # the busiest tenth of the places where a group fits.

@@ -1,0 +1,249 @@
+#!/usr/bin/env python3
+"""Hold the spare cells of a layout to the spare plan.
+
+The table is written by spares.tcl. The check fails on a missing or unread
+table, on a group that lacks a kind of spare or holds one too many, and on
+any spare that is not fixed, not tied, loaded, off its clock or out of the
+chains, and when a register of a control unit lies beyond the reach of a kind.
+"""
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+FIELDS = {"spare": 18, "register": 6, "chain": 4, "macro": 6, "end": 3}
+CLOCKS = ("clk", "ring_clk")
+
+
+class Verdict:
+    def __init__(self):
+        self.faults = 0
+
+    def fail(self, message):
+        self.faults += 1
+        if self.faults <= 40:
+            print(f"FAIL {message}")
+
+
+def read_table(path):
+    records = defaultdict(list)
+    try:
+        with open(path) as table:
+            lines = [line.rstrip("\n") for line in table]
+    except OSError as error:
+        sys.exit(f"spares: can't read {path}: {error.strerror}\nspares: failed")
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if FIELDS.get(fields[0]) != len(fields):
+            sys.exit(f"spares: unparsed line in {path}: {line!r}\nspares: failed")
+        records[fields[0]].append(fields)
+    if len(records["end"]) != 1:
+        sys.exit(f"spares: {path} does not end with its counts\nspares: failed")
+    _, spares, registers = records["end"][0]
+    if int(spares) != len(records["spare"]) or int(registers) != len(records["register"]):
+        sys.exit(f"spares: {path} is cut short\nspares: failed")
+    return records
+
+
+def family(master):
+    return re.sub(r"_ASAP7_75t_S?L$", "", master)
+
+
+def inputs_of(text):
+    return [] if text == "-" else [tuple(item.split(":", 1)) for item in text.split(",")]
+
+
+def loads_of(text):
+    return [] if text == "-" else text.split(",")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("table")
+    parser.add_argument("--gates", nargs="+", required=True)
+    parser.add_argument("--high-gates", nargs="*", default=[])
+    parser.add_argument("--flop", required=True)
+    parser.add_argument("--flops", type=int, required=True)
+    parser.add_argument("--tie-low", required=True)
+    parser.add_argument("--tie-high", required=True)
+    parser.add_argument("--reach", type=float, required=True)
+    parser.add_argument("--halo", type=float, nargs=2, required=True, metavar=("X", "Y"))
+    args = parser.parse_args()
+
+    records = read_table(args.table)
+    verdict = Verdict()
+    gate_mix = Counter(args.gates)
+    tie_masters = {"tie_low": args.tie_low, "tie_high": args.tie_high}
+
+    # groups
+    groups = defaultdict(list)
+    for record in records["spare"]:
+        groups[int(record[2])].append(record)
+    if not groups:
+        verdict.fail("no spare cells in the layout")
+    numbers = sorted(groups)
+    if numbers and numbers != list(range(numbers[-1] + 1)):
+        missing = sorted(set(range(numbers[-1] + 1)) - set(numbers))
+        verdict.fail(f"groups {missing} are missing")
+
+    kinds = defaultdict(list)
+    group_gates = defaultdict(list)
+    flop_clock = {}
+    leaves = defaultdict(dict)
+    for number in numbers:
+        members = groups[number]
+        roles = Counter()
+        for record in members:
+            name, master = record[1], record[3]
+            if name.endswith("_tie_low") or name.endswith("_tie_high"):
+                role = name.rsplit("_", 2)[-2] + "_" + name.rsplit("_", 1)[-1]
+                if master != tie_masters[role]:
+                    verdict.fail(f"spare {name} is {master}, not {tie_masters[role]}")
+                roles[role] += 1
+            elif master.startswith("SDFH"):
+                roles["flop"] += 1
+            else:
+                roles[master] += 1
+        for master, count in sorted(gate_mix.items()):
+            if roles[master] != count:
+                verdict.fail(f"group {number} holds {roles[master]} of {master}, not {count}")
+        for master in sorted(set(roles) - set(gate_mix) - {"flop", "tie_low", "tie_high"}):
+            verdict.fail(f"group {number} holds {master}, which is not in the mix")
+        if roles["flop"] != args.flops:
+            verdict.fail(f"group {number} holds {roles['flop']} flops, not {args.flops}")
+        for role in ("tie_low", "tie_high"):
+            if roles[role] != 1:
+                verdict.fail(f"group {number} holds {roles[role]} {role.replace('_', ' ')} cells, not 1")
+
+    # each spare
+    macros = [tuple(float(value) for value in record[2:6]) for record in records["macro"]]
+    halo_x, halo_y = args.halo
+    for record in records["spare"]:
+        (_, name, group, master, x, y, status, dont_touch, inputs, loads,
+         port, leaf, leaf_net, gates, enable, chain, chain_clock, region) = record
+        x, y = float(x), float(y)
+        tie = name.endswith("_tie_low") or name.endswith("_tie_high")
+        flop = master.startswith("SDFH")
+        if status != "FIXED":
+            verdict.fail(f"spare {name} is {status}, not FIXED")
+        for x0, y0, x1, y1 in macros:
+            if x0 - halo_x < x < x1 + halo_x and y0 - halo_y < y < y1 + halo_y:
+                verdict.fail(f"spare {name} lies in a macro halo")
+        if not flop and dont_touch != "1":
+            verdict.fail(f"spare {name} is not under dont_touch")
+        own = f"spare_{group}_tie_"
+        if tie:
+            for load in loads_of(loads):
+                if not load.startswith(f"spare_{group}_"):
+                    verdict.fail(f"spare {name} drives {load}, outside its group")
+        elif flop:
+            connected = dict(inputs_of(inputs))
+            if connected.get("D") != own + "low":
+                verdict.fail(f"spare {name} has D on {connected.get('D')}, not on {own}low")
+            if port not in CLOCKS:
+                verdict.fail(f"spare {name} is clocked from {port}, not from a clock port")
+            if gates != "-":
+                verdict.fail(f"spare {name} is clocked through the clock gate {gates}")
+            if not leaf.startswith("BUF"):
+                verdict.fail(f"spare {name} has its clock from {leaf}, not from a leaf buffer of the tree")
+            if enable != "scan_en":
+                verdict.fail(f"spare {name} has its scan enable from {enable}, not from scan_en")
+            if chain == "-":
+                verdict.fail(f"spare {name} is in no scan chain")
+            elif chain_clock != port:
+                verdict.fail(f"spare {name} on {port} sits in chain {chain} of {chain_clock}")
+            for load in loads_of(loads):
+                if not (load.endswith("/SI") or load.startswith("port:scan_out[")):
+                    verdict.fail(f"spare {name} output drives {load}, not a scan input")
+            flop_clock[name] = port
+            net, sinks, spare_sinks = leaf_net.rsplit(":", 2)
+            leaves[port][net] = (int(sinks), int(spare_sinks))
+            kinds[f"{family(args.flop)} {port}"].append((x, y))
+        else:
+            wanted = own + ("high" if master in args.high_gates else "low")
+            for pin, driver in inputs_of(inputs):
+                if driver != wanted:
+                    verdict.fail(f"spare {name} input {pin} is on {driver}, not on {wanted}")
+            for load in loads_of(loads):
+                verdict.fail(f"spare {name} output drives {load}")
+            kinds[family(master)].append((x, y))
+            group_gates[int(group)].append((x, y))
+
+    for master in sorted(gate_mix):
+        if not kinds[family(master)]:
+            verdict.fail(f"no spare of kind {family(master)} in the layout")
+    for clock in CLOCKS:
+        if not kinds[f"{family(args.flop)} {clock}"]:
+            verdict.fail(f"no spare flop on {clock} in the layout")
+
+    # inventory by kind and region
+    regions = sorted({record[17] for record in records["spare"]})
+    inventory = Counter((family(r[3]) if not r[3].startswith("SDFH") else f"{family(args.flop)} {r[10]}", r[17])
+                        for r in records["spare"])
+    names = sorted({kind for kind, _ in inventory}, key=lambda kind: (kind.startswith("TIE"), kind))
+    print("spares by kind and region (the unit with most cells within 10 to 20 um)")
+    print(f"{'kind':16}" + "".join(f" {region.removeprefix('u_')[:9]:>9}" for region in regions) + f" {'all':>6}")
+    for kind in names:
+        counts = [inventory[(kind, region)] for region in regions]
+        print(f"{kind:16}" + "".join(f" {count:9d}" for count in counts) + f" {sum(counts):6d}")
+    group_regions = Counter(members[0][17] for members in groups.values())
+    print(f"{'groups':16}" + "".join(f" {group_regions[region]:9d}" for region in regions) + f" {len(groups):6d}")
+
+    # reach by clock: to the farthest gate of the nearest group, and to the
+    # nearest spare flop on the register's clock
+    reach = defaultdict(list)
+    beyond = defaultdict(list)
+    complete = [cells for number, cells in group_gates.items() if len(cells) == sum(gate_mix.values())]
+    for _, name, unit, port, x, y in records["register"]:
+        x, y = float(x), float(y)
+        if port not in CLOCKS:
+            verdict.fail(f"register {name} is clocked from {port}")
+            continue
+        flops = kinds[f"{family(args.flop)} {port}"]
+        if not complete or not flops:
+            farthest = float("inf")
+        else:
+            group = min(max(abs(x - px) + abs(y - py) for px, py in cells) for cells in complete)
+            flop = min(abs(x - px) + abs(y - py) for px, py in flops)
+            farthest = max(group, flop)
+        reach[port].append(farthest)
+        if farthest > args.reach:
+            beyond[port].append((farthest, name))
+    print(f"reach by clock, from each control register to every gate of the nearest group and to the nearest "
+          f"spare flop on its clock (um, along x and y), limit {args.reach:g}")
+    print(f"{'clock':9} {'registers':>9} {'median':>7} {'95%':>7} {'worst':>7} {'beyond':>7}")
+    for clock in CLOCKS:
+        values = sorted(reach[clock])
+        if not values:
+            verdict.fail(f"no control register on {clock}")
+            continue
+        print(f"{clock:9} {len(values):9d} {values[len(values) // 2]:7.1f} {values[int(0.95 * (len(values) - 1))]:7.1f}"
+              f" {values[-1]:7.1f} {len(beyond[clock]):7d}")
+        for distance, name in sorted(beyond[clock], reverse=True)[:5]:
+            verdict.fail(f"register {name} on {clock} lies {distance:.1f} um from its nearest spares")
+
+    for clock in CLOCKS:
+        nets = leaves[clock]
+        shared = [sinks for sinks, spare_sinks in nets.values() if sinks > spare_sinks]
+        alone = len(nets) - len(shared)
+        if shared:
+            print(f"spare flops on {clock}: {len(nets)} leaf nets, {len(shared)} shared with other registers "
+                  f"({sorted(shared)[len(shared) // 2]} sinks at the median), {alone} with spare flops alone")
+        else:
+            print(f"spare flops on {clock}: {len(nets)} leaf nets, {alone} with spare flops alone")
+    chains = ", ".join(f"{index}: {length} on {clock}" for index, length, clock in
+                       ((r[1], r[2], r[3]) for r in records["chain"]))
+    print(f"chains {chains}")
+    flops = Counter(flop_clock.values())
+    print(f"spares: {len(groups)} groups, {len(records['spare'])} cells, flops "
+          + ", ".join(f"{flops[clock]} on {clock}" for clock in CLOCKS))
+    if verdict.faults:
+        print(f"spares: failed, {verdict.faults} faults")
+        sys.exit(1)
+    print("spares: passed")
+
+
+if __name__ == "__main__":
+    main()
