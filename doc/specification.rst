@@ -642,7 +642,8 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz and ``scan_en`` is 1 by case analysis. Full scan uses eight chains:
 seven on ``clk`` (``scan_in[6:0]``) and one on ``ring_clk`` (``scan_in[7]``).
 They are stitched by location after global placement, and no chain ends on a
-synchronizer's first stage. Once the clock tree is built, each chain keeps its
+synchronizer's first stage. The spare flip-flops (section Spare cells) are in
+the chains of their clocks. Once the clock tree is built, each chain keeps its
 flip-flops and port ends and is reordered by a walk of the tree, so that a
 shift hop rarely steps to a later clock branch and needs no hold buffer. Until stitching the RTL drives ``scan_out`` low,
 so that the RTL, the netlist and the LEF have the same ports.
@@ -791,6 +792,226 @@ The largest
 local drop is at the corner-turn memories, whose supply stripes are the
 sparsest of the nine, so the strap pitch is set by them. The measured drop is
 recorded in runs/.
+
+Spare cells
+===========
+
+The layout carries groups of spare cells in its base layers, so that a
+functional fix found after tape-out can be made in metal alone. The groups go
+in after global placement, before the chains are stitched
+(``flow/spare_cells.tcl``, sourced by ``flow/6_scan_stitch.tcl``), and stay
+fixed from then on. Their settings are under ``spare cells`` in
+``flow/config.mk``, and ``make spares`` holds the routed layout to this
+section. The figures below are those of run spare_cells (``runs/``).
+
+Mix
+---
+
+A fix in this block's control logic would most likely be a decode, a compare,
+a select, a count or a flag. ``make cell-functions`` counts the cells of the
+control units by function on the routed layout. Flip-flops, inverters and
+AO32, the select with which synthesis builds every load-enable register, make
+up almost three quarters of them, and plain two-input gates are few:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Cells in the control units
+     - Share
+   * - SDFH
+     - 7,558
+     - 30.9%
+   * - INV
+     - 5,953
+     - 24.4%
+   * - AO32
+     - 4,248
+     - 17.4%
+   * - OA332, OAI22, OA22
+     - 2,496
+     - 10.2%
+   * - NOR2, NAND2, OAI21, AOI21
+     - 385
+     - 1.6%
+   * - XOR2, XNOR2
+     - 124
+     - 0.5%
+   * - all families (38)
+     - 24,428
+     - 100%
+
+Each group therefore holds inverters and two-input NAND and NOR gates for a
+decode, XOR2 and XNOR2 for a compare, AOI21 and OAI21, AO22 and AO32 for a
+select, buffers of two drives, the four hold cells with which the flow
+repairs hold, and two scan flip-flops for a count or a flag. ASAP7 has no
+MUX2 cell, and AO22 with a spare inverter on the select is the nearest. AO32
+is the select with a load enable that synthesis uses. Cells are LVT like the
+rest of the logic, and gates and flops are of drive x1, as most of the control
+logic's are. The hold cells have only their xp67
+size, which ``set_dont_use`` keeps from repair because the smallest cells
+crowd the pins. The spares are placed by the script and not by repair, so the
+list does not bind them, and hold repair itself lifts it for these four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - In the layout
+     - Width (um)
+     - Use
+   * - ``INVx1``
+     - 2
+     - 136
+     - 0.162
+     - decode, select
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 136 each
+     - 0.324
+     - decode, flag
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 68 each
+     - 0.432
+     - decode, select
+   * - ``AO22x1``
+     - 1
+     - 68
+     - 0.486
+     - select, in place of a MUX2
+   * - ``AO32x1``
+     - 1
+     - 68
+     - 0.432
+     - select with a load enable
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 68 each
+     - 0.648
+     - compare, count
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - 68 each
+     - 0.270, 0.378
+     - drive
+   * - ``HB1xp67`` to ``HB4xp67``
+     - 1 each
+     - 68 each
+     - 0.216 to 0.378
+     - hold
+   * - ``SDFHx1``
+     - 2
+     - 136 (133 on ``clk``, 3 on ``ring_clk``)
+     - 1.350
+     - count, flag
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 68 each
+     - 0.162
+     - ties
+   * - group
+     - 22 cells
+     - 1,496 cells, 175.5 um2
+     - 9.558 (2.58 um2)
+     -
+
+Every input of a spare gate is tied through a tie cell of its own group, and
+every gate output is left unloaded. The inputs of NOR2 and OAI21 sit on the
+group's TIEHI cell, which holds their series pull-up off, and the other gate
+inputs and the flops' D pins on its TIELO cell. A fix that uses a gate for
+less than its whole function (an AOI21 as a NOR2 needs one input high, an
+OAI21 as a NAND2 one input low) thus finds both constants in the group.
+Gates and tie cells are under ``dont_touch``, so that repair neither removes
+nor resizes them, and a fix lifts it on the cells that it takes. The flops are
+not, because the tree builder refuses a flop under ``dont_touch``.
+
+Spare flip-flops
+----------------
+
+A spare flop is an ordinary sink of a free-running leaf net. Before the clock
+tree its CLK pin goes on the clock port's net (``ring_clk`` for a spare beside
+the ring node, ``clk`` for the rest), its SE pin on ``scan_en`` and its D pin
+on the group's TIELO cell, and it has no clock gate. The scan stitch takes the
+spare flops into the chains by location, and the re-stitch after the tree
+keeps them, so the chains hold 12,706 flops: seven of 1,793 to 1,795 on
+``clk`` and one of 149 on ``ring_clk``. The tree builder clustered them with
+the other free-running sinks. The 133 spare flops on ``clk`` hang on 41 leaf
+nets, 39 of them shared with other registers and 2 with spare flops alone,
+and the three on ``ring_clk`` on 2 leaf nets of the ring node's tree.
+
+Placement and count
+-------------------
+
+The core is cut into 11 x 9 windows of 17.10 x 16.08 um. A window in which
+global placement put a register of a control unit gets a group at its centre.
+The control units are ``u_ring_node``, ``u_register_file``,
+``u_scheduler``, ``u_tracker``, ``u_detector`` with its peak lists,
+``u_result_stream`` and the capture control ``u_capture.u_write``. Of the
+other windows, which hold the lag array, the FFT and the corner turn, every
+second one in each direction gets a group, about 34 um apart. The three
+windows that hold the ring node's registers take their first spare flop on
+``ring_clk``. A register that global placement left over a memory marks no
+window, because legalizing moves it out.
+
+A group fills three rows of at most 3.5 um. It goes to the nearest place on
+the site grid, within 15 um of its window's centre, that lies inside the rows
+and clear of taps and other groups, and where a trial global route of the
+placed design uses at most 0.65 of the tracks in the group's gcells and 2 um
+around them. That limit leaves out about the busiest tenth of the places where
+a group fits. Rows end a halo away from each memory, so no group lies in a
+halo. The groups are then fixed, and legalizing moves the other cells around
+them. Two builds of the same flow placed every spare alike.
+
+This gives 68 groups, 61 in the control logic and 7 in the datapaths: 1,496
+cells and 175.5 um2, which is 1.96% of the standard-cell area at global
+placement and 1.89% of the 9,308 um2 of the routed layout. The window pitch
+sets the count, and the reach sets the pitch. The insertion run alone on the
+same placement at a pitch of 18 um took 52 groups (1.51%), but left a control
+register 19.6 um from the centre of its nearest group, with no room under
+20 um for the group's own width or for legalizing. At 17 um the farthest was
+16.8 um.
+
+Reach
+-----
+
+The reach is measured along x and y, as a fix is wired, from each register
+of a control unit to the farthest gate of its nearest group and to the
+nearest spare flop on the register's own clock. It may be at most 20 um on
+either clock, so that a fix in any control unit finds every kind of gate and
+a flop on the right clock within a short wire of the logic that it changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Median (um)
+     - 95% (um)
+     - Worst (um)
+     - Limit (um)
+   * - ``clk``
+     - 7,414
+     - 9.5
+     - 15.3
+     - 18.2
+     - 20
+   * - ``ring_clk``
+     - 144
+     - 9.8
+     - 14.8
+     - 17.0
+     - 20
+
+``make spares`` fails unless every spare is placed and FIXED, every group
+holds the whole mix, every spare gate's inputs are on its group's tie cells
+and its outputs are unloaded, every spare flop has D tied, CLK on a leaf
+buffer of its clock with no clock gate on the way to the port, SE on
+``scan_en`` and SI in a chain of its own clock, and every control register
+lies within the reach. ``make spares-bad`` shows it refusing two broken copies
+of the routed database, one in which a spare NAND2 drives a scheduler gate
+and one in which a group has lost its XOR2.
 
 Sign-off figures
 ================

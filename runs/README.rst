@@ -129,3 +129,14 @@ that rests on them is an estimate.
      - 0
      - 9,092
      - release_1_1.rst
+   * - spare_cells
+     - 60646c0
+     - scan stitching to ECO, with 68 spare cell groups; slack, electrical
+       and structure of sign-off (PASS)
+     - 0 (worst slack +32.1)
+     - 0
+     - 0 (worst slack +5.9)
+     - 0 (4 edges over the adjusted capacity)
+     - 0 (the router's check; the deck not run)
+     - 9,308
+     - spare_cells.rst
