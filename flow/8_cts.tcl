@@ -8,7 +8,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
 # port buffers
-# Every port meets a buffer, not logic. Repair must not take them out again.
+# Every port meets a buffer, not logic. Repair must not take them out again,
+# and they are fixed beside their pins once legalized: hold buffers that the
+# tree stage put in by the inputs once pushed an output's buffer 20 um from
+# its pin, and the hand-off views then modelled that wire.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 set port_buffers {}
 foreach bterm [$block getBTerms] {
@@ -16,13 +19,16 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     foreach iterm [$net getITerms] {
         if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend port_buffers [get_cells [[$iterm getInst] getName]]
+            lappend port_buffers [$iterm getInst]
         }
     }
 }
-set_dont_touch $port_buffers
+set_dont_touch [lmap inst $port_buffers {get_cells [$inst getName]}]
 puts "port buffers: [llength $port_buffers]"
 detailed_placement
+foreach inst $port_buffers {
+    $inst setPlacementStatus FIRM
+}
 
 # memory clock pins
 # Each SRAM clock pin has a clock gate of its own. The gates leave the clock
