@@ -171,6 +171,144 @@ budget is missed. Tests are testbench runs selected with ``+case=<name>`` or
      - ``+case=commit``
      - passes
 
+Power and clock tree
+====================
+
+The power plan and the implemented clocking (clock-tree stage, memory
+wrappers, hold record) were later read against the requirements for faults
+at limits, at mode changes and against the budgets (findings P1 to P5, fixed
+for release 1.1). Release 1.1's records, clock-tree stage, scan re-stitch and
+sign-off configuration, and the plans for a balanced tree and for spare
+cells, were read the same way (findings S1 to S5, for releases 1.2 and 1.3).
+Statuses are those of release 1.2, run release_1_2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - A clock gate in front of each SRAM stopped the clock-tree stage, which
+       looked for a memory's clock net two buffers below the port. Left on
+       the tree, the gate would be balanced as a leaf and its own delay (13
+       to 20 ps at FF) would eat the lead that the memories held, back
+       towards the 3,902 SRAM-class hold buffers of the first routed run.
+     - high
+     - Each memory gate leaves the tree with its memory and is clocked by a
+       spine of its own from the clock port. Since release 1.2 a spine's
+       length balances the hold slack into the SRAM against that of its
+       read data, under the memory's release 1.0 arrival.
+     - ``make memory-arrivals`` (every SRAM clock pin no later at FF than at
+       release 1.0); ``make hold-report``, SRAM class at most 361 buffers
+     - passes: SRAM pins RELEASE12_MEMORY ps earlier than at release 1.0,
+       RELEASE12_SRAM_BUFFERS SRAM-class buffers
+   * - P2
+     - The bin memories sat behind the detector's gate and then a port gate
+       of their own, two gates in series, while they were already 30 to
+       50 ps late.
+     - medium
+     - Their port gates take the ungated clock beside the memories and are
+       enabled from the registered access enables.
+     - the same arrival check and hold class
+     - passes
+   * - P3
+     - Register gates beside small groups added 26 to 44 ps at SS (over
+       128 ps for an x1 gate driving 23 fF) against sign-off's 50 ps limit
+       on every register's distance from the mean, and synthesis' own gate
+       insertion ties the test enable low, so gated flops would not shift.
+     - high
+     - Gates only over groups of 16 or more flip-flops, each driving a
+       buffered subtree balanced through the gate, and every test enable on
+       ``scan_en`` through the wrapper.
+     - clock report (worst register from the mean) and hold buffers by
+       class right after the tree; scan shift check through every chain
+     - passes: worst register RELEASE12_WORST ps from the mean at SS, SCAN
+       PASS on 8 chains
+   * - P4
+     - The chains were stitched after global placement, before any clock
+       arrival existed, so they could not be ordered by arrival.
+     - medium
+     - The chains are stitched again after the tree, in clock-tree order,
+       before hold repair.
+     - chain-hop class of ``make hold-report`` before and after; scan check
+     - passes: RELEASE12_HOPS chain-hop buffers (2,370 at release 1.0)
+   * - P5
+     - About 40% of the power workload's measured cycles ran no pass, so
+       gating idle logic alone could have met the power target.
+     - medium
+     - Power is also reported over the handover's back-to-back passes, as
+       energy per pass, and over the idle stretch after them.
+     - the busy and idle power table of each release record
+       (``make power-windows``)
+     - passes: RELEASE12_BUSY busy, RELEASE12_IDLE idle
+   * - S1
+     - Spare flip-flops with a tied clock stop the scan stitch or, as plain
+       flops, fail the floorplan check's scan rule and cannot shift. Behind a
+       spare gate of their own they form a group of two to four, below the
+       smallest group of 16, left unbalanced and counted in the skew. A
+       ``clk`` spare used for a fix in the ring node makes an unlisted
+       crossing.
+     - high
+     - Spare flip-flops hang as ordinary sinks on free-running leaf nets,
+       with D tied, in the chains; ``ring_clk`` spares sit beside the ring
+       node in its chain; reach is measured to spares on the register's own
+       clock.
+     - scan check with the spares in; clock report; ``make spares`` reach
+       by clock
+     - open: spares come with release 1.3
+   * - S2
+     - With spares first and the clock-tree work after, the tree work would
+       rebuild the base (gates, tree, hold buffers, legalization), so a
+       metal-only fix would start from a base that no exact rebuild covers,
+       and the spares' reach and skew would be measured on a tree that is
+       then replaced.
+     - high
+     - The balanced tree comes first (release 1.2) and the spares last
+       (release 1.3), on the finished tree. Release 1.3 records the thread
+       count, the tool versions and digests of the routed layout and the
+       GDS, and a second rebuild must give the same digests.
+     - two builds of the release 1.3 commit from empty folders with equal
+       digests
+     - release 1.2 done first; digests open until release 1.3
+   * - S3
+     - A hold-buffer target of 1.5 times release 1.0's 497 ignored that the
+       scan re-stitch alone took the register class to 1,018 before any
+       register gate. Skew is a nominal figure, while hold across a gate
+       boundary depends on the unshared clock path under derates.
+     - high
+     - Baseline 1,006 (the build before register gating) and a target of at
+       most 1,100. The re-stitch rise is traced on its own, and the trace
+       gives the unshared path and its derates' share for each group of
+       launch and capture branches. Skew is reported, not targeted.
+     - release 1.2 record: the trace, and hold buffers by class after the
+       tree and after routing
+     - passes: RELEASE12_REGISTER register-to-register buffers
+   * - S4
+     - A structure allowance for spares matches no finding (tied inputs
+       leave no undriven pin, and constant outputs count only at ports), and
+       an allowance that matches nothing fails sign-off.
+     - medium
+     - No allowance for spares. The structure check must pass with none.
+     - release 1.3 sign-off
+     - open: spares come with release 1.3
+   * - S5
+     - A metal-only fix that adds a register fed from another gate's branch
+       misses hold by up to about 19 ps at FF. A spare mix without hold cells
+       cannot mend it, and a hold figure such as +7.2 ps is the repair
+       margin's result, not a limit.
+     - medium
+     - Hold cells of the kinds that repair uses go into every spare group.
+       The hold target is sign-off's slack not negative, with the flow's
+       5 ps repair margin kept.
+     - the spare inventory; the metal-only fix's sign-off at FF
+     - hold target stated so since release 1.2; spares open until
+       release 1.3
+
 Runs and checks
 ===============
 

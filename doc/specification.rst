@@ -720,6 +720,12 @@ registers. ``ring_clk`` and ``ring_rst_n`` are on the north edge. Macros are
 placed R0 or MY only, so their M4 pins keep their direction, and each stands
 flush with the core edge or with a channel wide enough for tap cells.
 
+Every data port meets a BUFx4 buffer, not logic, so that its drive and load
+are those that the constraints give. The buffers are placed beside their pins
+when the clock-tree stage inserts them and are fixed there, so that later
+legalization cannot push one away from its pin and leave a wire inside the
+block that the hand-off views would have to model.
+
 Array channel
 -------------
 
@@ -761,24 +767,36 @@ Clock tree and hold
 
 The clock tree is built with M5 wire estimates. The memories' clock gates are
 taken off before it is built. Each memory then gets a clock spine of its own
-from the clock port's net: one or two BUFx12f repeaters on the way from the
-port to the memory, as many as give the earliest arrival at FF, and beside the
-memory its clock gates, resized to ICGx5, each driving one clock pin alone. No
-spine shares a net with the register tree below the port, so the register
-gates and the deeper tree behind them leave the memories' arrival alone. Every
-memory is then clocked at FF no later than at release 1.0, which
-``make memory-arrivals`` holds pin by pin to the figures measured on that
-layout (``runs/memory_arrivals_release_1_0.tsv``), and well ahead of the
-registers that drive it, which gives its inputs their 50 ps hold without
-buffers. The inputs lose that lead in setup slack, of which they keep over
-500 ps, and the 218 ps read path gains it.
+from the clock port's net: BUFx12f repeaters on the way from the port to the
+memory, and beside the memory its clock gates, resized to ICGx5, each driving
+one clock pin alone. No spine shares a net with the register tree below the
+port, so the register gates and the deeper tree behind them leave the
+memories' arrival alone.
 
-Hold is mended where it fails after the tree, with 5 ps in hand at global
-route and 5 ps again on the extracted layout. Each estimate moves the hold
-slack of an end by a few ps either way, so a margin held at two stages pays
-for both tails. Hold repair may use the kit's HB delay cells. The measured
-classes of hold buffers and the shifts behind these margins are in
-runs/hold_repair.rst.
+A spine's repeater count sets when its memory is clocked, and the memory's
+data inputs and its read data pull against each other. Clocked early, the
+inputs meet their 50 ps hold time easily, but the read data reaches the
+registers that take it too soon. The memories have one typical view for both
+corners, so their 196 ps clock-to-output does not slow down at SS while the
+registers' tree does, and the read data is tightest there. The tree stage
+therefore tries each count and keeps the one that leaves the most hold slack
+on the worse of the two sides, at either corner and on the placement
+estimate, with every clock pin of the memory at least 2 ps
+(``CTS_MEMORY_GUARD``) ahead of its arrival at FF on the release 1.0 layout.
+``make memory-arrivals`` holds the routed layout to those arrivals pin by pin
+(``runs/memory_arrivals_release_1_0.tsv``). The replica store's bound leaves
+it one repeater, too early for its read data, which then takes hold buffers.
+
+Hold is mended where it fails after the tree. At global route it is repaired
+with 5 ps in hand, on the same placement estimate as the tree stage: the
+global route's own estimate put the free registers' clock 7 to 9 ps later
+than both the tree stage's estimate and the extracted layout, and repair on
+it padded ends that met. The ECO then keeps 5 ps again on the extracted
+layout. Each estimate moves the hold slack of an end by a few ps either way,
+so a margin held at two stages pays for both tails. Hold repair may use the
+kit's HB delay cells. The measured classes of hold buffers and the shifts
+behind these margins are in runs/hold_repair.rst, and the clock branches of
+the register-to-register repairs in runs/release_1_2.rst.
 
 The static IR drop is at most 3% per rail, 18.9 mV on VDD and on VSS at
 0.63 V, measured from the block's M9 pins. The IR check takes the macro powers
