@@ -205,8 +205,8 @@ Statuses are those of release 1.2, run release_1_2.
        read data, under the memory's release 1.0 arrival.
      - ``make memory-arrivals`` (every SRAM clock pin no later at FF than at
        release 1.0); ``make hold-report``, SRAM class at most 361 buffers
-     - passes: SRAM pins RELEASE12_MEMORY ps earlier than at release 1.0,
-       RELEASE12_SRAM_BUFFERS SRAM-class buffers
+     - passes: SRAM pins 3.3 to 63.1 ps earlier at FF than at release 1.0,
+       no SRAM-class buffer
    * - P2
      - The bin memories sat behind the detector's gate and then a port gate
        of their own, two gates in series, while they were already 30 to
@@ -227,7 +227,7 @@ Statuses are those of release 1.2, run release_1_2.
        ``scan_en`` through the wrapper.
      - clock report (worst register from the mean) and hold buffers by
        class right after the tree; scan shift check through every chain
-     - passes: worst register RELEASE12_WORST ps from the mean at SS, SCAN
+     - passes: worst port register 16.3 ps from the mean at SS, SCAN
        PASS on 8 chains
    * - P4
      - The chains were stitched after global placement, before any clock
@@ -236,7 +236,7 @@ Statuses are those of release 1.2, run release_1_2.
      - The chains are stitched again after the tree, in clock-tree order,
        before hold repair.
      - chain-hop class of ``make hold-report`` before and after; scan check
-     - passes: RELEASE12_HOPS chain-hop buffers (2,370 at release 1.0)
+     - passes: 94 chain-hop buffers (2,370 at release 1.0)
    * - P5
      - About 40% of the power workload's measured cycles ran no pass, so
        gating idle logic alone could have met the power target.
@@ -287,7 +287,7 @@ Statuses are those of release 1.2, run release_1_2.
        launch and capture branches. Skew is reported, not targeted.
      - release 1.2 record: the trace, and hold buffers by class after the
        tree and after routing
-     - passes: RELEASE12_REGISTER register-to-register buffers
+     - passes: 670 register-to-register buffers (318 right after the tree)
    * - S4
      - A structure allowance for spares matches no finding (tied inputs
        leave no undriven pin, and constant outputs count only at ports), and

@@ -103,9 +103,9 @@ def main():
               f" {mean(after, 'unshared'):9.0f} {mean(after, 'parted'):7.1f} {mean(after, 'depth'):6.1f}")
     print(f"{'total':22} {total_ends:5d} {total_buffers:8.0f}")
     print("tree, routed: capture less launch clock arrival at FF, nominal, ps, right after the tree and routed;"
-          " checked: as the hold check counts it from the point where the paths part; derates: checked less"
-          " routed; unshared: clock wire below that point, um, both paths; parted: buffers shared from the"
-          " port; depth: clock path cells")
+          " checked: the capture's late less the launch's early arrival from the point where the paths part;"
+          " derates: checked less routed; unshared: clock wire below that point, um, both paths; parted: clock"
+          " cells shared from the port; depth: clock cells on a path")
 
 
 if __name__ == "__main__":
