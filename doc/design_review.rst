@@ -245,7 +245,7 @@ Statuses are those of release 1.2, run release_1_2.
        energy per pass, and over the idle stretch after them.
      - the busy and idle power table of each release record
        (``make power-windows``)
-     - passes: RELEASE12_BUSY busy, RELEASE12_IDLE idle
+     - passes: 78.01 mW busy (2.496 nJ a pass), 34.71 mW idle
    * - S1
      - Spare flip-flops with a tied clock stop the scan stitch or, as plain
        flops, fail the floorplan check's scan rule and cannot shift. Behind a
