@@ -452,6 +452,15 @@ SPARES_CHECK = python3 $(FLOW_DIR)/check_spares.py --gates $(SPARE_GATES) --high
     --flop $(SPARE_FLOP) --flops $(SPARE_FLOPS) --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) \
     --reach $(SPARE_REACH) --halo $(MACRO_HALO_X) $(MACRO_HALO_Y)
 
+# the spare groups drawn over the memories, from the routed layout
+.PHONY: spares-picture
+spares-picture: $(RESULTS)/reports/spares.png
+
+$(RESULTS)/reports/spares.png: $(RESULTS)/12_eco.odb $(FLOW_DIR)/spares_picture.py
+	python3 $(FLOW_DIR)/spares_picture.py --def $(RESULTS)/12_eco.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --svg $(RESULTS)/reports/spares.svg
+	magick $(RESULTS)/reports/spares.svg -resize 800x PNG8:$@
+
 .PHONY: spares spares-bad
 spares: $(SPARES_DATABASE) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/check_spares.py
 	@mkdir -p $(SPARES_FOLDER) $(RESULTS)/logs
