@@ -39,3 +39,6 @@ SIM_BENCH = poppy sim --threads 4 --seed 1 --timescale 1ns/1ps --top correlator_
 
 # layout streams
 STREAM_RUN = klayout -b -r
+
+# the tools' versions, one a line, for the digests of a release
+TOOL_VERSIONS = for tool in gatesyn laypnr eqcheck poppy; do $$tool --version 2>&1 | head -n 1; done
