@@ -452,6 +452,30 @@ SPARES_CHECK = python3 $(FLOW_DIR)/check_spares.py --gates $(SPARE_GATES) --high
     --flop $(SPARE_FLOP) --flops $(SPARE_FLOPS) --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) \
     --reach $(SPARE_REACH) --halo $(MACRO_HALO_X) $(MACRO_HALO_Y)
 
+# digests of the routed layout and its GDS, with the thread counts and tool
+# versions they were built with. A rebuild of a release must match the table
+# committed with it; the bad case changes one digest and must fail.
+DIGEST_FILES = $(RESULTS)/12_eco.def $(RESULTS)/12_eco.gds
+RELEASE_DIGESTS = runs/release_1_3_digests.txt
+DIGESTS_RUN = python3 $(FLOW_DIR)/digests.py $(DIGEST_FILES) --setting THREADS=$(THREADS) \
+    --setting ROUTE_THREADS=$(ROUTE_THREADS) --versions $(RESULTS)/reports/versions.txt
+
+.PHONY: digests check-digests check-digests-bad
+digests: $(RESULTS)/12_eco.gds
+	@mkdir -p $(RESULTS)/reports
+	{ $(TOOL_VERSIONS); printf 'openroad %s\n' "$$(openroad -version 2>&1 | head -n 1)"; klayout -v 2>&1 | head -n 1; } > $(RESULTS)/reports/versions.txt
+	$(DIGESTS_RUN) --out $(RESULTS)/reports/digests.txt
+
+check-digests: digests
+	$(DIGESTS_RUN) --out $(RESULTS)/reports/digests.txt --against $(RELEASE_DIGESTS)
+
+check-digests-bad: digests
+	awk '!done && $$1 == "sha256" {$$2 = sprintf("%064d", 0); done = 1} {print}' $(RELEASE_DIGESTS) \
+	    > $(RESULTS)/reports/digests_bad.txt
+	@if $(DIGESTS_RUN) --out $(RESULTS)/reports/digests_check.txt --against $(RESULTS)/reports/digests_bad.txt; then \
+	    echo "check-digests-bad: a changed digest was not refused"; exit 1; \
+	else echo "check-digests-bad: a changed digest was refused, as it must be"; fi
+
 # the spare groups drawn over the memories, from the routed layout
 .PHONY: spares-picture
 spares-picture: $(RESULTS)/reports/spares.png
