@@ -129,3 +129,17 @@ that rests on them is an estimate.
      - 0
      - 9,092
      - release_1_1.rst
+   * - release_1_2
+     - 19e73e5
+     - whole flow from an empty build folder, sign-off and release sign-off
+       (PASS); release 1.2, the hold work (register-to-register hold buffers
+       670 against 1,790), with the balanced SRAM spines, hold repair at
+       global route on the tree stage's estimate and the fixed port buffers
+       each also built on its own commit
+     - 0 (worst slack +46.3)
+     - 0
+     - 0 (worst slack +6.2)
+     - 0 (6 edges over the adjusted capacity)
+     - 0
+     - 9,036
+     - release_1_2.rst
