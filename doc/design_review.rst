@@ -180,7 +180,8 @@ at limits, at mode changes and against the budgets (findings P1 to P5, fixed
 for release 1.1). Release 1.1's records, clock-tree stage, scan re-stitch and
 sign-off configuration, and the plans for a balanced tree and for spare
 cells, were read the same way (findings S1 to S5, for releases 1.2 and 1.3).
-Statuses are those of release 1.2, run release_1_2.
+Statuses of P1 to P5 and S3 are those of release 1.2 (run release_1_2), and
+those of S1, S2, S4 and S5 of release 1.3 (run release_1_3).
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +261,9 @@ Statuses are those of release 1.2, run release_1_2.
        clock.
      - scan check with the spares in; clock report; ``make spares`` reach
        by clock
-     - open: spares come with release 1.3
+     - passes: SCAN PASS on 8 chains with 136 spare flops in them, 133 on
+       41 free ``clk`` leaf nets and 3 beside the ring node on ``ring_clk``;
+       worst reach 18.2 um (``clk``) and 17.5 um (``ring_clk``) of 20
    * - S2
      - With spares first and the clock-tree work after, the tree work would
        rebuild the base (gates, tree, hold buffers, legalization), so a
@@ -274,7 +277,9 @@ Statuses are those of release 1.2, run release_1_2.
        GDS, and a second rebuild must give the same digests.
      - two builds of the release 1.3 commit from empty folders with equal
        digests
-     - release 1.2 done first; digests open until release 1.3
+     - passes: release 1.2 landed first; two builds of release 1.3 gave the
+       same digests (``runs/release_1_3_digests.txt``, ``make
+       check-digests``)
    * - S3
      - A hold-buffer target of 1.5 times release 1.0's 497 ignored that the
        scan re-stitch alone took the register class to 1,018 before any
@@ -295,7 +300,7 @@ Statuses are those of release 1.2, run release_1_2.
      - medium
      - No allowance for spares. The structure check must pass with none.
      - release 1.3 sign-off
-     - open: spares come with release 1.3
+     - passes: structure 6 of 6 with no entry for spares
    * - S5
      - A metal-only fix that adds a register fed from another gate's branch
        misses hold by up to about 19 ps at FF. A spare mix without hold cells
@@ -306,8 +311,9 @@ Statuses are those of release 1.2, run release_1_2.
        The hold target is sign-off's slack not negative, with the flow's
        5 ps repair margin kept.
      - the spare inventory; the metal-only fix's sign-off at FF
-     - hold target stated so since release 1.2; spares open until
-       release 1.3
+     - spare side passes: 68 of each hold cell HB1 to HB4, one in every
+       group; hold +5.3 ps at FF with the 5 ps margin. The metal-only fix
+       is still to come
 
 Runs and checks
 ===============

@@ -122,10 +122,10 @@ Clocks
 
 ``clk`` (1.0 GHz) enters on the south edge and ``ring_clk`` (100 MHz) on the
 north edge. They are asynchronous to each other. The insertion delay of
-``clk`` to its registers is 254.1 ps at SS and 154.6 ps at FF, and that of
-``ring_clk`` 58.6 ps at SS and 35.7 ps at FF. These are mean arrivals at the
-registers, and the timing views include them. The skew of ``clk`` is 28.7 ps,
-and every register on a port path lies within 16.3 ps of the mean. About 86%
+``clk`` to its registers is 259.6 ps at SS and 158.5 ps at FF, and that of
+``ring_clk`` 59.2 ps at SS and 36.0 ps at FF. These are mean arrivals at the
+registers, and the timing views include them. The skew of ``clk`` is 29.6 ps,
+and every register on a port path lies within 16.2 ps of the mean. About 86%
 of the registers and every SRAM clock pin sit behind clock gates inside the
 block, which take ``scan_en`` as their test enable. The SRAMs are clocked
 through spines of their own from the clock port, 75 to 111 ps after the port
@@ -247,17 +247,17 @@ Estimates and omissions
 * Sign-off runs the DRC deck on 60 of the die's 300 windows, as it samples an
   ASAP7 die.
 * The timing views carry one arc for each port and edge. In a top with the
-  block's constraints, every port's slack from the views lay within 1.5 ps
-  above and 2.1 ps below that of the routed block, at both corners and in
-  both modes (run release_1_2 of the hand-off check). The arcs from ideal
+  block's constraints, every port's slack from the views lay within 1.3 ps
+  above and 1.8 ps below that of the routed block, at both corners and in
+  both modes (run release_1_3 of the hand-off check). The arcs from ideal
   clocks (``rst_n``, ``ring_rst_n``, and ``scan_en`` against ``ring_clk``)
-  are up to 9.7 ps pessimistic, because their setup times are those of an
+  are up to 9.8 ps pessimistic, because their setup times are those of an
   ideal clock edge.
 * Sign-off counts each budget from the early arrival of a reference register,
   while these notes and the views count from the mean arrival. Sign-off's port
   hold slacks are therefore lower than those of a top that counts from the
-  mean, by about 17 ps at FF on ``m_axis_tready`` at release 1.2 (20.9 ps at
-  sign-off, 37.7 ps with the routed block in the test top).
+  mean, by about 19 ps at FF on ``m_axis_tready`` at release 1.3 (11.4 ps at
+  sign-off, 30.1 ps with the routed block in the test top).
 * No view of mode ``shift`` is delivered. Holding ``scan_en`` at 1 does not
   switch off the data checks of the scan flops in the timer, and the clock
   passes the clock gates in both modes, so the views of mode ``func`` give

@@ -820,16 +820,17 @@ in after global placement, before the chains are stitched
 (``flow/spare_cells.tcl``, sourced by ``flow/6_scan_stitch.tcl``), and stay
 fixed from then on. Their settings are under ``spare cells`` in
 ``flow/config.mk``, and ``make spares`` holds the routed layout to this
-section. The figures below are those of run spare_cells (``runs/``).
+section. The figures below are those of run release_1_3 (``runs/``).
 
 Mix
 ---
 
 A fix in this block's control logic would most likely be a decode, a compare,
 a select, a count or a flag. ``make cell-functions`` counts the cells of the
-control units by function on the routed layout. Flip-flops, inverters and
-AO32, the select with which synthesis builds every load-enable register, make
-up almost three quarters of them, and plain two-input gates are few:
+control units by function on a routed layout (here that of release 1.1).
+Flip-flops, inverters and AO32, the select with which synthesis builds every
+load-enable register, make up almost three quarters of them, and plain
+two-input gates are few:
 
 .. list-table::
    :header-rows: 1
@@ -958,6 +959,9 @@ keeps them, so the chains hold 12,706 flops: seven of 1,793 to 1,795 on
 the other free-running sinks. The 133 spare flops on ``clk`` hang on 41 leaf
 nets, 39 of them shared with other registers and 2 with spare flops alone,
 and the three on ``ring_clk`` on 2 leaf nets of the ring node's tree.
+The spare flops are clocked in every cycle, and at the power workload the
+136 of them draw 0.17 mW (sign-off's power by instance, run release_1_3); the
+spare gates and ties draw 1 uW.
 
 Placement and count
 -------------------
@@ -984,7 +988,7 @@ them. Two builds of the same flow placed every spare alike.
 
 This gives 68 groups, 61 in the control logic and 7 in the datapaths: 1,496
 cells and 175.5 um2, which is 1.96% of the standard-cell area at global
-placement and 1.89% of the 9,308 um2 of the routed layout. The window pitch
+placement and 1.89% of the 9,295 um2 of the routed layout. The window pitch
 sets the count, and the reach sets the pitch. The insertion run alone on the
 same placement at a pitch of 18 um took 52 groups (1.51%), but left a control
 register 19.6 um from the centre of its nearest group, with no room under
@@ -1018,8 +1022,8 @@ a flop on the right clock within a short wire of the logic that it changes:
    * - ``ring_clk``
      - 144
      - 9.8
-     - 14.8
-     - 17.0
+     - 14.7
+     - 17.5
      - 20
 
 ``make spares`` fails unless every spare is placed and FIXED, every group
