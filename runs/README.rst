@@ -154,3 +154,16 @@ that rests on them is an estimate.
      - 0 (the router's check; the deck not run)
      - 9,308
      - spare_cells.rst
+   * - release_1_3
+     - 25a216e
+     - whole flow from an empty build folder twice, sign-off and release
+       sign-off (PASS); release 1.3, 68 spare cell groups (1,496 cells) in
+       the base layers, and the same digests of the routed layout and GDS
+       from both builds
+     - 0 (worst slack +17.8)
+     - 0
+     - 0 (worst slack +5.3)
+     - 0 (7 edges over the adjusted capacity at the first route)
+     - 0
+     - 9,295
+     - release_1_3.rst

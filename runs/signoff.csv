@@ -4,17 +4,17 @@ correlator,bench_handover_cycles,9782
 correlator,bench_lags_per_pass,16
 correlator,bench_pass_cycles,32
 correlator,bench_pass_latency_cycles,77
-correlator,cell_area_um2,9035.68
+correlator,cell_area_um2,9294.6
 correlator,core_area_um2,27227
 correlator,die_area_um2,27950.7
-correlator,excepted_endpoints,616
+correlator,excepted_endpoints,622
 correlator,exceptions,13
 correlator,handover_cycles_at_16_lags,9782
-correlator,hold_slack_ns,0.006227
+correlator,hold_slack_ns,0.005297
 correlator,max_delays_ns,1
 correlator,period_ns,1
-correlator,power_mw,60.0143
-correlator,setup_slack_ns,0.046287
+correlator,power_mw,60.4904
+correlator,setup_slack_ns,0.017759
 correlator,synth_cells,48615
-correlator,timed_endpoints,64440
-correlator,wire_length_um,352357
+correlator,timed_endpoints,64848
+correlator,wire_length_um,367068
