@@ -275,6 +275,27 @@ worth about 16 ps of derates each); the clock wires' estimate at global route
 against their routed parasitics (up to 9 ps for free registers); and, for
 the SRAMs, the spine's length against the read data's hold at SS.
 
+The candidate fixes, judged against this trace:
+
+* Each gate at the centre of its sinks, gated and free subtrees of like depth
+  and load, and the tree balanced through the gates: the tree already
+  balances gated and free registers to within 2 to 6 ps nominal, so these
+  would move the nominal difference, which is not what costs the buffers.
+  None was built.
+* The clock nets routed with the rules that the tree stage assumed: built as
+  clock wires on M6 and M7 with the tree estimated on M6, and dropped (below).
+  The estimate's error was then taken out where it did harm instead: hold is
+  repaired at global route on the tree stage's own estimate.
+* Registers that exchange data across a gate boundary parting lower in the
+  tree, and gate groups redrawn so that they share a gate: the largest such
+  pair (lag array to the corner turn's hold register, 405 buffers at release
+  1.1) crosses from the lag array's unit gate, whose subtree is deep enough
+  that the gate hangs straight on the central buffer, so no shared branch
+  below it exists for the other side. Neither was built; with repair on the
+  tree stage's estimate, this pair took 276 buffers at release 1.2.
+* The spine length against the SRAMs' read data, which the trace named for
+  the largest rise, was built first.
+
 What each change gained
 =======================
 
