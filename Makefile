@@ -242,6 +242,26 @@ $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/$(DESIGN)%: $(RESUL
 
 $(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef: $(RESULTS)/12_eco.odb
 
+# metal-only change
+# The change's RTL, model, bench and case edits are one patch, applied to a
+# copy of the frozen design under the build folder. The copy has its own
+# design.json, which names the copy's files.
+ECO_PATCH = eco/search_setup.patch
+ECO_COPY = build/eco/copy
+ECO_SOURCES = $(shell git ls-files rtl model tb tests design.json 2>/dev/null)
+
+.PHONY: eco-copy
+eco-copy: $(ECO_COPY)/design.json
+
+$(STAMPS)/eco_copy: FORCE
+	@$(stamp) $(ECO_PATCH) $(ECO_SOURCES) flow/copy_design.py
+
+$(ECO_COPY)/design.json: $(STAMPS)/eco_copy
+	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_COPY)
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
+	python3 flow/copy_design.py $(ECO_COPY)
+
 # sign-off
 # The whole sign-off runs first, then the project's own checks; any failure
 # fails the target, a check that is missing among them.
