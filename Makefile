@@ -101,6 +101,52 @@ $(eval $(call stage,12_eco,11_finish,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS 
 
 $(RESULTS)/1_floorplan.odb: $(NETLIST)
 
+# metal-only change
+# The change starts from the base's routed database once its DEF and GDS match
+# the release 1.3 digests. Its patch gates take spare cells, the nets that gain
+# or lose a pin are routed again on M4 and below with every other net held,
+# and its files take the final stage's name.
+FINAL_STAGE = 13_metal_eco
+BASE_DIGESTS = runs/release_1_3_digests.txt
+ECO_FOLDER = $(RESULTS)/eco
+ECO_GATES = eco/search_setup_gates.v
+ECO_PATCH_TABLE = $(ECO_FOLDER)/patch.tsv
+ECO_TOP_LAYER = M4
+export ECO_FOLDER ECO_PATCH_TABLE ECO_TOP_LAYER
+
+$(ECO_PATCH_TABLE): $(ECO_GATES) $(FLOW_DIR)/eco_patch.py
+	@mkdir -p $(ECO_FOLDER)
+	python3 $(FLOW_DIR)/eco_patch.py $(ECO_GATES) --kinds $(SPARE_GATES) --out $@
+
+$(RESULTS)/reports/base_digests.txt: $(RESULTS)/12_eco.gds $(BASE_DIGESTS) $(FLOW_DIR)/digests.py
+	@mkdir -p $(RESULTS)/reports
+	{ $(TOOL_VERSIONS); printf 'openroad %s\n' "$$(openroad -version 2>&1 | head -n 1)"; klayout -v 2>&1 | head -n 1; } \
+	    > $(RESULTS)/reports/base_versions.txt
+	python3 $(FLOW_DIR)/digests.py $(RESULTS)/12_eco.def $(RESULTS)/12_eco.gds --setting THREADS=$(THREADS) \
+	    --setting ROUTE_THREADS=$(ROUTE_THREADS) --versions $(RESULTS)/reports/base_versions.txt \
+	    --out $(RESULTS)/reports/base_digests.tmp --against $(BASE_DIGESTS)
+	mv $(RESULTS)/reports/base_digests.tmp $@
+
+$(STAMPS)/13_metal_eco: $(STAMPS)/12_eco FORCE
+	@$(stamp) $(STAMPS)/12_eco $(FLOW_DIR)/13_metal_eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_finish.tcl \
+	    $(FLOW_DIR)/load.tcl $(CORNERS_LOAD) $(ECO_GATES) $(FLOW_DIR)/eco_patch.py \
+	    $(call values,SIGNAL_LAYERS ECO_TOP_LAYER ROUTE_THREADS PHYSICAL_CELLS SPARE_GATES)
+
+$(RESULTS)/13_metal_eco.odb: $(STAMPS)/13_metal_eco $(RESULTS)/12_eco.odb $(RESULTS)/reports/base_digests.txt \
+    $(ECO_PATCH_TABLE)
+	@mkdir -p $(RESULTS)/logs $(RESULTS)/reports
+	rm -rf $(ECO_FOLDER)/connected.odb $(ECO_FOLDER)/connected.def $(ECO_FOLDER)/wiring.txt
+	$(call PNR_STAGE,13_metal_eco) $(FLOW_DIR)/13_metal_eco.tcl
+	$(call PNR_STAGE,13_metal_eco_route) $(FLOW_DIR)/eco_route.tcl
+	$(call PNR_STAGE,13_metal_eco_finish) $(FLOW_DIR)/eco_finish.tcl
+
+$(RESULTS)/13_metal_eco.def $(RESULTS)/13_metal_eco.v $(RESULTS)/13_metal_eco.spef \
+    $(RESULTS)/13_metal_eco.spares.tsv: $(RESULTS)/13_metal_eco.odb
+
+.PHONY: metal-eco
+metal-eco: $(RESULTS)/13_metal_eco.gds
+
+
 # layout streams, with the cells' own layouts; the SRAMs have none and stay
 # black boxes
 CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -261,6 +307,23 @@ $(ECO_COPY)/design.json: $(STAMPS)/eco_copy
 	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_COPY)
 	patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
 	python3 flow/copy_design.py $(ECO_COPY)
+
+# The patched copy's RTL is synthesized on its own, for sign-off's
+# equivalence with the changed layout.
+ECO_SYNTH = build/eco/synth
+ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
+ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(RTL_FILES))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(STAMPS)/eco_synth: $(STAMPS)/eco_copy FORCE
+	@$(stamp) $(STAMPS)/eco_copy $(FUNC_SDC) tools/synth.tcl tools/tools.mk SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_COPY)/design.json
+	@mkdir -p $(ECO_SYNTH) $(RESULTS)/logs
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(SYNTH_RUN) $(ECO_SYNTH) > $(RESULTS)/logs/eco_synth.log 2>&1 || { tail -n 20 $(RESULTS)/logs/eco_synth.log; exit 1; }
 
 # sign-off
 # The whole sign-off runs first, then the project's own checks; any failure

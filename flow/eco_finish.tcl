@@ -1,0 +1,102 @@
+source $::env(FLOW_DIR)/load_corners.tcl
+set eco $::env(ECO_FOLDER)
+read_db $eco/connected.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# wiring of the touched nets from the routing session
+set wiring [open $eco/wiring.txt]
+set net NULL
+set encoder ""
+set copied 0
+set routed -1
+foreach line [split [read $wiring] \n] {
+    set fields [split $line]
+    set arguments [lrange $fields 1 end]
+    if {$encoder ne "" && [lindex $fields 0] in {net end}} {
+        $encoder end
+        set encoder ""
+    }
+    switch [lindex $fields 0] {
+        net {
+            set net [$block findNet [lindex $fields 1]]
+            if {$net eq "NULL"} {
+                error "wiring: no net [lindex $fields 1] in the patched layout"
+            }
+            if {[$net getWire] ne "NULL"} {
+                error "wiring: [$net getName] still has wires"
+            }
+            array unset junction
+        }
+        path {
+            if {$encoder eq ""} {
+                set encoder [odb::dbWireEncoder]
+                $encoder begin [odb::dbWire_create $net]
+                incr copied
+            }
+            $encoder newPath [$tech findLayer [lindex $arguments 0]] [lindex $arguments 1]
+        }
+        junction { $encoder newPath $junction([lindex $arguments 0]) [lindex $arguments 1] }
+        point { set junction([lindex $arguments 2]) [$encoder addPoint [lindex $arguments 0] [lindex $arguments 1]] }
+        point_ext {
+            set junction([lindex $arguments 3]) [$encoder addPoint {*}[lrange $arguments 0 2]]
+        }
+        tech_via { set junction([lindex $arguments 1]) [$encoder addTechVia [$tech findVia [lindex $arguments 0]]] }
+        via {
+            set via [$block findVia [lindex $arguments 0]]
+            if {$via eq "NULL"} {
+                error "wiring: via [lindex $arguments 0] is not in the patched layout"
+            }
+            set junction([lindex $arguments 1]) [$encoder addVia $via]
+        }
+        rect { $encoder addRect {*}$arguments }
+        rule { error "wiring: net [$net getName] has a non-default rule, which is not copied" }
+        end { set routed [lindex $fields 1] }
+        "" { }
+        default { error "wiring: unparsed line $line" }
+    }
+}
+close $wiring
+if {$routed != $copied} {
+    error "wiring: $routed nets routed, $copied copied"
+}
+puts "change: wiring of $copied nets copied into the patched layout"
+
+# timing as signed off, on the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/13_metal_eco.spef
+read_spef $results/13_metal_eco.spef
+set timing $results/reports/13_metal_eco_timing.txt
+report_wns > $timing
+report_tns >> $timing
+report_wns -min >> $timing
+report_tns -min >> $timing
+
+# the paths through the patch
+set patch_pins {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch] && ![string match SDFH* [[$inst getMaster] getName]]} {
+        lappend patch_pins [$inst getName]/Y
+    }
+}
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -through [get_pins $patch_pins] -group_path_count 3 \
+        -fields {fanout cap slew} >> $timing
+    report_checks -path_delay min -corner $corner -through [get_pins $patch_pins] -group_path_count 3 \
+        -fields {fanout cap slew} >> $timing
+}
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 3 -fields {fanout cap slew} >> $timing
+    report_checks -path_delay min -corner $corner -group_path_count 3 -fields {fanout cap slew} >> $timing
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $results/13_metal_eco.odb
+write_def $results/13_metal_eco.def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $results/13_metal_eco.v
+file copy -force $eco/spares_used.tsv $results/13_metal_eco.spares.tsv
