@@ -10,7 +10,8 @@ SHELL = /bin/bash
 FLOW_DIR = flow
 STAMPS = $(RESULTS)/stamps
 NETLIST = $(RESULTS)/synth/$(DESIGN).v
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
+BASE_SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
 OUTLINE_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT ARRAY_CHANNEL_MIN ARRAY_DENSITY \
     ARRAY_UNITS MIDDLE_UNITS EAST_UNITS MACRO_HALO_X
@@ -112,7 +113,7 @@ ECO_FOLDER = $(RESULTS)/eco
 ECO_GATES = eco/search_setup_gates.v
 ECO_PATCH_TABLE = $(ECO_FOLDER)/patch.tsv
 ECO_TOP_LAYER = M4
-export ECO_FOLDER ECO_PATCH_TABLE ECO_TOP_LAYER
+export ECO_FOLDER ECO_PATCH_TABLE ECO_TOP_LAYER FINAL_STAGE
 
 $(ECO_PATCH_TABLE): $(ECO_GATES) $(FLOW_DIR)/eco_patch.py
 	@mkdir -p $(ECO_FOLDER)
@@ -206,12 +207,13 @@ space = $(empty) $(empty)
 quoted_libraries = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(LIBERTY_FILES)))
 
 EQUIV_STAGE = 6_scan_stitch
+EQUIV_RTL = $(RTL_FILES)
 
 equivalence: $(RESULTS)/$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	EQUIV_DIR=$(EQUIV_DIR) EQUIV_STAGE=$(EQUIV_STAGE) $(call PNR_STAGE,equivalence_netlist) \
 	    $(FLOW_DIR)/equivalence_netlist.tcl
-	$(EQUIV_REF) $(addprefix --lib ,$(LIBERTY_FILES)) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
+	$(EQUIV_REF) $(addprefix --lib ,$(LIBERTY_FILES)) -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL)
 	cp -r $(RESULTS)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e "s|@LIBERTY_FILES@|$(quoted_libraries)|" -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
 	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
@@ -219,16 +221,17 @@ equivalence: $(RESULTS)/$(EQUIV_STAGE).odb
 
 # the same proof on the routed netlist, for sign-off
 .PHONY: equivalence-routed
-equivalence-routed: $(RESULTS)/12_eco.odb
-	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=12_eco EQUIV_DIR=$(RESULTS)/equivalence_routed
+equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(ECO_COPY)/design.json
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equivalence_routed \
+	    EQUIV_RTL="$(ECO_RTL_FILES)"
 
 # clock trees
 # The report holds the registers on port paths to their clock's mean arrival.
 # The placed design, which has no tree, must fail it.
 CLOCK_REPORT = $(FLOW_DIR)/clock_report.tcl
 
-check-clocks: $(RESULTS)/12_eco.odb
-	CLOCK_STAGE=12_eco CLOCK_SPEF=$(RESULTS)/12_eco.spef $(call PNR_STAGE,clock_report) $(CLOCK_REPORT)
+check-clocks: $(RESULTS)/$(FINAL_STAGE).odb
+	CLOCK_STAGE=$(FINAL_STAGE) CLOCK_SPEF=$(RESULTS)/$(FINAL_STAGE).spef $(call PNR_STAGE,clock_report) $(CLOCK_REPORT)
 
 check-clocks-bad: $(RESULTS)/7_detail_place.odb
 	@CLOCK_STAGE=7_detail_place $(call PNR_STAGE,clock_report_bad) $(CLOCK_REPORT) > /dev/null 2>&1; status=$$?; \
@@ -251,7 +254,7 @@ $(HANDOFF)/view_constraints.sdc: $(FUNC_SDC)
 	@mkdir -p $(HANDOFF)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.model: $(RESULTS)/12_eco.odb $(HANDOFF)/view_constraints.sdc $(FLOW_DIR)/views.tcl
+$(HANDOFF)/$(DESIGN)_%.model: $(RESULTS)/$(FINAL_STAGE).odb $(HANDOFF)/view_constraints.sdc $(FLOW_DIR)/views.tcl
 	VIEW_CORNER=$* $(call PNR_STAGE,views_$*) $(FLOW_DIR)/views.tcl
 
 $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).occupied.lef $(HANDOFF)/$(DESIGN).supply.txt: $(HANDOFF)/$(DESIGN)_slow.model
@@ -278,11 +281,11 @@ RELEASE_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.lef _slow.lib _fast.lib)
 views: $(RELEASE_VIEWS)
 	cp $(RELEASE_VIEWS) views/
 
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/12_eco.gds
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(FINAL_STAGE).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/$(DESIGN)%: $(RESULTS)/12_eco%
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/$(DESIGN)%: $(RESULTS)/$(FINAL_STAGE)%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -308,6 +311,19 @@ $(ECO_COPY)/design.json: $(STAMPS)/eco_copy
 	patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
 	python3 flow/copy_design.py $(ECO_COPY)
 
+# the fan-in cones of the registers that the change alters, and of the
+# configuration clock gate's enable, in the base and patched netlists and in
+# the changed layout
+ECO_CONES = u_register_file/search_start D u_register_file/ring_status[0] D u_register_file/ring_status[1] D \
+    u_register_file/u_gate_config.u_icg ENA
+
+.PHONY: eco-cones
+eco-cones: $(NETLIST) $(ECO_NETLIST) $(RESULTS)/$(FINAL_STAGE).v
+	python3 $(FLOW_DIR)/netlist_cones.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --netlist base $(NETLIST) --netlist patched $(ECO_NETLIST) --netlist changed $(RESULTS)/$(FINAL_STAGE).v \
+	    $(foreach pair,$(shell seq 1 2 $(words $(ECO_CONES))),--register $(word $(pair),$(ECO_CONES)) \
+	    $(word $(shell expr $(pair) + 1),$(ECO_CONES))) | tee $(RESULTS)/reports/eco_cones.txt
+
 # The patched copy's RTL is synthesized on its own, for sign-off's
 # equivalence with the changed layout.
 ECO_SYNTH = build/eco/synth
@@ -328,24 +344,30 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_COPY)/design.json
 # sign-off
 # The whole sign-off runs first, then the project's own checks; any failure
 # fails the target, a check that is missing among them.
-SIGNOFF_OUT = build/signoff/$(DESIGN)
+SIGNOFF_OUT = build/signoff/$(DESIGN)_eco
 PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff \
     spares
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
-signoff: $(RESULTS)/12_eco.gds $(RESULTS)/reports/12_eco.png handoff
+signoff: $(RESULTS)/$(FINAL_STAGE).gds $(RESULTS)/reports/$(FINAL_STAGE).png $(ECO_NETLIST) handoff
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(RESULTS)/12_eco.v SCAN_DIR=$(CHECKS)/scan_final \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(RESULTS)/$(FINAL_STAGE).v SCAN_DIR=$(CHECKS)/scan_final \
+	        RESET_RTL="$(ECO_RTL_FILES)" \
 	        || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
+# the release 1.3 sign-off of the base layout, which the change starts from
+.PHONY: signoff-base
+signoff-base: $(RESULTS)/12_eco.gds
+	$(SIGNOFF_RUN) $(BASE_SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+
 # sign-off's early checks on the placed design
 early: $(RESULTS)/7_detail_place.odb
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(RESULTS)/7_detail_place.def
+	$(SIGNOFF_RUN) $(BASE_SIGNOFF_CONFIG) --early $(RESULTS)/7_detail_place.def
 
 FORCE:
 
@@ -365,7 +387,7 @@ ci-cases:
 	git diff --exit-code --stat -- tests/cases
 
 ci-function:
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/ci/function
+	$(SIGNOFF_RUN) $(BASE_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/ci/function
 
 ci:
 	@passed=0; failed=0; \
@@ -456,7 +478,7 @@ check-reset-bad:
 
 # hold buffers of a stage by the class of the end they serve, with the FF
 # slack each end had with them taken out
-HOLD_STAGE ?= 12_eco
+HOLD_STAGE ?= $(FINAL_STAGE)
 HOLD_TABLE = $(RESULTS)/reports/hold_$(HOLD_STAGE).tsv
 
 .PHONY: hold-report
@@ -468,9 +490,9 @@ hold-report: $(RESULTS)/$(HOLD_STAGE).odb $(FLOW_DIR)/hold_report.tcl $(FLOW_DIR
 
 # the clock branches of the registers at each end of the register-to-register
 # hold repairs: ends from a hold table, arrivals at FF on a stage's layout
-TRACE_STAGE ?= 12_eco
+TRACE_STAGE ?= $(FINAL_STAGE)
 TRACE_PARASITICS ?= extracted
-TRACE_HOLD_TABLE ?= $(RESULTS)/reports/hold_12_eco.tsv
+TRACE_HOLD_TABLE ?= $(RESULTS)/reports/hold_$(FINAL_STAGE).tsv
 TRACE_TABLE = $(RESULTS)/reports/hold_trace_$(TRACE_STAGE)_$(TRACE_PARASITICS).tsv
 
 .PHONY: hold-trace
@@ -485,7 +507,7 @@ hold-trace: $(RESULTS)/$(TRACE_STAGE).odb $(FLOW_DIR)/hold_trace.tcl
 # Every SRAM clock pin is held to its arrival at FF on the release 1.0 layout
 # (runs/memory_arrivals_release_1_0.tsv, written by this target on that
 # layout). The bad case moves one pin 1 ps later and must fail.
-MEMORY_STAGE ?= 12_eco
+MEMORY_STAGE ?= $(FINAL_STAGE)
 MEMORY_TABLE = $(RESULTS)/reports/memory_arrivals_$(MEMORY_STAGE).tsv
 
 .PHONY: memory-arrivals memory-arrivals-bad
@@ -506,7 +528,7 @@ memory-arrivals-bad:
 	else echo "memory-arrivals-bad: a pin 1 ps later was refused, as it must be"; fi
 
 # clock gates and the share of registers behind them
-CLOCK_GATES_STAGE ?= 12_eco
+CLOCK_GATES_STAGE ?= $(FINAL_STAGE)
 
 .PHONY: clock-gates
 clock-gates: $(RESULTS)/$(CLOCK_GATES_STAGE).odb $(FLOW_DIR)/clock_gates.tcl
@@ -516,7 +538,7 @@ clock-gates: $(RESULTS)/$(CLOCK_GATES_STAGE).odb $(FLOW_DIR)/clock_gates.tcl
 	    | grep '^clock gates:'
 
 # cell functions of the control units by unit
-CELL_FUNCTIONS_STAGE ?= 12_eco
+CELL_FUNCTIONS_STAGE ?= $(FINAL_STAGE)
 
 .PHONY: cell-functions
 cell-functions: $(RESULTS)/$(CELL_FUNCTIONS_STAGE).odb $(FLOW_DIR)/cell_functions.tcl
@@ -538,13 +560,13 @@ SPARES_CHECK = python3 $(FLOW_DIR)/check_spares.py --gates $(SPARE_GATES) --high
 # digests of the routed layout and its GDS, with the thread counts and tool
 # versions they were built with. A rebuild of a release must match the table
 # committed with it; the bad case changes one digest and must fail.
-DIGEST_FILES = $(RESULTS)/12_eco.def $(RESULTS)/12_eco.gds
-RELEASE_DIGESTS = runs/release_1_3_digests.txt
+DIGEST_FILES = $(RESULTS)/$(FINAL_STAGE).def $(RESULTS)/$(FINAL_STAGE).gds
+RELEASE_DIGESTS = runs/release_1_4_digests.txt
 DIGESTS_RUN = python3 $(FLOW_DIR)/digests.py $(DIGEST_FILES) --setting THREADS=$(THREADS) \
     --setting ROUTE_THREADS=$(ROUTE_THREADS) --versions $(RESULTS)/reports/versions.txt
 
 .PHONY: digests check-digests check-digests-bad
-digests: $(RESULTS)/12_eco.gds
+digests: $(RESULTS)/$(FINAL_STAGE).gds
 	@mkdir -p $(RESULTS)/reports
 	{ $(TOOL_VERSIONS); printf 'openroad %s\n' "$$(openroad -version 2>&1 | head -n 1)"; klayout -v 2>&1 | head -n 1; } > $(RESULTS)/reports/versions.txt
 	$(DIGESTS_RUN) --out $(RESULTS)/reports/digests.txt
@@ -563,8 +585,8 @@ check-digests-bad: digests
 .PHONY: spares-picture
 spares-picture: $(RESULTS)/reports/spares.png
 
-$(RESULTS)/reports/spares.png: $(RESULTS)/12_eco.odb $(FLOW_DIR)/spares_picture.py
-	python3 $(FLOW_DIR)/spares_picture.py --def $(RESULTS)/12_eco.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+$(RESULTS)/reports/spares.png: $(RESULTS)/$(FINAL_STAGE).odb $(FLOW_DIR)/spares_picture.py
+	python3 $(FLOW_DIR)/spares_picture.py --def $(RESULTS)/$(FINAL_STAGE).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --svg $(RESULTS)/reports/spares.svg
 	magick $(RESULTS)/reports/spares.svg -resize 800x PNG8:$@
 
@@ -608,7 +630,7 @@ spares-bad: $(RESULTS)/12_eco.odb
 POWER_DIR = build/power
 
 .PHONY: power-windows
-power-windows: $(RESULTS)/12_eco.gds
+power-windows: $(RESULTS)/$(FINAL_STAGE).gds $(ECO_NETLIST)
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	$(call SIM_RTL,power_windows,$(BENCH_FILES) flow/power_windows.sv +case=power +period_ns=1) \
 	    > $(POWER_DIR)/workload.log 2>&1
@@ -635,7 +657,7 @@ HANDOFF_SDC ?= $(HANDOFF_VIEWS)/$(DESIGN).sdc
 HANDOFF_CHECK ?= build/handoff_check/views
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 # the layout as sign-off names it among its inputs
-HANDOFF_SIGNOFF_GDS = $(RESULTS)/12_eco.gds
+HANDOFF_SIGNOFF_GDS = $(RESULTS)/$(FINAL_STAGE).gds
 CHECK_HANDOFF = python3 $(FLOW_DIR)/check_handoff.py
 # most that a view may be more optimistic than the block, in ps, for the
 # interpolation in the views' tables (runs/handoff_check.rst)
@@ -655,7 +677,7 @@ check-handoff:
 	    for mode in func shift; do \
 	        for side in views flat; do \
 	            HANDOFF_CHECK=$(HANDOFF_CHECK) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_LIBERTY=$$library \
-	            HANDOFF_NETLIST=$(RESULTS)/12_eco.v HANDOFF_PARASITICS=$(RESULTS)/12_eco.spef \
+	            HANDOFF_NETLIST=$(RESULTS)/$(FINAL_STAGE).v HANDOFF_PARASITICS=$(RESULTS)/$(FINAL_STAGE).spef \
 	            HANDOFF_CELL_LIBERTY="$$cells" CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SIDE=$$side \
 	                $(call PNR_SCRIPT,$(HANDOFF_CHECK)/logs/$${side}_$${mode}_$$corner.log) $(FLOW_DIR)/check_handoff.tcl \
 	                > /dev/null || { echo "handoff check: the $$side session of $$mode at the $$corner corner stopped"; \

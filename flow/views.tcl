@@ -12,10 +12,10 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach library $::env([expr {$corner eq "fast" ? "FAST_LIBERTY_FILES" : "LIBERTY_FILES"}]) {
     read_liberty $library
 }
-read_db $results/12_eco.odb
+read_db $results/$::env(FINAL_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $views/view_constraints.sdc
-read_spef $results/12_eco.spef
+read_spef $results/$::env(FINAL_STAGE).spef
 
 set view ${design}_$corner
 write_timing_model -library_name $view $views/$view.model
