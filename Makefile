@@ -108,6 +108,12 @@ $(RESULTS)/1_floorplan.odb: $(NETLIST)
 # or lose a pin are routed again on M4 and below with every other net held,
 # and its files take the final stage's name.
 FINAL_STAGE = 13_metal_eco
+ECO_PATCH = eco/search_setup.patch
+ECO_COPY = build/eco/copy
+ECO_SOURCES = $(shell git ls-files rtl model tb tests design.json 2>/dev/null)
+ECO_SYNTH = build/eco/synth
+ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
+ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(RTL_FILES))
 BASE_DIGESTS = runs/release_1_3_digests.txt
 ECO_FOLDER = $(RESULTS)/eco
 ECO_GATES = eco/search_setup_gates.v
@@ -131,7 +137,7 @@ $(RESULTS)/reports/base_digests.txt: $(RESULTS)/12_eco.gds $(BASE_DIGESTS) $(FLO
 $(STAMPS)/13_metal_eco: $(STAMPS)/12_eco FORCE
 	@$(stamp) $(STAMPS)/12_eco $(FLOW_DIR)/13_metal_eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_finish.tcl \
 	    $(FLOW_DIR)/load.tcl $(CORNERS_LOAD) $(ECO_GATES) $(FLOW_DIR)/eco_patch.py \
-	    $(call values,SIGNAL_LAYERS ECO_TOP_LAYER ROUTE_THREADS PHYSICAL_CELLS SPARE_GATES)
+	    $(call values,SIGNAL_LAYERS ECO_TOP_LAYER ROUTE_THREADS PHYSICAL_CELLS SPARE_GATES ECO_HOLD_MARGIN)
 
 $(RESULTS)/13_metal_eco.odb: $(STAMPS)/13_metal_eco $(RESULTS)/12_eco.odb $(RESULTS)/reports/base_digests.txt \
     $(ECO_PATCH_TABLE)
@@ -208,22 +214,23 @@ quoted_libraries = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(LIBERTY_
 
 EQUIV_STAGE = 6_scan_stitch
 EQUIV_RTL = $(RTL_FILES)
+EQUIV_HINTS = $(RESULTS)/synth/stages
 
 equivalence: $(RESULTS)/$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	EQUIV_DIR=$(EQUIV_DIR) EQUIV_STAGE=$(EQUIV_STAGE) $(call PNR_STAGE,equivalence_netlist) \
 	    $(FLOW_DIR)/equivalence_netlist.tcl
 	$(EQUIV_REF) $(addprefix --lib ,$(LIBERTY_FILES)) -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL)
-	cp -r $(RESULTS)/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	sed -e "s|@LIBERTY_FILES@|$(quoted_libraries)|" -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
 	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd "$$(cd $(EQUIV_DIR) && pwd -P)" && $(EQUIV_RUN) job.yaml
 
 # the same proof on the routed netlist, for sign-off
 .PHONY: equivalence-routed
-equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(ECO_COPY)/design.json
+equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equivalence_routed \
-	    EQUIV_RTL="$(ECO_RTL_FILES)"
+	    EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH)/stages
 
 # clock trees
 # The report holds the registers on port paths to their clock's mean arrival.
@@ -291,13 +298,10 @@ $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/$(DESIGN)%: $(RESUL
 
 $(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef: $(RESULTS)/12_eco.odb
 
-# metal-only change
+# patched copy
 # The change's RTL, model, bench and case edits are one patch, applied to a
 # copy of the frozen design under the build folder. The copy has its own
 # design.json, which names the copy's files.
-ECO_PATCH = eco/search_setup.patch
-ECO_COPY = build/eco/copy
-ECO_SOURCES = $(shell git ls-files rtl model tb tests design.json 2>/dev/null)
 
 .PHONY: eco-copy
 eco-copy: $(ECO_COPY)/design.json
@@ -326,9 +330,6 @@ eco-cones: $(NETLIST) $(ECO_NETLIST) $(RESULTS)/$(FINAL_STAGE).v
 
 # The patched copy's RTL is synthesized on its own, for sign-off's
 # equivalence with the changed layout.
-ECO_SYNTH = build/eco/synth
-ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
-ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(RTL_FILES))
 
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
@@ -557,10 +558,11 @@ SPARES_CHECK = python3 $(FLOW_DIR)/check_spares.py --gates $(SPARE_GATES) --high
     --flop $(SPARE_FLOP) --flops $(SPARE_FLOPS) --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) \
     --reach $(SPARE_REACH) --halo $(MACRO_HALO_X) $(MACRO_HALO_Y)
 
-# digests of the routed layout and its GDS, with the thread counts and tool
-# versions they were built with. A rebuild of a release must match the table
-# committed with it; the bad case changes one digest and must fail.
-DIGEST_FILES = $(RESULTS)/$(FINAL_STAGE).def $(RESULTS)/$(FINAL_STAGE).gds
+# digests of the base and the changed layouts and their GDS, with the thread
+# counts and tool versions they were built with. A rebuild of a release must
+# match the table committed with it; the bad case changes one digest and must
+# fail.
+DIGEST_FILES = $(RESULTS)/12_eco.def $(RESULTS)/12_eco.gds $(RESULTS)/$(FINAL_STAGE).def $(RESULTS)/$(FINAL_STAGE).gds
 RELEASE_DIGESTS = runs/release_1_4_digests.txt
 DIGESTS_RUN = python3 $(FLOW_DIR)/digests.py $(DIGEST_FILES) --setting THREADS=$(THREADS) \
     --setting ROUTE_THREADS=$(ROUTE_THREADS) --versions $(RESULTS)/reports/versions.txt
@@ -585,9 +587,9 @@ check-digests-bad: digests
 .PHONY: spares-picture
 spares-picture: $(RESULTS)/reports/spares.png
 
-$(RESULTS)/reports/spares.png: $(RESULTS)/$(FINAL_STAGE).odb $(FLOW_DIR)/spares_picture.py
+$(RESULTS)/reports/spares.png: $(RESULTS)/$(FINAL_STAGE).odb $(RESULTS)/$(FINAL_STAGE).spares.tsv $(FLOW_DIR)/spares_picture.py
 	python3 $(FLOW_DIR)/spares_picture.py --def $(RESULTS)/$(FINAL_STAGE).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	    --svg $(RESULTS)/reports/spares.svg
+	    --used $(RESULTS)/$(FINAL_STAGE).spares.tsv --svg $(RESULTS)/reports/spares.svg
 	magick $(RESULTS)/reports/spares.svg -resize 800x PNG8:$@
 
 .PHONY: spares spares-bad

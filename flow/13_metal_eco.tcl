@@ -161,11 +161,16 @@ dict for {port iterm} $moved {
 }
 
 # Every net that gained or lost a pin loses its wiring, to be routed again.
+set length 0
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
+        set length [expr {$length + [[$net getWire] getLength]}]
         odb::dbWire_destroy [$net getWire]
     }
 }
+set out [open $eco/wire_before.txt w]
+puts $out [microns $length]
+close $out
 
 set out [open $eco/spares_used.tsv w]
 puts $out "# spares used by the change: spare, group, master, patch gate, pin=net of each signal pin"

@@ -12,6 +12,7 @@ set wiring [open $eco/wiring.txt]
 set net NULL
 set encoder ""
 set copied 0
+set copied_nets {}
 set routed -1
 foreach line [split [read $wiring] \n] {
     set fields [split $line]
@@ -23,6 +24,7 @@ foreach line [split [read $wiring] \n] {
     switch [lindex $fields 0] {
         net {
             set net [$block findNet [lindex $fields 1]]
+            dict set copied_nets [lindex $fields 1] 1
             if {$net eq "NULL"} {
                 error "wiring: no net [lindex $fields 1] in the patched layout"
             }
@@ -63,7 +65,16 @@ close $wiring
 if {$routed != $copied} {
     error "wiring: $routed nets routed, $copied copied"
 }
+set length 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [dict exists $copied_nets [$net getName]]} {
+        set length [expr {$length + [[$net getWire] getLength]}]
+    }
+}
+set before [string trim [read [open $eco/wire_before.txt]]]
 puts "change: wiring of $copied nets copied into the patched layout"
+puts [format "change: touched nets' wire %.2f um before the change, %.2f um after" $before \
+    [expr {double($length) / [ord::microns_to_dbu 1]}]]
 
 # timing as signed off, on the extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -95,6 +106,23 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_worst_slack -max
 report_worst_slack -min
+
+# Repair on the new paths would take spare buffers and hold cells only. The
+# stage stops where one is needed, since the patch met its margins as placed.
+set margins [list max slow 0 min fast [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]]
+foreach {delay corner margin} $margins {
+    set ends [sta::find_timing_paths -through [get_pins $patch_pins] -path_delay $delay -corner $corner \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        error "no $delay path through the patch at the $corner corner"
+    }
+    set slack [[lindex $ends 0] slack]
+    puts [format "change: worst %s slack through the patch at the %s corner %.1f ps" $delay $corner \
+        [expr {$slack * 1e12}]]
+    if {$slack < $margin} {
+        error "the patch misses its $delay margin at the $corner corner: a metal-only repair is needed"
+    }
+}
 
 write_db $results/13_metal_eco.odb
 write_def $results/13_metal_eco.def

@@ -54,7 +54,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--svg", required=True)
+    parser.add_argument("--used", help="list of the spares a change has taken, drawn in blue")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        rows = [line.split("\t") for line in open(args.used).read().splitlines() if line and not line.startswith("#")]
+        if not rows or rows[-1][0] != "end" or int(rows[-1][1]) != len(rows) - 1:
+            sys.exit(f"spares picture: {args.used} is not a complete list of used spares")
+        used = {row[1] for row in rows[:-1]}
 
     sizes = read_sizes(args.lef)
     units, die, components = read_def(args.def_file)
@@ -66,6 +74,7 @@ def main():
 
     macros = []
     groups = defaultdict(list)
+    taken = []
     cells = 0
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -79,6 +88,8 @@ def main():
             group = name.split("_")[1]
             groups[group].append((x, y, x + w, y + h))
             cells += 1
+            if name in used:
+                taken.append(((x + w / 2), (y + h / 2)))
 
     shapes = [f'<rect x="0" y="0" width="{width:.1f}" height="{height:.1f}" fill="#f4f4f4" stroke="black"/>']
     for x0, y0, x1, y1 in macros:
@@ -93,11 +104,17 @@ def main():
         grow_y = max(0.0, SMALLEST - (y1 - y0)) / 2
         left, top, w, h = box(x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y)
         shapes.append(f'<rect x="{left:.1f}" y="{top:.1f}" width="{w:.1f}" height="{h:.1f}" fill="#d01010"/>')
+    for x, y in taken:
+        left, top, _, _ = box(x, y, x, y)
+        shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="{SMALLEST * SCALE / 2:.1f}" fill="#1040d0" '
+                      f'stroke="white" stroke-width="1"/>')
+    if len(taken) != len(used):
+        sys.exit(f"spares picture: {len(used) - len(taken)} used spares are not in the layout")
     with open(args.svg, "w") as out:
         out.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width:.0f}" height="{height:.0f}">\n')
         out.write("\n".join(shapes))
         out.write("\n</svg>\n")
-    print(f"spares picture: {len(groups)} groups, {cells} cells, {len(macros)} memories")
+    print(f"spares picture: {len(groups)} groups, {cells} cells, {len(taken)} used, {len(macros)} memories")
 
 
 if __name__ == "__main__":
