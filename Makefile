@@ -289,9 +289,10 @@ FORCE:
 # continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-cases ci-function bench-lags12 ci-flow equivalence early check-floorplan check-floorplan-bad memory-arrivals-bad
+CI_STEPS = ci-model ci-cases ci-function bench-lags12 ci-eco-function bench-lags12-eco ci-flow equivalence early \
+    check-floorplan check-floorplan-bad memory-arrivals-bad
 
-.PHONY: ci ci-model ci-cases ci-function
+.PHONY: ci ci-model ci-cases ci-function ci-eco-function
 
 ci-model:
 	python3 -m pytest model -q
@@ -303,6 +304,18 @@ ci-cases:
 
 ci-function:
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/ci/function
+
+# The change's copy: its model tests, its cases against its own generator, and
+# its bench under the change's sign-off configuration.
+ECO_CASES_CHECK = build/ci/eco_cases
+
+ci-eco-function: eco-copy
+	python3 -m pytest $(ECO_COPY)/model -q
+	rm -rf $(ECO_CASES_CHECK) && mkdir -p $(ECO_CASES_CHECK)
+	cp -r $(ECO_COPY)/tests/cases $(ECO_CASES_CHECK)/patched
+	python3 $(ECO_COPY)/tests/cases/generate_cases.py > $(ECO_CASES_CHECK)/generate.log
+	diff -r $(ECO_CASES_CHECK)/patched $(ECO_COPY)/tests/cases
+	$(SIGNOFF_RUN) signoff/correlator_eco.toml --only design,bench --out build/ci/eco_function
 
 ci:
 	@passed=0; failed=0; \

@@ -54,12 +54,23 @@ Runs
      - each reset alone in mid-transfer and after a completed write, a short
        core reset between two ring edges, an access in the first cycle after
        each reset, and back-to-back accesses with ``clk`` at 100 ns, whose
-       requests wait for the acknowledge of the access before to fall
+       requests wait for the acknowledge of the access before to fall; then
+       window realignment: the same window samples captured by every beam
+       from a burst placed for its own window start, one for each value of
+       W mod 8, with a 3-pass search on each beam that must report what
+       beam 0's reported
    * - ``make bench-lags12``
      - the workload on a LAGS 12 build
 
 Every pass is also held to its exact latency: 77 cycles for search and
-tracking passes and 83 for confirmation passes (79 at LAGS 12).
+tracking passes and 83 for confirmation passes (79 at LAGS 12). In the
+realignment test, where each search is started on a COMPLETE window with no
+other work queued, the first search pass must start 4 cycles after the accept
+cycle that the peak list carries.
+
+The bench reads its cases from the tree that holds its own source
+(``tests/cases`` beside ``tb/``), so that the patched copy of a metal-only
+change runs its own cases from the project's root.
 
 The testbench takes the cycle in which each record asks for the result
 stream from its header (pass cycle 88 for a pass record, the cycle after the
@@ -93,12 +104,50 @@ between them, because the bench takes at most twelve runs.
      - 23 errors, beginning with the early, prompt and late values of beam
        2's second tracking pass
 
+Search setup range (release 1.4)
+================================
+
+The metal-only change of release 1.4 refuses a SEARCH_START whose
+SEARCH_SETUP needs more than 1,536 lags or a slot past 7. Its RTL, model,
+bench and case edits are one patch (``eco/search_setup.patch``), which
+``make eco-copy`` applies to a copy in ``build/eco/copy``. The copy's bench
+holds every ring access of a case to an expected status from the ring
+script (OK in every entry of the other cases), and its ring scripts can hold
+and release ``rst_n`` and pulse ``ring_rst_n``, each release followed by an
+access in the first ``ring_clk`` cycle after it. Two runs of the copy show
+the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the copy
+     - What it shows
+   * - ``+case=saturate``
+     - BAD for P = 97, P = 255, s0 = 7 with R = 2 and s0 = 6 with R = 3,
+       with SEARCH_SETUP and STATUS read back unchanged after each refusal;
+       a 96-pass search accepted at once, during which a refused start is
+       answered BAD and a valid one BUSY, and whose peak list equals the
+       model's; starts with s0 + R = 8 at R = 3, R = 2 and R = 0 (one pass
+       on slot 7); BAD for a start in the first cycle after a ring reset,
+       with the refused setup written before it; ERROR for a start during a
+       core reset, and OK for one in the first cycle after it, with
+       SEARCH_SETUP back at 0
+   * - ``make bench-lags12-eco``
+     - the LAGS 12 workload of the copy: the handover search with P = 128
+       accepted, and a start with P = 129 answered BAD at the end
+
+CI runs ``make ci-eco-function`` (the copy's model tests, its cases against
+its own generator, and ``signoff run signoff/correlator_eco.toml --only
+design,bench``) and ``make bench-lags12-eco``.
+
 Coverage
 ========
 
 The runs of sign-off in run release_1_1 (the RTL of release 1.1, with its
 clock gates) pass and together reach 100% of the RTL's lines (1,468 of
-1,468) and 100% of its branches (596 of 596). At the RTL of release 1.0 the
+1,468) and 100% of its branches (596 of 596), and so do the runs of release
+1.4 (``build/m_frozen``). On the change's copy they reach 1,470 of 1,470
+lines and 600 of 600 branches (``build/m_eco``). At the RTL of release 1.0 the
 runs of 2026-12-20 reached 1,467 of 1,467 lines and 633 of 633 branches. Three branches are
 excluded in ``signoff/correlator.toml``, each with the reason no input reaches
 it. Two points are reached only by the runs made for them:
@@ -124,22 +173,75 @@ only.
 Mutants
 =======
 
-In run release_1_1, on the configured draw at the RTL of release 1.1, the
-bench catches 28 of 30 mutants over all modules and 18 of 20 in control logic
-(two more, one in each draw, were set aside by sign-off's rule and redrawn).
-The clock gates changed the RTL, so the draw lands on other places than at
-release 1.0: one survivor is new (``capture_write`` below), and the other three
-lie in the same modules and logic as the three that survived before. The bench is locked for this work, so
-the new survivor stays listed and no test was added for it.
+Release 1.4 adds two checks to the directed run for the survivors of release
+1.1: the window realignment test catches the ``capture_write`` survivor of
+the configured draw (bit 11 of beam 1's previous input word, read only at
+W mod 8 = 1), and the first search pass held to 4 cycles after the accept
+cycle catches the ``scheduler`` survivor of the second draw. Inverting
+``search_start`` in the search load enable leaves the search registers as
+they were, but the same enable loads the accept cycle register, so the
+peak list carried the cycle before the accept. Both draws meet the bars on
+the frozen design and on the change's copy. Each row below is one run of
+``signoff run CONFIGURATION --only bench,coverage,mutants --out FOLDER``,
+with ``--seed 2`` for the second draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Design
+     - All modules
+     - Control logic
+     - Folder
+   * - configured
+     - frozen, ``signoff/correlator.toml``
+     - 29 of 30
+     - 18 of 20
+     - ``build/m_frozen``
+   * - second (``--seed 2``)
+     - frozen, ``signoff/correlator.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/m_frozen_seed2``
+   * - configured
+     - copy, ``signoff/correlator_eco.toml``
+     - 29 of 30
+     - 18 of 20
+     - ``build/m_eco``
+   * - second (``--seed 2``)
+     - copy, ``signoff/correlator_eco.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/m_eco_seed2``
+
+On the configured draw two more mutants, one in each part, were set aside by
+sign-off's rule, and on the second draw one more was proved equivalent. The
+copy draws the same mutants with the same verdicts as the frozen design, so
+no drawn mutant lies in the change's check in ``register_file``. Seven
+hand-made changes of that check (each bound moved by one, each refusal term
+dropped, the write condition dropped, and BAD placed after BUSY) each fail
+the copy's ``saturate`` run. The second draw's control logic stands at the
+bar, 70%. Its six survivors and the configured draw's three are listed
+below. For the reasons given there each of them leaves the ports as they
+are, so no run of the bench can catch it, although sign-off proved none of
+them equivalent.
+
+Before release 1.4, in run release_1_1, on the configured draw at the RTL of
+release 1.1, the bench caught 28 of 30 mutants over all modules and 18 of 20
+in control logic (two more, one in each draw, were set aside by sign-off's
+rule and redrawn). The clock gates changed the RTL, so the draw lands on other
+places than at release 1.0: one survivor was new (``capture_write``), and the
+other three lie in the same modules and logic as the three that survived
+before. The bench was locked for that work, so no test was added then.
 
 The second draw (``--seed 2``, ``signoff run --only bench,coverage,mutants
 --seed 2`` at commit 0f795ad, folder ``build/gaps/signoff_mutants_seed2``)
-catches 30 of 30 mutants over all modules (one more was proved equivalent) but
+caught 30 of 30 mutants over all modules (one more was proved equivalent) but
 only 13 of 20 in control logic, 65% against the 70% that the configured draw
-must reach, so that run's mutant check fails. Five of its seven survivors lie
-in the same places as the release 1.0 survivors of this draw; two are new
-(``scheduler`` search load and ``doppler_fft`` unit enable, below). This is a
-listed weakness of the bench, which is locked for this work.
+must reach, so that run's mutant check failed. Five of its seven survivors lie
+in the same places as the release 1.0 survivors of this draw; two were new
+(``scheduler`` search load, caught since release 1.4, and ``doppler_fft``
+unit enable, below).
 
 The mutant runs of 2026-12-20, at the RTL of release 1.0, used the same bench
 runs. On the configured draw (``build/gaps/signoff_mutants``) the bench caught
@@ -159,11 +261,6 @@ grant.
    * - configured (both RTLs)
      - ``search_maximum``, clock enable forced on
      - costs power only
-   * - configured (release 1.1)
-     - ``capture_write``, bit 11 of beam 1's previous input word inverted
-     - the bit is read only when a word is realigned by one sample (window
-       start 1 mod 8); whether any bench case places beam 1's window so was
-       not traced
    * - configured (both RTLs)
      - ``capture_read``, pass cycle counter in idle cycles
      - reloaded at every pass start and read only during a pass
@@ -171,18 +268,15 @@ grant.
      - ``lag_array``, accumulator enable terms
      - redundant with the window valid, which stays high for a whole pass
    * - seed 2 (release 1.1)
-     - ``scheduler``, ``search_start`` inverted in the search registers' load
-       enable
-     - by reasoning, not traced in a run: the registers load register-file
-       settings, which no access changes between the idle cycles before a
-       search start and the start itself, so loading them in every idle cycle
-       but the start leaves the same values
-   * - seed 2 (release 1.1)
-     - ``doppler_fft``, unit clock enable forced on
-     - costs power only
-   * - seed 2
+     - ``doppler_fft``, unit clock enable forced on (``active`` stuck at 1)
+     - costs power only. The enable only opens the unit's clock gate, and
+       each FFT stage is steered by the valid tag of its own input, so the
+       values loaded in idle cycles reach no valid output, and the detector
+       reads the FFT outputs only with ``fo_valid``
+   * - seed 2 (release 1.0)
      - ``corner_turn_memory``, write clock inverted
-     - not visible in zero-delay simulation
+     - not visible in zero-delay simulation; caught at the RTL of release
+       1.1, where that clock comes from a memory clock gate
    * - seed 2
      - ``corner_turn``, lower half written during reset
      - every pass overwrites the word before it is read

@@ -33,6 +33,7 @@ module correlator_tb;
   localparam logic [7:0] REG_CARRIER_GAIN_P = 8'h05;
   localparam logic [7:0] REG_CARRIER_GAIN_F = 8'h06;
   localparam logic [7:0] REG_DELAY_GAIN = 8'h07;
+  localparam logic [7:0] REG_BEAM_DELAY = 8'h08;
   localparam logic [7:0] REG_BEAM_SLOT = 8'h18;
   localparam logic [7:0] REG_SPARE_SLOT = 8'h1C;
   localparam logic [7:0] REG_REPLICA_ADDR = 8'h20;
@@ -586,6 +587,13 @@ module correlator_tb;
     return text;
   endfunction
 
+  // search results of the directed runs, kept for comparison between searches
+  bit collect_searches = 1'b0;
+  logic [29:0] collected_maxima[$];
+  logic [32:0] collected_peaks[$];
+  longint collected_first_start = -1;
+  longint collected_accept = -1;
+
   // pass bookkeeping for the figures and the peak list check
   longint pass_starts[$];
   longint search_first_starts[$];
@@ -729,6 +737,17 @@ module correlator_tb;
       handover_accepts.push_back(longint'(header[31:0]));
       if (block_cycle_at_edge(edge_index) - longint'(header[31:0]) > worst_handover)
         worst_handover = block_cycle_at_edge(edge_index) - longint'(header[31:0]);
+    end
+
+    if (collect_searches && kind == KIND_SEARCH) begin
+      if (collected_maxima.size() == 0)
+        collected_first_start = start;
+      collected_maxima.push_back(record_words[1][29:0]);
+    end
+    if (collect_searches && kind == KIND_PEAKS) begin
+      collected_accept = longint'(header[31:0]);
+      for (int i = 1; i < 9; i++)
+        collected_peaks.push_back(record_words[i][32:0]);
     end
 
     // against the case's expected records
@@ -980,11 +999,23 @@ module correlator_tb;
     return 1'b1;
   endfunction
 
+  // The cases are read from the tree that holds this file, so that a patched
+  // copy of the project runs its own cases from the project's root.
+  function automatic string case_folder();
+    string file;
+    string tail;
+    file = `__FILE__;
+    tail = "tb/correlator_tb.sv";
+    if (file.len() > tail.len() && file.substr(file.len() - tail.len(), file.len() - 1) == tail)
+      return {file.substr(0, file.len() - tail.len() - 1), "tests/cases/"};
+    return "tests/cases/";
+  endfunction
+
   task automatic load_case();
     int index;
     int length;
     logic [3:0] kind;
-    case_path = {"tests/cases/", case_name, "/"};
+    case_path = {case_folder(), case_name, "/"};
     foreach (case_config[i]) case_config[i] = '0;
     foreach (expect_words[i]) expect_words[i] = '1;
     foreach (sample_entries[i]) sample_entries[i] = {16'h0, 8'hFF, 72'h0};
@@ -1543,6 +1574,91 @@ module correlator_tb;
       fail($sformatf("%s: search still waiting or running, STATUS 0x%08h", what, status));
   endtask
 
+  // window realignment
+  // Each beam captures the same window samples from a burst placed for a
+  // window start of its own, one per value of W mod 8 over two rounds, so
+  // every beam's search must report what beam 0's reported.
+  localparam int ALIGNMENT_PASSES = 3;
+
+  // With the window COMPLETE and no other work, a search's first pass starts
+  // this many cycles after the accept cycle that its peak list carries.
+  localparam longint SEARCH_FIRST_START = 4;
+
+  function automatic logic [7:0] window_sample(input int index);
+    logic [31:0] mixed;
+    mixed = 32'(index) * 32'h9E37_79B1;
+    mixed ^= mixed >> 15;
+    mixed *= 32'h85EB_CA77;
+    mixed ^= mixed >> 13;
+    return mixed[7:0];
+  endfunction
+
+  task automatic send_placed_burst(input logic [1:0] beam, input int window_start);
+    logic [63:0] data;
+    int words;
+    words = (window_start + 2047) / 8 + 1;
+    for (int k = 0; k < words; k++) begin
+      for (int j = 0; j < 8; j++)
+        data[8 * j +: 8] = window_sample(8 * k + j - window_start);
+      drive_word(data, {k == 0, beam});
+    end
+    drive_idle(1);
+  endtask
+
+  task automatic collected_search(input logic [1:0] beam, input string what);
+    collected_maxima.delete();
+    collected_peaks.delete();
+    collected_first_start = -1;
+    collected_accept = -1;
+    ring_write(REG_SEARCH_SETUP, {17'h0, 8'(ALIGNMENT_PASSES), 2'd1, 3'd0, beam});
+    ring_write(REG_SEARCH_START, 32'h1);
+    wait_search_done(what);
+    repeat (200) @(posedge clk);
+    if (collected_maxima.size() != ALIGNMENT_PASSES || collected_peaks.size() != 8)
+      fail($sformatf("%s: %0d search pass records and %0d peak list entries, expected %0d and 8", what,
+                     collected_maxima.size(), collected_peaks.size(), ALIGNMENT_PASSES));
+    else if (collected_first_start - collected_accept != SEARCH_FIRST_START)
+      fail($sformatf("%s: first search pass starts %0d cycles after the accept cycle %0d of its peak list, expected %0d",
+                     what, collected_first_start - collected_accept, collected_accept, SEARCH_FIRST_START));
+  endtask
+
+  task automatic run_alignment();
+    logic [29:0] reference_maxima[$];
+    logic [32:0] reference_peaks[$];
+    int window_starts[4];
+    string what;
+    collect_searches = 1'b1;
+    ring_write(REG_TRACK_ENABLE, 32'h0);
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 4; b++) begin
+        window_starts[b] = 8 * (b + 1) + 4 * round + b;
+        ring_write(REG_BEAM_DELAY + 8'(b), 32'(window_starts[b] + 1518) << 12);
+      end
+      for (int b = 0; b < 4; b++)
+        send_placed_burst(2'(b), window_starts[b]);
+      for (int b = 0; b < 4; b++) begin
+        what = $sformatf("window start %0d on beam %0d", window_starts[b], b);
+        collected_search(2'(b), what);
+        if (b == 0) begin
+          reference_maxima = collected_maxima;
+          reference_peaks = collected_peaks;
+        end else begin
+          foreach (reference_maxima[i])
+            if (i < collected_maxima.size() && collected_maxima[i] !== reference_maxima[i])
+              fail($sformatf("%s: search pass %0d found magnitude %0d lag %0d bin %0d, with window start %0d on beam 0 magnitude %0d lag %0d bin %0d",
+                             what, i, collected_maxima[i][15:0], collected_maxima[i][26:16], collected_maxima[i][29:27],
+                             window_starts[0], reference_maxima[i][15:0], reference_maxima[i][26:16],
+                             reference_maxima[i][29:27]));
+          foreach (reference_peaks[i])
+            if (i < collected_peaks.size() && collected_peaks[i] !== reference_peaks[i])
+              fail($sformatf("%s: peak list entry %0d is %09h, with window start %0d on beam 0 %09h",
+                             what, i, collected_peaks[i], window_starts[0], reference_peaks[i]));
+        end
+      end
+    end
+    collect_searches = 1'b0;
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     logic [31:0] address;
@@ -1650,6 +1766,7 @@ module correlator_tb;
       fail("words left m_axis after the core reset");
     expect_read(REG_STATUS, 32'h0000_0F00, 32'h0, "status after a core reset");
     traffic_on = 1'b0;
+    run_alignment();
   endtask
 
   // directed tests in the order given, each after a core reset but the first
@@ -1689,6 +1806,8 @@ module correlator_tb;
     clocks_running = 1'b1;
     $display("correlator_tb: case '%s' test '%s' seed %0d, clk %0.3f ns, ring_clk %0.3f ns, LAGS %0d",
              case_name, test_name, seed, period_ns, 2.0 * ring_half_ns, BUILD_LAGS);
+    if (case_name != "")
+      $display("correlator_tb: case files from %s", case_path);
     if (case_name == "" && test_name == "") begin
       fail("no +case or +test given");
       end_run();
