@@ -1,0 +1,604 @@
+==================================================
+Sync correlator and beam tracker: releases
+==================================================
+
+The RTL of ``correlator`` was frozen at commit 3e214d4 and first signed off as
+release 1.0. Every later release keeps release 1.0's outline, a core of
+188.136 x 144.720 um in a die of 190.296 x 146.880 um. Release 1.1 changes the
+RTL for power only, release 1.2 the clock-tree and hold repair steps of the
+flow only, and release 1.3 adds spare cells by the flow. Release 1.4 changes
+the function in metal only, on release 1.3's base layers. Each release was
+built by ``make signoff`` from an empty build folder, and the record of its
+run is in runs/ under the run's name. The abstract and timing views of each
+release are committed in ``views/`` at its commit, and sign-off holds them to
+the ones that each build writes.
+
+Release 1.0
+===========
+
+Release 1.0 is commit cf407af. Its figures come from run release_1_0 (record
+in runs/): ``make signoff`` from an empty build folder gave SIGNOFF PASS with
+every project check passing, and ``signoff run signoff/correlator.toml
+--release`` on that layout passed with nothing open.
+The layout and every recorded figure equal those of run release_rebuild:
+setup +65.6 ps at SS and hold +5.4 ps at FF (TNS 0), 83.0 mW at the power
+workload with an IR drop of 1.39% (VDD) and 1.36% (VSS), clock skew 18.6 ps
+with every port register within 10.2 ps of the mean, 51,740 synthesized and
+58,493 placed cells with 3,228 hold buffers, SLVT 3.1%, coverage 100% of
+lines and branches, and mutants 29 of 30 and 18 of 20.
+
+Views delivered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Where
+   * - abstract, ``correlator.lef``
+     - committed in ``views/``, and built in ``build/flow/handoff``
+   * - timing at SS and FF, ``correlator_slow.lib`` and ``correlator_fast.lib``
+       (mode ``func``, which also serves shift)
+     - committed in ``views/``, and built in ``build/flow/handoff``
+   * - layout ``correlator.gds``, netlist ``correlator.v``, parasitics
+       ``correlator.spef``, constraints ``correlator.sdc``
+     - built in ``build/flow/handoff`` by ``make handoff``
+
+Signed off: function, timing in modes ``func`` and ``shift`` at SS, TT and
+FF, electrical rules, DRC and LVS, the static IR drop and power, the outline
+goal, and the committed views against the build (sign-off's ``rebuilt``).
+The project's own checks add the floorplan, the clock report, the scan shift
+through all eight chains on the routed netlist, the four-state reset check,
+the routed netlist's equivalence with the RTL and the hand-off check. The
+hand-off check holds every port's setup, hold and clock-to-output time from
+the views to the routed block's in the same top at SS and FF in both modes,
+with at most 2 ps of optimism allowed (at most 0.90 ps seen), and compares the
+abstract with the GDS shape by shape.
+
+Open at release 1.0:
+
+* The memory views are typical only, so memory timing and power are
+  estimates, and the SS and FF timing views carry them at both corners.
+* The DRC deck ran on 60 of the die's 300 windows, as sign-off samples an
+  ASAP7 die.
+* The bounds that ignore clock latency (``rst_n``, ``ring_rst_n``,
+  ``scan_en`` to ``ring_clk``) are modelled 3 to 8.6 ps pessimistic.
+* The hand-off check tried slews of 5 to 20 ps at the block's pins only, and
+  compares ``scan_en`` in mode ``func`` only, since shift holds it constant.
+* Hold has +5.4 ps at FF. The bin memories are clocked 30 to 50 ps behind
+  their registers and keep 212 hold buffers, and the scan chains are stitched
+  before the clock tree, so 447 hops missed hold before repair.
+* The weaknesses listed in Verification: the mutant survivors, and
+  the ring reset rule that holds for the signed-off clocks only (with ``clk``
+  at 30 or 40 ns a ring reset right after a complete REPLICA_DATA frame loses
+  the write).
+
+Release 1.1
+===========
+
+Release 1.1 is commit 0257fcf. Its figures come from run release_1_1
+(record in runs/): ``make signoff`` from an empty build folder gave
+SIGNOFF PASS with every project check passing, the release sign-off on that
+layout passed with nothing open, and the views were rebuilt, committed and
+held to the build by sign-off and by the hand-off check. It keeps release
+1.0's outline, clock, uncertainties, derates, port budgets, cycle figures and
+bench, and lowers sign-off's power at the power workload from 83.00 to
+60.06 mW (-27.6%, against a target of at most 70.5 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW), whole / busy / idle
+     - Release 1.0
+     - Release 1.1
+   * - memories (own views)
+     - 31.72 / 36.35 / 25.37
+     - 12.47 / 20.50 / 1.16
+   * - flip-flops
+     - 11.07 / 15.90 / 4.38
+     - 8.30 / 12.59 / 2.16
+   * - clock tree, gates and memory spines
+     - 3.22 / 4.24 / 1.82
+     - 2.54 / 3.48 / 1.22
+   * - logic
+     - 6.81 / 11.62 / 0.12
+     - 6.64 / 11.38 / 0.12
+   * - hold buffers
+     - 0.19 / 0.31 / 0.01
+     - 0.10 / 0.17 / 0.00
+   * - fixed memory figure
+     - 30.00
+     - 30.00
+   * - total, energy per busy pass
+     - 83.00 / 98.43 / 61.70, 3.150 nJ
+     - 60.06 / 78.12 / 34.67, 2.500 nJ
+
+Of the gain, the memory clock gates gave 19.3 mW over the workload (15.8 mW
+busy, 24.3 mW idle), the register group gates 3.5 mW (4.1 busy, 2.9 idle),
+the scan re-stitch 0.25 mW, and the memory clock spines cost 0.1 mW; each was
+built and measured on its own (run release_1_1).
+
+RTL changes since the freeze, each with the power that sign-off's
+per-instance report at release 1.0 gave as its reason:
+
+* Memory clock gates (``capture_bank``, ``replica_store``,
+  ``corner_turn_memory``, ``bin_memory``): each memory clock pin, read and
+  write apart on the register files, has a gate of its own in the
+  ``clock_gate`` wrapper, enabled by the port's registered access enable,
+  with ``scan_en`` as test enable. Reason: every memory view charges
+  1.345 pJ on each edge of each clock pin whether the port is accessed or
+  not, so an idle clocked port cost about 2.7 mW, and the memories drew
+  31.7 mW (capture banks 11.3, corner-turn memories 11.1, bin memories 6.5,
+  replica store 2.8).
+* Bin memory gates on the free-running clock (``bin_accumulator``,
+  ``detector``, ``bin_memory``): the bin memories' gates take the ungated
+  clock beside the memories rather than the detector's gated clock, with an
+  assertion that every bin memory access falls in a cycle in which the
+  detector's gate is open. Reason: a memory gate in series with the unit gate
+  would clock the memories later than their registers, costing hold buffers
+  (212 on the bin memories at release 1.0).
+* Register group gates in ``register_file`` (configuration 131 flip-flops,
+  replica word 40, response 32). Reason: its 258 flip-flops change only on a
+  ring access and drew 0.33 mW clocked every cycle.
+* Register group gates in ``capture`` and ``capture_write`` (two side words of
+  64, four beam placements of 75, four window starts of 20, four entries of
+  74, the input word of 67). Reason: the capture unit's 1,947 flip-flops,
+  906 of them load-enable, drew 3.0 mW ungated.
+* Register group gates in ``corner_turn`` (hold register 288, write and FFT
+  descriptors of 63 each). Reason: 690 flip-flops, 423 load-enable, drew
+  1.0 mW ungated.
+* Register group gates in ``scheduler`` (pass descriptor 63, search 36, accept
+  cycle 32, two confirmations of 28). Reason: 385 flip-flops drew 0.5 mW
+  ungated.
+* Register group gates inside the gated units, on the free-running clock:
+  ``detector``, ``detector_record``, ``peak_list`` and ``bin_accumulator``
+  (descriptor banks 2 x 63, early 30, last write 32, prompt 60, record build
+  116, load 65, track 92, peak entries 264, best 25, running 26),
+  ``result_stream`` (data 64), ``lag_array`` (sum descriptor 63) and
+  ``doppler_fft`` (output descriptor 63). Reason: behind their unit gates
+  these registers were clocked in every active cycle and loaded in few.
+* ``scan_en`` and the free-running clock reach the units (``correlator``).
+  Reason: every gate takes ``scan_en`` as its test enable so that every
+  flip-flop still shifts, and groups inside gated units take the free clock
+  so that no register sits behind two gates.
+
+Each gated group drops its load-enable multiplexer; the synthesized netlist
+fell from 51,740 to 48,615 cells. The smallest group is 16 flip-flops, the
+size at which a gate always drives a buffered subtree that the tree builder
+balances (Correlator specification, section Clocks, resets and modes). 10,790
+of 12,570 flip-flops (85.8%) and all 13 memory clock pins now sit behind 58
+gates.
+
+The flow changed with them: the scan chains are stitched again after the
+clock tree, in tree order, before hold repair; each SRAM is clocked through a
+spine of its own from the clock port, with its gates beside it
+(``make memory-arrivals`` holds every SRAM clock pin at FF to its release 1.0
+arrival, and is part of ``make signoff``); and the floorplan check holds
+later netlists to the outline fixed at RTL freeze.
+
+Views delivered: as for release 1.0, rebuilt from this layout; the abstract
+and the SS and FF timing views are committed in ``views/`` at 0257fcf.
+
+Signed off: as for release 1.0, with the SRAM arrival check among the
+project's checks. The hand-off check found the views at most 1.26 ps
+optimistic (``scan_en`` setup at FF) against the 2 ps allowance.
+
+Open at release 1.1:
+
+* The memory views are typical only, so memory timing and power are
+  estimates, and most of the power gain rests on their per-edge clock charge.
+* The DRC deck ran on 60 of the die's 300 windows, as sign-off samples an
+  ASAP7 die.
+* The bounds that ignore clock latency are modelled 1.95 to 9.39 ps
+  pessimistic; the hand-off check tried slews of 5 to 20 ps at the block's
+  pins only and compares ``scan_en`` in mode ``func`` only.
+* Setup at SS fell from +65.6 to +41.4 ps, on ``scan_en`` into the
+  ``ring_clk`` flip-flops under the 1 ns crossing bound, because the budget
+  counts from the mean ``clk`` arrival, which the gates' subtrees raised from
+  229.2 to 255.9 ps at SS. Within ``clk`` the worst is +64.1 ps.
+* Register-to-register hold buffers rose from 497 to 1,790 with the register
+  gates; hold has +7.2 ps at FF.
+* Starting utilization is 46.8% with this netlist at the outline fixed at RTL
+  freeze (48.0% with release 1.0's).
+* A new mutant survivor (``capture_write``), which the locked bench leaves
+  uncaught. The second mutant draw (``--seed 2``) at this RTL catches 30 of
+  30 over all modules but 13 of 20 in control logic, 65% against the 70% that
+  the configured draw must reach (15 of 20 at release 1.0's RTL); its two new
+  survivors are listed in Verification, section Mutants. The other
+  weaknesses listed there stand, and so does the ring
+  reset rule for the signed-off clocks only.
+
+Release 1.2
+===========
+
+Release 1.2 is commit 19e73e5. Its figures come from run release_1_2
+(record in runs/): ``make signoff`` from an empty build folder gave
+SIGNOFF PASS with every project check passing, the release sign-off on that
+layout passed with nothing open, and the views were rebuilt, committed and
+held to the build by sign-off and by the hand-off check. It keeps release
+1.1's RTL, outline, clock, uncertainties, derates, port budgets, cycle
+figures and bench, and wins back the hold buffers that release 1.1's clock
+gates cost: register-to-register hold buffers fall from 1,790 to 670 (target
+at most 1,100), and all hold buffers from 1,935 to 763, with sign-off's hold
+at +6.2 ps at FF and the flow's 5 ps repair margin kept.
+
+The record traces both rises of release 1.1. The scan re-stitch's rise (497
+to 1,018) came from new functional repairs on the same pairs across the unit
+gates, not from buffers changing class (at most 57 did). Release 1.1's rise
+to 1,790 had three causes: the memory spines clocked the capture SRAMs so
+early that their read data missed hold at SS (516 buffers); pairs across a
+gate boundary part two cells below the port, so the derates on the rest of
+their clock paths cost about 16 ps each (the tree is balanced through its
+gates to within 2 to 6 ps nominal); and the global route's estimate put the
+free registers' clock 7 to 9 ps later than the tree stage and the extracted
+layout both did, so its repair padded ends that met.
+
+Flow changes, each built and measured on its own commit:
+
+* Each SRAM spine takes the repeater count that leaves the most hold slack on
+  the worse side of its SRAM, data in or read data out, at either corner,
+  with every SRAM clock pin 2 ps ahead of its release 1.0 arrival
+  (``CTS_MEMORY_GUARD``). Register-to-register buffers 1,790 to 1,494.
+* Hold is repaired at global route on the tree stage's estimate, with the
+  same 5 ps, and the ECO mends what the extracted layout shows under 5 ps.
+  1,494 to 627.
+* The port buffers are fixed beside their pins once legalized. Hold buffers
+  beside the sample inputs had pushed the ``s_axis_tready`` buffer 20 um away,
+  and the views then modelled that wire 2.2 ps optimistic, over the hand-off
+  check's 2 ps. 627 to 670, as the inputs' paths are shorter.
+
+Two other changes were built and dropped: setup repair at global route only
+where setup misses (no change in hold buffers), and clock wires on M6 and M7
+(1,607 buffers, and 9 ps more insertion).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - hold buffers, chain hops / SRAM / register to register / total
+     - 145 / 0 / 1,790 / 1,935
+     - 94 / 0 / 670 / 763
+   * - the same right after the tree
+     - 42 / 0 / 369 / 411
+     - 42 / 0 / 318 / 359
+   * - setup at SS, hold at FF (sign-off)
+     - +41.4 ps, +7.2 ps
+     - +46.3 ps, +6.2 ps
+   * - power whole / busy / idle
+     - 60.06 / 78.12 / 34.67 mW
+     - 60.01 / 78.01 / 34.71 mW
+   * - ``clk`` skew, worst port register from the mean, insertion at SS / FF
+       (sign-off)
+     - 26.8 ps, 15.3 ps, 255.9 / 155.6 ps
+     - 28.7 ps, 16.3 ps, 254.1 / 154.6 ps
+
+Views delivered: as for release 1.1, rebuilt from this layout; the abstract
+and the SS and FF timing views are committed in ``views/`` at 19e73e5.
+
+Signed off: as for release 1.1. The hand-off check found the views at most
+1.43 ps optimistic (``m_axis_tdata`` hold at FF) against the 2 ps allowance.
+
+Open at release 1.2:
+
+* Pairs of registers across a gate boundary still pay about 16 ps of derates
+  in hold, since their clock paths part two cells below the port. Hold
+  repair now pays it only where the extracted layout misses.
+* The replica store's read data takes 32 hold buffers: its release 1.0
+  arrival bounds its spine to one repeater.
+* Why the tree stage's repair padded more ends after the scan re-stitch was
+  not isolated; the trace shows which ends and where.
+* As at release 1.1: typical-only memory views; DRC on 60 of 300 windows;
+  the bounds that ignore clock latency modelled up to 9.7 ps pessimistic;
+  starting utilization 46.8% at the outline fixed at freeze; the mutant
+  survivors and the second draw's 13 of 20 control mutants.
+
+Release 1.3
+===========
+
+Release 1.3 is commit 25a216e. Its figures come from run release_1_3
+(record in runs/): two builds of that commit, each ``make signoff``
+from an empty build folder, gave SIGNOFF PASS with every project check
+passing, ``make spares`` among them, and the same digests of the routed
+layout and its GDS; the release sign-off passed on the first with nothing
+open, and the views were rebuilt, committed and held to the build. It puts
+spare cells into the base layers of release 1.2's layout, by the flow, so
+that a late functional fix costs metal masks only. The RTL, bench, outline,
+clocks, uncertainties, derates and port budgets are release 1.2's.
+
+Each of the 68 spare groups holds two inverters, two NAND2 and two NOR2, one
+each of AOI21, OAI21, AO22 (the select, as ASAP7 has no MUX2), AO32, XOR2,
+XNOR2, BUFx2 and BUFx4, one of each hold cell HB1 to HB4 that hold repair
+uses, two scan flip-flops, and a tie-high and a tie-low cell that every input
+of the group is tied to; outputs are unloaded. The mix follows the fixes that
+the control logic would take (decode, compare, select, count, flag) and the
+functions of its cells. Groups sit on a 17 um grid wherever a control unit
+has a register, and on every second point elsewhere, outside the memory
+halos and away from congested routing: 1,496 cells, 1.89% of the cell area,
+with every control register within 18.2 um (``clk``) and 17.5 um
+(``ring_clk``) of each kind of gate and of a spare flop on its own clock
+(limit 20 um). The spare flops are ordinary sinks of free-running leaf nets,
+with D tied low, in the scan chains (seven ``clk`` chains of 1,793 to 1,795
+flops, one ``ring_clk`` chain of 149); 133 are on ``clk`` and 3 beside the ring
+node on ``ring_clk``. They draw 0.17 mW at the power workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - placed cells, cell area
+     - 52,738, 9,036 um2
+     - 55,422, 9,295 um2 (spares 1,496 and 175.5 um2)
+   * - setup at SS, hold at FF (sign-off)
+     - +46.3 ps, +6.2 ps
+     - +17.8 ps, +5.3 ps
+   * - hold buffers, chain hops / SRAM / register to register / total
+     - 94 / 0 / 670 / 763
+     - 65 / 0 / 718 / 783
+   * - ``clk`` skew, worst port register from the mean (sign-off)
+     - 28.7 ps, 16.3 ps
+     - 29.6 ps, 16.2 ps
+   * - power whole / busy / idle
+     - 60.01 / 78.01 / 34.71 mW
+     - 60.49 / 78.58 / 35.06 mW
+   * - IR drop VDD / VSS
+     - 1.02% / 1.00%
+     - 1.02% / 1.00%
+
+Release 1.3 against the targets (run release_1_3 unless another run is
+named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - sign-off, both modes, three corners
+     - SIGNOFF PASS
+     - SIGNOFF PASS, and the release sign-off
+   * - core clock, setup at SS
+     - 1.0 GHz
+     - worst slack +17.8 ps, TNS 0
+   * - hold at FF
+     - sign-off's slack not negative, with the flow's 5 ps repair margin
+     - worst slack +5.3 ps, TNS 0
+   * - register-to-register hold buffers (release 1.2)
+     - at most 1,100
+     - 718 (670 at release 1.2, 1,790 at release 1.1); 783 hold buffers in
+       all
+   * - power at the power workload
+     - at most 70.5 mW (release 1.1); at most 60.06 mW for release 1.2
+     - 60.49 mW with the spare cells (60.01 mW at release 1.2, 83.00 mW at
+       release 1.0); busy 2.515 nJ a pass, idle 35.06 mW
+   * - static IR drop
+     - 3% per rail
+     - 1.02% (VDD), 1.00% (VSS) at 60.5 mW
+   * - clock skew, worst port register from the mean
+     - 5% of the period or 30 ps
+     - 29.6 ps skew, 16.2 ps
+   * - SRAM clocks at FF (release 1.1)
+     - no later than at release 1.0, at most 361 SRAM hold buffers
+     - 5.5 to 64.5 ps earlier, 0 SRAM hold buffers
+   * - spare cells (release 1.3)
+     - about 1 to 2% of the cell area; every control register within about
+       20 um of each kind of gate and of a spare flop on its clock
+     - 68 groups, 1,496 cells, 1.89% of the cell area; reach 18.2 um
+       (``clk``), 17.5 um (``ring_clk``)
+   * - exact rebuild (release 1.3)
+     - two builds from empty folders with equal digests
+     - equal digests of the routed DEF and the GDS
+       (``runs/release_1_3_digests.txt``)
+   * - die area
+     - at most 27,951 um2
+     - 27,950.7 um2
+   * - cycles per pass
+     - at most 32
+     - 32 (bench run case=workload16)
+   * - pass latency
+     - at most 90 cycles
+     - 77, and 83 for confirmation passes (bench run case=workload16)
+   * - handover search plus four tracking passes
+     - at most 10,000 cycles
+     - 9,782 (bench run case=workload16)
+   * - the same at LAGS 12
+     - at most 13,333 cycles
+     - 12,854 (``make bench-lags12`` at 0257fcf, run release_1_1, with the
+       same RTL)
+   * - lags per pass
+     - 12 to 16
+     - 16 (bench run case=workload16)
+   * - cells
+     - about 50,000
+     - 48,615 synthesized, 55,422 placed with the tree, 783 hold buffers and
+       1,496 spare cells
+   * - starting utilization, aspect
+     - 48%, near 1.3:1, fixed at RTL freeze
+     - outline fixed at 48.0% with the netlist of release 1.0; 46.8% with
+       that of releases 1.1 to 1.3 (47.5% with the spare cells), 1.30:1
+       (49.9% after routing)
+   * - array channel
+     - at least 55 um
+     - 55.026 um
+   * - SLVT share
+     - at most 35% of cells
+     - 4.8% (2,645 of 55,422)
+   * - coverage, mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 100%, 100%; 28 of 30, 18 of 20
+
+Exact rebuild: both builds ran on 6 threads (``THREADS=6``, the router on 8)
+with the tools' versions listed in ``tools/``, and gave SHA-256
+``b7e31d02...`` for the routed DEF and ``79e8eb78...`` for the GDS
+(``runs/release_1_3_digests.txt``). ``make check-digests`` holds a rebuild to
+that table.
+
+Views delivered: as for release 1.2, rebuilt from this layout; the abstract
+and the SS and FF timing views are committed in ``views/`` at 25a216e.
+
+Signed off: as for release 1.2, with ``make spares`` among the project's
+checks. Sign-off's structure check passed with no entry for the spares.
+
+Open at release 1.3:
+
+* Setup at SS fell from +46.3 to +17.8 ps, on ``scan_en`` into the SE pin of
+  a scheduler flip-flop: the repair-built ``scan_en`` tree, 13 cells and
+  335 ps deep at SS, now also serves the 136 spare flops, and the budget
+  counts from the mean ``clk`` arrival, which rose from 254.1 to 259.6 ps at
+  SS with the spare flops on the tree.
+* The spares add 0.48 mW at the power workload (0.17 mW in the spare flops,
+  0.21 mW more in the clock tree and 0.07 mW in logic), which takes the
+  block over release 1.2's own bound of 60.06 mW.
+* ``make spares-bad`` shows two of the check's rules refusing a bad input (a
+  spare that drives logic, a group with a cell missing); its rules on flop
+  clocks, FIXED status and halos have not been seen to fail.
+* A metal-only fix must lift ``dont_touch`` on the spares it takes.
+* As at release 1.2: the derates on clock paths that part near the port; the
+  replica store's read data hold buffers; typical-only memory views; DRC on
+  60 of 300 windows; bound arcs up to 9.8 ps pessimistic; the mutant
+  survivors and the second draw's 13 of 20 control mutants.
+
+
+Release 1.4
+===========
+
+Release 1.4 is commit @@commit@@. Its figures come from run release_1_4
+(record in runs/). ``make signoff`` from an empty build folder rebuilt release
+1.3's layout on @@threads_base@@ threads and held it to release 1.3's
+digests, built the patched copy and its synthesis, applied the change on
+@@threads_change@@ threads, and gave @@signoff@@ on the changed layout in
+modes ``func`` and ``shift`` at the slow, typical and fast corners, with the
+frozen check. The project's own checks on the changed layout gave
+@@project_checks@@, and the release sign-off (``signoff run
+signoff/correlator_eco.toml --release``) gave @@release_signoff@@. A second
+build of the same commit gave @@digests_equal@@.
+
+Release 1.4 refuses a search whose setup lies outside the lag range or the
+replica slots, and it does so in metal only, on release 1.3's base layers.
+With P' = max(P, 1) and R' = max(R, 1), a SEARCH_START whose SEARCH_SETUP
+gives P' x LAGS over 1,536 or s0 + R' over 8 is answered BAD and starts
+nothing (Correlator interface, section Registers). Releases 1.0 to 1.3 accept
+such a start and wrap its lag base or slot. The check is logic in the
+register file on ``clk``, in the cones of the response status and of
+``write_enable``, which drives the search start and the enable of the
+configuration group's clock gate. It adds no flip-flop.
+
+The frozen design's RTL, flow and test cases stay as release 1.3 has them, so
+``make`` still rebuilds release 1.3's database, and ``make signoff`` holds it
+to ``runs/release_1_3_digests.txt`` before the change starts. The RTL change
+and the model, testbench and case changes that test it are one patch,
+``eco/search_setup.patch``. ``make eco-copy`` applies it to a copy under
+``build/eco/copy`` with a design.json of its own, ``make eco-synth``
+synthesizes the copy, and ``make eco-cones`` compares the fan-in cones of the
+changed registers between the base and patched netlists. The copy's
+testbench takes an expected status for each ring access, and the refused
+accesses are part of the ring script of an existing run, so the bench keeps
+its twelve runs. The copy's sign-off lifts the bench lock and keeps the
+existing cases locked.
+
+The change itself is the stage ``13_metal_eco``, run on the rebuilt database.
+It takes each gate of the patch from a spare cell, lifts ``dont_touch`` on the
+spares it takes, and reconnects them. Every net that gains or loses a pin is
+rerouted: the patch nets, the tie nets of each group that gives a cell, and
+the nets that lose a register input. These nets are routed in a session from
+the DEF in which every other net is special, and their wiring is put back
+into the patched layout, so that no other net, clock trunk included, is
+moved. When the router stops on pin access (DRT-1231), the wires of those
+nets are removed and routed again. Timing is repaired in metal only. The
+stage writes files of new names and the list of the spares it used, and
+leaves the base's files as they were.
+
+The change has its own sign-off configuration,
+``signoff/correlator_eco.toml``. It includes the locked limits and the
+settings it shares with the base, reads the patched copy and its synthesis,
+and signs off the changed layout. Its ``[frozen]`` table starts from the
+base's routed DEF, the file held to the digest, and keeps the base layers,
+pins, pin order, outline, ports and clock tree, with goals of no cell added,
+removed, resized or moved. The project's checks, the hand-off views and the
+digests read the final stage's files. ``make spares`` holds the spares used
+to the patch and the others to release 1.3's rules, and gives the reach that
+remains. ``make masks`` compares release 1.3's GDS with the changed one layer
+by layer and fails on any front-end layer.
+
+Run @@eco_case@@ of the copy's bench expects BAD for P = 97 at LAGS 16, for
+s0 = 7 with R = 2 and for s0 = 6 with R = 3, BAD and not BUSY while a search
+runs, ERROR during a core reset, OK for P = 96 and for P = 0 with R = 0, and
+then a valid start accepted. At LAGS 12 (``make bench-lags12-eco``) it
+expects OK for P = 128 and BAD for P = 129. The bench fails on any other
+answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - spares used, by kind
+     - none
+     - @@spares_used@@
+   * - nets rerouted
+     - none
+     - @@nets_rerouted@@
+   * - cells added, removed, resized, moved (frozen check)
+     - none
+     - @@frozen_cells@@
+   * - layers changed against release 1.3's GDS
+     - none
+     - @@masks@@
+   * - synthesized cells
+     - 48,615
+     - @@synth_cells@@ (patched copy)
+   * - setup at SS, hold at FF (sign-off)
+     - +17.8 ps, +5.3 ps
+     - @@setup_ss@@, @@hold_ff@@
+   * - setup at SS, hold at FF, on the paths through the patch
+     - none
+     - @@eco_setup_ss@@, @@eco_hold_ff@@
+   * - hold buffers, chain hops / SRAM / register to register / total
+     - 65 / 0 / 718 / 783
+     - @@hold_buffers@@
+   * - ``clk`` skew, worst port register from the mean (sign-off)
+     - 29.6 ps, 16.2 ps
+     - @@skew@@
+   * - SRAM clock pins at FF against release 1.0
+     - 5.5 to 64.5 ps earlier
+     - @@sram_arrivals@@
+   * - power whole / busy / idle, energy per busy pass
+     - 60.49 / 78.58 / 35.06 mW, 2.515 nJ
+     - @@power@@
+   * - IR drop VDD / VSS
+     - 1.02% / 1.00%
+     - @@ir_drop@@
+   * - coverage, mutants
+     - 100%, 100%; 28 of 30, 18 of 20
+     - @@coverage@@; @@mutants@@
+   * - spare reach, ``clk`` / ``ring_clk``
+     - 18.2 / 17.5 um
+     - @@reach@@
+
+Exact rebuild: the rebuilt base against release 1.3's table gave
+@@base_digests@@. The digest table of release 1.4 records the thread counts
+of the base and of the change (@@threads_base@@ and @@threads_change@@) and
+the SHA-256 of the changed layout's DEF (@@digest_def@@) and GDS
+(@@digest_gds@@).
+
+Views delivered: as for release 1.3, rebuilt from the changed layout;
+@@views@@.
+
+Signed off: as for release 1.3, under the change's configuration with the
+frozen check and its goals, and with the project's checks run on the changed
+layout.
+
+Open at release 1.4:
+
+* @@open@@
+* As at release 1.3: setup at SS thinnest on the ``scan_en`` budget; the
+  0.48 mW of the spares over release 1.2's bound; the spare check's rules on
+  flop clocks, FIXED status and halos not seen to fail; the derates on clock
+  paths that part near the port; the replica store's read data hold buffers;
+  typical-only memory views; DRC on 60 of 300 windows; bound arcs up to
+  9.8 ps pessimistic; the mutant survivors and the second draw's 13 of 20
+  control mutants; the ring reset rule that holds for the signed-off clocks
+  only.
