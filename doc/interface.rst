@@ -435,7 +435,9 @@ strobe low.
        access. ERROR takes precedence over BAD while the core is in reset.
    * - 3
      - BAD
-     - not applied: unmapped address, write to a read-only register, or bad op
+     - not applied: unmapped address, write to a read-only register, bad op,
+       or SEARCH_START with its setup out of range. BAD takes precedence over
+       BUSY.
 
 Nodes and responses
 -------------------
@@ -515,8 +517,8 @@ reset value on a core reset.
      - SEARCH_START
      - WO
      -
-     - any write starts the search set in SEARCH_SETUP, BUSY while STATUS
-       bit 8 or 9 is set
+     - any write starts the search set in SEARCH_SETUP. BAD if that setup
+       is out of range, otherwise BUSY while STATUS bit 8 or 9 is set
    * - 0x05
      - CARRIER_GAIN_P
      - RW
@@ -593,11 +595,19 @@ reset value on a core reset.
      - cycle counter
 
 SEARCH_SETUP is taken when SEARCH_START is accepted. R = 0 acts as R = 1 and
-P = 0 as P = 1. P x LAGS must not exceed 1,536 and s0 + R must not exceed 8.
-Neither is checked: the lag base wraps at 11 bits and the slot at 3 bits, and
-a lag base beyond the window gives results that this document does not
-specify. A handover search uses slot 0, R = 3, and P = 96 at LAGS 16 or 128
-at LAGS 12.
+P = 0 as P = 1. With P' = max(P, 1) and R' = max(R, 1), a SEARCH_START is
+refused when P' x LAGS exceeds 1,536 or s0 + R' exceeds 8. A refused start is
+answered BAD and nothing starts. STATUS and SEARCH_SETUP keep their values,
+and the next SEARCH_START with a valid setup runs as usual. The first bound
+allows P up to 96 at LAGS 16 and up to 128 at LAGS 12. The second refuses
+only s0 = 7 with R' = 2, and s0 = 6 or 7 with R' = 3. A handover search uses
+slot 0, R = 3, and P = 96 at LAGS 16 or 128 at LAGS 12, so its setup is
+accepted.
+
+This check is the function of release 1.4, applied to the frozen RTL by the
+patch in ``eco/``. A release 1.3 build from ``rtl/`` alone does not check the
+setup. Its lag base wraps at 11 bits and its slot at 3 bits, and a lag base
+beyond the window gives results that this document does not specify.
 
 A write to BEAM_DELAY, BEAM_RATE, BEAM_FREQ or BEAM_PHASE waits in a one-word
 buffer in the tracker and is applied between two tracker steps. A step takes
@@ -640,8 +650,14 @@ Requests that meet
    * - burst start and a BEAM_DELAY write or tracker step in one cycle
      - The order is free. W_b takes the next window start from before or
        after the change.
-   * - SEARCH_START while a search waits, is queued or runs
+   * - SEARCH_START with its setup in range while a search waits, is queued
+       or runs
      - BUSY, not applied.
+   * - SEARCH_START with its setup out of range while a search waits, is
+       queued or runs
+     - BAD, not BUSY, since the request itself is bad. Nothing starts, and
+       the waiting, queued or running search is not affected. While the core
+       is in reset the answer is ERROR, as for any access.
    * - SEARCH_START while the search beam's window is not COMPLETE
      - OK. The search waits (STATUS bit 9) and is queued when the window
        completes, after the tracking and confirmation passes that the
