@@ -315,6 +315,110 @@ those of S1, S2, S4 and S5 of release 1.3 (run release_1_3).
        group; hold +5.3 ps at FF with the 5 ps margin. The metal-only fix
        is still to come
 
+Metal-only change
+=================
+
+The plan for release 1.4, the search setup check made in metal only on
+release 1.3's base layers, was read against the frozen design's bench, flow,
+project checks and sign-off configuration (findings E1 to E5). Statuses are
+those of run release_1_4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A case that writes SEARCH_SETUP with P = 97 at LAGS 16 and then
+       SEARCH_START gets BAD, and the bench fails every write that is not
+       answered OK. Edited in place, the case breaks the bench lock. Added as
+       a thirteenth run, it breaks the bench's limit of twelve runs. Left
+       out, the new logic is never exercised.
+     - high
+     - The RTL, model, bench and case changes are one patch in ``eco/``,
+       applied to a copy with a design.json of its own. The copy's bench
+       takes an expected status for each ring access, and the refused
+       accesses go into the ring script of an existing run. The copy's
+       sign-off lifts the bench lock and keeps the existing cases locked.
+     - the change's sign-off of bench, coverage and mutants on the copy. One
+       run shows BAD for P = 97, for s0 = 7 with R = 2 and for s0 = 6 with
+       R = 3, BAD and not BUSY while a search runs, ERROR in a core reset,
+       OK for P = 96 and for P = 0 with R = 0, and then a valid start
+       accepted. At LAGS 12 (``make bench-lags12-eco``) P = 128 gets OK and
+       P = 129 BAD.
+     - @@E1_status@@
+   * - E2
+     - The flow's hold ECO reroutes only the nets of new, resized or moved
+       cells, and a reused spare is none of these. The tie wires would still
+       reach its inputs, shorting the patch nets, while the patch nets and
+       the moved register inputs stayed open. A plain detailed route instead
+       moves neighbouring nets and clock trunks, which shifts the thinnest
+       figures (hold +5.3 ps at FF, setup +17.8 ps on ``scan_en``, the SRAM
+       clock arrivals held within 2 ps).
+     - high
+     - Every net that gains or loses a pin is touched: the patch nets, the
+       tie nets of each group used, and the nets that lose a register input.
+       They are routed in a session from the DEF with every other net
+       special, and their wiring is put back into the patched layout. When
+       the router stops on pin access (DRT-1231), the wires of those nets are
+       removed as well and routed again.
+     - sign-off's routing with no open or short; the nets rerouted equal to
+       the stage's list; ``make masks`` showing only the layers that the new
+       wires use; ``make memory-arrivals``; setup and hold slack not negative
+     - @@E2_status@@
+   * - E3
+     - The project's checks, the hand-off copies and the digests all read
+       the base's final files. With the change as a new stage, the
+       integrator would receive release 1.3's GDS and netlist, and every
+       check would pass on the base. Pointed at the new layout, the spare
+       check fails each used spare (not ``dont_touch``, an input off its tie,
+       an output driving logic), and groups with a used cell drop out of the
+       reach.
+     - medium
+     - One final-stage name feeds the checks, the hand-off and the digests.
+       The stage writes the list of the spares it used. The spare check
+       holds those to the patch and the rest to release 1.3's rules, and
+       reports the reach that remains.
+     - the hand-off GDS with the changed layout's digest; ``make spares``
+       passing on the changed layout and listing the spares used; ``make
+       spares-bad`` still refusing its broken copies
+     - @@E3_status@@
+   * - E4
+     - Release 1.3's digests were taken at 6 threads, and make's default is
+       8. If a stage varied with the thread count, the rebuilt base would
+       differ from release 1.3 and the change would stop before it starts.
+     - medium
+     - The base's digests are taken and compared with the thread counts
+       recorded beside them. The release 1.4 table records the thread counts
+       of the base and of the change, and ``make signoff`` with no settings
+       rebuilds both.
+     - ``make signoff`` with no settings from an empty folder passing the
+       base's digest check; two builds of the release 1.4 commit with equal
+       digests
+     - @@E4_status@@
+   * - E5
+     - A ``[frozen]`` start given as the rebuilt database cannot be read by
+       sign-off, and a check that cannot run fails. If the stage rewrote the
+       base's files in place, the start would be overwritten and the check
+       would compare the layout with itself.
+     - medium
+     - The start is the base's routed DEF, the file held to the digest, and
+       the stage writes files of new names.
+     - the frozen check running and reporting no cell added, moved or
+       resized, with the nets rerouted equal to the stage's list
+     - @@E5_status@@
+
+One question is left to the designers: whether equivalence compares a clock
+gate's enable as a compare point. The configuration group's gate enable
+follows ``write_enable``, which the change alters for a refused start, so it
+must either be patched with ``write_enable`` or be shown by the proof to
+change no register. @@gate_enable@@
+
 Runs and checks
 ===============
 
@@ -362,3 +466,19 @@ Runs and checks
        netlists from random and all-ones starts
    * - placement run
      - density map of the array channel, and the project floorplan check
+   * - run @@eco_case@@ of the patched copy
+     - search starts refused with BAD at LAGS 16 for P = 97 and for s0 + R'
+       over 8, BAD ahead of BUSY during a search, ERROR in a core reset, OK
+       at the bounds, then a valid start accepted
+   * - ``make bench-lags12-eco``
+     - the LAGS 12 workload on the patched copy, with P = 128 accepted and
+       P = 129 refused
+   * - ``make eco-cones``
+     - the fan-in cones of the registers that the change touches, compared
+       between the base and patched netlists
+   * - frozen check
+     - the changed layout against the base's routed DEF: no cell added,
+       removed, resized or moved, and the nets rerouted
+   * - ``make masks``
+     - release 1.3's GDS and the changed one compared layer by layer, failing
+       on any front-end layer
