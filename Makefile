@@ -511,7 +511,7 @@ spares: $(SPARES_DATABASE) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/check_spares.py
 	rm -f $(SPARES_FOLDER)/spares.tsv
 	SPARES_DATABASE=$(SPARES_DATABASE) SPARES_TABLE=$(SPARES_FOLDER)/spares.tsv \
 	    $(call PNR_SCRIPT,$(SPARES_FOLDER)/spares.log) $(FLOW_DIR)/spares.tcl > /dev/null
-	$(SPARES_CHECK) $(SPARES_FOLDER)/spares.tsv | tee $(SPARES_FOLDER)/spares.txt
+	$(SPARES_CHECK) $(if $(SPARES_USED),--used $(SPARES_USED)) $(SPARES_FOLDER)/spares.tsv | tee $(SPARES_FOLDER)/spares.txt
 
 # Two broken copies of the routed database must be refused by the check
 # itself: one where a spare gate drives a scheduler gate, and one where a

@@ -5,14 +5,18 @@ The table is written by spares.tcl. The check fails on a missing or unread
 table, on a group that lacks a kind of spare or holds one too many, and on
 any spare that is not fixed, not tied, loaded, off its clock or out of the
 chains, and when a register of a control unit lies beyond the reach of a kind.
+Spares that a metal fix has taken are named in a list of used spares and held
+to the nets listed for them, and the reach is then that of the free spares.
 """
 import argparse
 import re
 import sys
 from collections import Counter, defaultdict
 
-FIELDS = {"spare": 18, "register": 6, "chain": 4, "macro": 6, "end": 3}
+FIELDS = {"spare": 19, "register": 6, "chain": 4, "macro": 6, "end": 3}
+USED_FIELDS = {"used": 6, "end": 2}
 CLOCKS = ("clk", "ring_clk")
+TIE = re.compile(r"^spare_\d+_tie_(low|high)$")
 
 
 class Verdict:
@@ -47,6 +51,37 @@ def read_table(path):
     return records
 
 
+def read_used(path):
+    try:
+        with open(path) as listing:
+            lines = [line.rstrip("\n") for line in listing]
+    except OSError as error:
+        sys.exit(f"spares: can't read the used list {path}: {error.strerror}\nspares: failed")
+    used = {}
+    ended = None
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if ended is not None or USED_FIELDS.get(fields[0]) != len(fields):
+            sys.exit(f"spares: unparsed line in {path}: {line!r}\nspares: failed")
+        if fields[0] == "end":
+            if not fields[1].isdigit():
+                sys.exit(f"spares: unparsed line in {path}: {line!r}\nspares: failed")
+            ended = int(fields[1])
+            continue
+        _, name, group, master, patch, pins = fields
+        pairs = [item.split("=", 1) for item in pins.split(",")]
+        if not group.isdigit() or any(len(pair) != 2 or not all(pair) for pair in pairs):
+            sys.exit(f"spares: unparsed line in {path}: {line!r}\nspares: failed")
+        if name in used:
+            sys.exit(f"spares: {path} lists {name} twice\nspares: failed")
+        used[name] = {"group": group, "master": master, "patch": patch, "pins": pairs}
+    if ended is None or ended != len(used):
+        sys.exit(f"spares: the used list {path} is cut short\nspares: failed")
+    return used
+
+
 def family(master):
     return re.sub(r"_ASAP7_75t_S?L$", "", master)
 
@@ -57,6 +92,10 @@ def inputs_of(text):
 
 def loads_of(text):
     return [] if text == "-" else text.split(",")
+
+
+def pins_of(text):
+    return {} if text == "-" else dict(item.split("=", 1) for item in text.split(","))
 
 
 def main():
@@ -70,9 +109,11 @@ def main():
     parser.add_argument("--tie-high", required=True)
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--halo", type=float, nargs=2, required=True, metavar=("X", "Y"))
+    parser.add_argument("--used", help="list of the spares that a metal fix has taken")
     args = parser.parse_args()
 
     records = read_table(args.table)
+    used = read_used(args.used) if args.used else {}
     verdict = Verdict()
     gate_mix = Counter(args.gates)
     tie_masters = {"tie_low": args.tie_low, "tie_high": args.tie_high}
@@ -120,17 +161,48 @@ def main():
     # each spare
     macros = [tuple(float(value) for value in record[2:6]) for record in records["macro"]]
     halo_x, halo_y = args.halo
+    placed_gates = Counter()
+    taken = defaultdict(list)
     for record in records["spare"]:
         (_, name, group, master, x, y, status, dont_touch, inputs, loads,
-         port, leaf, leaf_net, gates, enable, chain, chain_clock, region) = record
+         port, leaf, leaf_net, gates, enable, chain, chain_clock, region, pins) = record
         x, y = float(x), float(y)
         tie = name.endswith("_tie_low") or name.endswith("_tie_high")
         flop = master.startswith("SDFH")
+        if not tie and not flop:
+            placed_gates[int(group)] += 1
         if status != "FIXED":
             verdict.fail(f"spare {name} is {status}, not FIXED")
         for x0, y0, x1, y1 in macros:
             if x0 - halo_x < x < x1 + halo_x and y0 - halo_y < y < y1 + halo_y:
                 verdict.fail(f"spare {name} lies in a macro halo")
+
+        # taken by a metal fix
+        if name in used:
+            listed = used[name]
+            if tie:
+                verdict.fail(f"used spare {name} is a tie cell")
+            if master != listed["master"]:
+                verdict.fail(f"used spare {name} is {master}, not {listed['master']} as listed")
+            if group != listed["group"]:
+                verdict.fail(f"used spare {name} is in group {group}, not in group {listed['group']} as listed")
+            connected = pins_of(pins)
+            for pin, net in listed["pins"]:
+                if pin not in connected:
+                    verdict.fail(f"used spare {name} has no pin {pin}")
+                elif connected[pin] != net:
+                    verdict.fail(f"used spare {name} pin {pin} is on {connected[pin]}, not on {net}")
+            for pin in sorted(set(connected) - {pin for pin, _ in listed["pins"]}):
+                verdict.fail(f"used spare {name} pin {pin} is not in the list")
+            for pin, driver in inputs_of(inputs):
+                if TIE.match(driver):
+                    verdict.fail(f"used spare {name} input {pin} is on the tie net {connected.get(pin)}")
+            if not loads_of(loads):
+                verdict.fail(f"used spare {name} output drives no load")
+            kind = f"{family(args.flop)} {port}" if flop else family(master)
+            taken[int(group)].append((name, kind, listed["patch"]))
+            continue
+
         if not flop and dont_touch != "1":
             verdict.fail(f"spare {name} is not under dont_touch")
         own = f"spare_{group}_tie_"
@@ -171,12 +243,16 @@ def main():
             kinds[family(master)].append((x, y))
             group_gates[int(group)].append((x, y))
 
+    for name in sorted(set(used) - {record[1] for record in records["spare"]}):
+        verdict.fail(f"used spare {name} is not in the layout")
+
+    free = "free " if used else ""
     for master in sorted(gate_mix):
         if not kinds[family(master)]:
-            verdict.fail(f"no spare of kind {family(master)} in the layout")
+            verdict.fail(f"no {free}spare of kind {family(master)} in the layout")
     for clock in CLOCKS:
         if not kinds[f"{family(args.flop)} {clock}"]:
-            verdict.fail(f"no spare flop on {clock} in the layout")
+            verdict.fail(f"no {free}spare flop on {clock} in the layout")
 
     # inventory by kind and region
     regions = sorted({record[17] for record in records["spare"]})
@@ -191,11 +267,40 @@ def main():
     group_regions = Counter(members[0][17] for members in groups.values())
     print(f"{'groups':16}" + "".join(f" {group_regions[region]:9d}" for region in regions) + f" {len(groups):6d}")
 
+    # spares used
+    if args.used:
+        count = sum(len(cells) for cells in taken.values())
+        print(f"spares used by the list {args.used}: {count}")
+        if count:
+            print(f"{'spare':16} {'group':>5} {'kind':16} patch gate")
+        for number in sorted(taken):
+            for name, kind, patch in sorted(taken[number]):
+                print(f"{name:16} {number:5d} {kind:16} {patch}")
+
+    # A group that has given up its last cell of a kind no longer counts for
+    # the group figure, and the figure of a group that still holds every kind
+    # runs to its free gates only.
+    mix = {family(master) for master in gate_mix}
+    short = []
+    for number in sorted(taken):
+        left = {family(record[3]) for record in groups[number]
+                if record[1] not in used and not record[3].startswith("SDFH")
+                and not record[1].endswith(("_tie_low", "_tie_high"))}
+        if not mix <= left:
+            short.append(number)
+    complete = [cells for number, cells in group_gates.items()
+                if placed_gates[number] == sum(gate_mix.values()) and number not in short]
+    if args.used:
+        if short:
+            print(f"groups {', '.join(map(str, short))} no longer hold every kind of the mix and are left out "
+                  f"of the group figure")
+        else:
+            print("every group still holds every kind of the mix")
+
     # reach by clock: to the farthest gate of the nearest group, and to the
     # nearest spare flop on the register's clock
     reach = defaultdict(list)
     beyond = defaultdict(list)
-    complete = [cells for number, cells in group_gates.items() if len(cells) == sum(gate_mix.values())]
     for _, name, unit, port, x, y in records["register"]:
         x, y = float(x), float(y)
         if port not in CLOCKS:
@@ -211,8 +316,8 @@ def main():
         reach[port].append(farthest)
         if farthest > args.reach:
             beyond[port].append((farthest, name))
-    print(f"reach by clock, from each control register to every gate of the nearest group and to the nearest "
-          f"spare flop on its clock (um, along x and y), limit {args.reach:g}")
+    print(f"reach by clock, from each control register to every {free}gate of the nearest group and to the nearest "
+          f"{free}spare flop on its clock (um, along x and y), limit {args.reach:g}")
     print(f"{'clock':9} {'registers':>9} {'median':>7} {'95%':>7} {'worst':>7} {'beyond':>7}")
     for clock in CLOCKS:
         values = sorted(reach[clock])
@@ -222,7 +327,20 @@ def main():
         print(f"{clock:9} {len(values):9d} {values[len(values) // 2]:7.1f} {values[int(0.95 * (len(values) - 1))]:7.1f}"
               f" {values[-1]:7.1f} {len(beyond[clock]):7d}")
         for distance, name in sorted(beyond[clock], reverse=True)[:5]:
-            verdict.fail(f"register {name} on {clock} lies {distance:.1f} um from its nearest spares")
+            verdict.fail(f"register {name} on {clock} lies {distance:.1f} um from its nearest {free}spares")
+
+    # nearest free cell of each kind, shown beside the rule
+    if args.used:
+        print("nearest free cell of each kind, worst over the control registers (um, along x and y)")
+        for kind in sorted(kinds):
+            clock = kind.split()[-1] if kind.startswith(family(args.flop)) else None
+            worst = 0.0
+            for _, name, unit, port, x, y in records["register"]:
+                if clock and port != clock:
+                    continue
+                x, y = float(x), float(y)
+                worst = max(worst, min((abs(x - px) + abs(y - py) for px, py in kinds[kind]), default=float("inf")))
+            print(f"{kind:16} {worst:7.1f}")
 
     for clock in CLOCKS:
         nets = leaves[clock]
@@ -238,7 +356,8 @@ def main():
     print(f"chains {chains}")
     flops = Counter(flop_clock.values())
     print(f"spares: {len(groups)} groups, {len(records['spare'])} cells, flops "
-          + ", ".join(f"{flops[clock]} on {clock}" for clock in CLOCKS))
+          + ", ".join(f"{flops[clock]} on {clock}" for clock in CLOCKS)
+          + (f", {sum(len(cells) for cells in taken.values())} used" if args.used else ""))
     if verdict.faults:
         print(f"spares: failed, {verdict.faults} faults")
         sys.exit(1)

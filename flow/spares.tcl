@@ -190,9 +190,12 @@ foreach inst [$block getInsts] {
     set inputs {}
     set loads {}
     set clock {}
+    set pins {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        lappend pins "$pin=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
         if {[$iterm isInputSignal]} {
             lappend inputs "$pin:[driver_of [$iterm getNet]]"
         } elseif {[$iterm isOutputSignal]} {
@@ -225,7 +228,7 @@ foreach inst [$block getInsts] {
         dict set group_regions $group [region_of $x $y]
     }
     puts $out [join [list spare $name $group $master [microns $x] [microns $y] $status [$inst isDoNotTouch] \
-        [listed $inputs] [listed $loads] {*}$clock [dict get $group_regions $group]] \t]
+        [listed $inputs] [listed $loads] {*}$clock [dict get $group_regions $group] [listed $pins]] \t]
     incr spares
 }
 
