@@ -513,30 +513,60 @@ spares: $(SPARES_DATABASE) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/check_spares.py
 	    $(call PNR_SCRIPT,$(SPARES_FOLDER)/spares.log) $(FLOW_DIR)/spares.tcl > /dev/null
 	$(SPARES_CHECK) $(if $(SPARES_USED),--used $(SPARES_USED)) $(SPARES_FOLDER)/spares.tsv | tee $(SPARES_FOLDER)/spares.txt
 
-# Two broken copies of the routed database must be refused by the check
-# itself: one where a spare gate drives a scheduler gate, and one where a
-# spare gate is gone.
+# Broken copies of the routed database must be refused by the check itself:
+# a spare gate that drives a scheduler gate, a group with a gate gone, a spare
+# flop clocked from a gated branch, a spare no longer FIXED and one moved into
+# a memory halo. The use copy takes a spare as a metal fix would and writes
+# its list. It must pass with that list and be refused without it or with one
+# pin listed on the wrong net. A list that still has a spare on its ties, and
+# the same list cut short, must be refused on the routed database.
 SPARES_BAD = build/spares_bad
+SPARES_BAD_DATABASE ?= $(RESULTS)/12_eco.odb
+SPARES_BAD_FAULTS = drive missing clock placed halo use
+SPARES_BAD_LIST = tests/cases/spares_bad/used_on_ties.tsv
 
-spares-bad: $(RESULTS)/12_eco.odb
-	@for fault in drive missing; do \
+spares-bad: $(SPARES_BAD_DATABASE)
+	@run() { \
+	    mkdir -p $(SPARES_BAD)/$$1; \
+	    $(MAKE) --no-print-directory spares SPARES_DATABASE=$$2 SPARES_FOLDER=$(SPARES_BAD)/$$1 SPARES_USED=$$3 \
+	        > $(SPARES_BAD)/$$1/check.log 2>&1; status=$$?; \
+	    grep -E "^(FAIL|spares: (passed|failed|the used list|can't))" $(SPARES_BAD)/$$1/check.log; \
+	}; \
+	refused() { \
+	    run "$$@"; \
+	    if [ $$status -ne 0 ] && grep -q "$$4" $(SPARES_BAD)/$$1/check.log; then \
+	        echo "spares-bad: the $$1 case was refused, as it must be"; \
+	    else \
+	        echo "spares-bad: the $$1 case was not refused (exit $$status)"; exit 1; \
+	    fi; \
+	}; \
+	for fault in $(SPARES_BAD_FAULTS); do \
 	    folder=$(SPARES_BAD)/$$fault; rm -rf $$folder; mkdir -p $$folder; \
-	    SPARES_FAULT=$$fault SPARES_DATABASE=$(RESULTS)/12_eco.odb SPARES_COPY=$$folder/12_eco.odb \
+	    SPARES_FAULT=$$fault SPARES_DATABASE=$(SPARES_BAD_DATABASE) SPARES_COPY=$$folder/12_eco.odb \
 	        $(call PNR_SCRIPT,$$folder/break.log) tests/cases/spares_bad/break_spares.tcl > $$folder/break.txt \
 	        || { echo "spares-bad: the $$fault copy could not be made"; exit 1; }; \
-	    read -r _ _ _ name group load < <(grep "^spares bad:" $$folder/break.txt); \
-	    echo "spares-bad: $$fault, $$name of group $$group $${load:+drives $$load}"; \
-	    $(MAKE) --no-print-directory spares SPARES_DATABASE=$$folder/12_eco.odb SPARES_FOLDER=$$folder \
-	        > $$folder/check.log 2>&1; status=$$?; \
-	    grep -E "^(FAIL|spares: (passed|failed))" $$folder/check.log; \
-	    if [ $$fault = drive ]; then expected="^FAIL spare $$name output drives"; \
-	    else expected="^FAIL group $$group holds 0 of"; fi; \
-	    if [ $$status -ne 0 ] && [ -n "$$name" ] && grep -q "$$expected" $$folder/check.log; then \
-	        echo "spares-bad: the $$fault copy was refused, as it must be"; \
-	    else \
-	        echo "spares-bad: the $$fault copy was not refused (exit $$status)"; exit 1; \
-	    fi; \
-	done
+	    read -r _ _ _ name group detail < <(grep "^spares bad:" $$folder/break.txt); \
+	    [ -n "$$name" ] || { echo "spares-bad: the $$fault copy names no spare"; exit 1; }; \
+	    echo "spares-bad: $$fault, $$name of group $$group $$detail"; \
+	    case $$fault in \
+	        drive) refused drive $$folder/12_eco.odb "" "^FAIL spare $$name output drives" ;; \
+	        missing) refused missing $$folder/12_eco.odb "" "^FAIL group $$group holds 0 of" ;; \
+	        clock) refused clock $$folder/12_eco.odb "" "^FAIL spare $$name is clocked through the clock gate" ;; \
+	        placed) refused placed $$folder/12_eco.odb "" "^FAIL spare $$name is PLACED, not FIXED" ;; \
+	        halo) refused halo $$folder/12_eco.odb "" "^FAIL spare $$name lies in a macro halo" ;; \
+	        use) \
+	            run use_listed $$folder/12_eco.odb $$folder/used.tsv; \
+	            if [ $$status -eq 0 ]; then echo "spares-bad: the use copy passed with its list, as it must"; \
+	            else echo "spares-bad: the use copy failed with its list (exit $$status)"; exit 1; fi; \
+	            refused use_unlisted $$folder/12_eco.odb "" "^FAIL spare $$name input A is on "; \
+	            sed -E 's/,B=[^,]*,/,B=spare_0_low,/' $$folder/used.tsv > $$folder/used_wrong_net.tsv; \
+	            refused use_wrong_net $$folder/12_eco.odb $$folder/used_wrong_net.tsv \
+	                "^FAIL used spare $$name pin B is on .*, not on spare_0_low" ;; \
+	    esac; \
+	done; \
+	refused list_on_ties $(SPARES_BAD_DATABASE) $(SPARES_BAD_LIST) "^FAIL used spare spare_34_5 input A is on the tie net"; \
+	mkdir -p $(SPARES_BAD)/list_cut; grep -v "^end" $(SPARES_BAD_LIST) > $(SPARES_BAD)/list_cut/used.tsv; \
+	refused list_cut $(SPARES_BAD_DATABASE) $(SPARES_BAD)/list_cut/used.tsv "^spares: the used list .* is cut short"
 
 # power over the busy and idle parts of the power workload
 # A probe beside the bench prints the pass starts; the busy window is the
