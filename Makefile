@@ -568,6 +568,47 @@ spares-bad: $(SPARES_BAD_DATABASE)
 	mkdir -p $(SPARES_BAD)/list_cut; grep -v "^end" $(SPARES_BAD_LIST) > $(SPARES_BAD)/list_cut/used.tsv; \
 	refused list_cut $(SPARES_BAD_DATABASE) $(SPARES_BAD)/list_cut/used.tsv "^spares: the used list .* is cut short"
 
+# mask layers that the metal change alters, by an XOR of the two streams
+# The front-end layers must not differ. The highest metal that differs is
+# reported against the goal of M4 and does not fail the check.
+MASKS_BASE ?= $(RESULTS)/12_eco.gds
+MASKS_CHANGED ?= $(RESULTS)/13_metal_eco.gds
+MASKS_REPORT ?= $(RESULTS)/reports/masks.txt
+MASK_XOR = $(or $(PYTHON_EXE),python3) $(FLOW_DIR)/mask_xor.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --tech-lef $(TECH_LEF) --top $(DESIGN) --threads $(THREADS)
+
+.PHONY: masks masks-bad
+masks: $(MASKS_BASE) $(MASKS_CHANGED) $(FLOW_DIR)/mask_xor.py
+	@mkdir -p $(dir $(MASKS_REPORT))
+	$(MASK_XOR) --report $(MASKS_REPORT) $(MASKS_BASE) $(MASKS_CHANGED)
+
+# The base against itself must differ nowhere, and against a copy with one
+# M2 rectangle added only on M2. A copy with a gate rectangle added must be
+# refused with the gate layer named. The rectangle lies in the die's corner,
+# outside the core, where neither layer has shapes.
+MASKS_BAD = build/masks_bad
+MASKS_BAD_BOX = 0.2 0.2 0.4 0.3
+
+masks-bad: $(MASKS_BASE) $(FLOW_DIR)/mask_xor.py
+	@mkdir -p $(MASKS_BAD)
+	@$(MASK_XOR) --report $(MASKS_BAD)/itself.txt $(MASKS_BASE) $(MASKS_BASE) > $(MASKS_BAD)/itself.log 2>&1; status=$$?; \
+	grep -E "^(differ|highest|masks: [0-9])" $(MASKS_BAD)/itself.log; \
+	if [ $$status -eq 0 ] && grep -qx "differ: none" $(MASKS_BAD)/itself.txt; then \
+	    echo "masks-bad: the base against itself differs nowhere, as it must"; \
+	else echo "masks-bad: the base against itself did not pass clean (exit $$status)"; exit 1; fi
+	$(MASK_XOR) $(MASKS_BASE) --add 20/0 $(MASKS_BAD_BOX) --write $(MASKS_BAD)/metal2.gds
+	@$(MASK_XOR) --report $(MASKS_BAD)/metal2.txt $(MASKS_BASE) $(MASKS_BAD)/metal2.gds > $(MASKS_BAD)/metal2.log 2>&1; status=$$?; \
+	grep -E "^(20/0 |differ|highest|masks: [0-9])" $(MASKS_BAD)/metal2.log; \
+	if [ $$status -eq 0 ] && grep -qx "differ: 20/0 M2 drawing" $(MASKS_BAD)/metal2.txt; then \
+	    echo "masks-bad: the M2 copy differs on M2 alone, as it must"; \
+	else echo "masks-bad: the M2 copy did not differ on M2 alone (exit $$status)"; exit 1; fi
+	$(MASK_XOR) $(MASKS_BASE) --add 7/0 $(MASKS_BAD_BOX) --write $(MASKS_BAD)/gate.gds
+	@$(MASK_XOR) --report $(MASKS_BAD)/gate.txt $(MASKS_BASE) $(MASKS_BAD)/gate.gds > $(MASKS_BAD)/gate.log 2>&1; status=$$?; \
+	grep -E "^(7/0 |differ|FAIL|masks: )" $(MASKS_BAD)/gate.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL front-end layer 7/0 (Gate drawing) differs" $(MASKS_BAD)/gate.txt; then \
+	    echo "masks-bad: the gate copy was refused, as it must be"; \
+	else echo "masks-bad: the gate copy was not refused (exit $$status)"; exit 1; fi
+
 # power over the busy and idle parts of the power workload
 # A probe beside the bench prints the pass starts; the busy window is the
 # longest run of back-to-back passes and the idle window follows it. Each
