@@ -144,3 +144,156 @@ congestion tried a group at every place on a 2 um grid where it fits the
 rows. Over its box and 2 um around it, the trial route used 0.57 of the
 tracks at the median, 0.65 at the 90th percentile and 0.76 at most, which is
 where the limit of 0.65 comes from.
+
+Used spares
+===========
+
+A metal-only change takes spares into use and writes a list of them, one
+tab-separated line for each spare taken and a last line with their number.
+Each line gives the spare, its group, its master, the gate of the patch that
+it stands for and every signal pin with the net that it must be on:
+
+.. code-block:: text
+
+    used    spare_34_5    34    NAND2x1_ASAP7_75t_L    patch_nand    A=u_scheduler._0162_,B=u_scheduler._0161_,Y=spare_34_5_patch
+    end     1
+
+``make spares SPARES_USED=FILE`` reads the list beside the table of spares,
+which now also gives each pin's net. Without ``SPARES_USED``, or with it
+empty, the check reads no list. A list that can't be read, has a line of
+another form, names a spare twice or lacks its ``end`` line with the right
+number fails the check. The rules are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Free spare
+     - Used spare
+   * - master and group
+     - the group holds the mix
+     - as listed, and the group still holds the mix as placed
+   * - inputs
+     - on the group's tie cell (tie-high for NOR2 and OAI21)
+     - every pin on its listed net, and no input on a tie net
+   * - output
+     - no load (a spare flop drives a scan input only)
+     - on its listed net, with at least one load
+   * - ``dont_touch``
+     - set on every gate
+     - may be lifted
+   * - FIXED, outside the memory halos
+     - required
+     - required
+   * - flop clock, scan enable and chain
+     - a leaf buffer of ``clk`` or ``ring_clk`` with no clock gate, ``scan_en``,
+       a chain of the same clock
+     - as listed
+
+The report then lists the spares used with their groups and kinds, and the
+reach table is taken over the free spares. For the group figure a group
+counts only while its free gates still hold every kind of the mix; the
+report names the groups left out. The 20 um limit applies to this figure
+unchanged. The nearest free cell of each kind is printed beside it for
+information and is not held to a limit.
+
+``make spares THREADS=4`` on the release 1.3 database wrote the same report
+as before the list was added (``diff`` of the two reports is empty) and
+passed in 7 seconds.
+
+Broken copies
+-------------
+
+``make spares-bad THREADS=4`` on commit 2515934 made six copies of the routed
+database (about 5 seconds each) and ran the check ten times, in 51 seconds.
+Every case must print its own line; the ``use`` copy is a correct change and
+must pass with its list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Line that the check printed
+   * - drive
+     - ``spare_34_5`` drives a scheduler gate
+     - ``FAIL spare spare_34_5 output drives u_scheduler._1217_/A``
+   * - missing
+     - ``spare_34_13`` (the group's only XOR2) removed
+     - ``FAIL group 34 holds 0 of XOR2x1_ASAP7_75t_L, not 1``
+   * - clock
+     - ``spare_34_1`` clocked from the nearest clock gate
+     - ``FAIL spare spare_34_1 is clocked through the clock gate
+       u_register_file.u_gate_config.u_icg``
+   * - placed
+     - ``spare_34_13`` set to PLACED
+     - ``FAIL spare spare_34_13 is PLACED, not FIXED``
+   * - halo
+     - ``spare_34_12`` moved beside ``u_corner_turn.u_upper.u_ram``, within
+       its halo
+     - ``FAIL spare spare_34_12 lies in a macro halo``
+   * - use, with its list
+     - ``spare_34_5`` put in front of input A of ``u_scheduler._1217_``
+     - ``spares: passed``
+   * - use, without a list
+     - the same copy
+     - ``FAIL spare spare_34_5 input A is on u_scheduler.gap\[1\]$_SDFFE_PP0P_,
+       not on spare_34_tie_low``
+   * - use, pin on the wrong net
+     - the copy's list with B on ``spare_0_low``
+     - ``FAIL used spare spare_34_5 pin B is on u_scheduler._0161_, not on
+       spare_0_low``
+   * - list on the ties
+     - release 1.3 database, ``tests/cases/spares_bad/used_on_ties.tsv``
+     - ``FAIL used spare spare_34_5 input A is on the tie net spare_34_low``
+   * - list cut short
+     - the same list without its ``end`` line
+     - ``spares: the used list ... is cut short``
+
+The check has not yet run on a database written by the change stage.
+
+Reach once spares are used
+--------------------------
+
+Taking one of a group's two inverters, NAND2 or NOR2 leaves the group in the
+group figure and can only shorten its distances. Taking a cell of which the
+group holds one drops the whole group from the figure. A scratch session read
+the table of ``make spares`` on the release 1.3 database and dropped each
+group in turn, then each spare flop. For 55 of the 68 groups the limit still
+holds. For the others, and for three spare flops, the check will fail once
+such a cell is taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell taken
+     - Worst reach, ``clk`` / ``ring_clk`` (um)
+     - Control registers beyond 20 um
+   * - a single-copy gate of group 10, 22, 28, 38, 47 or 57
+     - 24.3 to 25.4 / 17.5
+     - 27 to 31
+   * - the same of group 48
+     - 26.7 / 17.5
+     - 52
+   * - the same of group 64
+     - 25.4 / 17.5
+     - 38
+   * - the same of group 62
+     - 23.5 / 21.8
+     - 8 and 7
+   * - the same of group 63
+     - 23.1 / 19.8
+     - 19
+   * - the same of group 14, 39 or 65
+     - 20.9 to 21.4 / 17.5
+     - 3 to 6
+   * - spare flop ``spare_61_1`` (``ring_clk``)
+     - 18.2 / 32.9
+     - 2
+   * - spare flop ``spare_62_2`` or ``spare_63_2`` (``clk``)
+     - 21.5 or 20.6 / 17.5
+     - 6 or 4
+
+The limit can therefore be met after a change, but not for every choice of
+cell. These figures come from the scratch session only and are not part of
+``make spares``.
