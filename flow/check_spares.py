@@ -291,7 +291,9 @@ def main():
     complete = [cells for number, cells in group_gates.items()
                 if placed_gates[number] == sum(gate_mix.values()) and number not in short]
     if args.used:
-        if short:
+        if len(short) == 1:
+            print(f"group {short[0]} no longer holds every kind of the mix and is left out of the group figure")
+        elif short:
             print(f"groups {', '.join(map(str, short))} no longer hold every kind of the mix and are left out "
                   f"of the group figure")
         else:

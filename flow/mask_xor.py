@@ -175,8 +175,8 @@ def main():
     lines = [f"masks: {args.base} against {args.changed}, cell {args.top}, {args.threads} threads"]
     first = layers[first_routing][0]
     front_layers = sorted(numbers - set(metal) - markers)
-    lines.append(f"front end: every layer of the kit's layer files below {first}, the first routing layer of the "
-                 f"tech LEF, V0 among them; a metal-only change must leave them alone")
+    lines.append(f"front end, the layers of the kit's layer files below {first} (the first routing layer of the "
+                 f"tech LEF), which a metal-only change must leave alone:")
     lines.append("  " + ", ".join(f"{layer} {short_name(names, layer)}" for layer in front_layers))
     lines.append("markers, no masks: " + ", ".join(f"{layer} {short_name(names, layer)}" for layer in sorted(markers)))
     lines.append("")
