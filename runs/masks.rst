@@ -58,9 +58,9 @@ that goal is judged with the release and does not fail the check.
 Runs
 ====
 
-``make masks-bad THREADS=4`` on commit c8f1f7f ran the check three times on
+``make masks-bad THREADS=4`` on commit 39567c8 ran the check three times on
 the release 1.3 stream, whose SHA-256 is the ``79e8eb78...`` of the release
-1.3 digests. Each copy was written by ``mask_xor.py --add`` from that stream
+1.3 digests, given by its absolute path. Each copy was written by ``mask_xor.py --add`` from that stream
 with one rectangle of 0.2 x 0.1 um at (0.2, 0.2) um, in the die's corner
 outside the core, where neither layer has shapes.
 
@@ -74,33 +74,35 @@ outside the core, where neither layer has shapes.
    * - release 1.3 against itself
      - none of 42
      - ``masks: passed``
-     - 205 s
+     - 165 s
    * - against the copy with an M2 rectangle
      - 20/0 M2 drawing, 0.0200 um2, 1 polygon; highest M2
      - ``masks: passed``
-     - 168 s
+     - 197 s
    * - against the copy with a gate rectangle
      - 7/0 Gate drawing, 0.0200 um2, 1 polygon
      - ``FAIL front-end layer 7/0 (Gate drawing) differs``, ``masks: failed``
-     - 185 s
+     - 199 s
 
 .. code-block:: text
 
     20/0     M2 drawing         metal           0.0200         1       0  differs
     differ: 20/0 M2 drawing
     highest metal or via layer that differs: M2; layers above M4 that differ: none
-    masks: 1 of 42 layers differ, 0 faults, 168 s
+    masks: 1 of 42 layers differ, 0 faults, 197 s
 
-The whole target took 9 minutes 48 seconds, with the two copies. The
+The whole target took 9 minutes 30 seconds, with the two copies. The
 hierarchical operations ran on about one core, although four threads were
-given. ``make masks THREADS=4`` on the same stream and the M2 copy, with its
-report in a folder of its own, gave the same table in 194 seconds.
+given, and the same comparison took 165 to 205 seconds over the runs made.
+``make masks THREADS=4`` on commit c8f1f7f, on the same stream and the M2
+copy with its report in a folder of its own, gave the same table in 194
+seconds.
 
 The default streams are targets of the flow's stream rule, so make streams
 ``12_eco.gds`` again from the routed DEF when the stream script is newer than
-the stream. The first ``masks-bad`` run did so; the new stream had the
-release's digest. Absolute paths in ``MASKS_BASE`` and ``MASKS_CHANGED``
-take the files as they are.
+the stream. A first ``masks-bad`` run, with the default base, did so; the new
+stream had the release's digest. Absolute paths in ``MASKS_BASE`` and
+``MASKS_CHANGED`` take the files as they are.
 
 Not run: the check on the changed stream of release 1.4, which the change
 stage has not yet written. The memories have no layout in the stream and

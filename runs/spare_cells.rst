@@ -197,14 +197,15 @@ report names the groups left out. The 20 um limit applies to this figure
 unchanged. The nearest free cell of each kind is printed beside it for
 information and is not held to a limit.
 
-``make spares THREADS=4`` on the release 1.3 database wrote the same report
-as before the list was added (``diff`` of the two reports is empty) and
-passed in 7 seconds.
+``make spares THREADS=4`` on commit 39567c8 and the release 1.3 database
+wrote the same report as before the list was added (``diff`` of the two
+reports is empty) and passed in 6 seconds. The drive and missing cases below
+also printed the same reports as before.
 
 Broken copies
 -------------
 
-``make spares-bad THREADS=4`` on commit 2515934 made six copies of the routed
+``make spares-bad THREADS=4`` on commit 39567c8 made six copies of the routed
 database (about 5 seconds each) and ran the check ten times, in 51 seconds.
 Every case must print its own line; the ``use`` copy is a correct change and
 must pass with its list.
@@ -295,5 +296,8 @@ such a cell is taken:
      - 6 or 4
 
 The limit can therefore be met after a change, but not for every choice of
-cell. These figures come from the scratch session only and are not part of
-``make spares``.
+cell. A copy of the table with the XOR2 of group 48 edited into a used spare,
+checked with a list that matches it, gave the same 26.7 um and 52 registers
+beyond, and the nearest free XOR2 then lies 26.2 um from the farthest control
+register, so a limit on each kind alone would fail as well. These figures
+come from scratch sessions and are not part of ``make spares``.
