@@ -611,32 +611,103 @@ spares: $(SPARES_DATABASE) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/check_spares.py
 	rm -f $(SPARES_FOLDER)/spares.tsv
 	SPARES_DATABASE=$(SPARES_DATABASE) SPARES_TABLE=$(SPARES_FOLDER)/spares.tsv \
 	    $(call PNR_SCRIPT,$(SPARES_FOLDER)/spares.log) $(FLOW_DIR)/spares.tcl > /dev/null
-	$(SPARES_CHECK) $(SPARES_FOLDER)/spares.tsv | tee $(SPARES_FOLDER)/spares.txt
+	$(SPARES_CHECK) $(if $(SPARES_USED),--used $(SPARES_USED)) $(SPARES_FOLDER)/spares.tsv | tee $(SPARES_FOLDER)/spares.txt
 
-# Two broken copies of the routed database must be refused by the check
-# itself: one where a spare gate drives a scheduler gate, and one where a
-# spare gate is gone.
+# Broken copies of the routed database must be refused by the check itself:
+# a spare gate that drives a scheduler gate, a group with a gate gone, a spare
+# flop clocked from a gated branch, a spare no longer FIXED and one moved into
+# a memory halo. The use copy takes a spare as a metal fix would and writes
+# its list. It must pass with that list and be refused without it or with one
+# pin listed on the wrong net. A list that still has a spare on its ties, and
+# the same list cut short, must be refused on the routed database.
 SPARES_BAD = build/spares_bad
+SPARES_BAD_DATABASE ?= $(RESULTS)/12_eco.odb
+SPARES_BAD_FAULTS = drive missing clock placed halo use
+SPARES_BAD_LIST = tests/cases/spares_bad/used_on_ties.tsv
 
-spares-bad: $(RESULTS)/12_eco.odb
-	@for fault in drive missing; do \
+spares-bad: $(SPARES_BAD_DATABASE)
+	@run() { \
+	    mkdir -p $(SPARES_BAD)/$$1; \
+	    $(MAKE) --no-print-directory spares SPARES_DATABASE=$$2 SPARES_FOLDER=$(SPARES_BAD)/$$1 SPARES_USED=$$3 \
+	        > $(SPARES_BAD)/$$1/check.log 2>&1; status=$$?; \
+	    grep -E "^(FAIL|spares: (passed|failed|the used list|can't))" $(SPARES_BAD)/$$1/check.log; \
+	}; \
+	refused() { \
+	    run "$$@"; \
+	    if [ $$status -ne 0 ] && grep -q "$$4" $(SPARES_BAD)/$$1/check.log; then \
+	        echo "spares-bad: the $$1 case was refused, as it must be"; \
+	    else \
+	        echo "spares-bad: the $$1 case was not refused (exit $$status)"; exit 1; \
+	    fi; \
+	}; \
+	for fault in $(SPARES_BAD_FAULTS); do \
 	    folder=$(SPARES_BAD)/$$fault; rm -rf $$folder; mkdir -p $$folder; \
-	    SPARES_FAULT=$$fault SPARES_DATABASE=$(RESULTS)/12_eco.odb SPARES_COPY=$$folder/12_eco.odb \
+	    SPARES_FAULT=$$fault SPARES_DATABASE=$(SPARES_BAD_DATABASE) SPARES_COPY=$$folder/12_eco.odb \
 	        $(call PNR_SCRIPT,$$folder/break.log) tests/cases/spares_bad/break_spares.tcl > $$folder/break.txt \
 	        || { echo "spares-bad: the $$fault copy could not be made"; exit 1; }; \
-	    read -r _ _ _ name group load < <(grep "^spares bad:" $$folder/break.txt); \
-	    echo "spares-bad: $$fault, $$name of group $$group $${load:+drives $$load}"; \
-	    $(MAKE) --no-print-directory spares SPARES_DATABASE=$$folder/12_eco.odb SPARES_FOLDER=$$folder \
-	        > $$folder/check.log 2>&1; status=$$?; \
-	    grep -E "^(FAIL|spares: (passed|failed))" $$folder/check.log; \
-	    if [ $$fault = drive ]; then expected="^FAIL spare $$name output drives"; \
-	    else expected="^FAIL group $$group holds 0 of"; fi; \
-	    if [ $$status -ne 0 ] && [ -n "$$name" ] && grep -q "$$expected" $$folder/check.log; then \
-	        echo "spares-bad: the $$fault copy was refused, as it must be"; \
-	    else \
-	        echo "spares-bad: the $$fault copy was not refused (exit $$status)"; exit 1; \
-	    fi; \
-	done
+	    read -r _ _ _ name group detail < <(grep "^spares bad:" $$folder/break.txt); \
+	    [ -n "$$name" ] || { echo "spares-bad: the $$fault copy names no spare"; exit 1; }; \
+	    echo "spares-bad: $$fault, $$name of group $$group $$detail"; \
+	    case $$fault in \
+	        drive) refused drive $$folder/12_eco.odb "" "^FAIL spare $$name output drives" ;; \
+	        missing) refused missing $$folder/12_eco.odb "" "^FAIL group $$group holds 0 of" ;; \
+	        clock) refused clock $$folder/12_eco.odb "" "^FAIL spare $$name is clocked through the clock gate" ;; \
+	        placed) refused placed $$folder/12_eco.odb "" "^FAIL spare $$name is PLACED, not FIXED" ;; \
+	        halo) refused halo $$folder/12_eco.odb "" "^FAIL spare $$name lies in a macro halo" ;; \
+	        use) \
+	            run use_listed $$folder/12_eco.odb $$folder/used.tsv; \
+	            if [ $$status -eq 0 ]; then echo "spares-bad: the use copy passed with its list, as it must"; \
+	            else echo "spares-bad: the use copy failed with its list (exit $$status)"; exit 1; fi; \
+	            refused use_unlisted $$folder/12_eco.odb "" "^FAIL spare $$name input A is on "; \
+	            sed -E 's/,B=[^,]*,/,B=spare_0_low,/' $$folder/used.tsv > $$folder/used_wrong_net.tsv; \
+	            refused use_wrong_net $$folder/12_eco.odb $$folder/used_wrong_net.tsv \
+	                "^FAIL used spare $$name pin B is on .*, not on spare_0_low" ;; \
+	    esac; \
+	done; \
+	refused list_on_ties $(SPARES_BAD_DATABASE) $(SPARES_BAD_LIST) "^FAIL used spare spare_34_5 input A is on the tie net"; \
+	mkdir -p $(SPARES_BAD)/list_cut; grep -v "^end" $(SPARES_BAD_LIST) > $(SPARES_BAD)/list_cut/used.tsv; \
+	refused list_cut $(SPARES_BAD_DATABASE) $(SPARES_BAD)/list_cut/used.tsv "^spares: the used list .* is cut short"
+
+# mask layers that the metal change alters, by an XOR of the two streams
+# The front-end layers must not differ. The highest metal that differs is
+# reported against the goal of M4 and does not fail the check.
+MASKS_BASE ?= $(RESULTS)/12_eco.gds
+MASKS_CHANGED ?= $(RESULTS)/13_metal_eco.gds
+MASKS_REPORT ?= $(RESULTS)/reports/masks.txt
+MASK_XOR = $(or $(PYTHON_EXE),python3) $(FLOW_DIR)/mask_xor.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --tech-lef $(TECH_LEF) --top $(DESIGN) --threads $(THREADS)
+
+.PHONY: masks masks-bad
+masks: $(MASKS_BASE) $(MASKS_CHANGED) $(FLOW_DIR)/mask_xor.py
+	@mkdir -p $(dir $(MASKS_REPORT))
+	$(MASK_XOR) --report $(MASKS_REPORT) $(MASKS_BASE) $(MASKS_CHANGED)
+
+# The base against itself must differ nowhere, and against a copy with one
+# M2 rectangle added only on M2. A copy with a gate rectangle added must be
+# refused with the gate layer named. The rectangle lies in the die's corner,
+# outside the core, where neither layer has shapes.
+MASKS_BAD = build/masks_bad
+MASKS_BAD_BOX = 0.2 0.2 0.4 0.3
+
+masks-bad: $(MASKS_BASE) $(FLOW_DIR)/mask_xor.py
+	@mkdir -p $(MASKS_BAD)
+	@$(MASK_XOR) --report $(MASKS_BAD)/itself.txt $(MASKS_BASE) $(MASKS_BASE) > $(MASKS_BAD)/itself.log 2>&1; status=$$?; \
+	grep -E "^(differ|highest|masks: [0-9])" $(MASKS_BAD)/itself.log; \
+	if [ $$status -eq 0 ] && grep -qx "differ: none" $(MASKS_BAD)/itself.txt; then \
+	    echo "masks-bad: the base against itself differs nowhere, as it must"; \
+	else echo "masks-bad: the base against itself did not pass clean (exit $$status)"; exit 1; fi
+	$(MASK_XOR) $(MASKS_BASE) --add 20/0 $(MASKS_BAD_BOX) --write $(MASKS_BAD)/metal2.gds
+	@$(MASK_XOR) --report $(MASKS_BAD)/metal2.txt $(MASKS_BASE) $(MASKS_BAD)/metal2.gds > $(MASKS_BAD)/metal2.log 2>&1; status=$$?; \
+	grep -E "^(20/0 |differ|highest|masks: [0-9])" $(MASKS_BAD)/metal2.log; \
+	if [ $$status -eq 0 ] && grep -qx "differ: 20/0 M2 drawing" $(MASKS_BAD)/metal2.txt; then \
+	    echo "masks-bad: the M2 copy differs on M2 alone, as it must"; \
+	else echo "masks-bad: the M2 copy did not differ on M2 alone (exit $$status)"; exit 1; fi
+	$(MASK_XOR) $(MASKS_BASE) --add 7/0 $(MASKS_BAD_BOX) --write $(MASKS_BAD)/gate.gds
+	@$(MASK_XOR) --report $(MASKS_BAD)/gate.txt $(MASKS_BASE) $(MASKS_BAD)/gate.gds > $(MASKS_BAD)/gate.log 2>&1; status=$$?; \
+	grep -E "^(7/0 |differ|FAIL|masks: )" $(MASKS_BAD)/gate.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL front-end layer 7/0 (Gate drawing) differs" $(MASKS_BAD)/gate.txt; then \
+	    echo "masks-bad: the gate copy was refused, as it must be"; \
+	else echo "masks-bad: the gate copy was not refused (exit $$status)"; exit 1; fi
 
 # power over the busy and idle parts of the power workload
 # A probe beside the bench prints the pass starts; the busy window is the
