@@ -347,7 +347,7 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_COPY)/design.json
 # fails the target, a check that is missing among them.
 SIGNOFF_OUT = build/signoff/$(DESIGN)_eco
 PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff \
-    spares
+    spares masks
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
@@ -564,8 +564,10 @@ cell-functions: $(RESULTS)/$(CELL_FUNCTIONS_STAGE).odb $(FLOW_DIR)/cell_function
 # spare cells
 # The table of every spare, the control registers and the chains is written
 # from a database, and the verdict is Python's.
-SPARES_STAGE ?= 12_eco
+# On the changed layout the spares that the change took are held to its list.
+SPARES_STAGE ?= $(FINAL_STAGE)
 SPARES_DATABASE ?= $(RESULTS)/$(SPARES_STAGE).odb
+SPARES_USED ?= $(if $(filter $(FINAL_STAGE),$(SPARES_STAGE)),$(RESULTS)/$(FINAL_STAGE).spares.tsv)
 SPARES_FOLDER ?= $(RESULTS)/reports
 SPARES_CHECK = python3 $(FLOW_DIR)/check_spares.py --gates $(SPARE_GATES) --high-gates $(SPARE_HIGH_GATES) \
     --flop $(SPARE_FLOP) --flops $(SPARE_FLOPS) --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) \

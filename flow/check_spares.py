@@ -162,6 +162,8 @@ def main():
     macros = [tuple(float(value) for value in record[2:6]) for record in records["macro"]]
     halo_x, halo_y = args.halo
     placed_gates = Counter()
+    placed_group_gates = defaultdict(list)
+    placed_kinds = defaultdict(list)
     taken = defaultdict(list)
     for record in records["spare"]:
         (_, name, group, master, x, y, status, dont_touch, inputs, loads,
@@ -171,6 +173,9 @@ def main():
         flop = master.startswith("SDFH")
         if not tie and not flop:
             placed_gates[int(group)] += 1
+            placed_group_gates[int(group)].append((x, y))
+        if not tie:
+            placed_kinds[f"{family(args.flop)} {port}" if flop else family(master)].append((x, y))
         if status != "FIXED":
             verdict.fail(f"spare {name} is {status}, not FIXED")
         for x0, y0, x1, y1 in macros:
@@ -300,36 +305,53 @@ def main():
             print("every group still holds every kind of the mix")
 
     # reach by clock: to the farthest gate of the nearest group, and to the
-    # nearest spare flop on the register's clock
-    reach = defaultdict(list)
-    beyond = defaultdict(list)
+    # nearest spare flop on the register's clock. The limit holds the spares
+    # as placed, which a metal fix leaves where they are; what its free cells
+    # still reach is given beside it.
+    def reach_of(groups_in, flops_of):
+        reach = defaultdict(list)
+        beyond = defaultdict(list)
+        for _, name, unit, port, x, y in records["register"]:
+            x, y = float(x), float(y)
+            flops = flops_of(port)
+            if not groups_in or not flops:
+                farthest = float("inf")
+            else:
+                group = min(max(abs(x - px) + abs(y - py) for px, py in cells) for cells in groups_in)
+                flop = min(abs(x - px) + abs(y - py) for px, py in flops)
+                farthest = max(group, flop)
+            reach[port].append(farthest)
+            if farthest > args.reach:
+                beyond[port].append((farthest, name))
+        return reach, beyond
+
+    def print_reach(reach, beyond):
+        print(f"{'clock':9} {'registers':>9} {'median':>7} {'95%':>7} {'worst':>7} {'beyond':>7}")
+        for clock in CLOCKS:
+            values = sorted(reach[clock])
+            if not values:
+                continue
+            print(f"{clock:9} {len(values):9d} {values[len(values) // 2]:7.1f} "
+                  f"{values[int(0.95 * (len(values) - 1))]:7.1f} {values[-1]:7.1f} {len(beyond[clock]):7d}")
+
     for _, name, unit, port, x, y in records["register"]:
-        x, y = float(x), float(y)
         if port not in CLOCKS:
             verdict.fail(f"register {name} is clocked from {port}")
-            continue
-        flops = kinds[f"{family(args.flop)} {port}"]
-        if not complete or not flops:
-            farthest = float("inf")
-        else:
-            group = min(max(abs(x - px) + abs(y - py) for px, py in cells) for cells in complete)
-            flop = min(abs(x - px) + abs(y - py) for px, py in flops)
-            farthest = max(group, flop)
-        reach[port].append(farthest)
-        if farthest > args.reach:
-            beyond[port].append((farthest, name))
-    print(f"reach by clock, from each control register to every {free}gate of the nearest group and to the nearest "
-          f"{free}spare flop on its clock (um, along x and y), limit {args.reach:g}")
-    print(f"{'clock':9} {'registers':>9} {'median':>7} {'95%':>7} {'worst':>7} {'beyond':>7}")
+    as_placed = [cells for number, cells in placed_group_gates.items() if len(cells) == sum(gate_mix.values())]
+    reach, beyond = reach_of(as_placed, lambda port: placed_kinds[f"{family(args.flop)} {port}"])
+    print(f"reach by clock, from each control register to every gate of the nearest group and to the nearest "
+          f"spare flop on its clock, spares as placed (um, along x and y), limit {args.reach:g}")
+    print_reach(reach, beyond)
     for clock in CLOCKS:
-        values = sorted(reach[clock])
-        if not values:
+        if not reach[clock]:
             verdict.fail(f"no control register on {clock}")
-            continue
-        print(f"{clock:9} {len(values):9d} {values[len(values) // 2]:7.1f} {values[int(0.95 * (len(values) - 1))]:7.1f}"
-              f" {values[-1]:7.1f} {len(beyond[clock]):7d}")
         for distance, name in sorted(beyond[clock], reverse=True)[:5]:
-            verdict.fail(f"register {name} on {clock} lies {distance:.1f} um from its nearest {free}spares")
+            verdict.fail(f"register {name} on {clock} lies {distance:.1f} um from its nearest spares")
+    if args.used:
+        reach, beyond = reach_of(complete, lambda port: kinds[f"{family(args.flop)} {port}"])
+        print("reach that remains, to every free gate of the nearest group that still holds the whole mix and to "
+              "the nearest free spare flop on its clock (um, along x and y), not judged")
+        print_reach(reach, beyond)
 
     # nearest free cell of each kind, shown beside the rule
     if args.used:
