@@ -10,6 +10,8 @@ gds = "build/flow/13_metal_eco.gds"
 [frozen]
 start = "build/flow/12_eco.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+# the change's wires stay on M4 and below
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the change reuses spare cells and rewires metal only"
 
 [[goal]]
