@@ -1,8 +1,8 @@
 // The search setup check as gates of the spare kinds. Each input reads a net
 // of the release 1.3 layout, named by its net attribute. Each output takes
-// over the register input named by its pin attribute, whose old net is read
-// through the matching input. Only nets routed on M4 and below are read, so
-// that rerouting them leaves the masks above M4 as they are.
+// over the register or gate input named by its pin attribute, whose old net
+// is read through the matching input. Only nets routed on M4 and below are
+// read, so that rerouting them leaves the masks above M4 as they are.
 module search_setup_patch (
   (* net = "_3186_" *) input passes_0,
   (* net = "_3187_" *) input passes_1,
@@ -25,9 +25,12 @@ module search_setup_patch (
   (* net = "u_register_file._0711_" *) input search_start_base,
   (* net = "u_register_file._0112_" *) input ring_status_0_base,
   (* net = "u_register_file._0113_" *) input ring_status_1_base,
+  (* net = "u_register_file.u_gate_config._01_" *) input config_enable_base,
+  (* net = "net2751" *) input core_reset,
   (* pin = "u_register_file.search_start$_SDFF_PP0_/D" *) output search_start_next,
   (* pin = "u_register_file.ring_status[0]$_DFFE_PP_/D" *) output ring_status_0_next,
-  (* pin = "u_register_file.ring_status[1]$_DFFE_PP_/D" *) output ring_status_1_next
+  (* pin = "u_register_file.ring_status[1]$_DFFE_PP_/D" *) output ring_status_1_next,
+  (* pin = "u_register_file.u_gate_config.u_icg/ENA" *) output config_enable_next
 );
 
   wire passes_01_n;
@@ -47,6 +50,8 @@ module search_setup_patch (
   wire start_apply;
   wire write_n;
   wire write_out_of_range;
+  wire start_high_refused;
+  wire start_kept;
 
   // P' x 16 > 1536, that is P > 96
   NOR2x1_ASAP7_75t_L passes_01 (.A(passes_0), .B(passes_1), .Y(passes_01_n));
@@ -80,5 +85,12 @@ module search_setup_patch (
     .B1(ring_status_0_base), .B2(ring_status_0_base), .Y(ring_status_0_next));
   AO32x1_ASAP7_75t_L ring_status_1_bad (.A1(address_low_start), .A2(start_apply), .A3(write_out_of_range),
     .B1(ring_status_1_base), .B2(ring_status_1_base), .Y(ring_status_1_next));
+
+  // The configuration group's clock gate stays shut for a refused start, as
+  // write_enable does, and open in reset.
+  NOR2x1_ASAP7_75t_L start_high_range (.A(address_high_n), .B(setup_in_range), .Y(start_high_refused));
+  NAND2x1_ASAP7_75t_L start_refused_n (.A(address_low_start), .B(start_high_refused), .Y(start_kept));
+  AO22x1_ASAP7_75t_L config_enable_gate (.A1(config_enable_base), .A2(core_reset), .B1(config_enable_base),
+    .B2(start_kept), .Y(config_enable_next));
 
 endmodule
