@@ -346,11 +346,12 @@ those of run release_1_4.
        accesses go into the ring script of an existing run. The copy's
        sign-off lifts the bench lock and keeps the existing cases locked.
      - the change's sign-off of bench, coverage and mutants on the copy. One
-       run shows BAD for P = 97, for s0 = 7 with R = 2 and for s0 = 6 with
-       R = 3, BAD and not BUSY while a search runs, ERROR in a core reset,
-       OK for P = 96 and for P = 0 with R = 0, and then a valid start
-       accepted. At LAGS 12 (``make bench-lags12-eco``) P = 128 gets OK and
-       P = 129 BAD.
+       run shows BAD for P = 97, P = 255, s0 = 7 with R = 2 and s0 = 6 with
+       R = 3; OK for P = 96 at once after them; BAD and not BUSY while a
+       search runs, with its peak list equal to the model's; OK at the
+       bounds; BAD in the first cycle after a ring reset; ERROR in a core
+       reset and OK in the first cycle after it. At LAGS 12 (``make
+       bench-lags12-eco``) P = 128 gets OK and P = 129 BAD.
      - @@E1_status@@
    * - E2
      - The flow's hold ECO reroutes only the nets of new, resized or moved
@@ -364,9 +365,9 @@ those of run release_1_4.
      - Every net that gains or loses a pin is touched: the patch nets, the
        tie nets of each group used, and the nets that lose a register input.
        They are routed in a session from the DEF with every other net
-       special, and their wiring is put back into the patched layout. When
-       the router stops on pin access (DRT-1231), the wires of those nets are
-       removed as well and routed again.
+       special, and their wiring is put back into the patched layout. A
+       second routing after DRT-1231 is not written: the stage stops if the
+       router fails.
      - sign-off's routing with no open or short; the nets rerouted equal to
        the stage's list; ``make masks`` showing only the layers that the new
        wires use; ``make memory-arrivals``; setup and hold slack not negative
@@ -467,9 +468,10 @@ Runs and checks
    * - placement run
      - density map of the array channel, and the project floorplan check
    * - run @@eco_case@@ of the patched copy
-     - search starts refused with BAD at LAGS 16 for P = 97 and for s0 + R'
-       over 8, BAD ahead of BUSY during a search, ERROR in a core reset, OK
-       at the bounds, then a valid start accepted
+     - search starts refused with BAD at LAGS 16 for P = 97 and P = 255 and
+       for s0 + R' over 8, then a valid start accepted at once; BAD ahead of
+       BUSY during a search; OK at the bounds; BAD in the first cycle after a
+       ring reset; ERROR in a core reset and OK in the first cycle after it
    * - ``make bench-lags12-eco``
      - the LAGS 12 workload on the patched copy, with P = 128 accepted and
        P = 129 refused

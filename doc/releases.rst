@@ -505,10 +505,15 @@ rerouted: the patch nets, the tie nets of each group that gives a cell, and
 the nets that lose a register input. These nets are routed in a session from
 the DEF in which every other net is special, and their wiring is put back
 into the patched layout, so that no other net, clock trunk included, is
-moved. When the router stops on pin access (DRT-1231), the wires of those
-nets are removed and routed again. Timing is repaired in metal only. The
-stage writes files of new names and the list of the spares it used, and
-leaves the base's files as they were.
+moved; they may use M2 to M4 only. The stage then extracts the changed
+layout, times the paths through the patch at SS and FF, and stops if setup
+is negative or hold is under the flow's 5 ps margin there. It repairs
+nothing itself: the patch met both margins as routed, so no spare buffer or
+hold cell was taken. It also stops if the router fails; a second routing
+after DRT-1231 (pin access), with those nets' wires removed too, is not
+written, since the one routing of this patch ended without it. The stage
+writes files of new names and the list of the spares it used, and leaves the
+base's files as they were.
 
 The change has its own sign-off configuration,
 ``signoff/correlator_eco.toml``. It includes the locked limits and the
@@ -522,10 +527,14 @@ to the patch and the others to release 1.3's rules, and gives the reach that
 remains. ``make masks`` compares release 1.3's GDS with the changed one layer
 by layer and fails on any front-end layer.
 
-Run @@eco_case@@ of the copy's bench expects BAD for P = 97 at LAGS 16, for
-s0 = 7 with R = 2 and for s0 = 6 with R = 3, BAD and not BUSY while a search
-runs, ERROR during a core reset, OK for P = 96 and for P = 0 with R = 0, and
-then a valid start accepted. At LAGS 12 (``make bench-lags12-eco``) it
+Run @@eco_case@@ of the copy's bench expects BAD for P = 97 and P = 255 at
+LAGS 16, for s0 = 7 with R = 2 and for s0 = 6 with R = 3, with SEARCH_SETUP
+and STATUS read back unchanged; OK for P = 96, then during that search BAD
+for P = 97 and BUSY for a valid setup, with the search's peak list equal to
+the model's; OK for s0 + R' = 8 and for P = 0 with R = 0 at s0 = 7; BAD in
+the first cycle after a ring reset, with a refused setup written before it;
+ERROR during a core reset, and OK in the first cycle after it, with the
+setup at its reset value. At LAGS 12 (``make bench-lags12-eco``) it
 expects OK for P = 128 and BAD for P = 129. The bench fails on any other
 answer.
 

@@ -372,7 +372,10 @@ TRACK_ENABLE has the beam set, and the confirmation passes of every enabled
 cell on the beam are queued. A search is queued when its SEARCH_START write
 has been accepted and the beam's window is COMPLETE, at once if it already
 is. Search passes are replica-major: replica r (0 to R - 1) uses slot s0 + r
-with lag bases 0, LAGS, up to (P - 1) x LAGS.
+with lag bases 0, LAGS, up to (P - 1) x LAGS. From release 1.4, a
+SEARCH_START whose setup would take a lag base past 1,536 or a slot past 7
+(P' x LAGS > 1,536 or s0 + R' > 8, with P' = max(P, 1) and R' = max(R, 1)) is
+refused and queues nothing (Correlator interface, section Registers).
 
 A beam is locked while any queued or running work on it has not made its last
 capture read. A search locks its beam from being queued to the last capture
