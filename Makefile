@@ -600,7 +600,15 @@ check-digests-bad: digests
 
 # the spare groups drawn over the memories, from the routed layout
 .PHONY: spares-picture
-spares-picture: $(RESULTS)/reports/spares.png
+spares-picture: $(RESULTS)/reports/spares.png $(RESULTS)/reports/$(FINAL_STAGE)_spares.png
+
+# the routed layout with the spares that the change used ringed in blue
+$(RESULTS)/reports/$(FINAL_STAGE)_spares.png: $(RESULTS)/$(FINAL_STAGE).odb $(RESULTS)/$(FINAL_STAGE).spares.tsv \
+    $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/mark_picture.py
+	PICTURE_STAGE=$(FINAL_STAGE) PICTURE_OUT=$(RESULTS)/reports/$(FINAL_STAGE)_die.png $(VIEWER_RUN) \
+	    $(FLOW_DIR)/picture.tcl > $(RESULTS)/logs/picture_$(FINAL_STAGE)_die.log 2>&1
+	python3 $(FLOW_DIR)/mark_picture.py --def $(RESULTS)/$(FINAL_STAGE).def --used $(RESULTS)/$(FINAL_STAGE).spares.tsv \
+	    --image $(RESULTS)/reports/$(FINAL_STAGE)_die.png --out $@
 
 $(RESULTS)/reports/spares.png: $(RESULTS)/$(FINAL_STAGE).odb $(RESULTS)/$(FINAL_STAGE).spares.tsv $(FLOW_DIR)/spares_picture.py
 	python3 $(FLOW_DIR)/spares_picture.py --def $(RESULTS)/$(FINAL_STAGE).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
@@ -718,9 +726,14 @@ masks-bad: $(MASKS_BASE) $(FLOW_DIR)/mask_xor.py
 POWER_DIR = build/power
 
 .PHONY: power-windows
-power-windows: $(RESULTS)/$(FINAL_STAGE).gds $(ECO_NETLIST)
+# The windows come from the power workload on the design that sign-off reads,
+# the change's patched copy.
+POWER_DESIGN = $(ECO_COPY)/design.json
+
+power-windows: $(RESULTS)/$(FINAL_STAGE).gds $(ECO_NETLIST) $(POWER_DESIGN)
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
-	$(call SIM_RTL,power_windows,$(BENCH_FILES) flow/power_windows.sv +case=power +period_ns=1) \
+	files="$$(python3 -c 'import json; d = json.load(open("$(POWER_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')"; \
+	$(call SIM_RTL,power_windows,$$files flow/power_windows.sv +case=power +period_ns=1) \
 	    > $(POWER_DIR)/workload.log 2>&1
 	python3 $(FLOW_DIR)/power_windows.py --log $(POWER_DIR)/workload.log --config $(SIGNOFF_CONFIG) \
 	    --folder $(POWER_DIR)

@@ -59,14 +59,31 @@ def main():
 
     starts, start_ns, end_ns = passes_and_end(args.log)
     busy, busy_passes, idle = windows(starts, start_ns, end_ns, args.spacing, args.drain, args.guard)
+    # The [power] from_ns line stands in the configuration or in one of the
+    # files that it includes; that file is copied with the window in its place.
     text = Path(args.config).read_text()
-    if not re.search(r'^from_ns = .*$', text, re.M):
-        fail(f"{args.config} has no [power] from_ns line")
+    holder, included = None, None
+    if re.search(r'^from_ns = .*$', text, re.M):
+        holder = Path(args.config)
+    else:
+        match = re.search(r'^include = \[(.*)\]$', text, re.M)
+        for name in re.findall(r'"([^"]+)"', match.group(1)) if match else []:
+            if re.search(r'^from_ns = .*$', Path(name).read_text(), re.M):
+                holder, included = Path(name), name
+                break
+    if holder is None:
+        fail(f"{args.config} and the files it includes have no [power] from_ns line")
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
     for name, (begin, end) in (("busy", busy), ("idle", idle)):
         window = f"from_ns = {begin}\nto_ns = {end}"
-        (folder / f"{name}.toml").write_text(re.sub(r'^from_ns = .*$', window, text, count=1, flags=re.M))
+        held = re.sub(r'^from_ns = .*$', window, holder.read_text(), count=1, flags=re.M)
+        if included is None:
+            (folder / f"{name}.toml").write_text(held)
+        else:
+            copy = folder / f"{name}_{holder.name}"
+            copy.write_text(held)
+            (folder / f"{name}.toml").write_text(text.replace(f'"{included}"', f'"{copy}"', 1))
     (folder / "windows.txt").write_text(
         f"workload activity {start_ns} to {end_ns} ns, {len(starts)} passes\n"
         f"busy {busy[0]} {busy[1]} ns, {busy_passes} passes\n"
