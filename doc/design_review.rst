@@ -313,7 +313,8 @@ those of S1, S2, S4 and S5 of release 1.3 (run release_1_3).
      - the spare inventory; the metal-only fix's sign-off at FF
      - spare side passes: 68 of each hold cell HB1 to HB4, one in every
        group; hold +5.3 ps at FF with the 5 ps margin. The metal-only fix
-       is still to come
+       of release 1.4 needed no hold cell: its paths held +48.0 ps at FF as
+       routed, and sign-off's hold stayed +5.3 ps (run release_1_4)
 
 Metal-only change
 =================
@@ -352,7 +353,11 @@ those of run release_1_4.
        bounds; BAD in the first cycle after a ring reset; ERROR in a core
        reset and OK in the first cycle after it. At LAGS 12 (``make
        bench-lags12-eco``) P = 128 gets OK and P = 129 BAD.
-     - @@E1_status@@
+     - passes: run saturate of the copy answers each refused, accepted, BUSY
+       and ERROR access as expected, with the search's peak list equal to
+       the model's; bench 16 of 16, coverage 100% and mutants 29 of 30 and
+       18 of 20 on the copy; ``make bench-lags12-eco`` accepts P = 128 and
+       refuses P = 129
    * - E2
      - The flow's hold ECO reroutes only the nets of new, resized or moved
        cells, and a reused spare is none of these. The tie wires would still
@@ -371,7 +376,11 @@ those of run release_1_4.
      - sign-off's routing with no open or short; the nets rerouted equal to
        the stage's list; ``make masks`` showing only the layers that the new
        wires use; ``make memory-arrivals``; setup and hold slack not negative
-     - @@E2_status@@
+     - passes: 59 nets rerouted, equal to the stage's list; routing and LVS
+       with no open or short; masks differ on M2 to M4 and V1 to V3 only;
+       SRAM arrivals as at release 1.3; setup +17.5 ps, hold +5.3 ps. The
+       second routing after DRT-1231 is not written (this patch did not
+       need it)
    * - E3
      - The project's checks, the hand-off copies and the digests all read
        the base's final files. With the change as a new stage, the
@@ -388,7 +397,10 @@ those of run release_1_4.
      - the hand-off GDS with the changed layout's digest; ``make spares``
        passing on the changed layout and listing the spares used; ``make
        spares-bad`` still refusing its broken copies
-     - @@E3_status@@
+     - passes: the hand-off GDS, netlist and views and the digests are the
+       changed layout's; ``make spares`` passes with 23 spares used and
+       gives the reach that remains (34.7 um on ``clk``); ``make
+       spares-bad`` refuses its broken copies
    * - E4
      - Release 1.3's digests were taken at 6 threads, and make's default is
        8. If a stage varied with the thread count, the rebuilt base would
@@ -412,13 +424,20 @@ those of run release_1_4.
        the stage writes files of new names.
      - the frozen check running and reporting no cell added, moved or
        resized, with the nets rerouted equal to the stage's list
-     - @@E5_status@@
+     - passes: frozen 18 of 18 items from ``build/flow/12_eco.def``, no cell
+       added, removed, resized or moved, 59 nets rerouted, equal to the
+       stage's list
 
 One question is left to the designers: whether equivalence compares a clock
 gate's enable as a compare point. The configuration group's gate enable
 follows ``write_enable``, which the change alters for a refused start, so it
 must either be patched with ``write_enable`` or be shown by the proof to
-change no register. @@gate_enable@@
+change no register. The enable is patched with ``write_enable``, by three more spare gates
+(NOR2, NAND2 and AO22). With it left on its old net, the equivalence of the
+routed netlist with the patched RTL was inconclusive, since the clock gate
+is compared as a cell, while the patched RTL with the old enable was proved
+equivalent to that netlist; sign-off's own equivalence check had passed on
+that layout.
 
 Runs and checks
 ===============
@@ -467,7 +486,7 @@ Runs and checks
        netlists from random and all-ones starts
    * - placement run
      - density map of the array channel, and the project floorplan check
-   * - run @@eco_case@@ of the patched copy
+   * - run saturate of the patched copy
      - search starts refused with BAD at LAGS 16 for P = 97 and P = 255 and
        for s0 + R' over 8, then a valid start accepted at once; BAD ahead of
        BUSY during a search; OK at the bounds; BAD in the first cycle after a

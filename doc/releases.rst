@@ -464,16 +464,16 @@ Open at release 1.3:
 Release 1.4
 ===========
 
-Release 1.4 is commit @@commit@@. Its figures come from run release_1_4
-(record in runs/). ``make signoff`` from an empty build folder rebuilt release
-1.3's layout on @@threads_base@@ threads and held it to release 1.3's
-digests, built the patched copy and its synthesis, applied the change on
-@@threads_change@@ threads, and gave @@signoff@@ on the changed layout in
-modes ``func`` and ``shift`` at the slow, typical and fast corners, with the
-frozen check. The project's own checks on the changed layout gave
-@@project_checks@@, and the release sign-off (``signoff run
-signoff/correlator_eco.toml --release``) gave @@release_signoff@@. A second
-build of the same commit gave @@digests_equal@@.
+Release 1.4 is commit 37c0ec5. Its figures come from run release_1_4
+(record in runs/): two builds of that commit from empty build folders, each
+``make signoff SIGNOFF_FLAGS=--record``, at 6 and at 8 threads. Each rebuilt
+release 1.3's layout, held it to release 1.3's digests (taken at 6 threads),
+built the patched copy and its synthesis, applied the change, and gave
+SIGNOFF PASS, 30 checks passed, frozen among them on the changed layout in modes ``func`` and ``shift`` at the
+slow, typical and fast corners. The project's own checks on the changed
+layout gave passes for the floorplan, clocks, SCAN (8 chains), RESET, the routed netlist's equivalence with the patched RTL, SRAM arrivals, hand-off, abstract, spares and masks, and the release sign-off (``signoff run
+signoff/correlator_eco.toml --release``) gave @@release_signoff@@. The two
+builds gave the same digests of the base and changed layouts, DEF and GDS, at 6 and 8 threads. @@third_build_short@@
 
 Release 1.4 refuses a search whose setup lies outside the lag range or the
 replica slots, and it does so in metal only, on release 1.3's base layers.
@@ -527,7 +527,7 @@ to the patch and the others to release 1.3's rules, and gives the reach that
 remains. ``make masks`` compares release 1.3's GDS with the changed one layer
 by layer and fails on any front-end layer.
 
-Run @@eco_case@@ of the copy's bench expects BAD for P = 97 and P = 255 at
+Run saturate of the copy's bench expects BAD for P = 97 and P = 255 at
 LAGS 16, for s0 = 7 with R = 2 and for s0 = 6 with R = 3, with SEARCH_SETUP
 and STATUS read back unchanged; OK for P = 96, then during that search BAD
 for P = 97 and BUSY for a valid setup, with the search's peak list equal to
@@ -546,55 +546,58 @@ answer.
      - Release 1.4
    * - spares used, by kind
      - none
-     - @@spares_used@@
+     - 23 (NOR2 10, NAND2 7, INV 2, AO22 2, AO32 2)
    * - nets rerouted
      - none
-     - @@nets_rerouted@@
+     - 59
    * - cells added, removed, resized, moved (frozen check)
      - none
-     - @@frozen_cells@@
+     - 0, 0, 0 and 0, with 59 nets rerouted
    * - layers changed against release 1.3's GDS
      - none
-     - @@masks@@
+     - M2, M3, M4 and vias V1 to V3 (16.8 um2 of XOR area); no front-end layer, none above M4
    * - synthesized cells
      - 48,615
-     - @@synth_cells@@ (patched copy)
+     - 48,624 (patched copy)
    * - setup at SS, hold at FF (sign-off)
      - +17.8 ps, +5.3 ps
-     - @@setup_ss@@, @@hold_ff@@
+     - +17.5 ps, +5.3 ps
    * - setup at SS, hold at FF, on the paths through the patch
      - none
-     - @@eco_setup_ss@@, @@eco_hold_ff@@
+     - +153.9 ps, +48.0 ps
    * - hold buffers, chain hops / SRAM / register to register / total
      - 65 / 0 / 718 / 783
-     - @@hold_buffers@@
+     - 65 / 0 / 718 / 783, none added
    * - ``clk`` skew, worst port register from the mean (sign-off)
      - 29.6 ps, 16.2 ps
-     - @@skew@@
+     - 29.6 ps, 16.2 ps
    * - SRAM clock pins at FF against release 1.0
      - 5.5 to 64.5 ps earlier
-     - @@sram_arrivals@@
+     - 5.5 to 64.5 ps earlier
    * - power whole / busy / idle, energy per busy pass
      - 60.49 / 78.58 / 35.06 mW, 2.515 nJ
-     - @@power@@
+     - 60.49 / 78.58 / 35.06 mW, 2.515 nJ
    * - IR drop VDD / VSS
      - 1.02% / 1.00%
-     - @@ir_drop@@
+     - 1.02% / 1.00%
    * - coverage, mutants
      - 100%, 100%; 28 of 30, 18 of 20
-     - @@coverage@@; @@mutants@@
+     - 100% lines, 100% branches; 29 of 30, 18 of 20 (configured draw)
    * - spare reach, ``clk`` / ``ring_clk``
      - 18.2 / 17.5 um
-     - @@reach@@
+     - 18.2 / 17.5 um as placed; 34.7 / 17.5 um to the spares that remain free
 
-Exact rebuild: the rebuilt base against release 1.3's table gave
-@@base_digests@@. The digest table of release 1.4 records the thread counts
-of the base and of the change (@@threads_base@@ and @@threads_change@@) and
-the SHA-256 of the changed layout's DEF (@@digest_def@@) and GDS
-(@@digest_gds@@).
+Exact rebuild: in both builds the rebuilt base equalled release 1.3's table
+(its DEF and GDS), at 6 and at 8 threads. The digest table of release 1.4,
+``runs/release_1_4_digests.txt``, records the thread counts with which base
+and change were built (THREADS 6 for both, and the router's ROUTE_THREADS
+8), and the SHA-256 of both layouts' DEF and GDS; the second build, with
+THREADS 8 for both, gave the same digests. The changed layout's DEF is
+798f226eab9a9a71d88829b9f17fe259a3438ccd75341b92364393bbefb5915d and its
+GDS b13573f0ebe34a5977a8d65f2b266855f27a3bdaa8d2b9514e1a23194840b571.
 
 Views delivered: as for release 1.3, rebuilt from the changed layout;
-@@views@@.
+the LEF is unchanged, and the Liberty views at SS and FF moved by at most 0.1 ps.
 
 Signed off: as for release 1.3, under the change's configuration with the
 frozen check and its goals, and with the project's checks run on the changed
@@ -602,12 +605,19 @@ layout.
 
 Open at release 1.4:
 
-* @@open@@
+* The change stage stops, rather than routes again, if the router fails
+  (DRT-1231), and it measures the paths through the patch but repairs no
+  timing itself; this patch needed neither step, and neither is written.
+* After the change, the reach to a spare group that still holds every kind
+  is 34.7 um on ``clk``, with 461 control registers beyond 20 um, around the
+  register file (record release_1_4, section Spares after the change).
 * As at release 1.3: setup at SS thinnest on the ``scan_en`` budget; the
-  0.48 mW of the spares over release 1.2's bound; the spare check's rules on
-  flop clocks, FIXED status and halos not seen to fail; the derates on clock
-  paths that part near the port; the replica store's read data hold buffers;
+  0.48 mW of the spares over release 1.2's bound; the derates on clock paths
+  that part near the port; the replica store's read data hold buffers;
   typical-only memory views; DRC on 60 of 300 windows; bound arcs up to
-  9.8 ps pessimistic; the mutant survivors and the second draw's 13 of 20
-  control mutants; the ring reset rule that holds for the signed-off clocks
-  only.
+  9.8 ps pessimistic; the ring reset rule that holds for the signed-off
+  clocks only.
+* The mutant survivors: the configured draw's one in all modules and two in
+  control logic, and the second draw's six in control logic (14 of 20, at
+  the 70% bar), the ``doppler_fft`` unit enable among them (Verification,
+  section Mutants).

@@ -167,3 +167,16 @@ that rests on them is an estimate.
      - 0
      - 9,295
      - release_1_3.rst
+   * - release_1_4
+     - 37c0ec5
+     - whole flow from an empty build folder twice, the change stage on
+       the rebuilt base, the change's sign-off and release sign-off (PASS);
+       release 1.4, the search setup check in metal only (23 spare cells,
+       M2 to M4), and the same digests of both layouts from both builds
+     - 0 (worst slack +17.5)
+     - 0
+     - 0 (worst slack +5.3)
+     - 0 (the change's 59 nets routed on M2 to M4 with the rest held)
+     - 0
+     - 9,295
+     - release_1_4.rst

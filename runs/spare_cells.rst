@@ -251,7 +251,8 @@ must pass with its list.
      - the same list without its ``end`` line
      - ``spares: the used list ... is cut short``
 
-The check has not yet run on a database written by the change stage.
+On the changed layout of release 1.4, written by the change stage, the
+check passes with the stage's list of 23 used spares (run release_1_4).
 
 Reach once spares are used
 --------------------------
