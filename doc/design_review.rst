@@ -413,7 +413,11 @@ those of run release_1_4.
      - ``make signoff`` with no settings from an empty folder passing the
        base's digest check; two builds of the release 1.4 commit with equal
        digests
-     - @@E4_status@@
+     - passes: the rebuilt base equal to release 1.3's digests at 6 and at 8
+       threads; two builds of 37c0ec5 with equal digests of both layouts;
+       ``make signoff`` with no settings from an empty folder (records
+       commit 6c0e5bf) passing the base's digest check, the change's
+       sign-off and every project check
    * - E5
      - A ``[frozen]`` start given as the rebuilt database cannot be read by
        sign-off, and a check that cannot run fails. If the stage rewrote the

@@ -249,7 +249,7 @@ Estimates and omissions
 * The timing views carry one arc for each port and edge. In a top with the
   block's constraints, every port's slack from the views lay within 1.3 ps
   above and 1.8 ps below that of the routed block, at both corners and in
-  both modes (run release_1_3 of the hand-off check). The arcs from ideal
+  both modes (the hand-off check in runs release_1_3 and release_1_4). The arcs from ideal
   clocks (``rst_n``, ``ring_rst_n``, and ``scan_en`` against ``ring_clk``)
   are up to 9.8 ps pessimistic, because their setup times are those of an
   ideal clock edge.

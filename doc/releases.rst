@@ -469,11 +469,17 @@ Release 1.4 is commit 37c0ec5. Its figures come from run release_1_4
 ``make signoff SIGNOFF_FLAGS=--record``, at 6 and at 8 threads. Each rebuilt
 release 1.3's layout, held it to release 1.3's digests (taken at 6 threads),
 built the patched copy and its synthesis, applied the change, and gave
-SIGNOFF PASS, 30 checks passed, frozen among them on the changed layout in modes ``func`` and ``shift`` at the
-slow, typical and fast corners. The project's own checks on the changed
-layout gave passes for the floorplan, clocks, SCAN (8 chains), RESET, the routed netlist's equivalence with the patched RTL, SRAM arrivals, hand-off, abstract, spares and masks, and the release sign-off (``signoff run
-signoff/correlator_eco.toml --release``) gave @@release_signoff@@. The two
-builds gave the same digests of the base and changed layouts, DEF and GDS, at 6 and 8 threads. @@third_build_short@@
+SIGNOFF PASS on the changed layout (30 checks passed, frozen among them) in
+modes ``func`` and ``shift`` at the slow, typical and fast corners. The
+project's own checks on the changed layout all passed: floorplan, clocks,
+SCAN (8 chains), RESET, the routed netlist's equivalence with the patched
+RTL, SRAM arrivals, hand-off, abstract, spares and masks. The release
+sign-off (``signoff run signoff/correlator_eco.toml --release``) gave
+SIGNOFF PASS (31 passed, record 21 of 21). The two builds gave the same digests of the base and
+changed layouts, DEF and GDS. A third build, of the records commit 6c0e5bf, with ``make signoff`` and no
+settings from an empty folder, gave SIGNOFF PASS with the ``record`` check
+(31 passed), passed every project check, and matched release 1.4's digest
+table.
 
 Release 1.4 refuses a search whose setup lies outside the lag range or the
 replica slots, and it does so in metal only, on release 1.3's base layers.
@@ -502,7 +508,7 @@ The change itself is the stage ``13_metal_eco``, run on the rebuilt database.
 It takes each gate of the patch from a spare cell, lifts ``dont_touch`` on the
 spares it takes, and reconnects them. Every net that gains or loses a pin is
 rerouted: the patch nets, the tie nets of each group that gives a cell, and
-the nets that lose a register input. These nets are routed in a session from
+the nets that gain a patch input or lose a register input. These nets are routed in a session from
 the DEF in which every other net is special, and their wiring is put back
 into the patched layout, so that no other net, clock trunk included, is
 moved; they may use M2 to M4 only. The stage then extracts the changed
@@ -527,7 +533,7 @@ to the patch and the others to release 1.3's rules, and gives the reach that
 remains. ``make masks`` compares release 1.3's GDS with the changed one layer
 by layer and fails on any front-end layer.
 
-Run saturate of the copy's bench expects BAD for P = 97 and P = 255 at
+Run ``saturate`` of the copy's bench expects BAD for P = 97 and P = 255 at
 LAGS 16, for s0 = 7 with R = 2 and for s0 = 6 with R = 3, with SEARCH_SETUP
 and STATUS read back unchanged; OK for P = 96, then during that search BAD
 for P = 97 and BUSY for a valid setup, with the search's peak list equal to
@@ -555,7 +561,8 @@ answer.
      - 0, 0, 0 and 0, with 59 nets rerouted
    * - layers changed against release 1.3's GDS
      - none
-     - M2, M3, M4 and vias V1 to V3 (16.8 um2 of XOR area); no front-end layer, none above M4
+     - M2, M3, M4 and vias V1 to V3 (16.8 um2 of XOR area); no front-end
+       layer, none above M4
    * - synthesized cells
      - 48,615
      - 48,624 (patched copy)
@@ -582,10 +589,12 @@ answer.
      - 1.02% / 1.00%
    * - coverage, mutants
      - 100%, 100%; 28 of 30, 18 of 20
-     - 100% lines, 100% branches; 29 of 30, 18 of 20 (configured draw)
+     - 100% lines, 100% branches; 29 of 30, 18 of 20 (configured draw, on
+       the copy)
    * - spare reach, ``clk`` / ``ring_clk``
      - 18.2 / 17.5 um
-     - 18.2 / 17.5 um as placed; 34.7 / 17.5 um to the spares that remain free
+     - 18.2 / 17.5 um as placed; 34.7 / 17.5 um to the spares that remain
+       free
 
 Exact rebuild: in both builds the rebuilt base equalled release 1.3's table
 (its DEF and GDS), at 6 and at 8 threads. The digest table of release 1.4,
@@ -596,8 +605,9 @@ THREADS 8 for both, gave the same digests. The changed layout's DEF is
 798f226eab9a9a71d88829b9f17fe259a3438ccd75341b92364393bbefb5915d and its
 GDS b13573f0ebe34a5977a8d65f2b266855f27a3bdaa8d2b9514e1a23194840b571.
 
-Views delivered: as for release 1.3, rebuilt from the changed layout;
-the LEF is unchanged, and the Liberty views at SS and FF moved by at most 0.1 ps.
+Views delivered: as for release 1.3, rebuilt from the changed layout and
+committed in ``views/`` at 37c0ec5. The LEF is unchanged, and the values of
+the Liberty views at SS and FF moved by at most 0.1 (ps or fF).
 
 Signed off: as for release 1.3, under the change's configuration with the
 frozen check and its goals, and with the project's checks run on the changed
@@ -609,8 +619,8 @@ Open at release 1.4:
   (DRT-1231), and it measures the paths through the patch but repairs no
   timing itself; this patch needed neither step, and neither is written.
 * After the change, the reach to a spare group that still holds every kind
-  is 34.7 um on ``clk``, with 461 control registers beyond 20 um, around the
-  register file (record release_1_4, section Spares after the change).
+  is 34.7 um on ``clk``, with 461 control registers beyond 20 um (record
+  release_1_4, section Spares after the change).
 * As at release 1.3: setup at SS thinnest on the ``scan_en`` budget; the
   0.48 mW of the spares over release 1.2's bound; the derates on clock paths
   that part near the port; the replica store's read data hold buffers;

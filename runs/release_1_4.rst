@@ -13,7 +13,13 @@ synthesized it, ran the change stage, wrote the hand-off views of the changed
 layout, ran the change's whole sign-off, recorded its figures and ran the
 project's own checks on the changed layout, ``make spares`` and ``make
 masks`` among them: the first in 31 minutes 15 seconds, the second in 31
-minutes 32 seconds. @@third_build@@
+minutes 32 seconds. A third build, of the records commit 6c0e5bf (which adds this record, the
+change's figures in ``runs/signoff.csv`` and the digest table to 37c0ec5),
+ran ``make signoff`` with no settings at all from an empty build folder, then
+``make check-digests``: it held the rebuilt base to release 1.3's digests,
+gave SIGNOFF PASS (31 passed, ``record`` among them, against the committed
+figures), passed every project check, in 33 minutes 8 seconds, and matched
+the four digests of ``runs/release_1_4_digests.txt``.
 
 This is release 1.4 of the block: the search setup check of the Correlator
 interface (section Registers) made in metal only on release 1.3's base
@@ -74,18 +80,25 @@ RTL (``make equivalence-routed``) ended with exit 0, a proof of equivalence.
 The two clones wrote the same ``runs/signoff.csv``.
 
 An earlier pair of builds, of commit fa3507a (the same RTL, flow, patch and
-settings), ran with a power run beside them on this machine of 47 GB: the
-kernel stopped one sign-off for lack of memory, and the other, with no
-record of the change yet in ``runs/signoff.csv``, failed only sign-off's
-``record`` check (30 passed). That build's digests equal the ones below.
-Sign-off runs here are since kept one at a time.
+views as 37c0ec5), ran with a power run beside them on this machine of
+47 GB. The kernel stopped the first build's sign-off for lack of memory. The
+second, ``make signoff`` with no settings, failed only sign-off's ``record``
+check (30 passed), since ``runs/signoff.csv`` held no figures of the change
+yet, and its digests equal the ones below. Two sign-off runs are since kept
+from overlapping on this machine.
 
-The release sign-off compared the lock and the figures with the file just
-written:
+The release sign-off (``signoff run signoff/correlator_eco.toml --release
+--out build/signoff_release``) then ran in the first build's clone, holding
+the ``runs/signoff.csv`` that the build had written, in 19 minutes 44
+seconds beside a third build's sign-off:
 
 .. code-block:: text
 
-@@release_excerpt@@
+    PASS  rebuilt      3 of 3 items passed
+    PASS  lock         1 of 1 items passed
+    PASS  frozen       18 of 18 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS correlator_eco: 31 passed; not applicable: antenna, levels, faults
 
 The base and its digests
 ========================
@@ -101,8 +114,8 @@ The patch
 =========
 
 ``make eco-synth`` synthesized the patched copy on its own: 48,624 cells, 9
-more than the 48,615 of the frozen RTL, with 12,570 registers as before
-(sign-off's ``synth_cells`` and ``registers``). ``make eco-cones`` compared
+more than the 48,615 of the frozen RTL (sign-off's ``synth_cells``), and
+12,570 registers, as many as the frozen RTL's synthesis gives. ``make eco-cones`` compared
 the fan-in cones of the four inputs that the change alters, by register
 name, in the base netlist, the patched netlist and the changed layout's
 netlist:
@@ -154,9 +167,10 @@ kind (``build/flow/13_metal_eco.spares.tsv``):
      - groups 23 (3), 24 (4), 33 (6), 34 (2), 42 (2), 43 (3), 52 (2), 53 (1)
 
 Each spare lies 0.2 to 23.0 um from the pins that it joins (the stage's
-log); only ``slots_range`` (NOR2, group 23, 23.0 um) lies over 20 um, as the
-groups nearer the register file had no free NOR2 left. No spare buffer or
-hold cell was taken, since no repair was needed (below).
+log). Only ``slots_range`` (NOR2, group 23, 23.0 um) lies over 20 um; by
+its turn, both NOR2s of groups 24, 33 and 34 had gone to earlier patch
+gates. No spare buffer or hold cell was taken, since no repair was needed
+(below).
 
 Routing
 =======
@@ -247,7 +261,9 @@ patch (``build/flow/reports/13_metal_eco_timing.txt``):
      - +48.0 ps
      - +48.0 ps (no repair needed)
 
-Sign-off's figures over the whole block: setup +17.5 ps at SS, on the
+The changed layout holds the base's 2,645 SLVT cells of 55,422 (4.8%),
+counted from the COMPONENTS of both DEFs. Sign-off's figures over the whole
+block: setup +17.5 ps at SS, on the
 ``scan_en`` budget into the scan enables as at release 1.3 (+17.8 ps there),
 and hold +5.3 ps at FF, in both modes at all corners. No hold buffer was
 added, so the block keeps release 1.3's 783 (718 register to register).
@@ -256,30 +272,33 @@ Power
 =====
 
 Sign-off's power at the power workload is 60.4918 mW against release 1.3's
-60.4904 mW (+0.0014 mW), within the 0.1 mW target. ``make power-windows THREADS=4`` in the first build's clone, with the
-windows placed by the workload on the patched copy, gave by class:
+60.4904 mW (+0.0014 mW), within the 0.1 mW target. ``make power-windows
+THREADS=4`` in the first build's clone, with the windows placed by the
+workload on the patched copy, gave by class:
 
 .. code-block:: text
 
-    class  whole  busy  idle
-    memories (mW)  12.48  20.51  1.16
-    flip-flops (mW)  8.48  12.78  2.33
-    clock tree (mW)  2.77  3.71  1.43
-    logic (mW)  6.72  11.50  0.13
-    hold buffers (mW)  0.04  0.07  0.00
-    fixed memory figure (mW)  30.00  30.00  30.00
-    total (mW)  60.49  78.58  35.06
-    window (ns)  16856  9344  4232
-    energy per pass at 32 cycles (nJ)  2.515
+    class                                  whole    busy    idle
+    memories (mW)                          12.48   20.51    1.16
+    flip-flops (mW)                         8.48   12.78    2.33
+    clock tree (mW)                         2.77    3.71    1.43
+    logic (mW)                              6.72   11.50    0.13
+    hold buffers (mW)                       0.04    0.07    0.00
+    fixed memory figure (mW)               30.00   30.00   30.00
+    total (mW)                             60.49   78.58   35.06
+    window (ns)                            16856    9344    4232
+    energy per pass at 32 cycles (nJ)      2.515
 
-Every figure equals release 1.3's to the second decimal.
+The whole, busy and idle totals and the energy per pass equal release 1.3's
+(60.49 / 78.58 / 35.06 mW, 2.515 nJ) to the figures given.
 
 Spares after the change
 =======================
 
 ``make spares`` on the changed layout holds the 23 used spares to the patch
-(inputs on the patch's nets, outputs driving the patch's loads, still FIXED)
-and the other 1,473 to release 1.3's rules:
+(kind and group as listed, each pin on the net that the stage's list gives,
+no input on a tie, an output with loads, still FIXED and outside the macro
+halos) and the other 1,473 to release 1.3's rules:
 
 .. code-block:: text
 
@@ -320,10 +339,18 @@ and the other 1,473 to release 1.3's rules:
     spares: 68 groups, 1496 cells, flops 133 on clk, 3 on ring_clk, 23 used
     spares: passed
 
+``make spares-bad THREADS=4``, at 37c0ec5 in the first build's clone,
+refused every broken copy of the release 1.3 database (a spare that drives
+logic, a group with a cell missing, a spare flop clocked through a clock
+gate, a spare set to PLACED, a spare moved into a macro halo, a used spare
+left off the list, a listed pin on the wrong net, a list on the ties, and a
+list cut short), and passed the correct change with its list, as
+the spare_cells record sets out case by case (section Broken copies).
+
 The reach as placed is release 1.3's. Seven groups (24, 33, 34, 42, 43, 52,
 53) no longer hold every kind, so the reach that remains, to a group that
 still holds the whole mix, rises to a worst of 34.7 um on ``clk``, with 461
-control registers beyond 20 um, all around the register file; the nearest
+control registers beyond 20 um; the nearest
 free NOR2 is up to 25.2 um away and the nearest AO32 21.1 um. The spares
 picture (``runs/release_1_4_spares.png``) shows the groups in red over the
 memories and the used spares in blue, and ``runs/release_1_4_marked.png``
@@ -360,7 +387,8 @@ In ``eco/search_setup.patch`` (the copy's bench only):
 
 The refused accesses are in the ring script of the copy's ``saturate`` run,
 and the LAGS 12 workload's ends with P = 129 refused after P = 128 ran
-(``make bench-lags12-eco``: FIGURE handover_cycles 12854, FIGURE lags_per_pass 12, BENCH PASS, at commit 37c0ec5 in the first build's clone).
+(``make bench-lags12-eco`` at commit 37c0ec5 in the first build's clone:
+handover 12,854 cycles, 12 lags per pass, bench passed).
 
 Views
 =====
@@ -368,10 +396,11 @@ Views
 The views were rebuilt from the changed layout and committed in ``views/``.
 The LEF is unchanged, byte for byte: the outline, pins and blockages are the
 base's, and the abstract obstructs M1 to M7 over the whole die, so wires
-changed on M2 to M4 leave it as it is. The Liberty
-views at SS and FF differ from release 1.3's in 4,331 and 4,621 lines, each
-value by at most 0.1 (ps or fF), since the rerouted wires change the
-coupling and load of nets that the ports' arcs pass through. Sign-off's ``rebuilt`` check holds the committed views to the build, and both builds wrote views equal, byte for byte, to those committed at 37c0ec5.
+changed on M2 to M4 leave it as it is. The Liberty views at SS and FF,
+timed with the changed layout's parasitics, differ from release 1.3's in
+4,331 and 4,621 lines, each value by at most 0.1 (ps or fF). Sign-off's
+``rebuilt`` check holds the committed views to the build, and both builds
+wrote views equal, byte for byte, to those committed at 37c0ec5.
 
 Open
 ====
