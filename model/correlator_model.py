@@ -59,6 +59,7 @@ BIN_ROWS = 64
 BIN_LIMIT = 0xFFFF
 COUNTER_LIMIT = (1 << 20) - 1
 CELL_LAG_LIMIT = 1440
+SEARCH_LAG_LIMIT = 1536
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
 
@@ -178,6 +179,7 @@ class Correlator:
         self.bin_memory = [[0] * 128 for _ in range(CELLS)]
         self.records = []
         self.pass_order = []
+        self.in_reset = False
         self.reset()
 
     # core reset: memories keep their contents
@@ -205,9 +207,19 @@ class Correlator:
         self.reading_beam = None
         self._window_cache = {}
 
+    # a core reset held over ring accesses, which the ring node answers with ERROR
+    def hold_reset(self):
+        self.reset()
+        self.in_reset = True
+
+    def release_reset(self):
+        self.in_reset = False
+
     # register ring
     def write(self, address, data):
         data &= MASK32
+        if self.in_reset:
+            return ERROR
         if address in (ID, STATUS, CYCLE, SPARE_SLOT) or BEAM_SLOT <= address < BEAM_SLOT + BEAMS:
             return BAD
         if address == TRACK_ENABLE:
@@ -250,6 +262,8 @@ class Correlator:
         return OK
 
     def read(self, address):
+        if self.in_reset:
+            return ERROR, 0
         if address == ID:
             return OK, 0xC0AA0000 + self.lags
         if address == STATUS:
@@ -307,18 +321,17 @@ class Correlator:
         return value
 
     def _search_start(self):
-        if self.search is not None:
-            return BUSY
         setup = self.search_setup
         # R = 0 acts as R = 1 and P = 0 as P = 1
         request = SearchRequest(beam=setup & 0x3, first_slot=(setup >> 2) & 0x7,
                                 replicas=max(1, (setup >> 5) & 0x3),
                                 passes=max(1, (setup >> 7) & 0xFF))
-        if request.first_slot + request.replicas > SLOTS:
-            raise UsageError("search slots run past slot 7")
-        last_base = (request.passes - 1) * self.lags
-        if last_base + self.lags - 1 + dp.CHIPS > dp.WINDOW_SAMPLES:
-            raise UsageError("search lag bases run past the window")
+
+        # a setup past the lag range or the last slot is refused, ahead of BUSY
+        if request.passes * self.lags > SEARCH_LAG_LIMIT or request.first_slot + request.replicas > SLOTS:
+            return BAD
+        if self.search is not None:
+            return BUSY
         self.search = request
         self.peak_list = []
         if self.windows[request.beam].state == COMPLETE:

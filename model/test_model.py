@@ -339,3 +339,40 @@ def test_lags_parameter():
     assert cm.confirm_pass_count(12) == 6
     assert cm.record_words(cm.SEARCH, search_last=True) == 11
     assert cm.record_words(cm.TRACK) == 9
+
+
+def test_search_setup_refused():
+    def setup(beam, first_slot, replicas, passes):
+        return beam | (first_slot << 2) | (replicas << 5) | (passes << 7)
+
+    for lags, last in ((16, 96), (12, 128)):
+        model = cm.Correlator(lags)
+        for refused in (setup(0, 0, 1, last + 1), setup(1, 0, 3, 255), setup(0, 7, 2, 1),
+                        setup(0, 6, 3, 1), setup(0, 5, 3, last + 1)):
+            model.write(cm.SEARCH_SETUP, refused)
+            assert model.write(cm.SEARCH_START, 1) == cm.BAD
+            assert model.read(cm.SEARCH_SETUP) == (cm.OK, refused)
+            assert model.read(cm.STATUS) == (cm.OK, 0)
+            assert model.search is None
+        for accepted in (setup(2, 0, 3, last), setup(0, 7, 0, 0), setup(0, 7, 1, 1),
+                         setup(0, 6, 2, 1), setup(0, 5, 3, 1)):
+            model.write(cm.SEARCH_SETUP, accepted)
+            assert model.write(cm.SEARCH_START, 1) == cm.OK
+            assert model.read(cm.STATUS)[1] == cm.STATUS_SEARCH_WAITING
+            model.search = None
+
+    # BAD ahead of BUSY, ERROR ahead of both
+    model = cm.Correlator()
+    model.write(cm.SEARCH_SETUP, setup(0, 0, 1, 4))
+    assert model.write(cm.SEARCH_START, 1) == cm.OK
+    assert model.write(cm.SEARCH_START, 1) == cm.BUSY
+    model.write(cm.SEARCH_SETUP, setup(0, 0, 1, 97))
+    assert model.write(cm.SEARCH_START, 1) == cm.BAD
+    assert model.search.passes == 4
+    model.hold_reset()
+    assert model.write(cm.SEARCH_START, 1) == cm.ERROR
+    assert model.read(cm.SEARCH_SETUP) == (cm.ERROR, 0)
+    model.release_reset()
+    assert model.read(cm.SEARCH_SETUP) == (cm.OK, 0)
+    assert model.write(cm.SEARCH_START, 1) == cm.OK
+    assert model.search.passes == 1

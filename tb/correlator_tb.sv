@@ -895,7 +895,8 @@ module correlator_tb;
 
   task automatic run_ring();
     logic [127:0] entry;
-    logic [7:0] op;
+    logic [3:0] op;
+    logic [2:0] expected;
     logic [7:0] address;
     logic [31:0] mask;
     logic [31:0] value;
@@ -905,21 +906,23 @@ module correlator_tb;
     int tries;
     for (int i = 0; i < RING_DEPTH; i++) begin
       entry = ring_entries[i];
-      op = entry[111:104];
-      if (op == 8'hFF)
+      if (entry[111:104] == 8'hFF)
         break;
+      op = entry[107:104];
+      expected = entry[110:108];
       address = entry[103:96];
       mask = entry[95:64];
       value = entry[63:32];
       data = entry[31:0];
       repeat (int'(entry[127:112])) @(posedge ring_clk);
       case (op)
-        8'd1: begin
+        4'd1: begin
           ring_access(OP_WRITE, address, data, status, read_data);
-          if (status != STATUS_OK)
-            fail($sformatf("ring entry %0d: write 0x%08h to 0x%02h answered %s", i, data, address, status_name(status)));
+          if (status != expected)
+            fail($sformatf("ring entry %0d: write 0x%08h to 0x%02h answered %s, expected %s", i, data, address,
+                           status_name(status), status_name(expected)));
         end
-        8'd2: begin
+        4'd2: begin
           tries = 0;
           do begin
             ring_access(OP_WRITE, address, data, status, read_data);
@@ -927,18 +930,20 @@ module correlator_tb;
               busy_answers++;
             tries++;
           end while (status == STATUS_BUSY && tries < 100000);
-          if (status != STATUS_OK)
-            fail($sformatf("ring entry %0d: write 0x%08h to 0x%02h answered %s", i, data, address, status_name(status)));
+          if (status != expected)
+            fail($sformatf("ring entry %0d: write 0x%08h to 0x%02h answered %s, expected %s", i, data, address,
+                           status_name(status), status_name(expected)));
         end
-        8'd3: begin
+        4'd3: begin
           ring_access(OP_READ, address, '0, status, read_data);
-          if (status != STATUS_OK)
-            fail($sformatf("ring entry %0d: read of 0x%02h answered %s", i, address, status_name(status)));
-          else if ((read_data & mask) !== value)
+          if (status != expected)
+            fail($sformatf("ring entry %0d: read of 0x%02h answered %s, expected %s", i, address, status_name(status),
+                           status_name(expected)));
+          else if (status == STATUS_OK && (read_data & mask) !== value)
             fail($sformatf("ring entry %0d: 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
                            i, address, read_data, value, mask));
         end
-        8'd4: begin
+        4'd4: begin
           tries = 0;
           do begin
             ring_access(OP_READ, address, '0, status, read_data);
@@ -952,11 +957,30 @@ module correlator_tb;
             fail($sformatf("ring entry %0d: 0x%02h still reads 0x%08h after %0d polls, waiting for 0x%08h under 0x%08h",
                            i, address, read_data, tries, value, mask));
         end
-        8'd5: begin
+        4'd5: begin
           while (records_received < int'(data))
             @(posedge ring_clk);
         end
-        8'd6: marks.push_back(last_response_cycle);
+        4'd6: marks.push_back(last_response_cycle);
+
+        // core reset held over the next accesses, once the sample file has ended
+        4'd7: begin
+          wait (samples_done);
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (4) @(posedge ring_clk);
+        end
+
+        // release, with the next access from the first ring cycle after
+        4'd8: begin
+          @(negedge ring_clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        4'd9: begin
+          ring_reset_pulse(4);
+          after_ring_release();
+        end
         default: fail($sformatf("ring entry %0d has unknown op %0d", i, op));
       endcase
     end

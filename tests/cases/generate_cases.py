@@ -98,21 +98,21 @@ class Case:
         self.ring_early += count * TRANSACTION_MIN * self.ring_period
         self.ring_late += count * TRANSACTION_MAX * self.ring_period
 
-    def _entry(self, op, address=0, mask=0, compare=0, data=0):
-        self.ring.append((0, op, address, mask & MASK32, compare & MASK32, data & MASK32))
+    def _entry(self, op, address=0, mask=0, compare=0, data=0, status=cm.OK):
+        self.ring.append((0, (status << 4) | op, address, mask & MASK32, compare & MASK32, data & MASK32))
 
-    def write(self, address, data, retry=False):
-        status = self.model.write(address, data)
-        if status != cm.OK:
-            raise RuntimeError(f"{self.name}: write {address:#x} answers {status} in the model")
-        self._entry(2 if retry else 1, address, data=data)
+    def write(self, address, data, retry=False, status=cm.OK):
+        answer = self.model.write(address, data)
+        if answer != status:
+            raise RuntimeError(f"{self.name}: write {address:#x} answers {answer} in the model, not {status}")
+        self._entry(2 if retry else 1, address, data=data, status=status)
         self._transactions()
 
-    def read(self, address, mask=MASK32):
-        status, value = self.model.read(address)
-        if status != cm.OK:
-            raise RuntimeError(f"{self.name}: read {address:#x} answers {status} in the model")
-        self._entry(3, address, mask, value & mask)
+    def read(self, address, mask=MASK32, status=cm.OK):
+        answer, value = self.model.read(address)
+        if answer != status:
+            raise RuntimeError(f"{self.name}: read {address:#x} answers {answer} in the model, not {status}")
+        self._entry(3, address, mask, value & mask, status=status)
         self._transactions()
 
     def poll(self, address, mask, compare, event):
@@ -133,6 +133,26 @@ class Case:
 
     def mark(self):
         self._entry(6)
+
+    # Resets from the ring script. The core reset waits for the end of the
+    # sample file, and the access after either release starts in the first
+    # ring cycle after it.
+    def hold_core_reset(self):
+        self.model.hold_reset()
+        self._entry(7)
+        self.ring_early = max(self.ring_early, self.clock) + 4 * self.ring_period
+        self.ring_late = max(self.ring_late, self.clock + 1000) + 8 * self.ring_period
+
+    def release_core_reset(self):
+        self.model.release_reset()
+        self._entry(8)
+        self.ring_early += self.ring_period
+        self.ring_late += 2 * self.ring_period
+
+    def ring_reset(self):
+        self._entry(9)
+        self.ring_early += 6 * self.ring_period
+        self.ring_late += 8 * self.ring_period
 
     def load_replica(self, slot, replica, words=range(dp.REPLICA_WORDS)):
         self.write(cm.REPLICA_ADDR, (slot << 5) | words[0])
@@ -238,6 +258,15 @@ def setup_beam(case, beam, window_start, rate=0, freq=0, phase=0, fraction=0x400
 
 def search_setup(beam, first_slot, replicas, passes):
     return beam | (first_slot << 2) | (replicas << 5) | (passes << 7)
+
+
+def refuse_search(case, setup):
+    """A refused SEARCH_START, with SEARCH_SETUP and STATUS read back unchanged."""
+    case.write(cm.SEARCH_SETUP, setup)
+    case.read(cm.STATUS, 0x3FFF)
+    case.write(cm.SEARCH_START, 1, status=cm.BAD)
+    case.read(cm.SEARCH_SETUP)
+    case.read(cm.STATUS, 0x3FFF)
 
 
 def cell_setup(beam, slot, reference, enable=True, follow=False):
@@ -404,7 +433,12 @@ def handover_case(case, cells=False):
 
 
 def workload(lags):
-    return handover_case(Case(f"workload{lags}", lags=lags, flags=FLAG_WORKLOAD))
+    case = handover_case(Case(f"workload{lags}", lags=lags, flags=FLAG_WORKLOAD))
+
+    # one pass more than the handover search reaches past the 1,536 lags
+    if lags == 12:
+        refuse_search(case, search_setup(0, 0, 3, cm.SEARCH_LAG_LIMIT // lags + 1))
+    return case
 
 
 def power():
@@ -763,7 +797,62 @@ def saturate():
     case.wait_records((case.ring_early, case.ring_late + 400))
     case.read(cm.CELL_SETUP + 1)
     case.read(cm.STATUS, 0x3FFF)
+    search_setup_range(case)
     return case
+
+
+def search_setup_range(case):
+    """SEARCH_START refused for setups past 1,536 lags or past slot 7, on beam 0's COMPLETE window."""
+    passes = cm.SEARCH_LAG_LIMIT // case.lags
+    for slot, replica in ((5, PSS[2]), (6, SSS[0]), (7, SSS[1])):
+        case.load_replica(slot, replica)
+
+    for refused in (search_setup(0, 0, 1, passes + 1), search_setup(0, 0, 1, 255),
+                    search_setup(0, 7, 2, 1), search_setup(0, 6, 3, 1)):
+        refuse_search(case, refused)
+
+    # a read of SEARCH_START is no start, and is answered OK
+    case.read(cm.SEARCH_START)
+
+    # a valid start is accepted at once, and a refused one while it runs is
+    # answered BAD, not BUSY
+    case.write(cm.SEARCH_SETUP, search_setup(0, 0, 1, passes))
+    case.write(cm.SEARCH_START, 1)
+    accept_early, accept_late = case.ring_early, case.ring_late
+    refuse_search(case, search_setup(0, 0, 1, passes + 1))
+    case.write(cm.SEARCH_SETUP, search_setup(0, 5, 3, 1))
+    case.write(cm.SEARCH_START, 1, status=cm.BUSY)
+    if case.ring_late - accept_late > passes * PASS_CYCLES - 500:
+        raise RuntimeError("the refused start may come after the search")
+    case.model.run()
+    case.wait_records((accept_early + passes * PASS_CYCLES, accept_late + (passes + 2) * PASS_CYCLES + 400))
+
+    # s0 + R = 8, with R = 3, R = 2 and R = 0
+    case.write(cm.SEARCH_START, 1)
+    case.model.run()
+    case.wait_records((case.ring_early, case.ring_late + 4 * PASS_CYCLES + 400))
+    for setup in (search_setup(0, 6, 2, 2), search_setup(0, 7, 0, 0)):
+        case.write(cm.SEARCH_SETUP, setup)
+        case.write(cm.SEARCH_START, 1)
+        case.model.run()
+        case.wait_records((case.ring_early, case.ring_late + 5 * PASS_CYCLES + 400))
+    case.read(cm.STATUS, 0x3FFF)
+
+    # a start in the first cycle after a ring reset, with a refused setup kept
+    case.write(cm.SEARCH_SETUP, search_setup(1, 3, 1, 200))
+    case.ring_reset()
+    case.write(cm.SEARCH_START, 1, status=cm.BAD)
+    case.read(cm.SEARCH_SETUP)
+    case.read(cm.STATUS, 0x3FFF)
+
+    # a start during a core reset, and one in the first cycle after it with
+    # the setup at its reset value, which waits for beam 0's next window
+    case.hold_core_reset()
+    case.write(cm.SEARCH_START, 1, status=cm.ERROR)
+    case.release_core_reset()
+    case.write(cm.SEARCH_START, 1)
+    case.read(cm.SEARCH_SETUP)
+    case.read(cm.STATUS, 0x3FFF)
 
 
 def collision(offsets=range(114, 121)):
