@@ -10,8 +10,9 @@ SHELL = /bin/bash
 FLOW_DIR = flow
 STAMPS = $(RESULTS)/stamps
 NETLIST = $(RESULTS)/synth/$(DESIGN).v
-SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
-BASE_SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+# One layout, closed at 1.2 GHz, is signed off at 1.2 GHz and at 1.0 GHz.
+SIGNOFF_CONFIG = signoff/$(DESIGN)_1200.toml
+SIGNOFF_CONFIG_1000 = signoff/$(DESIGN).toml
 
 OUTLINE_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT ARRAY_CHANNEL_MIN ARRAY_DENSITY \
     ARRAY_UNITS MIDDLE_UNITS EAST_UNITS MACRO_HALO_X
@@ -103,25 +104,28 @@ $(eval $(call stage,12_eco,11_finish,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS 
 $(RESULTS)/1_floorplan.odb: $(NETLIST)
 
 # metal-only change
-# The change starts from the base's routed database once its DEF and GDS match
-# the release 1.3 digests. Its patch gates take spare cells, the nets that gain
-# or lose a pin are routed again on M4 and below with every other net held,
-# and its files take the final stage's name.
-FINAL_STAGE = 13_metal_eco
-ECO_PATCH = eco/search_setup.patch
+# A change starts from the base's routed database once its DEF and GDS match
+# the release digests. Its patch gates take spare cells, the nets that gain or
+# lose a pin are routed again on M4 and below with every other net held, and
+# its files take the stage's name. It runs only when asked for, with its patch
+# and gates named: make metal-eco FINAL_STAGE=13_metal_eco ECO_PATCH=...
+# ECO_GATES=...
+FINAL_STAGE = 12_eco
+ECO_PATCH =
 ECO_COPY = build/eco/copy
 ECO_SOURCES = $(shell git ls-files rtl model tb tests design.json 2>/dev/null)
 ECO_SYNTH = build/eco/synth
 ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
 ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(RTL_FILES))
-BASE_DIGESTS = runs/release_1_3_digests.txt
+BASE_DIGESTS = runs/release_2_0_digests.txt
 ECO_FOLDER = $(RESULTS)/eco
-ECO_GATES = eco/search_setup_gates.v
+ECO_GATES =
 ECO_PATCH_TABLE = $(ECO_FOLDER)/patch.tsv
 ECO_TOP_LAYER = M4
 export ECO_FOLDER ECO_PATCH_TABLE ECO_TOP_LAYER FINAL_STAGE
 
 $(ECO_PATCH_TABLE): $(ECO_GATES) $(FLOW_DIR)/eco_patch.py
+	@test -n "$(ECO_GATES)" || { echo "metal eco: no ECO_GATES given"; exit 1; }
 	@mkdir -p $(ECO_FOLDER)
 	python3 $(FLOW_DIR)/eco_patch.py $(ECO_GATES) --kinds $(SPARE_GATES) --out $@
 
@@ -151,7 +155,7 @@ $(RESULTS)/13_metal_eco.def $(RESULTS)/13_metal_eco.v $(RESULTS)/13_metal_eco.sp
     $(RESULTS)/13_metal_eco.spares.tsv: $(RESULTS)/13_metal_eco.odb
 
 .PHONY: metal-eco
-metal-eco: $(RESULTS)/13_metal_eco.gds
+metal-eco: $(RESULTS)/13_metal_eco.gds $(ECO_NETLIST)
 
 
 # layout streams, with the cells' own layouts; the SRAMs have none and stay
@@ -228,9 +232,25 @@ equivalence: $(RESULTS)/$(EQUIV_STAGE).odb
 
 # the same proof on the routed netlist, for sign-off
 .PHONY: equivalence-routed
-equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(ECO_NETLIST)
-	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equivalence_routed \
-	    EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH)/stages
+equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(NETLIST)
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equivalence_routed
+
+# failing setup endpoints of a layout in both modes, grouped by unit and cause
+# The layout is read as it stands, so the table never rebuilds a stage.
+TIMING_STAGE ?= $(FINAL_STAGE)
+TIMING_SDC ?= $(FUNC_SDC)
+TIMING_SPEF ?= $(RESULTS)/$(TIMING_STAGE).spef
+TIMING_GROUPS = $(RESULTS)/reports/start_$(TIMING_STAGE)_$(basename $(notdir $(TIMING_SDC)))
+
+.PHONY: start-table
+start-table: THREADS = 4
+start-table: $(TIMING_SDC) $(SHIFT_SDC) $(FLOW_DIR)/timing_groups.tcl $(FLOW_DIR)/timing_groups.py
+	@mkdir -p $(TIMING_GROUPS) $(RESULTS)/logs
+	rm -f $(TIMING_GROUPS)/ends.tsv $(TIMING_GROUPS)/modes.tsv
+	TIMING_STAGE=$(TIMING_STAGE) TIMING_SDC=$(TIMING_SDC) TIMING_SPEF=$(TIMING_SPEF) TIMING_FOLDER=$(TIMING_GROUPS) \
+	    $(call PNR_SCRIPT,$(RESULTS)/logs/start_table.log) $(FLOW_DIR)/timing_groups.tcl | grep '^timing groups:'
+	python3 $(FLOW_DIR)/timing_groups.py --folder $(TIMING_GROUPS) --def $(RESULTS)/$(TIMING_STAGE).def \
+	    --out $(TIMING_GROUPS)/groups.tsv --table $(TIMING_GROUPS)/groups.txt
 
 # clock trees
 # The report holds the registers on port paths to their clock's mean arrival.
@@ -252,8 +272,10 @@ check-clocks-bad: $(RESULTS)/7_detail_place.odb
 # hand-off views
 # The Liberty views come from constraints without the port drivers, which
 # name the slow library and would count its buffer into every arc.
+# The views are written from the 1.2 GHz constraints; $(DESIGN).sdc is that
+# grade's and $(DESIGN)_1000.sdc the 1.0 GHz grade's.
 HANDOFF = $(RESULTS)/handoff
-VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef .sdc)
+VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef .sdc _1000.sdc)
 
 handoff: $(VIEWS)
 
@@ -265,6 +287,11 @@ $(HANDOFF)/$(DESIGN)_%.model: $(RESULTS)/$(FINAL_STAGE).odb $(HANDOFF)/view_cons
 	VIEW_CORNER=$* $(call PNR_STAGE,views_$*) $(FLOW_DIR)/views.tcl
 
 $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).occupied.lef $(HANDOFF)/$(DESIGN).supply.txt: $(HANDOFF)/$(DESIGN)_slow.model
+
+$(HANDOFF)/$(DESIGN)_1000.sdc: $(RESULTS)/$(FINAL_STAGE).odb $(FUNC_SDC_1000) $(FLOW_DIR)/write_sdc.tcl
+	@mkdir -p $(HANDOFF)
+	sed '/^set_driving_cell/d' $(FUNC_SDC_1000) > $(HANDOFF)/view_constraints_1000.sdc
+	SDC_IN=$(HANDOFF)/view_constraints_1000.sdc SDC_OUT=$@ $(call PNR_STAGE,views_sdc_1000) $(FLOW_DIR)/write_sdc.tcl
 
 .SECONDARY: $(HANDOFF)/$(DESIGN)_slow.model $(HANDOFF)/$(DESIGN)_fast.model
 
@@ -310,6 +337,7 @@ $(STAMPS)/eco_copy: FORCE
 	@$(stamp) $(ECO_PATCH) $(ECO_SOURCES) flow/copy_design.py
 
 $(ECO_COPY)/design.json: $(STAMPS)/eco_copy
+	@test -n "$(ECO_PATCH)" || { echo "eco copy: no ECO_PATCH given"; exit 1; }
 	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
 	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_COPY)
 	patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
@@ -345,40 +373,36 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_COPY)/design.json
 # sign-off
 # The whole sign-off runs first, then the project's own checks; any failure
 # fails the target, a check that is missing among them.
-SIGNOFF_OUT = build/signoff/$(DESIGN)_eco
+SIGNOFF_OUT = build/signoff/$(DESIGN)_1200
+SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)
 PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff \
-    spares masks
+    spares check-outline check-slvt
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
-signoff: $(RESULTS)/$(FINAL_STAGE).gds $(RESULTS)/reports/$(FINAL_STAGE).png $(ECO_NETLIST) handoff
+signoff: $(RESULTS)/$(FINAL_STAGE).gds $(RESULTS)/reports/$(FINAL_STAGE).png handoff
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG_1000) --out $(SIGNOFF_OUT_1000) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(RESULTS)/$(FINAL_STAGE).v SCAN_DIR=$(CHECKS)/scan_final \
-	        RESET_RTL="$(ECO_RTL_FILES)" \
 	        || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# the release 1.3 sign-off of the base layout, which the change starts from
-.PHONY: signoff-base
-signoff-base: $(RESULTS)/12_eco.gds
-	$(SIGNOFF_RUN) $(BASE_SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
-
 # sign-off's early checks on the placed design
 early: $(RESULTS)/7_detail_place.odb
-	$(SIGNOFF_RUN) $(BASE_SIGNOFF_CONFIG) --early $(RESULTS)/7_detail_place.def
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(RESULTS)/7_detail_place.def
 
 FORCE:
 
 # continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-cases ci-function bench-lags12 ci-eco-function bench-lags12-eco ci-flow equivalence early \
-    check-floorplan check-floorplan-bad memory-arrivals-bad
+CI_STEPS = ci-model ci-cases ci-function ci-function-1200 bench-lags12 ci-flow equivalence early \
+    check-floorplan check-floorplan-bad memory-arrivals-bad check-outline-bad check-slvt-bad
 
-.PHONY: ci ci-model ci-cases ci-function ci-eco-function
+.PHONY: ci ci-model ci-cases ci-function ci-function-1200
 
 ci-model:
 	python3 -m pytest model -q
@@ -389,19 +413,11 @@ ci-cases:
 	git diff --exit-code --stat -- tests/cases
 
 ci-function:
-	$(SIGNOFF_RUN) $(BASE_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/ci/function
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG_1000) --only $(CI_SIGNOFF_CHECKS) --out build/ci/function
 
-# The change's copy: its model tests, its cases against its own generator, and
-# its bench under the change's sign-off configuration.
-ECO_CASES_CHECK = build/ci/eco_cases
-
-ci-eco-function: eco-copy
-	python3 -m pytest $(ECO_COPY)/model -q
-	rm -rf $(ECO_CASES_CHECK) && mkdir -p $(ECO_CASES_CHECK)
-	cp -r $(ECO_COPY)/tests/cases $(ECO_CASES_CHECK)/patched
-	python3 $(ECO_COPY)/tests/cases/generate_cases.py > $(ECO_CASES_CHECK)/generate.log
-	diff -r $(ECO_CASES_CHECK)/patched $(ECO_COPY)/tests/cases
-	$(SIGNOFF_RUN) signoff/correlator_eco.toml --only design,bench --out build/ci/eco_function
+# the bench again at 1.2 GHz; coverage and mutants read the same RTL
+ci-function-1200:
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function_1200
 
 ci:
 	@passed=0; failed=0; \
@@ -567,7 +583,7 @@ cell-functions: $(RESULTS)/$(CELL_FUNCTIONS_STAGE).odb $(FLOW_DIR)/cell_function
 # On the changed layout the spares that the change took are held to its list.
 SPARES_STAGE ?= $(FINAL_STAGE)
 SPARES_DATABASE ?= $(RESULTS)/$(SPARES_STAGE).odb
-SPARES_USED ?= $(if $(filter $(FINAL_STAGE),$(SPARES_STAGE)),$(RESULTS)/$(FINAL_STAGE).spares.tsv)
+SPARES_USED ?= $(if $(filter 13_metal_eco,$(SPARES_STAGE)),$(RESULTS)/$(SPARES_STAGE).spares.tsv)
 SPARES_FOLDER ?= $(RESULTS)/reports
 SPARES_CHECK = python3 $(FLOW_DIR)/check_spares.py --gates $(SPARE_GATES) --high-gates $(SPARE_HIGH_GATES) \
     --flop $(SPARE_FLOP) --flops $(SPARE_FLOPS) --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) \
@@ -577,8 +593,8 @@ SPARES_CHECK = python3 $(FLOW_DIR)/check_spares.py --gates $(SPARE_GATES) --high
 # counts and tool versions they were built with. A rebuild of a release must
 # match the table committed with it; the bad case changes one digest and must
 # fail.
-DIGEST_FILES = $(RESULTS)/12_eco.def $(RESULTS)/12_eco.gds $(RESULTS)/$(FINAL_STAGE).def $(RESULTS)/$(FINAL_STAGE).gds
-RELEASE_DIGESTS = runs/release_1_4_digests.txt
+DIGEST_FILES = $(sort $(RESULTS)/12_eco.def $(RESULTS)/12_eco.gds $(RESULTS)/$(FINAL_STAGE).def $(RESULTS)/$(FINAL_STAGE).gds)
+RELEASE_DIGESTS = runs/release_2_0_digests.txt
 DIGESTS_RUN = python3 $(FLOW_DIR)/digests.py $(DIGEST_FILES) --setting THREADS=$(THREADS) \
     --setting ROUTE_THREADS=$(ROUTE_THREADS) --versions $(RESULTS)/reports/versions.txt
 
@@ -598,11 +614,11 @@ check-digests-bad: digests
 	    echo "check-digests-bad: a changed digest was not refused"; exit 1; \
 	else echo "check-digests-bad: a changed digest was refused, as it must be"; fi
 
-# the spare groups drawn over the memories, from the routed layout
+# the spare groups drawn over the memories, from the routed layout; after a
+# metal-only change also the layout with the spares that it used ringed in blue
 .PHONY: spares-picture
-spares-picture: $(RESULTS)/reports/spares.png $(RESULTS)/reports/$(FINAL_STAGE)_spares.png
+spares-picture: $(RESULTS)/reports/spares.png $(if $(SPARES_USED),$(RESULTS)/reports/$(FINAL_STAGE)_spares.png)
 
-# the routed layout with the spares that the change used ringed in blue
 $(RESULTS)/reports/$(FINAL_STAGE)_spares.png: $(RESULTS)/$(FINAL_STAGE).odb $(RESULTS)/$(FINAL_STAGE).spares.tsv \
     $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/mark_picture.py
 	PICTURE_STAGE=$(FINAL_STAGE) PICTURE_OUT=$(RESULTS)/reports/$(FINAL_STAGE)_die.png $(VIEWER_RUN) \
@@ -610,9 +626,9 @@ $(RESULTS)/reports/$(FINAL_STAGE)_spares.png: $(RESULTS)/$(FINAL_STAGE).odb $(RE
 	python3 $(FLOW_DIR)/mark_picture.py --def $(RESULTS)/$(FINAL_STAGE).def --used $(RESULTS)/$(FINAL_STAGE).spares.tsv \
 	    --image $(RESULTS)/reports/$(FINAL_STAGE)_die.png --out $@
 
-$(RESULTS)/reports/spares.png: $(RESULTS)/$(FINAL_STAGE).odb $(RESULTS)/$(FINAL_STAGE).spares.tsv $(FLOW_DIR)/spares_picture.py
+$(RESULTS)/reports/spares.png: $(RESULTS)/$(FINAL_STAGE).odb $(SPARES_USED) $(FLOW_DIR)/spares_picture.py
 	python3 $(FLOW_DIR)/spares_picture.py --def $(RESULTS)/$(FINAL_STAGE).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	    --used $(RESULTS)/$(FINAL_STAGE).spares.tsv --svg $(RESULTS)/reports/spares.svg
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) --svg $(RESULTS)/reports/spares.svg
 	magick $(RESULTS)/reports/spares.svg -resize 800x PNG8:$@
 
 .PHONY: spares spares-bad
@@ -722,27 +738,30 @@ masks-bad: $(MASKS_BASE) $(FLOW_DIR)/mask_xor.py
 # power over the busy and idle parts of the power workload
 # A probe beside the bench prints the pass starts; the busy window is the
 # longest run of back-to-back passes and the idle window follows it. Each
-# window is a sign-off power run of its own on the routed layout.
+# window is a sign-off power run of its own on the routed layout, once for
+# each grade, with the grade's clock in the workload.
 POWER_DIR = build/power
+grade_design = $(if $(filter 1200,$(1)),design_1200.json,design.json)
+grade_config = $(if $(filter 1200,$(1)),$(SIGNOFF_CONFIG),$(SIGNOFF_CONFIG_1000))
+grade_out = $(if $(filter 1200,$(1)),$(SIGNOFF_OUT),$(SIGNOFF_OUT_1000))
+grade_period = $(if $(filter 1200,$(1)),0.833,1)
 
-.PHONY: power-windows
-# The windows come from the power workload on the design that sign-off reads,
-# the change's patched copy.
-POWER_DESIGN = $(ECO_COPY)/design.json
+.PHONY: power-windows power-windows-1200 power-windows-1000
+power-windows: power-windows-1200 power-windows-1000
 
-power-windows: $(RESULTS)/$(FINAL_STAGE).gds $(ECO_NETLIST) $(POWER_DESIGN)
-	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
-	files="$$(python3 -c 'import json; d = json.load(open("$(POWER_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')"; \
-	$(call SIM_RTL,power_windows,$$files flow/power_windows.sv +case=power +period_ns=1) \
-	    > $(POWER_DIR)/workload.log 2>&1
-	python3 $(FLOW_DIR)/power_windows.py --log $(POWER_DIR)/workload.log --config $(SIGNOFF_CONFIG) \
-	    --folder $(POWER_DIR)
+power-windows-%: $(RESULTS)/$(FINAL_STAGE).gds
+	@rm -rf $(POWER_DIR)/$* && mkdir -p $(POWER_DIR)/$*
+	files="$$(python3 -c 'import json; d = json.load(open("$(call grade_design,$*)")); print(" ".join(d["files"] + d["bench"]["files"]))')"; \
+	$(call SIM_RTL,power_windows,$$files flow/power_windows.sv +case=power +period_ns=$(call grade_period,$*)) \
+	    > $(POWER_DIR)/$*/workload.log 2>&1
+	python3 $(FLOW_DIR)/power_windows.py --log $(POWER_DIR)/$*/workload.log --config $(call grade_config,$*) \
+	    --folder $(POWER_DIR)/$*
 	for window in busy idle; do \
-	    $(SIGNOFF_RUN) $(POWER_DIR)/$$window.toml --only power --out $(POWER_DIR)/$$window \
-	        > $(POWER_DIR)/$$window.log 2>&1 || { tail -n 20 $(POWER_DIR)/$$window.log; exit 1; }; \
+	    $(SIGNOFF_RUN) $(POWER_DIR)/$*/$$window.toml --only power --out $(POWER_DIR)/$*/$$window \
+	        > $(POWER_DIR)/$*/$$window.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*/$$window.log; exit 1; }; \
 	done
-	python3 $(FLOW_DIR)/power_classes.py whole=$(SIGNOFF_OUT) busy=$(POWER_DIR)/busy idle=$(POWER_DIR)/idle \
-	    --windows $(POWER_DIR)/windows.txt | tee $(POWER_DIR)/classes.tsv
+	python3 $(FLOW_DIR)/power_classes.py whole=$(call grade_out,$*) busy=$(POWER_DIR)/$*/busy idle=$(POWER_DIR)/$*/idle \
+	    --windows $(POWER_DIR)/$*/windows.txt | tee $(POWER_DIR)/$*/classes.tsv
 
 # hand-off check
 # The views are tried as the chip integrator gets them: a fresh session for
@@ -829,6 +848,52 @@ check-handoff-bad-timing:
 	else \
 	    echo "check-handoff-bad-timing: the optimistic hold check was not found alone (exit $$status)"; exit 1; \
 	fi
+
+# outline and pins
+# The one layout of both grades keeps release 1.4's outline and pins, so the
+# hand-off LEF is compared with release 1.4's committed view. A copy of the
+# committed view with the clock pin one track away must be refused.
+OUTLINE_RELEASE = 37c0ec5
+OUTLINE_REFERENCE = build/outline/release_1_4.lef
+COMPARE_LEF = python3 $(FLOW_DIR)/compare_lef.py
+
+.PHONY: check-outline check-outline-bad
+check-outline: $(HANDOFF)/$(DESIGN).lef
+	@mkdir -p $(dir $(OUTLINE_REFERENCE))
+	git show $(OUTLINE_RELEASE):views/$(DESIGN).lef > $(OUTLINE_REFERENCE)
+	$(COMPARE_LEF) $(OUTLINE_REFERENCE) $(HANDOFF)/$(DESIGN).lef
+
+check-outline-bad:
+	@mkdir -p build/outline
+	@sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  48.192 0 48.216 0.084/RECT  48.240 0 48.264 0.084/' views/$(DESIGN).lef \
+	    > build/outline/moved_clk.lef
+	@$(COMPARE_LEF) views/$(DESIGN).lef build/outline/moved_clk.lef > build/outline/bad.log 2>&1; status=$$?; \
+	cat build/outline/bad.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL pin clk shapes" build/outline/bad.log; then \
+	    echo "check-outline-bad: the moved clock pin was refused, as it must be"; \
+	else echo "check-outline-bad: the moved clock pin was not refused (exit $$status)"; exit 1; fi
+
+# SLVT share
+# The specification allows SLVT on at most 35% of the cells, counted from the
+# routed DEF without taps, fillers and memories, and reported by unit. A copy
+# of the DEF with every cell made SLVT must be refused.
+SLVT_LIMIT = 35
+SLVT_CHECK = python3 $(FLOW_DIR)/slvt_share.py --limit $(SLVT_LIMIT) --macros $(MACROS)
+
+.PHONY: check-slvt check-slvt-bad
+check-slvt: $(RESULTS)/$(FINAL_STAGE).odb
+	@mkdir -p $(RESULTS)/reports
+	$(SLVT_CHECK) --def $(RESULTS)/$(FINAL_STAGE).def --out $(RESULTS)/reports/slvt_$(FINAL_STAGE).txt
+
+SLVT_BAD_STAGE = 6_scan_stitch
+check-slvt-bad: $(RESULTS)/$(SLVT_BAD_STAGE).odb
+	@mkdir -p build/slvt_bad
+	@sed -E 's/^( *- \S+ \S+)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $(RESULTS)/$(SLVT_BAD_STAGE).def > build/slvt_bad/all_slvt.def
+	@$(SLVT_CHECK) --def build/slvt_bad/all_slvt.def --out build/slvt_bad/slvt.txt > build/slvt_bad/check.log 2>&1; \
+	status=$$?; tail -n 2 build/slvt_bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^slvt check: failed" build/slvt_bad/check.log; then \
+	    echo "check-slvt-bad: the all-SLVT copy was refused, as it must be"; \
+	else echo "check-slvt-bad: the all-SLVT copy was not refused (exit $$status)"; exit 1; fi
 
 # abstract against layout
 # The delivered LEF is compared shape by shape with the delivered GDS, which

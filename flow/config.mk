@@ -23,7 +23,10 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 # the design's own list of sources, in order, else every file in rtl/
 RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
     rtl/correlator_pkg.sv $(sort $(filter-out rtl/correlator_pkg.sv,$(wildcard rtl/*.sv))))
-FUNC_SDC = constraints/func.sdc
+# The layout is closed at 1.2 GHz. The 1.0 GHz constraints judge the same
+# layout at sign-off, and shift serves both grades.
+FUNC_SDC = constraints/func_1200.sdc
+FUNC_SDC_1000 = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 
 # floorplan

@@ -12,15 +12,3 @@ bench-lags12:
 	@grep -E '^(FIGURE|BENCH)' $(BENCH_BUILD)/workload12.log
 	@test "$$(grep -v '^- ' $(BENCH_BUILD)/workload12.log | tail -n 1)" = "BENCH PASS"
 
-# The same workload on the patched copy of the metal-only change. The copy's
-# bench reads the cases of the copy.
-ECO_BENCH_BUILD = build/bench/lags12_eco
-
-.PHONY: bench-lags12-eco
-bench-lags12-eco: eco-copy
-	@mkdir -p $(ECO_BENCH_BUILD)
-	files="$$(python3 -c 'import json; d = json.load(open("$(ECO_COPY)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')"; \
-	$(call SIM_BENCH,-DCORRELATOR_LAGS=12 +case=workload12 +period_ns=1,$$files) \
-	    > $(ECO_BENCH_BUILD)/workload12.log 2>&1
-	@grep -E '^(FIGURE|BENCH)' $(ECO_BENCH_BUILD)/workload12.log
-	@test "$$(grep -v '^- ' $(ECO_BENCH_BUILD)/workload12.log | tail -n 1)" = "BENCH PASS"
