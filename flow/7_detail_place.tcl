@@ -5,7 +5,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# slew, capacitance and fanout, the scan enable tree among them
+# scan enable tree, kept from repair
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+
+# slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 

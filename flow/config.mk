@@ -99,6 +99,33 @@ SPARE_FLOPS = 2
 SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
 SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 
+# scan enable tree
+# Built at detail placement before repair, whose buffering it is kept from,
+# with the port buffer (PORT_BUFFER) as its first stage, so buffer_ports skips
+# scan_en. Clock gates and ring_clk registers hang on a shallow branch: the
+# gates are clocked about 200 ps ahead of the registers, and the ring's bound
+# ignores the capture latency. The other pins go to a grid of regions with one
+# branch for each column. Each level takes the smallest of the buffers within
+# SCAN_ENABLE_SIZE_TOLERANCE ps of the fastest, SLVT among them. Spans are in
+# um, and a pull is the share of the way from a driver's loads towards its own
+# driver.
+SCAN_ENABLE_PORT = scan_en
+SCAN_ENABLE_BUFFERS = $(foreach vt,L SL,$(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 \
+    BUFx12f BUFx16f,$(size)_ASAP7_75t_$(vt)))
+SCAN_ENABLE_COLUMNS = 6
+SCAN_ENABLE_ROWS = 5
+SCAN_ENABLE_LEAF_FANOUT = 20
+SCAN_ENABLE_LEAF_SPAN = 14
+SCAN_ENABLE_PULL = 0.5
+SCAN_ENABLE_ROOT_PULL = 0.5
+SCAN_ENABLE_FAST_CELLS = ICG*
+SCAN_ENABLE_FAST_CLOCKS = ring_clk
+SCAN_ENABLE_FAST_FANOUT = 10
+SCAN_ENABLE_FAST_SPAN = 60
+SCAN_ENABLE_FAST_PULL = 0.8
+SCAN_ENABLE_SIZE_TOLERANCE = 2
+SCAN_ENABLE_SIZE_PASSES = 2
+
 # clock tree
 # LVT buffers, as for the flops. A BUFx16f root drives the trunk up from the
 # south edge, and the leaves get the smaller sizes. Skew and slew are at the
