@@ -604,9 +604,9 @@ only s0 = 7 with R' = 2, and s0 = 6 or 7 with R' = 3. A handover search uses
 slot 0, R = 3, and P = 96 at LAGS 16 or 128 at LAGS 12, so its setup is
 accepted.
 
-This check is the function of release 1.4, applied to the frozen RTL by the
-patch in ``eco/``. A release 1.3 build from ``rtl/`` alone does not check the
-setup. Its lag base wraps at 11 bits and its slot at 3 bits, and a lag base
+The check is part of the RTL from release 2.0 on. Release 1.4 made it in
+metal only on release 1.3's layout, and a release 1.3 build does not check the
+setup: its lag base wraps at 11 bits and its slot at 3 bits, and a lag base
 beyond the window gives results that this document does not specify.
 
 A write to BEAM_DELAY, BEAM_RATE, BEAM_FREQ or BEAM_PHASE waits in a one-word

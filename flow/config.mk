@@ -102,9 +102,11 @@ SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 # scan enable tree
 # Built at detail placement before repair, whose buffering it is kept from,
 # with the port buffer (PORT_BUFFER) as its first stage, so buffer_ports skips
-# scan_en. Clock gates and ring_clk registers hang on a shallow branch: the
-# gates are clocked about 200 ps ahead of the registers, and the ring's bound
-# ignores the capture latency. The other pins go to a grid of regions with one
+# scan_en. The SRAMs' clock gates take their clock straight from the port and
+# hang on drivers of their own off the port buffer. The other clock gates and
+# the ring_clk registers hang on a shallow branch: the gates are clocked about
+# 200 ps ahead of the registers, and the ring's bound ignores the capture
+# latency. The other pins go to a grid of regions with one
 # branch for each column. Each level takes the smallest of the buffers within
 # SCAN_ENABLE_SIZE_TOLERANCE ps of the fastest, SLVT among them. Spans are in
 # um, and a pull is the share of the way from a driver's loads towards its own
@@ -123,6 +125,8 @@ SCAN_ENABLE_FAST_CLOCKS = ring_clk
 SCAN_ENABLE_FAST_FANOUT = 10
 SCAN_ENABLE_FAST_SPAN = 60
 SCAN_ENABLE_FAST_PULL = 0.8
+SCAN_ENABLE_MEMORY_FANOUT = 4
+SCAN_ENABLE_MEMORY_SPAN = 60
 SCAN_ENABLE_SIZE_TOLERANCE = 2
 SCAN_ENABLE_SIZE_PASSES = 2
 

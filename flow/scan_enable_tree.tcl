@@ -133,8 +133,29 @@ proc fast_pin {iterm} {
     expr {[llength $clocks] == 1 && [lindex $clocks 0] in $::fast_clocks}
 }
 
+# a clock gate that clocks an SRAM
+proc memory_pin {iterm} {
+    set inst [$iterm getInst]
+    if {![string match $::env(SCAN_ENABLE_FAST_CELLS) [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        return 0
+    }
+    foreach load [$gated getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # sink locations
-# Two kinds of pin get a shallow branch of their own: clock gates, which take
+# The SRAMs' clock gates are clocked straight from the clock port, about
+# 200 ps ahead of the registers, so their pins hang on drivers of their own
+# off the port buffer. Two kinds of pin get a shallow branch of their own: the
+# other clock gates, which take
 # their clock well ahead of the registers once the tree is built, and the
 # registers of SCAN_ENABLE_FAST_CLOCKS, whose bound from scan_en ignores the
 # capture clock's latency. The other pins are grouped by region.
@@ -145,6 +166,7 @@ set region_width [expr {([$core xMax] - [$core xMin]) / double($columns)}]
 set region_height [expr {([$core yMax] - [$core yMin]) / double($rows)}]
 set regions {}
 set fast_points {}
+set memory_points {}
 foreach sink $sinks {
     set iterm [lindex $sink 0]
     lassign [$iterm getAvgXY] ok x y
@@ -152,6 +174,10 @@ foreach sink $sinks {
         set box [[$iterm getInst] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[memory_pin $iterm]} {
+        lappend memory_points [list $iterm $x $y]
+        continue
     }
     if {[fast_pin $iterm]} {
         lappend fast_points [list $iterm $x $y]
@@ -227,6 +253,15 @@ if {[llength $fast_points]} {
     lappend roots scan_enable_fast_root
 }
 
+set plan_memory {}
+set index 0
+foreach cluster [expr {[llength $memory_points] ? [clusters $memory_points $::env(SCAN_ENABLE_MEMORY_FANOUT) \
+    [ord::microns_to_dbu $::env(SCAN_ENABLE_MEMORY_SPAN)]] : {}}] {
+    dict set plan_memory scan_enable_memory_$index [list [centroid $cluster] [lmap point $cluster {lindex $point 0}]]
+    lappend roots scan_enable_memory_$index
+    incr index
+}
+
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set pin_point [free_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core yMin]]
 set plan_port [dict create scan_enable_port_buffer [list $pin_point $roots]]
@@ -238,13 +273,14 @@ set plan_port [dict create scan_enable_port_buffer [list $pin_point $roots]]
 # as one more repeater, and the shallow branch's drivers towards their root by
 # SCAN_ENABLE_FAST_PULL.
 set pulls [dict create port 0 root $::env(SCAN_ENABLE_ROOT_PULL) fast_root $::env(SCAN_ENABLE_ROOT_PULL) \
+    memory $::env(SCAN_ENABLE_ROOT_PULL) \
     branch $::env(SCAN_ENABLE_PULL) region $::env(SCAN_ENABLE_PULL) leaf $::env(SCAN_ENABLE_PULL) \
     fast $::env(SCAN_ENABLE_FAST_PULL)]
 set location [dict create scan_enable_port_buffer $pin_point]
 set driver_net [dict create scan_enable_port_buffer $port_net]
 set tree_nets {}
-set levels [list port $plan_port root $plan_root fast_root $plan_fast_root branch $plan_branches \
-    fast $plan_fast region $plan_regions leaf $plan_leaves]
+set levels [list port $plan_port root $plan_root fast_root $plan_fast_root memory $plan_memory \
+    branch $plan_branches fast $plan_fast region $plan_regions leaf $plan_leaves]
 set largest [lindex $::env(SCAN_ENABLE_BUFFERS) end]
 foreach {level plan} $levels {
     set master [[ord::get_db] findMaster [expr {$level eq "port" ? $::env(PORT_BUFFER) : $largest}]]
@@ -280,10 +316,13 @@ global_connect
 # timing
 set register_pins {}
 set fast_pins {}
+set memory_pins {}
 foreach sink $sinks {
     set iterm [lindex $sink 0]
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {[fast_pin $iterm]} {
+    if {[memory_pin $iterm]} {
+        lappend memory_pins $name
+    } elseif {[fast_pin $iterm]} {
         lappend fast_pins $name
     } else {
         lappend register_pins $name
@@ -291,6 +330,7 @@ foreach sink $sinks {
 }
 set register_pins [get_pins $register_pins]
 set fast_pins [get_pins $fast_pins]
+set memory_pins [get_pins $memory_pins]
 
 # the latest or earliest arrival at some pins, less the port's
 proc latest {pins} {
@@ -306,13 +346,17 @@ proc earliest {pins} {
 # Each level, from the leaves up, takes the smallest buffer whose latest
 # arrival at the pins below it is within SCAN_ENABLE_SIZE_TOLERANCE ps of the
 # best size's. A level's input load changes what suits the level above, so
-# the sweep runs SCAN_ENABLE_SIZE_PASSES times, from the largest size.
+# the sweep runs SCAN_ENABLE_SIZE_PASSES times, from the largest size. The
+# port buffer is sized for the SRAMs' clock gates, which have the least time.
 set tolerance $::env(SCAN_ENABLE_SIZE_TOLERANCE)
 set chosen [dict create port $::env(PORT_BUFFER)]
+set level_pins [dict create leaf $register_pins region $register_pins branch $register_pins root $register_pins \
+    fast $fast_pins fast_root $fast_pins memory $memory_pins \
+    port [expr {[llength $memory_pins] ? $memory_pins : $fast_pins}]]
 for {set pass 1} {$pass <= $::env(SCAN_ENABLE_SIZE_PASSES)} {incr pass} {
-    foreach level {leaf region branch root fast fast_root} {
-        set pins [expr {$level in {fast fast_root} ? $fast_pins : $register_pins}]
-        if {![dict size [dict get $levels $level]]} continue
+    foreach level {leaf region branch root fast fast_root memory port} {
+        set pins [dict get $level_pins $level]
+        if {![dict size [dict get $levels $level]] || ![llength $pins]} continue
         set cells [get_cells [dict keys [dict get $levels $level]]]
         set trials {}
         foreach cell $::env(SCAN_ENABLE_BUFFERS) {
@@ -354,22 +398,27 @@ set_dont_touch [get_nets [concat [$port_net getName] [lmap net $tree_nets {$net 
 
 # report
 estimate_parasitics -placement
-puts "scan enable tree: $sink_count sinks ([llength $fast_pins] on the shallow branch),\
-    [llength $tree_names] buffers"
+puts "scan enable tree: $sink_count sinks ([llength $fast_pins] on the shallow branch,\
+    [llength $memory_pins] on the SRAM gates' drivers), [llength $tree_names] buffers"
 foreach {level plan} $levels {
     if {![dict size $plan]} continue
     set fanouts [lmap name [dict keys $plan] {llength [[[[$block findInst $name] findITerm Y] getNet] getITerms]}]
     puts [format "scan enable tree:   %-9s %4d x %-20s max fanout %d" $level [dict size $plan] \
         [dict get $chosen $level] [expr {[tcl::mathfunc::max {*}$fanouts] - 1}]]
 }
-puts "scan enable tree: levels after the port buffer: 4 to the regions' pins, 2 on the shallow branch"
+puts "scan enable tree: levels after the port buffer: 4 to the regions' pins, 2 on the shallow branch,\
+    1 to the SRAM gates"
 puts [format "scan enable tree: port to SE pin with placement parasitics, regions: latest %.1f ps, earliest %.1f ps" \
     [latest $register_pins] [earliest $register_pins]]
 if {[llength $fast_pins]} {
     puts [format "scan enable tree: port to SE pin with placement parasitics, shallow branch: latest %.1f ps,\
         earliest %.1f ps" [latest $fast_pins] [earliest $fast_pins]]
 }
-set se_pins [concat $register_pins $fast_pins]
+if {[llength $memory_pins]} {
+    puts [format "scan enable tree: port to SE pin with placement parasitics, SRAM gates: latest %.1f ps,\
+        earliest %.1f ps" [latest $memory_pins] [earliest $memory_pins]]
+}
+set se_pins [concat $register_pins $fast_pins $memory_pins]
 set clocks [expr {[get_property [lindex [all_clocks] 0] is_propagated] ? "propagated" : "ideal"}]
 puts [format "scan enable tree: worst SE setup slack %.1f ps, hold slack %.1f ps, clocks %s" \
     [tcl::mathfunc::min {*}[lmap pin $se_pins {get_property $pin slack_max}]] \
