@@ -258,6 +258,25 @@ start-table: $(TIMING_SDC) $(SHIFT_SDC) $(FLOW_DIR)/timing_groups.tcl $(FLOW_DIR
 	python3 $(FLOW_DIR)/timing_groups.py --folder $(TIMING_GROUPS) --def $(RESULTS)/$(TIMING_STAGE).def \
 	    --out $(TIMING_GROUPS)/groups.tsv --table $(TIMING_GROUPS)/groups.txt
 
+# the scan enable tree's depth and delay by kind of pin, and the enable slack
+# of every clock gate, at SS for setup and at FF for hold, on the routed layout
+# and each grade's constraints
+SCAN_GATE_STAGE ?= $(FINAL_STAGE)
+
+.PHONY: scan-gate-report
+scan-gate-report: $(RESULTS)/$(SCAN_GATE_STAGE).odb $(FLOW_DIR)/scan_gate_report.tcl
+	@mkdir -p $(RESULTS)/reports
+	for grade in 1200 1000; do \
+	    sdc=$$([ $$grade = 1200 ] && echo $(FUNC_SDC) || echo $(FUNC_SDC_1000)); \
+	    for corner in slow fast; do \
+	        libraries="$$([ $$corner = slow ] && echo '$(LIBERTY_FILES)' || echo '$(FAST_LIBERTY_FILES)')"; \
+	        LIBERTY_FILES="$$libraries" REPORT_STAGE=$(SCAN_GATE_STAGE) REPORT_SDC=$$sdc REPORT_CORNER=$$corner \
+	            REPORT_FILE=$(RESULTS)/reports/scan_gates_$${grade}_$$corner.txt \
+	            $(call PNR_SCRIPT,$(RESULTS)/logs/scan_gates_$${grade}_$$corner.log) $(FLOW_DIR)/scan_gate_report.tcl \
+	            | grep '^scan and gate report:' || exit 1; \
+	    done; \
+	done
+
 # clock trees
 # The report holds the registers on port paths to their clock's mean arrival.
 # The placed design, which has no tree, must fail it.
