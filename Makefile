@@ -258,6 +258,23 @@ start-table: $(TIMING_SDC) $(SHIFT_SDC) $(FLOW_DIR)/timing_groups.tcl $(FLOW_DIR
 	python3 $(FLOW_DIR)/timing_groups.py --folder $(TIMING_GROUPS) --def $(RESULTS)/$(TIMING_STAGE).def \
 	    --out $(TIMING_GROUPS)/groups.tsv --table $(TIMING_GROUPS)/groups.txt
 
+# the start table's endpoints, read from START_ENDS (the ends.tsv of a start
+# table on an earlier layout), timed on this layout at SS and grouped as the
+# start table grouped them
+START_ENDS ?= $(RESULTS)/reports/start_13_metal_eco_func_1200/ends.tsv
+GROUP_COMPARE = $(RESULTS)/reports/group_compare_$(TIMING_STAGE)
+
+.PHONY: group-compare
+group-compare: THREADS = 4
+group-compare: $(START_ENDS) $(FLOW_DIR)/endpoint_slack.tcl $(FLOW_DIR)/group_compare.py
+	@mkdir -p $(GROUP_COMPARE) $(RESULTS)/logs
+	awk -F'\t' 'NR > 1 && $$2 == "func" {print $$1}' $(START_ENDS) > $(GROUP_COMPARE)/endpoints.txt
+	TIMING_STAGE=$(TIMING_STAGE) TIMING_SDC=$(TIMING_SDC) ENDPOINTS=$(GROUP_COMPARE)/endpoints.txt \
+	    ENDPOINT_SLACKS=$(GROUP_COMPARE)/slacks.tsv $(call PNR_SCRIPT,$(RESULTS)/logs/group_compare.log) \
+	    $(FLOW_DIR)/endpoint_slack.tcl | grep '^endpoint slack:'
+	python3 $(FLOW_DIR)/group_compare.py --before $(START_ENDS) --after $(GROUP_COMPARE)/slacks.tsv \
+	    --table $(GROUP_COMPARE)/groups.txt
+
 # the scan enable tree's depth and delay by kind of pin, and the enable slack
 # of every clock gate, at SS for setup and at FF for hold, on the routed layout
 # and each grade's constraints
