@@ -103,7 +103,8 @@ puts "scan stitch: [dict size $second_stage] synchronizers"
 
 # Each chain takes a strip of the die, sorted by x, and runs up its west half
 # and back down its east half, so that both of its ends lie near the south edge
-# where the scan ports are.
+# where the scan ports are. The ports keep release 1.4's places, which lie
+# below the strips' ends in the same west-to-east order.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -205,44 +206,6 @@ foreach chain $chains {
     free_output "scan_out\[$index\]"
     [$block findBTerm "scan_out\[$index\]"] connect $previous
     puts [format "scan chain %d: %5d flops, %s" $index [llength $chain] [dict get $domains [lindex $chain 0]]]
-    incr index
-}
-
-# scan ports
-# Each port moves to the south edge below the end of its chain.
-set die_bottom [[$block getDieArea] yMin]
-set taken {}
-foreach bterm [$block getBTerms] {
-    foreach pin [$bterm getBPins] {
-        set box [$pin getBBox]
-        if {[$box yMin] == $die_bottom && ![regexp {^scan_(in|out)\[} [$bterm getName]]} {
-            lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-    }
-}
-set pitch [ord::microns_to_dbu 0.192]
-set offset [ord::microns_to_dbu 0.012]
-proc free_place {x} {
-    global taken pitch
-    foreach other $taken {
-        if {abs($other - $x) < $pitch} {
-            return 0
-        }
-    }
-    return 1
-}
-set index 0
-foreach chain $chains {
-    foreach {port flop} [list "scan_in\[$index\]" [lindex $chain 0] "scan_out\[$index\]" [lindex $chain end]] {
-        set x [lindex [centre $flop] 0]
-        set x [expr {$offset + round(($x - $offset) / double($pitch)) * $pitch}]
-        while {![free_place $x]} {
-            incr x $pitch
-        }
-        lappend taken $x
-        place_pin -pin_name $port -layer $::env(PIN_LAYER_VERTICAL) \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $die_bottom]] -force_to_die_boundary
-    }
     incr index
 }
 

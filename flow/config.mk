@@ -49,6 +49,9 @@ MACRO_STACK_GAP = 0.096
 TAP_DISTANCE = 25
 
 # pins
+# The pins of release 1.4, east and west edges on M4, north and south on M5
+# (flow/pin_table.py writes the table from an abstract).
+PIN_TABLE = flow/pins.tsv
 PIN_LAYER_HORIZONTAL = M4
 PIN_LAYER_VERTICAL = M5
 
