@@ -28,7 +28,7 @@ SCAN_ENABLE_SETTINGS = SCAN_ENABLE_PORT SCAN_ENABLE_BUFFERS SCAN_ENABLE_COLUMNS 
     SCAN_ENABLE_LEAF_FANOUT SCAN_ENABLE_LEAF_SPAN SCAN_ENABLE_PULL SCAN_ENABLE_ROOT_PULL SCAN_ENABLE_FAST_CELLS \
     SCAN_ENABLE_FAST_CLOCKS SCAN_ENABLE_FAST_FANOUT SCAN_ENABLE_FAST_SPAN SCAN_ENABLE_FAST_PULL \
     SCAN_ENABLE_SIZE_TOLERANCE SCAN_ENABLE_SIZE_PASSES SCAN_ENABLE_MEMORY_FANOUT SCAN_ENABLE_MEMORY_SPAN
-export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC SHIFT_SDC $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(SPARE_SETTINGS) \
+export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC GRADES_SDC SHIFT_SDC $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(SPARE_SETTINGS) \
     $(SCAN_ENABLE_SETTINGS)
 export LIBERTY_FILES FAST_LIBERTY_FILES TECH_LEF CELL_LEFS MACRO_LEFS PIN_TABLE
 values = $(foreach name,$(1),$(name)="$($(name))")
@@ -84,17 +84,17 @@ $(eval $(call stage,1_floorplan,outline,$(FLOW_DIR)/macros.tcl,CORE_MARGIN MACRO
 $(eval $(call stage,2_pins,1_floorplan,$(PIN_TABLE),PIN_TABLE))
 $(eval $(call stage,3_pdn,2_pins,,M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH))
 $(eval $(call stage,4_scan_swap,3_pdn))
-$(eval $(call stage,5_global_place,4_scan_swap,$(FUNC_SDC),SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY))
+$(eval $(call stage,5_global_place,4_scan_swap,$(FUNC_SDC) $(GRADES_SDC),SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY))
 $(eval $(call stage,6_scan_stitch,5_global_place,$(FLOW_DIR)/spare_cells.tcl,ASYNC_INPUTS SCAN_CHAINS_CORE \
     SCAN_CHAINS_RING SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT MACRO_HALO_X MACRO_HALO_Y \
     $(SPARE_SETTINGS)))
-$(eval $(call stage,7_detail_place,6_scan_stitch,$(FUNC_SDC) $(FLOW_DIR)/scan_enable_tree.tcl,SIGNAL_LAYERS CLOCK_LAYERS \
+$(eval $(call stage,7_detail_place,6_scan_stitch,$(FUNC_SDC) $(GRADES_SDC) $(FLOW_DIR)/scan_enable_tree.tcl,SIGNAL_LAYERS CLOCK_LAYERS \
     MACRO_HALO_X MACRO_HALO_Y PORT_BUFFER $(SCAN_ENABLE_SETTINGS)))
 
 
 # From the clock tree on, every stage times the slow and the fast corner.
 # The SRAMs' clocks are held to their arrivals on the release 1.0 layout.
-CORNERS_LOAD = $(FLOW_DIR)/load_corners.tcl $(FUNC_SDC)
+CORNERS_LOAD = $(FLOW_DIR)/load_corners.tcl $(FUNC_SDC) $(GRADES_SDC)
 MEMORY_REFERENCE = runs/memory_arrivals_release_1_0.tsv
 export MEMORY_REFERENCE
 $(eval $(call stage,8_cts,7_detail_place,$(CORNERS_LOAD) $(FLOW_DIR)/scan_restitch.tcl $(MEMORY_REFERENCE),SIGNAL_LAYERS \
@@ -174,7 +174,7 @@ $(RESULTS)/%.gds: $(RESULTS)/%.odb $(FLOW_DIR)/stream_gds.py
 	    -rd cells="$(CELL_GDS)" -rd top=$(DESIGN) -rd allow_empty='^fake' 2>&1 | tee $(RESULTS)/logs/stream_$*.log
 
 # reports
-$(RESULTS)/reports/placed_timing.txt: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/report.tcl
+$(RESULTS)/reports/placed_timing.txt: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/report.tcl $(GRADES_SDC)
 	$(call PNR_STAGE,report) $(FLOW_DIR)/report.tcl
 
 $(RESULTS)/reports/placed.png: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/picture.tcl
