@@ -84,11 +84,11 @@ $(eval $(call stage,1_floorplan,outline,$(FLOW_DIR)/macros.tcl,CORE_MARGIN MACRO
 $(eval $(call stage,2_pins,1_floorplan,$(PIN_TABLE),PIN_TABLE))
 $(eval $(call stage,3_pdn,2_pins,,M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH))
 $(eval $(call stage,4_scan_swap,3_pdn))
-$(eval $(call stage,5_global_place,4_scan_swap,$(FUNC_SDC) $(GRADES_SDC),SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY))
+$(eval $(call stage,5_global_place,4_scan_swap,$(FUNC_SDC),SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY))
 $(eval $(call stage,6_scan_stitch,5_global_place,$(FLOW_DIR)/spare_cells.tcl,ASYNC_INPUTS SCAN_CHAINS_CORE \
     SCAN_CHAINS_RING SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT MACRO_HALO_X MACRO_HALO_Y \
     $(SPARE_SETTINGS)))
-$(eval $(call stage,7_detail_place,6_scan_stitch,$(FUNC_SDC) $(GRADES_SDC) $(FLOW_DIR)/scan_enable_tree.tcl,SIGNAL_LAYERS CLOCK_LAYERS \
+$(eval $(call stage,7_detail_place,6_scan_stitch,$(FUNC_SDC) $(FLOW_DIR)/scan_enable_tree.tcl,SIGNAL_LAYERS CLOCK_LAYERS \
     MACRO_HALO_X MACRO_HALO_Y PORT_BUFFER $(SCAN_ENABLE_SETTINGS)))
 
 
@@ -174,7 +174,7 @@ $(RESULTS)/%.gds: $(RESULTS)/%.odb $(FLOW_DIR)/stream_gds.py
 	    -rd cells="$(CELL_GDS)" -rd top=$(DESIGN) -rd allow_empty='^fake' 2>&1 | tee $(RESULTS)/logs/stream_$*.log
 
 # reports
-$(RESULTS)/reports/placed_timing.txt: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/report.tcl $(GRADES_SDC)
+$(RESULTS)/reports/placed_timing.txt: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/report.tcl
 	$(call PNR_STAGE,report) $(FLOW_DIR)/report.tcl
 
 $(RESULTS)/reports/placed.png: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/picture.tcl

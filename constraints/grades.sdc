@@ -1,6 +1,10 @@
 # Paths on which the 1.0 GHz grade is tighter than the 1.2 GHz one. The flow
-# closes the layout at 1.2 GHz, so it reads this file after func_1200.sdc;
-# sign-off times each grade with its own constraints alone.
+# closes the layout at 1.2 GHz, so its repair stages read this file after
+# func_1200.sdc, from the repair after the clock tree on. Placement and the
+# tree builder see func_1200.sdc alone: read from global placement on, this
+# bound moved the placement, the tree came out 80 ps later, and the SRAM
+# gates' scan enables then missed at 1.2 GHz. Sign-off times each grade with
+# its own constraints alone.
 
 # scan enable into the ring registers
 # At 1.0 GHz scan_en arrives 500 ps after the mean clk arrival, 83 ps later

@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 read_db $results/7_detail_place.odb
 read_sdc $::env(FUNC_SDC)
-read_sdc $::env(GRADES_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

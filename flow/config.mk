@@ -27,8 +27,8 @@ RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open(
 # layout at sign-off, and shift serves both grades.
 FUNC_SDC = constraints/func_1200.sdc
 FUNC_SDC_1000 = constraints/func.sdc
-# the paths on which the 1.0 GHz grade is the tighter, read by the flow after
-# FUNC_SDC
+# the paths on which the 1.0 GHz grade is the tighter, read after FUNC_SDC by
+# the stages that repair after the clock tree
 GRADES_SDC = constraints/grades.sdc
 SHIFT_SDC = constraints/shift.sdc
 
