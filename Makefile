@@ -418,7 +418,7 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_COPY)/design.json
 SIGNOFF_OUT = build/signoff/$(DESIGN)_1200
 SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)
 PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff \
-    spares check-outline check-slvt
+    check-handoff-1000 spares check-outline check-slvt
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
@@ -818,6 +818,11 @@ HANDOFF_FAST_LIB ?= $(HANDOFF_VIEWS)/$(DESIGN)_fast.lib
 HANDOFF_SDC ?= $(HANDOFF_VIEWS)/$(DESIGN).sdc
 HANDOFF_CHECK ?= build/handoff_check/views
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+# the grade whose constraints and budgets the top takes: the views are written
+# from the 1.2 GHz constraints, and check-handoff-1000 takes the same views
+# with the 1.0 GHz ones
+HANDOFF_GRADE ?= 1.2 GHz
+HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
 # the layout as sign-off names it among its inputs
 HANDOFF_SIGNOFF_GDS = $(RESULTS)/$(FINAL_STAGE).gds
 CHECK_HANDOFF = python3 $(FLOW_DIR)/check_handoff.py
@@ -825,14 +830,19 @@ CHECK_HANDOFF = python3 $(FLOW_DIR)/check_handoff.py
 # interpolation in the views' tables (runs/handoff_check.rst)
 HANDOFF_ALLOWANCE = 2
 
-.PHONY: check-handoff check-handoff-bad check-handoff-bad-timing
+.PHONY: check-handoff check-handoff-1000 check-handoff-bad check-handoff-bad-timing
+
+check-handoff-1000:
+	$(MAKE) --no-print-directory check-handoff HANDOFF_GRADE="1.0 GHz" HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_1000.sdc \
+	    HANDOFF_FUNC_SDC=$(FUNC_SDC_1000) HANDOFF_SIGNOFF=$(SIGNOFF_OUT_1000) HANDOFF_CHECK=build/handoff_check/views_1000
 
 check-handoff: THREADS = 4
 check-handoff:
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)/logs
 	$(CHECK_HANDOFF) prepare --design $(DESIGN) --lef $(HANDOFF_LEF) --sdc $(HANDOFF_SDC) \
-	    --liberty $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB) --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) \
-	    --integration doc/integration.rst --interface doc/interface.rst --folder $(HANDOFF_CHECK)
+	    --liberty $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB) --func-sdc $(HANDOFF_FUNC_SDC) --shift-sdc $(SHIFT_SDC) \
+	    --integration doc/integration.rst --interface doc/interface.rst --grade "$(HANDOFF_GRADE)" \
+	    --folder $(HANDOFF_CHECK)
 	for corner in slow fast; do \
 	    if [ $$corner = slow ]; then library=$(HANDOFF_SLOW_LIB); cells="$(LIBERTY_FILES)"; \
 	    else library=$(HANDOFF_FAST_LIB); cells="$(FAST_LIBERTY_FILES)"; fi; \

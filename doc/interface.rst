@@ -137,6 +137,8 @@ Ports
 
 Port timing is referenced to the mean clock arrival at the port registers.
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
+The budgets are the same at both grades of the core clock, but for the scan
+ports in mode ``func``, which take half the core period.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +161,11 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
      - 4.5
      - 4.5
    * - ``scan_*``
-     - func
+     - func, 1.2 GHz
+     - 0.417
+     - 0.417
+   * - ``scan_*``
+     - func, 1.0 GHz
      - 0.5
      - 0.5
    * - every port

@@ -131,11 +131,14 @@ def read_mode_sdc(path):
     return {"clocks": clocks, "uncertainty": uncertainty, "derates": derates}
 
 
+# A row's mode is a mode alone, or a mode and a grade ("func, 1.2 GHz") where
+# the budget follows the core clock.
 def budget(interface, port, mode):
+    grade = interface["grade"]
     for group, patterns, row_mode, input_delay, output_delay in interface["budgets"]:
-        if row_mode == mode and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+        if row_mode in (mode, f"{mode}, {grade}") and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
             return group, input_delay, output_delay
-    raise CheckError(f"interface: no budget for {port} in mode {mode}")
+    raise CheckError(f"interface: no budget for {port} in mode {mode} at {grade}")
 
 
 # delivered views
@@ -260,6 +263,7 @@ def prepare(arguments):
             raise CheckError(f"missing view {path}")
     integration = read_integration(arguments.integration)
     interface = read_interface(arguments.interface)
+    interface["grade"] = arguments.grade
     sdc = read_view_sdc(arguments.sdc)
     ports = write_top(arguments.lef, arguments.design, folder)
     failures = []
@@ -612,6 +616,7 @@ def main():
     step.add_argument("--shift-sdc", required=True)
     step.add_argument("--integration", required=True)
     step.add_argument("--interface", required=True)
+    step.add_argument("--grade", required=True, help="the grade whose budgets apply, such as '1.2 GHz'")
     step.add_argument("--folder", required=True)
     step = commands.add_parser("judge")
     step.add_argument("--folder", required=True)
