@@ -2,10 +2,41 @@
 Integration notes
 =================
 
-``correlator`` is delivered as a flat hard macro with its own supply straps.
-Every figure below comes from the sign-off run release_rebuild (``make
-signoff`` from an empty build folder, then the release sign-off), whose record
-is in ``runs/``.
+``correlator`` is delivered as a flat hard macro with its own supply straps,
+in two grades of one layout: 1.2 GHz and 1.0 GHz. The chip picks the grade by
+the clock it supplies and the constraints it times the block with; the
+layout, the abstract and the timing views are the same for both. Every
+figure below comes from run release_2_0 (``make signoff`` from an empty
+build folder, then the release sign-off of both grades), whose record is in
+``runs/``, unless a section names another run.
+
+Grades
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Constraints
+     - Sign-off configuration
+   * - 1.2 GHz
+     - 0.833 ns
+     - ``constraints/func_1200.sdc``; hand-off ``correlator.sdc``
+     - ``signoff/correlator_1200.toml``
+   * - 1.0 GHz
+     - 1.0 ns
+     - ``constraints/func.sdc``; hand-off ``correlator_1000.sdc``
+     - ``signoff/correlator.toml``
+
+Both grades share ``constraints/shift.sdc`` for scan shift at 100 MHz, the
+ring at 100 MHz, the port budgets of the samples, results and ring in
+nanoseconds, and the 1 ns bound on the crossings and resets. Only the scan
+ports' budget in mode ``func`` follows the period (half of it, 417 ps or
+500 ps). The pass schedule is the same in cycles, so a pass takes 26.7 ns at
+1.2 GHz and 32 ns at 1.0 GHz, and the handover search plus four tracking
+passes 8.1 us or 9.8 us. The memories' power grows with the clock, so the
+chip grid must carry more current at 1.2 GHz (section Supplies).
 
 Views
 =====
@@ -35,7 +66,9 @@ repository.
    * - ``build/flow/handoff/correlator.spef``
      - parasitics of the final layout
    * - ``build/flow/handoff/correlator.sdc``
-     - constraints of mode ``func`` as used for the views
+     - constraints of mode ``func`` at 1.2 GHz, as used for the views
+   * - ``build/flow/handoff/correlator_1000.sdc``
+     - constraints of mode ``func`` at 1.0 GHz
 
 The timing views are written from constraints without ``set_driving_cell``,
 because the model would otherwise count the clock port's driver into every
@@ -120,12 +153,12 @@ specification's fixed figures for each memory.
 Clocks
 ======
 
-``clk`` (1.0 GHz) enters on the south edge and ``ring_clk`` (100 MHz) on the
-north edge. They are asynchronous to each other. The insertion delay of
-``clk`` to its registers is 259.6 ps at SS and 158.5 ps at FF, and that of
-``ring_clk`` 59.2 ps at SS and 36.0 ps at FF. These are mean arrivals at the
-registers, and the timing views include them. The skew of ``clk`` is 29.6 ps,
-and every register on a port path lies within 16.2 ps of the mean. About 86%
+``clk`` (1.2 GHz or 1.0 GHz) enters on the south edge and ``ring_clk``
+(100 MHz) on the north edge. They are asynchronous to each other. The
+insertion delay of ``clk`` to its registers is 262.7 ps at SS and 159.8 ps at FF, and that of
+``ring_clk`` 59.5 ps at SS and 36.0 ps at FF. These are mean arrivals at the
+registers, and the timing views include them. The skew of ``clk`` is 34.6 ps,
+and every register on a port path lies within 22.4 ps of the mean. About 86%
 of the registers and every SRAM clock pin sit behind clock gates inside the
 block, which take ``scan_en`` as their test enable. The SRAMs are clocked
 through spines of their own from the clock port, 75 to 111 ps after the port
@@ -153,7 +186,11 @@ Port budgets are counted from the mean clock arrival at the registers:
      - 4.5
      - 4.5
    * - ``scan_*``
-     - func
+     - func, 1.2 GHz
+     - 0.417
+     - 0.417
+   * - ``scan_*``
+     - func, 1.0 GHz
      - 0.5
      - 0.5
    * - every port

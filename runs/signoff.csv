@@ -4,20 +4,39 @@ correlator,bench_handover_cycles,9782
 correlator,bench_lags_per_pass,16
 correlator,bench_pass_cycles,32
 correlator,bench_pass_latency_cycles,77
-correlator,cell_area_um2,9294.6
+correlator,cell_area_um2,9238.12
 correlator,core_area_um2,27227
 correlator,die_area_um2,27950.7
 correlator,excepted_endpoints,622
 correlator,exceptions,13
 correlator,handover_cycles_at_16_lags,9782
-correlator,hold_slack_ns,0.005297
+correlator,hold_slack_ns,0.005107
 correlator,max_delays_ns,1
 correlator,period_ns,1
-correlator,power_mw,60.4904
-correlator,setup_slack_ns,0.017759
-correlator,synth_cells,48615
+correlator,power_mw,60.5588
+correlator,setup_slack_ns,0.037966
+correlator,synth_cells,49412
 correlator,timed_endpoints,64848
-correlator,wire_length_um,367068
+correlator,wire_length_um,370887
+correlator_1200,bench_activity_start_ns,85690
+correlator_1200,bench_handover_cycles,9761
+correlator_1200,bench_lags_per_pass,16
+correlator_1200,bench_pass_cycles,32
+correlator_1200,bench_pass_latency_cycles,77
+correlator_1200,cell_area_um2,9238.12
+correlator_1200,core_area_um2,27227
+correlator_1200,die_area_um2,27950.7
+correlator_1200,excepted_endpoints,622
+correlator_1200,exceptions,13
+correlator_1200,handover_cycles_at_16_lags,9761
+correlator_1200,hold_slack_ns,0.005107
+correlator_1200,max_delays_ns,1
+correlator_1200,period_ns,0.833
+correlator_1200,power_mw,71.5439
+correlator_1200,setup_slack_ns,0.033362
+correlator_1200,synth_cells,49412
+correlator_1200,timed_endpoints,64848
+correlator_1200,wire_length_um,370887
 correlator_eco,bench_activity_start_ns,102749
 correlator_eco,bench_handover_cycles,9782
 correlator_eco,bench_lags_per_pass,16
