@@ -788,7 +788,9 @@ grade_config = $(if $(filter 1200,$(1)),$(SIGNOFF_CONFIG),$(SIGNOFF_CONFIG_1000)
 grade_out = $(if $(filter 1200,$(1)),$(SIGNOFF_OUT),$(SIGNOFF_OUT_1000))
 grade_period = $(if $(filter 1200,$(1)),0.833,1)
 
-.PHONY: power-windows power-windows-1200 power-windows-1000
+# The grades' targets stay out of .PHONY, because make looks for no pattern
+# rule for a phony target; no file of their names is ever made.
+.PHONY: power-windows
 power-windows: power-windows-1200 power-windows-1000
 
 power-windows-%: $(RESULTS)/$(FINAL_STAGE).gds
@@ -803,7 +805,7 @@ power-windows-%: $(RESULTS)/$(FINAL_STAGE).gds
 	        > $(POWER_DIR)/$*/$$window.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*/$$window.log; exit 1; }; \
 	done
 	python3 $(FLOW_DIR)/power_classes.py whole=$(call grade_out,$*) busy=$(POWER_DIR)/$*/busy idle=$(POWER_DIR)/$*/idle \
-	    --windows $(POWER_DIR)/$*/windows.txt | tee $(POWER_DIR)/$*/classes.tsv
+	    --windows $(POWER_DIR)/$*/windows.txt --period-ns $(call grade_period,$*) | tee $(POWER_DIR)/$*/classes.tsv
 
 # hand-off check
 # The views are tried as the chip integrator gets them: a fresh session for

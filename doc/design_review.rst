@@ -432,6 +432,102 @@ those of run release_1_4.
        added, removed, resized or moved, 59 nets rerouted, equal to the
        stage's list
 
+Speed grade
+===========
+
+The plan for release 2.0, one layout signed off at 1.2 GHz and at 1.0 GHz,
+was read with the proposed limits of both grades against the specification,
+constraints, flow settings, bench and the timing sections of the records of
+releases 1.1, 1.3 and 1.4 (findings G1 to G5). The limits of both grades were
+fixed as listed before work began. Statuses are those of run release_2_0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - With the other ports at 0.5 ns and the crossing bound at 0.833 ns,
+       ``scan_en`` cannot close: at 1.0 GHz the repair-built tree of 335 ps
+       left +17.5 ps of a 470 ps window, so about 117 ps go to the SE setup,
+       derates and the capture clock, and at 0.833 ns only about 186 ps
+       would remain. Into the ``ring_clk`` registers it launches at the
+       mean ``clk`` arrival plus 500 ps, which leaves 73 ps under a 0.833 ns
+       bound. Such a bound would also clash with the shift mode's 1.0 ns.
+     - high
+     - The other ports keep half the core period, 0.417 ns, which leaves
+       about 268 ps for the tree, and ``scan_en`` gets a buffer tree built
+       by script before repair (``flow/scan_enable_tree.tcl``), at most
+       about 240 ps at SS. The crossing bound stays 1.0 ns in both modes.
+     - the start table's ``scan_en`` group; sign-off setup at 1.2 GHz on
+       ``scan_en`` into ``clk`` and ``ring_clk`` registers and clock gates;
+       the tree's depth and delay at SS (``make scan-gate-report``)
+     - passes: the tree is 5 buffers and 240.4 ps deep to the registers at SS,
+       2 to the SRAM gates (96.0 ps); sign-off setup at 1.2 GHz +33.4 ps, on
+       ``scan_en`` into a clock gate's test enable, and +121.0 ps into the
+       ``ring_clk`` registers, which bound the 1.0 GHz grade at +38.0 ps
+       (``constraints/grades.sdc`` in the flow's repair)
+   * - G2
+     - The locked bench checks the pass schedule to the cycle (77, 83, 79 at
+       LAGS 12, the record request at 88, the first pass 4 cycles after its
+       accept), so one added register in the FFT or detector fails it,
+       although 78 is inside the 90-cycle bound.
+     - high
+     - The 1.2 GHz grade keeps release 1.4's function cycle for cycle and
+       adds no stage. RTL changes for timing restructure logic within its
+       stage, move logic across an existing register, or compute an enable
+       a cycle earlier from the same state.
+     - the locked bench at 0.833 ns and at 1.0 ns on RTL and on the routed
+       netlist (sign-off's bench and gate-level runs of each grade); pass
+       latency 77
+     - passes: no stage added and no RTL change; bench and gate-level runs
+       pass at 0.833 ns and at 1.0 ns; latency 77, handover 9,761 and 9,782
+       cycles
+   * - G3
+     - A clock gate moved near the tree's root makes its enable path worse:
+       its clock arrives 150 to 200 ps before its registers', which launch
+       the enable. The configuration gate's enable had +153.9 ps at 1.0 GHz,
+       about -13 ps at 0.833 ns.
+     - medium
+     - Each register gate stays at the bottom of the tree beside its
+       registers, cloned per cluster where the group is spread and balanced
+       above the gate; a deep enable is made shallow or computed a cycle
+       earlier.
+     - the start table's clock gate group, and each gate's enable slack at
+       1.2 GHz in the release record
+     - passes: no gate moved or cloned; the least enable slack at 1.2 GHz is
+       +35.2 ps at sign-off (``u_result_stream.u_gate_data``), the
+       configuration gate +118.4 ps (record release_2_0)
+   * - G4
+     - The power bounds were checked nowhere, and the 66.6 mW estimate held
+       the memories at their 1.0 GHz 30 mW. At 1.2 GHz they make 1.2 times
+       as many accesses, 36 mW, so the scaled estimate is 72.6 mW, over the
+       70.0 mW bound before any SLVT or new tree. IR drop likewise took
+       47.6 mA for the memories instead of 57.1 mA.
+     - medium
+     - The 1.2 GHz limits scale the memories' figures to 4.8, 2.4 and 3.6
+       mW. The bounds become 75.0 mW at 1.2 GHz and 62.0 mW at 1.0 GHz, as
+       goals on the power figure in the project's two configurations.
+     - both sign-offs' goals on power; power by class, busy and idle at both
+       grades in the release record; IR drop at 1.2 GHz
+     - passes: 71.5 mW at 1.2 GHz and 60.6 mW at 1.0 GHz, both goals met;
+       IR drop 1.20% at 1.2 GHz; busy and idle in the record
+   * - G5
+     - Once the 1.2 GHz limits and the bench and cases with the search setup
+       check are locked, a rebuild of release 1.4's commit fails the lock
+       check against the new locked files.
+     - low
+     - Earlier releases rebuild from their commits and are judged against
+       the locked files of their time. No project change.
+     - none in the project; a rebuild of an earlier release is judged with
+       its own locked files
+     - not run: no earlier release was rebuilt at release 2.0
+
 One question is left to the designers: whether equivalence compares a clock
 gate's enable as a compare point. The configuration group's gate enable
 follows ``write_enable``, which the change alters for a refused start, so it
@@ -490,14 +586,14 @@ Runs and checks
        netlists from random and all-ones starts
    * - placement run
      - density map of the array channel, and the project floorplan check
-   * - run saturate of the patched copy
+   * - ``+case=saturate``
      - search starts refused with BAD at LAGS 16 for P = 97 and P = 255 and
        for s0 + R' over 8, then a valid start accepted at once; BAD ahead of
        BUSY during a search; OK at the bounds; BAD in the first cycle after a
        ring reset; ERROR in a core reset and OK in the first cycle after it
-   * - ``make bench-lags12-eco``
-     - the LAGS 12 workload on the patched copy, with P = 128 accepted and
-       P = 129 refused
+       (release 1.4 ran it on the patched copy)
+   * - ``make bench-lags12``, release 1.4's patched copy
+     - the LAGS 12 workload, with P = 128 accepted and P = 129 refused
    * - ``make eco-cones``
      - the fan-in cones of the registers that the change touches, compared
        between the base and patched netlists
@@ -507,3 +603,15 @@ Runs and checks
    * - ``make masks``
      - release 1.3's GDS and the changed one compared layer by layer, failing
        on any front-end layer
+   * - ``make start-table``, ``make group-compare``
+     - a layout's failing endpoints grouped by unit and cause, and the same
+       endpoints timed on a later layout
+   * - ``make scan-gate-report``
+     - the ``scan_en`` tree's depth and delay by kind of pin, and every clock
+       gate's enable slack, at each grade
+   * - ``make check-outline``, ``make check-slvt``
+     - the hand-off LEF against release 1.4's outline and pins, and the SLVT
+       share by unit against 35%
+   * - ``make check-handoff``, ``make check-handoff-1000``
+     - the views in a top with each grade's constraints, every port held to
+       the routed block's slack

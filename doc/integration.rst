@@ -142,13 +142,15 @@ stacks from the rails leave small M8 pads. The abstract shows this M8 metal as
 obstructions, and the rest of M8 and M9 is free for the chip.
 
 Fed over all its straps, the block's own static drop at the power workload is
-1.02% on ``VDD`` and 1.00% on ``VSS``, at 60.1 mW, both at the lower
-corner-turn memory. The 3% limit per rail covers the block and the chip grid
-together, so the chip grid's drop up to the straps must stay within 1.98%.
-Of the 60.1 mW, 42.5 mW is counted in the memories: 12.5 mW from the
-memories' own typical views at the workload's activity, with each memory
-port clocked only in the cycles that access it, and 30.0 mW added by the
-specification's fixed figures for each memory.
+1.20% on ``VDD`` and 1.17% on ``VSS`` at 1.2 GHz (71.5 mW), and 1.02% and
+1.00% at 1.0 GHz (60.6 mW), all at the lower corner-turn memory. The 3% limit
+per rail covers the block and the chip grid together, so the chip grid's
+drop up to the straps must stay within 1.80% for the 1.2 GHz grade and
+1.98% for the 1.0 GHz grade. Of the 71.5 mW at 1.2 GHz, 50.4 mW is counted in
+the memories: the memories' own typical views at the workload's activity,
+with each memory port clocked only in the cycles that access it, and 36.0 mW
+added by the specification's fixed figures for each memory at 1.2 GHz (42.5
+and 30.0 mW of 60.6 mW at 1.0 GHz).
 
 Clocks
 ======
@@ -253,20 +255,20 @@ free, so they also carry the arcs of the scan ports, and they serve mode
      - Output
    * - 0, 1, 4, 6
      - ``clk``
-     - 1,775
-     - inverted
+     - 1,794
+     - true
    * - 2
      - ``clk``
-     - 1,776
-     - true
+     - 1,795
+     - inverted
    * - 3, 5
      - ``clk``
-     - 1,774
-     - true
+     - 1,793
+     - inverted
    * - 7
      - ``ring_clk``
-     - 146
-     - true
+     - 149
+     - inverted
 
 The scan flops have only an inverted output, so a chain with an odd number of
 flops returns its input inverted. The clock gates take ``scan_en`` as their
@@ -285,11 +287,11 @@ Estimates and omissions
   ASAP7 die.
 * The timing views carry one arc for each port and edge. In a top with the
   block's constraints, every port's slack from the views lay within 1.3 ps
-  above and 1.8 ps below that of the routed block, at both corners and in
-  both modes (the hand-off check in runs release_1_3 and release_1_4). The arcs from ideal
-  clocks (``rst_n``, ``ring_rst_n``, and ``scan_en`` against ``ring_clk``)
-  are up to 9.8 ps pessimistic, because their setup times are those of an
-  ideal clock edge.
+  above and 1.9 ps below that of the routed block, at both corners, in both
+  modes and with the constraints of either grade (the hand-off checks of run
+  release_2_0). The arcs from ideal clocks (``rst_n``, ``ring_rst_n``, and
+  ``scan_en`` against ``ring_clk``) are up to 8.8 ps pessimistic, because
+  their setup times are those of an ideal clock edge.
 * Sign-off counts each budget from the early arrival of a reference register,
   while these notes and the views count from the mean arrival. Sign-off's port
   hold slacks are therefore lower than those of a top that counts from the

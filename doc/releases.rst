@@ -7,11 +7,19 @@ release 1.0. Every later release keeps release 1.0's outline, a core of
 188.136 x 144.720 um in a die of 190.296 x 146.880 um. Release 1.1 changes the
 RTL for power only, release 1.2 the clock-tree and hold repair steps of the
 flow only, and release 1.3 adds spare cells by the flow. Release 1.4 changes
-the function in metal only, on release 1.3's base layers. Each release was
-built by ``make signoff`` from an empty build folder, and the record of its
-run is in runs/ under the run's name. The abstract and timing views of each
-release are committed in ``views/`` at its commit, and sign-off holds them to
-the ones that each build writes.
+the function in metal only, on release 1.3's base layers. Release 2.0 is a
+new layout in the same outline, pins and memories, closed at 1.2 GHz and
+signed off at 1.2 GHz and at 1.0 GHz. Each release was built by ``make
+signoff`` from an empty build folder, and the record of its run is in runs/
+under the run's name. The abstract and timing views of each release are
+committed in ``views/`` at its commit, and sign-off holds them to the ones
+that each build writes.
+
+Releases 1.0 to 1.4 rebuild from their release commits (cf407af, and those
+named below) and are judged against the locked limits, bench and cases of
+their time. Checked out at a later commit, they would fail the lock check,
+because release 2.0 locks the 1.2 GHz limits and the bench and cases with
+the search setup check.
 
 Release 1.0
 ===========
@@ -631,3 +639,125 @@ Open at release 1.4:
   control logic, and the second draw's six in control logic (14 of 20, at
   the 70% bar), the ``doppler_fft`` unit enable among them (Verification,
   section Mutants).
+
+
+Release 2.0
+===========
+
+Release 2.0 is commit 83e38ce. Its figures come from run release_2_0 (record in
+runs/). A build of db482e3, whose layout inputs equal the release commit's,
+from an empty folder with ``make signoff SIGNOFF_FLAGS=--record THREADS=6``
+gave SIGNOFF PASS at 1.2 GHz (``signoff/correlator_1200.toml``) and at
+1.0 GHz (``signoff/correlator.toml``), 29 checks passed each, in modes
+``func`` and ``shift`` at SS, TT and FF, and every project check passed but
+the hand-off check, whose notes still gave release 1.4's insertion delays
+(corrected in the release commit, after which both hand-off checks passed
+on that build). The builds of the release commit itself were not yet complete when this was written.
+
+Release 2.0 is one new layout in release 1.4's outline, pins and memories,
+closed at 1.2 GHz and signed off at both grades, so the chip can take either.
+The search setup check of release 1.4 is part of the RTL, the model, the
+bench and the cases, and the bench and its cases are locked as they are.
+The function is release 1.4's, cycle for cycle.
+
+* Synthesis and every repair read the 1.2 GHz constraints, so the netlist is
+  built for 833 ps and repair uses SLVT cells only where a path needs them.
+  No RTL change was needed.
+* ``scan_en`` has a designed buffer tree, built by
+  ``flow/scan_enable_tree.tcl`` before repair, in place of the tree that
+  repair built.
+* The stages that repair after the clock tree also read
+  ``constraints/grades.sdc``, which holds ``scan_en`` into the ``ring_clk``
+  registers to the 1.0 GHz launch, the one group on which that grade is the
+  tighter.
+* The pins are placed from release 1.4's abstract (``flow/pins.tsv``), and
+  scan stitching no longer moves the scan ports.
+* The hand-off gains the 1.0 GHz SDC, and the hand-off check runs at both
+  grades.
+* The metal-only change of release 1.4, its copy and its sign-off
+  configuration leave CI and ``make signoff``. The change stage stays as the
+  method for a later change on this base, with its patch and gates named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (1.0 GHz)
+     - Release 2.0 at 1.2 GHz
+     - Release 2.0 at 1.0 GHz
+   * - setup at SS, hold at FF (sign-off)
+     - +17.5 ps, +5.3 ps
+     - +33.4 ps, +5.1 ps
+     - +38.0 ps, +5.1 ps
+   * - thinnest setup
+     - ``scan_en`` into a scheduler register
+     - ``scan_en`` into a clock gate's test enable
+     - ``scan_en`` into the ``ring_clk`` registers
+   * - ``scan_en`` tree, latest register pin at SS
+     - 335 ps, 13 cells (repair)
+     - 240.4 ps, 5 buffers (designed)
+     - 240.4 ps
+   * - power whole / busy / idle, energy per busy pass
+     - 60.49 / 78.58 / 35.06 mW, 2.515 nJ
+     - 71.54 / 94.14 / 41.80 mW, 2.509 nJ
+     - 60.56 / 78.70 / 35.06 mW, 2.518 nJ
+   * - IR drop VDD / VSS
+     - 1.02% / 1.00%
+     - 1.20% / 1.17%
+     - 1.02% / 1.00%
+   * - cells placed, cell area, SLVT
+     - 55,422, 9,295 um2, 4.8%
+     - 54,524, 9,238 um2, 6.1%
+     - the same
+   * - hold buffers, chain hops / register to register / total
+     - 65 / 718 / 783
+     - 87 / 494 / 581
+     - the same
+   * - ``clk`` skew, worst port register from the mean
+     - 29.6 ps, 16.2 ps
+     - 34.6 ps, 22.4 ps
+     - the same
+   * - handover search plus four tracking passes
+     - 9,782 cycles, 9.8 us
+     - 9,761 cycles, 8.1 us
+     - 9,782 cycles, 9.8 us
+
+Views delivered: as for release 1.4, rebuilt from the new layout and
+committed in ``views/``. The abstract keeps release 1.4's outline and every
+pin (``make check-outline``); its M8 obstructions over the bin memories move
+with their column, 0.324 um east. The hand-off adds
+``correlator_1000.sdc``, and ``correlator.sdc`` is the 1.2 GHz grade's.
+
+Signed off: as for release 1.3, at each grade with its own constraints and
+limits, with the power goals of 75.0 mW and 62.0 mW. The project's checks
+add the hand-off check at both grades, the outline and pins against release
+1.4's abstract, and the SLVT share by unit.
+
+Open at release 2.0:
+
+* Hold at FF is +5.1 ps at both grades, on the flow's 5 ps repair margin,
+  and setup is thinnest on ``scan_en`` into the clock gates' test enables
+  (+33.4 ps at 1.2 GHz).
+* The scan enable tree reaches its latest register pin in 240.4 ps at SS on
+  the flow's parasitics, on the aim of about 240 ps, with no margin below it.
+* ``constraints/grades.sdc`` holds one group, ``scan_en`` into the
+  ``ring_clk`` registers, to the 1.0 GHz launch in the flow. Any other path
+  on which a later change made the 1.0 GHz grade the tighter would show
+  only at the 1.0 GHz sign-off.
+* No clock gate was cloned or given an earlier enable, as none needed it; the
+  method of G3 is not exercised on this layout.
+* The metal-only change stage was not run on this base, since no change was
+  asked for; a later change names its patch and gates. Releases 1.0 to 1.4
+  were not rebuilt at release 2.0 (G5).
+* The memory views are typical only, so memory timing, power and the drop
+  are estimates. The DRC deck runs on 60 of the die's 300 windows, as
+  sign-off samples an ASAP7 die.
+* The bounds that ignore clock latency are modelled up to 8.8 ps
+  pessimistic in the views.
+* The bench's mutant survivors: 1 of 30 and 2 of 20 in control logic on the
+  configured draw, and 6 of 20 in control logic on the second draw, at the
+  70% bar, among them the ``doppler_fft`` unit enable (Verification,
+  section Mutants).
+* The ring reset rule holds for the signed-off clocks only. With ``clk`` at
+  30 or 40 ns, a ring reset right after a complete REPLICA_DATA frame loses
+  the write.

@@ -6,7 +6,8 @@ Design
 ======
 
 ``correlator`` is the sync correlator and beam tracker of the positioning
-chip, built as one flat hard macro in the ASAP7 PDK with a 1.0 GHz core clock.
+chip, built as one flat hard macro in the ASAP7 PDK. One layout serves two
+grades of core clock, 1.2 GHz and the mission's 1.0 GHz.
 It captures 4-bit I/Q samples of up to four beams after the front-end has
 removed each beam's predicted Doppler, correlates each capture window with
 PSS and SSS replicas, turns the correlations of each lag into Doppler bins,
@@ -653,6 +654,33 @@ so that the RTL, the netlist and the LEF have the same ports.
 
 LVT cells may be used freely and SLVT cells make up at most 35% of the cells.
 
+Speed grades
+------------
+
+The layout is closed at 1.2 GHz (``constraints/func_1200.sdc``) and signed
+off against both grades, with ``constraints/func.sdc`` for 1.0 GHz. The
+grades differ only in the period of ``clk``. The budgets of the sample,
+result and ring ports stay in nanoseconds, because the decimator, the
+positioning engine and the ring are the same at both grades. The other ports
+(``scan_en`` and the scan data) take half the core period, 500 ps at 1.0 GHz
+and 417 ps at 1.2 GHz. The crossing bound stays 1 ns at both grades and in
+both modes, since the qualified data are taken two synchronizer stages after
+the request or acknowledge, at least 1.67 ns later at 1.2 GHz. The pass
+schedule is the same at both grades, cycle for cycle.
+
+``scan_en`` is free in ``func`` and reaches every SE pin and every clock
+gate's test enable. Its window at 1.2 GHz is the period less its input delay
+and the setup uncertainty, 833 - 417 - 30 = 386 ps from the mean clock
+arrival. The SE setup of ``SDFHx1`` (about 45 to 55 ps at SS) and the 5%
+derates on the data and the capture clock take about 120 ps of it, which
+leaves about 268 ps for the distribution, and it is built for about 240 ps
+at SS. The clock gates are clocked ahead of their registers, by about 60 to
+120 ps for the register gates and about 200 ps for the memories' gates,
+whose spines start at the clock port, so their test enables need a shallower
+path. The ``ring_clk`` registers are held only to the 1 ns crossing bound,
+counted from the launch with the capture latency ignored, which also calls
+for a short path.
+
 Floorplan
 =========
 
@@ -723,6 +751,12 @@ are on the south edge, with ``clk`` below the array, which holds most of the
 registers. ``ring_clk`` and ``ring_rst_n`` are on the north edge. Macros are
 placed R0 or MY only, so their M4 pins keep their direction, and each stands
 flush with the core edge or with a channel wide enough for tap cells.
+
+Every signal pin keeps the place it has in release 1.4's abstract, so that
+the chip takes either grade into its floorplan without a change. The pin
+stage places them from ``flow/pins.tsv``, written by ``flow/pin_table.py``
+from that abstract, and the scan ports stay there when the chains are
+stitched. The port buffer of ``scan_en`` is the first buffer of its tree.
 
 Every data port meets a BUFx4 buffer, not logic, so that its drive and load
 are those that the constraints give. The buffers are placed beside their pins
@@ -802,10 +836,28 @@ kit's HB delay cells. The measured classes of hold buffers and the shifts
 behind these margins are in runs/hold_repair.rst, and the clock branches of
 the register-to-register repairs in runs/release_1_2.rst.
 
+Scan enable distribution
+------------------------
+
+``flow/scan_enable_tree.tcl`` builds the ``scan_en`` tree at detailed
+placement, before repair. It removes the repeaters that global placement put
+on the net and plans the tree by region from the south pin: a port buffer, a
+root, one branch for each column of a 6 by 5 grid of regions, one driver for
+each region, and leaves of at most 20 pins within a 14 um box, four buffers
+below the port buffer. The register gates and the ``ring_clk`` registers hang
+on a shallow branch of two buffers, and the memories' gates on drivers of
+their own straight off the port buffer. Each level takes the smallest buffer
+whose latest arrival below it is within 2 ps of the fastest size's, SLVT
+among the sizes. The tree's nets are ``dont_touch``, so repair may resize its
+buffers but adds none, and the SE pins meet hold by the tree's own delay.
+Its depth and delay are recorded in runs/.
+
 The static IR drop is at most 3% per rail, 18.9 mV on VDD and on VSS at
 0.63 V, measured from the block's M9 pins. The IR check takes the macro powers
 in the memory table (30 mW in all, 47.6 mA at 0.63 V, with 6.3 mA for each
-capture bank) and the cell power from the workload activity. The sign-off
+capture bank) and the cell power from the workload activity. At 1.2 GHz the
+memories make 1.2 times as many accesses, and their figures become 4.8, 2.4
+and 3.6 mW (36 mW in all, 57.1 mA). The sign-off
 power check adds the memories' own Liberty power at the workload's activity
 to these figures: 12.5 mW with the memory clock gates (31.7 mW without them
 at release 1.0), which gives 42.5 mW in the memories at the power workload.

@@ -69,8 +69,8 @@ other work queued, the first search pass must start 4 cycles after the accept
 cycle that the peak list carries.
 
 The bench reads its cases from the tree that holds its own source
-(``tests/cases`` beside ``tb/``), so that the patched copy of a metal-only
-change runs its own cases from the project's root.
+(``tests/cases`` beside ``tb/``), so that the patched copy of a later
+metal-only change runs its own cases from the project's root.
 
 The testbench takes the cycle in which each record asks for the result
 stream from its header (pass cycle 88 for a pass record, the cycle after the
@@ -104,23 +104,23 @@ between them, because the bench takes at most twelve runs.
      - 23 errors, beginning with the early, prompt and late values of beam
        2's second tracking pass
 
-Search setup range (release 1.4)
-================================
+Search setup range
+==================
 
-The metal-only change of release 1.4 refuses a SEARCH_START whose
-SEARCH_SETUP needs more than 1,536 lags or a slot past 7. Its RTL, model,
-bench and case edits are one patch (``eco/search_setup.patch``), which
-``make eco-copy`` applies to a copy in ``build/eco/copy``. The copy's bench
-holds every ring access of a case to an expected status from the ring
-script (OK in every entry of the other cases), and its ring scripts can hold
-and release ``rst_n`` and pulse ``ring_rst_n``, each release followed by an
-access in the first ``ring_clk`` cycle after it. Two runs of the copy show
-the change:
+The block refuses a SEARCH_START whose SEARCH_SETUP needs more than 1,536
+lags or a slot past 7. Release 1.4 made this check in metal only, with its
+RTL, model, bench and case edits as one patch applied to a copy; from
+release 2.0 on they are part of the tree, and the bench and its cases are
+locked as they are. The bench holds every ring access of a case to an
+expected status from the ring script (OK in every entry of the other
+cases), and its ring scripts can hold and release ``rst_n`` and pulse
+``ring_rst_n``, each release followed by an access in the first ``ring_clk``
+cycle after it. Two runs show the check:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run of the copy
+   * - Run
      - What it shows
    * - ``+case=saturate``
      - BAD for P = 97, P = 255, s0 = 7 with R = 2 and s0 = 6 with R = 3,
@@ -132,13 +132,13 @@ the change:
        with the refused setup written before it; ERROR for a start during a
        core reset, and OK for one in the first cycle after it, with
        SEARCH_SETUP back at 0
-   * - ``make bench-lags12-eco``
-     - the LAGS 12 workload of the copy: the handover search with P = 128
-       accepted, and a start with P = 129 answered BAD at the end
+   * - ``make bench-lags12``
+     - the LAGS 12 workload: the handover search with P = 128 accepted, and a
+       start with P = 129 answered BAD at the end
 
-CI runs ``make ci-eco-function`` (the copy's model tests, its cases against
-its own generator, and ``signoff run signoff/correlator_eco.toml --only
-design,bench``) and ``make bench-lags12-eco``.
+The bench runs at 1.0 ns in ``signoff/correlator.toml`` and at 0.833 ns in
+``signoff/correlator_1200.toml``; its checks count cycles, so both grades
+are held to the same schedule.
 
 Coverage
 ========
@@ -146,7 +146,8 @@ Coverage
 The runs of sign-off in run release_1_1 (the RTL of release 1.1, with its
 clock gates) pass and together reach 100% of the RTL's lines (1,468 of
 1,468) and 100% of its branches (596 of 596), and so do the runs of release
-1.4 (``build/m_frozen``). On the change's copy they reach 1,470 of 1,470
+1.4 (``build/m_frozen``). At release 2.0 the same runs reach 100% of lines
+and branches at both grades (run release_2_0). On the change's copy they reach 1,470 of 1,470
 lines and 600 of 600 branches (``build/m_eco``). At the RTL of release 1.0 the
 runs of 2026-12-20 reached 1,467 of 1,467 lines and 633 of 633 branches. Three branches are
 excluded in ``signoff/correlator.toml``, each with the reason no input reaches
@@ -204,17 +205,29 @@ with ``--seed 2`` for the second draw:
      - 14 of 20
      - ``build/m_frozen_seed2``
    * - configured
-     - copy, ``signoff/correlator_eco.toml``
+     - release 1.4's copy, ``signoff/correlator_eco.toml``
      - 29 of 30
      - 18 of 20
      - ``build/m_eco``
    * - second (``--seed 2``)
-     - copy, ``signoff/correlator_eco.toml``
+     - release 1.4's copy, ``signoff/correlator_eco.toml``
      - 30 of 30
      - 14 of 20
      - ``build/m_eco_seed2``
+   * - configured
+     - release 2.0, both sign-offs of ``make signoff``
+     - 29 of 30
+     - 18 of 20
+     - ``build/signoff/correlator``, ``build/signoff/correlator_1200``
+   * - second (``--seed 2``)
+     - release 2.0, ``signoff/correlator.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/m_seed2``
 
-On the configured draw two more mutants, one in each part, were set aside by
+At release 2.0, with the search setup check in the RTL and the bench as
+locked, both draws give the verdicts of release 1.4's copy, with the same
+survivors. On the configured draw two more mutants, one in each part, were set aside by
 sign-off's rule, and on the second draw one more was proved equivalent. The
 copy draws the same mutants with the same verdicts as the frozen design, so
 no drawn mutant lies in the change's check in ``register_file``. Seven

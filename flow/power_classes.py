@@ -51,6 +51,7 @@ def main():
     parser.add_argument("runs", nargs="+", help="NAME=FOLDER")
     parser.add_argument("--windows", help="windows.txt, for the energy per pass")
     parser.add_argument("--pass-cycles", type=int, default=32)
+    parser.add_argument("--period-ns", type=float, help="the core clock's period, for the energy per pass")
     args = parser.parse_args()
 
     results = []
@@ -68,10 +69,12 @@ def main():
         busy = [name for name, *_ in results if name == "busy"]
         if not busy:
             fail("--windows needs a run named busy")
+        if args.period_ns is None:
+            fail("--windows needs the core clock's period, --period-ns")
         for name, figures, *_ in results:
             if name == "busy":
-                energy = figures["power_mw"] * args.pass_cycles * 1e-3
-                print(f"energy per pass at {args.pass_cycles} cycles (nJ)\t{energy:.3f}")
+                energy = figures["power_mw"] * args.pass_cycles * args.period_ns * 1e-3
+                print(f"energy per pass at {args.pass_cycles} cycles of {args.period_ns:g} ns (nJ)\t{energy:.3f}")
 
 
 if __name__ == "__main__":

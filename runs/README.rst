@@ -180,3 +180,61 @@ that rests on them is an estimate.
      - 0
      - 9,295
      - release_1_4.rst
+   * - start_1200
+     - 37c0ec5 (layout), 93128d3 (constraints)
+     - timing session only: release 1.4's routed layout against the 1.2 GHz
+       constraints, failing endpoints grouped by unit and cause
+     - -135.9 (7,351 ends: 7,100 ``scan_en``, 246 logic depth, 5 clock
+       gate enables)
+     - -141,666
+     - not timed
+     - as release 1.4
+     - as release 1.4
+     - 9,295
+     - release_2_0.rst, section Start table
+   * - grade_1200_first
+     - 93128d3
+     - synthesis to ECO at 1.2 GHz, the flow otherwise unchanged; sign-off's
+       slack and electrical checks (PASS)
+     - 0 (worst slack +13.0, the flow's parasitics)
+     - 0
+     - not read
+     - 0
+     - 0 (the router's check)
+     - not read
+     - release_2_0.rst, section Attempts
+   * - scan_tree
+     - 2bb0b44, 132767f
+     - synthesis to ECO with the ``scan_en`` tree by script; then with the
+       SRAM gates on drivers of their own
+     - -3.8 (one SRAM gate), then 0 (worst slack +20.3)
+     - -3.8, then 0
+     - not read
+     - 0
+     - 0 (the router's check)
+     - not read
+     - release_2_0.rst, section Attempts
+   * - pins_1_4
+     - 3e173e4
+     - whole flow from an empty folder and both sign-offs; pins from
+       release 1.4's abstract
+     - 0 at 1.2 GHz (+21.5); 1.0 GHz -16.9 (79 ends, ``scan_en`` into
+       ``ring_clk`` registers)
+     - -539.8 at 1.0 GHz
+     - 0 (worst slack +4.9)
+     - 0
+     - 0
+     - 9,226
+     - release_2_0.rst, section Fixes
+   * - release_2_0
+     - 83e38ce
+     - whole flow from an empty build folder, both sign-offs and every
+       project check; release 2.0, closed at 1.2 GHz and signed off at
+       1.2 GHz and 1.0 GHz
+     - 0 (worst slack +33.4 at 1.2 GHz, +38.0 at 1.0 GHz)
+     - 0
+     - 0 (worst slack +5.1)
+     - 0
+     - 0
+     - 9,238
+     - release_2_0.rst

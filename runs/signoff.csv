@@ -37,22 +37,3 @@ correlator_1200,setup_slack_ns,0.033362
 correlator_1200,synth_cells,49412
 correlator_1200,timed_endpoints,64848
 correlator_1200,wire_length_um,370887
-correlator_eco,bench_activity_start_ns,102749
-correlator_eco,bench_handover_cycles,9782
-correlator_eco,bench_lags_per_pass,16
-correlator_eco,bench_pass_cycles,32
-correlator_eco,bench_pass_latency_cycles,77
-correlator_eco,cell_area_um2,9294.6
-correlator_eco,core_area_um2,27227
-correlator_eco,die_area_um2,27950.7
-correlator_eco,excepted_endpoints,622
-correlator_eco,exceptions,13
-correlator_eco,handover_cycles_at_16_lags,9782
-correlator_eco,hold_slack_ns,0.005335
-correlator_eco,max_delays_ns,1
-correlator_eco,period_ns,1
-correlator_eco,power_mw,60.4918
-correlator_eco,setup_slack_ns,0.017539
-correlator_eco,synth_cells,48624
-correlator_eco,timed_endpoints,64848
-correlator_eco,wire_length_um,367684
