@@ -28,8 +28,10 @@ Start table
 Release 1.4's routed layout (``13_metal_eco`` of a build of 37c0ec5, with the
 flow's parasitics) was timed against ``constraints/func_1200.sdc`` and
 ``constraints/shift.sdc`` at SS with the constraints' derates, in one timing
-session (``make start-table TIMING_STAGE=13_metal_eco``), before any new
-layout. The same session with ``constraints/func.sdc`` gave +18.8 ps, against
+session, before any new layout. The session and the grouping are the scripts
+of ``make start-table`` (``flow/timing_groups.tcl`` and
+``flow/timing_groups.py``), run on that build with its environment and
+``TIMING_STAGE=13_metal_eco``. The same session with ``constraints/func.sdc`` gave +18.8 ps, against
 sign-off's +17.5 ps on the same path, and +17.4 ps with sign-off's own
 parasitics.
 
