@@ -652,7 +652,12 @@ gave SIGNOFF PASS at 1.2 GHz (``signoff/correlator_1200.toml``) and at
 ``func`` and ``shift`` at SS, TT and FF, and every project check passed but
 the hand-off check, whose notes still gave release 1.4's insertion delays
 (corrected in the release commit, after which both hand-off checks passed
-on that build). The builds of the release commit itself were not yet complete when this was written.
+on that build). Two builds of 83e38ce from empty folders then passed in
+full: ``make signoff`` with no settings (8 threads), SIGNOFF PASS at both
+grades with ``record`` 21 of 21, and ``make signoff SIGNOFF_FLAGS=--release
+THREADS=6``, the release sign-off of both grades, SIGNOFF PASS (30 passed
+each). Every project check passed in both, and all three builds gave the
+digests of ``runs/release_2_0_digests.txt``.
 
 Release 2.0 is one new layout in release 1.4's outline, pins and memories,
 closed at 1.2 GHz and signed off at both grades, so the chip can take either.

@@ -228,9 +228,10 @@ that rests on them is an estimate.
      - release_2_0.rst, section Fixes
    * - release_2_0
      - 83e38ce
-     - whole flow from an empty build folder, both sign-offs and every
-       project check; release 2.0, closed at 1.2 GHz and signed off at
-       1.2 GHz and 1.0 GHz
+     - whole flow from an empty build folder three times, both sign-offs,
+       the release sign-offs and every project check (PASS); release 2.0,
+       closed at 1.2 GHz and signed off at 1.2 GHz and 1.0 GHz, with the
+       same digests from every build
      - 0 (worst slack +33.4 at 1.2 GHz, +38.0 at 1.0 GHz)
      - 0
      - 0 (worst slack +5.1)

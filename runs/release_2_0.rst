@@ -2,15 +2,30 @@
 release_2_0
 ===========
 
-A build of db482e3, whose layout inputs equal those of the release commit
-83e38ce, from an empty build folder with ``make signoff
-SIGNOFF_FLAGS=--record THREADS=6``: SIGNOFF PASS at 1.2 GHz
-(``signoff/correlator_1200.toml``) and at 1.0 GHz
-(``signoff/correlator.toml``), 29 checks passed each, and every project check
-passed but the hand-off check, whose notes still gave release 1.4's
-insertion delays. The release commit corrects the notes, and both hand-off
-checks then passed on that build. The builds of the release commit itself
-were not yet complete when this was written.
+Three builds from empty build folders on clean clones, each followed by
+``make digests`` or ``make check-digests``:
+
+* the first, of db482e3, whose layout inputs equal those of the release
+  commit 83e38ce: ``make signoff SIGNOFF_FLAGS=--record THREADS=6``. SIGNOFF
+  PASS at 1.2 GHz (``signoff/correlator_1200.toml``) and at 1.0 GHz
+  (``signoff/correlator.toml``), 29 checks passed each, and every project
+  check passed but the hand-off check, whose notes still gave release 1.4's
+  insertion delays. The release commit corrects the notes and records the
+  figures and digests of this build; both hand-off checks then passed on
+  it. 35 minutes 27 seconds.
+* the second, of 83e38ce, with ``make signoff`` and no settings (8
+  threads): SIGNOFF PASS at both grades, 30 passed each with ``record`` 21 of
+  21, every project check passed, and ``make check-digests`` matched
+  ``runs/release_2_0_digests.txt``. 41 minutes 10 seconds.
+* the third, of 83e38ce, with ``make signoff SIGNOFF_FLAGS=--release
+  THREADS=6``: the release sign-off of both grades, SIGNOFF PASS, 30 passed
+  each, every project check passed, and the digests matched. 44 minutes 33
+  seconds.
+
+The three builds gave the same routed DEF and GDS
+(d929709a... and 27debcc9..., ``runs/release_2_0_digests.txt``) at 6 and at
+8 threads. The figures below are those of these builds; those of the flow's
+own parasitics say so.
 
 This is release 2.0 of the block: one layout in release 1.4's outline, pins
 and memories, closed at 1.2 GHz and signed off at 1.2 GHz
@@ -393,8 +408,8 @@ flow's 5 ps margin.
 Not run or open
 ===============
 
-* The second build and the release sign-off are of the release commit;
-  the first build was of db482e3, whose layout inputs are the same.
+* The first build was of db482e3, whose layout inputs are the release
+  commit's; the second and third builds are of the release commit.
 * Hold at FF is +5.1 ps, on the flow's 5 ps margin; the scan enable tree is
   on its 240 ps aim with nothing below it.
 * ``constraints/grades.sdc`` covers the one group on which the 1.0 GHz grade
