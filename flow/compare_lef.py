@@ -5,8 +5,13 @@ import sys
 from pathlib import Path
 
 
+# the name that messages start with; a script that reads LEFs through this
+# one sets its own
+PREFIX = "outline check"
+
+
 def fail(message):
-    print(f"outline check: {message}")
+    print(f"{PREFIX}: {message}")
     sys.exit(1)
 
 
