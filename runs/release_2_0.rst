@@ -405,6 +405,24 @@ multiplier, and the result FIFO's gate enable from ``m_axis_tready``. Hold at
 FF is +5.1 ps at the least (a chain hop into the FFT's line 0), with the
 flow's 5 ps margin.
 
+New checks and reports, seen failing
+====================================
+
+* ``make check-outline-bad`` and ``make check-slvt-bad`` run in CI: a copy
+  of the committed LEF with the clock pin one track away, and a copy of the
+  stitched DEF with every cell made SLVT, are each refused.
+* ``flow/timing_groups.py`` refused a table line with the slack ``-4x.2``,
+  a table of no ends where the session had counted 7,351, and missing
+  files; ``flow/group_compare.py`` refused a slack of ``4x.2``.
+* ``flow/scan_enable_tree.tcl`` stopped on a copy with a D pin on
+  ``scan_en`` (``scan_en reaches spare_4_2/D, which is no scan enable``) and
+  on one with every SE pin cut (``scan_en reaches no scan enable pin``).
+* ``flow/power_classes.py`` refuses an energy per pass without the clock
+  period; it had taken 1 ns, which gave 3.012 nJ at 1.2 GHz for 2.509.
+* With the grade in the hand-off check, ``make check-handoff-bad`` and
+  ``make check-handoff-bad-timing`` still refuse the moved pin and the
+  optimistic hold check, on the third build.
+
 Not run or open
 ===============
 
