@@ -10,11 +10,11 @@ SHELL = /bin/bash
 FLOW_DIR = flow
 STAMPS = $(RESULTS)/stamps
 NETLIST = $(RESULTS)/synth/$(DESIGN).v
-# One layout, closed at 1.2 GHz, is signed off at 1.2 GHz and at 1.0 GHz.
-SIGNOFF_CONFIG = signoff/$(DESIGN)_1200.toml
-SIGNOFF_CONFIG_1000 = signoff/$(DESIGN).toml
+# The part's settings (flow/part_$(PART).mk) give its sign-off configurations:
+# release 2.0's one layout is signed off at 1.2 GHz and at 1.0 GHz, the compact
+# part at 1.0 GHz.
 
-OUTLINE_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT ARRAY_CHANNEL_MIN ARRAY_DENSITY \
+OUTLINE_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_DIE_MAX ARRAY_CHANNEL_MIN ARRAY_DENSITY \
     ARRAY_UNITS MIDDLE_UNITS EAST_UNITS MACRO_HALO_X
 LAYOUT_SETTINGS = CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
     M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH ASYNC_INPUTS SCAN_CHAINS_CORE SCAN_CHAINS_RING \
@@ -28,7 +28,7 @@ SCAN_ENABLE_SETTINGS = SCAN_ENABLE_PORT SCAN_ENABLE_BUFFERS SCAN_ENABLE_COLUMNS 
     SCAN_ENABLE_LEAF_FANOUT SCAN_ENABLE_LEAF_SPAN SCAN_ENABLE_PULL SCAN_ENABLE_ROOT_PULL SCAN_ENABLE_FAST_CELLS \
     SCAN_ENABLE_FAST_CLOCKS SCAN_ENABLE_FAST_FANOUT SCAN_ENABLE_FAST_SPAN SCAN_ENABLE_FAST_PULL \
     SCAN_ENABLE_SIZE_TOLERANCE SCAN_ENABLE_SIZE_PASSES SCAN_ENABLE_MEMORY_FANOUT SCAN_ENABLE_MEMORY_SPAN
-export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC GRADES_SDC SHIFT_SDC $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(SPARE_SETTINGS) \
+export FLOW_HOME PLATFORM_DIR RESULTS DESIGN FLOW_DIR FUNC_SDC GRADES_SDC SHIFT_SDC MACRO_SCRIPT $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) $(SPARE_SETTINGS) \
     $(SCAN_ENABLE_SETTINGS)
 export LIBERTY_FILES FAST_LIBERTY_FILES TECH_LEF CELL_LEFS MACRO_LEFS PIN_TABLE
 values = $(foreach name,$(1),$(name)="$($(name))")
@@ -63,7 +63,8 @@ $(STAMPS)/outline: $(STAMPS)/synth FORCE
 $(RESULTS)/outline.tcl: $(STAMPS)/outline $(NETLIST)
 	python3 $(FLOW_DIR)/outline.py --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
-	    $(if $(CORE_WIDTH),--width $(CORE_WIDTH) --height $(CORE_HEIGHT)) \
+	    $(if $(CORE_WIDTH),--width $(CORE_WIDTH) --height $(CORE_HEIGHT)) $(if $(CORE_DIE_MAX),--die-max $(CORE_DIE_MAX)) \
+	    --margin $(CORE_MARGIN) \
 	    --channel-min $(ARRAY_CHANNEL_MIN) --array-density $(ARRAY_DENSITY) --halo $(MACRO_HALO_X) \
 	    --array-units $(ARRAY_UNITS) --middle-units $(MIDDLE_UNITS) --east-units $(EAST_UNITS) \
 	    --tcl $@ --report $(RESULTS)/reports/outline.txt
@@ -79,8 +80,8 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1) $(RESULTS)/$(2)$(if $(filter outline,$(2)),.
 	$$(call PNR_STAGE,$(1)) $(FLOW_DIR)/$(1).tcl
 endef
 
-$(eval $(call stage,1_floorplan,outline,$(FLOW_DIR)/macros.tcl,CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP \
-    TAP_DISTANCE))
+$(eval $(call stage,1_floorplan,outline,$(MACRO_SCRIPT),CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP \
+    TAP_DISTANCE MACRO_SCRIPT))
 $(eval $(call stage,2_pins,1_floorplan,$(PIN_TABLE),PIN_TABLE))
 $(eval $(call stage,3_pdn,2_pins,,M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH))
 $(eval $(call stage,4_scan_swap,3_pdn))
@@ -93,21 +94,33 @@ $(eval $(call stage,7_detail_place,6_scan_stitch,$(FUNC_SDC) $(FLOW_DIR)/scan_en
 
 
 # From the clock tree on, every stage times the slow and the fast corner.
-# The SRAMs' clocks are held to their arrivals on the release 1.0 layout.
+# The SRAMs' clocks are held to the part's reference arrivals.
 CORNERS_LOAD = $(FLOW_DIR)/load_corners.tcl $(FUNC_SDC) $(GRADES_SDC)
-MEMORY_REFERENCE = runs/memory_arrivals_release_1_0.tsv
-export MEMORY_REFERENCE
+export MEMORY_REFERENCE MEMORY_REFERENCE_MODE
 $(eval $(call stage,8_cts,7_detail_place,$(CORNERS_LOAD) $(FLOW_DIR)/scan_restitch.tcl $(MEMORY_REFERENCE),SIGNAL_LAYERS \
     CLOCK_LAYERS PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_GATE CTS_MEMORY_GUARD CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN \
-    CTS_HOLD_MARGIN HOLD_CELLS SCAN_STEP_WEIGHT))
+    CTS_HOLD_MARGIN HOLD_CELLS SCAN_STEP_WEIGHT MEMORY_REFERENCE_MODE GRADES_SDC))
 $(eval $(call stage,9_global_route,8_cts,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
-    HOLD_CELLS))
+    HOLD_CELLS GRADES_SDC))
 $(eval $(call stage,10_detail_route,9_global_route,$(CORNERS_LOAD),SIGNAL_LAYERS ROUTE_THREADS FILL_CELLS))
 $(eval $(call stage,11_finish,10_detail_route,$(CORNERS_LOAD)))
 $(eval $(call stage,12_eco,11_finish,$(CORNERS_LOAD),SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN ECO_HOLD_MARGIN HOLD_CELLS \
     ROUTE_THREADS FILL_CELLS PHYSICAL_CELLS))
 
 $(RESULTS)/1_floorplan.odb: $(NETLIST)
+
+# the part's macro places, from its floorplan, for the floorplan check
+.PHONY: macro-table
+macro-table: $(RESULTS)/1_floorplan.odb $(FLOW_DIR)/macro_table.py
+	python3 $(FLOW_DIR)/macro_table.py --def $(RESULTS)/1_floorplan.def --macros $(MACROS) \
+	    --source "the $(PART) part's floorplan ($(MACRO_SCRIPT))" --out $(MACRO_PLACES)
+
+# the compact part's pin table, from release 2.0's
+.PHONY: pin-table
+pin-table: $(FLOW_DIR)/pin_spread.py flow/pins.tsv
+	@test -n "$(PIN_SPREAD_ARGS)" || { echo "pin table: part $(PART) takes its pins from an abstract"; exit 1; }
+	python3 $(FLOW_DIR)/pin_spread.py --table flow/pins.tsv --source "flow/pins.tsv, the pins of release 2.0" \
+	    $(PIN_SPREAD_ARGS) --out $(PIN_TABLE)
 
 # metal-only change
 # A change starts from the base's routed database once its DEF and GDS match
@@ -196,7 +209,8 @@ $(RESULTS)/reports/ci_checks.txt: $(RESULTS)/6_scan_stitch.odb $(FLOW_DIR)/ci_ch
 	cat $(RESULTS)/reports/ci_checks_func.txt $(RESULTS)/reports/ci_checks_shift.txt > $@
 
 # floorplan and scan targets
-FLOORPLAN_CHECK = python3 $(FLOW_DIR)/check_floorplan.py --config $(FLOW_DIR)/config.mk --lef $(CELL_LEFS) $(MACRO_LEFS)
+FLOORPLAN_CHECK = python3 $(FLOW_DIR)/check_floorplan.py --config $(FLOW_DIR)/config.mk $(FLOW_DIR)/part_$(PART).mk \
+    --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 check-floorplan: $(RESULTS)/7_detail_place.odb
 	$(FLOORPLAN_CHECK) --start $(RESULTS)/4_scan_swap.def --placed $(RESULTS)/7_detail_place.def
@@ -283,7 +297,7 @@ SCAN_GATE_STAGE ?= $(FINAL_STAGE)
 .PHONY: scan-gate-report
 scan-gate-report: $(RESULTS)/$(SCAN_GATE_STAGE).odb $(FLOW_DIR)/scan_gate_report.tcl
 	@mkdir -p $(RESULTS)/reports
-	for grade in 1200 1000; do \
+	for grade in $(SIGNOFF_GRADES); do \
 	    sdc=$$([ $$grade = 1200 ] && echo $(FUNC_SDC) || echo $(FUNC_SDC_1000)); \
 	    for corner in slow fast; do \
 	        libraries="$$([ $$corner = slow ] && echo '$(LIBERTY_FILES)' || echo '$(FAST_LIBERTY_FILES)')"; \
@@ -314,10 +328,12 @@ check-clocks-bad: $(RESULTS)/7_detail_place.odb
 # hand-off views
 # The Liberty views come from constraints without the port drivers, which
 # name the slow library and would count its buffer into every arc.
-# The views are written from the 1.2 GHz constraints; $(DESIGN).sdc is that
-# grade's and $(DESIGN)_1000.sdc the 1.0 GHz grade's.
+# The views are written from the constraints that the part is closed at;
+# $(DESIGN).sdc is that grade's, and release 2.0's part also has the 1.0 GHz
+# grade's in $(DESIGN)_1000.sdc.
 HANDOFF = $(RESULTS)/handoff
-VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef .sdc _1000.sdc)
+VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef .sdc \
+    $(if $(filter 1200,$(SIGNOFF_GRADES)),_1000.sdc))
 
 handoff: $(VIEWS)
 
@@ -355,7 +371,8 @@ RELEASE_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.lef _slow.lib _fast.lib)
 
 .PHONY: views
 views: $(RELEASE_VIEWS)
-	cp $(RELEASE_VIEWS) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(RELEASE_VIEWS) $(VIEWS_DIR)/
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(FINAL_STAGE).gds
 	@mkdir -p $(HANDOFF)
@@ -413,22 +430,34 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_COPY)/design.json
 	    $(SYNTH_RUN) $(ECO_SYNTH) > $(RESULTS)/logs/eco_synth.log 2>&1 || { tail -n 20 $(RESULTS)/logs/eco_synth.log; exit 1; }
 
 # sign-off
-# The whole sign-off runs first, then the project's own checks; any failure
-# fails the target, a check that is missing among them.
-SIGNOFF_OUT = build/signoff/$(DESIGN)_1200
-SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)
+# Each part's whole sign-off runs first, at each of its grades, then the
+# project's own checks; any failure fails the target, a check that is missing
+# among them. With no settings both parts are built and signed off, each in
+# its own build folder.
+SIGNOFF_PARTS = standard compact
 PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff \
-    check-handoff-1000 spares check-outline check-slvt
+    $(if $(filter 1200,$(SIGNOFF_GRADES)),check-handoff-1000) spares check-outline check-slvt
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
-signoff: $(RESULTS)/$(FINAL_STAGE).gds $(RESULTS)/reports/$(FINAL_STAGE).png handoff
+.PHONY: signoff signoff-part
+signoff:
 	@status=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG_1000) --out $(SIGNOFF_OUT_1000) $(SIGNOFF_FLAGS) || status=1; \
+	for part in $(SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory signoff-part PART=$$part || { echo "signoff: part $$part failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-part: $(RESULTS)/$(FINAL_STAGE).gds $(RESULTS)/reports/$(FINAL_STAGE).png handoff
+	@status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	    if [ $$grade = 1200 ]; then config=$(SIGNOFF_CONFIG); out=$(SIGNOFF_OUT); \
+	    else config=$(SIGNOFF_CONFIG_1000); out=$(SIGNOFF_OUT_1000); fi; \
+	    $(SIGNOFF_RUN) $$config --out $$out $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(RESULTS)/$(FINAL_STAGE).v SCAN_DIR=$(CHECKS)/scan_final \
-	        || { echo "signoff: $$check failed"; status=1; }; \
+	        || { echo "signoff: $$check failed in part $(PART)"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -441,8 +470,10 @@ FORCE:
 # continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-cases ci-function ci-function-1200 bench-lags12 ci-flow equivalence early \
-    check-floorplan check-floorplan-bad memory-arrivals-bad check-outline-bad check-slvt-bad
+CI_STEPS = ci-model ci-cases ci-function ci-function-1200 bench-lags12
+# the layout steps, run for each part in its own build folder
+CI_PART_STEPS = ci-flow equivalence early check-floorplan check-floorplan-bad memory-arrivals-bad check-outline-bad \
+    check-slvt-bad
 
 .PHONY: ci ci-model ci-cases ci-function ci-function-1200
 
@@ -459,7 +490,7 @@ ci-function:
 
 # the bench again at 1.2 GHz; coverage and mutants read the same RTL
 ci-function-1200:
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function_1200
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_1200.toml --only lock,design,bench --out build/ci/function_1200
 
 ci:
 	@passed=0; failed=0; \
@@ -468,11 +499,18 @@ ci:
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	for part in $(SIGNOFF_PARTS); do \
+	    for step in $(CI_PART_STEPS); do \
+	        echo "ci: $$step ($$part)"; \
+	        if $(MAKE) --no-print-directory $$step PART=$$part; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); echo "ci: $$step ($$part) failed"; fi; \
+	    done; \
+	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # scan shift and reset checks
-CHECKS = build/checks
+CHECKS = $(BUILD)/checks
 SCAN_NETLIST = $(CHECKS)/7_detail_place.v
 SCAN_DIR = $(CHECKS)/scan
 CELL_MODELS = $(CHECKS)/cells/asap7sc7p5t_L.v $(CHECKS)/cells/asap7sc7p5t_SL.v
@@ -576,26 +614,39 @@ hold-trace: $(RESULTS)/$(TRACE_STAGE).odb $(FLOW_DIR)/hold_trace.tcl
 	    $(FLOW_DIR)/hold_trace.tcl
 
 # clock arrival at the SRAM clock pins
-# Every SRAM clock pin is held to its arrival at FF on the release 1.0 layout
-# (runs/memory_arrivals_release_1_0.tsv, written by this target on that
-# layout). The bad case moves one pin 1 ps later and must fail.
+# Every SRAM clock pin is held to the part's reference at FF: release 2.0's
+# part to its arrival on the release 1.0 layout
+# (runs/memory_arrivals_release_1_0.tsv), the compact part to its lead on the
+# registers' mean arrival in its own reference layout. make memory-reference
+# writes the part's reference from the measured table. The bad case moves one
+# pin 1 ps later and must fail.
 MEMORY_STAGE ?= $(FINAL_STAGE)
 MEMORY_TABLE = $(RESULTS)/reports/memory_arrivals_$(MEMORY_STAGE).tsv
+MEMORY_CHECK = python3 $(FLOW_DIR)/check_memory_arrivals.py --$(MEMORY_REFERENCE_MODE)
 
-.PHONY: memory-arrivals memory-arrivals-bad
-memory-arrivals: $(RESULTS)/$(MEMORY_STAGE).odb $(FLOW_DIR)/memory_arrivals.tcl
+.PHONY: memory-arrivals memory-arrivals-bad memory-reference
+$(MEMORY_TABLE): $(RESULTS)/$(MEMORY_STAGE).odb $(FLOW_DIR)/memory_arrivals.tcl
 	@mkdir -p $(RESULTS)/reports
 	MEMORY_STAGE=$(MEMORY_STAGE) MEMORY_TABLE=$(MEMORY_TABLE) \
 	    $(call PNR_SCRIPT,$(RESULTS)/logs/memory_arrivals_$(MEMORY_STAGE).log) $(FLOW_DIR)/memory_arrivals.tcl
-	python3 $(FLOW_DIR)/check_memory_arrivals.py $(MEMORY_TABLE) $(MEMORY_REFERENCE) \
-	    | tee $(RESULTS)/reports/memory_arrivals_$(MEMORY_STAGE).txt
+
+memory-arrivals: $(MEMORY_TABLE)
+	@test -n "$(MEMORY_REFERENCE)" || { echo "memory arrivals: part $(PART) has no reference"; exit 1; }
+	$(MEMORY_CHECK) $(MEMORY_TABLE) $(MEMORY_REFERENCE) | tee $(RESULTS)/reports/memory_arrivals_$(MEMORY_STAGE).txt
+
+# MEMORY_RUN names the run that the reference comes from
+MEMORY_RUN ?=
+memory-reference: $(MEMORY_TABLE) $(FLOW_DIR)/memory_reference.py
+	@test -n "$(MEMORY_RUN)" || { echo "memory reference: no MEMORY_RUN given"; exit 1; }
+	python3 $(FLOW_DIR)/memory_reference.py $(MEMORY_TABLE) --stage $(MEMORY_STAGE) \
+	    --commit $$(git rev-parse --short HEAD) --run $(MEMORY_RUN) --out $(or $(MEMORY_REFERENCE),$(MEMORY_REFERENCE_FILE))
 
 memory-arrivals-bad:
+	@test -n "$(MEMORY_REFERENCE)" || { echo "memory arrivals: part $(PART) has no reference"; exit 1; }
 	@mkdir -p $(RESULTS)/reports
 	awk -F'\t' -v OFS='\t' '!done && $$1 ~ /clk$$/ {$$3 = sprintf("%.1f", $$3 + 1.0); done = 1} {print}' \
 	    $(MEMORY_REFERENCE) > $(RESULTS)/reports/memory_arrivals_bad.tsv
-	@if python3 $(FLOW_DIR)/check_memory_arrivals.py $(RESULTS)/reports/memory_arrivals_bad.tsv \
-	    $(MEMORY_REFERENCE); then \
+	@if $(MEMORY_CHECK) $(RESULTS)/reports/memory_arrivals_bad.tsv $(MEMORY_REFERENCE); then \
 	    echo "memory-arrivals-bad: a pin 1 ps later was not refused"; exit 1; \
 	else echo "memory-arrivals-bad: a pin 1 ps later was refused, as it must be"; fi
 
@@ -636,7 +687,6 @@ SPARES_CHECK = python3 $(FLOW_DIR)/check_spares.py --gates $(SPARE_GATES) --high
 # match the table committed with it; the bad case changes one digest and must
 # fail.
 DIGEST_FILES = $(sort $(RESULTS)/12_eco.def $(RESULTS)/12_eco.gds $(RESULTS)/$(FINAL_STAGE).def $(RESULTS)/$(FINAL_STAGE).gds)
-RELEASE_DIGESTS = runs/release_2_0_digests.txt
 DIGESTS_RUN = python3 $(FLOW_DIR)/digests.py $(DIGEST_FILES) --setting THREADS=$(THREADS) \
     --setting ROUTE_THREADS=$(ROUTE_THREADS) --versions $(RESULTS)/reports/versions.txt
 
@@ -688,7 +738,7 @@ spares: $(SPARES_DATABASE) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/check_spares.py
 # its list. It must pass with that list and be refused without it or with one
 # pin listed on the wrong net. A list that still has a spare on its ties, and
 # the same list cut short, must be refused on the routed database.
-SPARES_BAD = build/spares_bad
+SPARES_BAD = $(BUILD)/spares_bad
 SPARES_BAD_DATABASE ?= $(RESULTS)/12_eco.odb
 SPARES_BAD_FAULTS = drive missing clock placed halo use
 SPARES_BAD_LIST = tests/cases/spares_bad/used_on_ties.tsv
@@ -754,7 +804,7 @@ masks: $(MASKS_BASE) $(MASKS_CHANGED) $(FLOW_DIR)/mask_xor.py
 # M2 rectangle added only on M2. A copy with a gate rectangle added must be
 # refused with the gate layer named. The rectangle lies in the die's corner,
 # outside the core, where neither layer has shapes.
-MASKS_BAD = build/masks_bad
+MASKS_BAD = $(BUILD)/masks_bad
 MASKS_BAD_BOX = 0.2 0.2 0.4 0.3
 
 masks-bad: $(MASKS_BASE) $(FLOW_DIR)/mask_xor.py
@@ -782,7 +832,7 @@ masks-bad: $(MASKS_BASE) $(FLOW_DIR)/mask_xor.py
 # longest run of back-to-back passes and the idle window follows it. Each
 # window is a sign-off power run of its own on the routed layout, once for
 # each grade, with the grade's clock in the workload.
-POWER_DIR = build/power
+POWER_DIR = $(BUILD)/power
 grade_design = $(if $(filter 1200,$(1)),design_1200.json,design.json)
 grade_config = $(if $(filter 1200,$(1)),$(SIGNOFF_CONFIG),$(SIGNOFF_CONFIG_1000))
 grade_out = $(if $(filter 1200,$(1)),$(SIGNOFF_OUT),$(SIGNOFF_OUT_1000))
@@ -818,12 +868,12 @@ HANDOFF_LEF ?= $(HANDOFF_VIEWS)/$(DESIGN).lef
 HANDOFF_SLOW_LIB ?= $(HANDOFF_VIEWS)/$(DESIGN)_slow.lib
 HANDOFF_FAST_LIB ?= $(HANDOFF_VIEWS)/$(DESIGN)_fast.lib
 HANDOFF_SDC ?= $(HANDOFF_VIEWS)/$(DESIGN).sdc
-HANDOFF_CHECK ?= build/handoff_check/views
+HANDOFF_CHECK ?= $(BUILD)/handoff_check/views
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 # the grade whose constraints and budgets the top takes: the views are written
-# from the 1.2 GHz constraints, and check-handoff-1000 takes the same views
-# with the 1.0 GHz ones
-HANDOFF_GRADE ?= 1.2 GHz
+# from the constraints that the part is closed at, and for release 2.0's part
+# check-handoff-1000 takes the same views with the 1.0 GHz ones
+HANDOFF_GRADE ?= $(HANDOFF_GRADE_NAME)
 HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
 # the layout as sign-off names it among its inputs
 HANDOFF_SIGNOFF_GDS = $(RESULTS)/$(FINAL_STAGE).gds
@@ -836,7 +886,7 @@ HANDOFF_ALLOWANCE = 2
 
 check-handoff-1000:
 	$(MAKE) --no-print-directory check-handoff HANDOFF_GRADE="1.0 GHz" HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_1000.sdc \
-	    HANDOFF_FUNC_SDC=$(FUNC_SDC_1000) HANDOFF_SIGNOFF=$(SIGNOFF_OUT_1000) HANDOFF_CHECK=build/handoff_check/views_1000
+	    HANDOFF_FUNC_SDC=$(FUNC_SDC_1000) HANDOFF_SIGNOFF=$(SIGNOFF_OUT_1000) HANDOFF_CHECK=$(BUILD)/handoff_check/views_1000
 
 check-handoff: THREADS = 4
 check-handoff:
@@ -844,6 +894,7 @@ check-handoff:
 	$(CHECK_HANDOFF) prepare --design $(DESIGN) --lef $(HANDOFF_LEF) --sdc $(HANDOFF_SDC) \
 	    --liberty $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB) --func-sdc $(HANDOFF_FUNC_SDC) --shift-sdc $(SHIFT_SDC) \
 	    --integration doc/integration.rst --interface doc/interface.rst --grade "$(HANDOFF_GRADE)" \
+	    $(if $(INTEGRATION_SECTION),--section "$(INTEGRATION_SECTION)") \
 	    --folder $(HANDOFF_CHECK)
 	for corner in slow fast; do \
 	    if [ $$corner = slow ]; then library=$(HANDOFF_SLOW_LIB); cells="$(LIBERTY_FILES)"; \
@@ -869,14 +920,14 @@ check-handoff:
 HANDOFF_BAD_PIN = s_axis_tvalid
 
 check-handoff-bad:
-	@rm -rf build/handoff_check/bad && mkdir -p build/handoff_check/bad
+	@rm -rf $(BUILD)/handoff_check/bad && mkdir -p $(BUILD)/handoff_check/bad
 	@$(CHECK_HANDOFF) move-pin --lef $(HANDOFF_LEF) --pin $(HANDOFF_BAD_PIN) --axis x \
-	    --output build/handoff_check/bad/$(DESIGN).lef
-	@$(MAKE) --no-print-directory check-handoff HANDOFF_LEF=build/handoff_check/bad/$(DESIGN).lef \
-	    HANDOFF_CHECK=build/handoff_check/bad/views > build/handoff_check/bad/check.log 2>&1; status=$$?; \
-	grep -E "^(FAIL|handoff check)" build/handoff_check/bad/check.log; \
+	    --output $(BUILD)/handoff_check/bad/$(DESIGN).lef
+	@$(MAKE) --no-print-directory check-handoff HANDOFF_LEF=$(BUILD)/handoff_check/bad/$(DESIGN).lef \
+	    HANDOFF_CHECK=$(BUILD)/handoff_check/bad/views > $(BUILD)/handoff_check/bad/check.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|handoff check)" $(BUILD)/handoff_check/bad/check.log; \
 	if [ $$status -ne 0 ] && grep -q "^FAIL pin $(HANDOFF_BAD_PIN): east edge on M4, expected west edge on M4" \
-	    build/handoff_check/bad/check.log; then \
+	    $(BUILD)/handoff_check/bad/check.log; then \
 	    echo "check-handoff-bad: the moved pin was found, as it must be"; \
 	else \
 	    echo "check-handoff-bad: the moved pin was not found (exit $$status)"; exit 1; \
@@ -886,7 +937,7 @@ check-handoff-bad:
 # must be refused by the comparison with the block, at that port alone and in
 # both modes, which share the view.
 HANDOFF_BAD_TIMING_PIN = m_axis_tready
-HANDOFF_BAD_TIMING = build/handoff_check/bad_timing
+HANDOFF_BAD_TIMING = $(BUILD)/handoff_check/bad_timing
 
 check-handoff-bad-timing:
 	@rm -rf $(HANDOFF_BAD_TIMING) && mkdir -p $(HANDOFF_BAD_TIMING)
@@ -904,28 +955,55 @@ check-handoff-bad-timing:
 	fi
 
 # outline and pins
-# The one layout of both grades keeps release 1.4's outline and pins, so the
-# hand-off LEF is compared with release 1.4's committed view. A copy of the
-# committed view with the clock pin one track away must be refused.
-OUTLINE_RELEASE = 37c0ec5
-OUTLINE_REFERENCE = build/outline/release_1_4.lef
+# The one layout of both grades keeps release 1.4's outline and pins, so its
+# hand-off LEF is compared with release 1.4's committed view shape by shape.
+# The compact part's pins keep release 2.0's edges, layers and order along
+# each edge. A copy of release 2.0's view with the clock pin one track away,
+# and copies of the compact view with two east pins swapped and with a west
+# pin moved east, must be refused.
+OUTLINE_REFERENCE = $(BUILD)/outline/reference.lef
 COMPARE_LEF = python3 $(FLOW_DIR)/compare_lef.py
+OUTLINE_FLAGS = --$(OUTLINE_COMPARE)
 
 .PHONY: check-outline check-outline-bad
 check-outline: $(HANDOFF)/$(DESIGN).lef
 	@mkdir -p $(dir $(OUTLINE_REFERENCE))
 	git show $(OUTLINE_RELEASE):views/$(DESIGN).lef > $(OUTLINE_REFERENCE)
-	$(COMPARE_LEF) $(OUTLINE_REFERENCE) $(HANDOFF)/$(DESIGN).lef
+	$(COMPARE_LEF) $(OUTLINE_FLAGS) $(OUTLINE_REFERENCE) $(HANDOFF)/$(DESIGN).lef
 
-check-outline-bad:
-	@mkdir -p build/outline
+check-outline-bad: check-outline-bad-$(OUTLINE_COMPARE)
+
+check-outline-bad-shapes:
+	@mkdir -p $(BUILD)/outline
 	@sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  48.192 0 48.216 0.084/RECT  48.240 0 48.264 0.084/' views/$(DESIGN).lef \
-	    > build/outline/moved_clk.lef
-	@$(COMPARE_LEF) views/$(DESIGN).lef build/outline/moved_clk.lef > build/outline/bad.log 2>&1; status=$$?; \
-	cat build/outline/bad.log; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL pin clk shapes" build/outline/bad.log; then \
+	    > $(BUILD)/outline/moved_clk.lef
+	@$(COMPARE_LEF) views/$(DESIGN).lef $(BUILD)/outline/moved_clk.lef > $(BUILD)/outline/bad.log 2>&1; status=$$?; \
+	cat $(BUILD)/outline/bad.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL pin clk shapes" $(BUILD)/outline/bad.log; then \
 	    echo "check-outline-bad: the moved clock pin was refused, as it must be"; \
 	else echo "check-outline-bad: the moved clock pin was not refused (exit $$status)"; exit 1; fi
+
+# Copies of the part's committed view with two east pins swapped and with a
+# west pin moved to the east edge must be refused by the order comparison.
+OUTLINE_BAD_SWAP = m_axis_tdata[0] m_axis_tdata[10]
+OUTLINE_BAD_MOVE = s_axis_tdata[0]
+
+check-outline-bad-edges-order:
+	@mkdir -p $(BUILD)/outline
+	@git show $(OUTLINE_RELEASE):views/$(DESIGN).lef > $(OUTLINE_REFERENCE)
+	@python3 $(FLOW_DIR)/break_lef.py --lef $(VIEWS_DIR)/$(DESIGN).lef --swap $(OUTLINE_BAD_SWAP) \
+	    --output $(BUILD)/outline/swapped.lef
+	@python3 $(FLOW_DIR)/break_lef.py --lef $(VIEWS_DIR)/$(DESIGN).lef --to-east $(OUTLINE_BAD_MOVE) \
+	    --output $(BUILD)/outline/moved.lef
+	@for case in swapped moved; do \
+	    $(COMPARE_LEF) --edges-order $(OUTLINE_REFERENCE) $(BUILD)/outline/$$case.lef > $(BUILD)/outline/$$case.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|outline check)" $(BUILD)/outline/$$case.log; \
+	    if [ $$case = swapped ]; then expected="^FAIL east edge order: pin m_axis_tdata\[0\]"; \
+	    else expected="^FAIL pin s_axis_tdata\[0\] is on the east edge"; fi; \
+	    if [ $$status -eq 1 ] && grep -q "$$expected" $(BUILD)/outline/$$case.log; then \
+	        echo "check-outline-bad: the $$case copy was refused, as it must be"; \
+	    else echo "check-outline-bad: the $$case copy was not refused (exit $$status)"; exit 1; fi; \
+	done
 
 # SLVT share
 # The specification allows SLVT on at most 35% of the cells, counted from the
@@ -941,18 +1019,18 @@ check-slvt: $(RESULTS)/$(FINAL_STAGE).odb
 
 SLVT_BAD_STAGE = 6_scan_stitch
 check-slvt-bad: $(RESULTS)/$(SLVT_BAD_STAGE).odb
-	@mkdir -p build/slvt_bad
-	@sed -E 's/^( *- \S+ \S+)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $(RESULTS)/$(SLVT_BAD_STAGE).def > build/slvt_bad/all_slvt.def
-	@$(SLVT_CHECK) --def build/slvt_bad/all_slvt.def --out build/slvt_bad/slvt.txt > build/slvt_bad/check.log 2>&1; \
-	status=$$?; tail -n 2 build/slvt_bad/check.log; \
-	if [ $$status -eq 1 ] && grep -q "^slvt check: failed" build/slvt_bad/check.log; then \
+	@mkdir -p $(BUILD)/slvt_bad
+	@sed -E 's/^( *- \S+ \S+)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $(RESULTS)/$(SLVT_BAD_STAGE).def > $(BUILD)/slvt_bad/all_slvt.def
+	@$(SLVT_CHECK) --def $(BUILD)/slvt_bad/all_slvt.def --out $(BUILD)/slvt_bad/slvt.txt > $(BUILD)/slvt_bad/check.log 2>&1; \
+	status=$$?; tail -n 2 $(BUILD)/slvt_bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^slvt check: failed" $(BUILD)/slvt_bad/check.log; then \
 	    echo "check-slvt-bad: the all-SLVT copy was refused, as it must be"; \
 	else echo "check-slvt-bad: the all-SLVT copy was not refused (exit $$status)"; exit 1; fi
 
 # abstract against layout
 # The delivered LEF is compared shape by shape with the delivered GDS, which
 # the chip takes to DRC and LVS while its router sees only the LEF.
-ABSTRACT_CHECK = build/abstract_check
+ABSTRACT_CHECK = $(BUILD)/abstract_check
 CHECK_ABSTRACT = $(or $(PYTHON_EXE),python3) $(FLOW_DIR)/check_abstract.py
 ABSTRACT_ARGUMENTS = --design $(DESIGN) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 

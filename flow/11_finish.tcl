@@ -2,7 +2,9 @@ source $::env(FLOW_DIR)/load_corners.tcl
 read_db $results/10_detail_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-read_sdc $::env(GRADES_SDC)
+if {$::env(GRADES_SDC) ne ""} {
+    read_sdc $::env(GRADES_SDC)
+}
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]

@@ -11,7 +11,7 @@ set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
-source $::env(FLOW_DIR)/macros.tcl
+source $::env(MACRO_SCRIPT)
 
 # taps
 # Cutting rows a halo away from each macro is also the placement keep-out.

@@ -226,15 +226,41 @@ proc memory_hold {memory_name} {
     return [list $worst_in $worst_out]
 }
 
-# SRAM clock arrivals at FF on the release 1.0 layout, which no SRAM may pass
+# SRAM clock arrivals at FF in the part's reference, which no SRAM may pass:
+# absolute arrivals, or leads on the registers' mean arrival. With no
+# reference the spines are chosen by hold alone.
 set reference {}
-set table [open $::env(MEMORY_REFERENCE)]
-while {[gets $table line] >= 0} {
-    if {[regexp {^([^#\s]\S*clk)\t\S+\t(\S+)$} $line -> pin ff]} {
-        dict set reference $pin $ff
+set reference_mean 0.0
+if {$::env(MEMORY_REFERENCE) ne ""} {
+    set table [open $::env(MEMORY_REFERENCE)]
+    while {[gets $table line] >= 0} {
+        if {[regexp {^([^#\s]\S*clk)\t\S+\t(\S+)$} $line -> pin ff]} {
+            dict set reference $pin $ff
+        } elseif {[regexp {^register_mean\t\S+\t(\S+)$} $line -> ff]} {
+            set reference_mean $ff
+        }
     }
+    close $table
 }
-close $table
+
+# the registers' mean clock arrival at FF
+proc register_mean {} {
+    set sum 0.0
+    set registers 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        set library_cell [get_lib_cells -of_objects $cell]
+        if {![get_property $library_cell is_sequential] || [string match ICG* [get_property $library_cell name]]} continue
+        with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}
+        if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} continue
+        set sum [expr {$sum + $late}]
+        incr registers
+    }
+    if {$registers == 0} {
+        error "clock tree: no registers on clk"
+    }
+    return [expr {$sum / $registers}]
+}
 
 # Each spine takes the number of repeaters that leaves the most hold slack
 # on the worse side of its SRAM, data in or read data out, with every clock
@@ -244,6 +270,13 @@ close $table
 # that the clock port's net carries its full load while each one is chosen.
 foreach memory_name $spine_names {
     build_spine $memory_name [dict get $spines $memory_name] 1
+}
+set shift 0.0
+if {$::env(MEMORY_REFERENCE_MODE) eq "relative" && $reference ne ""} {
+    estimate_parasitics -placement
+    set mean [register_mean]
+    set shift [expr {$mean - $reference_mean}]
+    puts [format "clock tree: register mean %.1f ps at FF, %.1f ps in the reference" $mean $reference_mean]
 }
 foreach memory_name $spine_names {
     set pins [dict get $spines $memory_name]
@@ -256,10 +289,12 @@ foreach memory_name $spine_names {
         set late -1e6
         foreach pin $pins {
             set name $memory_name/[lindex $pin 0]
+            if {$reference eq ""} continue
             if {![dict exists $reference $name]} {
                 error "clock tree: $name has no arrival in $::env(MEMORY_REFERENCE)"
             }
-            set late [expr {max($late, [fast_arrival $name] - [dict get $reference $name] + $::env(CTS_MEMORY_GUARD))}]
+            set late [expr {max($late, [fast_arrival $name] - [dict get $reference $name] - $shift \
+                + $::env(CTS_MEMORY_GUARD))}]
         }
         lassign [memory_hold $memory_name] worst_in worst_out
         set score [expr {$late > 0 ? -1e6 - $late : min($worst_in, $worst_out)}]
@@ -288,7 +323,9 @@ source $::env(FLOW_DIR)/scan_restitch.tcl
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-read_sdc $::env(GRADES_SDC)
+if {$::env(GRADES_SDC) ne ""} {
+    read_sdc $::env(GRADES_SDC)
+}
 
 estimate_parasitics -placement
 report_clock_latency

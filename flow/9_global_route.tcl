@@ -2,7 +2,9 @@ source $::env(FLOW_DIR)/load_corners.tcl
 read_db $results/8_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-read_sdc $::env(GRADES_SDC)
+if {$::env(GRADES_SDC) ne ""} {
+    read_sdc $::env(GRADES_SDC)
+}
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)

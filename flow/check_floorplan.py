@@ -2,13 +2,14 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
-# targets of the floorplan and scan plan
-UTILIZATION = 0.48
+# rules that hold for every part
 UTILIZATION_TOLERANCE = 0.01
-ASPECT = 1.3
 ASPECT_TOLERANCE = 0.02
-CHANNEL_MIN = 55.0
+# The SRAMs are snapped to the M4 pitch (0.048 um), so a macro flush with a
+# core edge can lie up to a pitch away from it.
+FLUSH_TOLERANCE = 0.1
 CHAINS = {"clk": 7, "ring_clk": 1}
 SLVT_SHARE = 0.35
 TOP_SIGNAL_LAYER = 7
@@ -19,23 +20,62 @@ PIN_SIDES = [
     (r"ring_", "north"),
     (r"(clk|rst_n|scan_)", "south"),
 ]
-# DEF orientation of the macros other than the banks: N is R0, FN is MY
-ORIENTATION = {"fakeram7_256x32": "N", "fakeregfile_64x64": "FN", "fakeregfile_128x64": "N"}
+NUMBER_SETTINGS = ["FLOORPLAN_UTILIZATION", "FLOORPLAN_DIE_MAX", "CORE_ASPECT", "CORE_MARGIN", "ARRAY_CHANNEL_MIN",
+                   "MACRO_HALO_X", "MACRO_HALO_Y", "MACRO_EDGE_ROOM"]
 
 
-def read_config(path):
+# A check that can't read its inputs exits with 2 and without the verdict
+# line, so that a bad case is never taken as refused when it was not read.
+def cannot_run(message):
+    print(f"floorplan check: cannot run, {message}")
+    sys.exit(2)
+
+
+# a later file overrides an earlier one, except where it sets a default (?=)
+def read_config(paths):
     settings = {}
-    with open(path) as config:
-        for line in config:
-            found = re.match(r"^([A-Z0-9_]+)\s*[?:]?=\s*(.*?)\s*$", line)
-            if found:
-                settings[found.group(1)] = found.group(2)
+    for path in paths:
+        if not Path(path).is_file():
+            cannot_run(f"{path} is missing")
+        for line in Path(path).read_text().splitlines():
+            found = re.match(r"^([A-Z0-9_]+)\s*([?:]?)=\s*(.*?)\s*$", line)
+            if found and not (found.group(2) == "?" and found.group(1) in settings):
+                settings[found.group(1)] = found.group(3)
+    for name in NUMBER_SETTINGS:
+        try:
+            float(settings.get(name, ""))
+        except ValueError:
+            value = f"{settings[name]!r}, not a number" if settings.get(name) else "not set"
+            cannot_run(f"{name} is {value} in {' '.join(paths)}")
     return settings
+
+
+# DEF orientation and origin in um of each macro, as written by macro_table.py
+def read_places(path):
+    if not Path(path).is_file():
+        cannot_run(f"the macro places {path} are missing")
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split("\t") != ["macro", "orientation", "x", "y"]:
+        cannot_run(f"{path} has no header 'macro orientation x y'")
+    places = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if (len(fields) != 4 or fields[1] not in ("N", "FN")
+                or not all(re.fullmatch(r"-?\d+\.\d{3}", value) for value in fields[2:])):
+            cannot_run(f"unparsed line in {path}: {line!r}")
+        if fields[0] in places:
+            cannot_run(f"{fields[0]} appears twice in {path}")
+        places[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+    if not places:
+        cannot_run(f"{path} places no macros")
+    return places
 
 
 def read_lef(paths):
     cells = {}
     for path in paths:
+        if not Path(path).is_file():
+            cannot_run(f"{path} is missing")
         cell = pin = None
         with open(path) as lef:
             for line in lef:
@@ -68,20 +108,32 @@ def statements(text):
 
 
 def read_def(path):
-    with open(path) as source:
-        text = source.read()
+    if not Path(path).is_file():
+        cannot_run(f"{path} is missing")
+    text = Path(path).read_text()
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": set(),
               "routed_layers": set()}
-    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        cannot_run(f"{path} has no UNITS or no rectangular DIEAREA")
+    design["dbu"] = int(units.group(1))
     design["die"] = tuple(int(value) for value in die.groups())
     for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, _, count_x, count_y, step_x, step_y = row.groups()
         design["rows"].append((int(x), int(y), int(count_x), int(count_y), int(step_x), int(step_y)))
 
-    def section(name):
-        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
-        return found.group(1) if found else ""
+    # The supply grid may be missing, as in a DEF made by hand for a bad case.
+    def section(name, required=True):
+        found = re.search(rf"^{name} (\d+) ;(.*?)^END {name}", text, re.M | re.S)
+        if not found:
+            if required:
+                cannot_run(f"{path} has no {name} section")
+            return ""
+        count = len(list(statements(found.group(2))))
+        if count != int(found.group(1)):
+            cannot_run(f"{path} declares {found.group(1)} {name} and holds {count}")
+        return found.group(2)
 
     for words in statements(section("COMPONENTS")):
         name, master = words[0], words[1]
@@ -116,7 +168,7 @@ def read_def(path):
         design["nets"][words[0]] = connections
     # a supply strap has a width and two points; vias and fill pads on the
     # layers between are written with one point or as DRCFILL
-    for words in statements(section("SPECIALNETS")):
+    for words in statements(section("SPECIALNETS", required=False)):
         for index, word in enumerate(words):
             if word in ("ROUTED", "NEW") and words[index + 2] != "0" and words[index + 5] in ("STRIPE", "RING", "FOLLOWPIN"):
                 if words[index + 6:index + 14].count("(") == 2:
@@ -170,6 +222,8 @@ def macro_boxes(design, cells):
 
 def check_start(check, design, cells, settings):
     dbu = design["dbu"]
+    target = float(settings["FLOORPLAN_UTILIZATION"])
+    aspect = float(settings["CORE_ASPECT"])
     xmin, ymin, xmax, ymax = core_box(design, settings)
     width, height = (xmax - xmin) / dbu, (ymax - ymin) / dbu
     area = 0.0
@@ -183,50 +237,87 @@ def check_start(check, design, cells, settings):
         area += cell["size"][0] * cell["size"][1]
     utilization = area / (width * height)
     check.note(f"core {width:.3f} x {height:.3f} um, starting utilization {100 * utilization:.1f} %")
-    # Once the outline is fixed at RTL freeze, at 48% of that netlist, later
-    # netlists must still fit it at no more than 48%, and the core must be
-    # the fixed one.
+    # Once the outline is fixed at RTL freeze, at the target utilization of
+    # that netlist, later netlists must still fit it at no more than the
+    # target, and the core must be the fixed one. An outline set by the die
+    # bound (CORE_DIE_MAX) is not drawn from the utilization either, so it
+    # is held to the same ceiling.
     if settings.get("CORE_WIDTH"):
         fixed = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
         check.expect(abs(width - fixed[0]) < 1e-3 and abs(height - fixed[1]) < 1e-3,
                      f"core {width:.3f} x {height:.3f} um, not the fixed {fixed[0]:.3f} x {fixed[1]:.3f} um")
-        check.expect(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
-                     f"starting utilization {100 * utilization:.1f} %, over {100 * UTILIZATION:.0f} % of the fixed outline")
+    if settings.get("CORE_WIDTH") or settings.get("CORE_DIE_MAX"):
+        outline = "fixed outline" if settings.get("CORE_WIDTH") else "outline of the die bound"
+        check.expect(utilization <= target + UTILIZATION_TOLERANCE,
+                     f"starting utilization {100 * utilization:.1f} %, over {100 * target:.0f} % of the {outline}")
     else:
-        check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     f"starting utilization {100 * utilization:.1f} %, not {100 * UTILIZATION:.0f} %")
-    check.expect(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
-                 f"core aspect {width / height:.3f}:1, not {ASPECT}:1")
-    check.expect(abs(float(settings.get("CORE_UTILIZATION", 0)) - UTILIZATION) < 1e-6,
-                 f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}")
+        check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                     f"starting utilization {100 * utilization:.1f} %, not {100 * target:.0f} %")
+    check.expect(abs(width / height - aspect) <= ASPECT_TOLERANCE,
+                 f"core aspect {width / height:.3f}:1, not {aspect}:1")
+    check.expect(abs(float(settings.get("CORE_UTILIZATION") or 0) - target) < 1e-6,
+                 f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not {target}")
 
 
-def check_macros(check, design, cells, settings):
+def check_die(check, design, settings):
+    dbu = design["dbu"]
+    xmin, ymin, xmax, ymax = design["die"]
+    area = (xmax - xmin) * (ymax - ymin) / dbu ** 2
+    limit = float(settings["FLOORPLAN_DIE_MAX"])
+    check.note(f"die {(xmax - xmin) / dbu:.3f} x {(ymax - ymin) / dbu:.3f} um, {area:.1f} um2")
+    check.expect(area <= limit, f"die area {area:.1f} um2, over {limit:g} um2")
+
+
+def check_macros(check, design, cells, settings, places):
     dbu = design["dbu"]
     boxes = macro_boxes(design, cells)
     for name, (x0, y0, x1, y1, orient, master) in boxes.items():
         check.expect(orient in ("N", "FN"), f"macro {unescape(name)} is placed {orient}, not R0 or MY")
 
+    # places and orientations of the part's arrangement
+    blocks = [name for name, component in design["components"].items()
+              if (cells.get(component["master"], {}).get("class") or "").startswith("BLOCK")]
+    for name in blocks:
+        place = design["components"][name]["place"]
+        if name not in places:
+            check.expect(False, f"macro {unescape(name)} has no line in {settings['MACRO_PLACES']}")
+        elif not place:
+            check.expect(False, f"macro {unescape(name)} is not placed")
+        else:
+            orient, x, y = places[name]
+            check.expect(place[2] == orient and place[0] == round(x * dbu) and place[1] == round(y * dbu),
+                         f"macro {unescape(name)} is {place[2]} at ({place[0] / dbu:.3f}, {place[1] / dbu:.3f}), "
+                         f"the table has {orient} at ({x:.3f}, {y:.3f})")
+    for name in sorted(set(places) - set(blocks)):
+        check.expect(False, f"{settings['MACRO_PLACES']} places {unescape(name)}, which is no macro of the design")
+
+    # Rows between a macro and a core edge must be wide enough to take taps.
+    room = float(settings["MACRO_EDGE_ROOM"])
+    core = core_box(design, settings)
+    nearest = None
+    for name, (x0, y0, x1, y1, orient, master) in sorted(boxes.items()):
+        gaps = {"west": x0 - core[0], "east": core[2] - x1, "south": y0 - core[1], "north": core[3] - y1}
+        for edge, gap in gaps.items():
+            gap /= dbu
+            if gap > FLUSH_TOLERANCE and (nearest is None or gap < nearest[0]):
+                nearest = (gap, edge, name)
+            if gap < -FLUSH_TOLERANCE:
+                check.expect(False, f"macro {unescape(name)} reaches {-gap:.3f} um over the core's {edge} edge")
+            elif FLUSH_TOLERANCE < gap < room:
+                check.expect(False, f"macro {unescape(name)} lies {gap:.3f} um from the core's {edge} edge, "
+                                    f"neither flush nor {room:g} um away")
+    if nearest:
+        check.note(f"macros: {len(blocks)}, the nearest core edge that is not flush {nearest[0]:.3f} um from "
+                   f"{unescape(nearest[2])} ({nearest[1]})")
+
     banks = sorted((box for box in boxes.values() if box[5] == "fakeram_256x64"), key=lambda box: box[0])
     if not check.expect(len(banks) == 4, f"{len(banks)} capture banks, not 4"):
         return
+    channel_min = float(settings["ARRAY_CHANNEL_MIN"])
     west, second = banks[:2], banks[2:]
     channel = (min(box[0] for box in second) - max(box[2] for box in west)) / dbu
     check.note(f"array channel {channel:.3f} um")
-    check.expect(channel >= CHANNEL_MIN, f"array channel {channel:.3f} um, under {CHANNEL_MIN} um")
-    check.expect(float(settings.get("ARRAY_CHANNEL_MIN", 0)) >= CHANNEL_MIN,
-                 f"ARRAY_CHANNEL_MIN is {settings.get('ARRAY_CHANNEL_MIN')}")
-
-    for box in west:
-        check.expect(box[4] == "FN", "a bank of the west column is not MY, pins east")
-    for box in second:
-        check.expect(box[4] == "N", "a bank of the second column is not R0, pins west")
-    for box in boxes.values():
-        wanted = ORIENTATION.get(box[5])
-        if wanted:
-            check.expect(box[4] == wanted, f"{box[5]} is {box[4]}, not {wanted}")
-        if box[5] == "fakeram7_256x32":
-            check.expect(box[0] == min(bank[0] for bank in second), "the replica store is not in the second column")
+    check.expect(channel >= channel_min, f"array channel {channel:.3f} um, under {channel_min:g} um")
 
 
 def check_keepouts(check, design, cells, settings):
@@ -410,19 +501,23 @@ def check_chains(check, design, cells, settings):
 
 def main():
     parser = argparse.ArgumentParser(description="hold a placed design to the floorplan and scan plan")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="settings files, a later one overriding")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--start", required=True, help="DEF before placement, with the scan flops swapped in")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     args = parser.parse_args()
 
     settings = read_config(args.config)
+    if not settings.get("MACRO_PLACES"):
+        cannot_run(f"MACRO_PLACES is not set in {' '.join(args.config)}")
+    places = read_places(settings["MACRO_PLACES"])
     cells = read_lef(args.lef)
     check = Check()
     start = read_def(args.start)
     check_start(check, start, cells, settings)
     placed = read_def(args.placed)
-    check_macros(check, placed, cells, settings)
+    check_die(check, placed, settings)
+    check_macros(check, placed, cells, settings, places)
     check_keepouts(check, placed, cells, settings)
     check_thresholds(check, placed, cells)
     check_pins(check, placed, settings)

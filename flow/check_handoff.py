@@ -73,8 +73,28 @@ def search(pattern, text, path, what):
 
 # specification
 
-def read_integration(path):
-    text = flat(Path(path).read_text())
+# the text of one section of a reStructuredText file, up to the next title
+# underlined alike
+def section_text(path, title):
+    lines = Path(path).read_text().splitlines()
+    for index, line in enumerate(lines[:-1]):
+        underline = lines[index + 1]
+        if line.strip() == title and underline and len(set(underline)) == 1 and underline[0] in "=-~^" \
+                and len(underline) >= len(title):
+            end = len(lines)
+            for later in range(index + 2, len(lines) - 1):
+                following = lines[later + 1]
+                if lines[later].strip() and following == underline[0] * len(following) \
+                        and len(following) >= len(lines[later].strip()):
+                    end = later
+                    break
+            return "\n".join(lines[index + 2:end])
+    raise CheckError(f"{path}: no section '{title}'")
+
+
+def read_integration(path, section=None):
+    whole = flat(Path(path).read_text())
+    text = flat(section_text(path, section)) if section else whole
     sides = {}
     for edge, layer, pins in find_table(path, ["Edge", "Layer", "Pins"]):
         for pin in names(pins, path):
@@ -86,7 +106,7 @@ def read_integration(path):
                        path,
                        f"insertion delay of {clock}")
         insertion[clock] = {"slow": float(found.group(1)), "fast": float(found.group(2))}
-    shift = search(r"In mode ``shift`` both clocks run at (\d+) MHz and ``(\w+)`` is held at ([01])", text, path,
+    shift = search(r"In mode ``shift`` both clocks run at (\d+) MHz and ``(\w+)`` is held at ([01])", whole, path,
                    "shift mode clocks")
     found = search(r"``VDD`` and ``VSS`` are the block's (M\d) straps, ([\d.]+) um wide, running north to south over "
                    r"the full core height and alternating at a ([\d.]+) um pitch", text, path, "supply straps")
@@ -261,7 +281,7 @@ def prepare(arguments):
     for path in (arguments.lef, *arguments.liberty, arguments.sdc):
         if not Path(path).is_file():
             raise CheckError(f"missing view {path}")
-    integration = read_integration(arguments.integration)
+    integration = read_integration(arguments.integration, arguments.section)
     interface = read_interface(arguments.interface)
     interface["grade"] = arguments.grade
     sdc = read_view_sdc(arguments.sdc)
@@ -617,6 +637,8 @@ def main():
     step.add_argument("--integration", required=True)
     step.add_argument("--interface", required=True)
     step.add_argument("--grade", required=True, help="the grade whose budgets apply, such as '1.2 GHz'")
+    step.add_argument("--section", help="the section of the integration notes that gives the part's insertion "
+                      "delays and straps")
     step.add_argument("--folder", required=True)
     step = commands.add_parser("judge")
     step.add_argument("--folder", required=True)

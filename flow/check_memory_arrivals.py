@@ -1,15 +1,20 @@
 """Hold every SRAM clock pin's arrival at FF to a reference table.
 
-Both tables are written by memory_arrivals.tcl. The check fails when a pin of
-the reference is missing, when a pin is clocked later at FF than in the
-reference, or when a line can't be read.
+Both tables are written by memory_arrivals.tcl. By default the check fails
+when a pin is clocked later at FF than in the reference. With --relative it
+fails when a pin's arrival less the register mean at FF is later than the
+same difference in the reference, for a part whose reference is its own
+layout. Either way a missing or extra pin, or a line that can't be read, fails.
 """
 import argparse
 import sys
+from pathlib import Path
 
 
 def read_table(path):
     pins = {}
+    if not Path(path).is_file():
+        sys.exit(f"memory arrivals: {path} is missing")
     with open(path) as table:
         lines = [line.rstrip("\n") for line in table if line.strip() and not line.startswith("#")]
     if not lines or lines[0].split("\t") != ["pin", "ss", "ff"]:
@@ -18,6 +23,8 @@ def read_table(path):
         fields = line.split("\t")
         if len(fields) != 3:
             sys.exit(f"memory arrivals: unparsed line in {path}: {line!r}")
+        if fields[0] in pins:
+            sys.exit(f"memory arrivals: {fields[0]} appears twice in {path}")
         try:
             pins[fields[0]] = (float(fields[1]), float(fields[2]))
         except ValueError:
@@ -27,13 +34,7 @@ def read_table(path):
     return pins
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("table")
-    parser.add_argument("reference")
-    args = parser.parse_args()
-    table = read_table(args.table)
-    reference = read_table(args.reference)
+def compare_absolute(table, reference):
     failures = 0
     mean = table["register_mean"][1]
     reference_mean = reference["register_mean"][1]
@@ -57,6 +58,52 @@ def main():
         print(f"memory arrivals: FAILED, {failures} pins later at FF than the reference or unmatched")
         sys.exit(1)
     print("memory arrivals: passed, no SRAM clock pin later at FF than the reference")
+
+
+def compare_relative(table, reference):
+    failures = 0
+    mean = table["register_mean"][1]
+    reference_mean = reference["register_mean"][1]
+    print(f"{'pin':44} {'to mean':>8} {'reference':>10} {'change':>8}")
+    for pin, (_, reference_ff) in sorted(reference.items()):
+        if pin == "register_mean":
+            continue
+        if pin not in table:
+            print(f"{pin:44} missing")
+            failures += 1
+            continue
+        # the tables hold tenths of a ps, so the differences are rounded to
+        # the same to keep float noise from failing an equal lead
+        lead = round(table[pin][1] - mean, 1)
+        reference_lead = round(reference_ff - reference_mean, 1)
+        verdict = "" if lead <= reference_lead else "  LATER"
+        failures += lead > reference_lead
+        print(f"{pin:44} {lead:+8.1f} {reference_lead:+10.1f} {lead - reference_lead:+8.1f}{verdict}")
+    for pin in sorted(set(table) - set(reference)):
+        print(f"{pin:44} not in the reference")
+        failures += 1
+    print(f"{'register_mean':44} {mean:8.1f} {reference_mean:10.1f} {mean - reference_mean:+8.1f}")
+    if failures:
+        print(f"memory arrivals: FAILED, {failures} pins later on the register mean at FF than the reference "
+              f"or unmatched")
+        sys.exit(1)
+    print("memory arrivals: passed, no SRAM clock pin later on the register mean at FF than the reference")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("table")
+    parser.add_argument("reference")
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--absolute", action="store_true", help="each pin's arrival at FF (default)")
+    mode.add_argument("--relative", action="store_true", help="each pin's arrival at FF less the register mean")
+    args = parser.parse_args()
+    table = read_table(args.table)
+    reference = read_table(args.reference)
+    if args.relative:
+        compare_relative(table, reference)
+    else:
+        compare_absolute(table, reference)
 
 
 if __name__ == "__main__":

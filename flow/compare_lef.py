@@ -8,6 +8,8 @@ from pathlib import Path
 # the name that messages start with; a script that reads LEFs through this
 # one sets its own
 PREFIX = "outline check"
+EDGES = ("west", "east", "south", "north")
+ORDER_FAULTS_SHOWN = 5
 
 
 def fail(message):
@@ -63,13 +65,83 @@ def read_lef(path):
     return macro
 
 
+# edge, layers and place along the edge of each signal pin, the edge being
+# the one of the SIZE box nearest to the middle of the pin's shapes
+def pin_edges(macro):
+    x_origin, y_origin = (float(value) for value in macro["origin"].split())
+    width, height = macro["size"]
+    pins = {}
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            fail(f"pin {name} has no shape")
+        x = x_origin + (min(shape[1] for shape in pin["shapes"]) + max(shape[3] for shape in pin["shapes"])) / 2
+        y = y_origin + (min(shape[2] for shape in pin["shapes"]) + max(shape[4] for shape in pin["shapes"])) / 2
+        distance = {"west": x, "east": width - x, "south": y, "north": height - y}
+        edge = min(EDGES, key=distance.get)
+        pins[name] = {"edge": edge, "layers": ",".join(sorted({shape[0] for shape in pin["shapes"]})),
+                      "place": round(y if edge in ("west", "east") else x, 4)}
+    if not pins:
+        fail("no signal pins")
+    return pins
+
+
+def compare_edges(args, reference, built):
+    reference, built = pin_edges(reference), pin_edges(built)
+    faults = []
+    for name in sorted(set(reference) | set(built)):
+        if name not in built:
+            faults.append(f"pin {name} is missing")
+        elif name not in reference:
+            faults.append(f"pin {name} is new")
+        else:
+            if built[name]["edge"] != reference[name]["edge"]:
+                faults.append(f"pin {name} is on the {built[name]['edge']} edge, expected the "
+                              f"{reference[name]['edge']}")
+            if built[name]["layers"] != reference[name]["layers"]:
+                faults.append(f"pin {name} is on {built[name]['layers']}, expected {reference[name]['layers']}")
+    count = len(faults)
+
+    # order along each edge, of the pins that are on it in both
+    for edge in EDGES:
+        common = [name for name in reference
+                  if name in built and reference[name]["edge"] == edge == built[name]["edge"]]
+        axis = "y" if edge in ("west", "east") else "x"
+        expected = sorted(common, key=lambda name: (reference[name]["place"], name))
+        found = sorted(common, key=lambda name: (built[name]["place"], name))
+        misplaced = [(index, name, wanted) for index, (name, wanted) in enumerate(zip(found, expected))
+                     if name != wanted]
+        for index, name, wanted in misplaced[:ORDER_FAULTS_SHOWN]:
+            faults.append(f"{edge} edge order: pin {name} at {axis} {built[name]['place']} is number {index + 1} of "
+                          f"{len(common)}, where the reference has {wanted}")
+        if len(misplaced) > ORDER_FAULTS_SHOWN:
+            faults.append(f"{edge} edge order: {len(misplaced) - ORDER_FAULTS_SHOWN} more pins out of order")
+        count += len(misplaced)
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        fail(f"failed, {count} differences in pin edges, layers and order from {args.reference}")
+    print(f"outline check: passed, {len(reference)} pins on the same edges in the same order as {args.reference}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
     parser.add_argument("built")
+    # A part of another outline keeps the reference's pin edges, layers and
+    # order, but not the shapes.
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--shapes", action="store_true", help="outline and pin shapes equal to the reference (default)")
+    mode.add_argument("--edges-order", action="store_true",
+                      help="signal pins on the reference's edges and layers, in its order along each edge")
     args = parser.parse_args()
 
     reference, built = read_lef(args.reference), read_lef(args.built)
+    if args.edges_order:
+        compare_edges(args, reference, built)
+        return
     faults = []
     for key in ("size", "origin", "class"):
         if reference[key] != built[key]:

@@ -1,6 +1,5 @@
 DESIGN = correlator
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-RESULTS = build/flow
 
 # kit views, slow corner
 # LVT comes first: it gives the flops and the buffers that the tools reach for.
@@ -23,26 +22,12 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 # the design's own list of sources, in order, else every file in rtl/
 RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
     rtl/correlator_pkg.sv $(sort $(filter-out rtl/correlator_pkg.sv,$(wildcard rtl/*.sv))))
-# The layout is closed at 1.2 GHz. The 1.0 GHz constraints judge the same
-# layout at sign-off, and shift serves both grades.
-FUNC_SDC = constraints/func_1200.sdc
 FUNC_SDC_1000 = constraints/func.sdc
-# the paths on which the 1.0 GHz grade is the tighter, read after FUNC_SDC by
-# the stages that repair after the clock tree
-GRADES_SDC = constraints/grades.sdc
 SHIFT_SDC = constraints/shift.sdc
 
 # floorplan
-# The outline is fixed at RTL freeze: the scan netlist's 8,874.9 um2 of cells
-# and 4,190.0 um2 of memories at 48% give 27,219 um2, drawn at 1.3:1 on whole
-# sites and rows (27,227 um2).
-CORE_UTILIZATION = 0.48
 CORE_ASPECT = 1.3
 CORE_MARGIN = 1.08
-CORE_WIDTH = 188.136
-CORE_HEIGHT = 144.720
-ARRAY_CHANNEL_MIN = 55
-ARRAY_DENSITY = 0.45
 ARRAY_UNITS = u_lag_array u_capture
 MIDDLE_UNITS = u_corner_turn u_doppler_fft u_detector
 EAST_UNITS = u_tracker u_scheduler u_result_stream u_register_file u_ring_node
@@ -52,17 +37,12 @@ MACRO_STACK_GAP = 0.096
 TAP_DISTANCE = 25
 
 # pins
-# The pins of release 1.4, east and west edges on M4, north and south on M5
-# (flow/pin_table.py writes the table from an abstract).
-PIN_TABLE = flow/pins.tsv
 PIN_LAYER_HORIZONTAL = M4
 PIN_LAYER_VERTICAL = M5
 
 # power grid
 M9_STRAP_WIDTH = 0.4
-M9_STRAP_PITCH = 3.78
 M8_STRAP_WIDTH = 0.08
-M8_STRAP_PITCH = 21.6
 
 # scan
 ASYNC_INPUTS = rst_n ring_rst_n
@@ -72,7 +52,6 @@ SCAN_CHAINS_RING = 1
 # placement
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
-PLACE_DENSITY = 0.5
 
 # spare cells
 # Groups go in after global placement and stay fixed, and their flops join the
@@ -118,8 +97,7 @@ SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 # um, and a pull is the share of the way from a driver's loads towards its own
 # driver.
 SCAN_ENABLE_PORT = scan_en
-SCAN_ENABLE_BUFFERS = $(foreach vt,L SL,$(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 \
-    BUFx12f BUFx16f,$(size)_ASAP7_75t_$(vt)))
+SCAN_ENABLE_SIZES = BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f
 SCAN_ENABLE_COLUMNS = 6
 SCAN_ENABLE_ROWS = 5
 SCAN_ENABLE_LEAF_FANOUT = 20
@@ -188,3 +166,9 @@ ROUTE_THREADS = 8
 # take fillers of the same threshold.
 FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(FILL_CELLS)
+
+# the part: its outline, floorplan, pins, grid, constraints, references and
+# check targets (flow/part_standard.mk for release 2.0's part of both grades,
+# flow/part_compact.mk for the compact part)
+PART ?= standard
+include flow/part_$(PART).mk

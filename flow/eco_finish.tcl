@@ -3,7 +3,9 @@ set eco $::env(ECO_FOLDER)
 read_db $eco/connected.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-read_sdc $::env(GRADES_SDC)
+if {$::env(GRADES_SDC) ne ""} {
+    read_sdc $::env(GRADES_SDC)
+}
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--width", type=float)
     parser.add_argument("--height", type=float)
+    parser.add_argument("--die-max", type=float, help="die area bound in um2, which then sets the outline")
+    parser.add_argument("--margin", type=float, default=0.0, help="die margin around the core in um")
     parser.add_argument("--channel-min", type=float, required=True)
     parser.add_argument("--array-density", type=float, required=True)
     parser.add_argument("--array-units", nargs="*", default=[])
@@ -82,9 +84,29 @@ def main():
         unit = name.split(".")[0] if "." in name else "(top)"
         unit_area[unit] = unit_area.get(unit, 0.0) + area
 
+    derivation = []
     if args.width and args.height:
         width, height = args.width, args.height
         source = "fixed"
+    elif args.die_max:
+        # the most rows whose core, at the aspect on whole sites, keeps the die
+        # within the bound
+        rows = 1
+        while True:
+            sites = math.floor((rows + 1) * ROW_HEIGHT * args.aspect / SITE_WIDTH + 1e-9)
+            die = (sites * SITE_WIDTH + 2 * args.margin) * ((rows + 1) * ROW_HEIGHT + 2 * args.margin)
+            if die > args.die_max:
+                break
+            rows += 1
+        sites = math.floor(rows * ROW_HEIGHT * args.aspect / SITE_WIDTH + 1e-9)
+        width, height = sites * SITE_WIDTH, rows * ROW_HEIGHT
+        source = f"largest on whole sites and rows with the die within {args.die_max:.0f} um2"
+        for count in (rows, rows + 1):
+            count_sites = math.floor(count * ROW_HEIGHT * args.aspect / SITE_WIDTH + 1e-9)
+            core = (count_sites * SITE_WIDTH, count * ROW_HEIGHT)
+            die = (core[0] + 2 * args.margin) * (core[1] + 2 * args.margin)
+            derivation.append(f"  {count_sites} sites by {count} rows: core {core[0]:.3f} x {core[1]:.3f} um, "
+                              f"die {die:.1f} um2, {100 * (cell_area + macro_area) / (core[0] * core[1]):.1f} %")
     else:
         core_area = (cell_area + macro_area) / args.utilization
         height = snap_up(math.sqrt(core_area / args.aspect), ROW_HEIGHT)
@@ -108,25 +130,29 @@ def main():
         out.write(f"set middle_share {middle_share:.3f}\n")
 
     utilization = (cell_area + macro_area) / (width * height)
+    die_area = (width + 2 * args.margin) * (height + 2 * args.margin)
     lines = [
         f"outline          {source}",
         f"cells            {len(cells)}",
         f"cell area        {cell_area:.1f} um2 (flops as scan flops)",
         f"macro area       {macro_area:.1f} um2",
         f"core             {width:.3f} x {height:.3f} um ({width / height:.3f}:1)",
+        f"die              {width + 2 * args.margin:.3f} x {height + 2 * args.margin:.3f} um, {die_area:.1f} um2",
         f"utilization      {100 * utilization:.1f} %",
         f"array cells      {array_area:.1f} um2 in {' '.join(args.array_units)}",
         f"array channel    {channel:.3f} um",
         f"middle share     {middle_share:.3f}",
         "",
-        "cell area by unit, um2",
     ]
+    if derivation:
+        lines += ["outline derivation, the last row count fitting and the next"] + derivation + [""]
+    lines += ["cell area by unit, um2"]
     for unit, area in sorted(unit_area.items(), key=lambda item: -item[1]):
         lines.append(f"  {unit:<28} {area:10.1f}")
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:9]))
+    print("\n".join(lines[:10]))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,60 @@
+# release 2.0's part: one layout closed at 1.2 GHz and signed off at 1.2 GHz
+# and at 1.0 GHz, in release 1.4's outline and pins
+BUILD = build
+RESULTS = $(BUILD)/flow
+
+# constraints
+# The layout is closed at 1.2 GHz. The 1.0 GHz constraints judge the same
+# layout at sign-off, and shift serves both grades.
+FUNC_SDC = constraints/func_1200.sdc
+# the paths on which the 1.0 GHz grade is the tighter, read after FUNC_SDC by
+# the stages that repair after the clock tree
+GRADES_SDC = constraints/grades.sdc
+SIGNOFF_GRADES = 1200 1000
+SIGNOFF_CONFIG = signoff/$(DESIGN)_1200.toml
+SIGNOFF_OUT = build/signoff/$(DESIGN)_1200
+SIGNOFF_CONFIG_1000 = signoff/$(DESIGN).toml
+SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)
+HANDOFF_GRADE_NAME = 1.2 GHz
+
+# outline
+# The outline is fixed at RTL freeze: the scan netlist's 8,874.9 um2 of cells
+# and 4,190.0 um2 of memories at 48% give 27,219 um2, drawn at 1.3:1 on whole
+# sites and rows (27,227 um2).
+CORE_UTILIZATION = 0.48
+CORE_WIDTH = 188.136
+CORE_HEIGHT = 144.720
+CORE_DIE_MAX =
+ARRAY_CHANNEL_MIN = 55
+ARRAY_DENSITY = 0.45
+
+# macros, pins and grid
+MACRO_SCRIPT = flow/macros.tcl
+MACRO_PLACES = flow/macros_standard.tsv
+# The pins of release 1.4, east and west edges on M4, north and south on M5
+# (flow/pin_table.py writes the table from an abstract).
+PIN_TABLE = flow/pins.tsv
+M9_STRAP_PITCH = 3.78
+M8_STRAP_PITCH = 21.6
+
+# placement
+PLACE_DENSITY = 0.5
+
+# scan enable tree, both thresholds
+SCAN_ENABLE_BUFFERS = $(foreach vt,L SL,$(foreach size,$(SCAN_ENABLE_SIZES),$(size)_ASAP7_75t_$(vt)))
+
+# The SRAMs' clocks are held to their arrivals at FF on the release 1.0
+# layout.
+MEMORY_REFERENCE = runs/memory_arrivals_release_1_0.tsv
+MEMORY_REFERENCE_MODE = absolute
+
+# check targets
+FLOORPLAN_UTILIZATION = 0.48
+FLOORPLAN_DIE_MAX = 27951
+MACRO_EDGE_ROOM = 5.0
+# the hand-off LEF's outline and pins equal release 1.4's
+OUTLINE_RELEASE = 37c0ec5
+OUTLINE_COMPARE = shapes
+VIEWS_DIR = views
+RELEASE_DIGESTS = runs/release_2_0_digests.txt
+INTEGRATION_SECTION =
