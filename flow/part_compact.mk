@@ -1,0 +1,63 @@
+# the compact part: the same RTL closed at 1.0 GHz in a die of at most
+# 22,400 um2, with release 2.0's pin edges and order
+BUILD = build/compact
+RESULTS = $(BUILD)/flow
+
+# constraints
+# Closed and signed off at 1.0 GHz alone, so release 2.0's grade file is not
+# read.
+FUNC_SDC = constraints/func.sdc
+GRADES_SDC =
+SIGNOFF_GRADES = 1000
+SIGNOFF_CONFIG = signoff/$(DESIGN)_compact.toml
+SIGNOFF_OUT = build/signoff/$(DESIGN)_compact
+SIGNOFF_CONFIG_1000 = $(SIGNOFF_CONFIG)
+SIGNOFF_OUT_1000 = $(SIGNOFF_OUT)
+HANDOFF_GRADE_NAME = 1.0 GHz
+
+# outline
+# The die bound sets the outline: the most rows whose core, at 1.3:1 on whole
+# sites, keeps the die within 22,400 um2.
+CORE_UTILIZATION = 0.60
+CORE_WIDTH =
+CORE_HEIGHT =
+CORE_DIE_MAX = 22400
+ARRAY_CHANNEL_MIN = 40
+ARRAY_DENSITY = 0.55
+
+# macros, pins and grid
+MACRO_SCRIPT = flow/macros_compact.tcl
+MACRO_PLACES = flow/macros_compact.tsv
+PIN_TABLE = flow/pins_compact.tsv
+M9_STRAP_PITCH = 3.776
+M8_STRAP_PITCH = 21.6
+
+# placement
+PLACE_DENSITY = 0.62
+
+# scan enable tree, LVT
+SCAN_ENABLE_BUFFERS = $(foreach size,$(SCAN_ENABLE_SIZES),$(size)_ASAP7_75t_L)
+
+# The SRAMs' clocks are held to their lead on the registers' mean arrival at
+# FF in the part's reference layout.
+MEMORY_REFERENCE_FILE = runs/memory_arrivals_compact.tsv
+MEMORY_REFERENCE =
+MEMORY_REFERENCE_MODE = relative
+
+# check targets
+FLOORPLAN_UTILIZATION = 0.60
+FLOORPLAN_DIE_MAX = 22400
+MACRO_EDGE_ROOM = 5.0
+# the hand-off LEF's pins on release 2.0's edges in release 2.0's order
+OUTLINE_RELEASE = 83e38ce
+OUTLINE_COMPARE = edges-order
+VIEWS_DIR = views/compact
+RELEASE_DIGESTS = runs/release_2_1_digests.txt
+INTEGRATION_SECTION = Compact part
+
+# pin table
+# Release 2.0's pins on the same edges in the same order: the west group
+# centred between banks 0 and 1, the east and south edges scaled to the
+# outline, and the ring group east of the second column.
+PIN_SPREAD_ARGS = --reference-die 190.296 146.880 --die 170.262 131.490 --edge west 62.09 1 --edge east 66.25 0.8947 \
+    --edge south 18.22 0.8947 --edge north 95.3 1
