@@ -42,3 +42,7 @@ STREAM_RUN = klayout -b -r
 
 # the tools' versions, one a line, for the digests of a release
 TOOL_VERSIONS = for tool in gatesyn laypnr eqcheck poppy; do $$tool --version 2>&1 | head -n 1; done
+
+# the total overflow of the router's last final congestion table in a log,
+# empty when the log has none
+PNR_ROUTE_OVERFLOW = awk '/GRT-0096/ {table = 1; total = ""} table && $$1 == "Total" {total = $$NF; table = 0} END {print total}'
