@@ -186,6 +186,49 @@ $(RESULTS)/%.gds: $(RESULTS)/%.odb $(FLOW_DIR)/stream_gds.py
 	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	    -rd cells="$(CELL_GDS)" -rd top=$(DESIGN) -rd allow_empty='^fake' 2>&1 | tee $(RESULTS)/logs/stream_$*.log
 
+# maps
+# The density of the placement at global placement and the routes' use of
+# each layer after repair at global route, over the core and over the part's
+# regions (MAP_REGIONS, named boxes in um), each with its picture. The
+# repaired placement is routed again for the congestion report, which must
+# end without overflow, and a region under a budget (MAP_BUDGET) may have no
+# gcell over capacity. The bad case gives the route map a quarter of the
+# capacity, which must break the budget.
+$(RESULTS)/reports/density_map.png: $(RESULTS)/5_global_place.odb $(FLOW_DIR)/density_map.py
+	@mkdir -p $(RESULTS)/reports
+	python3 $(FLOW_DIR)/density_map.py --def $(RESULTS)/5_global_place.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --halo-x $(MACRO_HALO_X) --halo-y $(MACRO_HALO_Y) $(MAP_REGIONS) --svg $(RESULTS)/reports/density_map.svg \
+	    | tee $(RESULTS)/reports/density_map.txt
+	magick $(RESULTS)/reports/density_map.svg -resize 800x PNG8:$@
+
+$(RESULTS)/reports/9_global_route.guide: $(RESULTS)/9_global_route.odb $(FLOW_DIR)/route_congestion.tcl
+	$(call PNR_STAGE,route_congestion) $(FLOW_DIR)/route_congestion.tcl
+	@overflow=$$($(PNR_ROUTE_OVERFLOW) $(RESULTS)/logs/route_congestion.log); \
+	if [ -z "$$overflow" ]; then echo "route congestion: no congestion table in the log"; rm -f $@; exit 1; fi; \
+	echo "route congestion: $$overflow overflowed tracks after repair"; \
+	if [ "$$overflow" != 0 ]; then rm -f $@; exit 1; fi
+
+ROUTE_MAP = python3 $(FLOW_DIR)/route_map.py --guides $(RESULTS)/reports/9_global_route.guide \
+    --def $(RESULTS)/9_global_route.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --layers $(SIGNAL_LAYERS) \
+    $(MAP_REGIONS) $(MAP_BUDGET)
+
+$(RESULTS)/reports/route_map.png: $(RESULTS)/reports/9_global_route.guide $(FLOW_DIR)/route_map.py $(FLOW_DIR)/density_map.py
+	$(ROUTE_MAP) --adjustment $(ROUTE_ADJUSTMENT) --svg $(RESULTS)/reports/route_map.svg | tee $(RESULTS)/reports/route_map.txt
+	magick $(RESULTS)/reports/route_map.svg -resize 800x PNG8:$@
+
+.PHONY: maps maps-bad
+maps: $(RESULTS)/reports/density_map.png $(RESULTS)/reports/route_map.png
+
+maps-bad: $(RESULTS)/reports/9_global_route.guide
+	@test -n "$(MAP_BUDGET)" || { echo "maps-bad: part $(PART) has no region under a budget"; exit 1; }
+	@mkdir -p $(RESULTS)/reports/maps_bad
+	@$(ROUTE_MAP) --adjustment 0.75 --svg $(RESULTS)/reports/maps_bad/route_map.svg \
+	    > $(RESULTS)/reports/maps_bad/route_map.txt 2>&1; status=$$?; \
+	grep -E "^(FAIL|route map: budget)" $(RESULTS)/reports/maps_bad/route_map.txt | head -n 4; \
+	if [ $$status -eq 1 ] && grep -q "^route map: budget of .* failed" $(RESULTS)/reports/maps_bad/route_map.txt; then \
+	    echo "maps-bad: the quarter capacity broke the budget, as it must"; \
+	else echo "maps-bad: the quarter capacity did not break the budget (exit $$status)"; exit 1; fi
+
 # reports
 $(RESULTS)/reports/placed_timing.txt: $(RESULTS)/7_detail_place.odb $(FLOW_DIR)/report.tcl
 	$(call PNR_STAGE,report) $(FLOW_DIR)/report.tcl
@@ -436,7 +479,7 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_COPY)/design.json
 # its own build folder.
 SIGNOFF_PARTS = standard compact
 PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff \
-    $(if $(filter 1200,$(SIGNOFF_GRADES)),check-handoff-1000) spares check-outline check-slvt
+    $(if $(filter 1200,$(SIGNOFF_GRADES)),check-handoff-1000) spares check-outline check-slvt $(if $(MAP_BUDGET),maps maps-bad)
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
@@ -617,12 +660,14 @@ hold-trace: $(RESULTS)/$(TRACE_STAGE).odb $(FLOW_DIR)/hold_trace.tcl
 # Every SRAM clock pin is held to the part's reference at FF: release 2.0's
 # part to its arrival on the release 1.0 layout
 # (runs/memory_arrivals_release_1_0.tsv), the compact part to its lead on the
-# registers' mean arrival in its own reference layout. make memory-reference
-# writes the part's reference from the measured table. The bad case moves one
-# pin 1 ps later and must fail.
+# registers' mean arrival in its own reference layout, within
+# MEMORY_ALLOWANCE. make memory-reference writes the part's reference from the
+# measured table. The bad case moves one pin 1 ps beyond the allowance and
+# must fail.
 MEMORY_STAGE ?= $(FINAL_STAGE)
 MEMORY_TABLE = $(RESULTS)/reports/memory_arrivals_$(MEMORY_STAGE).tsv
-MEMORY_CHECK = python3 $(FLOW_DIR)/check_memory_arrivals.py --$(MEMORY_REFERENCE_MODE)
+MEMORY_CHECK = python3 $(FLOW_DIR)/check_memory_arrivals.py --$(MEMORY_REFERENCE_MODE) \
+    $(if $(MEMORY_ALLOWANCE),--allowance $(MEMORY_ALLOWANCE))
 
 .PHONY: memory-arrivals memory-arrivals-bad memory-reference
 $(MEMORY_TABLE): $(RESULTS)/$(MEMORY_STAGE).odb $(FLOW_DIR)/memory_arrivals.tcl
@@ -631,7 +676,6 @@ $(MEMORY_TABLE): $(RESULTS)/$(MEMORY_STAGE).odb $(FLOW_DIR)/memory_arrivals.tcl
 	    $(call PNR_SCRIPT,$(RESULTS)/logs/memory_arrivals_$(MEMORY_STAGE).log) $(FLOW_DIR)/memory_arrivals.tcl
 
 memory-arrivals: $(MEMORY_TABLE)
-	@test -n "$(MEMORY_REFERENCE)" || { echo "memory arrivals: part $(PART) has no reference"; exit 1; }
 	$(MEMORY_CHECK) $(MEMORY_TABLE) $(MEMORY_REFERENCE) | tee $(RESULTS)/reports/memory_arrivals_$(MEMORY_STAGE).txt
 
 # MEMORY_RUN names the run that the reference comes from
@@ -639,16 +683,18 @@ MEMORY_RUN ?=
 memory-reference: $(MEMORY_TABLE) $(FLOW_DIR)/memory_reference.py
 	@test -n "$(MEMORY_RUN)" || { echo "memory reference: no MEMORY_RUN given"; exit 1; }
 	python3 $(FLOW_DIR)/memory_reference.py $(MEMORY_TABLE) --stage $(MEMORY_STAGE) \
-	    --commit $$(git rev-parse --short HEAD) --run $(MEMORY_RUN) --out $(or $(MEMORY_REFERENCE),$(MEMORY_REFERENCE_FILE))
+	    --commit $$(git rev-parse --short HEAD) --run $(MEMORY_RUN) --out $(MEMORY_REFERENCE)
+
+MEMORY_BAD_LATER = $(shell python3 -c 'print($(or $(MEMORY_ALLOWANCE),0) + 1)')
 
 memory-arrivals-bad:
-	@test -n "$(MEMORY_REFERENCE)" || { echo "memory arrivals: part $(PART) has no reference"; exit 1; }
 	@mkdir -p $(RESULTS)/reports
-	awk -F'\t' -v OFS='\t' '!done && $$1 ~ /clk$$/ {$$3 = sprintf("%.1f", $$3 + 1.0); done = 1} {print}' \
+	awk -F'\t' -v OFS='\t' -v later=$(MEMORY_BAD_LATER) \
+	    '!done && $$1 ~ /clk$$/ {$$3 = sprintf("%.1f", $$3 + later); done = 1} {print}' \
 	    $(MEMORY_REFERENCE) > $(RESULTS)/reports/memory_arrivals_bad.tsv
 	@if $(MEMORY_CHECK) $(RESULTS)/reports/memory_arrivals_bad.tsv $(MEMORY_REFERENCE); then \
-	    echo "memory-arrivals-bad: a pin 1 ps later was not refused"; exit 1; \
-	else echo "memory-arrivals-bad: a pin 1 ps later was refused, as it must be"; fi
+	    echo "memory-arrivals-bad: a pin $(MEMORY_BAD_LATER) ps later was not refused"; exit 1; \
+	else echo "memory-arrivals-bad: a pin $(MEMORY_BAD_LATER) ps later was refused, as it must be"; fi
 
 # clock gates and the share of registers behind them
 CLOCK_GATES_STAGE ?= $(FINAL_STAGE)

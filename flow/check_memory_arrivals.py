@@ -60,7 +60,7 @@ def compare_absolute(table, reference):
     print("memory arrivals: passed, no SRAM clock pin later at FF than the reference")
 
 
-def compare_relative(table, reference):
+def compare_relative(table, reference, allowance):
     failures = 0
     mean = table["register_mean"][1]
     reference_mean = reference["register_mean"][1]
@@ -76,8 +76,9 @@ def compare_relative(table, reference):
         # the same to keep float noise from failing an equal lead
         lead = round(table[pin][1] - mean, 1)
         reference_lead = round(reference_ff - reference_mean, 1)
-        verdict = "" if lead <= reference_lead else "  LATER"
-        failures += lead > reference_lead
+        late = lead > round(reference_lead + allowance, 1)
+        verdict = "  LATER" if late else ""
+        failures += late
         print(f"{pin:44} {lead:+8.1f} {reference_lead:+10.1f} {lead - reference_lead:+8.1f}{verdict}")
     for pin in sorted(set(table) - set(reference)):
         print(f"{pin:44} not in the reference")
@@ -85,9 +86,10 @@ def compare_relative(table, reference):
     print(f"{'register_mean':44} {mean:8.1f} {reference_mean:10.1f} {mean - reference_mean:+8.1f}")
     if failures:
         print(f"memory arrivals: FAILED, {failures} pins later on the register mean at FF than the reference "
-              f"or unmatched")
+              f"by more than {allowance:g} ps, or unmatched")
         sys.exit(1)
-    print("memory arrivals: passed, no SRAM clock pin later on the register mean at FF than the reference")
+    print(f"memory arrivals: passed, no SRAM clock pin later on the register mean at FF than the reference "
+          f"by more than {allowance:g} ps")
 
 
 def main():
@@ -97,11 +99,15 @@ def main():
     mode = parser.add_mutually_exclusive_group()
     mode.add_argument("--absolute", action="store_true", help="each pin's arrival at FF (default)")
     mode.add_argument("--relative", action="store_true", help="each pin's arrival at FF less the register mean")
+    parser.add_argument("--allowance", type=float, default=0.0,
+                        help="ps by which a lead may exceed the reference's, in the relative mode")
     args = parser.parse_args()
+    if args.allowance and not args.relative:
+        sys.exit("memory arrivals: an allowance is for the relative mode")
     table = read_table(args.table)
     reference = read_table(args.reference)
     if args.relative:
-        compare_relative(table, reference)
+        compare_relative(table, reference, args.allowance)
     else:
         compare_absolute(table, reference)
 

@@ -39,10 +39,14 @@ PLACE_DENSITY = 0.62
 SCAN_ENABLE_BUFFERS = $(foreach size,$(SCAN_ENABLE_SIZES),$(size)_ASAP7_75t_L)
 
 # The SRAMs' clocks are held to their lead on the registers' mean arrival at
-# FF in the part's reference layout.
-MEMORY_REFERENCE_FILE = runs/memory_arrivals_compact.tsv
-MEMORY_REFERENCE =
+# FF in the part's reference layout, the first whose SRAM inputs needed no
+# hold buffer (as at release 2.0), written by make memory-reference.
+MEMORY_REFERENCE = runs/memory_arrivals_compact.tsv
 MEMORY_REFERENCE_MODE = relative
+# The reference comes from another layout of the same floorplan, and the
+# routed leads of spines that were built alike moved by up to 1.3 ps with the
+# registers' mean; a slower spine moves by tens of ps.
+MEMORY_ALLOWANCE = 2
 
 # check targets
 FLOORPLAN_UTILIZATION = 0.60
@@ -61,3 +65,11 @@ INTEGRATION_SECTION = Compact part
 # outline, and the ring group east of the second column.
 PIN_SPREAD_ARGS = --reference-die 190.296 146.880 --die 170.262 131.490 --edge west 62.09 1 --edge east 66.25 0.8947 \
     --edge south 18.22 0.8947 --edge north 95.3 1
+
+# regions for the density and congestion maps, um: the array channel between
+# the macro columns' halos, the rows between the macros of each column, the
+# middle region and the east strip
+MAP_REGIONS = --region channel 19.96 1.08 64.53 130.41 --region west_gap 1.08 44.18 17.80 87.29 \
+    --region second_gap 66.69 44.18 91.77 87.29 --region middle 93.93 1.08 121.12 130.41 \
+    --region third_gap 123.28 35.78 131.64 95.69 --region east 133.80 1.08 169.18 130.41
+MAP_BUDGET = --budget channel

@@ -47,6 +47,7 @@ SCAN_ENABLE_BUFFERS = $(foreach vt,L SL,$(foreach size,$(SCAN_ENABLE_SIZES),$(si
 # layout.
 MEMORY_REFERENCE = runs/memory_arrivals_release_1_0.tsv
 MEMORY_REFERENCE_MODE = absolute
+MEMORY_ALLOWANCE =
 
 # check targets
 FLOORPLAN_UTILIZATION = 0.48
@@ -58,3 +59,8 @@ OUTLINE_COMPARE = shapes
 VIEWS_DIR = views
 RELEASE_DIGESTS = runs/release_2_0_digests.txt
 INTEGRATION_SECTION =
+
+# regions for the density and congestion maps, um: the array channel between
+# the macro columns' halos, and the rows below the second column
+MAP_REGIONS = --region channel 19.96 1.08 70.69 145.80 --region below_second 70.69 1.08 89.57 18.50
+MAP_BUDGET =
