@@ -866,6 +866,114 @@ local drop is at the corner-turn memories, whose supply stripes are the
 sparsest of the nine, so the strap pitch is set by them. The measured drop is
 recorded in runs/.
 
+Compact part
+------------
+
+The compact part is the same RTL closed at 1.0 GHz alone in a smaller die.
+Its settings are in ``flow/part_compact.mk``, it is built in a folder of its
+own, and its views keep the cell name ``correlator``.
+
+The die bound of 22,400 um2 sets its outline, not a utilization. The core is
+the largest on whole sites and rows at 1.3:1 whose die, with the 1.08 um
+margin on each side, stays within the bound. With ``s`` sites of 0.054 um
+and ``r`` rows of 0.27 um, ``s = floor(1.3 x 0.27 r / 0.054)``, and::
+
+   479 rows, 3,113 sites: core 168.102 x 129.330 um, die 170.262 x 131.490 um = 22,387.8 um2
+   480 rows, 3,120 sites: core 168.480 x 129.600 um, die 170.640 x 131.760 um = 22,483.5 um2, over
+
+The part's netlist, synthesized against the 1.0 GHz constraints, has
+8,557.5 um2 of cells with every flop counted as its scan flop, and with the
+4,190.0 um2 of memories it fills 58.6% of the core (``flow/outline.py``
+writes the derivation in the outline report).
+
+The 129.33 um core cannot stack three 42 um memories in one column and leave
+rows through it, so the memories are arranged from the data flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Region, west to east
+     - Width (um)
+     - Contents
+   * - west column
+     - 16.72
+     - banks 0 and 1 in the north-west and south-west corners, MY (pins
+       east); the 45.3 um between them holds the ``s_axis`` pins and the
+       sample input logic
+   * - array channel
+     - 48.89
+     - the replica store at the north edge, MY (pins east), with a 9.4 um
+       alley to bank 0 for its pins and the grid's rails; the window
+       register, lag slices and capture logic
+   * - second column
+     - 25.08
+     - banks 2 and 3 in the north and south corners, R0 (pins west across
+       the channel), with the corner-turn memories back to back with them,
+       MY (pins east towards the FFT); the 45.3 um between the banks runs
+       through from the channel to the FFT
+   * - middle
+     - 31.51
+     - FFT datapaths, magnitude and detector logic
+   * - third column
+     - 8.36
+     - bin memories in the north and south corners, R0 (pins west towards
+       the detector); the rows between them carry the detector's nets east
+   * - east strip
+     - 37.54
+     - peak lists, tracker, scheduler, result FIFO, register file and ring
+       node, ``m_axis`` pins
+
+Densities are counted over the rows beside the macros and their halos, about
+16,380 um2 of the 21,741 um2 core, not over the core. The channel is sized
+for the lag array and capture logic (3,161.7 um2) at 55% over the core height
+with the halos on both sides, 48.82 um, and the logic room east of the
+corner turn is split between the middle and the east strip by their cell
+area (0.453 to the middle). At global placement the rows hold 53.4% of their
+area in cells, 55.2% in the channel, 54.7% in the middle, 52.5% in the east
+strip and 43 to 55% in the rows between the memories of each column. The
+placement density is therefore 0.62, above release 2.0's 0.5, which would
+stop global placement here.
+
+The channel is the most congested region, so it has a budget: after repair
+at global route no gcell edge in it may take more routes than 75% of its
+tracks on any layer, and the route as a whole must end without overflow
+(``make maps``, with the channel's use of each layer in its report). A
+replica store in the middle of the channel split the lag array, whose nets
+then crossed it on M6 alone and overflowed; stacked bin memories did the
+same to the detector's nets. A replica store between banks 0 and 1 cut the
+rows west of it off the supply grid.
+
+The pins keep release 2.0's edges, layers and order along each edge.
+``flow/pin_spread.py`` writes ``flow/pins_compact.tsv`` from release 2.0's
+table: the ``s_axis`` group keeps its spacing between banks 0 and 1, the
+``m_axis`` and south groups are scaled to the outline, and the ring group
+keeps its spacing east of the second column. ``make check-outline`` holds the
+compact LEF's pins to release 2.0's edges and order.
+
+The supply grid keeps its layers and widths, with the pitches fitted to the
+outline. At 3.788 um the 89 M9 straps lie within 0.07 um of symmetric across
+the 168.102 um core (3.78 um would leave 0.3 um more on the east side), and
+at 21.6 um the 12 M8 straps lie within 0.6 um of symmetric across its
+129.33 um. Each memory still has two M9 straps of each net across it.
+
+The clock tree, the hold margins, the ``scan_en`` tree, 8 chains and the
+spare cells follow release 2.0's methods on this outline. At 1.0 GHz the
+``scan_en`` window is about 470 ps, so the tree takes LVT buffers only. The
+memories' clocks are held to their lead on the registers' mean arrival at FF
+in the part's own reference layout (``runs/memory_arrivals_compact.tsv``),
+the first compact layout whose memory inputs needed no hold buffer, as at
+release 2.0. The tree stage's estimate puts the registers' mean about 10 ps
+later than the routed layout, so it keeps every spine 12 ps ahead of the
+reference on its estimate (``CTS_MEMORY_GUARD``). The spines of the lower
+corner turn and the upper bin memory, the farthest from ``clk``, are at their
+fastest and cannot follow the registers' mean, which lay between 161.9 and
+167.9 ps at FF over four layouts of this floorplan, so ``make
+memory-arrivals`` allows 6 ps on the routed layout. A memory moved away from
+the clock pin comes tens of ps later. The spare groups stand one to a window
+of about 16 um, not 17 um, because in the denser rows two tracker registers
+lay 20.0 and 20.3 um from their nearest group.
+
 Spare cells
 ===========
 

@@ -61,7 +61,6 @@ CLOCK_LAYERS = M4-M7
 # SPARE_REACH, in um along x and y, is what make spares allows from a control
 # register to the farthest gate of its nearest group and to a spare flop.
 SPARE_CONTROL_UNITS = u_ring_node u_register_file u_scheduler u_tracker u_detector u_result_stream u_capture.u_write
-SPARE_PITCH = 17
 SPARE_SPARSE_STEP = 2
 SPARE_GROUP_WIDTH = 3.5
 SPARE_SEARCH = 15
@@ -130,10 +129,8 @@ CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_L
 # and over 30 ps into a long wire at FF; ICGx5 has the same function and
 # drives the SRAM pin alone.
 CTS_MEMORY_GATE = ICGx5_ASAP7_75t_L
-# Each spine is held this many ps at FF ahead of its SRAM's release 1.0
-# arrival. The routed arrival came 1 to 9 ps earlier than the tree stage's
-# estimate.
-CTS_MEMORY_GUARD = 2
+# Each spine is held CTS_MEMORY_GUARD ps at FF ahead of its SRAM's reference
+# (set by part).
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60
 CLOCK_FANOUT_LIMIT = 80

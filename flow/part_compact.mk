@@ -29,7 +29,7 @@ ARRAY_DENSITY = 0.55
 MACRO_SCRIPT = flow/macros_compact.tcl
 MACRO_PLACES = flow/macros_compact.tsv
 PIN_TABLE = flow/pins_compact.tsv
-M9_STRAP_PITCH = 3.776
+M9_STRAP_PITCH = 3.788
 M8_STRAP_PITCH = 21.6
 
 # placement
@@ -43,10 +43,21 @@ SCAN_ENABLE_BUFFERS = $(foreach size,$(SCAN_ENABLE_SIZES),$(size)_ASAP7_75t_L)
 # hold buffer (as at release 2.0), written by make memory-reference.
 MEMORY_REFERENCE = runs/memory_arrivals_compact.tsv
 MEMORY_REFERENCE_MODE = relative
-# The reference comes from another layout of the same floorplan, and the
-# routed leads of spines that were built alike moved by up to 1.3 ps with the
-# registers' mean; a slower spine moves by tens of ps.
-MEMORY_ALLOWANCE = 2
+# The tree stage's estimate put the registers' mean 9.4 to 10.3 ps later than
+# the routed layout in three builds, while the spines moved by a few ps, so
+# the lead it sees is about 10 ps better than the routed one.
+CTS_MEMORY_GUARD = 12
+# The reference comes from another layout of the same floorplan. Over four
+# such layouts the registers' routed mean at FF lay between 161.9 and
+# 167.9 ps, and the spines of the lower corner turn and the upper bin memory
+# are at their fastest, so their lead moves with it; a slower spine, as for a
+# memory moved away from the clock pin, moves by tens of ps.
+MEMORY_ALLOWANCE = 6
+
+# spare groups, one a window of about this many um: at 17 um two tracker
+# registers of the denser compact rows lay 20.0 and 20.3 um from their
+# nearest group
+SPARE_PITCH = 16
 
 # check targets
 FLOORPLAN_UTILIZATION = 0.60

@@ -48,6 +48,11 @@ SCAN_ENABLE_BUFFERS = $(foreach vt,L SL,$(foreach size,$(SCAN_ENABLE_SIZES),$(si
 MEMORY_REFERENCE = runs/memory_arrivals_release_1_0.tsv
 MEMORY_REFERENCE_MODE = absolute
 MEMORY_ALLOWANCE =
+# The routed arrival came 1 to 9 ps earlier than the tree stage's estimate.
+CTS_MEMORY_GUARD = 2
+
+# spare groups, one a window of about this many um
+SPARE_PITCH = 17
 
 # check targets
 FLOORPLAN_UTILIZATION = 0.48
