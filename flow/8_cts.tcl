@@ -119,6 +119,29 @@ proc free_point {x y} {
     return [list [expr {int($x)}] [expr {int($y)}]]
 }
 
+# clock roots
+# The tree builder can put a root buffer at the middle of its sinks, and the
+# clock port then drives the wire up to it: 86 um in a compact layout, which
+# the timing views lump into the clock pin's capacitance, 9 ps off the block's
+# own timing at every port. A root farther than CTS_ROOT_REACH um from its
+# port moves beside it.
+foreach clock_port {clk ring_clk} {
+    set bterm [$block findBTerm $clock_port]
+    set port_box [[lindex [$bterm getBPins] 0] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set root [$iterm getInst]
+        if {[[$root getMaster] getName] ne $::env(CTS_ROOT_BUFFER)} continue
+        lassign [$root getLocation] root_x root_y
+        set distance [ord::dbu_to_microns [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]]
+        if {$distance > $::env(CTS_ROOT_REACH)} {
+            $root setLocation {*}[free_point $port_x $port_y]
+            puts [format "clock tree: root %s moved %.1f um to its port %s" [$root getName] $distance $clock_port]
+        }
+    }
+}
+
 # group the gates by SRAM
 set spines {}
 foreach entry $memory_clocks {

@@ -131,6 +131,8 @@ CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_L
 CTS_MEMORY_GATE = ICGx5_ASAP7_75t_L
 # Each spine is held CTS_MEMORY_GUARD ps at FF ahead of its SRAM's reference
 # (set by part).
+# a root buffer farther from its clock port, in um, moves beside the port
+CTS_ROOT_REACH = 20
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60
 CLOCK_FANOUT_LIMIT = 80
