@@ -36,7 +36,11 @@ M8_STRAP_PITCH = 21.6
 PLACE_DENSITY = 0.62
 
 # scan enable tree, LVT
+# At 1.0 GHz the registers' window of about 470 ps allows LVT, and repair at
+# the clock tree swapped 729 of the 731 buffers to the regions to SLVT for the
+# ring registers' ends on the shallow branch, so those keep their sizes.
 SCAN_ENABLE_BUFFERS = $(foreach size,$(SCAN_ENABLE_SIZES),$(size)_ASAP7_75t_L)
+SCAN_ENABLE_KEEP_REGIONS = 1
 
 # The SRAMs' clocks are held to their lead on the registers' mean arrival at
 # FF in the part's reference layout, the first whose SRAM inputs needed no

@@ -42,6 +42,7 @@ PLACE_DENSITY = 0.5
 
 # scan enable tree, both thresholds
 SCAN_ENABLE_BUFFERS = $(foreach vt,L SL,$(foreach size,$(SCAN_ENABLE_SIZES),$(size)_ASAP7_75t_$(vt)))
+SCAN_ENABLE_KEEP_REGIONS =
 
 # The SRAMs' clocks are held to their arrivals at FF on the release 1.0
 # layout.

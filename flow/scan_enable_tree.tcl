@@ -396,6 +396,15 @@ if {[llength [lsearch -all -index 1 $built 1]]} {
 # it beside the pin with the other port buffers.
 set_dont_touch [get_nets [concat [$port_net getName] [lmap net $tree_nets {$net getName}]]]
 
+# With SCAN_ENABLE_KEEP_REGIONS the buffers to the registers' regions keep
+# their sizes too: timing repair at the clock tree otherwise swapped them to
+# SLVT for the shallow branch's ends, although their own window allows LVT.
+if {$::env(SCAN_ENABLE_KEEP_REGIONS) ne ""} {
+    set kept [lmap name [dict keys [dict merge $plan_root $plan_branches $plan_regions $plan_leaves]] {get_cells $name}]
+    set_dont_touch $kept
+    puts "scan enable tree: [llength $kept] buffers to the regions keep their sizes"
+}
+
 # report
 estimate_parasitics -placement
 puts "scan enable tree: $sink_count sinks ([llength $fast_pins] on the shallow branch,\
