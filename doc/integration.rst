@@ -8,7 +8,10 @@ the clock it supplies and the constraints it times the block with; the
 layout, the abstract and the timing views are the same for both. Every
 figure below comes from run release_2_0 (``make signoff`` from an empty
 build folder, then the release sign-off of both grades), whose record is in
-``runs/``, unless a section names another run.
+``runs/``, unless a section names another run. A second part of the block,
+the compact part of release 2.1, is a layout of its own in a smaller die at
+1.0 GHz; the chip takes one part or the other, and section Compact part
+gives what differs.
 
 Grades
 ======
@@ -301,3 +304,57 @@ Estimates and omissions
   switch off the data checks of the scan flops in the timer, and the clock
   passes the clock gates in both modes, so the views of mode ``func`` give
   mode ``shift`` within the same limits.
+
+Compact part
+============
+
+The compact part is the same RTL, function, modes and port budgets as the
+1.0 GHz grade in a die of 170.262 x 131.490 um (22,387.8 um2), with a core of
+168.102 x 129.330 um 1.08 um inside it. Its cell name is ``correlator``, so
+the chip's netlist is the same for either part, and its views are files of
+their own. Its figures come from run release_2_1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``views/compact/correlator.lef``
+     - abstract
+   * - ``views/compact/correlator_slow.lib``,
+       ``views/compact/correlator_fast.lib``
+     - timing views at SS and FF, written as for release 2.0
+   * - ``build/compact/flow/handoff/correlator.gds``, ``correlator.v``,
+       ``correlator.spef``
+     - layout, scan netlist and parasitics
+   * - ``build/compact/flow/handoff/correlator.sdc``
+     - constraints of mode ``func`` at 1.0 GHz, as used for the views
+
+Every signal pin keeps its edge, layer and order along the edge, but not its
+place: the ``s_axis`` group lies on the west edge between 62.1 and 69.4 um above
+the die's south edge, the ``m_axis`` group between 66.3 and 102.3 um on the
+east edge, the ring group between 95.3 and 100.4 um on the north edge, and
+the south pins from 18.2 to 162.0 um. The abstract gives every place; the
+chip's floorplan must take it for this part. The sign-off configuration is
+``signoff/correlator_compact.toml`` with the constraints of the 1.0 GHz grade.
+
+``VDD`` and ``VSS`` are the block's M9 straps, 0.4 um wide, running north to
+south over the full core height and alternating at a 3.788 um pitch (7.576 um
+between straps of one net), 89 in all. M8 carries the block's horizontal
+supply straps, 0.08 um wide, with centre lines 10.8 um apart from 6.615 um
+above the die's south edge, as in release 2.0's part. Fed over all its straps,
+the block's own static drop at the power workload (60.4 mW) is 1.01% on
+``VDD`` and 1.00% on ``VSS``, at the lower corner-turn memory, so the chip
+grid's drop up to the straps must stay within 1.99%.
+
+The insertion delay of ``clk`` to its registers is 262.9 ps at SS and 167.6 ps at FF, and that of
+``ring_clk`` 61.9 ps at SS and 37.0 ps at FF. These are mean arrivals at the
+registers, and the timing views include them. The skew of ``clk`` is
+40.5 ps, and every register on a port path lies within 23.6 ps of the
+mean. The memories are clocked through spines of their own from the clock
+port, 68 to 90 ps ahead of the registers' mean at FF.
+
+The scan chains hold 1,791 to 1,793 flops on ``clk`` (chains 0 to 6) and 148
+on ``ring_clk`` (chain 7), so the patterns differ from release 2.0's; the
+chain order and polarity come from the part's netlist.
+

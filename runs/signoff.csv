@@ -37,3 +37,22 @@ correlator_1200,setup_slack_ns,0.033362
 correlator_1200,synth_cells,49412
 correlator_1200,timed_endpoints,64848
 correlator_1200,wire_length_um,370887
+correlator_compact,bench_activity_start_ns,102749
+correlator_compact,bench_handover_cycles,9782
+correlator_compact,bench_lags_per_pass,16
+correlator_compact,bench_pass_cycles,32
+correlator_compact,bench_pass_latency_cycles,77
+correlator_compact,cell_area_um2,9212.43
+correlator_compact,core_area_um2,21740.6
+correlator_compact,die_area_um2,22387.8
+correlator_compact,excepted_endpoints,620
+correlator_compact,exceptions,13
+correlator_compact,handover_cycles_at_16_lags,9782
+correlator_compact,hold_slack_ns,0.005803
+correlator_compact,max_delays_ns,1
+correlator_compact,period_ns,1
+correlator_compact,power_mw,60.422
+correlator_compact,setup_slack_ns,0.029131
+correlator_compact,synth_cells,48624
+correlator_compact,timed_endpoints,64806
+correlator_compact,wire_length_um,338009
