@@ -539,6 +539,108 @@ is compared as a cell, while the patched RTL with the old enable was proved
 equivalent to that netlist; sign-off's own equivalence check had passed on
 that layout.
 
+Compact part
+============
+
+The plan for release 2.1, the compact part in a die of at most 22,400 um2 at
+1.0 GHz, was read with its proposed limits against the specification's
+Floorplan section, the flow's settings and stages, the Makefile, the
+sign-off configurations and the records of releases 1.3 and 2.0 (findings C1
+to C5). The plan and the limits' comment were fixed as listed before work
+began. Statuses are those of run release_2_1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - 60% counts the macros in the core. Beside the macros and their halos
+       the scan netlist fills about 56%, and release 2.0's placement density
+       of 0.5 stops global placement; raised, it packs the lag array at 56%
+       or more, where release 1.3 overflowed M6 at about 41%.
+     - high
+     - Densities over the rows beside the macros; placement density by part
+       (0.62); the channel and regions sized at stated densities; a
+       congestion budget for the channel, no overflow after repair at global
+       route, with its use of each layer reported.
+     - the compact part's flow through global placement and scan stitching
+       in CI; ``make maps`` (density by region at global placement, the
+       route after repair, the channel's budget) before any detailed route,
+       and ``make maps-bad``
+     - passes: CI places the part; rows at 53.4% (channel 55.2%, 43 to
+       55% elsewhere); after repair the route has no overflow and no
+       channel gcell is over capacity on any layer (M4 the fullest at
+       33.1% of 75% of its tracks); the macro arrangement took four
+       attempts (release 2.1 record)
+   * - C2
+     - The checks hold release 2.0's figures (48%, a 55 um channel, the
+       replica store in the second column, release 1.4's LEF, the integration
+       notes' delays and pitch), and the compact views would overwrite
+       ``views/correlator.lef``. Editing the checks weakens them for release
+       2.0.
+     - high
+     - Targets by part from the part's settings, release 2.0's unchanged;
+       compact views in files of their own under the cell name
+       ``correlator``; the integration notes gain the part; sign-off targets
+       and output folders by part.
+     - ``make ci`` and ``make signoff`` for both parts; each check's broken
+       cases for both; a build of the new commit against release 2.0's
+       digests
+     - passes: CI (``make ci``, 21 steps, the layout steps for each part)
+       passed at 5749e81; ``make signoff`` of 5749e81 from an empty folder
+       signed off both parts and passed every check of each; the broken
+       cases of every check were refused on the compact part (release 2.1
+       record); builds of the new commits gave release 2.0's digests
+   * - C3
+     - 60% rounded up on whole rows and sites gives 480 rows by 3,120 sites
+       and a die of 22,483.5 um2, over the locked bound; 80% of the released
+       die is 22,360.5 um2.
+     - medium
+     - The die bound sets the outline: the largest core on whole sites and
+       rows at about 1.3:1 whose die stays within 22,400 um2.
+     - the derivation in the specification's Floorplan section; sign-off's
+       die area within 22,400 um2
+     - passes: 3,113 sites by 479 rows, die 22,387.8 um2 (sign-off's goal
+       met), 58.6% with the part's netlist
+   * - C4
+     - Stages 8 to 12 and the ECO finish always read the grade file, whose
+       917 ps bound on ``scan_en`` into the ``ring_clk`` registers takes
+       83 ps more than sign-off after the 1.0 GHz constraints; an empty
+       setting stops ``read_sdc``.
+     - medium
+     - The grade file is a setting by part, not read for the compact part;
+       the stages read none when it is empty.
+     - the compact build's flow timing at its last stage and the scan and
+       gate report against sign-off on those endpoints
+     - passes in part: the compact part reads no grade file; on the ring
+       node's ``scan_en`` ends the last stage's report reads +37.8 ps and the
+       scan and gate report +33.7 ps, against sign-off's +29.1 ps, 4.6 to
+       8.7 ps above it on the flow's own parasitics, not the 83 ps of the
+       grade file but more than a few ps
+   * - C5
+     - The tree stage and the arrival check hold every SRAM clock pin to
+       release 1.0's absolute arrivals; a moved replica store arrives later,
+       and a shorter register tree costs the SRAMs' input hold margin.
+     - medium
+     - The SRAM clocks held to their lead on the part's register mean; the
+       reference written from the first layout whose SRAM inputs need no
+       more SRAM-class hold buffers than release 2.0; the tree stage and the
+       check read it.
+     - ``make memory-arrivals`` and its broken case on the compact build;
+       SRAM input hold at FF at sign-off; SRAM-class hold buffers in the
+       record
+     - passes: reference from ee2b377's layout (no SRAM hold buffer);
+       on the release layout every lead is 10 to 22 ps larger than the
+       reference's (the check allows 6 ps the other way), no hold buffer at
+       an SRAM input, hold at FF +5.8 ps at the least over all ends;
+       ``make memory-arrivals-bad`` refuses a pin 7 ps later
+
 Runs and checks
 ===============
 

@@ -331,8 +331,8 @@ their own. Its figures come from run release_2_1.
      - constraints of mode ``func`` at 1.0 GHz, as used for the views
 
 Every signal pin keeps its edge, layer and order along the edge, but not its
-place: the ``s_axis`` group lies on the west edge between 62.1 and 69.4 um above
-the die's south edge, the ``m_axis`` group between 66.3 and 102.3 um on the
+place: the ``s_axis`` group lies on the west edge between 62.1 and 69.4 um
+above the die's south edge, the ``m_axis`` group between 66.3 and 102.3 um on the
 east edge, the ring group between 95.3 and 100.4 um on the north edge, and
 the south pins from 18.2 to 162.0 um. The abstract gives every place; the
 chip's floorplan must take it for this part. The sign-off configuration is
@@ -347,9 +347,9 @@ the block's own static drop at the power workload (60.4 mW) is 1.01% on
 ``VDD`` and 1.00% on ``VSS``, at the lower corner-turn memory, so the chip
 grid's drop up to the straps must stay within 1.99%.
 
-The insertion delay of ``clk`` to its registers is 262.9 ps at SS and 167.6 ps at FF, and that of
-``ring_clk`` 61.9 ps at SS and 37.0 ps at FF. These are mean arrivals at the
-registers, and the timing views include them. The skew of ``clk`` is
+The insertion delay of ``clk`` to its registers is 262.9 ps at SS and
+167.6 ps at FF, and that of ``ring_clk`` 61.9 ps at SS and 37.0 ps at FF.
+These are mean arrivals at the registers, and the timing views include them. The skew of ``clk`` is
 40.5 ps, and every register on a port path lies within 23.6 ps of the
 mean. The memories are clocked through spines of their own from the clock
 port, 68 to 90 ps ahead of the registers' mean at FF.

@@ -9,7 +9,9 @@ RTL for power only, release 1.2 the clock-tree and hold repair steps of the
 flow only, and release 1.3 adds spare cells by the flow. Release 1.4 changes
 the function in metal only, on release 1.3's base layers. Release 2.0 is a
 new layout in the same outline, pins and memories, closed at 1.2 GHz and
-signed off at 1.2 GHz and at 1.0 GHz. Each release was built by ``make
+signed off at 1.2 GHz and at 1.0 GHz. Release 2.1 adds the compact part, a
+layout of its own in a smaller die at 1.0 GHz, and leaves release 2.0's part
+as it was. Each release was built by ``make
 signoff`` from an empty build folder, and the record of its run is in runs/
 under the run's name. The abstract and timing views of each release are
 committed in ``views/`` at its commit, and sign-off holds them to the ones
@@ -766,3 +768,95 @@ Open at release 2.0:
 * The ring reset rule holds for the signed-off clocks only. With ``clk`` at
   30 or 40 ns, a ring reset right after a complete REPLICA_DATA frame loses
   the write.
+
+Release 2.1
+===========
+
+Release 2.1 is commit 5749e81. Its figures come from run release_2_1 (record in
+runs/). A build of 5749e81 from an empty folder with ``make signoff`` and no
+settings built both parts and gave SIGNOFF PASS for
+``signoff/correlator_1200.toml``, ``signoff/correlator.toml`` and
+``signoff/correlator_compact.toml`` (30 passed each), every project check of
+both parts, and release 2.0's digests and the compact part's. A second build
+of the compact part gave its digests again and passed its release
+sign-off (``SIGNOFF_FLAGS=--release``, 30 passed) and every project check.
+
+Release 2.1 adds a second part of the block, the compact part: release 2.0's
+RTL, memories, function, modes and bench, closed at 1.0 GHz in a die of
+22,387.8 um2 (170.262 x 131.490 um), within the goal of 22,400 um2 in
+``signoff/correlator_compact.toml``. The chip takes one part or the other,
+so the compact part keeps the cell name ``correlator``; its views are in
+``views/compact/``. Release 2.0's part keeps its layout, views and digests.
+
+* The flow's settings are chosen by part (``flow/part_standard.mk``,
+  ``flow/part_compact.mk``), each built in its own folder, and every project
+  check takes its targets from them.
+* The compact outline is derived from the die bound, its memories arranged
+  from the data flow, and its pins spread from release 2.0's table on the
+  same edges in the same order.
+* The compact part reads no grade file, holds its SRAM clocks to its own
+  reference relative to the registers' mean, builds its ``scan_en`` tree in
+  LVT, and places spare groups every 16 um.
+* A clock root that the tree builder puts more than 20 um from its port
+  moves beside it; release 2.0's roots lie within 10 um and stay.
+* ``make maps`` draws the density at global placement and the congestion
+  after repair at global route, and holds the compact part's array channel
+  to its tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 at 1.0 GHz
+     - Release 2.1, compact part
+   * - die area, core
+     - 27,950.7 um2; 188.136 x 144.720 um
+     - 22,387.8 um2; 168.102 x 129.330 um
+   * - setup at SS, hold at FF (sign-off)
+     - +38.0 ps, +5.1 ps
+     - +29.1 ps, +5.8 ps
+   * - hold buffers, chain hops / SRAM / register to register / total
+     - 87 / 0 / 494 / 581
+     - 86 / 0 / 669 / 755
+   * - SLVT
+     - 6.1% (3,334 of 54,524)
+     - 1.6% (842 of 53,669)
+   * - power whole / busy / idle, energy per busy pass
+     - 60.56 / 78.70 / 35.06 mW, 2.518 nJ
+     - 60.42 / 78.48 / 35.02 mW, 2.511 nJ
+   * - IR drop VDD / VSS
+     - 1.02% / 1.00%
+     - 1.01% / 1.00%
+   * - ``scan_en`` tree, latest register pin at SS
+     - 801 SLVT buffers, 5 deep, 240.4 ps
+     - 763 buffers (741 LVT), 5 deep, 250.3 ps
+   * - ``clk`` insertion at SS / FF, skew, worst port register from the mean
+     - 262.7 / 159.8 ps, 34.6 ps, 22.4 ps
+     - 262.9 / 167.6 ps, 40.5 ps, 23.6 ps
+
+Views delivered: for the compact part, the abstract and the timing views at
+SS and FF in ``views/compact/``, and the GDS, netlist, parasitics and SDC in
+``build/compact/flow/handoff/``, held to the compact section of the
+integration notes by ``make check-handoff PART=compact``.
+
+Signed off: the compact part with ``signoff/correlator_compact.toml`` and its
+release sign-off; release 2.0's part with its two configurations, as at
+release 2.0.
+
+Open at release 2.1:
+
+* The compact part's SRAM arrival check allows 6 ps on its reference (the
+  layout of ee2b377). With the clock root at its port every memory leads
+  the registers' mean by 10 to 22 ps more than there, and its read data took
+  hold buffers: 669 register to register (release 2.0: 494).
+* Compact part: hold at FF +5.8 ps on the flow's 5 ps margin; setup
+  thinnest on ``scan_en`` into the ring node (+29.1 ps), which the flow
+  reads 4.6 to 8.7 ps above sign-off (C4).
+* The compact part's pins keep release 2.0's edges and order but not its
+  places, so the chip's floorplan takes the part's own abstract.
+* The metal-only change stage was not run on the compact part; releases 1.0
+  to 1.4 were not rebuilt (G5).
+* Release 2.0's open items stand for its part. For both parts: typical-only
+  memory views, DRC on a sample of windows (51 of 252 on the compact die),
+  bound arcs modelled pessimistic, and the mutant survivors of both draws.
+

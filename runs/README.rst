@@ -239,3 +239,36 @@ that rests on them is an estimate.
      - 0
      - 9,238
      - release_2_0.rst
+   * - compact attempt 1
+     - bd121d4 and a trial macro script
+     - the compact part to sign-off: replica store in the channel's middle,
+       bin memories stacked
+     - 0 (worst slack +44.0)
+     - 0
+     - 0 (worst slack +3.5)
+     - 6 edges at the first route, 2 after repair
+     - 0
+     - 9,156
+     - release_2_1.rst, section Attempts
+   * - compact attempts 2 to 6
+     - trial scripts, ee2b377, 4a4feeb, fe422c6
+     - floorplan (2); the flow (3, 4); sign-off (5, 6)
+     - 0 (5: +48.9, 6: +32.4)
+     - 0
+     - 0 (5: +5.6, 6: +0.7)
+     - 2 (3); 0 (4 to 6)
+     - 0
+     - 9,131 to 9,170
+     - release_2_1.rst, section Attempts
+   * - release_2_1
+     - 5749e81
+     - the compact part from an empty folder twice (with release 2.0's part
+       in ``make signoff``), its sign-off, release sign-off and every
+       project check (PASS), with the same digests from every build
+     - 0 (worst slack +29.1)
+     - 0
+     - 0 (worst slack +5.8)
+     - 0
+     - 0
+     - 9,212
+     - release_2_1.rst
