@@ -34,7 +34,9 @@ the previous attempt's insertion delays; the release commit corrects them,
 and the hand-off check then passed on that build. All three builds gave the
 compact DEF and GDS digests 1ed637f9... and a33d783b..., at 8 and at 6
 threads. Before the release commit, builds of 60112e2, fe422c6 and 40889b9
-gave release 2.0's digests.
+gave release 2.0's digests. CI (``.ci/run`` on a clean clone with an empty
+HOME) passed at 5749e81 and at 9847485: 21 steps passed, 0 failed, in 9 min
+54 s and 7 min 26 s.
 
 .. image:: release_2_1.png
    :width: 360
