@@ -1,8 +1,9 @@
 include = ["signoff/correlator_compact.limits.toml", "signoff/correlator_common.toml"]
 design = "design.json"
 
-# the compact part: the same RTL closed at 1.0 GHz in its own outline, built
-# in a folder of its own; the chip takes it under the cell name correlator
+# the compact part at 1.0 GHz: the one compact layout, closed at 1.2 GHz and
+# also judged by signoff/correlator_compact_1200.toml, built in a folder of
+# its own; the chip takes it under the cell name correlator
 [files]
 synth = "build/compact/flow/synth/correlator.v"
 def = "build/compact/flow/12_eco.def"
