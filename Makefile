@@ -15,7 +15,7 @@ NETLIST = $(RESULTS)/synth/$(DESIGN).v
 # part at 1.0 GHz.
 
 OUTLINE_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_DIE_MAX ARRAY_CHANNEL_MIN ARRAY_DENSITY \
-    ARRAY_UNITS MIDDLE_UNITS EAST_UNITS MACRO_HALO_X
+    ARRAY_UNITS MIDDLE_UNITS EAST_UNITS MACRO_HALO_X ARRAY_CHANNEL MIDDLE_SHARE
 LAYOUT_SETTINGS = CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
     M9_STRAP_WIDTH M9_STRAP_PITCH M8_STRAP_WIDTH M8_STRAP_PITCH ASYNC_INPUTS SCAN_CHAINS_CORE SCAN_CHAINS_RING \
     SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
@@ -67,6 +67,7 @@ $(RESULTS)/outline.tcl: $(STAMPS)/outline $(NETLIST)
 	    --margin $(CORE_MARGIN) \
 	    --channel-min $(ARRAY_CHANNEL_MIN) --array-density $(ARRAY_DENSITY) --halo $(MACRO_HALO_X) \
 	    --array-units $(ARRAY_UNITS) --middle-units $(MIDDLE_UNITS) --east-units $(EAST_UNITS) \
+	    $(if $(ARRAY_CHANNEL),--channel $(ARRAY_CHANNEL)) $(if $(MIDDLE_SHARE),--middle-share $(MIDDLE_SHARE)) \
 	    --tcl $@ --report $(RESULTS)/reports/outline.txt
 
 # layout stages, each from the database of the one before, with the scripts,
@@ -1003,10 +1004,11 @@ check-handoff-bad-timing:
 # outline and pins
 # The one layout of both grades keeps release 1.4's outline and pins, so its
 # hand-off LEF is compared with release 1.4's committed view shape by shape.
-# The compact part's pins keep release 2.0's edges, layers and order along
-# each edge. A copy of release 2.0's view with the clock pin one track away,
-# and copies of the compact view with two east pins swapped and with a west
-# pin moved east, must be refused.
+# The compact part keeps release 2.1's outline and pins: its hand-off LEF is
+# byte-equal to release 2.1's compact view but for the obstructions. A copy of
+# release 2.0's view with the clock pin one track away, and a copy of the
+# compact view with its clock pin one track away, must be refused; a copy of
+# the compact view with one obstruction changed must pass.
 OUTLINE_REFERENCE = $(BUILD)/outline/reference.lef
 COMPARE_LEF = python3 $(FLOW_DIR)/compare_lef.py
 OUTLINE_FLAGS = --$(OUTLINE_COMPARE)
@@ -1014,7 +1016,7 @@ OUTLINE_FLAGS = --$(OUTLINE_COMPARE)
 .PHONY: check-outline check-outline-bad
 check-outline: $(HANDOFF)/$(DESIGN).lef
 	@mkdir -p $(dir $(OUTLINE_REFERENCE))
-	git show $(OUTLINE_RELEASE):views/$(DESIGN).lef > $(OUTLINE_REFERENCE)
+	git show $(OUTLINE_RELEASE):$(OUTLINE_VIEW) > $(OUTLINE_REFERENCE)
 	$(COMPARE_LEF) $(OUTLINE_FLAGS) $(OUTLINE_REFERENCE) $(HANDOFF)/$(DESIGN).lef
 
 check-outline-bad: check-outline-bad-$(OUTLINE_COMPARE)
@@ -1029,6 +1031,24 @@ check-outline-bad-shapes:
 	    echo "check-outline-bad: the moved clock pin was refused, as it must be"; \
 	else echo "check-outline-bad: the moved clock pin was not refused (exit $$status)"; exit 1; fi
 
+check-outline-bad-header-pins:
+	@mkdir -p $(BUILD)/outline
+	@git show $(OUTLINE_RELEASE):$(OUTLINE_VIEW) > $(OUTLINE_REFERENCE)
+	@sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  43.104 0 43.128 0.084/RECT  43.152 0 43.176 0.084/' $(VIEWS_DIR)/$(DESIGN).lef \
+	    > $(BUILD)/outline/moved_clk.lef
+	@awk '/^  OBS$$/ {inside = 1} inside && !done && /RECT/ {sub(/RECT  0 0 /, "RECT  0 0.054 "); done = 1} {print}' \
+	    $(VIEWS_DIR)/$(DESIGN).lef > $(BUILD)/outline/changed_obstruction.lef
+	@cmp -s $(VIEWS_DIR)/$(DESIGN).lef $(BUILD)/outline/moved_clk.lef && { echo "check-outline-bad: the clock pin was not moved"; exit 1; } || true
+	@cmp -s $(VIEWS_DIR)/$(DESIGN).lef $(BUILD)/outline/changed_obstruction.lef && { echo "check-outline-bad: no obstruction was changed"; exit 1; } || true
+	@$(COMPARE_LEF) --header-pins $(OUTLINE_REFERENCE) $(BUILD)/outline/moved_clk.lef > $(BUILD)/outline/bad.log 2>&1; status=$$?; \
+	cat $(BUILD)/outline/bad.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL line .* differs: '        RECT  43.152 0 43.176 0.084 ;'" $(BUILD)/outline/bad.log; then \
+	    echo "check-outline-bad: the moved clock pin was refused, as it must be"; \
+	else echo "check-outline-bad: the moved clock pin was not refused (exit $$status)"; exit 1; fi
+	@$(COMPARE_LEF) --header-pins $(OUTLINE_REFERENCE) $(BUILD)/outline/changed_obstruction.lef; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check-outline-bad: the changed obstruction passed, as it must"; \
+	else echo "check-outline-bad: the changed obstruction was refused (exit $$status)"; exit 1; fi
+
 # Copies of the part's committed view with two east pins swapped and with a
 # west pin moved to the east edge must be refused by the order comparison.
 OUTLINE_BAD_SWAP = m_axis_tdata[0] m_axis_tdata[10]
@@ -1036,7 +1056,7 @@ OUTLINE_BAD_MOVE = s_axis_tdata[0]
 
 check-outline-bad-edges-order:
 	@mkdir -p $(BUILD)/outline
-	@git show $(OUTLINE_RELEASE):views/$(DESIGN).lef > $(OUTLINE_REFERENCE)
+	@git show $(OUTLINE_RELEASE):$(OUTLINE_VIEW) > $(OUTLINE_REFERENCE)
 	@python3 $(FLOW_DIR)/break_lef.py --lef $(VIEWS_DIR)/$(DESIGN).lef --swap $(OUTLINE_BAD_SWAP) \
 	    --output $(BUILD)/outline/swapped.lef
 	@python3 $(FLOW_DIR)/break_lef.py --lef $(VIEWS_DIR)/$(DESIGN).lef --to-east $(OUTLINE_BAD_MOVE) \

@@ -126,6 +126,53 @@ def compare_edges(args, reference, built):
     print(f"outline check: passed, {len(reference)} pins on the same edges in the same order as {args.reference}")
 
 
+# The text of a LEF without its macro's obstructions: every line from the one
+# that opens OBS to the END that closes it is left out, and the lines before
+# and after are kept as they are, blanks and comments included.
+def without_obstructions(path):
+    if not Path(path).is_file():
+        fail(f"{path} is missing")
+    kept, blocks, inside = [], 0, False
+    for number, line in enumerate(Path(path).read_text().splitlines(keepends=True), 1):
+        words = line.split()
+        if inside:
+            if words == ["END"]:
+                inside = False
+            elif words and words[0] == "END":
+                fail(f"{path}:{number}: the obstructions do not end before {line.strip()}")
+            continue
+        if words == ["OBS"]:
+            inside, blocks = True, blocks + 1
+            continue
+        kept.append((number, line))
+    if inside:
+        fail(f"{path}: the obstructions do not end")
+    if blocks > 1:
+        fail(f"{path}: {blocks} obstruction blocks, expected at most one")
+    return kept
+
+
+# header and pins byte for byte: only the obstructions may differ
+def compare_text(args):
+    reference, built = without_obstructions(args.reference), without_obstructions(args.built)
+    faults = 0
+    for (ref_number, ref_line), (number, line) in zip(reference, built):
+        if ref_line != line:
+            faults += 1
+            if faults <= ORDER_FAULTS_SHOWN:
+                print(f"FAIL line {number} differs: {line.rstrip()!r}, where the reference's line {ref_number} is "
+                      f"{ref_line.rstrip()!r}")
+    if len(reference) != len(built):
+        faults += 1
+        print(f"FAIL {len(built)} lines outside the obstructions, the reference has {len(reference)}")
+    if faults:
+        fail(f"failed, {faults} lines outside the obstructions differ from {args.reference}")
+    # the same text, read as a LEF, must hold a macro with pins
+    macro = read_lef(args.built)
+    print(f"outline check: passed, header and {len(macro['pins'])} pins byte-equal to {args.reference} "
+          f"({len(built)} lines outside the obstructions)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
@@ -136,8 +183,13 @@ def main():
     mode.add_argument("--shapes", action="store_true", help="outline and pin shapes equal to the reference (default)")
     mode.add_argument("--edges-order", action="store_true",
                       help="signal pins on the reference's edges and layers, in its order along each edge")
+    mode.add_argument("--header-pins", action="store_true",
+                      help="every line but the obstructions byte-equal to the reference")
     args = parser.parse_args()
 
+    if args.header_pins:
+        compare_text(args)
+        return
     reference, built = read_lef(args.reference), read_lef(args.built)
     if args.edges_order:
         compare_edges(args, reference, built)

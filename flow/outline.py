@@ -59,6 +59,10 @@ def main():
     parser.add_argument("--middle-units", nargs="*", default=[])
     parser.add_argument("--east-units", nargs="*", default=[])
     parser.add_argument("--halo", type=float, required=True)
+    # A part whose macro places are fixed at an earlier release's keeps that
+    # release's channel width and middle share, whatever its netlist's area.
+    parser.add_argument("--channel", type=float, help="array channel width in um, fixed")
+    parser.add_argument("--middle-share", type=float, help="the bin memories' share of the middle, fixed")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -118,10 +122,16 @@ def main():
     array_area = sum(unit_area.get(unit, 0.0) for unit in args.array_units)
     channel = array_area / (args.array_density * height) + 2 * args.halo
     channel = snap_up(max(args.channel_min, channel), SITE_WIDTH)
+    derived_channel = channel
+    if args.channel is not None:
+        channel = args.channel
 
     middle = sum(unit_area.get(unit, 0.0) for unit in args.middle_units)
     east = sum(unit_area.get(unit, 0.0) for unit in args.east_units)
     middle_share = middle / (middle + east) if middle + east > 0 else 0.45
+    derived_share = middle_share
+    if args.middle_share is not None:
+        middle_share = args.middle_share
 
     with open(args.tcl, "w") as out:
         out.write(f"set core_width {width:.3f}\n")
@@ -140,8 +150,10 @@ def main():
         f"die              {width + 2 * args.margin:.3f} x {height + 2 * args.margin:.3f} um, {die_area:.1f} um2",
         f"utilization      {100 * utilization:.1f} %",
         f"array cells      {array_area:.1f} um2 in {' '.join(args.array_units)}",
-        f"array channel    {channel:.3f} um",
-        f"middle share     {middle_share:.3f}",
+        f"array channel    {channel:.3f} um" + (f" (fixed; the netlist gives {derived_channel:.3f})"
+                                                  if args.channel is not None else ""),
+        f"middle share     {middle_share:.3f}" + (f" (fixed; the netlist gives {derived_share:.3f})"
+                                                if args.middle_share is not None else ""),
         "",
     ]
     if derivation:

@@ -1,19 +1,22 @@
-# the compact part: the same RTL closed at 1.0 GHz in a die of at most
-# 22,400 um2, with release 2.0's pin edges and order
+# the compact part: one layout of the same RTL in a die of at most
+# 22,400 um2, with release 2.1's outline and pins, closed at 1.2 GHz and
+# signed off at 1.2 GHz and at 1.0 GHz
 BUILD = build/compact
 RESULTS = $(BUILD)/flow
 
 # constraints
-# Closed and signed off at 1.0 GHz alone, so release 2.0's grade file is not
-# read.
-FUNC_SDC = constraints/func.sdc
-GRADES_SDC =
-SIGNOFF_GRADES = 1000
-SIGNOFF_CONFIG = signoff/$(DESIGN)_compact.toml
-SIGNOFF_OUT = build/signoff/$(DESIGN)_compact
-SIGNOFF_CONFIG_1000 = $(SIGNOFF_CONFIG)
-SIGNOFF_OUT_1000 = $(SIGNOFF_OUT)
-HANDOFF_GRADE_NAME = 1.0 GHz
+# As for release 2.0's part: closed at 1.2 GHz, judged at sign-off by both
+# grades' constraints, and repaired from the clock tree on against the paths
+# on which the 1.0 GHz grade is the tighter. After the 1.2 GHz constraints'
+# 417 ps input delay the grade file matches the 1.0 GHz bound.
+FUNC_SDC = constraints/func_1200.sdc
+GRADES_SDC = constraints/grades.sdc
+SIGNOFF_GRADES = 1200 1000
+SIGNOFF_CONFIG = signoff/$(DESIGN)_compact_1200.toml
+SIGNOFF_OUT = build/signoff/$(DESIGN)_compact_1200
+SIGNOFF_CONFIG_1000 = signoff/$(DESIGN)_compact.toml
+SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)_compact
+HANDOFF_GRADE_NAME = 1.2 GHz
 
 # outline
 # The die bound sets the outline: the most rows whose core, at 1.3:1 on whole
@@ -24,6 +27,11 @@ CORE_HEIGHT =
 CORE_DIE_MAX = 22400
 ARRAY_CHANNEL_MIN = 40
 ARRAY_DENSITY = 0.55
+# The macros stay at release 2.1's places: its channel width and middle share,
+# which the 1.0 GHz netlist gave, are fixed, since the 1.2 GHz netlist's
+# 95 um2 more cells would move the second column by several sites.
+ARRAY_CHANNEL = 48.816
+MIDDLE_SHARE = 0.453
 
 # macros, pins and grid
 MACRO_SCRIPT = flow/macros_compact.tcl
@@ -38,7 +46,9 @@ PLACE_DENSITY = 0.62
 # scan enable tree, LVT
 # At 1.0 GHz the registers' window of about 470 ps allows LVT, and repair at
 # the clock tree swapped 729 of the 731 buffers to the regions to SLVT for the
-# ring registers' ends on the shallow branch, so those keep their sizes.
+# ring registers' ends on the shallow branch, so those keep their sizes. Timed
+# at 1.2 GHz, release 2.1's layout left no scan_en end failing (+23.0 ps into
+# the clk registers, +22.0 ps into the clock gates), so the tree stays LVT.
 SCAN_ENABLE_BUFFERS = $(foreach size,$(SCAN_ENABLE_SIZES),$(size)_ASAP7_75t_L)
 SCAN_ENABLE_KEEP_REGIONS = 1
 
@@ -67,9 +77,11 @@ SPARE_PITCH = 16
 FLOORPLAN_UTILIZATION = 0.60
 FLOORPLAN_DIE_MAX = 22400
 MACRO_EDGE_ROOM = 5.0
-# the hand-off LEF's pins on release 2.0's edges in release 2.0's order
-OUTLINE_RELEASE = 83e38ce
-OUTLINE_COMPARE = edges-order
+# the hand-off LEF's header and pins byte-equal to release 2.1's compact view
+# (whose pins are on release 2.0's edges in release 2.0's order)
+OUTLINE_RELEASE = 5749e81
+OUTLINE_VIEW = views/compact/$(DESIGN).lef
+OUTLINE_COMPARE = header-pins
 VIEWS_DIR = views/compact
 RELEASE_DIGESTS = runs/release_2_1_digests.txt
 INTEGRATION_SECTION = Compact part

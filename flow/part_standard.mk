@@ -27,6 +27,9 @@ CORE_HEIGHT = 144.720
 CORE_DIE_MAX =
 ARRAY_CHANNEL_MIN = 55
 ARRAY_DENSITY = 0.45
+# channel width and middle share from the netlist
+ARRAY_CHANNEL =
+MIDDLE_SHARE =
 
 # macros, pins and grid
 MACRO_SCRIPT = flow/macros.tcl
@@ -61,6 +64,7 @@ FLOORPLAN_DIE_MAX = 27951
 MACRO_EDGE_ROOM = 5.0
 # the hand-off LEF's outline and pins equal release 1.4's
 OUTLINE_RELEASE = 37c0ec5
+OUTLINE_VIEW = views/$(DESIGN).lef
 OUTLINE_COMPARE = shapes
 VIEWS_DIR = views
 RELEASE_DIGESTS = runs/release_2_0_digests.txt
