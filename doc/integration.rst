@@ -347,8 +347,8 @@ the block's own static drop at the power workload (60.4 mW) is 1.01% on
 ``VDD`` and 1.00% on ``VSS``, at the lower corner-turn memory, so the chip
 grid's drop up to the straps must stay within 1.99%.
 
-The insertion delay of ``clk`` to its registers is 262.9 ps at SS and
-167.6 ps at FF, and that of ``ring_clk`` 61.9 ps at SS and 37.0 ps at FF.
+The insertion delay of ``clk`` to its registers is 254.1 ps at SS and
+153.9 ps at FF, and that of ``ring_clk`` 63.1 ps at SS and 38.1 ps at FF.
 These are mean arrivals at the registers, and the timing views include them. The skew of ``clk`` is
 40.5 ps, and every register on a port path lies within 23.6 ps of the
 mean. The memories are clocked through spines of their own from the clock
