@@ -14,8 +14,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 read_spef $spef
 
-# setup slack at SS of each listed pin, or "missing" where the layout has no
-# such pin
+# setup slack at SS of each listed pin or output port, or "missing" where the
+# layout has neither
 set in [open $::env(ENDPOINTS)]
 set out [open $::env(ENDPOINT_SLACKS) w]
 puts $out "endpoint\tslack"
@@ -23,6 +23,9 @@ set found 0
 set missing 0
 foreach name [split [string trim [read $in]] \n] {
     set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        set pin [get_ports -quiet $name]
+    }
     if {[llength $pin] != 1} {
         puts $out "$name\tmissing"
         incr missing
