@@ -9,9 +9,9 @@ layout, the abstract and the timing views are the same for both. Every
 figure below comes from run release_2_0 (``make signoff`` from an empty
 build folder, then the release sign-off of both grades), whose record is in
 ``runs/``, unless a section names another run. A second part of the block,
-the compact part of release 2.1, is a layout of its own in a smaller die at
-1.0 GHz; the chip takes one part or the other, and section Compact part
-gives what differs.
+the compact part of release 2.2, is a layout of its own in a smaller die,
+also in both grades; the chip takes one part or the other, and section
+Compact part gives what differs.
 
 Grades
 ======
@@ -308,11 +308,15 @@ Estimates and omissions
 Compact part
 ============
 
-The compact part is the same RTL, function, modes and port budgets as the
-1.0 GHz grade in a die of 170.262 x 131.490 um (22,387.8 um2), with a core of
-168.102 x 129.330 um 1.08 um inside it. Its cell name is ``correlator``, so
-the chip's netlist is the same for either part, and its views are files of
-their own. Its figures come from run release_2_1.
+The compact part is the same RTL, function, modes and port budgets as
+release 2.0's part in a die of 170.262 x 131.490 um (22,387.8 um2), with a
+core of 168.102 x 129.330 um 1.08 um inside it. Like release 2.0's part it
+is one layout in two grades, closed at 1.2 GHz and signed off at 1.2 GHz and
+at 1.0 GHz; the table of section Grades holds for it, with the sign-off
+configurations ``signoff/correlator_compact_1200.toml`` and
+``signoff/correlator_compact.toml``. Its cell name is ``correlator``, so the
+chip's netlist is the same for either part, and its views are files of
+their own. Its figures come from run release_2_2.
 
 .. list-table::
    :header-rows: 1
@@ -327,34 +331,46 @@ their own. Its figures come from run release_2_1.
    * - ``build/compact/flow/handoff/correlator.gds``, ``correlator.v``,
        ``correlator.spef``
      - layout, scan netlist and parasitics
-   * - ``build/compact/flow/handoff/correlator.sdc``
-     - constraints of mode ``func`` at 1.0 GHz, as used for the views
+   * - ``build/compact/flow/handoff/correlator.sdc``,
+       ``correlator_1000.sdc``
+     - constraints of mode ``func`` at 1.2 GHz, as used for the views, and
+       at 1.0 GHz
 
-Every signal pin keeps its edge, layer and order along the edge, but not its
-place: the ``s_axis`` group lies on the west edge between 62.1 and 69.4 um
-above the die's south edge, the ``m_axis`` group between 66.3 and 102.3 um on the
-east edge, the ring group between 95.3 and 100.4 um on the north edge, and
-the south pins from 18.2 to 162.0 um. The abstract gives every place; the
-chip's floorplan must take it for this part. The sign-off configuration is
-``signoff/correlator_compact.toml`` with the constraints of the 1.0 GHz grade.
+The abstract's header and pins are byte for byte those of release 2.1's
+compact abstract, so a chip floorplan made for release 2.1's compact part
+takes this one unchanged. Every signal pin keeps release 2.0's edge, layer
+and order along the edge, but not its place: the ``s_axis`` group lies on
+the west edge between 62.1 and 69.4 um above the die's south edge, the
+``m_axis`` group between 66.3 and 102.3 um on the east edge, the ring group
+between 95.3 and 100.4 um on the north edge, and the south pins from 18.2 to
+162.0 um. The abstract gives every place; the chip's floorplan must take it
+for this part.
 
 ``VDD`` and ``VSS`` are the block's M9 straps, 0.4 um wide, running north to
 south over the full core height and alternating at a 3.788 um pitch (7.576 um
 between straps of one net), 89 in all. M8 carries the block's horizontal
 supply straps, 0.08 um wide, with centre lines 10.8 um apart from 6.615 um
 above the die's south edge, as in release 2.0's part. Fed over all its straps,
-the block's own static drop at the power workload (60.4 mW) is 1.01% on
-``VDD`` and 1.00% on ``VSS``, at the lower corner-turn memory, so the chip
-grid's drop up to the straps must stay within 1.99%.
+the block's own static drop at the power workload is 1.19% on ``VDD`` and
+1.18% on ``VSS`` at 1.2 GHz (71.3 mW), so the chip grid's drop up to the
+straps must stay within 1.81%, and 1.01% and 1.00% at 1.0 GHz (60.4 mW),
+which leaves 1.99%.
 
 The insertion delay of ``clk`` to its registers is 254.1 ps at SS and
 153.9 ps at FF, and that of ``ring_clk`` 63.1 ps at SS and 38.1 ps at FF.
-These are mean arrivals at the registers, and the timing views include them. The skew of ``clk`` is
-40.5 ps, and every register on a port path lies within 23.6 ps of the
-mean. The memories are clocked through spines of their own from the clock
-port, 68 to 90 ps ahead of the registers' mean at FF.
+These are mean arrivals at the registers, the same at both grades, and the
+timing views include them. The skew of ``clk`` is 34.5 ps, and every
+register on a port path lies within 17.4 ps of the mean. The memories are
+clocked through spines of their own from the clock port, 59 to 82 ps ahead
+of the registers' mean at FF.
 
-The scan chains hold 1,791 to 1,793 flops on ``clk`` (chains 0 to 6) and 148
-on ``ring_clk`` (chain 7), so the patterns differ from release 2.0's; the
-chain order and polarity come from the part's netlist.
+What the chip supplies differs between the grades only as for release 2.0's
+part: ``clk`` at 0.833 ns or 1.0 ns with the port budgets of section Clocks
+for that grade (the scan ports' budget in mode ``func`` half the period), the 1 ns bound on the crossings and resets at both, and the
+current of the power workload at the chosen grade within the drop budget
+above.
+
+The scan chains hold 1,791 to 1,793 flops on ``clk`` (chains 0 to 6) and 149
+on ``ring_clk`` (chain 7), so the patterns differ from release 2.0's and
+release 2.1's; the chain order and polarity come from the part's netlist.
 

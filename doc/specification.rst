@@ -869,7 +869,9 @@ recorded in runs/.
 Compact part
 ------------
 
-The compact part is the same RTL closed at 1.0 GHz alone in a smaller die.
+The compact part is the same RTL in a smaller die. Since release 2.2 it is,
+like release 2.0's part, one layout closed at 1.2 GHz and signed off at
+1.2 GHz and at 1.0 GHz, in release 2.1's outline, memory places and pins.
 Its settings are in ``flow/part_compact.mk``, it is built in a folder of its
 own, and its views keep the cell name ``correlator``.
 
@@ -881,10 +883,11 @@ and ``r`` rows of 0.27 um, ``s = floor(1.3 x 0.27 r / 0.054)``, and::
    479 rows, 3,113 sites: core 168.102 x 129.330 um, die 170.262 x 131.490 um = 22,387.8 um2
    480 rows, 3,120 sites: core 168.480 x 129.600 um, die 170.640 x 131.760 um = 22,483.5 um2, over
 
-The part's netlist, synthesized against the 1.0 GHz constraints, has
+Release 2.1's netlist, synthesized against the 1.0 GHz constraints, had
 8,557.5 um2 of cells with every flop counted as its scan flop, and with the
-4,190.0 um2 of memories it fills 58.6% of the core (``flow/outline.py``
-writes the derivation in the outline report).
+4,190.0 um2 of memories it filled 58.6% of the core. The netlist synthesized
+against the 1.2 GHz constraints has 8,653.0 um2 and fills 59.1%
+(``flow/outline.py`` writes the derivation in the outline report).
 
 The 129.33 um core cannot stack three 42 um memories in one column and leave
 rows through it, so the memories are arranged from the data flow:
@@ -926,12 +929,19 @@ rows through it, so the memories are arranged from the data flow:
 
 Densities are counted over the rows beside the macros and their halos, about
 16,380 um2 of the 21,741 um2 core, not over the core. The channel is sized
-for the lag array and capture logic (3,161.7 um2) at 55% over the core height
-with the halos on both sides, 48.82 um, and the logic room east of the
-corner turn is split between the middle and the east strip by their cell
-area (0.453 to the middle). At global placement the rows hold 53.4% of their
-area in cells, 55.2% in the channel, 54.7% in the middle, 52.5% in the east
-strip and 43 to 55% in the rows between the memories of each column. The
+for the lag array and capture logic (3,161.7 um2 in release 2.1's netlist)
+at 55% over the core height with the halos on both sides, 48.82 um, and the
+logic room east of the corner turn is split between the middle and the east
+strip by their cell area (0.453 to the middle). The 1.2 GHz netlist would
+give 49.09 um and 0.457, which would move the second column by several
+sites, so both are fixed at release 2.1's values (``ARRAY_CHANNEL``,
+``MIDDLE_SHARE``) and the memories keep their places
+(``flow/macros_compact.tsv``). At global placement of release 2.1 the rows
+held 53.4% of their area in cells, 55.2% in the channel, 54.7% in the middle,
+52.5% in the east strip and 43 to 55% in the rows between the memories of
+each column; with the 1.2 GHz netlist they hold 54.1%, 55.0% in the channel,
+55.8% in the middle, 52.5% in the east strip and 47.6 to 57.1% between the
+memories. The
 placement density is therefore 0.62, above release 2.0's 0.5, which would
 stop global placement here.
 
@@ -948,8 +958,10 @@ The pins keep release 2.0's edges, layers and order along each edge.
 ``flow/pin_spread.py`` writes ``flow/pins_compact.tsv`` from release 2.0's
 table: the ``s_axis`` group keeps its spacing between banks 0 and 1, the
 ``m_axis`` and south groups are scaled to the outline, and the ring group
-keeps its spacing east of the second column. ``make check-outline`` holds the
-compact LEF's pins to release 2.0's edges and order.
+keeps its spacing east of the second column. Since release 2.2 ``make
+check-outline`` holds every line of the compact LEF but its obstructions
+byte-equal to release 2.1's compact LEF, whose pins are on release 2.0's
+edges in its order.
 
 The supply grid keeps its layers and widths, with the pitches fitted to the
 outline. At 3.788 um the 89 M9 straps lie within 0.07 um of symmetric across
@@ -959,11 +971,18 @@ at 21.6 um the 12 M8 straps lie within 0.6 um of symmetric across its
 
 The clock tree, the hold margins, the ``scan_en`` tree, 8 chains and the
 spare cells follow release 2.0's methods on this outline. At 1.0 GHz the
-``scan_en`` window is about 470 ps, so the tree takes LVT buffers only. The
+``scan_en`` window is about 470 ps, so the tree takes LVT buffers only.
+Release 2.1's layout timed at 1.2 GHz left no ``scan_en`` end failing
+(+23.0 ps into the ``clk`` registers, +22.0 ps into the clock gates), so
+the tree stays LVT at 1.2 GHz too, with its held sizes. As for release
+2.0's part, the repair stages from the clock tree on read
+``constraints/grades.sdc`` after the 1.2 GHz constraints. The
 memories' clocks are held to their lead on the registers' mean arrival at FF
 in the part's own reference layout (``runs/memory_arrivals_compact.tsv``),
 the first compact layout whose memory inputs needed no hold buffer, as at
-release 2.0. The tree stage's estimate puts the registers' mean about 10 ps
+release 2.0. The layout closed at 1.2 GHz in the same memory places needed
+none against it either, with every lead 3.9 to 13.5 ps larger, so the same
+reference serves. The tree stage's estimate puts the registers' mean about 10 ps
 later than the routed layout, so it keeps every spine 12 ps ahead of the
 reference on its estimate (``CTS_MEMORY_GUARD``). The spines of the lower
 corner turn and the upper bin memory, the farthest from ``clk``, are at their

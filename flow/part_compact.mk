@@ -54,7 +54,9 @@ SCAN_ENABLE_KEEP_REGIONS = 1
 
 # The SRAMs' clocks are held to their lead on the registers' mean arrival at
 # FF in the part's reference layout, the first whose SRAM inputs needed no
-# hold buffer (as at release 2.0), written by make memory-reference.
+# hold buffer (as at release 2.0), written by make memory-reference. The
+# layout closed at 1.2 GHz in the same memory places took no SRAM-class hold
+# buffer against it, every lead 3.9 to 13.5 ps larger, so it still serves.
 MEMORY_REFERENCE = runs/memory_arrivals_compact.tsv
 MEMORY_REFERENCE_MODE = relative
 # The tree stage's estimate put the registers' mean 9.4 to 10.3 ps later than
@@ -83,7 +85,7 @@ OUTLINE_RELEASE = 5749e81
 OUTLINE_VIEW = views/compact/$(DESIGN).lef
 OUTLINE_COMPARE = header-pins
 VIEWS_DIR = views/compact
-RELEASE_DIGESTS = runs/release_2_1_digests.txt
+RELEASE_DIGESTS = runs/release_2_2_digests.txt
 INTEGRATION_SECTION = Compact part
 
 # pin table

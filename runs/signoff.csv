@@ -42,17 +42,36 @@ correlator_compact,bench_handover_cycles,9782
 correlator_compact,bench_lags_per_pass,16
 correlator_compact,bench_pass_cycles,32
 correlator_compact,bench_pass_latency_cycles,77
-correlator_compact,cell_area_um2,9212.43
+correlator_compact,cell_area_um2,9210.26
 correlator_compact,core_area_um2,21740.6
 correlator_compact,die_area_um2,22387.8
-correlator_compact,excepted_endpoints,620
+correlator_compact,excepted_endpoints,622
 correlator_compact,exceptions,13
 correlator_compact,handover_cycles_at_16_lags,9782
-correlator_compact,hold_slack_ns,0.005803
+correlator_compact,hold_slack_ns,0.006102
 correlator_compact,max_delays_ns,1
 correlator_compact,period_ns,1
-correlator_compact,power_mw,60.422
-correlator_compact,setup_slack_ns,0.029131
-correlator_compact,synth_cells,48624
-correlator_compact,timed_endpoints,64806
-correlator_compact,wire_length_um,338009
+correlator_compact,power_mw,60.379
+correlator_compact,setup_slack_ns,0.042886
+correlator_compact,synth_cells,49412
+correlator_compact,timed_endpoints,64800
+correlator_compact,wire_length_um,340788
+correlator_compact_1200,bench_activity_start_ns,85690
+correlator_compact_1200,bench_handover_cycles,9761
+correlator_compact_1200,bench_lags_per_pass,16
+correlator_compact_1200,bench_pass_cycles,32
+correlator_compact_1200,bench_pass_latency_cycles,77
+correlator_compact_1200,cell_area_um2,9210.26
+correlator_compact_1200,core_area_um2,21740.6
+correlator_compact_1200,die_area_um2,22387.8
+correlator_compact_1200,excepted_endpoints,622
+correlator_compact_1200,exceptions,13
+correlator_compact_1200,handover_cycles_at_16_lags,9761
+correlator_compact_1200,hold_slack_ns,0.006102
+correlator_compact_1200,max_delays_ns,1
+correlator_compact_1200,period_ns,0.833
+correlator_compact_1200,power_mw,71.3379
+correlator_compact_1200,setup_slack_ns,0.022219
+correlator_compact_1200,synth_cells,49412
+correlator_compact_1200,timed_endpoints,64800
+correlator_compact_1200,wire_length_um,340788
