@@ -641,6 +641,85 @@ began. Statuses are those of run release_2_1.
        an SRAM input, hold at FF +5.8 ps at the least over all ends;
        ``make memory-arrivals-bad`` refuses a pin 7 ps later
 
+Compact die at both grades
+==========================
+
+The plan for release 2.2, the compact part closed at 1.2 GHz in release
+2.1's outline and pins and signed off at both grades, was read with its
+proposed limits against the release 2.0 and 2.1 records, the settings by
+part, the constraints, the configurations and the specification's Floorplan
+and speed grade sections (findings B1 to B4). The plan was fixed as listed
+before work began. Statuses are those of run release_2_2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - The outline script derives the array channel's width and the bin
+       memories' middle share from the synthesized netlist, and the macro
+       script places the second and third columns from them. The 1.2 GHz
+       netlist's 95 um2 more cells move the second column by several sites,
+       so the floorplan check refuses the good layout against the macro
+       table and the map regions measure the old channel.
+     - high
+     - The compact part's channel width and middle share are fixed at
+       release 2.1's values; if a start-table group moves a memory, the
+       macro table and map regions are written again and recorded.
+     - ``make check-floorplan`` and ``make maps`` on the new layout with
+       release 2.1's macro table and regions
+     - passes: ``ARRAY_CHANNEL`` 48.816 um and ``MIDDLE_SHARE`` 0.453 (the
+       1.2 GHz netlist gives 49.086 um and 0.457); every memory at release
+       2.1's place; the floorplan check, the maps and the channel's budget
+       passed with release 2.1's table and regions; no start-table group
+       named a memory's place
+   * - B2
+     - If 1.2 GHz were missed, keeping release 2.1's layout released while
+       main's compact settings read the 1.2 GHz constraints and the grade
+       file would make ``make signoff`` build another layout, whose views and
+       digests match nothing released.
+     - medium
+     - Release 2.0's rule: a 1.2 GHz-built layout that passes the 1.0 GHz
+       sign-off is released with 1.2 GHz pending; otherwise main's compact
+       settings return to release 2.1's.
+     - ``make signoff`` with no settings on the release commit against the
+       compact digests that the record names
+     - passes: 1.2 GHz was met at the first attempt, so main's settings
+       build the released layout; the builds of the release commit and
+       their digests are in the release 2.2 record
+   * - B3
+     - A 73.0 mW goal at 1.2 GHz is 1.5 mW above release 2.0's 71.54 mW, in
+       a die whose shorter wires saved only 0.14 mW at 1.0 GHz.
+     - medium
+     - The goal is 72.0 mW, release 2.0's figure plus 0.5 mW scaled by the
+       clock.
+     - the goal in ``signoff/correlator_compact_1200.toml``; power by class
+       at both grades in the record
+     - passes: 71.34 mW at 1.2 GHz against the goal of 72.0 mW, 60.38 mW at
+       1.0 GHz against 61.0 mW; by class in the release 2.2 record
+   * - B4
+     - The plan rebuilt the ``scan_en`` tree in SLVT because 250.3 ps exceeds
+       an aim of 240 ps, but release 2.1's LVT tree has about +23 ps at
+       1.2 GHz, beside +32.7 ps for release 2.0's SLVT tree.
+     - low
+     - The LVT tree keeps its held sizes; SLVT only where the start table
+       shows a ``scan_en`` group failing at 1.2 GHz.
+     - the start table's ``scan_en`` groups; the tree's kinds, depth and
+       delay and its least setup at SS at both grades in the record
+     - passes: no ``scan_en`` end failed in the start table (+23.0 ps into
+       the ``clk`` registers, +22.0 ps into the clock gates on release
+       2.1's layout); the new tree has 757 buffers (732 LVT, 25 SLVT), 5
+       deep, 239.8 ps to the registers at SS; sign-off's least ``scan_en``
+       setup is +42.9 ps at 1.0 GHz (ring node) and +120.1 ps into the
+       ``clk`` registers and gates at 1.0 GHz, about 83 ps less at 1.2 GHz,
+       where the flow reads +38.0 ps
+
 Runs and checks
 ===============
 

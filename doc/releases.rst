@@ -11,7 +11,9 @@ the function in metal only, on release 1.3's base layers. Release 2.0 is a
 new layout in the same outline, pins and memories, closed at 1.2 GHz and
 signed off at 1.2 GHz and at 1.0 GHz. Release 2.1 adds the compact part, a
 layout of its own in a smaller die at 1.0 GHz, and leaves release 2.0's part
-as it was. Each release was built by ``make
+as it was. Release 2.2 closes the compact part at 1.2 GHz in release 2.1's
+outline, memory places and pins, and signs that one layout off at both
+grades; release 2.1's compact layout rebuilds from its own commit. Each release was built by ``make
 signoff`` from an empty build folder, and the record of its run is in runs/
 under the run's name. The abstract and timing views of each release are
 committed in ``views/`` at its commit, and sign-off holds them to the ones
@@ -860,3 +862,94 @@ Open at release 2.1:
   memory views, DRC on a sample of windows (51 of 252 on the compact die),
   bound arcs modelled pessimistic, and the mutant survivors of both draws.
 
+Release 2.2
+===========
+
+Release 2.2 is commit 8a27e44. Its figures come from run release_2_2 (record
+in runs/). A build of 8a27e44 from an empty folder with ``make signoff`` and no
+settings built both parts and gave SIGNOFF PASS for
+``signoff/correlator_1200.toml``, ``signoff/correlator.toml``,
+``signoff/correlator_compact_1200.toml`` and
+``signoff/correlator_compact.toml`` (30 passed each), every project check of
+both parts, and release 2.0's digests and the compact part's. A second build
+of the compact part gave its digests again and passed the release sign-off
+of both compact configurations (``SIGNOFF_FLAGS=--release``, 30 passed each)
+and every project check.
+
+Release 2.2 closes the compact part at 1.2 GHz in release 2.1's outline,
+memory places and pins, and signs the one layout off at 1.2 GHz
+(``signoff/correlator_compact_1200.toml``, the 1.2 GHz limits with the die
+area goal at 22,400 um2) and at 1.0 GHz (``signoff/correlator_compact.toml``).
+The smaller die now serves either grade, as the larger one does. The RTL,
+memories, function, modes, bench and cases are release 2.1's. Release 2.0's
+part keeps its layout, views and digests.
+
+* The compact part is synthesized, placed and repaired against the 1.2 GHz
+  constraints, and reads ``constraints/grades.sdc`` from the clock tree on,
+  as release 2.0's part does.
+* Its array channel width and middle share are fixed at release 2.1's
+  (``ARRAY_CHANNEL``, ``MIDDLE_SHARE``), so the memories keep their places.
+* ``make check-outline`` holds the compact LEF byte-equal to release 2.1's
+  compact view but for its obstructions.
+* The ``scan_en`` tree stays LVT with its held sizes, as release 2.1's
+  layout timed at 1.2 GHz left no ``scan_en`` end failing; the SRAM clocks
+  keep release 2.1's reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1, compact
+     - Release 2.2, compact
+   * - setup at SS, 1.2 GHz / 1.0 GHz (sign-off)
+     - -107.9 ps (start table) / +29.1 ps
+     - +22.2 ps / +42.9 ps
+   * - hold at FF
+     - +5.8 ps
+     - +6.1 ps
+   * - hold buffers, chain hops / SRAM / register to register / total
+     - 86 / 0 / 669 / 755
+     - 66 / 0 / 465 / 531
+   * - SLVT
+     - 1.6% (842 of 53,669)
+     - 3.3% (1,785 of 54,255)
+   * - power at 1.2 GHz, whole / busy / idle, energy per busy pass
+     - not run
+     - 71.34 / 93.88 / 41.67 mW, 2.502 nJ
+   * - power at 1.0 GHz, the same
+     - 60.42 / 78.48 / 35.02 mW, 2.511 nJ
+     - 60.38 / 78.48 / 34.94 mW, 2.511 nJ
+   * - IR drop VDD / VSS, 1.2 GHz / 1.0 GHz
+     - 1.2 GHz not run; 1.01% / 1.00%
+     - 1.19% / 1.18%, 1.01% / 1.00%
+   * - ``scan_en`` tree, latest register pin at SS
+     - 763 buffers (741 LVT), 5 deep, 250.3 ps
+     - 757 buffers (732 LVT), 5 deep, 239.8 ps
+   * - ``clk`` insertion at SS / FF, skew, worst port register from the mean
+     - 262.9 / 167.6 ps, 40.5 ps, 23.6 ps
+     - 254.1 / 153.9 ps, 34.5 ps, 17.4 ps
+
+Views delivered: for the compact part, the abstract (byte-equal to release
+2.1's) and the timing views at SS and FF in ``views/compact/``, held by
+``[[rebuilt]]`` in both compact configurations, and the GDS, netlist,
+parasitics and both grades' SDC in ``build/compact/flow/handoff/``; the
+integration notes' section Compact part gives both grades.
+
+Signed off: the compact part with ``signoff/correlator_compact_1200.toml``
+and ``signoff/correlator_compact.toml`` and the release sign-off of each;
+release 2.0's part with its two configurations, as at release 2.0.
+
+Open at release 2.2:
+
+* Compact part: hold at FF +6.1 ps on the flow's 5 ps margin; setup thinnest
+  in the FFT's butterfly lines at 1.2 GHz (+22.2 ps) and on ``scan_en`` into
+  the ring node at 1.0 GHz (+42.9 ps), which the flow reads 4.7 ps above
+  sign-off (C4).
+* The SRAM arrival check keeps release 2.1's reference and its 6 ps
+  allowance.
+* The compact pins keep release 2.0's edges and order but not its places.
+* The metal-only change stage was not run on the compact part; releases 1.0
+  to 1.4 and 2.1 were not rebuilt at this release.
+* As before, for both parts: typical-only memory views, DRC on a sample of
+  windows, bound arcs modelled pessimistic, and the mutant survivors of
+  both draws.

@@ -234,11 +234,23 @@ with ``--seed 2`` for the second draw:
      - 30 of 30
      - 14 of 20
      - ``build/compact/m_seed2``
+   * - configured
+     - compact part (release 2.2), both sign-offs of ``make signoff``
+     - 29 of 30
+     - 18 of 20
+     - ``build/signoff/correlator_compact_1200``,
+       ``build/signoff/correlator_compact``
+   * - second (``--seed 2``)
+     - compact part (release 2.2), ``signoff/correlator_compact_1200.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/compact/m_seed2_1200``
 
 At release 2.0, with the search setup check in the RTL and the bench as
 locked, both draws give the verdicts of release 1.4's copy, with the same
 survivors. The compact part of release 2.1 has the same RTL and bench, and
-both draws give it the same verdicts and survivors. On the configured draw two more mutants, one in each part, were set aside by
+both draws give it the same verdicts and survivors; so do both draws on the
+compact part of release 2.2, the second with the bench at 0.833 ns. On the configured draw two more mutants, one in each part, were set aside by
 sign-off's rule, and on the second draw one more was proved equivalent. The
 copy draws the same mutants with the same verdicts as the frozen design, so
 no drawn mutant lies in the change's check in ``register_file``. Seven

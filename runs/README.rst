@@ -272,3 +272,16 @@ that rests on them is an estimate.
      - 0
      - 9,212
      - release_2_1.rst
+   * - release_2_2
+     - 8a27e44
+     - the compact part closed at 1.2 GHz in release 2.1's outline and
+       pins, from an empty folder twice (with release 2.0's part in ``make
+       signoff``), both sign-offs, both release sign-offs and every project
+       check (PASS), with the same digests from every build
+     - 0 (worst slack +22.2 at 1.2 GHz, +42.9 at 1.0 GHz)
+     - 0
+     - 0 (worst slack +6.1)
+     - 0 after repair (7 at the first route)
+     - 0
+     - 9,210
+     - release_2_2.rst
