@@ -39,8 +39,9 @@ project check of the part passed. All three builds gave the compact DEF and
 GDS digests 48c47e36... and 33ecec2a..., at 8 and at 6 threads. Release
 2.0's digests were matched by a build with dbc097c's flow changes before
 that commit, and by build 1. CI (``.ci/run`` on a clean clone with an empty
-HOME) passed at 8a27e44: 21 steps passed, 0 failed, in 9 minutes 49
-seconds.
+HOME) passed at 8a27e44 and at 90aa004, which adds this record and the
+documents: 21 steps passed, 0 failed, in 9 minutes 49 seconds and 8 minutes
+19 seconds.
 
 .. image:: release_2_2.png
    :width: 360
