@@ -131,9 +131,11 @@ pin-table: $(FLOW_DIR)/pin_spread.py flow/pins.tsv
 # and gates named: make metal-eco FINAL_STAGE=13_metal_eco ECO_PATCH=...
 # ECO_GATES=...
 FINAL_STAGE = 12_eco
-ECO_PATCH =
+ECO_PATCH = eco/ring_reset.patch
 ECO_COPY = build/eco/copy
-ECO_SOURCES = $(shell git ls-files rtl model tb tests design.json 2>/dev/null)
+ECO_SOURCES = $(shell git ls-files rtl model tb tests design.json design_1200.json 2>/dev/null)
+# the copy and its synthesis serve both parts
+ECO_STAMPS = build/eco/stamps
 ECO_SYNTH = build/eco/synth
 ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
 ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(RTL_FILES))
@@ -436,10 +438,10 @@ $(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef: $(RESULTS)/12_eco.odb
 .PHONY: eco-copy
 eco-copy: $(ECO_COPY)/design.json
 
-$(STAMPS)/eco_copy: FORCE
+$(ECO_STAMPS)/eco_copy: FORCE
 	@$(stamp) $(ECO_PATCH) $(ECO_SOURCES) flow/copy_design.py
 
-$(ECO_COPY)/design.json: $(STAMPS)/eco_copy
+$(ECO_COPY)/design.json: $(ECO_STAMPS)/eco_copy
 	@test -n "$(ECO_PATCH)" || { echo "eco copy: no ECO_PATCH given"; exit 1; }
 	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
 	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_COPY)
@@ -465,10 +467,10 @@ eco-cones: $(NETLIST) $(ECO_NETLIST) $(RESULTS)/$(FINAL_STAGE).v
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
 
-$(STAMPS)/eco_synth: $(STAMPS)/eco_copy FORCE
-	@$(stamp) $(STAMPS)/eco_copy $(FUNC_SDC) tools/synth.tcl tools/tools.mk SYNTH_EFFORT=$(SYNTH_EFFORT)
+$(ECO_STAMPS)/eco_synth: $(ECO_STAMPS)/eco_copy FORCE
+	@$(stamp) $(ECO_STAMPS)/eco_copy $(FUNC_SDC) tools/synth.tcl tools/tools.mk SYNTH_EFFORT=$(SYNTH_EFFORT)
 
-$(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_COPY)/design.json
+$(ECO_NETLIST): $(ECO_STAMPS)/eco_synth $(ECO_COPY)/design.json
 	@mkdir -p $(ECO_SYNTH) $(RESULTS)/logs
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    $(SYNTH_RUN) $(ECO_SYNTH) > $(RESULTS)/logs/eco_synth.log 2>&1 || { tail -n 20 $(RESULTS)/logs/eco_synth.log; exit 1; }

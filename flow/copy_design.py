@@ -13,7 +13,11 @@ def main():
     args = parser.parse_args()
 
     copy = Path(args.copy)
-    path = copy / "design.json"
+    for name in ("design.json", "design_1200.json"):
+        rewrite(copy, copy / name)
+
+
+def rewrite(copy, path):
     design = json.loads(path.read_text())
 
     def moved(name):
