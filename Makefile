@@ -139,9 +139,9 @@ ECO_STAMPS = build/eco/stamps
 ECO_SYNTH = build/eco/synth
 ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
 ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(RTL_FILES))
-BASE_DIGESTS = runs/release_2_0_digests.txt
+BASE_DIGESTS = $(RELEASE_DIGESTS)
 ECO_FOLDER = $(RESULTS)/eco
-ECO_GATES =
+ECO_GATES = eco/ring_reset_gates.v
 ECO_PATCH_TABLE = $(ECO_FOLDER)/patch.tsv
 ECO_TOP_LAYER = M4
 export ECO_FOLDER ECO_PATCH_TABLE ECO_TOP_LAYER FINAL_STAGE
@@ -149,7 +149,7 @@ export ECO_FOLDER ECO_PATCH_TABLE ECO_TOP_LAYER FINAL_STAGE
 $(ECO_PATCH_TABLE): $(ECO_GATES) $(FLOW_DIR)/eco_patch.py
 	@test -n "$(ECO_GATES)" || { echo "metal eco: no ECO_GATES given"; exit 1; }
 	@mkdir -p $(ECO_FOLDER)
-	python3 $(FLOW_DIR)/eco_patch.py $(ECO_GATES) --kinds $(SPARE_GATES) --out $@
+	python3 $(FLOW_DIR)/eco_patch.py $(ECO_GATES) --kinds $(SPARE_GATES) --flop $(SPARE_FLOP) --out $@
 
 $(RESULTS)/reports/base_digests.txt: $(RESULTS)/12_eco.gds $(BASE_DIGESTS) $(FLOW_DIR)/digests.py
 	@mkdir -p $(RESULTS)/reports
@@ -163,7 +163,7 @@ $(RESULTS)/reports/base_digests.txt: $(RESULTS)/12_eco.gds $(BASE_DIGESTS) $(FLO
 $(STAMPS)/13_metal_eco: $(STAMPS)/12_eco FORCE
 	@$(stamp) $(STAMPS)/12_eco $(FLOW_DIR)/13_metal_eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_finish.tcl \
 	    $(FLOW_DIR)/load.tcl $(CORNERS_LOAD) $(ECO_GATES) $(FLOW_DIR)/eco_patch.py \
-	    $(call values,SIGNAL_LAYERS ECO_TOP_LAYER ROUTE_THREADS PHYSICAL_CELLS SPARE_GATES ECO_HOLD_MARGIN)
+	    $(call values,SIGNAL_LAYERS ECO_TOP_LAYER ROUTE_THREADS PHYSICAL_CELLS SPARE_GATES SPARE_FLOP ECO_HOLD_MARGIN)
 
 $(RESULTS)/13_metal_eco.odb: $(STAMPS)/13_metal_eco $(RESULTS)/12_eco.odb $(RESULTS)/reports/base_digests.txt \
     $(ECO_PATCH_TABLE)

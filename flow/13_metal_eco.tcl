@@ -17,6 +17,7 @@ proc microns {value} {
 set inputs {}
 set outputs {}
 set gates {}
+set flops {}
 set table [open $::env(ECO_PATCH_TABLE)]
 set count -1
 foreach line [split [read $table] \n] {
@@ -25,14 +26,15 @@ foreach line [split [read $table] \n] {
         input { dict set inputs [lindex $fields 1] [lindex $fields 2] }
         output { dict set outputs [lindex $fields 1] [lindex $fields 2] }
         gate { lappend gates [lrange $fields 1 end] }
+        flop { lappend flops [lrange $fields 1 end] }
         end { set count [lindex $fields 1] }
         "" { }
         default { error "patch table: unparsed line $line" }
     }
 }
 close $table
-if {$count != [llength $gates]} {
-    error "patch table: $count gates announced, [llength $gates] read"
+if {$count != [llength $gates] + [llength $flops]} {
+    error "patch table: $count cells announced, [expr {[llength $gates] + [llength $flops]}] read"
 }
 
 # nets of the patch
@@ -62,17 +64,127 @@ dict for {port target} $outputs {
     if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
         error "patch output $port: no pin $target in the base layout"
     }
-    set net [odb::dbNet_create $block search_setup_$port]
+    set net [odb::dbNet_create $block eco_$port]
     dict set nets $port $net
     dict set touched [$net getName] $net
     dict set moved $port [$inst findITerm $pin]
     dict lappend places $port [centre $inst]
 }
+# spare flop for each flop of the patch
+# Only a free spare flop clocked from a leaf buffer of the named clock's tree,
+# through no clock gate, may serve, so that the flop makes no new crossing.
+# Of those the one nearest to the registers that the patch drives is taken.
+# Its D pin leaves the tie net and its output net gains the patch's loads,
+# while its clock, scan enable and scan input stay as they are.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set target_x 0
+set target_y 0
+dict for {port iterm} $moved {
+    lassign [centre [$iterm getInst]] x y
+    set target_x [expr {$target_x + $x}]
+    set target_y [expr {$target_y + $y}]
+}
+if {[dict size $moved] > 0} {
+    set target_x [expr {$target_x / [dict size $moved]}]
+    set target_y [expr {$target_y / [dict size $moved]}]
+}
+set used {}
+set taken {}
+foreach flop $flops {
+    lassign $flop name master clock
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} continue
+        if {[[$inst getMaster] getName] ne $master || [dict exists $taken [$inst getName]]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[clock_port $clock_net] ne $clock} continue
+        set leaf ""
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [[$iterm getInst] getMaster]
+            }
+        }
+        if {$leaf eq "" || ![string match BUF* [$leaf getName]]} continue
+        set tie [[$inst findITerm D] getNet]
+        set tied 0
+        if {$tie ne "NULL"} {
+            foreach iterm [$tie getITerms] {
+                if {[$iterm isOutputSignal] && [string match spare_*_tie_low [[$iterm getInst] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} continue
+        lassign [centre $inst] x y
+        lappend candidates [list [expr {abs($x - $target_x) + abs($y - $target_y)}] $inst $group]
+    }
+    if {[llength $candidates] == 0} {
+        error "flop $name: no free spare $master on a leaf net of $clock"
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+    foreach candidate [lrange $candidates 0 4] {
+        lassign $candidate distance inst group
+        puts [format "change: flop %s may take %s of group %d, %s um from the registers it drives" \
+            $name [$inst getName] $group [microns $distance]]
+    }
+    lassign [lindex $candidates 0] distance inst group
+    dict set taken [$inst getName] 1
+
+    set pins {}
+    foreach connection [lrange $flop 3 end] {
+        lassign [split $connection =] pin port
+        set iterm [$inst findITerm $pin]
+        if {$pin eq "QN"} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "flop $name: [$inst getName] has no net on QN"
+            }
+            dict set nets $port $net
+        } else {
+            if {![dict exists $nets $port]} {
+                dict set nets $port [odb::dbNet_create $block eco_$port]
+            }
+            set net [dict get $nets $port]
+            set old [$iterm getNet]
+            if {$old ne "NULL"} {
+                dict set touched [$old getName] $old
+                $iterm disconnect
+            }
+            $iterm connect $net
+        }
+        dict set touched [$net getName] $net
+        dict lappend places $port [centre $inst]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+    }
+    lappend used [list [$inst getName] $group $master $name [join [lsort $pins] ,] [microns $distance] $clock]
+}
+
 foreach gate $gates {
     foreach connection [lrange $gate 2 end] {
         lassign [split $connection =] pin port
         if {![dict exists $nets $port]} {
-            set net [odb::dbNet_create $block search_setup_$port]
+            set net [odb::dbNet_create $block eco_$port]
             dict set nets $port $net
             dict set touched [$net getName] $net
         }
@@ -92,7 +204,6 @@ foreach inst [$block getInsts] {
 # Gates are taken in the order of the patch, each from the nearest group with
 # a free cell of its kind, measured from the mean of the cells it connects to
 # that are already placed.
-set used {}
 foreach gate $gates {
     lassign $gate name master
     set xs {}
@@ -173,9 +284,14 @@ puts $out [microns $length]
 close $out
 
 set out [open $eco/spares_used.tsv w]
-puts $out "# spares used by the change: spare, group, master, patch gate, pin=net of each signal pin"
+puts $out "# spares used by the change: spare, group, master, patch gate, pin=net of each signal pin; a flop"
+puts $out "# also with the clock it must be on, ahead of its pins"
 foreach entry $used {
-    puts $out [join [list used {*}[lrange $entry 0 4]] \t]
+    if {[llength $entry] > 6} {
+        puts $out [join [list flop {*}[lrange $entry 0 3] [lindex $entry 6] [lindex $entry 4]] \t]
+    } else {
+        puts $out [join [list used {*}[lrange $entry 0 4]] \t]
+    }
 }
 puts $out "end\t[llength $used]"
 close $out

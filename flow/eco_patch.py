@@ -5,17 +5,20 @@ import sys
 from collections import Counter
 
 PORT = re.compile(r'\(\*\s*(net|pin)\s*=\s*"([^"]+)"\s*\*\)\s*(input|output)\s+(\w+)')
-GATE = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\w+)\s*\((.*?)\);", re.S | re.M)
+GATE = re.compile(r'^\s*(?:\(\*\s*clock\s*=\s*"(\w+)"\s*\*\)\s*)?(\w+_ASAP7_75t_\w+)\s+(\w+)\s*\((.*?)\);', re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\((\w+)\)")
 
 
 # The patch netlist as lines for the layout script: its inputs with the nets
 # they read, its outputs with the register pins they take over, and its gates
-# with every pin's net, in the order they are written.
+# with every pin's net, in the order they are written. A flop is a spare flop
+# on the clock that its clock attribute names, and only its D pin and its
+# output belong to the patch.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--kinds", nargs="+", required=True, help="the spare masters a gate may use")
+    parser.add_argument("--flop", required=True, help="the spare flop's master")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -37,20 +40,33 @@ def main():
 
     driven = {}
     read = Counter()
-    for master, name, pins in gates:
-        if master not in args.kinds:
-            sys.exit(f"eco_patch.py: gate {name} is {master}, which is not a spare kind")
+    flops = 0
+    for clock, master, name, pins in gates:
         connections = CONNECTION.findall(pins)
-        output = [net for pin, net in connections if pin == "Y"]
+        if master == args.flop:
+            if not clock:
+                sys.exit(f"eco_patch.py: flop {name} has no clock attribute")
+            if sorted(pin for pin, _ in connections) != ["D", "QN"]:
+                sys.exit(f"eco_patch.py: flop {name} must connect D and QN, and nothing else")
+            output_pin = "QN"
+            flops += 1
+        elif master not in args.kinds:
+            sys.exit(f"eco_patch.py: gate {name} is {master}, which is not a spare kind")
+        elif clock:
+            sys.exit(f"eco_patch.py: gate {name} has a clock attribute but is no flop")
+        else:
+            output_pin = "Y"
+        output = [net for pin, net in connections if pin == output_pin]
         if len(output) != 1:
-            sys.exit(f"eco_patch.py: gate {name} has no single output Y")
+            sys.exit(f"eco_patch.py: {name} has no single output {output_pin}")
         if output[0] in driven:
             sys.exit(f"eco_patch.py: {output[0]} is driven by {driven[output[0]]} and {name}")
         driven[output[0]] = name
         for pin, net in connections:
-            if pin != "Y":
+            if pin != output_pin:
                 read[net] += 1
-        lines.append("\t".join(["gate", name, master] + [f"{pin}={net}" for pin, net in connections]))
+        fields = ["flop", name, master, clock] if clock else ["gate", name, master]
+        lines.append("\t".join(fields + [f"{pin}={net}" for pin, net in connections]))
 
     inputs = {name for _, _, direction, name in ports if direction == "input"}
     outputs = {name for _, _, direction, name in ports if direction == "output"}
@@ -64,9 +80,9 @@ def main():
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + f"\nend\t{len(gates)}\n")
-    kinds = Counter(re.sub(r"_ASAP7_75t_\w+$", "", master) for master, _, _ in gates)
-    print(f"patch: {len(gates)} gates, " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
-          + f", {len(inputs)} inputs, {len(outputs)} outputs")
+    kinds = Counter(re.sub(r"_ASAP7_75t_\w+$", "", master) for _, master, _, _ in gates if master != args.flop)
+    print(f"patch: {len(gates) - flops} gates, " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+          + f", {flops} flops, {len(inputs)} inputs, {len(outputs)} outputs")
 
 
 if __name__ == "__main__":
