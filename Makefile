@@ -127,10 +127,9 @@ pin-table: $(FLOW_DIR)/pin_spread.py flow/pins.tsv
 # A change starts from the base's routed database once its DEF and GDS match
 # the release digests. Its patch gates take spare cells, the nets that gain or
 # lose a pin are routed again on M4 and below with every other net held, and
-# its files take the stage's name. It runs only when asked for, with its patch
-# and gates named: make metal-eco FINAL_STAGE=13_metal_eco ECO_PATCH=...
-# ECO_GATES=...
-FINAL_STAGE = 12_eco
+# its files take the stage's name. FINAL_STAGE=12_eco leaves the change out.
+FINAL_STAGE = 13_metal_eco
+CHANGED = $(filter 13_metal_eco,$(FINAL_STAGE))
 ECO_PATCH = eco/ring_reset.patch
 ECO_COPY = build/eco/copy
 ECO_SOURCES = $(shell git ls-files rtl model tb tests design.json design_1200.json 2>/dev/null)
@@ -139,7 +138,6 @@ ECO_STAMPS = build/eco/stamps
 ECO_SYNTH = build/eco/synth
 ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
 ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(RTL_FILES))
-BASE_DIGESTS = $(RELEASE_DIGESTS)
 ECO_FOLDER = $(RESULTS)/eco
 ECO_GATES = eco/ring_reset_gates.v
 ECO_PATCH_TABLE = $(ECO_FOLDER)/patch.tsv
@@ -298,8 +296,13 @@ equivalence: $(RESULTS)/$(EQUIV_STAGE).odb
 
 # the same proof on the routed netlist, for sign-off
 .PHONY: equivalence-routed
-equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(NETLIST)
-	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equivalence_routed
+# After the metal-only change the routed netlist is proved against the
+# patched copy's RTL, with its synthesis's hints.
+ROUTED_EQUIV = $(if $(filter 13_metal_eco,$(FINAL_STAGE)),EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH)/stages)
+
+equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(NETLIST) $(if $(filter 13_metal_eco,$(FINAL_STAGE)),$(ECO_NETLIST))
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equivalence_routed \
+	    $(ROUTED_EQUIV)
 
 # failing setup endpoints of a layout in both modes, grouped by unit and cause
 # The layout is read as it stands, so the table never rebuilds a stage.
@@ -448,11 +451,9 @@ $(ECO_COPY)/design.json: $(ECO_STAMPS)/eco_copy
 	patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
 	python3 flow/copy_design.py $(ECO_COPY)
 
-# the fan-in cones of the registers that the change alters, and of the
-# configuration clock gate's enable, in the base and patched netlists and in
-# the changed layout
-ECO_CONES = u_register_file/search_start D u_register_file/ring_status[0] D u_register_file/ring_status[1] D \
-    u_register_file/u_gate_config.u_icg ENA
+# the fan-in cones of the ring node's registers that the change alters, in the
+# base and patched netlists and in the changed layout
+ECO_CONES = u_ring_node/state[0] D u_ring_node/state[1] D u_ring_node/request D
 
 .PHONY: eco-cones
 eco-cones: $(NETLIST) $(ECO_NETLIST) $(RESULTS)/$(FINAL_STAGE).v
@@ -482,7 +483,8 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth $(ECO_COPY)/design.json
 # its own build folder.
 SIGNOFF_PARTS = standard compact
 PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff \
-    $(if $(filter 1200,$(SIGNOFF_GRADES)),check-handoff-1000) spares check-outline check-slvt $(if $(MAP_BUDGET),maps maps-bad)
+    $(if $(filter 1200,$(SIGNOFF_GRADES)),check-handoff-1000) spares check-outline check-slvt $(if $(MAP_BUDGET),maps maps-bad) \
+    $(if $(CHANGED),masks spares-bad eco-cones)
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
@@ -494,7 +496,7 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-part: $(RESULTS)/$(FINAL_STAGE).gds $(RESULTS)/reports/$(FINAL_STAGE).png handoff
+signoff-part: $(RESULTS)/$(FINAL_STAGE).gds $(RESULTS)/reports/$(FINAL_STAGE).png handoff $(if $(CHANGED),$(ECO_NETLIST))
 	@status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    if [ $$grade = 1200 ]; then config=$(SIGNOFF_CONFIG); out=$(SIGNOFF_OUT); \
@@ -503,25 +505,25 @@ signoff-part: $(RESULTS)/$(FINAL_STAGE).gds $(RESULTS)/reports/$(FINAL_STAGE).pn
 	done; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(RESULTS)/$(FINAL_STAGE).v SCAN_DIR=$(CHECKS)/scan_final \
-	        || { echo "signoff: $$check failed in part $(PART)"; status=1; }; \
+	        $(if $(CHANGED),RESET_RTL="$(ECO_RTL_FILES)") || { echo "signoff: $$check failed in part $(PART)"; status=1; }; \
 	done; \
 	exit $$status
 
 # sign-off's early checks on the placed design
 early: $(RESULTS)/7_detail_place.odb
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(RESULTS)/7_detail_place.def
+	$(SIGNOFF_RUN) $(RELEASED_CONFIG) --early $(RESULTS)/7_detail_place.def
 
 FORCE:
 
 # continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-cases ci-function ci-function-1200 bench-lags12
+CI_STEPS = ci-model ci-cases ci-function ci-function-1200 ci-eco-function ci-eco-function-1200 bench-lags12
 # the layout steps, run for each part in its own build folder
 CI_PART_STEPS = ci-flow equivalence early check-floorplan check-floorplan-bad memory-arrivals-bad check-outline-bad \
     check-slvt-bad
 
-.PHONY: ci ci-model ci-cases ci-function ci-function-1200
+.PHONY: ci ci-model ci-cases ci-function ci-function-1200 ci-eco-function ci-eco-function-1200
 
 ci-model:
 	python3 -m pytest model -q
@@ -532,11 +534,18 @@ ci-cases:
 	git diff --exit-code --stat -- tests/cases
 
 ci-function:
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG_1000) --only $(CI_SIGNOFF_CHECKS) --out build/ci/function
+	$(SIGNOFF_RUN) $(RELEASED_CONFIG_1000) --only $(CI_SIGNOFF_CHECKS) --out build/ci/function
 
 # the bench again at 1.2 GHz; coverage and mutants read the same RTL
 ci-function-1200:
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_1200.toml --only lock,design,bench --out build/ci/function_1200
+	$(SIGNOFF_RUN) $(RELEASED_CONFIG) --only lock,design,bench --out build/ci/function_1200
+
+# the same on the change's patched copy
+ci-eco-function: $(ECO_COPY)/design.json
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml --only $(CI_SIGNOFF_CHECKS) --out build/ci/eco_function
+
+ci-eco-function-1200: $(ECO_COPY)/design.json
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco_1200.toml --only lock,design,bench --out build/ci/eco_function_1200
 
 ci:
 	@passed=0; failed=0; \
@@ -836,8 +845,7 @@ spares-bad: $(SPARES_BAD_DATABASE)
 	refused list_cut $(SPARES_BAD_DATABASE) $(SPARES_BAD)/list_cut/used.tsv "^spares: the used list .* is cut short"
 
 # mask layers that the metal change alters, by an XOR of the two streams
-# The front-end layers must not differ. The highest metal that differs is
-# reported against the goal of M4 and does not fail the check.
+# Neither a front-end layer nor a metal or via above M4 may differ.
 MASKS_BASE ?= $(RESULTS)/12_eco.gds
 MASKS_CHANGED ?= $(RESULTS)/13_metal_eco.gds
 MASKS_REPORT ?= $(RESULTS)/reports/masks.txt
@@ -850,8 +858,8 @@ masks: $(MASKS_BASE) $(MASKS_CHANGED) $(FLOW_DIR)/mask_xor.py
 	$(MASK_XOR) --report $(MASKS_REPORT) $(MASKS_BASE) $(MASKS_CHANGED)
 
 # The base against itself must differ nowhere, and against a copy with one
-# M2 rectangle added only on M2. A copy with a gate rectangle added must be
-# refused with the gate layer named. The rectangle lies in the die's corner,
+# M2 rectangle added only on M2. Copies with a gate rectangle and with an M5
+# rectangle added must be refused with the layer named. The rectangle lies in the die's corner,
 # outside the core, where neither layer has shapes.
 MASKS_BAD = $(BUILD)/masks_bad
 MASKS_BAD_BOX = 0.2 0.2 0.4 0.3
@@ -875,6 +883,12 @@ masks-bad: $(MASKS_BASE) $(FLOW_DIR)/mask_xor.py
 	if [ $$status -ne 0 ] && grep -q "^FAIL front-end layer 7/0 (Gate drawing) differs" $(MASKS_BAD)/gate.txt; then \
 	    echo "masks-bad: the gate copy was refused, as it must be"; \
 	else echo "masks-bad: the gate copy was not refused (exit $$status)"; exit 1; fi
+	$(MASK_XOR) $(MASKS_BASE) --add 50/0 $(MASKS_BAD_BOX) --write $(MASKS_BAD)/metal5.gds
+	@$(MASK_XOR) --report $(MASKS_BAD)/metal5.txt $(MASKS_BASE) $(MASKS_BAD)/metal5.gds > $(MASKS_BAD)/metal5.log 2>&1; status=$$?; \
+	grep -E "^(50/0 |differ|FAIL|masks: )" $(MASKS_BAD)/metal5.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL M5 differs, above M4" $(MASKS_BAD)/metal5.txt; then \
+	    echo "masks-bad: the M5 copy was refused, as it must be"; \
+	else echo "masks-bad: the M5 copy was not refused (exit $$status)"; exit 1; fi
 
 # power over the busy and idle parts of the power workload
 # A probe beside the bench prints the pass starts; the busy window is the
@@ -882,7 +896,7 @@ masks-bad: $(MASKS_BASE) $(FLOW_DIR)/mask_xor.py
 # window is a sign-off power run of its own on the routed layout, once for
 # each grade, with the grade's clock in the workload.
 POWER_DIR = $(BUILD)/power
-grade_design = $(if $(filter 1200,$(1)),design_1200.json,design.json)
+grade_design = $(if $(CHANGED),$(ECO_COPY)/)$(if $(filter 1200,$(1)),design_1200.json,design.json)
 grade_config = $(if $(filter 1200,$(1)),$(SIGNOFF_CONFIG),$(SIGNOFF_CONFIG_1000))
 grade_out = $(if $(filter 1200,$(1)),$(SIGNOFF_OUT),$(SIGNOFF_OUT_1000))
 grade_period = $(if $(filter 1200,$(1)),0.833,1)
@@ -1036,7 +1050,7 @@ check-outline-bad-shapes:
 check-outline-bad-header-pins:
 	@mkdir -p $(BUILD)/outline
 	@git show $(OUTLINE_RELEASE):$(OUTLINE_VIEW) > $(OUTLINE_REFERENCE)
-	@sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  43.104 0 43.128 0.084/RECT  43.152 0 43.176 0.084/' $(VIEWS_DIR)/$(DESIGN).lef \
+	@sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  $(OUTLINE_CLOCK_RECT)/RECT  $(OUTLINE_CLOCK_MOVED)/' $(VIEWS_DIR)/$(DESIGN).lef \
 	    > $(BUILD)/outline/moved_clk.lef
 	@awk '/^  OBS$$/ {inside = 1} inside && !done && /RECT/ {sub(/RECT  0 0 /, "RECT  0 0.054 "); done = 1} {print}' \
 	    $(VIEWS_DIR)/$(DESIGN).lef > $(BUILD)/outline/changed_obstruction.lef
@@ -1044,7 +1058,7 @@ check-outline-bad-header-pins:
 	@cmp -s $(VIEWS_DIR)/$(DESIGN).lef $(BUILD)/outline/changed_obstruction.lef && { echo "check-outline-bad: no obstruction was changed"; exit 1; } || true
 	@$(COMPARE_LEF) --header-pins $(OUTLINE_REFERENCE) $(BUILD)/outline/moved_clk.lef > $(BUILD)/outline/bad.log 2>&1; status=$$?; \
 	cat $(BUILD)/outline/bad.log; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL line .* differs: '        RECT  43.152 0 43.176 0.084 ;'" $(BUILD)/outline/bad.log; then \
+	if [ $$status -eq 1 ] && grep -q "^FAIL line .* differs: '        RECT  $(OUTLINE_CLOCK_MOVED) ;'" $(BUILD)/outline/bad.log; then \
 	    echo "check-outline-bad: the moved clock pin was refused, as it must be"; \
 	else echo "check-outline-bad: the moved clock pin was not refused (exit $$status)"; exit 1; fi
 	@$(COMPARE_LEF) --header-pins $(OUTLINE_REFERENCE) $(BUILD)/outline/changed_obstruction.lef; status=$$?; \

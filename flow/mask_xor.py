@@ -117,7 +117,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report")
-    parser.add_argument("--goal", default="M4", help="highest metal that the change should alter")
+    parser.add_argument("--goal", default="M4", help="highest metal that the change may alter")
     parser.add_argument("--add", nargs=5, metavar=("LAYER/DATATYPE", "X0", "Y0", "X1", "Y1"),
                         help="write a copy of BASE with one rectangle added, in um")
     parser.add_argument("--write", help="the copy that --add writes")
@@ -202,6 +202,9 @@ def main():
         index, name = stack[0]
         above = "none" if index <= goal else ", ".join(sorted({name for index, name in stack if index > goal}))
         lines.append(f"highest metal or via layer that differs: {name}; layers above {args.goal} that differ: {above}")
+        for index, name in sorted(set(stack)):
+            if index > goal:
+                faults.append(f"FAIL {name} differs, above {args.goal}")
     else:
         lines.append(f"highest metal or via layer that differs: none; layers above {args.goal} that differ: none")
     lines.extend(faults)

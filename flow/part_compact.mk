@@ -12,10 +12,14 @@ RESULTS = $(BUILD)/flow
 FUNC_SDC = constraints/func_1200.sdc
 GRADES_SDC = constraints/grades.sdc
 SIGNOFF_GRADES = 1200 1000
-SIGNOFF_CONFIG = signoff/$(DESIGN)_compact_1200.toml
-SIGNOFF_OUT = build/signoff/$(DESIGN)_compact_1200
-SIGNOFF_CONFIG_1000 = signoff/$(DESIGN)_compact.toml
-SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)_compact
+RELEASED_CONFIG = signoff/$(DESIGN)_compact_1200.toml
+RELEASED_CONFIG_1000 = signoff/$(DESIGN)_compact.toml
+# Once the final stage is the metal-only change, the change's own
+# configurations judge it; the released ones keep judging the frozen design.
+SIGNOFF_CONFIG = $(if $(CHANGED),signoff/$(DESIGN)_compact_eco_1200.toml,$(RELEASED_CONFIG))
+SIGNOFF_OUT = build/signoff/$(DESIGN)_compact$(if $(CHANGED),_eco)_1200
+SIGNOFF_CONFIG_1000 = $(if $(CHANGED),signoff/$(DESIGN)_compact_eco.toml,$(RELEASED_CONFIG_1000))
+SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)_compact$(if $(CHANGED),_eco)
 HANDOFF_GRADE_NAME = 1.2 GHz
 
 # outline
@@ -80,12 +84,19 @@ FLOORPLAN_UTILIZATION = 0.60
 FLOORPLAN_DIE_MAX = 22400
 MACRO_EDGE_ROOM = 5.0
 # the hand-off LEF's header and pins byte-equal to release 2.1's compact view
-# (whose pins are on release 2.0's edges in release 2.0's order)
-OUTLINE_RELEASE = 5749e81
+# (whose pins are on release 2.0's edges in release 2.0's order), and after the
+# metal-only change to the base's, release 2.2
+OUTLINE_RELEASE = $(if $(CHANGED),8a27e44,5749e81)
+# the clock pin's shape, and one track east of it, for the bad case
+OUTLINE_CLOCK_RECT = 43.104 0 43.128 0.084
+OUTLINE_CLOCK_MOVED = 43.152 0 43.176 0.084
 OUTLINE_VIEW = views/compact/$(DESIGN).lef
 OUTLINE_COMPARE = header-pins
 VIEWS_DIR = views/compact
-RELEASE_DIGESTS = runs/release_2_2_digests.txt
+# the base is held to its release's digests before the change starts, and
+# the release of the change to a table of both layouts
+BASE_DIGESTS = runs/release_2_2_digests.txt
+RELEASE_DIGESTS = $(if $(CHANGED),runs/release_2_3_compact_digests.txt,$(BASE_DIGESTS))
 INTEGRATION_SECTION = Compact part
 
 # pin table

@@ -11,10 +11,14 @@ FUNC_SDC = constraints/func_1200.sdc
 # the stages that repair after the clock tree
 GRADES_SDC = constraints/grades.sdc
 SIGNOFF_GRADES = 1200 1000
-SIGNOFF_CONFIG = signoff/$(DESIGN)_1200.toml
-SIGNOFF_OUT = build/signoff/$(DESIGN)_1200
-SIGNOFF_CONFIG_1000 = signoff/$(DESIGN).toml
-SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)
+RELEASED_CONFIG = signoff/$(DESIGN)_1200.toml
+RELEASED_CONFIG_1000 = signoff/$(DESIGN).toml
+# Once the final stage is the metal-only change, the change's own
+# configurations judge it; the released ones keep judging the frozen design.
+SIGNOFF_CONFIG = $(if $(CHANGED),signoff/$(DESIGN)_eco_1200.toml,$(RELEASED_CONFIG))
+SIGNOFF_OUT = build/signoff/$(DESIGN)$(if $(CHANGED),_eco)_1200
+SIGNOFF_CONFIG_1000 = $(if $(CHANGED),signoff/$(DESIGN)_eco.toml,$(RELEASED_CONFIG_1000))
+SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)$(if $(CHANGED),_eco)
 HANDOFF_GRADE_NAME = 1.2 GHz
 
 # outline
@@ -62,12 +66,19 @@ SPARE_PITCH = 17
 FLOORPLAN_UTILIZATION = 0.48
 FLOORPLAN_DIE_MAX = 27951
 MACRO_EDGE_ROOM = 5.0
-# the hand-off LEF's outline and pins equal release 1.4's
-OUTLINE_RELEASE = 37c0ec5
+# the hand-off LEF's outline and pins equal release 1.4's, and after the
+# metal-only change its header and pins byte-equal to the base's, release 2.0
+OUTLINE_RELEASE = $(if $(CHANGED),83e38ce,37c0ec5)
+# the clock pin's shape, and one track east of it, for the bad case
+OUTLINE_CLOCK_RECT = 48.192 0 48.216 0.084
+OUTLINE_CLOCK_MOVED = 48.240 0 48.264 0.084
 OUTLINE_VIEW = views/$(DESIGN).lef
-OUTLINE_COMPARE = shapes
+OUTLINE_COMPARE = $(if $(CHANGED),header-pins,shapes)
 VIEWS_DIR = views
-RELEASE_DIGESTS = runs/release_2_0_digests.txt
+# the base is held to its release's digests before the change starts, and
+# the release of the change to a table of both layouts
+BASE_DIGESTS = runs/release_2_0_digests.txt
+RELEASE_DIGESTS = $(if $(CHANGED),runs/release_2_3_digests.txt,$(BASE_DIGESTS))
 INTEGRATION_SECTION =
 
 # regions for the density and congestion maps, um: the array channel between
