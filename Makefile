@@ -787,12 +787,20 @@ spares: $(SPARES_DATABASE) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/check_spares.py
 # its list. It must pass with that list and be refused without it or with one
 # pin listed on the wrong net. A list that still has a spare on its ties, and
 # the same list cut short, must be refused on the routed database.
+# The changed layout (SPARES_BAD_CHANGED) must pass with its own list. Its
+# list is refused with the taken flop written as a gate, and with a gate
+# written as a flop. The clock_flop copy moves the patch flop to the nearest
+# free spare flop on clk and lists it on ring_clk, which must be refused for
+# its clock. These cases run by default when FINAL_STAGE is 13_metal_eco, and
+# at any stage with SPARES_BAD_CHANGED=$(RESULTS)/13_metal_eco.odb given.
 SPARES_BAD = $(BUILD)/spares_bad
 SPARES_BAD_DATABASE ?= $(RESULTS)/12_eco.odb
 SPARES_BAD_FAULTS = drive missing clock placed halo use
 SPARES_BAD_LIST = tests/cases/spares_bad/used_on_ties.tsv
+SPARES_BAD_CHANGED ?= $(if $(filter 13_metal_eco,$(FINAL_STAGE)),$(RESULTS)/13_metal_eco.odb)
+SPARES_BAD_CHANGED_USED = $(patsubst %.odb,%.spares.tsv,$(SPARES_BAD_CHANGED))
 
-spares-bad: $(SPARES_BAD_DATABASE)
+spares-bad: $(SPARES_BAD_DATABASE) $(SPARES_BAD_CHANGED) $(SPARES_BAD_CHANGED_USED)
 	@run() { \
 	    mkdir -p $(SPARES_BAD)/$$1; \
 	    $(MAKE) --no-print-directory spares SPARES_DATABASE=$$2 SPARES_FOLDER=$(SPARES_BAD)/$$1 SPARES_USED=$$3 \
@@ -833,7 +841,35 @@ spares-bad: $(SPARES_BAD_DATABASE)
 	done; \
 	refused list_on_ties $(SPARES_BAD_DATABASE) $(SPARES_BAD_LIST) "^FAIL used spare spare_34_5 input A is on the tie net"; \
 	mkdir -p $(SPARES_BAD)/list_cut; grep -v "^end" $(SPARES_BAD_LIST) > $(SPARES_BAD)/list_cut/used.tsv; \
-	refused list_cut $(SPARES_BAD_DATABASE) $(SPARES_BAD)/list_cut/used.tsv "^spares: the used list .* is cut short"
+	refused list_cut $(SPARES_BAD_DATABASE) $(SPARES_BAD)/list_cut/used.tsv "^spares: the used list .* is cut short"; \
+	if [ -z "$(SPARES_BAD_CHANGED)" ]; then \
+	    echo "spares-bad: no changed layout given (SPARES_BAD_CHANGED), its list and the clock_flop copy are not tried"; \
+	else \
+	    run changed_listed $(SPARES_BAD_CHANGED) $(SPARES_BAD_CHANGED_USED); \
+	    if [ $$status -eq 0 ]; then echo "spares-bad: the changed layout passed with its list, as it must"; \
+	    else echo "spares-bad: the changed layout failed with its list (exit $$status)"; exit 1; fi; \
+	    folder=$(SPARES_BAD)/clock_flop; rm -rf $$folder; mkdir -p $$folder; \
+	    read -r _ taken _ < <(grep "^flop" $(SPARES_BAD_CHANGED_USED)); \
+	    [ -n "$$taken" ] || { echo "spares-bad: $(SPARES_BAD_CHANGED_USED) lists no flop"; exit 1; }; \
+	    awk -F'\t' -v OFS='\t' '$$1 == "flop" {$$1 = "used"; $$6 = $$7; NF = 6} {print}' \
+	        $(SPARES_BAD_CHANGED_USED) > $$folder/used_flop_as_gate.tsv; \
+	    refused list_flop_as_gate $(SPARES_BAD_CHANGED) $$folder/used_flop_as_gate.tsv \
+	        "^FAIL used spare $$taken is the flop .*, listed as a gate"; \
+	    read -r _ gate _ < <(grep -m 1 "^used" $(SPARES_BAD_CHANGED_USED)); \
+	    awk -F'\t' -v OFS='\t' -v gate="$$gate" '$$2 == gate {$$1 = "flop"; $$7 = $$6; $$6 = "ring_clk"} {print}' \
+	        $(SPARES_BAD_CHANGED_USED) > $$folder/used_gate_as_flop.tsv; \
+	    refused list_gate_as_flop $(SPARES_BAD_CHANGED) $$folder/used_gate_as_flop.tsv \
+	        "^FAIL used spare $$gate is the gate .*, listed as a flop on ring_clk"; \
+	    SPARES_FAULT=clock_flop SPARES_DATABASE=$(SPARES_BAD_CHANGED) SPARES_USED=$(SPARES_BAD_CHANGED_USED) \
+	        SPARES_COPY=$$folder/13_metal_eco.odb \
+	        $(call PNR_SCRIPT,$$folder/break.log) tests/cases/spares_bad/break_spares.tcl > $$folder/break.txt \
+	        || { echo "spares-bad: the clock_flop copy could not be made"; exit 1; }; \
+	    read -r _ _ _ name group detail < <(grep "^spares bad:" $$folder/break.txt); \
+	    [ -n "$$name" ] || { echo "spares-bad: the clock_flop copy names no spare"; exit 1; }; \
+	    echo "spares-bad: clock_flop, $$name of group $$group $$detail"; \
+	    refused clock_flop $$folder/13_metal_eco.odb $$folder/used.tsv \
+	        "^FAIL used spare $$name is clocked from clk, not from ring_clk"; \
+	fi
 
 # mask layers that the metal change alters, by an XOR of the two streams
 # The front-end layers must not differ. The highest metal that differs is

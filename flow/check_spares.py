@@ -6,7 +6,8 @@ table, on a group that lacks a kind of spare or holds one too many, and on
 any spare that is not fixed, not tied, loaded, off its clock or out of the
 chains, and when a register of a control unit lies beyond the reach of a kind.
 Spares that a metal fix has taken are named in a list of used spares and held
-to the nets listed for them, and the reach is then that of the free spares.
+to the nets listed for them, a taken flop also to the clock listed for it, and
+the reach is then that of the free spares.
 """
 import argparse
 import re
@@ -14,7 +15,7 @@ import sys
 from collections import Counter, defaultdict
 
 FIELDS = {"spare": 19, "register": 6, "chain": 4, "macro": 6, "end": 3}
-USED_FIELDS = {"used": 6, "end": 2}
+USED_FIELDS = {"used": 6, "flop": 7, "end": 2}
 CLOCKS = ("clk", "ring_clk")
 TIE = re.compile(r"^spare_\d+_tie_(low|high)$")
 
@@ -70,13 +71,15 @@ def read_used(path):
                 sys.exit(f"spares: unparsed line in {path}: {line!r}\nspares: failed")
             ended = int(fields[1])
             continue
-        _, name, group, master, patch, pins = fields
+        kind, name, group, master, patch = fields[:5]
+        clock = fields[5] if kind == "flop" else None
+        pins = fields[-1]
         pairs = [item.split("=", 1) for item in pins.split(",")]
-        if not group.isdigit() or any(len(pair) != 2 or not all(pair) for pair in pairs):
+        if not group.isdigit() or clock == "" or any(len(pair) != 2 or not all(pair) for pair in pairs):
             sys.exit(f"spares: unparsed line in {path}: {line!r}\nspares: failed")
         if name in used:
             sys.exit(f"spares: {path} lists {name} twice\nspares: failed")
-        used[name] = {"group": group, "master": master, "patch": patch, "pins": pairs}
+        used[name] = {"kind": kind, "group": group, "master": master, "patch": patch, "clock": clock, "pins": pairs}
     if ended is None or ended != len(used):
         sys.exit(f"spares: the used list {path} is cut short\nspares: failed")
     return used
@@ -96,6 +99,10 @@ def loads_of(text):
 
 def pins_of(text):
     return {} if text == "-" else dict(item.split("=", 1) for item in text.split(","))
+
+
+def is_scan_input(load):
+    return load.endswith("/SI") or load.startswith("port:scan_out[")
 
 
 def main():
@@ -165,6 +172,7 @@ def main():
     placed_group_gates = defaultdict(list)
     placed_kinds = defaultdict(list)
     taken = defaultdict(list)
+    taken_flops = []
     for record in records["spare"]:
         (_, name, group, master, x, y, status, dont_touch, inputs, loads,
          port, leaf, leaf_net, gates, enable, chain, chain_clock, region, pins) = record
@@ -204,6 +212,33 @@ def main():
                     verdict.fail(f"used spare {name} input {pin} is on the tie net {connected.get(pin)}")
             if not loads_of(loads):
                 verdict.fail(f"used spare {name} output drives no load")
+            if flop and listed["kind"] != "flop":
+                verdict.fail(f"used spare {name} is the flop {master}, listed as a gate")
+            elif not flop and listed["kind"] == "flop":
+                verdict.fail(f"used spare {name} is the gate {master}, listed as a flop on {listed['clock']}")
+            elif flop:
+                # the taken flop keeps its clock, scan enable and chain
+                clock = listed["clock"]
+                if port != clock:
+                    verdict.fail(f"used spare {name} is clocked from {port}, not from {clock} as listed")
+                if gates != "-":
+                    verdict.fail(f"used spare {name} is clocked through the clock gate {gates}")
+                if not leaf.startswith("BUF"):
+                    verdict.fail(f"used spare {name} has its clock from {leaf}, not from a leaf buffer of the tree")
+                if enable != "scan_en":
+                    verdict.fail(f"used spare {name} has its scan enable from {enable}, not from scan_en")
+                if chain == "-":
+                    verdict.fail(f"used spare {name} is in no scan chain")
+                elif chain_clock != clock:
+                    verdict.fail(f"used spare {name} for {clock} sits in chain {chain} of {chain_clock}")
+                successors = [load for load in loads_of(loads) if is_scan_input(load)]
+                patch_loads = [load for load in loads_of(loads) if not is_scan_input(load)]
+                if not successors:
+                    verdict.fail(f"used spare {name} output no longer drives its scan successor")
+                if not patch_loads:
+                    verdict.fail(f"used spare {name} output drives no load of the patch")
+                taken_flops.append((name, int(group), listed["patch"], port, clock, chain,
+                                    ",".join(successors) or "-", len(patch_loads)))
             kind = f"{family(args.flop)} {port}" if flop else family(master)
             taken[int(group)].append((name, kind, listed["patch"]))
             continue
@@ -281,6 +316,9 @@ def main():
         for number in sorted(taken):
             for name, kind, patch in sorted(taken[number]):
                 print(f"{name:16} {number:5d} {kind:16} {patch}")
+        for name, number, patch, port, clock, chain, successors, patch_loads in taken_flops:
+            print(f"flop {name} of group {number} for {patch}: clocked from {port}, listed on {clock}, "
+                  f"chain {chain}, scan successor {successors}, {patch_loads} loads of the patch")
 
     # A group that has given up its last cell of a kind no longer counts for
     # the group figure, and the figure of a group that still holds every kind
@@ -379,7 +417,7 @@ def main():
                        ((r[1], r[2], r[3]) for r in records["chain"]))
     print(f"chains {chains}")
     flops = Counter(flop_clock.values())
-    print(f"spares: {len(groups)} groups, {len(records['spare'])} cells, flops "
+    print(f"spares: {len(groups)} groups, {len(records['spare'])} cells, {free}flops "
           + ", ".join(f"{flops[clock]} on {clock}" for clock in CLOCKS)
           + (f", {sum(len(cells) for cells in taken.values())} used" if args.used else ""))
     if verdict.faults:

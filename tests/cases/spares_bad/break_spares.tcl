@@ -22,31 +22,101 @@ proc nearest {inst candidates} {
     return $best
 }
 
-# a cell of the group in the middle of the numbering
-set groups {}
-foreach inst [$block getInsts] {
-    if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} {
-        dict lappend groups $group $inst
+# the port behind a clock net through buffers and inverters, empty past any
+# other cell
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
     }
+    return ""
 }
-set group [lindex [lsort -integer [dict keys $groups]] [expr {[dict size $groups] / 2}]]
-set masters {
-    drive NAND2x1_ASAP7_75t_L use NAND2x1_ASAP7_75t_L missing XOR2x1_ASAP7_75t_L placed XOR2x1_ASAP7_75t_L
-    halo AO32x1_ASAP7_75t_L clock SDFHx1_ASAP7_75t_L
-}
-if {![dict exists $masters $fault]} {
-    error "break spares: no fault '$fault'"
-}
-set master [dict get $masters $fault]
-set spare ""
-foreach inst [dict get $groups $group] {
-    if {[[$inst getMaster] getName] eq $master} {
-        set spare $inst
-        break
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
     }
+    error "break spares: net [$net getName] has no driver"
 }
-if {$spare eq ""} {
-    error "break spares: group $group has no $master"
+
+if {$fault eq "clock_flop"} {
+    # the flop that the change took, from its list, and the nearest free
+    # spare flop on clk, clocked from a leaf buffer and tied at D
+    set listing [open $::env(SPARES_USED)]
+    set lines [split [string trimright [read $listing] \n] \n]
+    close $listing
+    set taken_line ""
+    set listed {}
+    foreach line $lines {
+        set fields [split $line \t]
+        if {[lindex $fields 0] in {used flop}} {
+            dict set listed [lindex $fields 1] 1
+        }
+        if {[lindex $fields 0] eq "flop"} {
+            set taken_line $fields
+        }
+    }
+    if {$taken_line eq ""} {
+        error "break spares: $::env(SPARES_USED) lists no flop"
+    }
+    lassign $taken_line _ taken_name taken_group master
+    set taken [$block findInst $taken_name]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_\d+_\d+$} [$inst getName]] || [dict exists $listed [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne $master} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[clock_port $clock_net] ne "clk"} continue
+        if {![string match BUF* [[[driver_of $clock_net] getMaster] getName]]} continue
+        set tie [[$inst findITerm D] getNet]
+        if {$tie eq "NULL" || ![string match spare_*_tie_low [[driver_of $tie] getName]]} continue
+        lappend candidates $inst
+    }
+    set spare [nearest $taken $candidates]
+    if {$spare eq ""} {
+        error "break spares: no free spare flop on clk"
+    }
+    regexp {^spare_(\d+)_} [$spare getName] -> group
+} else {
+    # a cell of the group in the middle of the numbering
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} {
+            dict lappend groups $group $inst
+        }
+    }
+    set group [lindex [lsort -integer [dict keys $groups]] [expr {[dict size $groups] / 2}]]
+    set masters {
+        drive NAND2x1_ASAP7_75t_L use NAND2x1_ASAP7_75t_L missing XOR2x1_ASAP7_75t_L placed XOR2x1_ASAP7_75t_L
+        halo AO32x1_ASAP7_75t_L clock SDFHx1_ASAP7_75t_L
+    }
+    if {![dict exists $masters $fault]} {
+        error "break spares: no fault '$fault'"
+    }
+    set master [dict get $masters $fault]
+    set spare ""
+    foreach inst [dict get $groups $group] {
+        if {[[$inst getMaster] getName] eq $master} {
+            set spare $inst
+            break
+        }
+    }
+    if {$spare eq ""} {
+        error "break spares: group $group has no $master"
+    }
 }
 set name [$spare getName]
 
@@ -144,6 +214,56 @@ switch $fault {
         $pin disconnect
         $pin connect [[$gate findITerm GCLK] getNet]
         puts "spares bad: clock $name $group [$gate getName]"
+    }
+    clock_flop {
+        # The taken flop's role moves to the clk flop: its D net and the
+        # patch's loads on its output, which are every pin there but the
+        # chain's next scan input. The taken flop goes back to its tie.
+        set data [[$taken findITerm D] getNet]
+        set output [[$spare findITerm QN] getNet]
+        foreach iterm [[[$taken findITerm QN] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set load_master [[$load getMaster] getName]
+            if {[string match SDFH* $load_master] && [[$iterm getMTerm] getName] eq "SI"} continue
+            if {[regexp {^(BUF|HB|INV)} $load_master] && ![string match spare_* [$load getName]]} continue
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$spare findITerm D] disconnect
+        [$spare findITerm D] connect $data
+        [$taken findITerm D] disconnect
+        [$taken findITerm D] connect [[[$block findInst spare_${taken_group}_tie_low] findITerm L] getNet]
+
+        # the list as the layout now stands, the clk flop listed on ring_clk
+        set list [open [file dirname $::env(SPARES_COPY)]/used.tsv w]
+        foreach line $lines {
+            set fields [split $line \t]
+            if {[lindex $fields 0] ni {used flop}} {
+                puts $list $line
+                continue
+            }
+            set inst [$block findInst [lindex $fields 1]]
+            if {[lindex $fields 0] eq "flop"} {
+                set inst $spare
+                set fields [lreplace $fields 1 2 $name $group]
+                set pins {}
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+                    lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+                }
+                set pins [lsort $pins]
+            } else {
+                set pins {}
+                foreach pair [split [lindex $fields end] ,] {
+                    set pin [lindex [split $pair =] 0]
+                    lappend pins "$pin=[[[$inst findITerm $pin] getNet] getName]"
+                }
+            }
+            puts $list [join [lreplace $fields end end [join $pins ,]] \t]
+        }
+        close $list
+        puts "spares bad: clock_flop $name $group in place of $taken_name of group $taken_group"
     }
 }
 write_db $::env(SPARES_COPY)
