@@ -484,7 +484,7 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth $(ECO_COPY)/design.json
 SIGNOFF_PARTS = standard compact
 PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff \
     $(if $(filter 1200,$(SIGNOFF_GRADES)),check-handoff-1000) spares check-outline check-slvt $(if $(MAP_BUDGET),maps maps-bad) \
-    $(if $(CHANGED),masks spares-bad eco-cones)
+    $(if $(CHANGED),masks spares-bad eco-cones check-power-on check-power-on-bad)
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
@@ -518,12 +518,12 @@ FORCE:
 # continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-model ci-cases ci-function ci-function-1200 ci-eco-function ci-eco-function-1200 bench-lags12
+CI_STEPS = ci-model ci-cases ci-function ci-function-1200 ci-eco-function ci-eco-function-1200 ci-power-on bench-lags12
 # the layout steps, run for each part in its own build folder
 CI_PART_STEPS = ci-flow equivalence early check-floorplan check-floorplan-bad memory-arrivals-bad check-outline-bad \
     check-slvt-bad
 
-.PHONY: ci ci-model ci-cases ci-function ci-function-1200 ci-eco-function ci-eco-function-1200
+.PHONY: ci ci-model ci-cases ci-function ci-function-1200 ci-eco-function ci-eco-function-1200 ci-power-on
 
 ci-model:
 	python3 -m pytest model -q
@@ -543,6 +543,12 @@ ci-function-1200:
 # the same on the change's patched copy
 ci-eco-function: $(ECO_COPY)/design.json
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml --only $(CI_SIGNOFF_CHECKS) --out build/ci/eco_function
+
+# the four-state power-on run on the patched copy's synthesized netlist, with
+# the stated reset sequence and with the reset check's lengths
+ci-power-on: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory check-power-on POWER_ON_NETLIST=$(ECO_NETLIST) POWER_ON_DIR=$(CHECKS)/power_on_synth
+	$(MAKE) --no-print-directory check-power-on-bad POWER_ON_NETLIST=$(ECO_NETLIST) POWER_ON_DIR=$(CHECKS)/power_on_synth
 
 ci-eco-function-1200: $(ECO_COPY)/design.json
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco_1200.toml --only lock,design,bench --out build/ci/eco_function_1200
@@ -640,6 +646,9 @@ check-reset-bad:
 	else \
 	    echo "check-reset-bad: the missing reset of $(RESET_BAD_OUTPUT) was not found (exit $$status)"; exit 1; \
 	fi
+
+# four-state run of the final netlist from power-on through both resets
+include tb/power_on.mk
 
 # hold buffers of a stage by the class of the end they serve, with the FF
 # slack each end had with them taken out

@@ -7,7 +7,8 @@
 POWER_ON_NETLIST = $(RESULTS)/$(FINAL_STAGE).v
 # read only where it exists, so a netlist without a change runs without it
 POWER_ON_SPARES = $(basename $(POWER_ON_NETLIST)).spares.tsv
-POWER_ON_RTL = $(RTL_FILES)
+# the reset branches of the patched copy's RTL once the final stage is the change
+POWER_ON_RTL = $(if $(CHANGED),$(ECO_RTL_FILES),$(RTL_FILES))
 POWER_ON_DIR = $(CHECKS)/power_on
 # rst_n and ring_rst_n released at these times, in ns
 POWER_ON_CORE_RESET = 340
@@ -32,7 +33,7 @@ if [ $$status -eq 0 ]; then \
 fi
 endef
 
-check-power-on: $(POWER_ON_NETLIST) $(CELL_MODELS)
+check-power-on: $(POWER_ON_NETLIST) $(CELL_MODELS) $(if $(CHANGED),$(ECO_COPY)/design.json)
 	@$(call power_on_run,$(POWER_ON_DIR)/run,$(POWER_ON_CORE_RESET),$(POWER_ON_RING_RESET)); \
 	grep -E "^(power-on|POWER-ON)" $(POWER_ON_DIR)/run/power_on.log; tail -n 1 $(POWER_ON_DIR)/run/registers.log; \
 	if [ $$status -ne 0 ]; then tail -n 4 $(POWER_ON_DIR)/run/power_on.log; fi; \
@@ -44,7 +45,7 @@ check-power-on: $(POWER_ON_NETLIST) $(CELL_MODELS)
 # the request it powered up with, and the testbench must refuse it.
 POWER_ON_BAD_ITEM = request
 
-check-power-on-bad: $(POWER_ON_NETLIST) $(CELL_MODELS)
+check-power-on-bad: $(POWER_ON_NETLIST) $(CELL_MODELS) $(if $(CHANGED),$(ECO_COPY)/design.json)
 	@$(call power_on_run,$(POWER_ON_DIR)/bad,60,120); \
 	grep -E "^(power-on|POWER-ON)" $(POWER_ON_DIR)/bad/power_on.log | grep -Ev " pass( |$$)"; \
 	tail -n 1 $(POWER_ON_DIR)/bad/registers.log; \

@@ -71,15 +71,12 @@ module power_on_tb;
     S_AXIS_TREADY,
     M_AXIS_TVALID,
     M_AXIS_TLAST,
-    SCAN_OUT_CORE,
     RING_OUT_STROBE,
-    SCAN_OUT_RING,
     ITEMS
   } item_t;
 
   localparam string ITEM_NAMES [ITEMS] = '{"start", "change flop", "request", "handshake", "s_axis_tready",
-                                           "m_axis_tvalid", "m_axis_tlast", "scan_out[6:0]", "ring_out_strobe",
-                                           "scan_out[7]"};
+                                           "m_axis_tvalid", "m_axis_tlast", "ring_out_strobe"};
   int item_samples [ITEMS] = '{default: 0};
   int item_faults [ITEMS] = '{default: 0};
   realtime item_first [ITEMS];
@@ -211,9 +208,9 @@ module power_on_tb;
         output_sample(S_AXIS_TREADY, s_axis_tready, !rst_n);
         output_sample(M_AXIS_TVALID, m_axis_tvalid, 1'b1);
         output_sample(M_AXIS_TLAST, m_axis_tlast, 1'b0);
-        note(SCAN_OUT_CORE, $isunknown(scan_out[6:0]), $sformatf("unknown (%b)", scan_out[6:0]));
+        // scan_out is left out: with scan_en low each bit follows the last
+        // flop of its chain, on most chains a data register without reset
         output_sample(RING_OUT_STROBE, ring_out_strobe, 1'b1);
-        output_sample(SCAN_OUT_RING, scan_out[7], 1'b0);
       end
 
       @(negedge ring_clk);
