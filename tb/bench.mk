@@ -12,3 +12,34 @@ bench-lags12:
 	@grep -E '^(FIGURE|BENCH)' $(BENCH_BUILD)/workload12.log
 	@test "$$(grep -v '^- ' $(BENCH_BUILD)/workload12.log | tail -n 1)" = "BENCH PASS"
 
+# The change's bench against the frozen RTL, at each grade's clk period. Its
+# ring reset checks must fail there, so the target passes only when every run
+# ends with BENCH FAIL and one of its errors is a REPLICA_DATA frame under a
+# ring reset.
+# RING_RESET_DESIGN names the RTL under test (its "files").
+RING_RESET_BUILD = build/bench/ring_reset_frozen
+RING_RESET_DESIGN = design.json
+RING_RESET_FILES = python3 -c 'import json, sys; rtl = json.load(open(sys.argv[1])); copy = json.load(open(sys.argv[2])); \
+    print(" ".join(rtl["files"] + copy["bench"]["files"]))'
+RING_RESET_ERRORS = ERROR clk [0-9.]+ ns, [0-9]-byte REPLICA_DATA frame, ring_rst_n low from byte
+
+.PHONY: bench-ring-reset-frozen
+bench-ring-reset-frozen:
+	@$(MAKE) --no-print-directory eco-copy
+	@mkdir -p $(RING_RESET_BUILD)
+	@files="$$($(RING_RESET_FILES) $(RING_RESET_DESIGN) $(ECO_COPY)/design.json)" || exit 1; \
+	status=0; \
+	for design in design.json design_1200.json; do \
+	    period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $$design); \
+	    log=$(RING_RESET_BUILD)/period_$$period.log; \
+	    $(call SIM_BENCH,+test=ring_reset$(comma)core_reset +period_ns=$$period,$$files) > $$log 2>&1; \
+	    last="$$(grep -v '^- ' $$log | tail -n 1)"; \
+	    echo "clk $$period ns: $$last ($$log)"; \
+	    grep -E '^\[[0-9.]+ ns\] ERROR' $$log || true; \
+	    if ! echo "$$last" | grep -qE '^BENCH FAIL \([0-9]+ errors\)$$'; then \
+	        echo "bench-ring-reset-frozen: the bench did not fail at clk $$period ns"; status=1; \
+	    elif ! grep -qE '$(RING_RESET_ERRORS)' $$log; then \
+	        echo "bench-ring-reset-frozen: no ring reset check failed at clk $$period ns"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
