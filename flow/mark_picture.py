@@ -46,7 +46,7 @@ def read_used(path):
     with open(path) as text:
         for line in text:
             words = line.split("\t")
-            if words[0] == "used":
+            if words[0] in ("used", "flop"):
                 names.append(words[1])
             elif words[0].strip() == "end":
                 end = int(words[1])
