@@ -283,6 +283,8 @@ quoted_libraries = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(LIBERTY_
 EQUIV_STAGE = 6_scan_stitch
 EQUIV_RTL = $(RTL_FILES)
 EQUIV_HINTS = $(RESULTS)/synth/stages
+# a second synthesis whose steps also guide the search, or none
+EQUIV_BASE_HINTS =
 
 equivalence: $(RESULTS)/$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -290,15 +292,20 @@ equivalence: $(RESULTS)/$(EQUIV_STAGE).odb
 	    $(FLOW_DIR)/equivalence_netlist.tcl
 	$(EQUIV_REF) $(addprefix --lib ,$(LIBERTY_FILES)) -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL)
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
+	$(if $(EQUIV_BASE_HINTS),cp -r $(EQUIV_BASE_HINTS) $(EQUIV_DIR)/in/base_stages)
 	sed -e "s|@LIBERTY_FILES@|$(quoted_libraries)|" -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
-	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	    -e "s|@HINTS@|'in/stages'$(if $(EQUIV_BASE_HINTS),$(comma) 'in/base_stages')|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd "$$(cd $(EQUIV_DIR) && pwd -P)" && $(EQUIV_RUN) job.yaml
 
 # the same proof on the routed netlist, for sign-off
 .PHONY: equivalence-routed
 # After the metal-only change the routed netlist is proved against the
-# patched copy's RTL, with its synthesis's hints.
-ROUTED_EQUIV = $(if $(filter 13_metal_eco,$(FINAL_STAGE)),EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH)/stages)
+# patched copy's RTL. The copy's synthesis leads from that RTL to a netlist of
+# its own, and the base's synthesis, which the layout was built from, leads
+# on to the layout: with the copy's steps alone the search found no relation
+# between the registers and ended undecided.
+ROUTED_EQUIV = $(if $(filter 13_metal_eco,$(FINAL_STAGE)),EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH)/stages \
+    EQUIV_BASE_HINTS=$(RESULTS)/synth/stages)
 
 equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(NETLIST) $(if $(filter 13_metal_eco,$(FINAL_STAGE)),$(ECO_NETLIST))
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equivalence_routed \
