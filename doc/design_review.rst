@@ -720,6 +720,106 @@ before work began. Statuses are those of run release_2_2.
        ``clk`` registers and gates at 1.0 GHz, about 83 ps less at 1.2 GHz,
        where the flow reads +38.0 ps
 
+Ring reset rule at any core clock
+=================================
+
+The plan for release 2.3, the ring reset rule made to hold at any ``clk``
+period as a change in metal only on the base layers of both parts, was read
+with the requirements, the release 1.4 and 2.3 sections of the plan, the
+earlier findings on the handshake and on the metal-only stage, the ring node
+and register file RTL, the interface's reset rules, the verification notes on
+the slow clock, the spare cells, the metal-only stage's scripts and the
+sign-off configurations (findings R1 to R4). The plan was fixed as listed
+before work began. Statuses are those of run release_2_3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - ``clk`` at 100 ns, both resets held for the reset check's lengths
+       (``rst_n`` to 60 ns, ``ring_rst_n`` to 120 ns). The node's reset ends
+       before the core's synchronized reset reaches the ring domain, so the
+       choice between holding and clearing reads the power-up value of the
+       core reset's synchronizer. A node that powers up in ISSUE keeps it,
+       with request registers that no reset clears, and raises the request
+       after the core has left reset: the core applies an access that
+       nobody sent.
+     - high
+     - The clear under a core reset carries the power-on case and needs the
+       resets to overlap in the ring domain: with both resets applied,
+       ``ring_rst_n`` stays low until at least 3 ``clk`` plus 4 ``ring_clk``
+       cycles after ``rst_n`` falls (0.34 us at 100 ns), stated in the
+       interface and the integration notes.
+     - a four-state run of the changed routed netlist at ``clk`` 100 ns from
+       unknown registers through both resets (``make check-power-on``),
+       and its bad case with the reset check's lengths
+     - passes on both changed layouts with both resets held 340 ns; the bad
+       case is refused on the request. The runs also showed that ``rst_n``
+       must stay low as long: released at 60 to 140 ns with ``ring_rst_n``
+       at 340 ns, the core leaves reset and answers a request that the node
+       has not yet lowered, so the stated sequence holds both resets
+   * - R2
+     - The plan put the four-state check in the bench, which simulates in
+       two states. The locked reset check runs on the frozen RTL, and in RTL
+       an unknown condition takes the else branch and the case default
+       clears an unknown state, so RTL alone would not show R1 either.
+     - medium
+     - The locked reset check and the routed equivalence proof run on the
+       copy's RTL; the power-on case is a project check on the changed
+       routed netlist in four states (R1).
+     - ``make check-reset`` and ``make equivalence-routed`` with the copy's
+       RTL on the changed layouts, and the four-state run of R1
+     - passes: the reset check on the copy's RTL (6 control outputs), the
+       routed netlist of each changed layout EQUIVALENT to the copy's RTL,
+       and the four-state run of R1. The proof needed the stages of both
+       syntheses as hints: with the copy's alone it ended undecided
+   * - R3
+     - The patch needs one flop, since the dropped-response flag must
+       outlive the reset and all four state codes are used. The metal-only
+       stage leaves spare flops out of its free list and takes only
+       single-output gates, so it stops on the flop. Taken by kind alone,
+       the nearest group can give a ``clk`` spare flop, which makes an
+       unlisted crossing, and ``make spares`` fails a used flop whose pins
+       are not listed.
+     - medium
+     - A flop line in the patch table, taken only among free spare flops
+       on a ``ring_clk`` leaf net beside the ring node; only D and the
+       output move, CLK, SE and the scan input stay and are listed; a broken
+       copy that takes a ``clk`` flop is refused by ``make spares-bad``.
+     - the stage's log, ``make spares`` and ``make spares-bad`` on the
+       changed layouts, and sign-off's crossings and scan checks
+     - passes: release 2.0's part took ``spare_62_1`` and the compact part
+       ``spare_55_1``, each on a ``ring_clk`` leaf net (three candidates in
+       each part); the clock_flop copy is refused with ``clocked from clk,
+       not from ring_clk as listed``; crossings and the 8 chains pass
+   * - R4
+     - Keeping the four configuration names while they judge the changed
+       layouts makes them name the copy's design.json. CI's function checks
+       run those configurations on a clean checkout with no copy, and if CI
+       builds the copy instead, the frozen RTL that CI synthesizes gets no
+       bench, coverage or mutant run. The record file would keep the bases'
+       figures under names that now mean other layouts.
+     - medium
+     - The released configurations keep judging the frozen design; the
+       change has four configurations of its own, one for each part and
+       grade, each including its grade's locked limits and the common
+       settings, with the ``[frozen]`` table, the power goals and the
+       delivered views; their figures are recorded under their own names.
+     - CI on a clean clone; ``make signoff`` with no settings giving SIGNOFF
+       PASS for the four change configurations with the record check
+     - passes: ``signoff/correlator_eco.toml``,
+       ``correlator_eco_1200.toml``, ``correlator_compact_eco.toml`` and
+       ``correlator_compact_eco_1200.toml``; CI runs the released
+       configurations' function checks on the frozen RTL and the change's on
+       the copy
+
 Runs and checks
 ===============
 

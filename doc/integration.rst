@@ -218,10 +218,25 @@ as a synchronous reset, because the scan flops have no reset pin. A domain
 therefore enters reset two of its clock cycles after its pin falls and leaves
 it two cycles after the pin rises, and its clock must run in between. Each pin
 must stay low for at least two cycles of its clock (2 ns for ``rst_n``, 20 ns
-for ``ring_rst_n``). At power-up both clocks must run before either pin
-rises, and the pins may then rise in either order. The ring node sees the
-core leave reset up to four ``ring_clk`` cycles late and answers ERROR until
-then. The memories keep their contents through either reset. What each reset
+for ``ring_rst_n``). The ring node sees the core leave reset up to four
+``ring_clk`` cycles late and answers ERROR until then.
+
+The chip's reset sequence at power-up, for both parts from release 2.3 on:
+both clocks run, ``rst_n`` and ``ring_rst_n`` go low together, and both stay
+low for at least 3 ``clk`` cycles plus 4 ``ring_clk`` cycles (0.34 us with
+``clk`` at 100 ns, 43 ns at the signed-off clocks). The pins may then rise in
+either order. The ring node clears a handshake that it powered up holding only
+while it sees the core in reset during its own reset, and the figure is the
+longest that the core reset takes to reach the ring node through both
+synchronizers (Correlator interface, section Reset sequence). A shorter
+overlap, such as the reset check's 60 ns and 120 ns with ``clk`` at 100 ns,
+can leave the node holding an access that nobody sent.
+
+A ring reset alone no longer takes back an access whose frame was complete:
+from release 2.3 on, both parts hand it on to the core, which applies it
+exactly once at any ``clk`` period from the grade's period to 100 ns, and
+drop its response. Releases up to 2.2 keep that rule only with ``clk`` at its
+signed-off period. The memories keep their contents through either reset. What each reset
 does alone, and to an access in flight, is described in Correlator interface,
 section Resets.
 

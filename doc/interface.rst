@@ -741,7 +741,8 @@ behind it is in reset.
        pipeline, credit (32), result FIFO, skipped flags, peak list,
        pending replica word, waiting commit, slot pointers. The cycle
        counter reads 0 in the first cycle after the reset.
-     - framing state, response state and the ring side of the handshake
+     - framing state, response state and the ring side of the handshake,
+       except an access whose frame was complete (below)
    * - Ports during the reset
      - ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` low. A record being sent is
        cut off without ``m_axis_tlast`` and must be discarded by the
@@ -751,17 +752,18 @@ behind it is in reset.
    * - The other domain sees
      - The ring node forwards frames as usual and answers requests for this
        node with ERROR, without raising a request.
-     - The core sees the request fall and completes the handshake. An access
-       that the core has applied stays applied, and its response is lost.
+     - An access whose frame was complete is handed on to the core and
+       applied once. The core sees no other change.
    * - First cycle after
      - ``s_axis_tready`` is high and a word is accepted. A burst-start word
        opens a window at W_b = 0. ``m_axis_tvalid`` stays low until a record
        is ready.
      - A frame whose first byte is on ``ring_in_data`` in the last cycle of
-       the synchronized reset, or later, is received. A frame that began
-       earlier is neither received nor forwarded. A received request waits,
-       if need be, until the core has dropped the acknowledge of an earlier
-       access, and is then applied and answered.
+       the synchronized reset, or later, is received, unless an access held
+       through the reset is still in progress. A frame that began earlier is
+       neither received nor forwarded. A received request waits, if need be,
+       until the core has dropped the acknowledge of an earlier access, and
+       is then applied and answered.
 
 Transfers in the two cycles between ``rst_n`` falling and the synchronized
 reset are lost with the rest of the core state.
@@ -781,8 +783,65 @@ ends within four cycles of the release of ``rst_n`` is answered ERROR (not
 applied) or OK (applied once).
 
 A ring reset in the middle of a ring access loses the frame if its last byte
-had not arrived. With ``clk`` at its 1 ns period, an access whose frame was
-complete is applied exactly once and its response may be lost. The master can tell whether such a write took
-effect by reading back the register, REPLICA_ADDR (for REPLICA_DATA) or
-STATUS (for SEARCH_START and REPLICA_COMMIT). Neither reset creates or
-replays an access.
+had not arrived: it is neither applied nor answered. A frame is complete if
+``ring_rst_n`` is still high at the ``ring_clk`` edge that samples its sixth
+byte, the edge before the one that samples its last byte. A ring reset does
+not take back a request that the core has not acknowledged. An access whose
+frame was complete when the synchronized ring reset arrives is handed on to
+the core through the reset and after it: the ring node raises the request if
+it has not yet done so, holds it until it sees the acknowledge, and then
+lowers it. The access is applied exactly once, at any ``clk`` period from the
+grade's period to 100 ns with ``ring_clk`` at 10 ns. Its response is dropped,
+and no response frame is sent for it, during the reset or after. The master
+can tell whether such a write took effect by reading back the register,
+REPLICA_ADDR (for REPLICA_DATA) or STATUS (for SEARCH_START and
+REPLICA_COMMIT).
+
+While such an access is still held after the reset, a request for this node
+is neither answered nor forwarded, as while any access is in progress, and
+the request registers keep the held access. A frame for this node whose first
+byte is on ``ring_in_data`` at a ``ring_clk`` edge 8 ``clk`` cycles plus 10
+``ring_clk`` cycles or more after ``ring_rst_n`` rises is received and
+answered. The bound covers the acknowledge of an earlier access falling (3
+``clk`` and 3 ``ring_clk`` cycles), the held request being raised, taken and
+acknowledged (4 ``clk`` and 4 ``ring_clk`` cycles) and the synchronized
+reset's end (2 ``ring_clk`` cycles), with one cycle of each clock to spare.
+
+A ring reset while the ring node sees the core in reset (the synchronized core
+reset in the ring domain) clears the ring side of the handshake outright, as
+a ring reset alone did before release 2.3. The core applies nothing while it
+is in reset, and on leaving reset it answers a request that it still sees
+with ERROR, which the ring node ignores, so the outcome is that of a core
+reset. Neither reset creates or replays an access.
+
+The frozen RTL of releases 1.0 to 2.2 clears the ring side of the handshake at
+the first cycle of every ring reset. With ``clk`` at its signed-off period the
+core has sampled the request by then, so that an access whose frame was
+complete is applied exactly once, but with a slower ``clk`` (30 ns or 40 ns)
+it can be lost. Release 2.3 applies the rule above to both parts as a change
+in metal only: the patch ``eco/ring_reset.patch`` gives the RTL of the
+function, and the layouts carry it in spare cells (Correlator releases,
+Release 2.3).
+
+Reset sequence
+--------------
+
+At power-on the ring node's state and request registers hold any value. A node
+that powered up holding an access would keep it through the ring reset alone,
+so the clear of the handshake under a core reset also serves power-on, and it
+needs both resets to overlap in the ring domain. When both resets are applied
+together, ``rst_n`` and ``ring_rst_n`` go low together with both clocks
+running, and both must stay low for at least 3 ``clk`` cycles plus 4
+``ring_clk`` cycles (0.34 us with ``clk`` at 100 ns, 43 ns at the signed-off
+clocks).
+
+The figure follows from the synchronizers. The core's reset synchronizer
+takes ``rst_n`` at the first ``clk`` edge after it falls, or at the next one
+if that edge finds it changing, and asserts the core reset one edge later:
+at most 3 ``clk`` cycles. The ring node's two-stage synchronizer of the core
+reset takes that in at most 3 ``ring_clk`` cycles in the same way, and the
+node clears the handshake at the next edge, at most 4 ``ring_clk`` cycles
+after the core reset. The ring reset is still asserted at that edge if
+``ring_rst_n`` is still low then, since the node sees ``ring_rst_n`` two
+edges late. ``rst_n`` must stay low as long, so that the core, when its
+reset ends, samples a request that the ring node has already lowered.

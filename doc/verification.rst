@@ -164,12 +164,112 @@ it. Two points are reached only by the runs made for them:
   back-to-back accesses of the directed run wait with ``clk`` at 80 ns and
   not at 60 ns. The run uses 100 ns.
 
-A slow ``clk`` also weakens the ring reset rule of Correlator interface. Run
-by hand with ``clk`` at 30 ns or 40 ns, ``+test=ring_reset`` loses a
-REPLICA_DATA write whose frame was complete when the ring reset follows at
-once, because the request falls before the core has sampled it. At 25 ns and
-below the test passes. The rule therefore holds for the signed-off clocks
-only.
+A slow ``clk`` also weakened the ring reset rule of Correlator interface in
+the frozen RTL. Run by hand with ``clk`` at 30 ns or 40 ns, ``+test=ring_reset``
+loses a REPLICA_DATA write whose frame was complete when the ring reset
+follows at once, because the request falls before the core has sampled it.
+At 25 ns and below the test passes. Release 2.3 makes the rule hold at any
+``clk`` period from the grade's period to 100 ns (section Ring reset rule at
+any core clock).
+
+Ring reset rule at any core clock
+=================================
+
+Release 2.3 applies the ring reset rule of Correlator interface (section
+Resets) as a change in metal only. Its RTL and bench changes are one patch,
+``eco/ring_reset.patch``, applied by ``make eco-copy`` to a copy under
+``build/eco/copy``; the frozen bench and cases stay locked as they are. The
+copy's bench keeps twelve runs. The new checks follow the slow-clock accesses
+in the run ``+test=ring_reset,core_reset``, once at the run's own period
+(1.0 ns, or 0.833 ns in the 1.2 GHz configurations) and then with ``clk`` at
+30 ns, 40 ns and 100 ns, ``ring_clk`` at 10 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What is held
+   * - complete write, then a ring reset
+     - a REPLICA_DATA frame with ``ring_rst_n`` falling at each edge from
+       the one that samples its sixth byte on (one-cycle resets, and
+       60-cycle resets at the sixth and seventh byte, and the sixth byte
+       behind the old acknowledge of the access before it): REPLICA_ADDR
+       steps by exactly one, and no byte leaves the node after the
+       synchronized reset acts while the access may still be held
+   * - incomplete frame
+     - frames of six and of four bytes, and a full frame with
+       ``ring_rst_n`` low at the edge of its sixth byte: not applied, not
+       answered
+   * - access at the bound
+     - after each case, a REPLICA_ADDR read whose first byte arrives at the
+       first edge 8 ``clk`` plus 10 ``ring_clk`` cycles or more after
+       ``ring_rst_n`` rises is answered OK with the right value; at 30, 40
+       and 100 ns a write sent at once after the release, while the access
+       is still held, is neither answered nor forwarded and changes nothing
+   * - ring reset during a core reset
+     - the ring reset released first, the core reset released during the
+       ring reset, and the core reset released just before the ring reset
+       acts (the core answers the fallen request with ERROR, which the node
+       ignores): no response, REPLICA_ADDR, CARRIER_GAIN_P and
+       CARRIER_GAIN_F at their reset values, and the access at the bound
+       answered OK
+
+No existing check changes its expected outcome at the periods that sign-off
+runs. Run by hand with ``+period_ns=100``, the run's older reset-offset loop
+fails on the copy (ten reads unanswered), because it reads at once after the
+ring reset, inside the bound that the held access takes; sign-off never runs
+that loop at 100 ns. With the patched RTL, ``+test=ring_reset`` passes by
+hand at 30 ns and 40 ns.
+
+``make bench-ring-reset-frozen`` runs the copy's bench on the frozen RTL at
+both grades' periods and passes only if both runs fail on a ring reset check.
+At both periods the bench reports 38 errors, among them::
+
+  ERROR clk 1.000 ns, 7-byte REPLICA_DATA frame, ring_rst_n low from byte 6 for 1 cycles:
+      replica address went from 0xe0 to 0xe0, expected 0xe1
+  ERROR clk 30.000 ns, 7-byte REPLICA_DATA frame, ring_rst_n low from byte 7 for 1 cycles:
+      7 bytes came out after the synchronized ring reset
+  ERROR clk 100.000 ns, 7-byte REPLICA_DATA frame, ring_rst_n low from bytes 8 to 14 for 1 cycles:
+      replica address went from 0xe0 to 0xe0, expected 0xe1
+
+The first line shows that even at 1.0 ns the frozen RTL loses a frame whose
+last byte is sampled with ``ring_rst_n`` already low, which the rule of
+release 2.3 counts as complete. CI runs the target.
+
+On the copy the runs reach 1,483 of 1,483 lines and 605 of 605 branches,
+every new line and branch of ``ring_node`` among them, all by the ring reset
+run; the case default of the next state, which no input reaches, is not
+counted, as in the frozen RTL. The configured draw put one mutant in
+``hold_access`` (``state == ISSUE`` inverted), caught by the ring reset run,
+and one in the new next-state logic, caught by ``+case=credit +seed=2``.
+Twelve hand-made changes of the new lines were tried and eleven failed the
+bench; the one that survives, ``response_dropped`` set to 1 under every ring
+reset, changes no output, since the flag is read only on the way out of
+ISSUE and WAIT_ACK. Checks that stay weak: the core's applying nothing under a
+core reset is seen only through the registers' reset values, not in the
+replica store; the cases in which no answer at all is allowed follow from the
+synchronizers' depths; the bound is checked at the bound itself and its
+margin is not measured; and dropping the ``rst`` term of the dropped-response
+test is caught at one point of each period's sweep.
+
+The power-on case needs unknown registers, which the bench, in two states,
+does not have. ``make check-power-on`` runs the final netlist from unknown
+registers through both resets with ``clk`` at 100 ns, samples every
+``ring_clk`` cycle for a few microseconds, and requires every flip-flop of
+the ring node, the reset synchronizers, the register file's handshake and
+the change's spare flop, and every flip-flop whose RTL register has a reset,
+to be known, the ring node's request never to rise, and the register file
+never to leave its idle handshake state. It passes with both resets held for
+340 ns (3 ``clk`` plus 4 ``ring_clk`` cycles) on the changed layouts of both
+parts. ``make check-power-on-bad`` holds them to the reset check's lengths,
+60 ns and 120 ns, and must be refused on the request item, which it is. With
+``ring_rst_n`` held 340 ns and ``rst_n`` released at 60, 100 or 140 ns the
+run fails too, on the handshake: the core leaves reset while the ring node
+still holds the request it powered up with. Registers without a reset in the
+RTL (10,746 flip-flops of 227 registers) and five struct registers reset in
+some members only (236 flip-flops) are not checked; ``scan_out`` is not an
+item, because with ``scan_en`` low it follows the last flop of each chain.
+CI runs both on the copy's synthesized netlist.
 
 Mutants
 =======
@@ -245,6 +345,18 @@ with ``--seed 2`` for the second draw:
      - 30 of 30
      - 14 of 20
      - ``build/compact/m_seed2_1200``
+   * - configured
+     - release 2.3's copy, the four sign-offs of ``make signoff``
+     - 29 of 30
+     - 18 of 20
+     - ``build/signoff/correlator_eco``, ``build/signoff/correlator_eco_1200``,
+       ``build/signoff/correlator_compact_eco``,
+       ``build/signoff/correlator_compact_eco_1200``
+   * - second (``--seed 2``)
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/m_eco_seed2``
 
 At release 2.0, with the search setup check in the RTL and the bench as
 locked, both draws give the verdicts of release 1.4's copy, with the same
@@ -256,7 +368,10 @@ copy draws the same mutants with the same verdicts as the frozen design, so
 no drawn mutant lies in the change's check in ``register_file``. Seven
 hand-made changes of that check (each bound moved by one, each refusal term
 dropped, the write condition dropped, and BAD placed after BUSY) each fail
-the copy's ``saturate`` run. The second draw's control logic stands at the
+the copy's ``saturate`` run. Release 2.3's copy draws other mutants, since
+its RTL differs, but keeps the verdicts and the survivors of the frozen
+design; its two mutants in the change are caught (section Ring reset rule at
+any core clock). The second draw's control logic stands at the
 bar, 70%. Its six survivors and the configured draw's three are listed
 below. For the reasons given there each of them leaves the ports as they
 are, so no run of the bench can catch it, although sign-off proved none of
