@@ -1217,6 +1217,17 @@ lies within the reach. ``make spares-bad`` shows it refusing two broken copies
 of the routed database, one in which a spare NAND2 drives a scheduler gate
 and one in which a group has lost its XOR2.
 
+A metal-only change takes each gate of its patch from the nearest group with
+a free cell of its kind. A patch flop is taken only from the free spare flops
+whose clock comes from a leaf buffer of the flop's named clock through no
+clock gate, nearest to the registers that the patch drives, so that it makes
+no new crossing; only its D pin and its output net move, and its clock, scan
+enable and scan input stay. After a change, ``make spares`` holds the taken
+spares to the change's list, every pin of a taken flop on its listed net and
+its clock on the listed clock, and gives the reach that remains. At release
+2.3 each part had three free spare flops on ``ring_clk`` beside the ring node
+and the change took one of them, leaving two (run release_2_3).
+
 Sign-off figures
 ================
 
