@@ -11,7 +11,11 @@ build folder, then the release sign-off of both grades), whose record is in
 ``runs/``, unless a section names another run. A second part of the block,
 the compact part of release 2.2, is a layout of its own in a smaller die,
 also in both grades; the chip takes one part or the other, and section
-Compact part gives what differs.
+Compact part gives what differs. Release 2.3 changes both parts in metal only
+(run release_2_3): the abstracts are byte-equal to the bases', the clock
+tree, pins and supplies are the bases', and the timing views are those of the
+changed layouts, so the figures below still hold; what the change adds is in
+section Resets.
 
 Grades
 ======

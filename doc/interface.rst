@@ -801,8 +801,9 @@ While such an access is still held after the reset, a request for this node
 is neither answered nor forwarded, as while any access is in progress, and
 the request registers keep the held access. A frame for this node whose first
 byte is on ``ring_in_data`` at a ``ring_clk`` edge 8 ``clk`` cycles plus 10
-``ring_clk`` cycles or more after ``ring_rst_n`` rises is received and
-answered. The bound covers the acknowledge of an earlier access falling (3
+``ring_clk`` cycles or more after ``ring_rst_n`` rises, that is 8 ``clk``
+cycles plus 8 ``ring_clk`` cycles after the synchronized reset ends, is
+received and answered. The bound covers the acknowledge of an earlier access falling (3
 ``clk`` and 3 ``ring_clk`` cycles), the held request being raised, taken and
 acknowledged (4 ``clk`` and 4 ``ring_clk`` cycles) and the synchronized
 reset's end (2 ``ring_clk`` cycles), with one cycle of each clock to spare.

@@ -13,7 +13,9 @@ signed off at 1.2 GHz and at 1.0 GHz. Release 2.1 adds the compact part, a
 layout of its own in a smaller die at 1.0 GHz, and leaves release 2.0's part
 as it was. Release 2.2 closes the compact part at 1.2 GHz in release 2.1's
 outline, memory places and pins, and signs that one layout off at both
-grades; release 2.1's compact layout rebuilds from its own commit. Each release was built by ``make
+grades; release 2.1's compact layout rebuilds from its own commit. Release
+2.3 changes the ring reset rule in metal only on the base layers of both
+parts. Each release was built by ``make
 signoff`` from an empty build folder, and the record of its run is in runs/
 under the run's name. The abstract and timing views of each release are
 committed in ``views/`` at its commit, and sign-off holds them to the ones
@@ -953,3 +955,130 @@ Open at release 2.2:
 * As before, for both parts: typical-only memory views, DRC on a sample of
   windows, bound arcs modelled pessimistic, and the mutant survivors of
   both draws.
+
+Release 2.3
+===========
+
+Release 2.3 is commit a4dbc58. Its figures come from run release_2_3 (record
+in runs/). A build of a4dbc58 from an empty folder with ``make signoff``
+and no settings built both bases, held them to release 2.0's and release
+2.2's digests, applied the change to each and gave SIGNOFF PASS for
+``signoff/correlator_eco_1200.toml``, ``signoff/correlator_eco.toml``,
+``signoff/correlator_compact_eco_1200.toml`` and
+``signoff/correlator_compact_eco.toml`` (31 passed each, with ``record``),
+passed every project check of both changed layouts, the four-state run among
+them, and matched release 2.3's digests. A second build at 6 threads matched
+every digest table again and gave the release sign-off of the four
+configurations: SIGNOFF PASS with ``--release``, 31 passed each, with every
+project check passing again.
+
+Release 2.3 makes the ring reset rule hold at every ``clk`` period from the
+grade's period to 100 ns, with ``ring_clk`` at 10 ns, in both parts, as a
+change in metal only on their released base layers: release 2.0's part and
+the compact part of release 2.2. In releases 1.0 to 2.2 a ring reset clears
+the ring side of the handshake at once; with ``clk`` at its signed-off period
+the core has sampled the request by then, but with ``clk`` at 30 ns or 40 ns
+a complete REPLICA_DATA write was lost. From release 2.3 an access whose
+frame was complete when the synchronized ring reset arrives is handed on to
+the core and applied exactly once, its response is dropped, and a frame for
+this node is received again 8 ``clk`` plus 10 ``ring_clk`` cycles after
+``ring_rst_n`` rises. A ring reset while the ring node sees the core in reset
+still clears the handshake outright, and that clear also serves power-on, so
+both resets must be held low together for 3 ``clk`` plus 4 ``ring_clk``
+cycles (Correlator interface, section Resets).
+
+* The frozen RTL, bench and cases are release 2.2's, and ``make`` rebuilds
+  both bases bit for bit. The RTL and bench changes are one patch,
+  ``eco/ring_reset.patch``, which ``make eco-copy`` applies to a copy with
+  its own ``design.json`` and ``design_1200.json``. The RTL adds one
+  register, ``response_dropped``.
+* ``make signoff`` builds each base, holds it to its release's digests
+  (``runs/release_2_0_digests.txt``, ``runs/release_2_2_digests.txt``) and
+  runs the stage ``13_metal_eco`` on it. The patch is 16 spare gates and one
+  spare flop (``eco/ring_reset_gates.v``); the stage takes the flop only
+  among the free spare flops on a ``ring_clk`` leaf net beside the ring node,
+  moves only its D pin and output, and reroutes the 33 touched nets on M2 to
+  M4 with every other net held. No repair was needed.
+* The change has four sign-off configurations of its own, one for each part
+  and grade, with a ``[frozen]`` table on the base's routed DEF and power
+  goals within 0.1 mW of the base. The released configurations keep judging
+  the frozen design, and CI runs the function checks on both the frozen RTL
+  and the patched copy.
+* The routed equivalence proof, the reset check and the four-state power-on
+  run take the copy's RTL. The proof needs the stages of both syntheses as
+  hints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0's part, base / changed
+     - Compact part, base / changed
+   * - setup at SS, 1.2 GHz
+     - +33.4 / +33.4 ps
+     - +22.2 / +22.2 ps
+   * - setup at SS, 1.0 GHz
+     - +38.0 / +38.0 ps
+     - +42.9 / +42.4 ps
+   * - hold at FF, both grades
+     - +5.1 / +5.1 ps
+     - +6.1 / +6.1 ps
+   * - worst hold through the patch at FF (flow)
+     - no patch / +25.3 ps
+     - no patch / +28.7 ps
+   * - power at 1.2 GHz
+     - 71.544 / 71.544 mW
+     - 71.338 / 71.339 mW
+   * - power at 1.0 GHz
+     - 60.559 / 60.559 mW
+     - 60.379 / 60.380 mW
+   * - IR drop VDD / VSS, 1.2 GHz
+     - 1.20% / 1.17%, unchanged
+     - 1.19% / 1.18%, unchanged
+   * - IR drop VDD / VSS, 1.0 GHz
+     - 1.02% / 1.00%, unchanged
+     - 1.01% / 1.00%, unchanged
+   * - hold buffers (register to register / in all)
+     - 494 / 581, unchanged
+     - 465 / 531, unchanged
+   * - spare cells used
+     - none / 16 gates in groups 52, 62 and 63, and ``spare_62_1`` on
+       ``ring_clk``
+     - none / 16 gates in groups 54, 55 and 56, and ``spare_55_1`` on
+       ``ring_clk``
+   * - spare flops free on ``ring_clk``
+     - 3 / 2
+     - 3 / 2
+   * - reach as placed, ``clk`` / ``ring_clk`` (limit 20 um)
+     - 18.1 / 17.4 um, unchanged
+     - 17.6 / 14.9 um, unchanged
+   * - reach that remains on ``clk`` (not judged)
+     - 18.1 / 28.2 um
+     - 17.6 / 32.4 um
+   * - reach that remains on ``ring_clk`` (not judged)
+     - 17.4 / 38.7 um
+     - 14.9 / 26.6 um
+
+Views delivered: the abstracts, byte-equal to the bases', and the timing views
+at SS and FF of the changed layouts in ``views/`` and ``views/compact/``,
+held by ``[[rebuilt]]`` in the change's configurations, and the GDS, netlist,
+parasitics and both grades' SDC in each part's ``handoff`` folder.
+
+Signed off: both changed layouts with the change's four configurations and
+the release sign-off of each. The bases keep their released sign-offs.
+
+Open at release 2.3:
+
+* Two free spare flops remain on ``ring_clk`` in each part; the reach that
+  remains to a free spare flop on ``ring_clk`` is 38.7 um in release 2.0's
+  part (136 of 144 registers beyond 20 um) and 26.6 um in the compact part
+  (32 beyond), and a later change on ``ring_clk`` would have to wire far.
+* The routed equivalence proof depends on hints from both syntheses; with
+  the copy's alone it ends undecided.
+* The copy's bench checks the bound of the next frame at the bound only, and
+  its older reset-offset loop, run by hand at ``clk`` 100 ns, reads inside
+  the bound and fails; sign-off does not run it there.
+* As before: hold on the flow's 5 ps margin in both parts, typical-only
+  memory views, DRC on a sample of windows, bound arcs modelled pessimistic,
+  the mutant survivors of both draws; releases 1.0 to 1.4 and 2.1 were not
+  rebuilt.

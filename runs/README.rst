@@ -285,3 +285,18 @@ that rests on them is an estimate.
      - 0
      - 9,210
      - release_2_2.rst
+   * - release_2_3
+     - a4dbc58
+     - the ring reset change in metal only on both parts' rebuilt bases
+       (17 spares, 33 nets rerouted on M2 to M4 in each), from an empty
+       folder twice, the four change sign-offs, their release sign-offs and
+       every project check (PASS), with both bases equal to their releases'
+       digests and the same changed digests from every build
+     - 0 (worst slack +33.4 and +22.2 at 1.2 GHz, +38.0 and +42.4 at
+       1.0 GHz)
+     - 0
+     - 0 (worst slack +5.1 and +6.1; +25.3 and +28.7 through the patch)
+     - 0 (the change's router reported no violation)
+     - 0
+     - 9,238 and 9,210, unchanged
+     - release_2_3.rst
