@@ -15,6 +15,9 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 EQUIV_REF = gatesyn ref --top $(DESIGN) --threads $(THREADS) --remove-port scan_out -I rtl
 EQUIV_RUN = eqcheck --config
 EQUIV_JOB = tools/eqcheck.yaml
+# the proof's ending from the exit status in $(1): equal, different,
+# undecided, or failed for a job that could not run
+EQUIV_ENDING = case $(1) in 0) echo equal ;; 1) echo different ;; 2) echo undecided ;; *) echo failed ;; esac
 
 .PHONY: eqcheck
 eqcheck: equivalence
@@ -33,6 +36,9 @@ PNR_SCRIPT = laypnr -no_splash -threads $(THREADS) -exit -log $(1)
 # cells' specify blocks, so it simulates with zero delay.
 SIM_RTL = poppy sim --threads 2 --seed 1 --timescale 1ns/1ps --top $(1) $(2)
 SIM_GATES = poppy sim --threads 4 --seed 1 --timescale 1ns/1ps -nospecify --top $(1) $(2)
+# the activity check's wrapper: $(1) the top, $(2) the sources and plusargs,
+# $(3) the folder of its generated include
+SIM_ACTIVITY = poppy sim --threads 1 --seed 1 --timescale 1ns/1ps -I$(3) --top $(1) $(2)
 # the bench at another build of the RTL: $(1) are defines and plusargs, $(2) the
 # sources
 SIM_BENCH = poppy sim --threads 4 --seed 1 --timescale 1ns/1ps --top correlator_tb $(1) $(2)
