@@ -311,6 +311,19 @@ equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(NETLIST) $(if $(filter 13_me
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equivalence_routed \
 	    $(ROUTED_EQUIV)
 
+# The changed layout against the frozen RTL, with the same hints. The change
+# alters the ring node, so the proof must find the difference or stay
+# undecided; ending equal, or not running, fails the target.
+.PHONY: equivalence-frozen
+equivalence-frozen: $(RESULTS)/13_metal_eco.odb $(NETLIST) $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=13_metal_eco EQUIV_DIR=$(RESULTS)/equivalence_frozen \
+	    EQUIV_HINTS=$(ECO_SYNTH)/stages EQUIV_BASE_HINTS=$(RESULTS)/synth/stages EQUIV_RUN=true
+	@start=$$(date +%s); \
+	( cd "$$(cd $(RESULTS)/equivalence_frozen && pwd -P)" && $(EQUIV_RUN) job.yaml > run.log 2>&1 ); status=$$?; \
+	ending=$$($(call EQUIV_ENDING,$$status)); \
+	echo "equivalence-frozen: ended $$ending (exit $$status) after $$(( $$(date +%s) - start )) s"; \
+	case $$ending in different|undecided) ;; *) exit 1 ;; esac
+
 # failing setup endpoints of a layout in both modes, grouped by unit and cause
 # The layout is read as it stands, so the table never rebuilds a stage.
 TIMING_STAGE ?= $(FINAL_STAGE)
