@@ -830,7 +830,11 @@ spares: $(SPARES_DATABASE) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/check_spares.py
 # list is refused with the taken flop written as a gate, and with a gate
 # written as a flop. The clock_flop copy moves the patch flop to the nearest
 # free spare flop on clk and lists it on ring_clk, which must be refused for
-# its clock. These cases run by default when FINAL_STAGE is 13_metal_eco, and
+# its clock. Five copies break the taken flop itself and must be refused for
+# the rule each breaks: its clock moved behind a clock gate or onto the port
+# net ahead of the tree, its scan enable tied low, and its output cut from the
+# scan successor or from the patch. Each copy writes its list as the layout
+# then stands. These cases run by default when FINAL_STAGE is 13_metal_eco, and
 # at any stage with SPARES_BAD_CHANGED=$(RESULTS)/13_metal_eco.odb given.
 SPARES_BAD = $(BUILD)/spares_bad
 SPARES_BAD_DATABASE ?= $(RESULTS)/12_eco.odb
@@ -838,6 +842,7 @@ SPARES_BAD_FAULTS = drive missing clock placed halo use
 SPARES_BAD_LIST = tests/cases/spares_bad/used_on_ties.tsv
 SPARES_BAD_CHANGED ?= $(if $(filter 13_metal_eco,$(FINAL_STAGE)),$(RESULTS)/13_metal_eco.odb)
 SPARES_BAD_CHANGED_USED = $(patsubst %.odb,%.spares.tsv,$(SPARES_BAD_CHANGED))
+SPARES_BAD_TAKEN_FAULTS = clock_flop taken_gated taken_unbuffered taken_tied_enable taken_no_successor taken_no_patch
 
 spares-bad: $(SPARES_BAD_DATABASE) $(SPARES_BAD_CHANGED) $(SPARES_BAD_CHANGED_USED)
 	@run() { \
@@ -882,32 +887,43 @@ spares-bad: $(SPARES_BAD_DATABASE) $(SPARES_BAD_CHANGED) $(SPARES_BAD_CHANGED_US
 	mkdir -p $(SPARES_BAD)/list_cut; grep -v "^end" $(SPARES_BAD_LIST) > $(SPARES_BAD)/list_cut/used.tsv; \
 	refused list_cut $(SPARES_BAD_DATABASE) $(SPARES_BAD)/list_cut/used.tsv "^spares: the used list .* is cut short"; \
 	if [ -z "$(SPARES_BAD_CHANGED)" ]; then \
-	    echo "spares-bad: no changed layout given (SPARES_BAD_CHANGED), its list and the clock_flop copy are not tried"; \
+	    echo "spares-bad: no changed layout given (SPARES_BAD_CHANGED), its list and the taken flop's copies are not tried"; \
 	else \
 	    run changed_listed $(SPARES_BAD_CHANGED) $(SPARES_BAD_CHANGED_USED); \
 	    if [ $$status -eq 0 ]; then echo "spares-bad: the changed layout passed with its list, as it must"; \
 	    else echo "spares-bad: the changed layout failed with its list (exit $$status)"; exit 1; fi; \
-	    folder=$(SPARES_BAD)/clock_flop; rm -rf $$folder; mkdir -p $$folder; \
 	    read -r _ taken _ < <(grep "^flop" $(SPARES_BAD_CHANGED_USED)); \
 	    [ -n "$$taken" ] || { echo "spares-bad: $(SPARES_BAD_CHANGED_USED) lists no flop"; exit 1; }; \
+	    mkdir -p $(SPARES_BAD)/list_flop_as_gate $(SPARES_BAD)/list_gate_as_flop; \
 	    awk -F'\t' -v OFS='\t' '$$1 == "flop" {$$1 = "used"; $$6 = $$7; NF = 6} {print}' \
-	        $(SPARES_BAD_CHANGED_USED) > $$folder/used_flop_as_gate.tsv; \
-	    refused list_flop_as_gate $(SPARES_BAD_CHANGED) $$folder/used_flop_as_gate.tsv \
+	        $(SPARES_BAD_CHANGED_USED) > $(SPARES_BAD)/list_flop_as_gate/used.tsv; \
+	    refused list_flop_as_gate $(SPARES_BAD_CHANGED) $(SPARES_BAD)/list_flop_as_gate/used.tsv \
 	        "^FAIL used spare $$taken is the flop .*, listed as a gate"; \
 	    read -r _ gate _ < <(grep -m 1 "^used" $(SPARES_BAD_CHANGED_USED)); \
 	    awk -F'\t' -v OFS='\t' -v gate="$$gate" '$$2 == gate {$$1 = "flop"; $$7 = $$6; $$6 = "ring_clk"} {print}' \
-	        $(SPARES_BAD_CHANGED_USED) > $$folder/used_gate_as_flop.tsv; \
-	    refused list_gate_as_flop $(SPARES_BAD_CHANGED) $$folder/used_gate_as_flop.tsv \
+	        $(SPARES_BAD_CHANGED_USED) > $(SPARES_BAD)/list_gate_as_flop/used.tsv; \
+	    refused list_gate_as_flop $(SPARES_BAD_CHANGED) $(SPARES_BAD)/list_gate_as_flop/used.tsv \
 	        "^FAIL used spare $$gate is the gate .*, listed as a flop on ring_clk"; \
-	    SPARES_FAULT=clock_flop SPARES_DATABASE=$(SPARES_BAD_CHANGED) SPARES_USED=$(SPARES_BAD_CHANGED_USED) \
-	        SPARES_COPY=$$folder/13_metal_eco.odb \
-	        $(call PNR_SCRIPT,$$folder/break.log) tests/cases/spares_bad/break_spares.tcl > $$folder/break.txt \
-	        || { echo "spares-bad: the clock_flop copy could not be made"; exit 1; }; \
-	    read -r _ _ _ name group detail < <(grep "^spares bad:" $$folder/break.txt); \
-	    [ -n "$$name" ] || { echo "spares-bad: the clock_flop copy names no spare"; exit 1; }; \
-	    echo "spares-bad: clock_flop, $$name of group $$group $$detail"; \
-	    refused clock_flop $$folder/13_metal_eco.odb $$folder/used.tsv \
-	        "^FAIL used spare $$name is clocked from clk, not from ring_clk"; \
+	    for fault in $(SPARES_BAD_TAKEN_FAULTS); do \
+	        folder=$(SPARES_BAD)/$$fault; rm -rf $$folder; mkdir -p $$folder; \
+	        SPARES_FAULT=$$fault SPARES_DATABASE=$(SPARES_BAD_CHANGED) SPARES_USED=$(SPARES_BAD_CHANGED_USED) \
+	            SPARES_COPY=$$folder/13_metal_eco.odb \
+	            $(call PNR_SCRIPT,$$folder/break.log) tests/cases/spares_bad/break_spares.tcl > $$folder/break.txt \
+	            || { echo "spares-bad: the $$fault copy could not be made"; exit 1; }; \
+	        read -r _ _ _ name group detail < <(grep "^spares bad:" $$folder/break.txt); \
+	        [ -n "$$name" ] || { echo "spares-bad: the $$fault copy names no spare"; exit 1; }; \
+	        echo "spares-bad: $$fault, $$name of group $$group $$detail"; \
+	        case $$fault in \
+	            clock_flop) rule="is clocked from clk, not from ring_clk" ;; \
+	            taken_gated) rule="is clocked through the clock gate" ;; \
+	            taken_unbuffered) rule="has its clock from .*, not from a leaf buffer of the tree" ;; \
+	            taken_tied_enable) rule="has its scan enable from .*, not from scan_en" ;; \
+	            taken_no_successor) rule="output no longer drives its scan successor" ;; \
+	            taken_no_patch) rule="output drives no load of the patch" ;; \
+	            *) echo "spares-bad: no rule is named for the $$fault copy"; exit 1 ;; \
+	        esac; \
+	        refused $$fault $$folder/13_metal_eco.odb $$folder/used.tsv "^FAIL used spare $$name $$rule"; \
+	    done; \
 	fi
 
 # mask layers that the metal change alters, by an XOR of the two streams

@@ -52,9 +52,9 @@ proc driver_of {net} {
     error "break spares: net [$net getName] has no driver"
 }
 
-if {$fault eq "clock_flop"} {
-    # the flop that the change took, from its list, and the nearest free
-    # spare flop on clk, clocked from a leaf buffer and tied at D
+# the flop that the change took, from its list
+set taken_faults {clock_flop taken_gated taken_unbuffered taken_tied_enable taken_no_successor taken_no_patch}
+if {$fault in $taken_faults} {
     set listing [open $::env(SPARES_USED)]
     set lines [split [string trimright [read $listing] \n] \n]
     close $listing
@@ -72,8 +72,16 @@ if {$fault eq "clock_flop"} {
     if {$taken_line eq ""} {
         error "break spares: $::env(SPARES_USED) lists no flop"
     }
-    lassign $taken_line _ taken_name taken_group master
+    lassign $taken_line _ taken_name taken_group master _ taken_clock
     set taken [$block findInst $taken_name]
+    if {$taken eq "NULL"} {
+        error "break spares: $taken_name is not in $::env(SPARES_DATABASE)"
+    }
+}
+
+if {$fault eq "clock_flop"} {
+    # the nearest free spare flop on clk, clocked from a leaf buffer and tied
+    # at D
     set candidates {}
     foreach inst [$block getInsts] {
         if {![regexp {^spare_\d+_\d+$} [$inst getName]] || [dict exists $listed [$inst getName]]} continue
@@ -90,6 +98,9 @@ if {$fault eq "clock_flop"} {
         error "break spares: no free spare flop on clk"
     }
     regexp {^spare_(\d+)_} [$spare getName] -> group
+} elseif {$fault in $taken_faults} {
+    set spare $taken
+    set group $taken_group
 } else {
     # a cell of the group in the middle of the numbering
     set groups {}
@@ -119,6 +130,31 @@ if {$fault eq "clock_flop"} {
     }
 }
 set name [$spare getName]
+
+# the input pins on a flop's output, split into the chain's (the next scan
+# input, or a repeater outside the spares in front of it) and the patch's
+proc output_pins {flop part} {
+    set pins {}
+    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set load_master [[$load getMaster] getName]
+        set chain [expr {([string match SDFH* $load_master] && [[$iterm getMTerm] getName] eq "SI")
+            || ([regexp {^(BUF|HB|INV)} $load_master] && ![string match spare_* [$load getName]])}]
+        if {$chain == ($part eq "chain")} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc pin_names {iterms} {
+    set names {}
+    foreach iterm $iterms {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    join $names ,
+}
 
 # the first NAND2 input of the scheduler, for the faults that load a spare
 proc scheduler_input {block} {
@@ -200,7 +236,8 @@ switch $fault {
         $spare setDoNotTouch 1
         puts "spares bad: halo $name $group [$macro getName]"
     }
-    clock {
+    clock -
+    taken_gated {
         # The flop's clock moves from its leaf net to the gated branch of the
         # nearest clock gate.
         set gates {}
@@ -213,7 +250,52 @@ switch $fault {
         set pin [$spare findITerm CLK]
         $pin disconnect
         $pin connect [[$gate findITerm GCLK] getNet]
-        puts "spares bad: clock $name $group [$gate getName]"
+        puts "spares bad: $fault $name $group [$gate getName]"
+    }
+    taken_unbuffered {
+        # The clock skips the tree and is taken from the port's own net, in
+        # front of the root buffer.
+        set net [[$block findBTerm $taken_clock] getNet]
+        set pin [$spare findITerm CLK]
+        $pin disconnect
+        $pin connect $net
+        puts "spares bad: $fault $name $group [$net getName]"
+    }
+    taken_tied_enable {
+        # The scan enable tree is under dont_touch, lifted on the branch for
+        # the edit as well.
+        set net [[[$block findInst spare_${group}_tie_low] findITerm L] getNet]
+        set pin [$spare findITerm SE]
+        set branch [$pin getNet]
+        $branch setDoNotTouch 0
+        $pin disconnect
+        $branch setDoNotTouch 1
+        $pin connect $net
+        puts "spares bad: $fault $name $group [$net getName]"
+    }
+    taken_no_successor {
+        # The link to the next scan input is cut and left open.
+        set pins [output_pins $spare chain]
+        if {$pins eq ""} {
+            error "break spares: $name drives no scan successor"
+        }
+        foreach pin $pins {
+            $pin disconnect
+        }
+        puts "spares bad: $fault $name $group [pin_names $pins]"
+    }
+    taken_no_patch {
+        # The patch's pins move to a net of their own that nothing drives.
+        set pins [output_pins $spare patch]
+        if {$pins eq ""} {
+            error "break spares: $name drives no pin of the patch"
+        }
+        set net [odb::dbNet_create $block "${name}_floating"]
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        puts "spares bad: $fault $name $group [pin_names $pins]"
     }
     clock_flop {
         # The taken flop's role moves to the clk flop: its D net and the
@@ -221,12 +303,7 @@ switch $fault {
         # chain's next scan input. The taken flop goes back to its tie.
         set data [[$taken findITerm D] getNet]
         set output [[$spare findITerm QN] getNet]
-        foreach iterm [[[$taken findITerm QN] getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set load [$iterm getInst]
-            set load_master [[$load getMaster] getName]
-            if {[string match SDFH* $load_master] && [[$iterm getMTerm] getName] eq "SI"} continue
-            if {[regexp {^(BUF|HB|INV)} $load_master] && ![string match spare_* [$load getName]]} continue
+        foreach iterm [output_pins $taken patch] {
             $iterm disconnect
             $iterm connect $output
         }
@@ -234,36 +311,40 @@ switch $fault {
         [$spare findITerm D] connect $data
         [$taken findITerm D] disconnect
         [$taken findITerm D] connect [[[$block findInst spare_${taken_group}_tie_low] findITerm L] getNet]
-
-        # the list as the layout now stands, the clk flop listed on ring_clk
-        set list [open [file dirname $::env(SPARES_COPY)]/used.tsv w]
-        foreach line $lines {
-            set fields [split $line \t]
-            if {[lindex $fields 0] ni {used flop}} {
-                puts $list $line
-                continue
-            }
-            set inst [$block findInst [lindex $fields 1]]
-            if {[lindex $fields 0] eq "flop"} {
-                set inst $spare
-                set fields [lreplace $fields 1 2 $name $group]
-                set pins {}
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-                    lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
-                }
-                set pins [lsort $pins]
-            } else {
-                set pins {}
-                foreach pair [split [lindex $fields end] ,] {
-                    set pin [lindex [split $pair =] 0]
-                    lappend pins "$pin=[[[$inst findITerm $pin] getNet] getName]"
-                }
-            }
-            puts $list [join [lreplace $fields end end [join $pins ,]] \t]
-        }
-        close $list
         puts "spares bad: clock_flop $name $group in place of $taken_name of group $taken_group"
     }
 }
+
+# the list as the layout now stands, with the clk flop of clock_flop in
+# place of the taken one and still on ring_clk
+if {$fault in $taken_faults} {
+    set list [open [file dirname $::env(SPARES_COPY)]/used.tsv w]
+    foreach line $lines {
+        set fields [split $line \t]
+        if {[lindex $fields 0] ni {used flop}} {
+            puts $list $line
+            continue
+        }
+        set inst [$block findInst [lindex $fields 1]]
+        if {[lindex $fields 0] eq "flop"} {
+            set inst $spare
+            set fields [lreplace $fields 1 2 $name $group]
+            set pins {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+                lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+            }
+            set pins [lsort $pins]
+        } else {
+            set pins {}
+            foreach pair [split [lindex $fields end] ,] {
+                set pin [lindex [split $pair =] 0]
+                lappend pins "$pin=[[[$inst findITerm $pin] getNet] getName]"
+            }
+        }
+        puts $list [join [lreplace $fields end end [join $pins ,]] \t]
+    }
+    close $list
+}
+
 write_db $::env(SPARES_COPY)
