@@ -504,7 +504,8 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth $(ECO_COPY)/design.json
 SIGNOFF_PARTS = standard compact
 PROJECT_CHECKS = check-floorplan check-clocks check-scan check-reset equivalence-routed memory-arrivals check-handoff \
     $(if $(filter 1200,$(SIGNOFF_GRADES)),check-handoff-1000) spares check-outline check-slvt $(if $(MAP_BUDGET),maps maps-bad) \
-    $(if $(CHANGED),masks spares-bad eco-cones check-power-on check-power-on-bad)
+    $(if $(CHANGED),masks spares-bad eco-cones check-power-on check-power-on-bad) \
+    check-activity check-activity-frozen check-activity-1200 check-activity-survivors check-activity-bad
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS =
 
@@ -539,7 +540,7 @@ FORCE:
 # Every step runs even after one fails, and the last line counts them.
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = ci-model ci-cases ci-function ci-function-1200 ci-eco-function ci-eco-function-1200 ci-power-on \
-    bench-ring-reset-frozen bench-lags12
+    bench-ring-reset-frozen bench-lags12 check-activity check-activity-frozen check-activity-survivors check-activity-bad
 # the layout steps, run for each part in its own build folder
 CI_PART_STEPS = ci-flow equivalence early check-floorplan check-floorplan-bad memory-arrivals-bad check-outline-bad \
     check-slvt-bad
@@ -670,6 +671,7 @@ check-reset-bad:
 
 # four-state run of the final netlist from power-on through both resets
 include tb/power_on.mk
+include tb/activity.mk
 
 # hold buffers of a stage by the class of the end they serve, with the FF
 # slack each end had with them taken out

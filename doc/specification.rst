@@ -1259,6 +1259,165 @@ share, pin sides, macro orientation, channel width and chain count are
 measured by the project's own scripts. Figures of placement, timing and
 power are recorded in runs/.
 
+Activity
+========
+
+The clock gates, the memory enables and the registers follow the pass
+schedule and the gated units' input strobes. The rules below hold outside core
+reset in every run of the bench. The activity check holds the RTL to them
+(Correlator verification, section Activity check).
+
+Gate windows
+------------
+
+A pass-timed gate is open in every cycle of its window and closed outside the
+windows of the passes in flight. The cycles are pass cycles, counted from pass
+cycle 0, the cycle after the ``pass_start`` pulse. U = (LAGS - 8) / 2 is the
+number of words per sub-block in the upper corner-turn memory (4 at LAGS 16,
+2 at LAGS 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Gate
+     - Window, in pass cycles
+     - At LAGS 16
+   * - capture bank read (bank gate open without a write)
+     - 0 to 31, all four banks in cycle 0 and two in each later cycle
+     - 0 to 31
+   * - lag array
+     - 3 to 37
+     - 3 to 37
+   * - corner-turn lower memory, write port
+     - 4m + 10 + p, for m = 0 to 7 and p = 0 to 3
+     - 10 to 41
+   * - corner-turn upper memory, write port
+     - 4m + 10 + p, for m = 0 to 7 and p = 0 to U - 1
+     - 10 to 41
+   * - corner-turn lower memory, read port
+     - 32 to 63
+     - 32 to 63
+   * - corner-turn upper memory, read port
+     - 32 to 31 + 8U
+     - 32 to 63
+   * - Doppler FFT
+     - 34 to 75
+     - 34 to 75
+
+The other unit gates open on their input strobes and may be open only in
+these windows, counted from the strobe's cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Gate
+     - Opens on
+     - Window
+   * - detector
+     - pass cycle 44 of each pass
+     - to the pass's last record word in the result FIFO: pass cycle 90 for a
+       search or confirmation pass, 93 for a tracking pass, 100 for the last
+       pass of a search
+   * - detector
+     - ``search_accepted``
+     - its own cycle
+   * - tracker
+     - ``epl_valid``
+     - 24 cycles, a measurement step with its update record
+   * - tracker
+     - ``burst_skipped`` of a beam with TRACK_ENABLE set
+     - 19 cycles, a coast step
+   * - tracker
+     - ``beam_write_valid``
+     - 6 cycles for a BEAM_DELAY write, 2 for the other beam registers
+   * - tracker
+     - ``window_complete``
+     - its own cycle
+   * - result FIFO
+     - ``fifo_write``
+     - its own cycle
+
+The tracker runs one step at a time. A step whose strobe comes while the
+tracker's window is open follows the open window, one cycle after it. A coast
+step waits while a measurement of its beam is expected, from the beam's
+``window_complete`` with TRACK_ENABLE set to its ``epl_valid``, and then
+follows that measurement. The same windows hold at LAGS 12.
+
+Memory accesses in reset
+------------------------
+
+No chip enable or write enable of the nine macros (``ce_in`` and ``we_in`` of
+the capture banks and the replica store, ``ren_in`` and ``wen_in`` of the
+corner-turn and bin memories) is high at a ``clk`` edge at which the core is
+held in reset: from the fourth edge after ``rst_n`` falls to the second edge
+after it rises, counted as the testbench counts them. Every macro enable is
+registered, so an enable registered before the synchronized reset may still be
+high in its first cycle, which the third edge samples.
+
+Idle stretches
+--------------
+
+A cycle is idle unless it lies in one of these stretches:
+
+* core reset, from ``rst_n`` low to the fourth ``clk`` edge after the
+  synchronized reset ends;
+* a pass, from its ``pass_start`` pulse to the cycle after its last record
+  word (pass cycle 91, 94 or 101);
+* a capture word, the cycle with ``s_axis_tvalid`` high and the 13 after it,
+  for the queue's drain of 12 cycles and the last load;
+* a result word, the cycle with ``m_axis_tvalid`` high and the 2 after it, for
+  the credit's return;
+* a tracker step, the tracker's window and the cycle after it;
+* a ring access, from a byte on ``ring_in`` or ``ring_out``, or a ring reset,
+  until 8 ``ring_clk`` edges have passed without one, and then 8 ``clk``
+  edges. A frame that gets no response, for another node or cut by a reset,
+  ends the same way. The released RTL needs 7 and 4 of these edges in the
+  bench's runs, at each core clock period that they use.
+
+A register loaded at the last edge of a stretch changes in the cycle after
+it, which the stretches include.
+
+Idle registers
+--------------
+
+Only these registers may change in an idle cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Register
+     - Reason
+   * - ``u_scheduler.cycle_count``
+     - the cycle counter runs free (section Scheduler)
+   * - ``u_corner_turn.read_index``
+     - the corner turn's read index runs free between passes, so a pass's
+       reads need no start state
+   * - ``u_corner_turn.read_address``
+     - loads from the read index in every cycle; the read gates stay closed,
+       so no memory is clocked
+   * - ``u_corner_turn.macro_index``
+     - the read index one stage on, with no enable
+   * - ``u_corner_turn.ft_pair``
+     - the FFT input's pair, from ``macro_index``, with no enable
+   * - ``u_corner_turn.ft_sub``
+     - the FFT input's sub-block, from ``macro_index``, with no enable
+
+Held states
+-----------
+
+These statements about the design's state hold outside core reset:
+
+* entry 2 of the scheduler's reading list is never valid (``reading_count``
+  is at most 2), because one pass is chosen at most every 32 cycles and makes
+  its last capture read 33 cycles after its choice;
+* the tracker's step is 31 (STEP_IDLE) whenever its sequencer is idle;
+* a granted result source is valid until its last word is taken;
+* the lag array's ``window_valid`` is high in pass cycles 3 to 34 of every
+  pass.
+
 Verification
 ============
 
