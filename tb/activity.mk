@@ -40,7 +40,9 @@ check-activity-1200: $(ECO_COPY)/design.json
 # copy (tests/cases/survivors/survivors.tsv gives the row it reproduces)
 # Each copy's bench must pass every run, in the check and in sign-off's bench
 # run. A caught survivor must fail the check with its line, and a standing one
-# must pass it, with the statement of its reason asserted.
+# must pass it, with the statement of its reason asserted where the table
+# names one. The held-out draw's survivors have no such statement, because
+# the check was not changed after that draw.
 SURVIVORS = tests/cases/survivors
 SURVIVOR_DIR = $(BUILD)/survivors
 SURVIVOR_CONFIG = signoff/correlator_survivor.toml
@@ -74,6 +76,8 @@ check-activity-survivors:
 	        echo "survivors: the bench failed in the check on $$name"; status=1; \
 	    elif [ "$$ending" = caught ] && [ $$result -ne 0 ] && grep -qF "$$expected" $$folder/activity/activity.txt; then \
 	        echo "survivors: $$name ($$draw, $$place) caught: $$(grep -m 1 -F "$$expected" $$folder/activity/activity.txt)"; \
+	    elif [ "$$ending" = standing ] && [ "$$expected" = none ] && [ $$result -eq 0 ]; then \
+	        echo "survivors: $$name ($$draw, $$place) standing, its reason not asserted"; \
 	    elif [ "$$ending" = standing ] && [ $$result -eq 0 ] && grep -q "^activity $$expected: passed" $$folder/activity/activity.txt; then \
 	        echo "survivors: $$name ($$draw, $$place) standing, its reason $$expected asserted and held"; \
 	    else \
