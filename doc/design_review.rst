@@ -820,6 +820,94 @@ before work began. Statuses are those of run release_2_3.
        configurations' function checks on the frozen RTL and the change's on
        the copy
 
+Survivors answered
+==================
+
+The plan for release 2.4, the bench's mutant survivors answered by a project
+check of the RTL's activity, was read with the requirements, the withdrawn
+plan of bench checks and its findings, sign-off's rules on mutants, the
+verification notes' survivor table, the RTL at each survivor's place and at
+the unit clock gates, the bench's reset counting and runs, the power windows'
+wrapper and the Makefile's CI and sign-off targets (findings M1 to M5). The
+plan was fixed as listed before work began. Statuses are those of run
+release_2_4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The configured draw's ``search_maximum`` survivor changes no gate
+       enable of its own module, which has no gate. An edit that forces a
+       different expression could pass the bench and be "seen failing"
+       without being the drawn row.
+     - high
+     - The search maximum is not on A1's list. Each patch changes the
+       expression that the row names, in the way the row names, and the row
+       is given beside it; a survivor is caught only if a rule fails on that
+       patch.
+     - ``tests/cases/survivors/survivors.tsv`` and the patches, sign-off's
+       bench on each (``signoff/correlator_survivor.toml``)
+     - passes: 17 patches, one a row of each draw; sign-off's bench passes
+       all runs on each. The configured draw's row drives the
+       ``search_maximum`` ``active`` term, which reaches the detector's gate,
+       so A1 catches it there. A first edit of the ``result_stream`` row that
+       also forced ``grant_tracker`` failed the bench's collision run and was
+       replaced by the row's own expression
+   * - M2
+     - Gate enables that pass starts do not time: the detector's
+       includes ``search_accepted``, the tracker's ``window_complete``,
+       ``burst_skipped`` and beam writes, and the replica store writes after
+       ring frames at ``clk`` 100 ns. A1 as first written fails on both RTLs.
+     - high
+     - A1 holds the pass-timed gates to windows from the pass start and the
+       other gates to windows that open on their named input strobes, never
+       on a unit's own enable, ``active`` or valids.
+     - ``make check-activity``, ``-frozen``, ``-1200``; the FFT ``active``
+       survivor
+     - passes on both RTLs at 1.0 GHz and on the copy at 1.2 GHz, all twelve
+       runs; the FFT survivor fails A1 (460,149 cycles). The tracker's
+       windows needed its steps queued one at a time, a coast waiting for
+       its beam's measurement
+   * - M3
+     - The idle stretch includes work that outlives its trigger: coast
+       steps, the register file and synchronizers after ring frames at
+       ``clk`` 100 ns, the capture queue's drain. A3 fails on the released
+       RTL, or its allowed list blinds it.
+     - high
+     - Idle stretches leave out passes to their last record word, capture
+       words with their drain, result words to their credit, tracker steps,
+       and ring accesses with a bound in both clocks.
+     - as M2, and the ``capture_read`` survivor
+     - passes: six registers change in idle, all listed in the
+       specification with their reasons; the ``capture_read`` survivor fails
+       A3 (1.00 toggle per idle cycle). The ring bound is 8 ``ring_clk`` and
+       8 ``clk`` edges, where the runs need 7 and 4
+   * - M4
+     - Recording a survivor as "proved equivalent" would repeat sign-off's
+       proof, and a difference with free ports would not show one in legal
+       use.
+     - medium
+     - No mutant proofs. A survivor that no rule catches stands; a reason
+       that is a statement about state is asserted over the bench's runs.
+     - S1 to S4 in the check, each refused on a hand-made case
+     - passes: S1 to S4 hold on both RTLs and on their survivors, and each
+       is refused on its own case (``make check-activity-bad``)
+   * - M5
+     - The held-out draw's command had no ``--out``, so it would run in the
+       configuration's own folder, which every sign-off run empties.
+     - medium
+     - ``--out build/mutants_seed3``.
+     - the record's command line
+     - done: one run, after commit 12d6f13, 26 of 30 and 16 of 20, eight
+       survivors, three caught by the check
+
 Runs and checks
 ===============
 

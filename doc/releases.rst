@@ -15,7 +15,8 @@ as it was. Release 2.2 closes the compact part at 1.2 GHz in release 2.1's
 outline, memory places and pins, and signs that one layout off at both
 grades; release 2.1's compact layout rebuilds from its own commit. Release
 2.3 changes the ring reset rule in metal only on the base layers of both
-parts. Each release was built by ``make
+parts, and release 2.4 keeps its layouts and adds a check of the RTL's
+activity. Each release was built by ``make
 signoff`` from an empty build folder, and the record of its run is in runs/
 under the run's name. The abstract and timing views of each release are
 committed in ``views/`` at its commit, and sign-off holds them to the ones
@@ -1082,3 +1083,79 @@ Open at release 2.3:
   memory views, DRC on a sample of windows, bound arcs modelled pessimistic,
   the mutant survivors of both draws; releases 1.0 to 1.4 and 2.1 were not
   rebuilt.
+
+Release 2.4
+===========
+
+Release 2.4 is commit 99fd115. Its figures come from run release_2_4
+(record in runs/). A build of 99fd115 from an empty folder with ``make
+signoff`` and no settings rebuilt both bases to their releases' digests,
+applied release 2.3's change, gave SIGNOFF PASS for its four configurations
+(31 passed each) and passed every project check, the activity checks among
+them; both changed layouts matched release 2.3's digests.
+
+Release 2.4 answers the bench's mutant survivors with a project check of the
+RTL's activity, ``make check-activity`` (Correlator verification, section
+Activity check). The RTL, bench, cases, layouts and views of release 2.3 are
+unchanged, the bench stays locked, and sign-off's mutant figures are as they
+were.
+
+* The specification gains the section Activity: the clock gates' windows in
+  pass cycles (formulas in LAGS, values at LAGS 16) and the windows that the
+  detector's, tracker's and result FIFO's input strobes open, the rule for
+  memory enables in reset, the idle stretches, the six registers that may
+  change in idle, and four held states.
+* The check passes on release 2.3's copy and on the frozen RTL at 1.0 GHz
+  and on the copy at 1.2 GHz, every run of the bench included. Each rule and
+  held state is refused on a hand-made case, and so are a missing name and a
+  missing log.
+* Every survivor of the configured and second draws, and of a held-out draw
+  with seed 3 fixed before the check was written, is a source edit in
+  ``tests/cases/survivors`` on which sign-off's bench passes. The check
+  catches five of the nine survivors of the first two draws and three of the
+  held-out draw's eight; the four other survivors of the first two draws
+  stand with their reasons asserted.
+* ``make spares-bad`` refuses the taken spare flop behind a clock gate, off
+  a leaf buffer, off ``scan_en``, cut from its scan successor and cut from
+  its patch, in both parts.
+* ``make equivalence-frozen`` proves a changed layout against the frozen
+  RTL; it must not end equal, and it ended undecided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutants caught
+     - Survivors
+     - Caught by the check
+     - Standing
+   * - configured
+     - 29 of 30, 18 of 20
+     - 3
+     - 2 (A1, A3)
+     - 1, reason asserted (S4)
+   * - second (``--seed 2``)
+     - 30 of 30, 14 of 20
+     - 6
+     - 3 (A1 twice, A2)
+     - 3, reasons asserted (S1, S2, S3)
+   * - held out (``--seed 3``)
+     - 26 of 30, 16 of 20
+     - 8
+     - 3 (A1 twice, A2)
+     - 5, reasons not asserted
+
+Open at release 2.4:
+
+* Five survivors of the held-out draw stand with reasons that are not
+  asserted, two of them data that the bench never reaches; sign-off's mutant
+  survivors are unchanged.
+* The check judges the bench's runs only, at LAGS 16. Four registers behind
+  the corner turn's free-running read index load in every idle cycle.
+* The routed proof against the frozen RTL ends undecided rather than finding
+  the difference.
+* As at release 2.3: two free spare flops on ``ring_clk`` in each part with
+  long reach, the routed proof's need for both syntheses' hints, the bench's
+  ring reset bound checked at the bound only, hold on the flow's 5 ps margin,
+  typical-only memory views, DRC on a sample of windows, bound arcs modelled
+  pessimistic; releases 1.0 to 1.4 and 2.1 were not rebuilt.

@@ -8,8 +8,9 @@ generated cases of ``tests/cases/`` (sample streams and ring programs) and
 compares every result record with the reference model's, stream by stream. Two
 directed tests exercise each reset alone. The sign-off command runs the bench,
 its coverage and its mutants. The project's own checks cover the scan chains
-(``make check-scan``), the four-state reset behaviour (``make check-reset``) and
-the floorplan (``make check-floorplan``).
+(``make check-scan``), the four-state reset behaviour (``make check-reset``),
+the RTL's activity (``make check-activity``) and the floorplan (``make
+check-floorplan``).
 
 Runs
 ====
@@ -271,6 +272,110 @@ some members only (236 flip-flops) are not checked; ``scan_out`` is not an
 item, because with ``scan_en`` low it follows the last flop of each chain.
 CI runs both on the copy's synthesized netlist.
 
+Activity check
+==============
+
+Some faults leave every port as it is: a clock gate open in idle cycles, a
+macro enabled during reset, a register that toggles when nothing is running.
+The bench may not read the design's internal nets, because sign-off also runs
+it on flat netlists, so these are held by a check of the project's own
+(``make check-activity``, ``tb/activity.mk``). Its wrapper,
+``tb/activity_check.sv``, places the bench unchanged and reads the design's
+gate enables, macro enables, input strobes and registers by name. Every run
+of the bench goes through it on the RTL, never on a netlist, at the period of
+the design file's first clock, and ``tb/activity_judge.py`` judges the twelve
+runs together against Correlator specification, section Activity:
+
+* A1, clock gates: each pass-timed gate open in every cycle of its window and
+  closed outside the windows of the passes in flight, and the detector,
+  tracker and result FIFO gates open only in the windows that their input
+  strobes open;
+* A2, memory enables: no chip or write enable of the nine macros at a clock
+  edge at which the bench holds the core in reset;
+* A3, idle registers: every register bit that changes in an idle cycle is
+  counted, and a register that is not on the specification's idle list fails
+  the check with its toggles per idle cycle;
+* S1 to S4, the held states of that section.
+
+Windows and idle stretches come from the ports, the scheduler's pass starts
+and the strobes named as the units' inputs, never from a unit's own
+``active``, enable or valid. ``tb/activity_registers.py`` lists the RTL's
+registers and memory words with Yosys (771 registers, 12,648 bits on the
+copy) and writes the monitor that the wrapper includes, so a register renamed
+or added is watched without an edit. A name that the design lacks stops the
+simulation, and the judge fails a run that has no log, stops before its end,
+prints an unparsed line, or lacks one of its 22 items. A failing bench run
+fails the check as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Period
+     - Cycles checked
+     - Idle cycles
+     - Result
+   * - release 2.3's copy (``make check-activity``)
+     - 1.0 ns
+     - 506,757
+     - 76,016
+     - ACTIVITY PASS
+   * - frozen (``make check-activity-frozen``)
+     - 1.0 ns
+     - 471,391
+     - 76,016
+     - ACTIVITY PASS
+   * - release 2.3's copy (``make check-activity-1200``)
+     - 0.833 ns
+     - 537,077
+     - 68,209
+     - ACTIVITY PASS
+
+In idle cycles only the six registers of the idle list change: the cycle
+counter (2.00 toggles per idle cycle), the corner turn's free-running read
+index (1.94) and the four registers that follow it with no enable
+(``macro_index`` and ``read_address`` 1.94, ``ft_sub`` 1.75, ``ft_pair`` 0.19),
+the same at both periods and on both RTLs. The last four are a finding of the
+check: they cost flip-flop energy in every idle cycle, although the memories'
+read gates stay closed.
+
+``make check-activity-bad`` refuses one hand-made change of the copy for each
+rule and statement (``tests/cases/activity_bad``), a design that lacks a gate
+name that the check reads, and the copy's runs with one log taken away:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Refused with
+   * - FFT gate also on ``window_valid``
+     - A1, Doppler FFT gate open outside its window (1,922 cycles)
+   * - lag array gate on ``window_valid`` alone
+     - A1, lag array gate closed in its window (184 cycles)
+   * - replica store enable reset to 1
+     - A2, macro access while the core is held in reset (1,653 cycles)
+   * - result grant turning in idle
+     - A3, ``u_result_stream.grant_tracker`` changes in idle stretches (1.00
+       toggle per idle cycle)
+   * - reading list count held at 2 on a read done
+     - S1, entry 2 of the scheduler reading list valid (3,177 cycles)
+   * - tracker step 30 when idle
+     - S2 (428,142 cycles)
+   * - result grant held after the last word
+     - S3 (242,180 cycles)
+   * - window valid low in pass cycle 19
+     - S4 (1,437 cycles)
+   * - tracker gate renamed
+     - every run stopped before its end
+   * - run 5's log taken away
+     - run 5 has no log
+
+The windows are stated for any LAGS, and one run of the LAGS 12 workload
+through the wrapper passed them by hand; ``make check-activity`` runs only the
+LAGS 16 build that sign-off's bench uses. The check covers the bench's runs
+only, so a window that these runs never open (a ring reset at the same cycle
+as a pass start, for example) is not judged.
+
 Mutants
 =======
 
@@ -357,6 +462,21 @@ with ``--seed 2`` for the second draw:
      - 30 of 30
      - 14 of 20
      - ``build/m_eco_seed2``
+   * - configured, again for release 2.4
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 29 of 30
+     - 18 of 20
+     - ``build/m_eco``
+   * - second (``--seed 2``), again for release 2.4
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/m_eco_seed2``
+   * - held out (``--seed 3``), run once
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 26 of 30
+     - 16 of 20
+     - ``build/mutants_seed3``
 
 At release 2.0, with the search setup check in the RTL and the bench as
 locked, both draws give the verdicts of release 1.4's copy, with the same
@@ -403,48 +523,124 @@ that moves only on register writes. On the second draw (``--seed 2``,
 more than before: the ``collision`` run catches the inverted result stream
 grant.
 
+Survivors and the activity check
+--------------------------------
+
+The survivors leave every port as it is, and the bench may not reach inside
+the design, so release 2.4 answers them with the activity check (section
+Activity check) rather than with bench runs. Each survivor of the configured,
+second and held-out draws is written as a source edit of release 2.3's copy in
+``tests/cases/survivors``, with the row of sign-off's table that it
+reproduces (``survivors.tsv``: place, change, and how the edit makes it).
+Sign-off's bench passes all twelve runs on every edit
+(``signoff/correlator_survivor.toml``). ``make check-activity-survivors`` puts
+each through the check: a caught survivor must fail it with the line below,
+and a standing one must pass it. Where a standing survivor's reason is a
+statement about the design's state, the check asserts that statement (S1 to
+S4), and each assertion is refused on a hand-made case. The held-out draw's
+seed, 3, was fixed before the check was written, and its run was made once,
+after the check was committed; its standing reasons are not asserted, since
+no check changed after that run.
+
 .. list-table::
    :header-rows: 1
+   :widths: 12 30 18 40
 
    * - Draw
-     - Place
-     - Reason it survives
-   * - configured (both RTLs)
-     - ``search_maximum``, clock enable forced on
-     - costs power only
-   * - configured (both RTLs)
-     - ``capture_read``, pass cycle counter in idle cycles
-     - reloaded at every pass start and read only during a pass
-   * - configured (both RTLs)
-     - ``lag_array``, accumulator enable terms
-     - redundant with the window valid, which stays high for a whole pass
-   * - seed 2 (release 1.1)
-     - ``doppler_fft``, unit clock enable forced on (``active`` stuck at 1)
-     - costs power only. The enable only opens the unit's clock gate, and
-       each FFT stage is steered by the valid tag of its own input, so the
-       values loaded in idle cycles reach no valid output, and the detector
-       reads the FFT outputs only with ``fo_valid``
-   * - seed 2 (release 1.0)
-     - ``corner_turn_memory``, write clock inverted
-     - not visible in zero-delay simulation; caught at the RTL of release
-       1.1, where that clock comes from a memory clock gate
-   * - seed 2
-     - ``corner_turn``, lower half written during reset
-     - every pass overwrites the word before it is read
-   * - seed 2
-     - ``bin_accumulator``, bin memory read during reset
-     - the read data are not used
-   * - seed 2
-     - ``scheduler``, entry 2 of the reading list not shifted into entry 1
-     - one pass is chosen at most every 32 cycles and makes its last capture
-       read 33 cycles after its choice, so the list holds two entries for one
-       cycle at each back-to-back start and never three. Entry 2 is never
-       written, and entry 1 is written at every choice that makes it valid
-   * - seed 2
-     - ``result_stream``, grant recomputed in every cycle
-     - a granted source asks until its last word is taken, so the recomputed
-       grant equals the held one
-   * - seed 2
-     - ``tracker``, step bit 1 forced while the sequencer is idle
-     - the step holds STEP_IDLE (31), whose bit 1 is already set, whenever the
-       sequencer is idle
+     - Place and change
+     - Ending
+     - Reason, for a survivor that stands
+   * - configured
+     - ``search_maximum.sv:147``, ``cycle_valid`` stuck at 1 in the
+       ``active`` term
+     - caught by A1, detector gate open outside its windows
+     -
+   * - configured
+     - ``capture_read.sv:100``, ``next_cycle[4]`` inverted while not reading
+     - caught by A3, ``u_capture.u_read.next_cycle`` changes in idle
+       stretches (1.00 toggle a cycle)
+     -
+   * - configured
+     - ``lag_array.sv:78``, ``tree_valid | total_valid`` stuck at 0 in
+       ``active``
+     - standing, reason asserted (S4)
+     - ``window_valid`` is high for the 32 cycles of every pass, and
+       ``sum_held`` covers the three cycles after it, so the gate enable is
+       unchanged
+   * - second
+     - ``scheduler.sv:497``, entry 2 of the reading list not shifted into
+       entry 1
+     - standing, reason asserted (S1)
+     - entry 2 is never valid, because one pass is chosen at most every 32
+       cycles and makes its last capture read 33 cycles after its choice
+   * - second
+     - ``corner_turn.sv:114``, reset value of ``lower_write`` 1
+     - caught by A2, corner-turn write in reset
+     -
+   * - second
+     - ``result_stream.sv:51``, ``granted`` reloaded in every cycle
+     - standing, reason asserted (S3)
+     - a granted source is valid until its last word is taken, so the
+       reloaded grant equals the held one
+   * - second
+     - ``tracker.sv:209``, ``step[1]`` set while the sequencer is idle
+     - standing, reason asserted (S2)
+     - the step holds 31, whose bit 1 is set, whenever the sequencer is idle
+   * - second
+     - ``bin_accumulator.sv:101``, ``read_word.valid`` loaded with 1 outside
+       reset
+     - caught by A1, detector gate open outside its windows
+     -
+   * - second
+     - ``doppler_fft.sv:116``, ``active`` term stuck at 1 at k = 8
+     - caught by A1, Doppler FFT gate open outside its window
+     -
+   * - held out
+     - ``search_maximum.sv:100``, bit 0 of the running maximum stuck at 0 in
+       the compare
+     - standing, not asserted
+     - changes the winner only when a magnitude equals an odd running
+       maximum, which the bench's data never gives at that point
+   * - held out
+     - ``bin_accumulator.sv:54``, bit 13 of lane 2's history stuck at 0
+     - standing, not asserted
+     - the bench's magnitudes stay below 8,192 on that lane
+   * - held out
+     - ``corner_turn.sv:114``, value after ``if (rst)`` of ``lower_write``
+       stuck at 1
+     - caught by A2, corner-turn write in reset
+     -
+   * - held out
+     - ``correlator.sv:439``, ``burst_skipped[3]`` inverted in the tracker
+       gate's enable
+     - caught by A1, tracker gate open outside its windows
+     -
+   * - held out
+     - ``detector.sv:308``, ``tag[8].valid`` inverted in ``active``
+     - caught by A1, detector gate open outside its windows
+     -
+   * - held out
+     - ``ring_node.sv:84``, reset value of ``local_frame`` 1
+     - standing, not asserted
+     - the register is loaded at every frame's first byte and read only
+       within a frame
+   * - held out
+     - ``tracker.sv:137``, ``write_data`` loaded in every tracker clock
+     - standing, not asserted
+     - the register file holds the write data from one write to the next,
+       and the tracker's clock is gated in idle, so the loads repeat the
+       value
+   * - held out
+     - ``tracker.sv:228``, ``late_i`` loaded in every tracker clock
+     - standing, not asserted
+     - read only in the steps after a job start, which loads it as before
+
+Of the nine survivors of the configured and second draws, five are caught
+(three by A1, one by A2, one by A3) and four stand with their reasons
+asserted. Of the held-out draw's eight, three are caught, by A1 and A2, and
+five stand. The check catches clock gates and memory enables that work outside
+their windows, and registers that change in idle. It does not see faults of
+data range or extra loads of a value that does not change, and none of the
+four standing reasons of the first two draws can be caught by a rule of
+activity, which is why they are asserted as statements instead. Sign-off's
+mutant figures are unchanged, and every survivor stays a survivor there.

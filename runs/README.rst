@@ -300,3 +300,15 @@ that rests on them is an estimate.
      - 0
      - 9,238 and 9,210, unchanged
      - release_2_3.rst
+   * - release_2_4
+     - 99fd115
+     - release 2.3's changed layouts rebuilt from an empty folder with
+       equal digests, the four change sign-offs and every project check
+       (PASS), the activity check among them
+     - 0 (as release_2_3)
+     - 0
+     - 0 (as release_2_3)
+     - 0
+     - 0
+     - 9,238 and 9,210, unchanged
+     - release_2_4.rst
