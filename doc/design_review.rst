@@ -854,8 +854,8 @@ release_2_4.
        patch.
      - ``tests/cases/survivors/survivors.tsv`` and the patches, sign-off's
        bench on each (``signoff/correlator_survivor.toml``)
-     - passes: 17 patches, one a row of each draw; sign-off's bench passes
-       all runs on each. The configured draw's row drives the
+     - passes: 17 patches, one for each survivor row of the three draws;
+       sign-off's bench passes all runs on each. The configured draw's row drives the
        ``search_maximum`` ``active`` term, which reaches the detector's gate,
        so A1 catches it there. A first edit of the ``result_stream`` row that
        also forced ``grant_tracker`` failed the bench's collision run and was

@@ -90,15 +90,17 @@ stays as it is.
 Windows
 -------
 
-The windows of the specification came from the schedule and the RTL, and the
-released RTL fits each exactly: the pass-timed gates are open in every cycle
-of their windows and in no other, and every tracker step length is the
-shortest that passes (24, 19, 6 and 2 cycles, one more for a queued step).
-The ring bound is 8 ``ring_clk`` edges and then 8 ``clk`` edges; the runs
-need 7 and 4. A first A1 had one length for each tracker strobe, and coast
+The windows of the specification came from the pass schedule and from probe
+traces of the twelve runs on the copy, and the released RTL fits each
+exactly: the pass-timed gates are open in every cycle of their windows and in
+no other, and every tracker step length is the shortest that passes (24, 19,
+6 and 2 cycles, one more for a queued step). The ring bound is 8
+``ring_clk`` edges and then 8 ``clk`` edges; the check's runs with smaller
+bounds showed that the copy needs 7 and 4. A first model of the tracker's
+windows, tried on the traces, had one length for each strobe, and coast
 steps that wait for their beam's measurement (up to about 200 cycles in the
-collision run) fell outside it, so the tracker's steps are queued one at a
-time in the check, as the tracker runs them.
+collision run) fell outside it, so the check queues the tracker's steps one
+at a time, as the tracker runs them.
 
 Survivors
 =========
