@@ -254,7 +254,9 @@ The four configurations' figures equal those of run release_2_3 in
 CI (``.ci/run`` on a clean clone of 99fd115 with an empty ``HOME``, beside
 the sign-off build) gave ``ci: 29 passed, 0 failed`` in 19 minutes 30
 seconds; the activity steps (the check on both RTLs, the 17 survivors with
-sign-off's bench on each, and the bad cases) took about 8 of them. A first
+sign-off's bench on each, and the bad cases) took about 8 of them. Alone, on
+a clean clone of 2704592 (99fd115 with these documents), CI gave ``ci: 29
+passed, 0 failed`` in 19 minutes 15 seconds. A first
 attempt of this CI run, started with an emptied environment, stopped at the
 package step, because the emptied ``PATH`` led to a Python that refuses
 ``pip install``; it says nothing about the project and was run again with
