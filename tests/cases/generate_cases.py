@@ -54,6 +54,144 @@ SSS = [Replica(f"sss_beam{beam}") for beam in range(4)]
 SSS_NEXT = {beam: Replica(f"sss_beam{beam}_next") for beam in range(4)}
 
 
+class ConstructedReplica:
+    """A replica built from per sub-block chip signs, loaded over the ring like any other."""
+
+    def __init__(self, name, chips):
+        self.name = name
+        self.chip_i = np.repeat([chip[0] for chip in chips], dp.SUBBLOCK)
+        self.chip_q = np.repeat([chip[1] for chip in chips], dp.SUBBLOCK)
+        self.words = dp.replica_words(self.chip_i, self.chip_q)
+
+
+# Against samples of -8 - 8j, chips (-1, -1) give products of +16, (1, 1) of -16,
+# (-1, 1) of +16j and (1, -1) of -16j.
+PRODUCT_PHASE = {1: (-1, -1), -1: (1, 1), 1j: (-1, 1), -1j: (1, -1)}
+FLAT_PLUS = ConstructedReplica("flat_plus", [PRODUCT_PHASE[1]] * 8)
+FLAT_MINUS = ConstructedReplica("flat_minus", [PRODUCT_PHASE[-1]] * 8)
+ALTERNATING_PLUS = ConstructedReplica("alternating_plus", [PRODUCT_PHASE[(-1) ** m] for m in range(8)])
+ALTERNATING_MINUS = ConstructedReplica("alternating_minus", [PRODUCT_PHASE[-(-1) ** m] for m in range(8)])
+
+
+# reach of the arithmetic
+
+def lane_of_lag(lag):
+    return 2 * (lag >= 8) + (lag & 1)
+
+
+def settable_bits(low, high, width):
+    """Bits that some value in low .. high sets, in two's complement of width bits."""
+    return int(np.bitwise_or.reduce(np.arange(low, high + 1) & ((1 << width) - 1)))
+
+
+def sub_block_phases():
+    """Every choice of one full-scale phase per sub-block, as sums of 1,024 times 1, -1, j or -j."""
+    phases = np.array([1, -1, 1j, -1j])
+    choices = np.array(np.meshgrid(*[range(4)] * dp.SUBBLOCKS, indexing="ij")).reshape(dp.SUBBLOCKS, -1).T
+    sums = dp.SUBBLOCK * 16 * phases[choices]
+    return choices, phases, np.round(sums.real).astype(np.int64), np.round(sums.imag).astype(np.int64)
+
+
+def arithmetic_bounds():
+    """Largest product part, sub-block sum, FFT output part and magnitude that a legal input gives.
+
+    A product part is xi*ci + xq*cq or xq*ci - xi*cq, so |re| + |im| = 2 max(|xi|, |xq|) <= 16,
+    reached only at x = -8 - 8j. A sub-block sum is then within |re| + |im| <= 1,024, and the FFT
+    and the magnitude are largest at a vertex of that set, which is enumerated here with the
+    block's rounding.
+    """
+    choices, phases, real, imag = sub_block_phases()
+    out_real, out_imag = dp.fft8(real, imag)
+    magnitudes = dp.magnitude(out_real, out_imag)
+    bounds = {"product": 16, "sum": dp.SUBBLOCK * 16,
+              "fft": int(max(np.abs(out_real).max(), np.abs(out_imag).max())),
+              "magnitude": int(magnitudes.max())}
+    by_bin = {}
+    for k in range(dp.BINS):
+        best = int(np.argmax(magnitudes[:, k]))
+        by_bin[dp.bin_of_output(k)] = (int(magnitudes[best, k]), [phases[c] for c in choices[best]])
+    return bounds, by_bin
+
+
+BOUNDS, BIN_BOUNDS = arithmetic_bounds()
+ODD_BIN = 5
+ODD_BIN_PLUS = ConstructedReplica("odd_bin_plus", [PRODUCT_PHASE[phase] for phase in BIN_BOUNDS[ODD_BIN][1]])
+WIDTHS = {"product": (6, True), "sum": (12, True), "fft": (15, True), "magnitude": (15, False),
+          "history": (15, False), "bin": (16, False)}
+
+
+class Reach:
+    """Least and largest value and the bits seen set, per quantity, lane and bin."""
+
+    def __init__(self):
+        self.seen = {}
+
+    def note(self, quantity, lane, values, bin_index=None):
+        width, _ = WIDTHS[quantity]
+        values = np.asarray(values, dtype=np.int64).ravel()
+        if not values.size:
+            return
+        ones = int(np.bitwise_or.reduce(values & ((1 << width) - 1)))
+        for key in ((quantity, lane, None), (quantity, lane, bin_index)):
+            low, high, bits = self.seen.get(key, (int(values.min()), int(values.max()), 0))
+            self.seen[key] = (min(low, int(values.min())), max(high, int(values.max())), bits | ones)
+
+    def merge(self, other):
+        for key, (low, high, bits) in other.seen.items():
+            old = self.seen.get(key, (low, high, 0))
+            self.seen[key] = (min(old[0], low), max(old[1], high), old[2] | bits)
+
+    def largest(self, quantity, lane=None, bin_index=None):
+        values = [max(abs(low), abs(high)) for (name, key_lane, key_bin), (low, high, _) in self.seen.items()
+                  if name == quantity and (lane is None or key_lane == lane) and key_bin == bin_index]
+        return max(values, default=0)
+
+    def bits(self, quantity, lane, bin_index=None):
+        return self.seen.get((quantity, lane, bin_index), (0, 0, 0))[2]
+
+
+def bound_range(quantity):
+    width, is_signed = WIDTHS[quantity]
+    if quantity == "bin":
+        return 0, cm.BIN_LIMIT
+    bound = BOUNDS["magnitude" if quantity == "history" else quantity]
+    return (-bound if is_signed else 0), bound
+
+
+class ReachModel(cm.Correlator):
+    """The reference model, noting the values that each pass puts on the block's lanes."""
+
+    def __init__(self, lags):
+        super().__init__(lags)
+        self.reach = Reach()
+
+    def pass_bins(self, desc):
+        real, imag, mags = super().pass_bins(desc)
+        window_i, window_q = self.window_samples(desc.beam)
+        chip_i, chip_q = self.replica(desc.slot)
+        index = desc.lag_base + np.arange(self.lags)[:, None] + np.arange(dp.CHIPS)[None, :]
+        x_i, x_q = window_i[index], window_q[index]
+        product_real = x_i * chip_i + x_q * chip_q
+        product_imag = x_q * chip_i - x_i * chip_q
+        sum_real = product_real.reshape(self.lags, dp.SUBBLOCKS, dp.SUBBLOCK).sum(axis=2)
+        sum_imag = product_imag.reshape(self.lags, dp.SUBBLOCKS, dp.SUBBLOCK).sum(axis=2)
+        for lag in range(self.lags):
+            lane = lane_of_lag(lag)
+            self.reach.note("product", lane, [product_real[lag], product_imag[lag]])
+            self.reach.note("sum", lane, [sum_real[lag], sum_imag[lag]])
+            for bin_index in range(dp.BINS):
+                parts = [real[lag, bin_index], imag[lag, bin_index]]
+                self.reach.note("fft", lane, parts, bin_index)
+                self.reach.note("magnitude", lane, mags[lag, bin_index], bin_index)
+                if desc.kind == cm.CONFIRM:
+                    self.reach.note("history", lane, mags[lag, bin_index], bin_index)
+        return real, imag, mags
+
+    def _confirm_result(self, desc, mags):
+        super()._confirm_result(desc, mags)
+        self.reach.note("bin", 0, self.cell_bins(desc.cell))
+
+
 class Burst:
     """One burst of one beam in burst sample time, from its burst start word."""
 
@@ -85,7 +223,7 @@ class Case:
         self.ring_half_ps = ring_half_ps
         self.ring_period = 2 * ring_half_ps / 1000
         self.rng = np.random.default_rng(zlib.crc32(name.encode()))
-        self.model = cm.Correlator(lags)
+        self.model = ReachModel(lags)
         self.samples = []
         self.ring = []
         self.clock = 0
@@ -240,6 +378,10 @@ class Case:
               f"watchdog {int(watchdog_cycles):6} size {size // 1024} KB")
         for note in self.notes:
             print(f"{'':14} {note}")
+        reach = self.model.reach
+        print(f"{'':14} largest: " + ", ".join(
+            f"{quantity} {' '.join(str(reach.largest(quantity, lane)) for lane in range(4))}"
+            for quantity in ("product", "sum", "fft", "magnitude", "history")) + f", bin {reach.largest('bin')}")
 
 
 def setup_gains(case, kp=0x0120, kf=0x0011, kd=0x0040):
@@ -797,8 +939,190 @@ def saturate():
     case.wait_records((case.ring_early, case.ring_late + 400))
     case.read(cm.CELL_SETUP + 1)
     case.read(cm.STATUS, 0x3FFF)
+    full_scale(case)
     search_setup_range(case)
     return case
+
+
+# samples and their products against flat_plus
+FULL = -8 - 8j       # 16
+FULL_ODD = -8 - 7j   # 15 - j
+LOW = 7 + 7j         # -14
+
+
+def constructed_burst(case, beam, window):
+    """Burst words that put the given complex samples into the beam's next window."""
+    window_start = case.model.next_window_start(beam)
+    samples = np.zeros(8 * (last_window_word(window_start) + 5), dtype=complex)
+    samples[window_start:window_start + dp.WINDOW_SAMPLES] = window
+    i_values = np.round(samples.real).astype(np.int64)
+    q_values = np.round(samples.imag).astype(np.int64)
+    return dp.samples_to_words(i_values, q_values)
+
+
+def send_window(case, beam, window, passes):
+    """A burst that fills the window, and the ring's wait for its passes or, with none, for COMPLETE."""
+    case.send_burst(beam, constructed_burst(case, beam, window), case.ring_late + 300)
+    case.model.run()
+    if passes:
+        case.wait_records((case.clock, case.clock + (passes + 1) * PASS_CYCLES + PASS_LATENCY + 400))
+    else:
+        case.poll(cm.STATUS, 1 << beam, 1 << beam, (case.clock, case.clock + 10))
+
+
+def run_search(case, setup, passes):
+    case.write(cm.SEARCH_SETUP, setup)
+    case.write(cm.SEARCH_START, 1)
+    case.model.run()
+    case.wait_records((case.ring_early, case.ring_late + (passes + 2) * PASS_CYCLES + PASS_LATENCY + 400))
+
+
+def largest_cells(magnitudes):
+    largest = magnitudes.max()
+    return int(largest), [(int(lag), int(bin_index)) for lag, bin_index in np.argwhere(magnitudes == largest)]
+
+
+def expect_tie(case, beam, replica, lag_base, cells, what):
+    """The pass at lag_base must peak at exactly these (lag, bin) cells, and report the first."""
+    window_i, window_q = case.model.window_samples(beam)
+    magnitudes = dp.pass_bins(window_i, window_q, replica.chip_i, replica.chip_q, lag_base, case.lags)[2]
+    value, found = largest_cells(magnitudes)
+    if found != [(lag - lag_base, bin_index) for lag, bin_index in cells]:
+        raise RuntimeError(f"{what}: the pass at lag base {lag_base} peaks at {found}, not {cells}")
+    record = next(record for record in reversed(case.model.records) if record.kind == rec.SEARCH_PASS
+                  and (record.words[0] >> 38) & 0x7FF == lag_base)
+    reported = ((record.words[1] >> 16) & 0x7FF, (record.words[1] >> 27) & 0x7)
+    if (record.words[1] & 0xFFFF, reported) != (value, min(cells)):
+        raise RuntimeError(f"{what}: the pass reports {record.words[1] & 0xFFFF} at {reported}")
+    case.notes.append(f"{what}: {value} at (lag, bin) {', '.join(map(str, cells))}, reported {reported}")
+
+
+def expect_bins(case, cell, bin_index, expected, what):
+    table = case.model.cell_bins(cell)[:, bin_index]
+    if not np.array_equal(table, expected):
+        raise RuntimeError(f"{what}: cell {cell} bin {bin_index} rows hold {table.tolist()}")
+    passes = [record.words[1] for record in case.model.records
+              if record.kind == rec.CONFIRM_PASS and (record.words[0] >> 49) & 1 == cell]
+    reported = [(word & 0xFFFF, (word >> 16) & 0x3F, (word >> 27) & 0x7)
+                for word in passes[-cm.confirm_pass_count(case.lags):]]
+    rows_updated = [(expected[0], case.lags * number, bin_index) for number in range(len(reported) - 1)]
+    if len(set(expected)) == 1 and reported[:-1] != rows_updated:
+        raise RuntimeError(f"{what}: a tie in every row must report the first row of each pass, not {reported}")
+    case.notes.append(f"{what}: cell {cell} bin {bin_index} rows {table.min()} to {table.max()}, "
+                      f"passes report (value, row, bin) {', '.join(map(str, reported))}")
+
+
+def full_scale(case):
+    """Full-scale sums, exact ties and the bin limit, on beams 1 to 3.
+
+    Every window sample in a full-scale run is -8 - 8j, so each product has |re| + |im| = 16, and
+    constructed replicas keep the 64 products of each sub-block in one phase. Slot 0 and beam 0's
+    window are left as they are for the searches that follow. Each search window is the first of
+    its beam, so the ring can wait for its COMPLETE bit.
+    """
+    beam = 1
+    replicas = [FLAT_PLUS, FLAT_MINUS, ALTERNATING_PLUS, ALTERNATING_MINUS, ODD_BIN_PLUS]
+    for slot, replica in enumerate(replicas, start=1):
+        case.load_replica(slot, replica)
+
+    # every lag at full scale: +8,192 and -8,192 at bin 4 and at bin 0 on every
+    # lane, and the largest magnitude at an odd bin
+    window = np.full(dp.WINDOW_SAMPLES, FULL)
+    send_window(case, beam, window, 0)
+    run_search(case, search_setup(beam, 1, 3, 1), 3)
+    peaks = [entry for entry in case.model.records[-1].words[1:4]]
+    if len({entry & 0xFFFF for entry in peaks}) != 1 or [(entry >> 30) & 3 for entry in peaks] != [0, 1, 2]:
+        raise RuntimeError("three equal pass maxima must stay in pass order in the peak list")
+    case.notes.append(f"peak list: three pass maxima of {peaks[0] & 0xFFFF} in replica order 0, 1, 2")
+    run_search(case, search_setup(beam, 4, 2, 1), 2)
+    if case.model.records[-1].words[1] & 0xFFFF != BIN_BOUNDS[ODD_BIN][0]:
+        raise RuntimeError("the odd-bin replica must reach the largest magnitude")
+
+    # ties between two lags: 513 samples at full scale give two lags of 8,192,
+    # and one sample of -8 - 7j inside both makes it 8,191
+    even_lag, odd_lag = 5, 16 * 33 + 5
+    window = np.zeros(dp.WINDOW_SAMPLES, dtype=complex)
+    window[even_lag:even_lag + dp.CHIPS + 1] = FULL
+    window[odd_lag:odd_lag + dp.CHIPS + 1] = FULL
+    window[odd_lag + 100] = FULL_ODD
+    send_window(case, 2, window, 0)
+    run_search(case, search_setup(2, 1, 1, 34), 34)
+    expect_tie(case, 2, FLAT_PLUS, 0, [(even_lag, 4), (even_lag + 1, 4)], "tie of two lags, even")
+    expect_tie(case, 2, FLAT_PLUS, 16 * 33, [(odd_lag, 4), (odd_lag + 1, 4)], "tie of two lags, odd")
+
+    # ties between bins 0 and 4 of one lag: the even sub-blocks at full scale and
+    # the odd ones at 0 give 4,096 in both, and 64 samples of 7 + 7j on each side
+    # keep the neighbouring lags below it
+    window = np.zeros(dp.WINDOW_SAMPLES, dtype=complex)
+    ties = {"even": 16 * 4 + 5, "odd": 16 * 46 + 5}
+    for parity, lag in ties.items():
+        window[lag - dp.SUBBLOCK:lag + dp.CHIPS + dp.SUBBLOCK] = LOW
+        for block in range(0, dp.SUBBLOCKS, 2):
+            window[lag + dp.SUBBLOCK * block:lag + dp.SUBBLOCK * (block + 1)] = FULL
+            window[lag + dp.SUBBLOCK * (block + 1):lag + dp.SUBBLOCK * (block + 2)] = 0
+        if parity == "odd":
+            window[lag + 10] = FULL_ODD
+    send_window(case, 3, window, 0)
+    run_search(case, search_setup(3, 1, 1, 47), 47)
+    for parity, lag in ties.items():
+        expect_tie(case, 3, FLAT_PLUS, lag & ~15, [(lag, 0), (lag, 4)], f"tie of two bins, {parity}")
+
+    # Confirmation passes. Cell 0 reads flat_plus (bin 4) and cell 1
+    # alternating_plus (bin 0), both at offset 200, so pass 1 lag 8 (lane 2)
+    # updates row 24. A run of exactly 512 samples puts the full-scale sums on
+    # that lag alone, and its row must be the unique largest.
+    offset, row = 200, 24
+    window_start = case.model.next_window_start(beam)
+    case.write(cm.CELL_SETUP, cell_setup(beam, 1, window_start + offset))
+    case.write(cm.CELL_SETUP + 1, cell_setup(beam, 3, window_start + offset))
+    window = np.zeros(dp.WINDOW_SAMPLES, dtype=complex)
+    window[offset + row:offset + row + dp.CHIPS] = FULL
+    send_window(case, beam, window, 10)
+    for cell, bin_index in ((0, 4), (1, 0)):
+        table = case.model.cell_bins(cell)[:, bin_index]
+        if table[row] != BOUNDS["fft"] or (table == table[row]).sum() != 1:
+            raise RuntimeError(f"cell {cell}: row {row} must be the unique largest at {BOUNDS['fft']}")
+    case.notes.append(f"lane 2: cells 0 and 1 hold {BOUNDS['fft']} at row {row} alone")
+
+    # every lag at full scale: row 24 steps from 57,344 to the limit in the
+    # seventh burst and the others in the eighth, where every row ties
+    window = np.full(dp.WINDOW_SAMPLES, FULL)
+    for burst in range(8):
+        before = case.model.cell_bins(0)[row, 4]
+        send_window(case, beam, window, 10)
+        after = case.model.cell_bins(0)[row, 4]
+        if before < cm.BIN_LIMIT <= before + BOUNDS["fft"]:
+            if after != cm.BIN_LIMIT or burst != 6:
+                raise RuntimeError(f"row {row} does not reach the limit in one step")
+            case.notes.append(f"row {row} from {before} to {after} in burst {burst + 1}")
+    for cell, bin_index in ((0, 4), (1, 0)):
+        expect_bins(case, cell, bin_index, np.full(cm.BIN_ROWS, cm.BIN_LIMIT), "every row at the limit")
+
+    # a CELL_SETUP write makes cell 0 fresh, so it loads 8,192 over the limit
+    case.write(cm.CELL_SETUP, cell_setup(beam, 1, window_start + offset))
+    send_window(case, beam, window, 10)
+    expect_bins(case, 0, 4, np.full(cm.BIN_ROWS, BOUNDS["fft"]), "fresh cell")
+    expect_bins(case, 1, 0, np.full(cm.BIN_ROWS, cm.BIN_LIMIT), "cell kept at the limit")
+    case.read(cm.CELL_SETUP)
+    case.read(cm.STATUS, 0x3FFF)
+    expect_reach(case)
+
+
+def expect_reach(case):
+    """Every bit that a legal input can set, on each FFT and history lane at bins 4 and 0."""
+    reach = case.model.reach
+    for quantity in ("fft", "history"):
+        low, high = bound_range(quantity)
+        width, _ = WIDTHS[quantity]
+        for lane in range(4):
+            for bin_index in (4, 0):
+                missing = settable_bits(low, high, width) & ~reach.bits(quantity, lane, bin_index)
+                if missing or reach.largest(quantity, lane, bin_index) != BOUNDS["fft"]:
+                    raise RuntimeError(f"{quantity} lane {lane} bin {bin_index}: largest "
+                                       f"{reach.largest(quantity, lane, bin_index)}, bits {missing:#x} never set")
+    for quantity in ("product", "sum", "magnitude"):
+        if reach.largest(quantity) != BOUNDS[quantity]:
+            raise RuntimeError(f"{quantity}: largest {reach.largest(quantity)}, bound {BOUNDS[quantity]}")
 
 
 def search_setup_range(case):
@@ -957,8 +1281,29 @@ def main():
     parser.add_argument("cases", nargs="*", choices=[[]] + list(GENERATORS),
                         help="cases to write (all by default)")
     arguments = parser.parse_args()
+    reach = Reach()
     for name in arguments.cases or GENERATORS:
-        GENERATORS[name]().write_files()
+        case = GENERATORS[name]()
+        case.write_files()
+        reach.merge(case.model.reach)
+    print_reach(reach)
+
+
+def print_reach(reach):
+    print("bounds: " + ", ".join(f"{quantity} {bound}" for quantity, bound in BOUNDS.items())
+          + f" (magnitude {BIN_BOUNDS[4][0]} at bins 0, 2, 4 and 6)")
+    for quantity, (width, is_signed) in WIDTHS.items():
+        low, high = bound_range(quantity)
+        settable = settable_bits(low, high, width)
+        for lane in range(4 if quantity != "bin" else 1):
+            for bin_index in ((None, 4, 0) if quantity in ("fft", "magnitude", "history") else (None,)):
+                key = (quantity, lane, bin_index)
+                if key not in reach.seen:
+                    continue
+                least, largest, bits = reach.seen[key]
+                where = f"lane {lane}" + ("" if bin_index is None else f" bin {bin_index}")
+                print(f"reached {quantity:9} {where:12} {least:6} to {largest:6}, "
+                      f"{bin(bits & settable).count('1')} of {bin(settable).count('1')} bits set")
 
 
 if __name__ == "__main__":
