@@ -326,6 +326,59 @@ sees cells from about 422 samples before the tracked one to 1,113 after it.
 E, P and L go to the beam's own holding register in the tracker. A tracking
 pass of a beam is started only when that register is free.
 
+Full scale
+----------
+
+A product part is xi*ci + xq*cq or xq*ci - xi*cq, so ``|I| + |Q|`` of a product
+is ``2 max(|xi|, |xq|)``. It is at most 16, and a part reaches 16 only at
+x = -8 - 8j, where the chip pair sets the product to 16, -16, 16j or -16j
+((-1, -1), (1, 1), (-1, 1) and (1, -1)). A sub-block sum therefore has
+``|I| + |Q| <= 1,024``, with 1,024 in one part only when all 64 products take the
+same one of those values.
+
+The even outputs combine the sums with factors of 1, -1, j and -j, which keep
+``|I| + |Q|``, so an even output has ``|I| + |Q| <= 8,192``. The magnitude never
+exceeds ``|I| + |Q|``, so it is at most 8,192 at bins 0, 2, 4 and 6. The odd
+outputs turn four of the sums by 45 degrees, and there the magnitude reaches
+8,440 (I = 6,992, Q = 2,896). The magnitude is a convex function of the sums,
+which lie in a convex set whose corners take one of the four full-scale
+values per sub-block, so the largest values are found among the 65,536
+corners, enumerated with the rounding of R. At a corner every twiddle input
+is 0 or a multiple of 2,048, which R maps exactly (2,048 to 1,448).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Quantity
+     - Largest
+     - Input that reaches it
+   * - product part
+     - 16
+     - x = -8 - 8j
+   * - sub-block sum part
+     - 1,024
+     - 64 samples of -8 - 8j against one chip pair
+   * - FFT output part, bin 4
+     - 8,192
+     - 512 samples of -8 - 8j against one chip pair
+   * - FFT output part, bin 0
+     - 8,192
+     - the same samples, the chip pair alternating by sub-block between
+       (-1, -1) and (1, 1)
+   * - magnitude, bins 0, 2, 4, 6
+     - 8,192
+     - as the FFT output
+   * - magnitude, bins 1, 3, 5, 7
+     - 8,440
+     - the same samples, with products of 16, 16, 16j, 16j, -16, -16, -16j,
+       -16j by sub-block (bin 5)
+
+Bit 14 of a magnitude is never set, and bit 13 only from 8,192 up. Every other
+bit of an FFT output, a magnitude or a bin accumulator history lane can be
+set, and an FFT output of -8,192 sets bits 13 and 14. A bin that adds 8,192
+to 57,344 or more stops at 65,535.
+
 Tracker
 -------
 

@@ -41,8 +41,10 @@ check-activity-1200: $(ECO_COPY)/design.json
 # Each copy's bench must pass every run, in the check and in sign-off's bench
 # run. A caught survivor must fail the check with its line, and a standing one
 # must pass it, with the statement of its reason asserted where the table
-# names one. The held-out draw's survivors have no such statement, because
-# the check was not changed after that draw.
+# names one. A survivor whose expected line starts with "bench: " is caught by
+# sign-off's bench itself, which must fail with that text, and is not taken
+# through the check. An equivalent survivor must pass both, like a standing
+# one whose reason is not a statement about state.
 SURVIVORS = tests/cases/survivors
 SURVIVOR_DIR = $(BUILD)/survivors
 SURVIVOR_CONFIG = signoff/correlator_survivor.toml
@@ -61,6 +63,7 @@ check-activity-survivors:
 	done < $(SURVIVORS)/survivors.tsv; \
 	while IFS=$$'\t' read -r name draw mutant place change edit ending expected; do \
 	    [ "$$name" = survivor ] && continue; \
+	    case "$$expected" in "bench: "*) continue ;; esac; \
 	    folder=$(SURVIVOR_DIR)/$$name; \
 	    $(MAKE) --no-print-directory check-activity ACTIVITY_DESIGN=$$folder/design.json ACTIVITY_DIR=$$folder/activity \
 	        > $$folder/activity.log 2>&1; echo $$? > $$folder/activity.status; \
@@ -68,8 +71,18 @@ check-activity-survivors:
 	wait; \
 	while IFS=$$'\t' read -r name draw mutant place change edit ending expected; do \
 	    [ "$$name" = survivor ] && continue; \
-	    folder=$(SURVIVOR_DIR)/$$name; result=$$(cat $$folder/activity.status); \
+	    folder=$(SURVIVOR_DIR)/$$name; \
 	    bench="$$(grep -E '^(PASS|FAIL) +bench' $$folder/bench.log)"; \
+	    case "$$expected" in "bench: "*) \
+	        line="$${expected#bench: }"; \
+	        if [ "$$ending" = caught ] && [ "$${bench%% *}" = FAIL ] && grep -qF -- "$$line" $$folder/bench.log; then \
+	            echo "survivors: $$name ($$draw, $$place) caught by the bench: $$(grep -m 1 -F -- "$$line" $$folder/bench.log | sed 's/^ *//' | cut -c 1-220)"; \
+	        else \
+	            echo "survivors: $$name ($$draw) did not end caught by the bench with '$$line': $${bench:-no verdict}"; status=1; \
+	        fi; \
+	        continue ;; \
+	    esac; \
+	    result=$$(cat $$folder/activity.status); \
 	    if [ "$${bench%% *}" != PASS ]; then \
 	        echo "survivors: sign-off's bench did not pass on $$name: $${bench:-no verdict}"; status=1; \
 	    elif grep -q "bench \(failed\|without\)" $$folder/activity/activity.txt; then \
@@ -78,6 +91,8 @@ check-activity-survivors:
 	        echo "survivors: $$name ($$draw, $$place) caught: $$(grep -m 1 -F "$$expected" $$folder/activity/activity.txt)"; \
 	    elif [ "$$ending" = standing ] && [ "$$expected" = none ] && [ $$result -eq 0 ]; then \
 	        echo "survivors: $$name ($$draw, $$place) standing, its reason not asserted"; \
+	    elif [ "$$ending" = equivalent ] && [ "$$expected" = none ] && [ $$result -eq 0 ]; then \
+	        echo "survivors: $$name ($$draw, $$place) standing, equivalent under its guard"; \
 	    elif [ "$$ending" = standing ] && [ $$result -eq 0 ] && grep -q "^activity $$expected: passed" $$folder/activity/activity.txt; then \
 	        echo "survivors: $$name ($$draw, $$place) standing, its reason $$expected asserted and held"; \
 	    else \
