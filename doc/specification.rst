@@ -1469,7 +1469,16 @@ These statements about the design's state hold outside core reset:
 * the tracker's step is 31 (STEP_IDLE) whenever its sequencer is idle;
 * a granted result source is valid until its last word is taken;
 * the lag array's ``window_valid`` is high in pass cycles 3 to 34 of every
-  pass.
+  pass;
+* the tracker's write buffer ``write_data`` holds the ``beam_write_data`` of
+  the last ``beam_write_valid`` whenever a beam register takes it, which is
+  when the write is applied for BEAM_RATE, BEAM_FREQ and BEAM_PHASE and when
+  its step starts for BEAM_DELAY;
+* the ``late_i`` that the tracker reads in sequencer step 0 of a measurement
+  or coast step, and so uses for e_d at step 3, is the one loaded at the start
+  of that same step, which is L.I of the beam's holding register for a
+  measurement and 0 for a coast (a BEAM_DELAY write starts at step 13 and
+  reads none).
 
 Verification
 ============

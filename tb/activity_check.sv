@@ -24,8 +24,10 @@ module activity_check;
   wire [3:0] track_enable = bench.dut.track_enable;
   wire epl_valid = bench.dut.epl_valid;
   wire [1:0] epl_beam = bench.dut.epl_beam;
+  wire [29:0] epl_late = bench.dut.epl_late;
   wire beam_write_valid = bench.dut.beam_write_valid;
   wire [1:0] beam_write_field = bench.dut.beam_write_field;
+  wire [31:0] beam_write_data = bench.dut.beam_write_data;
   wire fifo_write = bench.dut.fifo_write;
 
   // clock gate enables
@@ -80,6 +82,14 @@ module activity_check;
   wire window_valid = bench.dut.window_valid;
   wire core_reset = bench.dut.rst;
 
+  // tracker write buffer and discriminator input, with the strobes that use them
+  wire write_now = bench.dut.u_tracker.write_now;
+  wire job_start = bench.dut.u_tracker.job_start;
+  wire [1:0] job_next = bench.dut.u_tracker.job_next;
+  wire [1:0] beam_next = bench.dut.u_tracker.beam_next;
+  wire [31:0] write_data = bench.dut.u_tracker.write_data;
+  wire [14:0] late_i = bench.dut.u_tracker.late_i;
+
   // pass schedule, in pass cycles after the pass_start pulse
   int lags;
   int upper_pairs;
@@ -107,6 +117,10 @@ module activity_check;
   localparam int FIELD_WRITE_STEP = 2;
   localparam int QUEUED_STEP = 1;
 
+  // job kinds as the tracker encodes them
+  localparam logic [1:0] MEASURE_JOB = 2'd0;
+  localparam logic [1:0] DELAY_JOB = 2'd2;
+
   // ring accesses: the window stays open for RING_TAIL ring_clk edges after
   // the last byte either way, then CORE_TAIL clk edges
   localparam int RING_TAIL = 8;
@@ -128,6 +142,15 @@ module activity_check;
   bit [3:0] measure_expected = '0;
   int coasts_waiting [4] = '{0, 0, 0, 0};
 
+  logic [31:0] posted_data;
+  bit posted = 1'b0;
+  logic [14:0] measured_late [4];
+  bit [3:0] measured = '0;
+  logic [14:0] job_late;
+  bit job_known = 1'b0;
+  longint writes_taken = 0;
+  longint late_reads = 0;
+
   int ring_quiet = 1000;
   int core_tail = 0;
   int reset_tail = 0;
@@ -145,7 +168,7 @@ module activity_check;
     UPPER_READ_OUTSIDE, UPPER_READ_CORE, UPPER_WRITE_OUTSIDE, UPPER_WRITE_CORE,
     BANK_READ_OUTSIDE, BANK_READ_CORE, DETECTOR_OUTSIDE, TRACKER_OUTSIDE, FIFO_OUTSIDE,
     MACRO_IN_RESET, READING_ENTRY_2, TRACKER_STEP_IDLE, GRANT_WITHOUT_VALID, WINDOW_VALID_GAP,
-    FINDINGS
+    WRITE_DATA_TAKEN, LATE_AT_STEP_0, FINDINGS
   } finding_t;
 
   string finding_names [FINDINGS] = '{
@@ -162,7 +185,9 @@ module activity_check;
     "S1 entry 2 of the scheduler reading list valid",
     "S2 tracker step not 31 while its sequencer is idle",
     "S3 result stream grant without a valid record word",
-    "S4 lag array window valid low inside a pass"
+    "S4 lag array window valid low inside a pass",
+    "S5 tracker write data taken other than the last posted",
+    "S6 tracker late_i in step 0 other than loaded at its job start"
   };
   longint counts [FINDINGS];
 
@@ -210,6 +235,7 @@ module activity_check;
       tracker_until = -1;
       measure_expected = '0;
       coasts_waiting = '{0, 0, 0, 0};
+      job_known = 1'b0;
       reset_tail = RESET_TAIL;
       started = 1'b1;
     end else if (reset_tail > 0) begin
@@ -335,6 +361,38 @@ module activity_check;
         report(GRANT_WITHOUT_VALID, stream_grant_tracker ? "tracker" : "detector");
       end
       if (valid_core && window_valid !== 1'b1) report(WINDOW_VALID_GAP, "");
+
+      // the tracker is clocked at the edges where its gate enable is high
+      if (tracker_gate === 1'b1 && (write_now === 1'b1 || (job_start === 1'b1 && job_next === DELAY_JOB))) begin
+        writes_taken++;
+        if (!posted) begin
+          report(WRITE_DATA_TAKEN, $sformatf("%h taken, no write posted", write_data));
+        end else if (write_data !== posted_data) begin
+          report(WRITE_DATA_TAKEN, $sformatf("%h taken, %h posted", write_data, posted_data));
+        end
+      end
+      if (tracker_gate === 1'b1 && tracker_busy === 1'b1 && tracker_step === 5'd0) begin
+        late_reads++;
+        if (!job_known) begin
+          report(LATE_AT_STEP_0, $sformatf("%h read, no job start or measurement before it", late_i));
+        end else if (late_i !== job_late) begin
+          report(LATE_AT_STEP_0, $sformatf("%h read, %h loaded at the job start", late_i, job_late));
+        end
+      end
+    end
+
+    // tracker write buffer and holding registers, as loaded at this edge
+    if (core_reset === 1'b0 && tracker_gate === 1'b1 && job_start === 1'b1) begin
+      job_known = job_next !== MEASURE_JOB || measured[beam_next];
+      job_late = (job_next === MEASURE_JOB) ? measured_late[beam_next] : '0;
+    end
+    if (epl_valid === 1'b1) begin
+      measured_late[epl_beam] = epl_late[14:0];
+      measured[epl_beam] = 1'b1;
+    end
+    if (beam_write_valid === 1'b1) begin
+      posted_data = beam_write_data;
+      posted = 1'b1;
     end
 
     // A2, memory accesses while the bench holds the core in reset
@@ -354,6 +412,7 @@ module activity_check;
   final begin
     $display("ACTIVITY LAGS %0d", lags);
     $display("ACTIVITY CHECKED %0d cycles, IDLE %0d cycles", checked_cycles, idle_cycles);
+    $display("ACTIVITY TRACKER %0d writes taken, %0d step 0 reads", writes_taken, late_reads);
     for (int finding = 0; finding < FINDINGS; finding++) begin
       $display("ACTIVITY COUNT %s: %0d", finding_names[finding], counts[finding]);
     end

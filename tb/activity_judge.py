@@ -6,14 +6,15 @@ import re
 import sys
 from pathlib import Path
 
-FINDING_COUNT = 22
+FINDING_COUNT = 24
 COUNT = re.compile(r"^ACTIVITY COUNT (.+): (\d+)$")
 FINDING = re.compile(r"^ACTIVITY FINDING (.+?): (.*)$")
 IDLE = re.compile(r"^ACTIVITY IDLE (\S+) (\d+)$")
 CHECKED = re.compile(r"^ACTIVITY CHECKED (\d+) cycles, IDLE (\d+) cycles$")
+TRACKER = re.compile(r"^ACTIVITY TRACKER (\d+) writes taken, (\d+) step 0 reads$")
 REGISTERS = re.compile(r"^ACTIVITY REGISTERS (\d+)$")
 LAGS = re.compile(r"^ACTIVITY LAGS (\d+)$")
-RULES = ("A1", "A2", "A3", "S1", "S2", "S3", "S4")
+RULES = ("A1", "A2", "A3", "S1", "S2", "S3", "S4", "S5", "S6")
 
 
 def idle_list(spec):
@@ -46,6 +47,8 @@ def main():
     idle = {}
     checked_cycles = 0
     idle_cycles = 0
+    writes_taken = 0
+    late_reads = 0
     for number, plusargs in enumerate(runs, start=1):
         log = folder / f"run_{number}.log"
         label = f"run {number} ({plusargs})"
@@ -72,13 +75,17 @@ def main():
                 checked_cycles += int(match.group(1))
                 idle_cycles += int(match.group(2))
                 seen.add("checked")
+            elif match := TRACKER.match(line):
+                writes_taken += int(match.group(1))
+                late_reads += int(match.group(2))
+                seen.add("tracker")
             elif REGISTERS.match(line) or LAGS.match(line):
                 seen.add(line.split()[1].lower())
             elif line == "ACTIVITY END":
                 seen.add("end")
             else:
                 failures.append(f"{label}: unparsed line: {line}")
-        missing = {"checked", "registers", "lags", "end"} - seen
+        missing = {"checked", "tracker", "registers", "lags", "end"} - seen
         if missing:
             failures.append(f"{label}: the run stopped before its end, no {', '.join(sorted(missing))} line")
         if len(counts) != FINDING_COUNT:
@@ -93,6 +100,7 @@ def main():
             findings[name] = findings.get(name, 0) + count
 
     print(f"activity: {checked_cycles} cycles checked, {idle_cycles} of them idle")
+    print(f"activity: {writes_taken} tracker write buffer takes, {late_reads} tracker step 0 reads")
     broken = set()
     for name, count in findings.items():
         if count:
@@ -114,6 +122,10 @@ def main():
             print(f"idle register {name}: listed, did not change")
     if idle_cycles == 0:
         failures.append("no idle cycle in any run, so the idle rule judged nothing")
+    if writes_taken == 0:
+        failures.append("no tracker write taken in any run, so S5 judged nothing")
+    if late_reads == 0:
+        failures.append("no tracker step 0 in any run, so S6 judged nothing")
 
     for failure in failures:
         print(f"FAIL {failure}")
