@@ -101,15 +101,15 @@
  
 --- a/tb/correlator_tb.sv
 +++ b/tb/correlator_tb.sv
-@@ -1493,6 +1493,7 @@
-     expect_read(REG_CARRIER_GAIN_P, 32'hFFFF_FFFF, 32'h0000_1357, "core registers kept through ring resets");
-     traffic_on = 1'b0;
+@@ -1537,6 +1537,7 @@
+     expect_read(REG_DELAY_GAIN, 32'hFFFF_FFFF, previous, "write for the next node with byte 0 in the ring reset");
+ 
      run_slow_core();
 +    run_ring_reset_hold();
    endtask
  
    // With the core clock ten times slower than the ring clock, the acknowledge
-@@ -1522,6 +1523,275 @@
+@@ -1566,6 +1567,275 @@
      @(negedge clk);
      period_ns = core_period;
      repeat (4) @(posedge clk);

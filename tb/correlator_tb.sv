@@ -1383,6 +1383,37 @@ module correlator_tb;
     repeat (2) @(posedge ring_clk);
   endtask
 
+  // frame with byte 0 in the synchronized ring reset
+  // ring_rst_n rises at the falling edge that drives byte 0. The node takes the
+  // byte at the next rising edge, one before the last edge of its synchronized
+  // reset, and decides on it at that last edge, where byte 1 is taken. A frame
+  // whose byte 0 comes one edge later is parsed.
+  task automatic frame_at_ring_release(input logic [55:0] frame, input string what);
+    int strobes;
+    logic [55:0] seen;
+    bit received;
+    strobes = 0;
+    @(negedge ring_clk);
+    fork
+      ring_reset_now(4);
+      begin
+        repeat (3) @(negedge ring_clk);
+        ring_send(frame);
+      end
+      repeat (4 + RESPONSE_TIMEOUT) begin
+        @(posedge ring_clk);
+        if (ring_out_strobe !== 1'b0)
+          strobes++;
+      end
+    join
+    if (strobes != 0)
+      fail($sformatf("%s: %0d bytes came out on ring_out", what, strobes));
+    while (ring_frames.size() != 0) begin
+      ring_receive(seen, received, 1);
+      fail($sformatf("%s: frame %014h came out on ring_out", what, seen));
+    end
+  endtask
+
   task automatic run_ring_reset();
     logic [31:0] address;
     logic [31:0] previous;
@@ -1492,6 +1523,19 @@ module correlator_tb;
     check_forwarding({32'h1122_3344, 8'h28, 8'hA2, 8'h00}, {32'h1122_3344, 8'h28, 8'hA2, 8'h00});
     expect_read(REG_CARRIER_GAIN_P, 32'hFFFF_FFFF, 32'h0000_1357, "core registers kept through ring resets");
     traffic_on = 1'b0;
+
+    // frames that start in the synchronized ring reset and end after it
+    // They come after the traffic stops, because the search check of the core
+    // reset run depends on how far the traffic has got.
+    ring_read(REG_CARRIER_GAIN_F, previous);
+    frame_at_ring_release({previous ^ 32'h0000_A5A5, REG_CARRIER_GAIN_F, 6'b0, OP_WRITE, 8'h00},
+                          "write for this node with byte 0 in the ring reset");
+    expect_read(REG_CARRIER_GAIN_F, 32'hFFFF_FFFF, previous, "write for this node with byte 0 in the ring reset");
+    ring_read(REG_DELAY_GAIN, previous);
+    frame_at_ring_release({previous ^ 32'h0000_5A5A, REG_DELAY_GAIN, 6'b0, OP_WRITE, 8'h01},
+                          "write for the next node with byte 0 in the ring reset");
+    expect_read(REG_DELAY_GAIN, 32'hFFFF_FFFF, previous, "write for the next node with byte 0 in the ring reset");
+
     run_slow_core();
   endtask
 
