@@ -908,6 +908,82 @@ release_2_4.
      - done: one run, after commit 12d6f13, 26 of 30 and 16 of 20, eight
        survivors, three caught by the check
 
+Full scale, ties and ring reset
+===============================
+
+The plan for release 2.5, the bench taken to the arithmetic's bounds, to
+exact ties and to frames begun in a ring reset, was read with the
+requirements, release 2.4's held-out survivors, the detector's and bin
+accumulator's RTL, the ring node and the tracker (findings T1 to T5). The
+plan was fixed as listed before work began. Statuses are those of run
+release_2_5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - A replica-shaped clipped signal gives products near 15 and
+       magnitudes near 7,680, so bit 13 of an FFT output, a magnitude or a
+       history lane is never set. Even an input at full scale on every lag
+       misses the lane 2 history survivor, because ties go to the smaller
+       row.
+     - high
+     - The specification derives the bounds and the inputs that reach them
+       (samples of -8 - 8j, constructed replicas). A confirmation pass puts
+       the full-scale sums on one lane 2 lag alone.
+     - the generator's reached maxima per quantity and lane; the lane 2
+       history survivor
+     - passes: every settable bit reached on each FFT and history lane at
+       bins 4 and 0; the survivor fails the ``saturate`` run (row 24 reads
+       8,176 for 8,192). The largest magnitude is 8,440, at the odd bins,
+       not 8,192
+   * - T2
+     - The search maximum's compare is used only when magnitudes differ, so
+       its bit 0 survivor is caught by no tie.
+     - high
+     - The survivor stands as equivalent under its guard. Tie cases at odd
+       and even magnitudes test the tie rules.
+     - the ``saturate`` run's ties; the survivor's row
+     - passes: lags 5/6 at 8,192 and 533/534 at 8,191, bins 0/4 at 4,096 and
+       4,095, three equal pass maxima in the peak list, and every row tied
+       at 65,535 and 8,192, each reported by the rule; the survivor passes
+       the bench and the check, ending equivalent
+   * - T3
+     - A frame whose first byte arrives in the synchronized ring reset keeps
+       ``local_frame`` at its reset value. No run starts a frame there, so a
+       reset value of 1 applies and answers it unseen.
+     - high
+     - The ring reset run gains such frames for this node and the next.
+     - the ``local_frame`` survivor
+     - passes on both RTLs at both grades; the survivor fails the run with
+       six errors
+   * - T4
+     - ``late_i`` is loaded at every job start and read at step 3 of every
+       job, and coasts load 0, so a statement about the last measurement is
+       false of the RTL.
+     - medium
+     - The held state is stated per job (S6), and the write buffer's as S5.
+     - ``make check-activity``, ``-frozen``, ``-1200``, ``-bad``
+     - passes: S5 (147 takes) and S6 (71 step 0 reads) hold on both RTLs
+       and at both grades, and each is refused on its own case
+   * - T5
+     - Seed 4 runs once and nothing may change after it, yet its standing
+       reasons must be asserted; a failing case would stop every mutant
+       figure; the second draw's control survivors cannot rise.
+     - medium
+     - Held states for seed 4's standing reasons may be added after the
+       draw and are recorded so. A failing case would stay as a listed miss.
+     - the record's order of commits and the seed 4 run
+     - done: one run at 14:01:11 UTC after 283a694, 25 of 30 (below the
+       85% bar) and 16 of 20; no case failed on the RTL
+
 Runs and checks
 ===============
 

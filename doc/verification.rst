@@ -46,7 +46,8 @@ Runs
      - a commit behind a pending replica word during back-to-back passes
    * - ``+case=saturate``
      - bins saturating at 65,535 with a tie, a cell out of window and back, a
-       window at sample 0, and a search setup with zero counts
+       window at sample 0, and a search setup with zero counts; then the
+       arithmetic at full scale and exact ties (section Full scale and ties)
    * - ``+case=power``
      - the workload with ten confirmation passes and ``ring_clk`` at its
        signed-off 10 ns, the activity for power and IR drop from the first
@@ -55,7 +56,8 @@ Runs
      - each reset alone in mid-transfer and after a completed write, a short
        core reset between two ring edges, an access in the first cycle after
        each reset, and back-to-back accesses with ``clk`` at 100 ns, whose
-       requests wait for the acknowledge of the access before to fall; then
+       requests wait for the acknowledge of the access before to fall, two
+       frames whose first byte arrives in the synchronized ring reset; then
        window realignment: the same window samples captured by every beam
        from a burst placed for its own window start, one for each value of
        W mod 8, with a 3-pass search on each beam that must report what
@@ -140,6 +142,132 @@ cycle after it. Two runs show the check:
 The bench runs at 1.0 ns in ``signoff/correlator.toml`` and at 0.833 ns in
 ``signoff/correlator_1200.toml``; its checks count cycles, so both grades
 are held to the same schedule.
+
+Full scale and ties
+===================
+
+The signals of the other cases keep every sub-block sum below about 960 and
+every magnitude below 7,680, so they never set bit 13 of an FFT output, a
+magnitude or a bin accumulator history lane, and they never make two
+magnitudes equal at a pass maximum. The ``saturate`` run therefore gains
+windows and replicas built for the bounds of Correlator specification,
+section Full scale (``tests/cases/README.rst``, section Full scale). The case
+generator notes every value that the model puts on each lane and fails
+unless the case reaches the largest product, sum and magnitude and sets every
+bit that a legal input can set on each FFT lane and each history lane, at bin
+4 and at bin 0. Over all cases it printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity, lanes 0 to 3
+     - Bound
+     - Reached
+     - Bits set
+   * - product part
+     - 16
+     - -16 to 16
+     - 6 of 6
+   * - sub-block sum part
+     - 1,024
+     - -1,024 to 1,024
+     - 12 of 12
+   * - FFT output part, at bin 4 and at bin 0
+     - 8,192
+     - -8,192 to 8,192
+     - 15 of 15
+   * - magnitude, at bin 4 and at bin 0
+     - 8,192
+     - 0 to 8,192
+     - 14 of 14
+   * - magnitude, all bins
+     - 8,440
+     - 0 to 8,440
+     - 14 of 14
+   * - history lane, at bin 4 and at bin 0
+     - 8,192
+     - 0 to 8,192
+     - 14 of 14
+   * - bin
+     - 65,535
+     - 0 to 65,535
+     - 16 of 16
+
+The history lanes hold the magnitudes of confirmation passes, which read
+only ``flat_plus`` and ``alternating_plus`` here, so they reach 8,192 and not
+the odd bins' 8,440. Every tie goes to the specification's rule, and the
+bench compares each record with the model's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie
+     - Magnitude
+     - Reported
+   * - two lags of a search pass (lags 5 and 6, bin 4)
+     - 8,192
+     - lag 5
+   * - two lags of a search pass (lags 533 and 534, bin 4)
+     - 8,191
+     - lag 533
+   * - two bins of one lag (lag 69, bins 0 and 4)
+     - 4,096
+     - bin 0
+   * - two bins of one lag (lag 741, bins 0 and 4)
+     - 4,095
+     - bin 0
+   * - three equal pass maxima of one search (slots 1 to 3, lag 0)
+     - 8,192
+     - listed in pass order, replica index 0, 1, 2
+   * - every row of a confirmation pass (cell 0 bin 4, cell 1 bin 0)
+     - 65,535, and 8,192 for the fresh cell
+     - the pass's first row (0, 16, 32, 48)
+
+In a confirmation pass whose lag 8 alone carries the full-scale sums, row 24
+holds 8,192 and is the unique largest of cells 0 and 1, so a fault in the top
+bit of lane 2's history changes the pass record. The same row steps from
+57,344 to 65,535 in one burst, and a fresh cell loads 8,192 over bins at the
+limit. All of it passes on the frozen RTL and on release 2.3's copy at both
+grades, so no new case disagreed with the RTL and the model needed no fix.
+
+The search maximum compares magnitudes only when they differ, and for any
+magnitude other than an odd running maximum M, greater than M - 1 is greater
+than M. The drawn survivor that clears bit 0 of the running maximum in that
+compare is therefore equivalent under its guard, and the tie cases, which
+pass with it, are there for the tie rules.
+
+Ring reset frames
+-----------------
+
+The ring node counts bytes through a ring reset, and the reset has priority
+over a frame start, so a frame whose first byte is taken while the
+synchronized reset is asserted is never classified and is dropped. The ring
+reset run drives such a frame's first byte at the falling edge at which
+``ring_rst_n`` is released, so that the node takes it at the edge before the
+last edge of its reset and the other six bytes after it: a CARRIER_GAIN_F
+write for this node (hop 0) and a DELAY_GAIN write for the next node (hop 1).
+For 404 ``ring_clk`` cycles after each, no byte may come out on ``ring_out``,
+and a read-back must show the register unchanged. Driving the first byte one
+edge later, at the reset's last edge, makes the node apply, answer and
+forward the frames, which shows the chosen edge is the latest that the rule
+covers. With ``local_frame`` reset to 1 the run ends::
+
+   ERROR write for this node with byte 0 in the ring reset: 7 bytes came out on ring_out
+   ERROR write for this node with byte 0 in the ring reset: frame 0000aaa1068100 came out on ring_out
+   ERROR write for this node with byte 0 in the ring reset: register 0x06 reads 0x0000aaa1, expected 0x00000f04 under mask 0xffffffff
+   ERROR write for the next node with byte 0 in the ring reset: 7 bytes came out on ring_out
+   ERROR write for the next node with byte 0 in the ring reset: frame 00005a5e078100 came out on ring_out
+   ERROR write for the next node with byte 0 in the ring reset: register 0x07 reads 0x00005a5e, expected 0x00000004 under mask 0xffffffff
+   BENCH FAIL (6 errors)
+
+The new step runs after the traffic of the ring reset test is switched off.
+Placed earlier, with capture traffic running, it moved the core reset test's
+timing so that its "second SEARCH_START answered BUSY" check failed on both
+RTLs: that check needs beam 0's window to be incomplete at the first start,
+which depends on how many traffic words were sent before. The check is kept
+as it is and listed as fragile. The traffic generator also leaves
+``s_axis_tvalid`` high on its last word when switched off, so the core keeps
+taking that word.
 
 Coverage
 ========
