@@ -1478,7 +1478,11 @@ These statements about the design's state hold outside core reset:
   or coast step, and so uses for e_d at step 3, is the one loaded at the start
   of that same step, which is L.I of the beam's holding register for a
   measurement and 0 for a coast (a BEAM_DELAY write starts at step 13 and
-  reads none).
+  reads none);
+* the ``delay_rate`` that the tracker adds in sequencer step 8 of a
+  measurement or coast step is BEAM_DELAY + BEAM_RATE of the step's beam, as
+  the beam registers held at the start of that step (added after the seed 4
+  mutant draw).
 
 Verification
 ============

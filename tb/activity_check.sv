@@ -90,6 +90,11 @@ module activity_check;
   wire [31:0] write_data = bench.dut.u_tracker.write_data;
   wire [14:0] late_i = bench.dut.u_tracker.late_i;
 
+  // beam registers and the sum that the delay update adds at step 8
+  wire [3:0][31:0] beam_delay = bench.dut.beam_delay;
+  wire [3:0][31:0] beam_rate = bench.dut.beam_rate;
+  wire [31:0] delay_rate = bench.dut.u_tracker.delay_rate;
+
   // pass schedule, in pass cycles after the pass_start pulse
   int lags;
   int upper_pairs;
@@ -150,6 +155,9 @@ module activity_check;
   bit job_known = 1'b0;
   longint writes_taken = 0;
   longint late_reads = 0;
+  logic [31:0] job_rate_sum;
+  bit rate_known = 1'b0;
+  longint rate_reads = 0;
 
   int ring_quiet = 1000;
   int core_tail = 0;
@@ -168,7 +176,7 @@ module activity_check;
     UPPER_READ_OUTSIDE, UPPER_READ_CORE, UPPER_WRITE_OUTSIDE, UPPER_WRITE_CORE,
     BANK_READ_OUTSIDE, BANK_READ_CORE, DETECTOR_OUTSIDE, TRACKER_OUTSIDE, FIFO_OUTSIDE,
     MACRO_IN_RESET, READING_ENTRY_2, TRACKER_STEP_IDLE, GRANT_WITHOUT_VALID, WINDOW_VALID_GAP,
-    WRITE_DATA_TAKEN, LATE_AT_STEP_0, FINDINGS
+    WRITE_DATA_TAKEN, LATE_AT_STEP_0, RATE_AT_STEP_8, FINDINGS
   } finding_t;
 
   string finding_names [FINDINGS] = '{
@@ -187,7 +195,8 @@ module activity_check;
     "S3 result stream grant without a valid record word",
     "S4 lag array window valid low inside a pass",
     "S5 tracker write data taken other than the last posted",
-    "S6 tracker late_i in step 0 other than loaded at its job start"
+    "S6 tracker late_i in step 0 other than loaded at its job start",
+    "S7 tracker delay_rate in step 8 other than BEAM_DELAY + BEAM_RATE of its beam"
   };
   longint counts [FINDINGS];
 
@@ -236,6 +245,7 @@ module activity_check;
       measure_expected = '0;
       coasts_waiting = '{0, 0, 0, 0};
       job_known = 1'b0;
+      rate_known = 1'b0;
       reset_tail = RESET_TAIL;
       started = 1'b1;
     end else if (reset_tail > 0) begin
@@ -379,12 +389,22 @@ module activity_check;
           report(LATE_AT_STEP_0, $sformatf("%h read, %h loaded at the job start", late_i, job_late));
         end
       end
+      if (tracker_gate === 1'b1 && tracker_busy === 1'b1 && tracker_step === 5'd8) begin
+        rate_reads++;
+        if (!rate_known) begin
+          report(RATE_AT_STEP_8, $sformatf("%h read, no measurement or coast start before it", delay_rate));
+        end else if (delay_rate !== job_rate_sum) begin
+          report(RATE_AT_STEP_8, $sformatf("%h read, %h from the beam registers", delay_rate, job_rate_sum));
+        end
+      end
     end
 
     // tracker write buffer and holding registers, as loaded at this edge
     if (core_reset === 1'b0 && tracker_gate === 1'b1 && job_start === 1'b1) begin
       job_known = job_next !== MEASURE_JOB || measured[beam_next];
       job_late = (job_next === MEASURE_JOB) ? measured_late[beam_next] : '0;
+      rate_known = job_next !== DELAY_JOB;
+      job_rate_sum = beam_delay[beam_next] + beam_rate[beam_next];
     end
     if (epl_valid === 1'b1) begin
       measured_late[epl_beam] = epl_late[14:0];
@@ -412,7 +432,7 @@ module activity_check;
   final begin
     $display("ACTIVITY LAGS %0d", lags);
     $display("ACTIVITY CHECKED %0d cycles, IDLE %0d cycles", checked_cycles, idle_cycles);
-    $display("ACTIVITY TRACKER %0d writes taken, %0d step 0 reads", writes_taken, late_reads);
+    $display("ACTIVITY TRACKER %0d writes taken, %0d step 0 reads, %0d step 8 reads", writes_taken, late_reads, rate_reads);
     for (int finding = 0; finding < FINDINGS; finding++) begin
       $display("ACTIVITY COUNT %s: %0d", finding_names[finding], counts[finding]);
     end

@@ -6,15 +6,15 @@ import re
 import sys
 from pathlib import Path
 
-FINDING_COUNT = 24
+FINDING_COUNT = 25
 COUNT = re.compile(r"^ACTIVITY COUNT (.+): (\d+)$")
 FINDING = re.compile(r"^ACTIVITY FINDING (.+?): (.*)$")
 IDLE = re.compile(r"^ACTIVITY IDLE (\S+) (\d+)$")
 CHECKED = re.compile(r"^ACTIVITY CHECKED (\d+) cycles, IDLE (\d+) cycles$")
-TRACKER = re.compile(r"^ACTIVITY TRACKER (\d+) writes taken, (\d+) step 0 reads$")
+TRACKER = re.compile(r"^ACTIVITY TRACKER (\d+) writes taken, (\d+) step 0 reads, (\d+) step 8 reads$")
 REGISTERS = re.compile(r"^ACTIVITY REGISTERS (\d+)$")
 LAGS = re.compile(r"^ACTIVITY LAGS (\d+)$")
-RULES = ("A1", "A2", "A3", "S1", "S2", "S3", "S4", "S5", "S6")
+RULES = ("A1", "A2", "A3", "S1", "S2", "S3", "S4", "S5", "S6", "S7")
 
 
 def idle_list(spec):
@@ -49,6 +49,7 @@ def main():
     idle_cycles = 0
     writes_taken = 0
     late_reads = 0
+    rate_reads = 0
     for number, plusargs in enumerate(runs, start=1):
         log = folder / f"run_{number}.log"
         label = f"run {number} ({plusargs})"
@@ -78,6 +79,7 @@ def main():
             elif match := TRACKER.match(line):
                 writes_taken += int(match.group(1))
                 late_reads += int(match.group(2))
+                rate_reads += int(match.group(3))
                 seen.add("tracker")
             elif REGISTERS.match(line) or LAGS.match(line):
                 seen.add(line.split()[1].lower())
@@ -100,7 +102,8 @@ def main():
             findings[name] = findings.get(name, 0) + count
 
     print(f"activity: {checked_cycles} cycles checked, {idle_cycles} of them idle")
-    print(f"activity: {writes_taken} tracker write buffer takes, {late_reads} tracker step 0 reads")
+    print(f"activity: {writes_taken} tracker write buffer takes, {late_reads} tracker step 0 reads, "
+          f"{rate_reads} step 8 reads")
     broken = set()
     for name, count in findings.items():
         if count:
@@ -126,6 +129,8 @@ def main():
         failures.append("no tracker write taken in any run, so S5 judged nothing")
     if late_reads == 0:
         failures.append("no tracker step 0 in any run, so S6 judged nothing")
+    if rate_reads == 0:
+        failures.append("no tracker step 8 in any run, so S7 judged nothing")
 
     for failure in failures:
         print(f"FAIL {failure}")
