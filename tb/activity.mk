@@ -44,7 +44,10 @@ check-activity-1200: $(ECO_COPY)/design.json
 # names one. A survivor whose expected line starts with "bench: " is caught by
 # sign-off's bench itself, which must fail with that text, and is not taken
 # through the check. An equivalent survivor must pass both, like a standing
-# one whose reason is not a statement about state.
+# one whose reason is not a statement about state. A survivor equivalent only
+# in two states, whose lost reset leaves the check's four-state runs unknown,
+# names the line of its first run after "four-state: "; sign-off's two-state
+# bench must still pass on it.
 SURVIVORS = tests/cases/survivors
 SURVIVOR_DIR = $(BUILD)/survivors
 SURVIVOR_CONFIG = signoff/correlator_survivor.toml
@@ -83,6 +86,15 @@ check-activity-survivors:
 	        continue ;; \
 	    esac; \
 	    result=$$(cat $$folder/activity.status); \
+	    case "$$ending:$$expected" in "equivalent:four-state: "*) \
+	        line="$${expected#four-state: }"; \
+	        if [ "$${bench%% *}" = PASS ] && [ $$result -ne 0 ] && grep -qF -- "$$line" $$folder/activity/run_1.log; then \
+	            echo "survivors: $$name ($$draw, $$place) standing, equivalent in two states; the check's four-state bench reports: $$(grep -m 1 -F -- "$$line" $$folder/activity/run_1.log)"; \
+	        else \
+	            echo "survivors: $$name ($$draw) did not end equivalent with '$$line' in the four-state run (exit $$result): $${bench:-no verdict}"; status=1; \
+	        fi; \
+	        continue ;; \
+	    esac; \
 	    if [ "$${bench%% *}" != PASS ]; then \
 	        echo "survivors: sign-off's bench did not pass on $$name: $${bench:-no verdict}"; status=1; \
 	    elif grep -q "bench \(failed\|without\)" $$folder/activity/activity.txt; then \
