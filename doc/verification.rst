@@ -423,7 +423,8 @@ runs together against Correlator specification, section Activity:
 * A3, idle registers: every register bit that changes in an idle cycle is
   counted, and a register that is not on the specification's idle list fails
   the check with its toggles per idle cycle;
-* S1 to S4, the held states of that section.
+* S1 to S7, the held states of that section (S5 and S6 from release 2.5,
+  S7 added after release 2.5's held-out draw).
 
 Windows and idle stretches come from the ports, the scheduler's pass starts
 and the strobes named as the units' inputs, never from a unit's own
@@ -432,8 +433,9 @@ registers and memory words with Yosys (771 registers, 12,648 bits on the
 copy) and writes the monitor that the wrapper includes, so a register renamed
 or added is watched without an edit. A name that the design lacks stops the
 simulation, and the judge fails a run that has no log, stops before its end,
-prints an unparsed line, or lacks one of its 22 items. A failing bench run
-fails the check as well.
+prints an unparsed line, or lacks one of its 25 items, and fails when no run
+judged a take of S5, a read of S6 or a read of S7. A failing bench run fails
+the check as well.
 
 .. list-table::
    :header-rows: 1
@@ -445,19 +447,24 @@ fails the check as well.
      - Result
    * - release 2.3's copy (``make check-activity``)
      - 1.0 ns
-     - 506,757
-     - 76,016
+     - 551,831
+     - 83,984
      - ACTIVITY PASS
    * - frozen (``make check-activity-frozen``)
      - 1.0 ns
-     - 471,391
-     - 76,016
+     - 516,465
+     - 83,984
      - ACTIVITY PASS
    * - release 2.3's copy (``make check-activity-1200``)
      - 0.833 ns
-     - 537,077
-     - 68,209
+     - 583,917
+     - 76,145
      - ACTIVITY PASS
+
+These are the figures of release 2.5's bench (run release_2_5); release
+2.4's bench gave 506,757, 471,391 and 537,077 cycles. In every run S5 judged
+147 takes of the write buffer, S6 71 reads of ``late_i`` in step 0 and S7 71
+reads of ``delay_rate`` in step 8.
 
 In idle cycles only the six registers of the idle list change: the cycle
 counter (2.00 toggles per idle cycle), the corner turn's free-running read
@@ -477,9 +484,9 @@ name that the check reads, and the copy's runs with one log taken away:
    * - Case
      - Refused with
    * - FFT gate also on ``window_valid``
-     - A1, Doppler FFT gate open outside its window (1,922 cycles)
+     - A1, Doppler FFT gate open outside its window (2,356 cycles)
    * - lag array gate on ``window_valid`` alone
-     - A1, lag array gate closed in its window (184 cycles)
+     - A1, lag array gate closed in its window (226 cycles)
    * - replica store enable reset to 1
      - A2, macro access while the core is held in reset (1,653 cycles)
    * - result grant turning in idle
@@ -488,11 +495,19 @@ name that the check reads, and the copy's runs with one log taken away:
    * - reading list count held at 2 on a read done
      - S1, entry 2 of the scheduler reading list valid (3,177 cycles)
    * - tracker step 30 when idle
-     - S2 (428,142 cycles)
+     - S2 (473,216 cycles)
    * - result grant held after the last word
-     - S3 (242,180 cycles)
+     - S3 (277,888 cycles)
    * - window valid low in pass cycle 19
-     - S4 (1,437 cycles)
+     - S4 (1,623 cycles)
+   * - ``write_data`` loaded as the write is applied, one write late
+     - S5, write data taken other than the last posted (132 cycles)
+   * - ``late_i`` loaded negated
+     - S6, ``late_i`` in step 0 other than loaded at its job start (55
+       cycles)
+   * - ``delay_rate`` loaded from the sum at step 5
+     - S7, ``delay_rate`` in step 8 other than BEAM_DELAY + BEAM_RATE of its
+       beam (36 cycles)
    * - tracker gate renamed
      - every run stopped before its end
    * - run 5's log taken away
@@ -605,6 +620,53 @@ with ``--seed 2`` for the second draw:
      - 26 of 30
      - 16 of 20
      - ``build/mutants_seed3``
+   * - configured, release 2.5 before the bench change
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 29 of 30
+     - 18 of 20
+     - ``build/mutants_before_configured``
+   * - second (``--seed 2``), before
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/mutants_before_2``
+   * - third (``--seed 3``), before
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 26 of 30
+     - 16 of 20
+     - ``build/mutants_before_3``
+   * - configured, after the bench change
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 29 of 30
+     - 18 of 20
+     - ``build/mutants_after_configured``
+   * - second (``--seed 2``), after
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/mutants_after_2``
+   * - third (``--seed 3``), after
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 27 of 30
+     - 17 of 20
+     - ``build/mutants_after_3``
+   * - held out (``--seed 4``), run once
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 25 of 30 (83.3%, below the 85% bar)
+     - 16 of 20
+     - ``build/mutants_seed4``
+
+Release 2.5's bench catches two survivors of the third draw (``--seed 3``,
+held out until release 2.4): the lane 2 history bit in the ``saturate`` run
+and the ring node's ``local_frame`` reset value in the ring reset run. No
+draw fell, and the configured and second draws keep their survivors. The
+held-out draw of release 2.5, seed 4, was fixed before any case was written
+and run once after the bench, cases and activity check were committed
+(283a694). Its figure over all modules, 25 of 30, is below sign-off's bar.
+Four of its nine survivors are caught by the activity check, one is
+equivalent in two states, one stands with its reason asserted (S7), and three
+stand in tracker states that no run reaches (below). Sign-off's own mutant
+check draws the configured set, which passes.
 
 At release 2.0, with the search setup check in the RTL and the bench as
 locked, both draws give the verdicts of release 1.4's copy, with the same
@@ -661,14 +723,16 @@ second and held-out draws is written as a source edit of release 2.3's copy in
 ``tests/cases/survivors``, with the row of sign-off's table that it
 reproduces (``survivors.tsv``: place, change, and how the edit makes it).
 Sign-off's bench passes all twelve runs on every edit
-(``signoff/correlator_survivor.toml``). ``make check-activity-survivors`` puts
-each through the check: a caught survivor must fail it with the line below,
-and a standing one must pass it. Where a standing survivor's reason is a
+(``signoff/correlator_survivor.toml``), except on the two that release 2.5's
+bench catches. ``make check-activity-survivors`` puts each through the check:
+a caught survivor must fail it, or sign-off's bench, with the line below, and
+a standing one must pass it. Where a standing survivor's reason is a
 statement about the design's state, the check asserts that statement (S1 to
-S4), and each assertion is refused on a hand-made case. The held-out draw's
-seed, 3, was fixed before the check was written, and its run was made once,
-after the check was committed; its standing reasons are not asserted, since
-no check changed after that run.
+S7), and each assertion is refused on a hand-made case. Release 2.4's
+held-out draw (seed 3, the third draw below) had its survivors caught or
+their reasons asserted in release 2.5. Release 2.5's held-out draw (seed 4)
+was written as edits after its run; S7 was added after that run to state one
+of its reasons, and no bench run, case, rule, window or idle list changed.
 
 .. list-table::
    :header-rows: 1
@@ -723,52 +787,104 @@ no check changed after that run.
      - ``doppler_fft.sv:116``, ``active`` term stuck at 1 at k = 8
      - caught by A1, Doppler FFT gate open outside its window
      -
-   * - held out
+   * - third
      - ``search_maximum.sv:100``, bit 0 of the running maximum stuck at 0 in
        the compare
-     - standing, not asserted
-     - changes the winner only when a magnitude equals an odd running
-       maximum, which the bench's data never gives at that point
-   * - held out
+     - standing, equivalent under its guard
+     - the compare is used only when the magnitudes differ, and for any
+       magnitude other than an odd running maximum M, greater than M - 1 is
+       greater than M
+   * - third
      - ``bin_accumulator.sv:54``, bit 13 of lane 2's history stuck at 0
-     - standing, not asserted
-     - the bench's magnitudes stay below 8,192 on that lane
-   * - held out
+     - caught by the bench, ``saturate`` run (row 24 reads 8,176 for 8,192)
+     -
+   * - third
      - ``corner_turn.sv:114``, value after ``if (rst)`` of ``lower_write``
        stuck at 1
      - caught by A2, corner-turn write in reset
      -
-   * - held out
+   * - third
      - ``correlator.sv:439``, ``burst_skipped[3]`` inverted in the tracker
        gate's enable
      - caught by A1, tracker gate open outside its windows
      -
-   * - held out
+   * - third
      - ``detector.sv:308``, ``tag[8].valid`` inverted in ``active``
      - caught by A1, detector gate open outside its windows
      -
-   * - held out
+   * - third
      - ``ring_node.sv:84``, reset value of ``local_frame`` 1
-     - standing, not asserted
-     - the register is loaded at every frame's first byte and read only
-       within a frame
-   * - held out
+     - caught by the bench, ring reset run (a frame begun in the reset
+       applied and answered)
+     -
+   * - third
      - ``tracker.sv:137``, ``write_data`` loaded in every tracker clock
-     - standing, not asserted
-     - the register file holds the write data from one write to the next,
-       and the tracker's clock is gated in idle, so the loads repeat the
-       value
-   * - held out
+     - standing, reason asserted (S5)
+     - every value that a beam register takes is the one posted at the last
+       ``beam_write_valid``, so the extra loads repeat it
+   * - third
      - ``tracker.sv:228``, ``late_i`` loaded in every tracker clock
+     - standing, reason asserted (S6)
+     - the value read at step 0 of a job, and used at step 3, is the one
+       loaded at that job's start
+   * - held out
+     - ``capture_write.sv:70``, reset of ``in_valid`` lost
+     - standing, equivalent in two states; the check's four-state runs are
+       unknown from 14.5 ns (``s_axis_tready``)
+     - in reset ``accept`` and ``hold`` are low, so ``in_valid`` loads 0
+       within two cycles; the four-state runs keep it unknown through
+       ``in_beam``, which has no reset
+   * - held out
+     - ``bin_accumulator.sv:101``, ``sum_word.valid`` (``wait_word`` bit 14)
+       loaded with 1 outside reset
+     - caught by A1, detector gate open outside its windows
+     -
+   * - held out
+     - ``capture.sv:114``, bank compare stuck at 1 in the pop enable
+     - caught by A1, capture bank read gate open outside its window
+     -
+   * - held out
+     - ``tracker.sv:109``, ``track_enable[3]`` stuck at 1 in
+       ``expect_measure``
      - standing, not asserted
-     - read only in the steps after a job start, which loads it as before
+     - ``expect_measure[3]`` is read only when a coast of beam 3 is owed,
+       and no run tracks beam 3 after an untracked window
+   * - held out
+     - ``tracker.sv:105``, ``job_start`` inverted in ``epl_full``
+     - standing, not asserted
+     - every measurement of beams 0 and 1 finds the sequencer free, so the
+       holding register clears one cycle late rather than never
+   * - held out
+     - ``correlator.sv:439``, ``tracker_active`` stuck at 1 in the tracker
+       gate's enable
+     - caught by A1, tracker gate open outside its windows
+     -
+   * - held out
+     - ``tracker.sv:383``, ``STEP_TAKE_P`` match inverted in ``delay_rate``
+     - standing, reason asserted (S7)
+     - ``delay_rate`` is read only at step 8, where it holds BEAM_DELAY +
+       BEAM_RATE of its beam either way
+   * - held out
+     - ``tracker.sv:116``, bit 1 of the coast count's decrement stuck at 0
+     - standing, not asserted
+     - no run makes a beam owe more than one coast, so bit 1 is never set;
+       the RTL counts to 15, so "at most 1" is no statement of the design
+   * - held out
+     - ``corner_turn.sv:113``, ``upper_write`` stuck at 1
+     - caught by A1, corner turn upper write gate open outside its window
+       (A2 fails too)
+     -
 
 Of the nine survivors of the configured and second draws, five are caught
 (three by A1, one by A2, one by A3) and four stand with their reasons
-asserted. Of the held-out draw's eight, three are caught, by A1 and A2, and
-five stand. The check catches clock gates and memory enables that work outside
-their windows, and registers that change in idle. It does not see faults of
-data range or extra loads of a value that does not change, and none of the
-four standing reasons of the first two draws can be caught by a rule of
-activity, which is why they are asserted as statements instead. Sign-off's
-mutant figures are unchanged, and every survivor stays a survivor there.
+asserted. Of the third draw's eight, two are caught by release 2.5's bench,
+three by the check, two stand with their reasons asserted and one is
+equivalent under its guard. Of the held-out seed 4 draw's nine, four are
+caught by the check, one stands with its reason asserted, one is equivalent
+in two states, and three stand in tracker states that no run of the bench
+reaches (a beam tracked after an untracked window, a measurement that waits
+for the sequencer, two coasts owed). The check catches clock gates and
+memory enables that work outside their windows, and registers that change in
+idle. It does not see extra loads of a value that does not change, which are
+asserted as statements instead. Sign-off's mutant figures of the configured
+and second draws are unchanged, and their survivors stay survivors there.
