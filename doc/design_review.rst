@@ -982,7 +982,10 @@ release_2_5.
        draw and are recorded so. A failing case would stay as a listed miss.
      - the record's order of commits and the seed 4 run
      - done: one run at 14:01:11 UTC after 283a694, 25 of 30 (below the
-       85% bar) and 16 of 20; no case failed on the RTL
+       85% bar) and 16 of 20. Its nine survivors are edits: four caught by
+       the check, S7 added after the draw for one, one equivalent in two
+       states, three standing. No case failed on the RTL, and the first
+       three draws did not fall (third draw 26 to 27 of 30, 16 to 17 of 20)
 
 Runs and checks
 ===============
