@@ -1159,3 +1159,79 @@ Open at release 2.4:
   ring reset bound checked at the bound only, hold on the flow's 5 ps margin,
   typical-only memory views, DRC on a sample of windows, bound arcs modelled
   pessimistic; releases 1.0 to 1.4 and 2.1 were not rebuilt.
+
+Release 2.5
+===========
+
+Release 2.5 is commit a772e40. Its figures come from run release_2_5
+(record in runs/). A build of a772e40 from an empty folder with ``make
+signoff`` and no settings rebuilt both bases to their releases' digests,
+applied release 2.3's change, gave SIGNOFF PASS for its four configurations
+with the new bench and passed every project check; both changed layouts
+matched release 2.3's digests.
+
+Release 2.5 takes the bench to the bounds of the arithmetic, to exact ties
+and to ring frames begun in a ring reset. The RTL, layouts and views of
+release 2.3 are unchanged; the bench and its cases were changed for this
+release, and the limits stay locked.
+
+* The specification gains the section Full scale: the largest product part
+  (16), sub-block sum part (1,024), FFT output part (8,192) and magnitude
+  (8,192 at the even bins, 8,440 at the odd ones), with the inputs that reach
+  them. Bit 14 of a magnitude is never set.
+* The ``saturate`` run gains windows of -8 - 8j against constructed replicas
+  on beams 1 to 3. They reach every settable bit of each FFT lane and each
+  history lane at bins 4 and 0, tie two lags and two bins of one lag at odd
+  and even magnitudes, put equal pass maxima in the peak list, put the
+  full-scale sums on one lane 2 lag alone, take a bin from 57,344 to 65,535
+  in one step, tie every row at the limit and load a fresh cell with 8,192.
+  The case generator computes the bounds, prints the reached values per lane
+  and fails if a settable bit is missed.
+* The ring reset run gains a frame for this node and one for the next whose
+  first byte is taken in the synchronized ring reset; neither is applied,
+  answered or forwarded.
+* The activity check gains three held states of the tracker: the write
+  buffer (S5), ``late_i`` per job (S6) and, after the held-out draw,
+  ``delay_rate`` at step 8 (S7).
+* The survivors target takes survivors caught by the bench, equivalent under
+  a guard, and equivalent in two states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Survivors after, and their endings
+   * - configured
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 3: 2 caught by the check, 1 standing (S4)
+   * - second (``--seed 2``)
+     - 30 of 30, 14 of 20
+     - 30 of 30, 14 of 20
+     - 6: 3 caught by the check, 3 standing (S1, S2, S3)
+   * - third (``--seed 3``)
+     - 26 of 30, 16 of 20
+     - 27 of 30, 17 of 20
+     - 6: 3 caught by the check, 2 standing (S5, S6), 1 equivalent under
+       its guard; 2 more now caught by the bench
+   * - held out (``--seed 4``)
+     - not run
+     - 25 of 30, 16 of 20
+     - 9: 4 caught by the check, 1 standing (S7), 1 equivalent in two
+       states, 3 standing with reasons not asserted
+
+Open at release 2.5:
+
+* The held-out draw falls one mutant short of sign-off's 85% over all
+  modules; three of its survivors stand in tracker states that no run
+  reaches (a beam tracked after an untracked window, a measurement waiting
+  for the sequencer, two coasts owed).
+* The history lanes are driven to 8,192, not to the odd bins' 8,440.
+* The core reset test's BUSY check depends on the traffic sent before it,
+  and the traffic generator leaves ``s_axis_tvalid`` high when switched off.
+* As at release 2.4: the activity check judges the bench's runs at LAGS 16
+  only, four corner-turn registers load in every idle cycle, the routed
+  proof against the frozen RTL ends undecided, and release 2.3's open items
+  stand.
