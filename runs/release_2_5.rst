@@ -353,7 +353,8 @@ as the corrected closing notes now ask, so they were not touched.
 
 CI (``.ci/run`` on a clean clone of 30614f8, a772e40 with documents, with an
 empty ``HOME``, beside the sign-off build) gave ``ci: 29 passed, 0 failed``
-in 18 minutes 21 seconds.
+in 18 minutes 21 seconds. Alone, on a clean clone of 7b87d6c (a772e40 with these
+documents), CI gave ``ci: 29 passed, 0 failed`` in 16 minutes 54 seconds.
 
 What failed, and what went unchecked
 ====================================
