@@ -668,6 +668,12 @@ equivalent in two states, one stands with its reason asserted (S7), and three
 stand in tracker states that no run reaches (below). Sign-off's own mutant
 check draws the configured set, which passes.
 
+Release 2.6 fixes its held-out draw before any of its cases is written: seed
+5, run once with ``signoff run signoff/correlator_eco.toml --only
+bench,coverage,mutants --seed 5 --out build/mutants_seed5`` on a passing
+bench, after the bench, cases and activity check of the release are
+committed. Seed 4 is no longer held out.
+
 At release 2.0, with the search setup check in the RTL and the bench as
 locked, both draws give the verdicts of release 1.4's copy, with the same
 survivors. The compact part of release 2.1 has the same RTL and bench, and
