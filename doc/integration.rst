@@ -258,6 +258,26 @@ from the first byte of the request to the last byte of the response. The
 master keeps one transaction outstanding. The frame format, statuses and
 handshake are in Correlator interface, section Register ring.
 
+Result stream and tracking
+==========================
+
+The receiver of ``m_axis`` may stall it, and passes wait for result credit
+without losing a record. A tracked beam whose tracking pass waits for credit
+stays locked, so each of its burst starts is skipped and owes a coast step.
+The tracker holds at most 15 owed coasts per beam, so the receiver must not
+hold ``m_axis_tready`` low across more than 15 burst starts of such a beam
+(Correlator specification, section Tracker). Every skip is reported in the
+beam's next header (bit 53), but not how many there were.
+
+A beam that may have passed the limit has lost one burst's step of window
+prediction and carrier phase for every skip beyond the fifteenth, and no
+register shows it. The host counts the beam's burst starts over the stall
+from its own burst timing. When the count can exceed 15, it clears the
+beam's TRACK_ENABLE bit, lets the queued tracking pass, its update record
+and the owed coasts drain (15 coast steps take under 300 cycles), writes BEAM_DELAY, BEAM_RATE, BEAM_FREQ and BEAM_PHASE from its own
+prediction, and sets the bit again. A search over the beam's next window
+confirms the new prediction where it is uncertain.
+
 Test
 ====
 

@@ -229,9 +229,14 @@ core is in reset. Each record is a header word followed by its payload, with
 Records of one kind, beam and cell appear in the order of their passes, and
 the peak list follows the record of the last pass of its search. A tracker
 update follows the tracking pass record of its beam, and its place among
-records of other passes is free. ``m_axis_tready`` may be held low for any
-time. Passes then stop starting once the result credit runs out, and no record
-is lost.
+records of other passes is free. Passes stop starting once the result credit
+runs out while ``m_axis_tready`` is low, and no record is lost. A tracked
+beam whose tracking pass waits for credit stays locked, so each of its burst
+starts is skipped and owes a coast step, and the tracker holds at most 15
+owed coasts per beam (Correlator specification, section Tracker).
+``m_axis_tready`` may be held low for any time that spans at most 15 burst
+starts of such a beam. A longer stall leaves the beam's window prediction
+behind by one burst's step for each skip beyond the fifteenth.
 
 Header word
 -----------
@@ -716,8 +721,25 @@ Requests that meet
        flag apply from the cell's next window completion. If the write moves
        the cell to another beam, a completion of that beam while the cell's
        passes are still queued is ignored for the cell.
+   * - burst start on a locked tracked beam whose measurement is expected
+       (its tracking pass queued, waiting for credit or running)
+     - The burst is skipped and owes a coast, which waits. Once the
+       measurement arrives, the beam's measurement step runs first and then
+       each owed coast, in burst order. At most 15 coasts can be owed.
+   * - measurement (early, prompt and late of a tracking pass) while the
+       tracker runs another beam's step or its update record waits for the
+       result stream
+     - The values wait in the beam's holding register and are applied when
+       the beam's step starts, after the running step and the record.
+   * - TRACK_ENABLE bit set while the beam's window is COMPLETE from a
+       completion with the bit clear
+     - No measurement is expected for that window. A burst skipped after the
+       write owes a coast that runs at once, and the beam's first update
+       record comes from its next window.
    * - TRACK_ENABLE bit cleared while a tracking pass of the beam is queued
-     - The queued pass runs and its records are sent.
+       or coasts of the beam are owed
+     - The queued pass runs and its records are sent. Owed coasts run after
+       its measurement. Bursts skipped while the bit is clear owe no coast.
    * - request for this node while a response is owed
      - Dropped without a response.
 

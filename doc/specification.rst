@@ -407,6 +407,45 @@ with the bursts. A coast step writes no record. For each beam a measurement
 goes before a coast, and a coast waits while a measurement of the beam is
 still expected, so the steps of a beam follow the order of its bursts.
 
+A measurement is expected from a window completion with the beam's
+TRACK_ENABLE bit set until the tracking pass delivers its early, prompt and
+late values to the beam's holding register. Each beam counts the coasts that
+it owes. A skip counts one when the beam's TRACK_ENABLE bit is set at the
+skip, and none when it is clear. An owed coast runs once the sequencer is
+free, unless a measurement of the beam is expected. In that case the beam's
+steps run in burst order once the measurement has arrived: the measurement
+first, then each owed coast, one step at a time. Steps of other beams may run
+between them in round-robin order.
+
+Coasts build up only while a tracked beam's tracking pass waits for result
+credit, which keeps the beam locked, so every burst start on it is skipped
+while its measurement is still expected. A search or confirmation pass that
+locks a beam queues no measurement, and each coast then runs at once. The
+count holds 15. A skip that finds 15 coasts owed is not counted: that burst
+is never stepped, so the window prediction falls behind by BEAM_RATE and the
+carrier phase by BEAM_FREQ for it, and the RTL's assertion fails a
+simulation. The host must keep the result stream from being stalled across
+more than 15 burst starts of a tracked beam whose tracking pass waits for
+credit (Correlator interface, section Result output).
+
+TRACK_ENABLE is read at two events only. A window completion with the bit set
+queues the tracking pass and expects its measurement, and a skip with the bit
+set owes a coast. Setting the bit therefore leaves a window that completed
+untracked without an expected measurement, so a coast owed after the bit is
+set runs at once, and the beam's first update record comes from its next
+window. Clearing the bit cancels nothing. A queued tracking pass runs, its
+measurement is applied and its records are sent, and coasts already owed run
+after that measurement. Skips while the bit is clear owe no coast.
+
+A measurement waits in its beam's holding register until its step starts. The
+sequencer starts a step only when it is idle and the result stream has taken
+the last word of the previous update record. A measurement that arrives while
+another beam's coast or measurement step runs, or while the update record
+waits for the grant behind a pass record, therefore keeps its values until its
+own step starts. The register is not written again before then, because the
+beam's next tracking pass waits for the register to be free (section
+Scheduler).
+
 Scheduler
 =========
 
