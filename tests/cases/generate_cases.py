@@ -1295,8 +1295,9 @@ def print_reach(reach):
     for quantity, (width, is_signed) in WIDTHS.items():
         low, high = bound_range(quantity)
         settable = settable_bits(low, high, width)
+        bins = {"fft": (None, 4, 0), "magnitude": (None, 4, 0), "history": (None, *range(dp.BINS))}
         for lane in range(4 if quantity != "bin" else 1):
-            for bin_index in ((None, 4, 0) if quantity in ("fft", "magnitude", "history") else (None,)):
+            for bin_index in bins.get(quantity, (None,)):
                 key = (quantity, lane, bin_index)
                 if key not in reach.seen:
                     continue
