@@ -940,6 +940,8 @@ def saturate():
     case.read(cm.CELL_SETUP + 1)
     case.read(cm.STATUS, 0x3FFF)
     full_scale(case)
+    every_bin(case)
+    expect_reach(case)
     search_setup_range(case)
     return case
 
@@ -1105,21 +1107,62 @@ def full_scale(case):
     expect_bins(case, 1, 0, np.full(cm.BIN_ROWS, cm.BIN_LIMIT), "cell kept at the limit")
     case.read(cm.CELL_SETUP)
     case.read(cm.STATUS, 0x3FFF)
-    expect_reach(case)
+
+
+def every_bin(case):
+    """History lanes at every bin's bound, from fresh cells on each bin's full-scale corner.
+
+    A corner reaches the bound at its own bin alone, so the odd-bin replica and five more corners
+    cover the bins that flat_plus and alternating_plus leave. Slots 1 to 6 are free here: the
+    searches that follow read slot 0 and reload slots 5 to 7 first.
+    """
+    beam, offset, row = 1, 200, 22
+    slots = {ODD_BIN: 5, 1: 1, 3: 2, 7: 3, 2: 4, 6: 6}
+    for bin_index, slot in slots.items():
+        if bin_index != ODD_BIN:
+            corner = [PRODUCT_PHASE[phase] for phase in BIN_BOUNDS[bin_index][1]]
+            case.load_replica(slot, ConstructedReplica(f"corner_bin{bin_index}", corner))
+
+    # A run of 515 samples puts rows 22 to 25, one on each lane, at full scale.
+    # The rows around them overlap the run in part, which sets the lower bits.
+    window_start = case.model.next_window_start(beam)
+    window = np.zeros(dp.WINDOW_SAMPLES, dtype=complex)
+    window[offset + row:offset + row + dp.CHIPS + 3] = FULL
+    for pair in ((ODD_BIN, 1), (3, 7), (2, 6)):
+        for cell, bin_index in enumerate(pair):
+            case.write(cm.CELL_SETUP + cell, cell_setup(beam, slots[bin_index], window_start + offset))
+        send_window(case, beam, window, 10)
+        for cell, bin_index in enumerate(pair):
+            expect_pass_peak(case, cell, (BIN_BOUNDS[bin_index][0], row, bin_index), f"bin {bin_index} corner")
+    case.read(cm.STATUS, 0x3FFF)
+
+
+def expect_pass_peak(case, cell, peak, what):
+    """The confirmation pass over the peak's row must report it as (value, row, bin)."""
+    passes = [record.words[1] for record in case.model.records
+              if record.kind == rec.CONFIRM_PASS and (record.words[0] >> 49) & 1 == cell]
+    reported = [(word & 0xFFFF, (word >> 16) & 0x3F, (word >> 27) & 0x7)
+                for word in passes[-cm.confirm_pass_count(case.lags):]]
+    if reported[peak[1] // case.lags] != peak:
+        raise RuntimeError(f"{what}: cell {cell} passes report {reported}, not {peak}")
+    case.notes.append(f"{what}: cell {cell} passes report (value, row, bin) {', '.join(map(str, reported))}")
 
 
 def expect_reach(case):
-    """Every bit that a legal input can set, on each FFT and history lane at bins 4 and 0."""
+    """Each history lane at its bin's bound at every bin, and every bit that a legal input can set
+    on each history lane at every bin and on each FFT lane at bins 4 and 0."""
     reach = case.model.reach
-    for quantity in ("fft", "history"):
+    for quantity, bins in (("fft", (4, 0)), ("history", range(dp.BINS))):
         low, high = bound_range(quantity)
         width, _ = WIDTHS[quantity]
         for lane in range(4):
-            for bin_index in (4, 0):
-                missing = settable_bits(low, high, width) & ~reach.bits(quantity, lane, bin_index)
-                if missing or reach.largest(quantity, lane, bin_index) != BOUNDS["fft"]:
-                    raise RuntimeError(f"{quantity} lane {lane} bin {bin_index}: largest "
-                                       f"{reach.largest(quantity, lane, bin_index)}, bits {missing:#x} never set")
+            for bin_index in bins:
+                bound = BIN_BOUNDS[bin_index][0] if quantity == "history" else BOUNDS["fft"]
+                largest = reach.largest(quantity, lane, bin_index)
+                missing = settable_bits(low, min(high, bound), width) & ~reach.bits(quantity, lane, bin_index)
+                if missing or largest != bound:
+                    raise RuntimeError(f"{quantity} lane {lane} bin {bin_index}: largest {largest}, "
+                                       f"bound {bound}, bits {missing:#x} never set")
     for quantity in ("product", "sum", "magnitude"):
         if reach.largest(quantity) != BOUNDS[quantity]:
             raise RuntimeError(f"{quantity}: largest {reach.largest(quantity)}, bound {BOUNDS[quantity]}")
