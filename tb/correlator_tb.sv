@@ -1260,19 +1260,25 @@ module correlator_tb;
     int words[4];
     int beam;
     logic [63:0] data;
+    bit sending;
     state = seed * 32'h2545_F491 + 32'h1234_5677;
     if (state == 0)
       state = 1;
     words = '{0, 0, 0, 0};
     beam = 0;
+    sending = 1'b0;
     while (!run_over) begin
       if (!traffic_on) begin
+        if (sending)
+          drive_idle(1);
+        sending = 1'b0;
         @(posedge clk);
         continue;
       end
       drive_idle(int'(next_random(state) % 3));
       data = {next_random(state), next_random(state)};
       drive_word(data, {words[beam] == 0, 2'(beam)});
+      sending = 1'b1;
       words[beam] = (words[beam] == 399) ? 0 : words[beam] + 1;
       beam = (beam + 1) % 4;
     end
