@@ -852,6 +852,9 @@ module correlator_tb;
   // the power window opens at the first burst start, after the ring setup
   bit activity_started = 1'b0;
 
+  // words placed on s_axis, counted by the input monitor
+  longint input_words_meant = 0;
+
   task automatic drive_idle(input int cycles);
     if (cycles > 0) begin
       @(negedge clk);
@@ -865,6 +868,7 @@ module correlator_tb;
     s_axis_tvalid = 1'b1;
     s_axis_tdata = data;
     s_axis_tuser = user;
+    input_words_meant++;
     do
       @(posedge clk);
     while (s_axis_tready !== 1'b1);
@@ -1283,6 +1287,25 @@ module correlator_tb;
       beam = (beam + 1) % 4;
     end
   endtask
+
+  // input monitor
+  // A transfer beyond the drivers' count takes a word again, which is what a
+  // valid left high after the last word does. One error is given for each
+  // such run of transfers, and the count starts again from the drivers'.
+  longint input_words_taken = 0;
+  longint input_words_reported = -1;
+
+  always @(posedge clk)
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      input_words_taken++;
+      if (input_words_taken > input_words_meant) begin
+        if (input_words_reported != input_words_meant)
+          fail($sformatf("s_axis_tvalid high after the last word sent: word %016h (tuser %0d) taken as transfer %0d of %0d words sent",
+                         s_axis_tdata, s_axis_tuser, input_words_taken, input_words_meant));
+        input_words_reported = input_words_meant;
+        input_words_taken = input_words_meant;
+      end
+    end
 
   // directed runs
   task automatic check_reset_values();
