@@ -1554,8 +1554,6 @@ module correlator_tb;
     traffic_on = 1'b0;
 
     // frames that start in the synchronized ring reset and end after it
-    // They come after the traffic stops, because the search check of the core
-    // reset run depends on how far the traffic has got.
     ring_read(REG_CARRIER_GAIN_F, previous);
     frame_at_ring_release({previous ^ 32'h0000_A5A5, REG_CARRIER_GAIN_F, 6'b0, OP_WRITE, 8'h00},
                           "write for this node with byte 0 in the ring reset");
@@ -1756,12 +1754,15 @@ module correlator_tb;
     collect_searches = 1'b0;
   endtask
 
+  localparam int HELD_SEARCH_PASSES = 12;
+
   task automatic run_core_reset();
     logic [31:0] data;
     logic [31:0] address;
     logic [2:0] status;
     int errors_seen;
     int records_before;
+    int polls;
     longint quiet_until;
 
     @(negedge clk);
@@ -1783,12 +1784,39 @@ module correlator_tb;
     ring_write(REG_SEARCH_SETUP, {17'h0, 8'd4, 2'd1, 3'd0, 2'd0});
     expect_read(REG_SEARCH_SETUP, 32'hFFFF_FFFF, {17'h0, 8'd4, 2'd1, 3'd0, 2'd0}, "search setup");
     ring_write(REG_SEARCH_START, 32'h1);
-    expect_status(OP_WRITE, REG_SEARCH_START, 32'h1, STATUS_BUSY, "second SEARCH_START");
     wait_search_done("open output");
     repeat (200) @(posedge clk);
     if (records_received - records_before != 5 || records_by_kind[4] != 1)
       fail($sformatf("a 4-pass search gave %0d records (%0d peak lists), expected 4 search passes and a peak list",
                      records_received - records_before, records_by_kind[4]));
+
+    // a search held by the output stall, for the second SEARCH_START
+    // No word leaves the 32-word result FIFO while m_axis_tready is low, so the
+    // credit stays at 32 or below. Each pass before the last takes 2 words and
+    // the last takes 11 with its peak list, so the last of 12 passes can never
+    // start (10 words left) and the search runs until the output opens, however
+    // long the ring accesses take. Eleven passes would fit in 31 words.
+    @(negedge clk);
+    m_axis_tready = 1'b0;
+    records_before = records_received;
+    ring_write(REG_SEARCH_SETUP, {17'h0, 8'(HELD_SEARCH_PASSES), 2'd1, 3'd0, 2'd0});
+    ring_write(REG_SEARCH_START, 32'h1);
+    polls = 0;
+    do begin
+      repeat (20) @(posedge ring_clk);
+      ring_read(REG_STATUS, data);
+      polls++;
+    end while (data[9] && polls < 100);
+    expect_read(REG_STATUS, 32'h0000_0300, 32'h0000_0100, "search running before the second SEARCH_START");
+    expect_status(OP_WRITE, REG_SEARCH_START, 32'h1, STATUS_BUSY, "second SEARCH_START");
+    expect_read(REG_STATUS, 32'h0000_0300, 32'h0000_0100, "search running after the second SEARCH_START");
+    @(negedge clk);
+    m_axis_tready = 1'b1;
+    wait_search_done("search held by the output stall");
+    repeat (200) @(posedge clk);
+    if (records_received - records_before != HELD_SEARCH_PASSES + 1 || records_by_kind[4] != 2)
+      fail($sformatf("search of %0d passes held by the output stall gave %0d records (%0d peak lists in the run), expected %0d search passes and a peak list",
+                     HELD_SEARCH_PASSES, records_received - records_before, records_by_kind[4], HELD_SEARCH_PASSES));
 
     // reset over a write handshake: short pulses between ring edges, then long ones
     core_reset_sweep(3.0, 1.0, 37.0, 3.0, -100.0, errors_seen);
