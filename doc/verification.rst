@@ -57,11 +57,12 @@ Runs
        core reset between two ring edges, an access in the first cycle after
        each reset, and back-to-back accesses with ``clk`` at 100 ns, whose
        requests wait for the acknowledge of the access before to fall, two
-       frames whose first byte arrives in the synchronized ring reset; then
-       window realignment: the same window samples captured by every beam
-       from a burst placed for its own window start, one for each value of
-       W mod 8, with a 3-pass search on each beam that must report what
-       beam 0's reported
+       frames whose first byte arrives in the synchronized ring reset; a
+       second SEARCH_START answered BUSY while a 12-pass search is held
+       running by the output stall; then window realignment: the same
+       window samples captured by every beam from a burst placed for its own
+       window start, one for each value of W mod 8, with a 3-pass search on
+       each beam that must report what beam 0's reported
    * - ``make bench-lags12``
      - the workload on a LAGS 12 build
 
@@ -70,6 +71,20 @@ tracking passes and 83 for confirmation passes (79 at LAGS 12). In the
 realignment test, where each search is started on a COMPLETE window with no
 other work queued, the first search pass must start 4 cycles after the accept
 cycle that the peak list carries.
+
+Every run counts the words taken at ``s_axis`` against the words that its
+drivers placed there, and fails on a transfer beyond them. A valid left high
+after the last word is such a transfer, because the core takes that word
+again in every cycle with ``s_axis_tready`` high.
+
+The second SEARCH_START of the core reset test is written while
+``m_axis_tready`` is low and the search is queued, with STATUS read just
+before and after it. No word leaves the 32-word result FIFO, so the credit
+is at most 32 words. A search pass takes 2 words of credit and the last pass
+of a search 11, with its peak list. After eleven passes at most 10 words are
+left, so the last of 12 passes cannot start and STATUS bit 8 stays set until
+the output opens, whatever the ring and capture timing. A search of 11
+passes needs 31 words and ends before the second write.
 
 The bench reads its cases from the tree that holds its own source
 (``tests/cases`` beside ``tb/``), so that the patched copy of a later
@@ -101,6 +116,15 @@ between them, because the bench takes at most twelve runs.
      - a ring node that raises its request without waiting for the old
        acknowledge
      - six errors, replica address and DELAY_GAIN writes lost
+   * - input monitor
+     - the traffic generator of release 2.5, which leaves ``s_axis_tvalid``
+       high on its last word when switched off
+     - ``s_axis_tvalid high after the last word sent``, once in each
+       directed test
+   * - second SEARCH_START
+     - the held search with 11 passes
+     - STATUS reads with bit 8 clear before the write, the write is answered
+       OK, and 24 records arrive instead of 12
    * - tracker order (records of beam 2)
      - configured mutant 102, round-robin pointer moved only by register
        writes
@@ -263,11 +287,10 @@ covers. With ``local_frame`` reset to 1 the run ends::
 The new step runs after the traffic of the ring reset test is switched off.
 Placed earlier, with capture traffic running, it moved the core reset test's
 timing so that its "second SEARCH_START answered BUSY" check failed on both
-RTLs: that check needs beam 0's window to be incomplete at the first start,
-which depends on how many traffic words were sent before. The check is kept
-as it is and listed as fragile. The traffic generator also leaves
-``s_axis_tvalid`` high on its last word when switched off, so the core keeps
-taking that word.
+RTLs: that check met the first search only while it waited for beam 0's
+window, which depended on how many traffic words were sent before. From
+release 2.6 the check meets a search held by the output stall (section
+Runs).
 
 Coverage
 ========
