@@ -852,6 +852,9 @@ module correlator_tb;
   // the power window opens at the first burst start, after the ring setup
   bit activity_started = 1'b0;
 
+  // words placed on s_axis, counted by the input monitor
+  longint input_words_meant = 0;
+
   task automatic drive_idle(input int cycles);
     if (cycles > 0) begin
       @(negedge clk);
@@ -865,6 +868,7 @@ module correlator_tb;
     s_axis_tvalid = 1'b1;
     s_axis_tdata = data;
     s_axis_tuser = user;
+    input_words_meant++;
     do
       @(posedge clk);
     while (s_axis_tready !== 1'b1);
@@ -1260,23 +1264,48 @@ module correlator_tb;
     int words[4];
     int beam;
     logic [63:0] data;
+    bit sending;
     state = seed * 32'h2545_F491 + 32'h1234_5677;
     if (state == 0)
       state = 1;
     words = '{0, 0, 0, 0};
     beam = 0;
+    sending = 1'b0;
     while (!run_over) begin
       if (!traffic_on) begin
+        if (sending)
+          drive_idle(1);
+        sending = 1'b0;
         @(posedge clk);
         continue;
       end
       drive_idle(int'(next_random(state) % 3));
       data = {next_random(state), next_random(state)};
       drive_word(data, {words[beam] == 0, 2'(beam)});
+      sending = 1'b1;
       words[beam] = (words[beam] == 399) ? 0 : words[beam] + 1;
       beam = (beam + 1) % 4;
     end
   endtask
+
+  // input monitor
+  // A transfer beyond the drivers' count takes a word again, which is what a
+  // valid left high after the last word does. One error is given for each
+  // such run of transfers, and the count starts again from the drivers'.
+  longint input_words_taken = 0;
+  longint input_words_reported = -1;
+
+  always @(posedge clk)
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      input_words_taken++;
+      if (input_words_taken > input_words_meant) begin
+        if (input_words_reported != input_words_meant)
+          fail($sformatf("s_axis_tvalid high after the last word sent: word %016h (tuser %0d) taken as transfer %0d of %0d words sent",
+                         s_axis_tdata, s_axis_tuser, input_words_taken, input_words_meant));
+        input_words_reported = input_words_meant;
+        input_words_taken = input_words_meant;
+      end
+    end
 
   // directed runs
   task automatic check_reset_values();
@@ -1525,8 +1554,6 @@ module correlator_tb;
     traffic_on = 1'b0;
 
     // frames that start in the synchronized ring reset and end after it
-    // They come after the traffic stops, because the search check of the core
-    // reset run depends on how far the traffic has got.
     ring_read(REG_CARRIER_GAIN_F, previous);
     frame_at_ring_release({previous ^ 32'h0000_A5A5, REG_CARRIER_GAIN_F, 6'b0, OP_WRITE, 8'h00},
                           "write for this node with byte 0 in the ring reset");
@@ -1727,12 +1754,15 @@ module correlator_tb;
     collect_searches = 1'b0;
   endtask
 
+  localparam int HELD_SEARCH_PASSES = 12;
+
   task automatic run_core_reset();
     logic [31:0] data;
     logic [31:0] address;
     logic [2:0] status;
     int errors_seen;
     int records_before;
+    int polls;
     longint quiet_until;
 
     @(negedge clk);
@@ -1754,12 +1784,39 @@ module correlator_tb;
     ring_write(REG_SEARCH_SETUP, {17'h0, 8'd4, 2'd1, 3'd0, 2'd0});
     expect_read(REG_SEARCH_SETUP, 32'hFFFF_FFFF, {17'h0, 8'd4, 2'd1, 3'd0, 2'd0}, "search setup");
     ring_write(REG_SEARCH_START, 32'h1);
-    expect_status(OP_WRITE, REG_SEARCH_START, 32'h1, STATUS_BUSY, "second SEARCH_START");
     wait_search_done("open output");
     repeat (200) @(posedge clk);
     if (records_received - records_before != 5 || records_by_kind[4] != 1)
       fail($sformatf("a 4-pass search gave %0d records (%0d peak lists), expected 4 search passes and a peak list",
                      records_received - records_before, records_by_kind[4]));
+
+    // a search held by the output stall, for the second SEARCH_START
+    // No word leaves the 32-word result FIFO while m_axis_tready is low, so the
+    // credit stays at 32 or below. Each pass before the last takes 2 words and
+    // the last takes 11 with its peak list, so the last of 12 passes can never
+    // start (10 words left) and the search runs until the output opens, however
+    // long the ring accesses take. Eleven passes would fit in 31 words.
+    @(negedge clk);
+    m_axis_tready = 1'b0;
+    records_before = records_received;
+    ring_write(REG_SEARCH_SETUP, {17'h0, 8'(HELD_SEARCH_PASSES), 2'd1, 3'd0, 2'd0});
+    ring_write(REG_SEARCH_START, 32'h1);
+    polls = 0;
+    do begin
+      repeat (20) @(posedge ring_clk);
+      ring_read(REG_STATUS, data);
+      polls++;
+    end while (data[9] && polls < 100);
+    expect_read(REG_STATUS, 32'h0000_0300, 32'h0000_0100, "search running before the second SEARCH_START");
+    expect_status(OP_WRITE, REG_SEARCH_START, 32'h1, STATUS_BUSY, "second SEARCH_START");
+    expect_read(REG_STATUS, 32'h0000_0300, 32'h0000_0100, "search running after the second SEARCH_START");
+    @(negedge clk);
+    m_axis_tready = 1'b1;
+    wait_search_done("search held by the output stall");
+    repeat (200) @(posedge clk);
+    if (records_received - records_before != HELD_SEARCH_PASSES + 1 || records_by_kind[4] != 2)
+      fail($sformatf("search of %0d passes held by the output stall gave %0d records (%0d peak lists in the run), expected %0d search passes and a peak list",
+                     HELD_SEARCH_PASSES, records_received - records_before, records_by_kind[4], HELD_SEARCH_PASSES));
 
     // reset over a write handshake: short pulses between ring edges, then long ones
     core_reset_sweep(3.0, 1.0, 37.0, 3.0, -100.0, errors_seen);
