@@ -1417,7 +1417,10 @@ these windows, counted from the strobe's cycle:
      - its own cycle
    * - tracker
      - ``epl_valid``
-     - 24 cycles, a measurement step with its update record
+     - 24 cycles, a measurement step with its update record, and one cycle
+       more for each cycle in which that record waits while a pass record
+       holds the result stream (``tracker_rec_valid`` and
+       ``detector_rec_ready`` high together)
    * - tracker
      - ``burst_skipped`` of a beam with TRACK_ENABLE set
      - 19 cycles, a coast step
@@ -1435,7 +1438,9 @@ The tracker runs one step at a time. A step whose strobe comes while the
 tracker's window is open follows the open window, one cycle after it. A coast
 step waits while a measurement of its beam is expected, from the beam's
 ``window_complete`` with TRACK_ENABLE set to its ``epl_valid``, and then
-follows that measurement. The same windows hold at LAGS 12.
+follows that measurement. An update record that waits for the result stream
+delays the steps queued behind it by the same number of cycles. The same
+windows hold at LAGS 12.
 
 Memory accesses in reset
 ------------------------
@@ -1462,11 +1467,15 @@ A cycle is idle unless it lies in one of these stretches:
 * a result word, the cycle with ``m_axis_tvalid`` high and the 2 after it, for
   the credit's return;
 * a tracker step, the tracker's window and the cycle after it;
-* a ring access, from a byte on ``ring_in`` or ``ring_out``, or a ring reset,
-  until 8 ``ring_clk`` edges have passed without one, and then 8 ``clk``
-  edges. A frame that gets no response, for another node or cut by a reset,
-  ends the same way. The released RTL needs 7 and 4 of these edges in the
-  bench's runs, at each core clock period that they use.
+* a ring access, from a byte on ``ring_in`` or ``ring_out``, a ring reset,
+  the synchronized core reset, or a change of the register handshake (the
+  ring node's ``request`` or the register file's ``ring_ack``), until 8
+  ``ring_clk`` edges have passed without one, and then 8 ``clk`` edges. The
+  handshake and the ring node's copy of the core reset cross into
+  ``ring_clk``, so they end like a byte. A frame that gets no response, for
+  another node or cut by a reset, ends the same way. The released RTL needs 7
+  and 5 of these edges in the bench's runs, at each core clock period that
+  they use.
 
 A register loaded at the last edge of a stretch changes in the cycle after
 it, which the stretches include.

@@ -79,6 +79,7 @@ module activity_check;
   wire stream_grant_tracker = bench.dut.u_result_stream.grant_tracker;
   wire detector_record_valid = bench.dut.detector_rec_valid;
   wire tracker_record_valid = bench.dut.tracker_rec_valid;
+  wire detector_record_ready = bench.dut.detector_rec_ready;
   wire window_valid = bench.dut.window_valid;
   wire core_reset = bench.dut.rst;
 
@@ -207,9 +208,20 @@ module activity_check;
     counts[finding]++;
   endtask
 
-  // ring side: quiet ring_clk edges since the last byte or ring reset
+  // ring side: quiet ring_clk edges since the last byte, ring reset, core
+  // reset or handshake change
+  // The handshake and the ring node's copy of the core reset cross into
+  // ring_clk, so they are counted on this side like the bytes.
+  wire ring_request = bench.dut.u_ring_node.request;
+  wire ring_ack = bench.dut.u_register_file.ring_ack;
+  logic request_before = 1'b0;
+  logic ack_before = 1'b0;
+
   always @(posedge ring_clk) begin
-    if (ring_in_strobe === 1'b1 || ring_out_strobe === 1'b1 || ring_rst_n !== 1'b1) begin
+    request_before <= ring_request;
+    ack_before <= ring_ack;
+    if (ring_in_strobe === 1'b1 || ring_out_strobe === 1'b1 || ring_rst_n !== 1'b1 || core_reset !== 1'b0
+        || ring_request !== request_before || ring_ack !== ack_before) begin
       ring_quiet <= 0;
     end else if (ring_quiet < 1000) begin
       ring_quiet <= ring_quiet + 1;
@@ -322,6 +334,11 @@ module activity_check;
       if (window_complete[b] === 1'b1 && track_enable[b] === 1'b1) begin
         measure_expected[b] = 1'b1;
       end
+    end
+    // an update record held behind a pass record's grant delays the rest of
+    // the tracker's work by one cycle for each cycle it waits
+    if (tracker_until >= cycle && tracker_record_valid === 1'b1 && detector_record_ready === 1'b1) begin
+      tracker_until++;
     end
     if (steps > 0) begin
       tracker_until = (tracker_until >= cycle) ? tracker_until + steps + QUEUED_STEP : cycle + steps - 1;
