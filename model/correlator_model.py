@@ -62,6 +62,7 @@ CELL_LAG_LIMIT = 1440
 SEARCH_LAG_LIMIT = 1536
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
+COAST_LIMIT = 15
 
 
 class UsageError(Exception):
@@ -204,6 +205,8 @@ class Correlator:
         self.search_queue = deque()
         self.skip_flags = [False] * BEAMS
         self.skipped_bursts = []
+        self.measure_expected = [False] * BEAMS
+        self.coasts_owed = [0] * BEAMS
         self.reading_beam = None
         self._window_cache = {}
 
@@ -395,7 +398,7 @@ class Correlator:
                 self.skip_flags[beam] = True
                 self.skipped_bursts.append(beam)
                 if (self.track_enable >> beam) & 1:
-                    self._tracker_update(beam, 0, 0, record=False)
+                    self._coast(beam)
                 return "skipped"
             window.state = FILLING
             window.start = next_window_start(self.tracker[beam].delay)
@@ -442,6 +445,7 @@ class Correlator:
     def _window_complete(self, beam):
         if (self.track_enable >> beam) & 1:
             self.track_queue.append(beam)
+            self.measure_expected[beam] = True
         for index, cell in enumerate(self.cells):
             if cell.enable and cell.beam == beam:
                 self._queue_cell(index, cell, self.windows[beam].start)
@@ -607,8 +611,22 @@ class Correlator:
         self._emit(rec.TRACK_PASS, desc.beam, payload, slot=desc.slot, lag_base=desc.lag_base)
         e_c, e_d = discriminators(*values)
         self._tracker_update(desc.beam, e_c, e_d, record=True)
+        self.measure_expected[desc.beam] = False
+        for _ in range(self.coasts_owed[desc.beam]):
+            self._tracker_update(desc.beam, 0, 0, record=False)
+        self.coasts_owed[desc.beam] = 0
 
     # tracker
+    # A coast waits while a measurement of its beam is expected, and the owed
+    # coasts follow that measurement in burst order.
+    def _coast(self, beam):
+        if not self.measure_expected[beam]:
+            self._tracker_update(beam, 0, 0, record=False)
+            return
+        if self.coasts_owed[beam] == COAST_LIMIT:
+            raise UsageError(f"beam {beam} would owe more than the coast limit of {COAST_LIMIT} coasts")
+        self.coasts_owed[beam] += 1
+
     def _tracker_update(self, beam, e_c, e_d, record):
         state = tracker_step(self.tracker[beam], e_c, e_d, self.gain_p, self.gain_f, self.gain_d)
         self.tracker[beam] = state

@@ -238,23 +238,124 @@ def test_header_layout():
     assert rec.parse_header(word)["lag_base"] == 1512
 
 
+def tracked_window(model, beam=0):
+    model.push_word(beam, 0, burst_start=True)
+    for _ in range(265):
+        assert model.push_word(beam, 0) is None
+    assert model.push_word(beam, 0) == "complete"
+
+
+def coasted(state, model, count=1):
+    for _ in range(count):
+        state = cm.tracker_step(state, 0, 0, model.gain_p, model.gain_f, model.gain_d)
+    return state
+
+
 def test_skipped_burst_coasts_and_is_reported():
     model = cm.Correlator()
     model.write(cm.TRACK_ENABLE, 1)
     model.write(cm.BEAM_DELAY, 1600 << 12)
     model.write(cm.BEAM_RATE, 5 << 12)
     model.write(cm.BEAM_FREQ, 7)
-    model.push_word(0, 0, burst_start=True)
-    for _ in range(265):
-        assert model.push_word(0, 0) is None
-    assert model.push_word(0, 0) == "complete"
+    tracked_window(model)
     assert model.locked(0)
+
+    # the coast waits for the expected measurement
     assert model.push_word(0, 0, burst_start=True) == "skipped"
-    assert model.tracker[0].delay == (1605 << 12)
-    assert model.tracker[0].phase == 7
+    assert model.tracker[0].delay == (1600 << 12)
     model.run()
+    assert model.tracker[0].delay == (1610 << 12)
+    assert model.tracker[0].phase == 14
     assert [record.kind for record in model.records] == [rec.TRACK_PASS, rec.TRACKER_UPDATE]
     assert [record.header["skipped"] for record in model.records] == [1, 0]
+
+
+def test_owed_coasts_follow_the_measurement():
+    model = cm.Correlator()
+    model.write(cm.TRACK_ENABLE, 1)
+    model.write(cm.CARRIER_GAIN_P, 0x120)
+    model.write(cm.CARRIER_GAIN_F, 0x11)
+    model.write(cm.DELAY_GAIN, 0x40)
+    model.write(cm.BEAM_DELAY, 1600 << 12)
+    model.write(cm.BEAM_RATE, 0x1234)
+    model.write(cm.BEAM_FREQ, 0x10000)
+    rng = np.random.default_rng(3)
+    model.push_word(0, 0, burst_start=True)
+    for _ in range(265):
+        model.push_word(0, int(rng.integers(0, 1 << 63)))
+    assert model.push_word(0, int(rng.integers(0, 1 << 63))) == "complete"
+    before = cm.TrackerState(**vars(model.tracker[0]))
+    for _ in range(2):
+        assert model.push_word(0, 0, burst_start=True) == "skipped"
+    assert model.tracker[0] == before
+    assert model.coasts_owed[0] == 2
+
+    model.run()
+    update = model.records[-1].words
+    e_c = update[3] & 0xFFFF
+    e_d = (update[3] >> 16) & 0xFFFF
+    e_c -= (e_c & 0x8000) << 1
+    e_d -= (e_d & 0x8000) << 1
+    assert e_c != 0
+    measured = cm.tracker_step(before, e_c, e_d, model.gain_p, model.gain_f, model.gain_d)
+    assert update[1] == (measured.freq << 32) | measured.phase
+    assert model.tracker[0] == coasted(measured, model, 2)
+    assert model.coasts_owed[0] == 0
+
+    # coasting first gives another phase
+    early = cm.tracker_step(coasted(before, model, 2), e_c, e_d, model.gain_p, model.gain_f, model.gain_d)
+    assert early.phase != model.tracker[0].phase
+
+
+def test_coast_limit():
+    model = cm.Correlator()
+    model.write(cm.TRACK_ENABLE, 1)
+    model.write(cm.BEAM_DELAY, 1600 << 12)
+    model.write(cm.BEAM_RATE, 1 << 12)
+    tracked_window(model)
+    for _ in range(cm.COAST_LIMIT):
+        assert model.push_word(0, 0, burst_start=True) == "skipped"
+    with pytest.raises(cm.UsageError, match="coast limit"):
+        model.push_word(0, 0, burst_start=True)
+
+
+def test_untracked_window_then_tracking_enabled():
+    model = cm.Correlator()
+    model.write(cm.BEAM_DELAY, 1600 << 12)
+    model.write(cm.BEAM_RATE, 3 << 12)
+    model.write(cm.BEAM_FREQ, 11)
+    tracked_window(model)
+    assert not model.locked(0)
+    model.write(cm.SEARCH_SETUP, 0 | (1 << 5) | (4 << 7))
+    assert model.write(cm.SEARCH_START, 1) == cm.OK
+    model.write(cm.TRACK_ENABLE, 1)
+
+    # no measurement is expected, so the coast runs at once
+    assert model.push_word(0, 0, burst_start=True) == "skipped"
+    assert model.tracker[0].delay == (1603 << 12)
+    assert model.tracker[0].phase == 11
+    model.run()
+    assert rec.TRACKER_UPDATE not in [record.kind for record in model.records]
+
+
+def test_tracking_cleared_with_coasts_owed():
+    model = cm.Correlator()
+    model.write(cm.TRACK_ENABLE, 1)
+    model.write(cm.BEAM_DELAY, 1600 << 12)
+    model.write(cm.BEAM_RATE, 2 << 12)
+    model.write(cm.BEAM_FREQ, 5)
+    tracked_window(model)
+    for _ in range(2):
+        model.push_word(0, 0, burst_start=True)
+    model.write(cm.TRACK_ENABLE, 0)
+
+    # a skip with the bit clear owes nothing, and the queued pass still runs
+    assert model.push_word(0, 0, burst_start=True) == "skipped"
+    assert model.coasts_owed[0] == 2
+    model.run()
+    assert [record.kind for record in model.records] == [rec.TRACK_PASS, rec.TRACKER_UPDATE]
+    assert model.tracker[0].delay == (1606 << 12)
+    assert model.tracker[0].phase == 15
 
 
 def test_cell_window_limits():
