@@ -52,3 +52,7 @@ TOOL_VERSIONS = for tool in gatesyn laypnr eqcheck poppy; do $$tool --version 2>
 # the total overflow of the router's last final congestion table in a log,
 # empty when the log has none
 PNR_ROUTE_OVERFLOW = awk '/GRT-0096/ {table = 1; total = ""} table && $$1 == "Total" {total = $$NF; table = 0} END {print total}'
+
+# succeeds when the simulator's log $(2) reports a failed assertion in a scope
+# that matches $(1)
+SIM_ASSERTION_FAILED = grep -A1 'concurrent assertion failed' $(2) | grep -qE 'Scope: .*$(1)'
