@@ -619,7 +619,18 @@ module correlator_tb;
 
   logic [63:0] pass_log[$];
   longint pass_record_ready[$];
+  int pass_record_words[$];
   longint update_record_ready[$];
+
+  // Cycles of a measurement from its tracking pass's start and its update's
+  // stamp: the values are held from pass cycle 88, and a step takes its start
+  // cycle and 17 more, the last of which writes the stamp.
+  localparam int MEASURE_HELD = 88;
+  localparam int STEP_COMMIT = 17;
+  longint track_start[4] = '{default: -1};
+  longint measure_held[$];
+  logic [1:0] measure_beam[$];
+  longint measure_stamp[$];
 
   localparam int SEARCH_LATENCY = 77;
   localparam int CONFIRM_LATENCY = (BUILD_LAGS == 16) ? 83 : 79;
@@ -698,13 +709,19 @@ module correlator_tb;
       pass_starts.push_back(start);
       pass_log.push_back({header[31:0], 25'd0, kind, header[55:54], (kind == KIND_CONFIRM) ? header[49] : 1'b0});
       pass_record_ready.push_back(start + PASS_RECORD_READY);
+      pass_record_words.push_back(length);
     end
 
     // a tracker update follows the tracking pass record of its beam
-    if (kind == KIND_TRACK)
+    if (kind == KIND_TRACK) begin
       tracks_without_update[header[55:54]]++;
+      track_start[header[55:54]] = start;
+    end
     if (kind == KIND_UPDATE) begin
       update_record_ready.push_back(longint'(header[31:0]) + UPDATE_RECORD_READY);
+      measure_held.push_back(track_start[header[55:54]] + MEASURE_HELD);
+      measure_beam.push_back(header[55:54]);
+      measure_stamp.push_back(longint'(header[31:0]));
       if (tracks_without_update[header[55:54]] == 0)
         fail($sformatf("record %0d: tracker update of beam %0d without a tracking pass record before it",
                        records_received - 1, header[55:54]));
@@ -818,7 +835,12 @@ module correlator_tb;
       pass_starts.delete();
       pass_log.delete();
       pass_record_ready.delete();
+      pass_record_words.delete();
       update_record_ready.delete();
+      measure_held.delete();
+      measure_beam.delete();
+      measure_stamp.delete();
+      foreach (track_start[i]) track_start[i] = -1;
       search_first_starts.delete();
       search_last_starts.delete();
       foreach (stream_started[i]) stream_started[i] = 1'b0;
@@ -875,6 +897,14 @@ module correlator_tb;
     end
   endtask
 
+  // an m_axis_tready entry takes the place of a word, in one cycle
+  task automatic drive_ready(input logic ready);
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    m_axis_tready = ready;
+    @(posedge clk);
+  endtask
+
   task automatic run_samples();
     logic [95:0] entry;
     for (int i = 0; i < SAMPLE_DEPTH; i++) begin
@@ -882,7 +912,19 @@ module correlator_tb;
       if (entry[79:72] == 8'hFF)
         break;
       drive_idle(int'(entry[95:80]));
-      drive_word(entry[63:0], entry[74:72]);
+      case (entry[79:72])
+        8'hF0, 8'hF1: begin
+          if (random_ready)
+            fail($sformatf("sample entry %0d sets m_axis_tready in a case that drives it at random", i));
+          else
+            drive_ready(entry[72]);
+        end
+        default: begin
+          if (entry[79:75] != 0)
+            fail($sformatf("sample entry %0d has unknown flags 0x%02h", i, entry[79:72]));
+          drive_word(entry[63:0], entry[74:72]);
+        end
+      endcase
     end
     drive_idle(1);
     samples_done = 1'b1;
@@ -1013,6 +1055,8 @@ module correlator_tb;
   logic [23:0] order_entries[ORDER_DEPTH];
   bit check_order = 1'b0;
   bit demand_collision = 1'b0;
+  bit demand_waiting = 1'b0;
+  logic [11:0] waiting_expected = '0;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -1073,6 +1117,13 @@ module correlator_tb;
     random_ready = case_config[1][2];
     demand_collision = case_config[1][3];
     check_order = case_config[1][4];
+    demand_waiting = case_config[1][5];
+    if (demand_waiting) begin
+      if (case_config[6] !== 32'hFFFF_FFFF || case_config[5][31:12] != 0)
+        fail("case.cfg holds no waiting-state word before its end");
+      else
+        waiting_expected = case_config[5][11:0];
+    end
     if (check_order) begin
       foreach (order_entries[i]) order_entries[i] = '1;
       if (!file_exists({case_path, "order.hex"}))
@@ -1134,6 +1185,74 @@ module correlator_tb;
     $display("result stream: %0d cycles with a tracker update and a pass record ready together", together);
     if (demand_collision && together == 0)
       fail("no tracker update met a pass record at the result stream");
+  endtask
+
+  // measurements that waited in their holding register
+  // A measurement held from cycle `held` whose step starts later is put down
+  // to what ran when it was held: another beam's measurement step, or a step
+  // that wrote no record and ended just before its own, which is a coast when
+  // no beam register is written. It also counts as held behind the grant when
+  // another beam's update record asked while a pass record was sent and so
+  // waited for the result stream during the hold. A record that asks in the
+  // same cycle as a pass record from an idle port is granted first.
+  localparam int WAIT_MEASURE = 0;
+  localparam int WAIT_GRANT = 1;
+  localparam int WAIT_COAST = 2;
+  localparam int UPDATE_STEP_SPAN = 23;
+
+  task automatic check_waiting();
+    logic [11:0] seen;
+    int waited;
+    seen = '0;
+    waited = 0;
+    foreach (measure_stamp[m]) begin
+      longint held;
+      longint step;
+      string text;
+      bit after_update;
+      held = measure_held[m];
+      step = measure_stamp[m] - STEP_COMMIT;
+      if (step <= held)
+        continue;
+      waited++;
+      text = "";
+      after_update = 1'b0;
+      foreach (measure_stamp[u])
+        if (measure_beam[u] != measure_beam[m]) begin
+          longint asked;
+          asked = measure_stamp[u] + UPDATE_RECORD_READY;
+          if (measure_stamp[u] - STEP_COMMIT < held && held <= measure_stamp[u]) begin
+            seen[4 * WAIT_MEASURE + int'(measure_beam[m])] = 1'b1;
+            text = {text, $sformatf(" measurement step of beam %0d runs (cycles %0d to %0d);", measure_beam[u],
+                                    measure_stamp[u] - STEP_COMMIT, measure_stamp[u])};
+          end
+          if (measure_stamp[u] >= step - UPDATE_STEP_SPAN && measure_stamp[u] < step)
+            after_update = 1'b1;
+          foreach (pass_record_ready[r])
+            if (pass_record_ready[r] < asked && asked <= pass_record_ready[r] + pass_record_words[r] &&
+                asked < step && held <= pass_record_ready[r] + pass_record_words[r]) begin
+              seen[4 * WAIT_GRANT + int'(measure_beam[m])] = 1'b1;
+              text = {text, $sformatf(" update record of beam %0d waits for the grant (cycles %0d to %0d) behind a pass record ready at %0d;",
+                                      measure_beam[u], asked, pass_record_ready[r] + pass_record_words[r],
+                                      pass_record_ready[r])};
+            end
+        end
+      if (!after_update && held >= step - STEP_COMMIT) begin
+        seen[4 * WAIT_COAST + int'(measure_beam[m])] = 1'b1;
+        text = {text, $sformatf(" coast step runs (cycles %0d to %0d);", step - STEP_COMMIT - 1, step - 1)};
+      end
+      if (text == "")
+        text = " none of the three states;";
+      $display("waiting measurement: beam %0d held at %0d, step at %0d, stamp %0d:%s",
+               measure_beam[m], held, step, measure_stamp[m], text.substr(0, text.len() - 2));
+    end
+    $display("waiting measurements: %0d", waited);
+    if (demand_waiting)
+      for (int i = 0; i < 12; i++)
+        if (waiting_expected[i] && !seen[i])
+          fail($sformatf("no measurement of beam %0d waited behind %s", i % 4,
+                         (i / 4 == WAIT_MEASURE) ? "another beam's measurement step" :
+                         (i / 4 == WAIT_GRANT) ? "an update record waiting for the grant" : "another beam's coast step"));
   endtask
 
   // passes in start order against the model's order
@@ -1208,6 +1327,7 @@ module correlator_tb;
 
     check_pass_spacing();
     check_collisions();
+    check_waiting();
     if (check_order)
       check_pass_order();
 
