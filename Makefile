@@ -540,7 +540,7 @@ FORCE:
 # Every step runs even after one fails, and the last line counts them.
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = ci-model ci-cases ci-function ci-function-1200 ci-eco-function ci-eco-function-1200 ci-power-on \
-    bench-ring-reset-frozen bench-lags12 check-activity check-activity-frozen check-activity-survivors check-activity-bad
+    bench-ring-reset-frozen bench-coast-limit-bad bench-lags12 check-activity check-activity-frozen check-activity-survivors check-activity-bad
 # the layout steps, run for each part in its own build folder
 CI_PART_STEPS = ci-flow equivalence early check-floorplan check-floorplan-bad memory-arrivals-bad check-outline-bad \
     check-slvt-bad

@@ -43,3 +43,20 @@ bench-ring-reset-frozen:
 	    fi; \
 	done; \
 	exit $$status
+
+# A sixteenth skipped burst of a beam whose tracking pass waits for credit. The
+# target passes only when the run fails on the tracker's coast limit assertion.
+COAST_LIMIT_BUILD = build/bench/coast_limit_bad
+
+.PHONY: bench-coast-limit-bad
+bench-coast-limit-bad:
+	@mkdir -p $(COAST_LIMIT_BUILD)
+	@log=$(COAST_LIMIT_BUILD)/run.log; \
+	if $(call SIM_BENCH,+case=coast_limit_bad +period_ns=1,$(BENCH_FILES)) > $$log 2>&1; then \
+	    echo "bench-coast-limit-bad: the run passed ($$log)"; exit 1; \
+	fi; \
+	grep -A1 -E 'assert|ERROR' $$log | head -n 8; \
+	if ! $(call SIM_ASSERTION_FAILED,u_tracker\.g_coast_check,$$log); then \
+	    echo "bench-coast-limit-bad: the run failed, but not on the coast limit assertion ($$log)"; exit 1; \
+	fi; \
+	echo "bench-coast-limit-bad: the coast limit assertion failed the run ($$log)"

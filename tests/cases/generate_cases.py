@@ -34,6 +34,16 @@ FLAG_WORKLOAD = 2
 FLAG_RANDOM_READY = 4
 FLAG_COLLISION = 8
 FLAG_PASS_ORDER = 16
+FLAG_WAITING = 32
+
+# sample entries that hold and release m_axis_tready
+READY_LOW = 0xF0
+READY_HIGH = 0xF1
+
+# waiting states of a measurement, as bits 4 * state + beam of the expected set
+WAIT_MEASURE = 0
+WAIT_GRANT = 1
+WAIT_COAST = 2
 
 MASK32 = 0xFFFFFFFF
 
@@ -230,6 +240,10 @@ class Case:
         self.ring_early = 0.0
         self.ring_late = 0.0
         self.notes = []
+        self.waiting = 0
+        self.ready = True
+        self.completed = {}
+        self.started = {}
 
     # ring side
     def _transactions(self, count=1):
@@ -298,16 +312,33 @@ class Case:
             self.write(cm.REPLICA_DATA, replica.words[word])
 
     # sample side
-    def send(self, beam, data, start=False, at=None):
+    def send(self, beam, data, start=False, at=None, model=True):
+        self._place(beam | (int(start) << 2), data, at)
+        if not model:
+            return None
+        result = self.model.push_word(beam, data, burst_start=start)
+        if start and result != "skipped":
+            self.started[beam] = self.clock
+        if result == "complete":
+            self.completed[beam] = self.clock
+        return result
+
+    def _place(self, flags, data, at):
         at = self.clock + 1 if at is None else max(int(np.ceil(at)), self.clock + 1)
         while at - self.clock - 1 > 0xFFFF:
             self._bridge()
         idle = at - self.clock - 1
         if idle > 0xFFFF:
             raise RuntimeError(f"{self.name}: idle gap of {idle} cycles is too long")
-        self.samples.append((idle, beam | (int(start) << 2), data))
+        self.samples.append((idle, flags, data))
         self.clock = at
-        return self.model.push_word(beam, data, burst_start=start)
+
+    # m_axis_tready from this entry's cycle on, placed like a word
+    def set_ready(self, ready, at=None):
+        if self.flags & FLAG_RANDOM_READY:
+            raise RuntimeError(f"{self.name}: m_axis_tready is driven at random")
+        self._place(READY_HIGH if ready else READY_LOW, 0, at)
+        self.ready = ready
 
     # The idle count holds 16 bits, so a longer gap is split by a word of a beam
     # that is not filling. The block accepts and drops it.
@@ -364,8 +395,13 @@ class Case:
                 for kind, beam, cell in self.model.pass_order:
                     handle.write(f"{PASS_RECORD_KIND[kind]:02x}{beam:02x}{cell:02x}\n")
                 handle.write("ffffff\n")
+        if not self.ready:
+            raise RuntimeError(f"{self.name}: the sample file ends with m_axis_tready low")
         config = [len(self.model.records), self.flags, self.ring_half_ps,
-                  -(-int(watchdog_cycles) // 1024), self.lags, MASK32]
+                  -(-int(watchdog_cycles) // 1024), self.lags]
+        if self.flags & FLAG_WAITING:
+            config.append(self.waiting)
+        config.append(MASK32)
         with open(folder / "case.cfg", "w") as handle:
             for value in config:
                 handle.write(f"{value:08x}\n")
@@ -793,10 +829,13 @@ def skip():
     return case
 
 
+TRACKER_DOPPLERS = [2500, -400, -3200, 800]
+
+
 def tracker_burst():
-    case = Case("tracker_burst")
+    case = Case("tracker_burst", flags=FLAG_WAITING)
     window_starts = [5, 30, 63, 16]
-    dopplers = [2500, -400, -3200, 800]
+    dopplers = TRACKER_DOPPLERS
     setup_gains(case, kp=0x0200, kf=0x0030, kd=0x0080)
     for beam in range(4):
         setup_beam(case, beam, window_starts[beam], rate=(beam - 1) * 0x1400 & MASK32,
@@ -833,7 +872,196 @@ def tracker_burst():
         case.read(cm.BEAM_DELAY + beam)
         case.read(cm.BEAM_FREQ + beam)
         case.read(cm.BEAM_PHASE + beam)
+    tracker_changes(case)
     return case
+
+
+# Tracker steps take 18 cycles and a measurement's update record about 6 more.
+# A bound on when the tracker is idle again after passes that start from
+# `start`, with their measurements and the coasts that they owe.
+def tracker_idle(start, passes, coasts):
+    return start + PASS_CYCLES * passes + PASS_LATENCY + 30 * passes + 18 * coasts + 200
+
+
+def tracker_signals(beam):
+    return serving_signals(beam, SSS[beam], TRACKER_DOPPLERS[beam], beam % 3)
+
+
+def fenced_round(case, beams, at):
+    """First words of new bursts, with BEAM_DELAY and BEAM_PHASE read back before any window completes.
+
+    The ring polls for the first beam's window to be COMPLETE and then to leave
+    it, so the reads follow every step of the work before the round, which must
+    be over by `at`.
+    """
+    bursts = {beam: case.new_burst(beam, tracker_signals(beam))[1] for beam in beams}
+    lasts = {beam: last_window_word(case.model.next_window_start(beam)) for beam in beams}
+    if case.model.windows[beams[0]].state != cm.COMPLETE:
+        raise RuntimeError(f"beam {beams[0]}'s window must be COMPLETE before the round")
+    complete = case.completed[beams[0]]
+    if case.ring_early < case.started[beams[0]]:
+        raise RuntimeError(f"the ring may poll beam {beams[0]} before its last burst start")
+    case.poll(cm.STATUS, 1 << beams[0], 1 << beams[0], (complete, complete + 10))
+    at = max(at, case.ring_late + 50)
+    for beam in beams:
+        case.send(beam, bursts[beam][0], start=True, at=at)
+        at = None
+    opened = case.clock - len(beams) + 1
+    case.poll(cm.STATUS, 1 << beams[0], 0, (opened, opened + 10))
+    for beam in range(cm.BEAMS):
+        case.read(cm.BEAM_DELAY + beam)
+        case.read(cm.BEAM_PHASE + beam)
+    for index in range(1, max(lasts.values())):
+        for beam in beams:
+            if index < lasts[beam]:
+                case.send(beam, bursts[beam][index])
+    return bursts, lasts
+
+
+def complete_windows(case, bursts, lasts, beams, at):
+    """The last window words of beams in consecutive cycles from at, after the ring's reads."""
+    if at < case.ring_late + 100:
+        raise RuntimeError(f"a window may complete at {at} before the ring reads end by {int(case.ring_late)}")
+    for beam in beams:
+        if case.send(beam, bursts[beam][lasts[beam]], at=at) != "complete":
+            raise RuntimeError(f"beam {beam} did not complete")
+        at = None
+    return case.clock
+
+
+def skip_bursts(case, beams, count, at=None):
+    for _ in range(count):
+        for beam in beams:
+            if case.send(beam, Burst(case.rng, 1).words()[0], start=True, at=at) != "skipped":
+                raise RuntimeError(f"burst start on beam {beam} was not skipped")
+            at = None
+
+
+def tracker_changes(case):
+    """Owed coasts, measurements that wait for the tracker and tracking enabled or cleared."""
+    case.write(cm.BEAM_RATE + 1, 0x0C00)
+    case.write(cm.BEAM_FREQ, 0x00060000)
+    at = case.ring_late + 300
+    for first in range(cm.BEAMS):
+        at = waiting_round(case, [(first + k) % cm.BEAMS for k in range(cm.BEAMS)], at)
+    for skips in (2, cm.COAST_LIMIT):
+        at = stall_round(case, skips, at)
+    at = stall_round(case, 2, at, clear=True)
+    for beam in (3, 0, 1, 2):
+        at = untracked_search(case, beam, at)
+    bursts, lasts = fenced_round(case, list(range(cm.BEAMS)), at)
+    complete_windows(case, bursts, lasts, range(cm.BEAMS), case.ring_late + 300)
+    case.model.run()
+    case.wait_records((case.clock, case.clock + 1000))
+
+
+# Offsets of the tracking passes after the first, in cycles after the previous
+# pass's start, and of the first pass's skipped burst starts after its window
+# completes. They were found in simulation.
+CHAIN_PASS_OFFSETS = (42, 32, 32)
+CHAIN_SKIPS = (6, 10, 14)
+PASS_START = 3
+
+
+def waiting_round(case, order, at):
+    """Four tracking passes in the given beam order, so measurements wait for the tracker.
+
+    The first beam's three skipped bursts owe coasts that follow its
+    measurement. The second beam's measurement arrives during the second coast,
+    the third's during the second beam's measurement step, and the fourth's
+    while the third beam's update record waits for the grant behind the
+    fourth's tracking pass record.
+    """
+    bursts, lasts = fenced_round(case, order, at)
+    complete = complete_windows(case, bursts, lasts, order[:1], case.ring_late + 100)
+    case.model.run(passes=1)
+    for offset in CHAIN_SKIPS:
+        skip_bursts(case, order[:1], 1, at=complete + offset)
+    start = complete + PASS_START
+    for beam, offset in zip(order[1:], CHAIN_PASS_OFFSETS):
+        start += offset
+        complete_windows(case, bursts, lasts, [beam], start - PASS_START)
+        case.model.run(passes=1)
+    case.model.run()
+    case.waiting |= (1 << (4 * WAIT_COAST + order[1])) | (1 << (4 * WAIT_MEASURE + order[2])) \
+        | (1 << (4 * WAIT_GRANT + order[2]))
+    return tracker_idle(complete, 4, len(CHAIN_SKIPS)) + 300
+
+
+def stall_round(case, skips, at, clear=False):
+    """Tracking passes of all four beams wait for credit while each beam's burst starts are skipped.
+
+    With m_axis_tready low, three tracking passes fill 27 of the 32 result
+    words, so the fourth waits. The next windows of the first three beams then
+    complete and their passes wait too.
+    """
+    bursts, lasts = fenced_round(case, list(range(cm.BEAMS)), at)
+    case.set_ready(False)
+    complete = complete_windows(case, bursts, lasts, range(cm.BEAMS), case.ring_late + 100)
+    case.model.run(passes=3)
+    case.model.run(passes=0)
+
+    beams = [0, 1, 2]
+    case.poll(cm.STATUS, 0x1, 0x1, (complete, complete + 10))
+    at = max(tracker_idle(complete, 3, 0), case.ring_late + 50)
+    bursts = {beam: case.new_burst(beam, tracker_signals(beam))[1] for beam in beams}
+    lasts = {beam: last_window_word(case.model.next_window_start(beam)) for beam in beams}
+    interleave(case, bursts, lasts, at)
+    case.poll(cm.STATUS, 0x1, 0, (at, at + 10))
+    complete = complete_windows(case, bursts, lasts, beams, max(case.clock + 1, case.ring_late + 100))
+    if case.model.queued_passes() != 4:
+        raise RuntimeError("four tracking passes must wait for credit")
+
+    if not clear:
+        skip_bursts(case, range(cm.BEAMS), skips, at=complete + 10)
+    else:
+        # the clear lands after two skips of each beam, and a third skip owes no coast
+        case.poll(cm.STATUS, 0xF7, 0xF7, (complete, complete + 10))
+        skip_bursts(case, range(cm.BEAMS), skips, at=complete + 4)
+        if case.clock > case.ring_early:
+            raise RuntimeError("the skips may come after the TRACK_ENABLE write")
+        case.write(cm.TRACK_ENABLE, 0)
+        skip_bursts(case, range(cm.BEAMS), 1, at=case.ring_late + 50)
+    case.set_ready(True, at=case.clock + 20)
+    release = case.clock
+    case.model.run()
+    done = tracker_idle(release, 4, 4 * skips)
+    if clear:
+        case.wait_records((release + 150, done))
+        case.write(cm.TRACK_ENABLE, 0xF)
+    case.notes.append(f"{skips} coasts owed by each beam{', tracking cleared' if clear else ''}, "
+                      f"stall released at {release}")
+    return done
+
+
+def untracked_search(case, beam, at, passes=24):
+    """A search over an untracked window, with tracking enabled during it and a burst start skipped."""
+    case.write(cm.TRACK_ENABLE, 0xF & ~(1 << beam))
+    case.write(cm.SEARCH_SETUP, search_setup(beam, 3 + beam, 1, passes))
+    bursts, lasts = fenced_round(case, [beam], at)
+    complete = complete_windows(case, bursts, lasts, [beam], case.ring_late + 100)
+    case.poll(cm.STATUS, 1 << beam, 1 << beam, (complete, complete + 10))
+    search_early = case.ring_early
+    case.write(cm.SEARCH_START, 1)
+    search_late = case.ring_late
+    case.write(cm.TRACK_ENABLE, 0xF)
+
+    # no measurement is expected, so the coast runs at once
+    skipped = case.ring_late + 50
+    if skipped > search_early + (passes - 2) * PASS_CYCLES:
+        raise RuntimeError("the skip may come after the search")
+    skip_bursts(case, [beam], 1, at=skipped)
+    records = len(case.model.records)
+    case.model.run()
+    number = next(number for number in range(passes)
+                  if search_early + PASS_CYCLES * number + PASS_LATENCY > skipped + 100)
+    case.wait_records((search_early + PASS_CYCLES * number + PASS_LATENCY,
+                       search_late + PASS_CYCLES * (number + 1) + PASS_LATENCY + 150), records + number + 1)
+    case.read(cm.BEAM_DELAY + beam)
+    case.read(cm.BEAM_PHASE + beam)
+    end = search_late + PASS_CYCLES * (passes + 1) + PASS_LATENCY + 150
+    case.wait_records((search_early + PASS_CYCLES * passes, end))
+    return max(end, case.ring_late) + 200
 
 
 def commit():
@@ -1261,6 +1489,37 @@ def collision(offsets=range(114, 121)):
     return case
 
 
+def coast_limit_bad():
+    """A sixteenth skipped burst of a beam whose tracking pass waits for credit, which the RTL refuses."""
+    case = Case("coast_limit_bad")
+    setup_gains(case, kp=0x0200, kf=0x0030, kd=0x0080)
+    for beam in range(4):
+        setup_beam(case, beam, 20 + 9 * beam, rate=0x0C00 + 0x0400 * beam, freq=0x00040000 * (beam + 1))
+    case.write(cm.TRACK_ENABLE, 0xF)
+    for beam in range(4):
+        case.load_replica(3 + beam, SSS[beam])
+
+    # three tracking passes fill 27 of the 32 result words and the fourth waits
+    bursts = {beam: case.new_burst(beam, tracker_signals(beam))[1] for beam in range(4)}
+    lasts = {beam: last_window_word(case.model.next_window_start(beam)) for beam in range(4)}
+    case.set_ready(False, at=case.ring_late + 300)
+    interleave(case, bursts, lasts, case.clock + 1)
+    complete = complete_windows(case, bursts, lasts, range(4), case.clock + 1)
+    case.model.run(passes=3)
+    skip_bursts(case, [3], cm.COAST_LIMIT, at=complete + 10)
+    try:
+        case.model.push_word(3, 0, burst_start=True)
+    except cm.UsageError as error:
+        case.notes.append(f"the model refuses the sixteenth skip: {error}")
+    else:
+        raise RuntimeError("the model takes a sixteenth owed coast")
+    case.send(3, Burst(case.rng, 1).words()[0], start=True, model=False)
+    case.set_ready(True, at=case.clock + 20)
+    case.model.run()
+    case.wait_records((case.clock, case.clock + 1500))
+    return case
+
+
 GENERATORS = {
     "workload16": lambda: workload(16),
     "workload12": lambda: workload(12),
@@ -1273,6 +1532,7 @@ GENERATORS = {
     "saturate": saturate,
     "power": power,
     "collision": collision,
+    "coast_limit_bad": coast_limit_bad,
 }
 
 
