@@ -967,10 +967,10 @@ def waiting_round(case, order, at):
     """Four tracking passes in the given beam order, so measurements wait for the tracker.
 
     The first beam's three skipped bursts owe coasts that follow its
-    measurement. The second beam's measurement arrives during the second coast,
-    the third's during the second beam's measurement step, and the fourth's
-    while the third beam's update record waits for the grant behind the
-    fourth's tracking pass record.
+    measurement. The second beam's measurement arrives during the second coast
+    and the third's during the second beam's measurement step. The second
+    beam's update record then asks while the third beam's pass record is sent,
+    so it waits for the grant with the third measurement held.
     """
     bursts, lasts = fenced_round(case, order, at)
     complete = complete_windows(case, bursts, lasts, order[:1], case.ring_late + 100)
