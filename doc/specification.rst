@@ -440,11 +440,16 @@ after that measurement. Skips while the bit is clear owe no coast.
 A measurement waits in its beam's holding register until its step starts. The
 sequencer starts a step only when it is idle and the result stream has taken
 the last word of the previous update record. A measurement that arrives while
-another beam's coast or measurement step runs, or while the update record
-waits for the grant behind a pass record, therefore keeps its values until its
-own step starts. The register is not written again before then, because the
-beam's next tracking pass waits for the register to be free (section
-Scheduler).
+another beam's coast or measurement step runs therefore keeps its values until
+its own step starts, and so does one held while that step's update record
+waits for the grant behind a pass record. No measurement arrives during such
+a wait. An update record waits only behind a pass record that is already
+being sent, from pass cycle 88 of its pass, and measurements come in pass
+cycle 87 of a tracking pass. The pass's own measurement therefore comes
+before its record, and a later pass's measurement, 32 or more cycles later,
+after the record has been sent. The register
+is not written again before its step starts, because the beam's next
+tracking pass waits for the register to be free (section Scheduler).
 
 Scheduler
 =========
