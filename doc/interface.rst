@@ -727,10 +727,11 @@ Requests that meet
        measurement arrives, the beam's measurement step runs first and then
        each owed coast, in burst order. At most 15 coasts can be owed.
    * - measurement (early, prompt and late of a tracking pass) while the
-       tracker runs another beam's step or its update record waits for the
-       result stream
+       tracker runs another beam's step
      - The values wait in the beam's holding register and are applied when
-       the beam's step starts, after the running step and the record.
+       the beam's step starts, after the running step and its update record,
+       also where that record waits for the result stream behind a pass
+       record.
    * - TRACK_ENABLE bit set while the beam's window is COMPLETE from a
        completion with the bit clear
      - No measurement is expected for that window. A burst skipped after the
