@@ -101,7 +101,7 @@
  
 --- a/tb/correlator_tb.sv
 +++ b/tb/correlator_tb.sv
-@@ -1537,6 +1537,7 @@
+@@ -1684,6 +1684,7 @@
      expect_read(REG_DELAY_GAIN, 32'hFFFF_FFFF, previous, "write for the next node with byte 0 in the ring reset");
  
      run_slow_core();
@@ -109,7 +109,7 @@
    endtask
  
    // With the core clock ten times slower than the ring clock, the acknowledge
-@@ -1566,6 +1567,275 @@
+@@ -1713,6 +1714,275 @@
      @(negedge clk);
      period_ns = core_period;
      repeat (4) @(posedge clk);
