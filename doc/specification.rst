@@ -1536,6 +1536,11 @@ These statements about the design's state hold outside core reset:
   measurement or coast step is BEAM_DELAY + BEAM_RATE of the step's beam, as
   the beam registers held at the start of that step (added after the seed 4
   mutant draw).
+* the scheduler's ``reading_count`` is 2 only in a cycle with ``pass_start``
+  high, because a pass makes its last capture read 33 cycles after its choice
+  and the next pass is chosen 32 or more cycles after it, so entry 1 of the
+  reading list is valid only in the cycle after it was loaded (added after
+  the seed 5 mutant draw).
 
 Verification
 ============

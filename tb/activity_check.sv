@@ -177,7 +177,7 @@ module activity_check;
     UPPER_READ_OUTSIDE, UPPER_READ_CORE, UPPER_WRITE_OUTSIDE, UPPER_WRITE_CORE,
     BANK_READ_OUTSIDE, BANK_READ_CORE, DETECTOR_OUTSIDE, TRACKER_OUTSIDE, FIFO_OUTSIDE,
     MACRO_IN_RESET, READING_ENTRY_2, TRACKER_STEP_IDLE, GRANT_WITHOUT_VALID, WINDOW_VALID_GAP,
-    WRITE_DATA_TAKEN, LATE_AT_STEP_0, RATE_AT_STEP_8, FINDINGS
+    WRITE_DATA_TAKEN, LATE_AT_STEP_0, RATE_AT_STEP_8, READING_TWO_LATE, FINDINGS
   } finding_t;
 
   string finding_names [FINDINGS] = '{
@@ -197,7 +197,8 @@ module activity_check;
     "S4 lag array window valid low inside a pass",
     "S5 tracker write data taken other than the last posted",
     "S6 tracker late_i in step 0 other than loaded at its job start",
-    "S7 tracker delay_rate in step 8 other than BEAM_DELAY + BEAM_RATE of its beam"
+    "S7 tracker delay_rate in step 8 other than BEAM_DELAY + BEAM_RATE of its beam",
+    "S8 two passes on the scheduler reading list other than at a pass start"
   };
   longint counts [FINDINGS];
 
@@ -383,6 +384,7 @@ module activity_check;
 
       // the standing survivors' reasons
       if (reading_count > 3'd2) report(READING_ENTRY_2, $sformatf("%0d passes reading", reading_count));
+      if (reading_count == 3'd2 && pass_start !== 1'b1) report(READING_TWO_LATE, "");
       if (tracker_busy === 1'b0 && tracker_step !== 5'd31) report(TRACKER_STEP_IDLE, $sformatf("step %0d", tracker_step));
       if (stream_granted === 1'b1 && (stream_grant_tracker ? tracker_record_valid : detector_record_valid) !== 1'b1) begin
         report(GRANT_WITHOUT_VALID, stream_grant_tracker ? "tracker" : "detector");

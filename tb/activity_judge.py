@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-FINDING_COUNT = 25
+FINDING_COUNT = 26
 COUNT = re.compile(r"^ACTIVITY COUNT (.+): (\d+)$")
 FINDING = re.compile(r"^ACTIVITY FINDING (.+?): (.*)$")
 IDLE = re.compile(r"^ACTIVITY IDLE (\S+) (\d+)$")
@@ -14,7 +14,7 @@ CHECKED = re.compile(r"^ACTIVITY CHECKED (\d+) cycles, IDLE (\d+) cycles$")
 TRACKER = re.compile(r"^ACTIVITY TRACKER (\d+) writes taken, (\d+) step 0 reads, (\d+) step 8 reads$")
 REGISTERS = re.compile(r"^ACTIVITY REGISTERS (\d+)$")
 LAGS = re.compile(r"^ACTIVITY LAGS (\d+)$")
-RULES = ("A1", "A2", "A3", "S1", "S2", "S3", "S4", "S5", "S6", "S7")
+RULES = ("A1", "A2", "A3", "S1", "S2", "S3", "S4", "S5", "S6", "S7", "S8")
 
 
 def idle_list(spec):
