@@ -34,7 +34,8 @@ Runs
      - a burst start on a locked beam: skipped, reported, coasted, window kept
    * - ``+case=tracker_burst``
      - four tracking passes back to back, and a burst start during a tracking
-       pass's reads
+       pass's reads; then the tracker through stalls, skipped bursts and
+       tracking changes on all four beams (section Tracker through stalls)
    * - ``+case=collision``
      - tracking passes of beams 3 and 2 waiting together behind that of beam
        1 and started in beam order, then the ten confirmation passes of cells
@@ -65,6 +66,9 @@ Runs
        each beam that must report what beam 0's reported
    * - ``make bench-lags12``
      - the workload on a LAGS 12 build
+   * - ``make bench-coast-limit-bad``
+     - the ``coast_limit_bad`` case, a sixteenth coast owed on beam 3, which
+       must fail the run on the tracker's coast limit assertion
 
 Every pass is also held to its exact latency: 77 cycles for search and
 tracking passes and 83 for confirmation passes (79 at LAGS 12). In the
@@ -125,6 +129,10 @@ between them, because the bench takes at most twelve runs.
      - the held search with 11 passes
      - STATUS reads with bit 8 clear before the write, the write is answered
        OK, and 24 records arrive instead of 12
+   * - waiting states (flag bit 5)
+     - the ``collision`` case with all twelve states of beams 0 to 3
+       demanded
+     - the run fails on the states that it does not show
    * - tracker order (records of beam 2)
      - configured mutant 102, round-robin pointer moved only by register
        writes
@@ -208,19 +216,32 @@ bit that a legal input can set on each FFT lane and each history lane, at bin
      - 8,440
      - 0 to 8,440
      - 14 of 14
-   * - history lane, at bin 4 and at bin 0
+   * - history lane, at bins 0, 2, 4 and 6
      - 8,192
      - 0 to 8,192
+     - 14 of 14
+   * - history lane, at bins 1, 3, 5 and 7
+     - 8,440
+     - 0 to 8,440
      - 14 of 14
    * - bin
      - 65,535
      - 0 to 65,535
      - 16 of 16
 
-The history lanes hold the magnitudes of confirmation passes, which read
-only ``flat_plus`` and ``alternating_plus`` here, so they reach 8,192 and not
-the odd bins' 8,440. Every tie goes to the specification's rule, and the
-bench compares each record with the model's:
+The history lanes hold the magnitudes of confirmation passes. Until release
+2.6 these read only ``flat_plus`` and ``alternating_plus``, so the lanes
+reached 8,192 at bins 4 and 0 and under 4,100 at the other bins. From release
+2.6 the ``saturate`` run adds three windows in which fresh cells read the
+largest corner of each other bin (``odd_bin_plus`` and ``corner_bin1`` to
+``corner_bin7``), and the generator requires every lane to reach its bin's
+bound with every settable bit at every bin. Cell 0's second pass of the first
+such window reports 8,440 at bin 5, row 22. The generator refused a run one
+sample short (``history lane 3 bin 1: largest 8423, bound 8440``) and the
+odd-bin cell on the wrong slot. The check is made per bin because each field
+of a bin word takes its own tap of the lane's history, and lane 0 adds bins
+3 and 7 without a history register. Every tie goes to the specification's
+rule, and the bench compares each record with the model's:
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +312,71 @@ RTLs: that check met the first search only while it waited for beam 0's
 window, which depended on how many traffic words were sent before. From
 release 2.6 the check meets a search held by the output stall (section
 Runs).
+
+Tracker through stalls
+----------------------
+
+The second part of ``tracker_burst`` (``tests/cases/README.rst``, section
+Tracker) runs every beam with nonzero BEAM_RATE and BEAM_FREQ through the
+states of Correlator specification, section Tracker. Each round first reads
+back BEAM_DELAY and BEAM_PHASE of all four beams, so a coast lost, added or
+run out of order shows in a register and then in the beam's next tracker
+update, which the bench compares with the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Beams
+   * - result stream stalled across 2 and then 15 burst starts of each beam
+       whose tracking pass waits for credit; the measurement, then the owed
+       coasts in burst order
+     - 0 to 3
+   * - TRACK_ENABLE cleared while 2 coasts are owed and the tracking passes
+       wait; the passes run and send their records, the coasts follow, and a
+       skip while the bit is clear owes none
+     - 0 to 3
+   * - a search over an untracked window, TRACK_ENABLE set during it, a
+       skipped burst coasting at once (read back during the search), then
+       the next tracked update
+     - 3, 0, 1, 2
+   * - a measurement held while another beam's coast step runs, while
+       another beam's measurement step runs, and through that step's update
+       record waiting for the grant behind a pass record
+     - each state on 0 to 3
+   * - a sixteenth coast owed (``coast_limit_bad``, outside the twelve runs)
+     - 3
+
+The stalls come from two new sample file entries that hold ``m_axis_tready``
+low and release it in core cycles, like the sample words. The bench takes the
+cycle from which each measurement is held (pass cycle 88) from its tracking
+pass record and the cycle its step started from its update record's stamp,
+prints one line for each measurement whose step waited, naming what ran, and
+with case flag bit 5 fails unless every expected state is seen on its beams.
+For example::
+
+   waiting measurement: beam 2 held at 20840, step at 20850, stamp 20867: measurement step of beam 1 runs (cycles 20825 to 20842); update record of beam 1 waits for the grant (cycles 20843 to 20845) behind a pass record ready at 20840
+
+No measurement can arrive while an update record already waits for the
+grant (Correlator specification, section Tracker), so the third state is
+run as a measurement held through that wait. ``make bench-coast-limit-bad``
+ends::
+
+   ERROR: rtl/tracker.sv:498: [ProcAssertFail] concurrent assertion failed
+          Time: 13631500  Scope: correlator_tb.dut.u_tracker.g_coast_check[3]
+   bench-coast-limit-bad: the coast limit assertion failed the run (build/bench/coast_limit_bad/run.log)
+
+and fails with ``the run passed`` when pointed at a passing case.
+
+The model ran a coast at once when a tracked beam's burst was skipped, even
+with the beam's measurement still expected. The specification puts that
+measurement first, and with a nonzero carrier error the order changes the
+phase, so the model was fixed: each beam keeps an expected-measurement flag
+and an owed-coast count, owed coasts follow the measurement, and a sixteenth
+is refused. Every other run's case files came out of the generator unchanged.
+The header's skipped bit (bit 53) is not compared in ``tracker_burst``,
+because the model reports the skip of its older round on another record of
+the beam than the RTL does; the ``skip`` and ``collision`` runs compare it.
 
 Coverage
 ========
@@ -470,24 +556,44 @@ the check as well.
      - Result
    * - release 2.3's copy (``make check-activity``)
      - 1.0 ns
-     - 551,831
-     - 83,984
+     - 604,791
+     - 102,107
      - ACTIVITY PASS
    * - frozen (``make check-activity-frozen``)
      - 1.0 ns
-     - 516,465
-     - 83,984
+     - 569,425
+     - 99,884
      - ACTIVITY PASS
    * - release 2.3's copy (``make check-activity-1200``)
      - 0.833 ns
-     - 583,917
-     - 76,145
+     - 636,852
+     - 94,665
      - ACTIVITY PASS
 
-These are the figures of release 2.5's bench (run release_2_5); release
-2.4's bench gave 506,757, 471,391 and 537,077 cycles. In every run S5 judged
-147 takes of the write buffer, S6 71 reads of ``late_i`` in step 0 and S7 71
-reads of ``delay_rate`` in step 8.
+These are the figures of release 2.6's bench (run release_2_6); release
+2.5's bench gave 551,831, 516,465 and 583,917 cycles with 83,984, 83,984 and
+76,145 idle. In every run S5 judged 149 takes of the write buffer, S6 204
+reads of ``late_i`` in step 0 and S7 204 reads of ``delay_rate`` in step 8
+(147, 71 and 71 at release 2.5).
+
+Two stretches end on named signals from release 2.6. A ring access also runs
+from a change of the register handshake or from the synchronized core reset,
+because both cross into ``ring_clk``. Until the directed runs' traffic stopped
+leaving ``s_axis_tvalid`` high, their capture stretch never closed, and it
+hid two faults of the old definition: the core side of a ring reset held over
+an unacknowledged access with ``clk`` at 100 ns (``u_register_file.state``,
+``ring_ack`` and the ring node's acknowledge synchronizer, 11 or 12 toggles)
+and the ring node's copy of the core reset between the two directed tests
+(1 toggle), both counted as idle. The released RTL needs 7 ``ring_clk`` and 5
+``clk`` edges after the last ring event at each period, checked by running
+with 6 and 8 (A3 fails) and with 8 and 4 (A3 fails on
+``u_register_file.access_data``, 83 toggles). The tracker's window after an
+``epl_valid`` also lasts one cycle more for each cycle in which its update
+record waits while a pass record holds the result stream. The longest such
+wait in the runs is 3 cycles, inside the fixed 24-cycle window, so the check
+also passes without the extension on this bench. Behind the last pass
+record of a search and its peak list (11 words) a record could wait about 10
+cycles; no run makes that wait.
 
 In idle cycles only the six registers of the idle list change: the cycle
 counter (2.00 toggles per idle cycle), the corner turn's free-running read
@@ -507,30 +613,30 @@ name that the check reads, and the copy's runs with one log taken away:
    * - Case
      - Refused with
    * - FFT gate also on ``window_valid``
-     - A1, Doppler FFT gate open outside its window (2,356 cycles)
+     - A1, Doppler FFT gate open outside its window (2,976 cycles)
    * - lag array gate on ``window_valid`` alone
-     - A1, lag array gate closed in its window (226 cycles)
+     - A1, lag array gate closed in its window (294 cycles)
    * - replica store enable reset to 1
      - A2, macro access while the core is held in reset (1,653 cycles)
    * - result grant turning in idle
      - A3, ``u_result_stream.grant_tracker`` changes in idle stretches (1.00
        toggle per idle cycle)
    * - reading list count held at 2 on a read done
-     - S1, entry 2 of the scheduler reading list valid (3,177 cycles)
+     - S1, entry 2 of the scheduler reading list valid (4,090 cycles)
    * - tracker step 30 when idle
-     - S2 (473,216 cycles)
+     - S2 (520,735 cycles)
    * - result grant held after the last word
-     - S3 (277,888 cycles)
+     - S3 (361,015 cycles)
    * - window valid low in pass cycle 19
-     - S4 (1,623 cycles)
+     - S4 (1,802 cycles)
    * - ``write_data`` loaded as the write is applied, one write late
      - S5, write data taken other than the last posted (132 cycles)
    * - ``late_i`` loaded negated
-     - S6, ``late_i`` in step 0 other than loaded at its job start (55
+     - S6, ``late_i`` in step 0 other than loaded at its job start (96
        cycles)
    * - ``delay_rate`` loaded from the sum at step 5
      - S7, ``delay_rate`` in step 8 other than BEAM_DELAY + BEAM_RATE of its
-       beam (36 cycles)
+       beam (45 cycles)
    * - tracker gate renamed
      - every run stopped before its end
    * - run 5's log taken away
