@@ -987,6 +987,93 @@ release_2_5.
        states, three standing. No case failed on the RTL, and the first
        three draws did not fall (third draw 26 to 27 of 30, 16 to 17 of 20)
 
+Tracker through stalls, skipped bursts and tracking changes
+==========================================================
+
+The plan for release 2.6, the tracker driven through result stream stalls,
+skipped bursts and tracking changes after release 2.5's held-out survivors,
+was read against the tracker and result stream RTL, the bench's traffic
+generator and core reset run, the case generator's ring timing, the activity
+check's tracker window and the three seed 4 tracker survivors (findings K1 to
+K6). The plan was fixed as listed before work began. Statuses are those of
+run release_2_6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - Sixteen coasts owed would fail the RTL's coast assertion, so a case
+       asking for them would fail on the RTL, pass on the netlists and hold
+       the mutant runs behind an RTL fix.
+     - high
+     - The limit is specified as a rule on the host, at most 15 coasts owed.
+       The run owes exactly 15, and a sixteenth is a bad case outside the
+       twelve runs.
+     - ``tracker_burst`` (2 and 15 coasts on beams 0 to 3);
+       ``make bench-coast-limit-bad``
+     - passes: both RTLs and both grades agree with the model; the bad case
+       fails on ``g_coast_check[3]``
+   * - K2
+     - A tracker record never waits on a stalled stream, because credit is
+       reserved before a pass starts. It waits only for the grant behind a
+       pass record.
+     - high
+     - The state is a record waiting behind a pass record, shown from the
+       header stamps. The activity check's tracker window follows that
+       wait from named strobes.
+     - the waiting lines of ``tracker_burst``; the activity check with and
+       without the longer window
+     - passes, with a measurement held through the wait on beams 0 to 3. No
+       measurement can arrive during the wait (Correlator specification,
+       section Tracker). The longest wait is 3 cycles, so the check passed
+       with the fixed window too
+   * - K3
+     - With zero BEAM_RATE and BEAM_FREQ a coast changes nothing, and the
+       count survivor touches beam 0 only.
+     - high
+     - Every item runs on beams 0 and 3 at least with nonzero rate and
+       frequency, and BEAM_DELAY and BEAM_PHASE are read back after it.
+     - ``tracker_burst``; the coast count survivor
+     - passes on all four beams; the survivor fails the run (ring entry 180
+       reads 0x005ea680 for 0x005e7e80)
+   * - K4
+     - The next record after a skip is the locking pass's record, whose skip
+       bit comes from the result stream, so it does not show the
+       ``expect_measure`` survivor.
+     - high
+     - A search holds a beam over an untracked window; tracking is enabled
+       during it, a burst is skipped, and a read-back during the search
+       shows the coast.
+     - ``tracker_burst`` on beams 3, 0, 1 and 2; the survivor
+     - passes; the survivor fails the run (16 errors, beam 3's read-back
+       during its search)
+   * - K5
+     - A measurement behind a beam register write cannot be placed within
+       the ring's timing spread, and no survivor depends on it.
+     - high
+     - The write states are dropped. The measurement waits behind another
+       beam's coast, another beam's measurement and a record waiting for the
+       grant.
+     - ``tracker_burst``, case flag bit 5
+     - passes: each state on beams 0 to 3; the state check fails on
+       ``collision`` with all twelve states demanded
+   * - K6
+     - A search that holds a tracked beam keeps its window COMPLETE without
+       an expected measurement, so its coasts run at once and do not build
+       up.
+     - low
+     - Only the credit stall is named as the cause of owed coasts.
+     - Correlator specification, section Tracker; Correlator interface,
+       section Result output
+     - done
+
 Runs and checks
 ===============
 
