@@ -1107,7 +1107,10 @@ Runs and checks
      - burst start on a locked beam: skipped, reported, coast step, and the
        search results equal the model's on the old window
    * - ``+case=tracker_burst``
-     - four tracking passes back to back
+     - four tracking passes back to back; then 2 and 15 coasts owed on each
+       beam behind a stalled result stream, TRACK_ENABLE cleared while coasts
+       are owed, a beam tracked after an untracked window, and measurements
+       waiting for the tracker, each state shown from the header stamps
    * - ``+case=commit``
      - commit right after the last replica word during back-to-back passes
    * - RTL assertions

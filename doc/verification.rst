@@ -532,8 +532,8 @@ runs together against Correlator specification, section Activity:
 * A3, idle registers: every register bit that changes in an idle cycle is
   counted, and a register that is not on the specification's idle list fails
   the check with its toggles per idle cycle;
-* S1 to S7, the held states of that section (S5 and S6 from release 2.5,
-  S7 added after release 2.5's held-out draw).
+* S1 to S8, the held states of that section (S5 and S6 from release 2.5,
+  S7 added after release 2.5's held-out draw, S8 after release 2.6's).
 
 Windows and idle stretches come from the ports, the scheduler's pass starts
 and the strobes named as the units' inputs, never from a unit's own
@@ -542,7 +542,7 @@ registers and memory words with Yosys (771 registers, 12,648 bits on the
 copy) and writes the monitor that the wrapper includes, so a register renamed
 or added is watched without an edit. A name that the design lacks stops the
 simulation, and the judge fails a run that has no log, stops before its end,
-prints an unparsed line, or lacks one of its 25 items, and fails when no run
+prints an unparsed line, or lacks one of its 26 items, and fails when no run
 judged a take of S5, a read of S6 or a read of S7. A failing bench run fails
 the check as well.
 
@@ -637,6 +637,9 @@ name that the check reads, and the copy's runs with one log taken away:
    * - ``delay_rate`` loaded from the sum at step 5
      - S7, ``delay_rate`` in step 8 other than BEAM_DELAY + BEAM_RATE of its
        beam (45 cycles)
+   * - reading list count lowered one cycle after the read done
+     - S8, two passes on the scheduler reading list other than at a pass
+       start (1,696 cycles)
    * - tracker gate renamed
      - every run stopped before its end
    * - run 5's log taken away
@@ -784,6 +787,51 @@ with ``--seed 2`` for the second draw:
      - 25 of 30 (83.3%, below the 85% bar)
      - 16 of 20
      - ``build/mutants_seed4``
+   * - configured, release 2.6 before the bench change
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 29 of 30
+     - 18 of 20
+     - ``build/before_cfg``
+   * - second (``--seed 2``), before
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/before_2``
+   * - third (``--seed 3``), before
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 27 of 30
+     - 17 of 20
+     - ``build/before_3``
+   * - fourth (``--seed 4``), before
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 25 of 30 (below the bar)
+     - 16 of 20
+     - ``build/before_4``
+   * - configured, after the bench change
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 29 of 30
+     - 18 of 20
+     - ``build/mutants_after_configured``
+   * - second (``--seed 2``), after
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/mutants_after_2``
+   * - third (``--seed 3``), after
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 28 of 30
+     - 17 of 20
+     - ``build/mutants_after_3``
+   * - fourth (``--seed 4``), after
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 27 of 30
+     - 17 of 20
+     - ``build/mutants_after_4``
+   * - held out (``--seed 5``), run once
+     - release 2.3's copy, ``signoff/correlator_eco.toml``
+     - 27 of 30
+     - 18 of 20
+     - ``build/mutants_seed5``
 
 Release 2.5's bench catches two survivors of the third draw (``--seed 3``,
 held out until release 2.4): the lane 2 history bit in the ``saturate`` run
@@ -801,7 +849,13 @@ Release 2.6 fixes its held-out draw before any of its cases is written: seed
 5, run once with ``signoff run signoff/correlator_eco.toml --only
 bench,coverage,mutants --seed 5 --out build/mutants_seed5`` on a passing
 bench, after the bench, cases and activity check of the release are
-committed. Seed 4 is no longer held out.
+committed. Seed 4 is no longer held out. The draw ran once, at 18:38:25 UTC
+after commit 90ca07a, and passed: 27 of 30 over all modules (one more set
+aside) and 18 of 20 in control logic (three more proved equivalent).
+Release 2.6's ``tracker_burst`` run catches the three seed 4 tracker
+survivors and the third draw's tracker gate survivor, so the fourth draw
+rises from 25 to 27 of 30 and 16 to 17 of 20, and the third from 27 to 28 of
+30. No draw fell.
 
 At release 2.0, with the search setup check in the RTL and the bench as
 locked, both draws give the verdicts of release 1.4's copy, with the same
@@ -863,11 +917,14 @@ bench catches. ``make check-activity-survivors`` puts each through the check:
 a caught survivor must fail it, or sign-off's bench, with the line below, and
 a standing one must pass it. Where a standing survivor's reason is a
 statement about the design's state, the check asserts that statement (S1 to
-S7), and each assertion is refused on a hand-made case. Release 2.4's
+S8), and each assertion is refused on a hand-made case. Release 2.4's
 held-out draw (seed 3, the third draw below) had its survivors caught or
 their reasons asserted in release 2.5. Release 2.5's held-out draw (seed 4)
 was written as edits after its run; S7 was added after that run to state one
 of its reasons, and no bench run, case, rule, window or idle list changed.
+Release 2.6's bench catches four of these rows, and its held-out draw (seed
+5) was written as edits after its run, with S8 added after that run to state
+one reason.
 
 .. list-table::
    :header-rows: 1
@@ -941,7 +998,9 @@ of its reasons, and no bench run, case, rule, window or idle list changed.
    * - third
      - ``correlator.sv:439``, ``burst_skipped[3]`` inverted in the tracker
        gate's enable
-     - caught by A1, tracker gate open outside its windows
+     - caught by the bench from release 2.6, ``tracker_burst`` run (a lost
+       skip of beam 3 moves the run until beam 2's coast assertion fails);
+       A1 catches it as well
      -
    * - third
      - ``detector.sv:308``, ``tag[8].valid`` inverted in ``active``
@@ -981,14 +1040,14 @@ of its reasons, and no bench run, case, rule, window or idle list changed.
    * - held out
      - ``tracker.sv:109``, ``track_enable[3]`` stuck at 1 in
        ``expect_measure``
-     - standing, not asserted
-     - ``expect_measure[3]`` is read only when a coast of beam 3 is owed,
-       and no run tracks beam 3 after an untracked window
+     - caught by the bench from release 2.6, ``tracker_burst`` run (beam
+       3's BEAM_DELAY read during its search, 16 errors)
+     -
    * - held out
      - ``tracker.sv:105``, ``job_start`` inverted in ``epl_full``
-     - standing, not asserted
-     - every measurement of beams 0 and 1 finds the sequencer free, so the
-       holding register clears one cycle late rather than never
+     - caught by the bench from release 2.6, ``tracker_burst`` run (beam
+       0's measurement lost while it waits, then beam 2's coast assertion)
+     -
    * - held out
      - ``correlator.sv:439``, ``tracker_active`` stuck at 1 in the tracker
        gate's enable
@@ -1001,14 +1060,43 @@ of its reasons, and no bench run, case, rule, window or idle list changed.
        BEAM_RATE of its beam either way
    * - held out
      - ``tracker.sv:116``, bit 1 of the coast count's decrement stuck at 0
-     - standing, not asserted
-     - no run makes a beam owe more than one coast, so bit 1 is never set;
-       the RTL counts to 15, so "at most 1" is no statement of the design
+     - caught by the bench from release 2.6, ``tracker_burst`` run (ring
+       entry 180, BEAM_PHASE of beam 0 after two owed coasts)
+     -
    * - held out
      - ``corner_turn.sv:113``, ``upper_write`` stuck at 1
      - caught by A1, corner turn upper write gate open outside its window
        (A2 fails too)
      -
+   * - held out (seed 5)
+     - ``detector.sv:79``, ``tag[6].valid`` stuck at 1
+     - caught by A1, detector gate open outside its windows
+     -
+   * - held out (seed 5)
+     - ``clock_gate.sv:13``, ``force_on`` of the peak list's entry gate
+       stuck at 0
+     - standing, equivalent under its guard
+     - the entries are cleared by every accepted SEARCH_START before a pass
+       inserts or a record reads them, so their value after reset is never
+       used
+   * - held out (seed 5)
+     - ``register_file.sv:312``, bit 0 of ``commit_beam`` stuck at 0
+     - standing, not asserted
+     - no run commits a replica for beam 1 or 3, so a commit is never
+       turned to beam 0 or 2; this is a gap of the bench, not a statement
+       of the design
+   * - held out (seed 5)
+     - ``scheduler.sv:497``, the shift of entry 2 into entry 1 taken in
+       every cycle without a read done
+     - standing, reason asserted (S8)
+     - entry 1 is valid only in the cycle with ``pass_start`` after it was
+       loaded, and the shift happens only in other cycles
+   * - held out (seed 5)
+     - ``result_stream.sv:81``, reset value of ``peak_list_done`` 1
+     - caught by the bench, the scheduler's assertion that a peak list ends
+       only a draining search fails in every run
+     - sign-off's mutant runs use a model without the RTL's assertions, so
+       there it survived
 
 Of the nine survivors of the configured and second draws, five are caught
 (three by A1, one by A2, one by A3) and four stand with their reasons
@@ -1016,9 +1104,12 @@ asserted. Of the third draw's eight, two are caught by release 2.5's bench,
 three by the check, two stand with their reasons asserted and one is
 equivalent under its guard. Of the held-out seed 4 draw's nine, four are
 caught by the check, one stands with its reason asserted, one is equivalent
-in two states, and three stand in tracker states that no run of the bench
-reaches (a beam tracked after an untracked window, a measurement that waits
-for the sequencer, two coasts owed). The check catches clock gates and
+in two states, and three stood in tracker states that no run of the bench
+reached until release 2.6, whose ``tracker_burst`` run catches them. Of the
+seed 5 draw's five, one is caught by the check, one by the bench's scheduler
+assertion, one is equivalent under its guard, one stands with its reason
+asserted (S8), and one stands because no run commits a replica for beam 1 or
+3. The check catches clock gates and
 memory enables that work outside their windows, and registers that change in
 idle. It does not see extra loads of a value that does not change, which are
 asserted as statements instead. Sign-off's mutant figures of the configured
