@@ -1235,3 +1235,85 @@ Open at release 2.5:
   only, four corner-turn registers load in every idle cycle, the routed
   proof against the frozen RTL ends undecided, and release 2.3's open items
   stand.
+
+Release 2.6
+===========
+
+Release 2.6 is commit 8b0e95c. Its figures come from run release_2_6
+(record in runs/). The RTL, layouts and views of release 2.3 are unchanged;
+the bench, its cases and the activity check were changed for this release,
+and the limits stay locked.
+
+Release 2.6 drives the tracker through result stream stalls, skipped bursts
+and tracking changes, and fixes the bench faults that release 2.5 listed.
+
+* The specification states the coast limit as a rule on the host: a tracked
+  beam owes at most 15 coasts, so the result stream must not stay stalled
+  across more than 15 burst starts of a beam whose tracking pass waits for
+  credit. It also states the order of a beam's steps with coasts owed, what
+  setting or clearing TRACK_ENABLE does, and that a measurement keeps its
+  holding register until its step starts. The interface and the integration
+  notes give the host's rule and what the host does about a beam that may
+  have passed the limit.
+* The ``tracker_burst`` run gains 2 and 15 coasts owed on each beam behind a
+  stalled result stream, TRACK_ENABLE cleared while coasts are owed, a beam
+  tracked after an untracked window, and measurements waiting behind another
+  beam's coast, another beam's measurement and an update record waiting for
+  the grant, each shown from the header stamps. A sixteenth coast is a bad
+  case outside the twelve runs that fails on the RTL's assertion. The model
+  now defers a coast while its beam's measurement is expected.
+* The ``saturate`` run gains fresh cells on the largest corner of every bin,
+  so every history lane reaches 8,192 at the even bins and 8,440 at the odd
+  ones, and the generator requires it.
+* The directed runs' traffic generator lowers ``s_axis_tvalid`` when it is
+  switched off, and an input monitor fails any run that transfers more words
+  than it meant to. The core reset run's second SEARCH_START meets a search
+  held running by the output stall.
+* The activity check ends a ring access on handshake changes and the
+  synchronized core reset, follows an update record's wait for the grant,
+  and gains S8 after the held-out draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Survivors after, and their endings
+   * - configured
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 3: 2 caught by the check, 1 standing (S4)
+   * - second (``--seed 2``)
+     - 30 of 30, 14 of 20
+     - 30 of 30, 14 of 20
+     - 6: 3 caught by the check, 3 standing (S1, S2, S3)
+   * - third (``--seed 3``)
+     - 27 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 5: 2 caught by the check, 2 standing (S5, S6), 1 equivalent under
+       its guard; the tracker gate survivor now caught by the bench
+   * - fourth (``--seed 4``)
+     - 25 of 30, 16 of 20
+     - 27 of 30, 17 of 20
+     - 6: 4 caught by the check, 1 standing (S7), 1 equivalent in two
+       states; the three tracker survivors now caught by the bench
+   * - held out (``--seed 5``)
+     - not run
+     - 27 of 30, 18 of 20
+     - 5: 1 caught by the check, 1 by the bench's scheduler assertion, 1
+       standing (S8), 1 equivalent under its guard, 1 standing without a run
+
+Open at release 2.6:
+
+* No run commits a replica for beam 1 or 3, so the seed 5 survivor that
+  turns such a commit to beam 0 or 2 stands.
+* A measurement cannot arrive while an update record waits for the grant, so
+  that state of the plan is run as a measurement held through the wait.
+* ``tracker_burst`` does not compare the header's skipped bit, because the
+  model reports its older round's skip on another record of the beam than
+  the RTL does.
+* As at release 2.5: the activity check judges the bench's runs at LAGS 16
+  only, four corner-turn registers load in every idle cycle, the routed
+  proof against the frozen RTL ends undecided, and release 2.3's open items
+  stand.
