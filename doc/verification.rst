@@ -1061,7 +1061,7 @@ one reason.
    * - held out
      - ``tracker.sv:116``, bit 1 of the coast count's decrement stuck at 0
      - caught by the bench from release 2.6, ``tracker_burst`` run (ring
-       entry 180, BEAM_PHASE of beam 0 after two owed coasts)
+       entry 180, BEAM_DELAY of beam 0 after two owed coasts)
      -
    * - held out
      - ``corner_turn.sv:113``, ``upper_write`` stuck at 1
