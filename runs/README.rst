@@ -324,3 +324,15 @@ that rests on them is an estimate.
      - 0
      - 9,238 and 9,210, unchanged
      - release_2_5.rst
+   * - release_2_6
+     - 8b0e95c
+     - release 2.3's changed layouts rebuilt from an empty folder with
+       equal digests, the four change sign-offs with the tracker, history
+       and bench fault changes and every project check (PASS)
+     - 0 (as release_2_3)
+     - 0
+     - 0 (as release_2_3)
+     - 0
+     - 0
+     - 9,238 and 9,210, unchanged
+     - release_2_6.rst

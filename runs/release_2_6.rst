@@ -287,7 +287,38 @@ differs in beam 0's BEAM_DELAY read-back (ring entry 190).
 Sign-off
 ========
 
-SIGNOFF_PLACEHOLDER
+The release commit is 8b0e95c; later commits change only documents and this
+record. ``make signoff`` with no settings ran on a clean clone of 8b0e95c
+from an empty build folder (8 threads, 87 minutes 37 seconds, the first 19
+minutes beside a CI run). It rebuilt both bases, held them to release 2.0's
+and release 2.2's digests, applied the change and gave, with the new bench in
+every bench and gate-level run::
+
+   SIGNOFF PASS correlator_eco_1200: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS correlator_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS correlator_compact_eco_1200: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS correlator_compact_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every project check of both parts passed, among them the routed netlists
+EQUIVALENT to the copy's RTL, the hand-off and abstract checks, the outline,
+spares and spares-bad, the four-state run, and in each part's build folder
+the activity check on the copy at both grades and on the frozen RTL (ACTIVITY
+PASS six times), its 31 survivors and its 14 bad cases. ``make
+check-digests`` then passed for both parts::
+
+   digests: passed, 4 files against runs/release_2_3_digests.txt
+   digests: passed, 4 files against runs/release_2_3_compact_digests.txt
+
+Release 2.0's part reported setup slack 0.033 ns at 1.2 GHz and 0.038 ns at
+1.0 GHz, hold 0.005 ns at FF, and 71.544 / 60.559 mW, equal to run
+release_2_3's figures. Sign-off's own mutant check (the configured draw) gave
+29 of 30 and 18 of 20, and coverage 100% of lines and branches. The bench
+took 3.94 s and 5.86 s of RTL simulation in the two full runs of release
+2.0's part, against the limit of 40 s.
+
+CI (``.ci/run`` on a clean clone of 8b0e95c with an empty ``HOME``, beside
+the sign-off build) gave ``ci: 30 passed, 0 failed`` in 19 minutes 16
+seconds; the new step is ``bench-coast-limit-bad``.
 
 What failed, and what went unchecked
 ====================================
