@@ -319,6 +319,8 @@ took 3.94 s and 5.86 s of RTL simulation in the two full runs of release
 CI (``.ci/run`` on a clean clone of 8b0e95c with an empty ``HOME``, beside
 the sign-off build) gave ``ci: 30 passed, 0 failed`` in 19 minutes 16
 seconds; the new step is ``bench-coast-limit-bad``.
+Alone, on a clean clone of 4b1df09 (8b0e95c with these documents), CI gave
+``ci: 30 passed, 0 failed`` in 16 minutes 19 seconds.
 
 What failed, and what went unchecked
 ====================================
