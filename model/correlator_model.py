@@ -63,6 +63,8 @@ SEARCH_LAG_LIMIT = 1536
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
 COAST_LIMIT = 15
+BIN_WRITE_FIRST = 52
+WORD_SLOTS = 32
 
 
 class UsageError(Exception):
@@ -71,6 +73,20 @@ class UsageError(Exception):
 
 def confirm_pass_count(lags):
     return 5 if lags == 16 else 6
+
+
+# Word slot s is written in pass cycle 52 + s and holds position s[2:0] of
+# pair s[4:3]. The lag's bit 3 is lane bit 1, bits 2:1 the pair and bit 0
+# lane bit 0, and a lane's last word sits at its odd position.
+def slot_lag(slot):
+    return (slot >> 2 & 1) << 3 | (slot >> 3 & 3) << 1 | (slot >> 1 & 1)
+
+
+def confirm_last_write(row_offset, lags):
+    """Pass cycle of a confirmation pass's last bin write, 83 for a pass that writes no row."""
+    written = [slot for slot in range(1, WORD_SLOTS, 2)
+               if slot_lag(slot) < lags and 0 <= row_offset + slot_lag(slot) < BIN_ROWS]
+    return BIN_WRITE_FIRST + max(written, default=WORD_SLOTS - 1)
 
 
 def record_words(kind, search_last=False):
@@ -601,7 +617,8 @@ class Correlator:
                 memory[address] = word
         if best is None:
             best = (0, 0, 0)
-        self._emit(rec.CONFIRM_PASS, desc.beam, [rec.confirm_payload(*best)],
+        last_write = confirm_last_write(desc.row_offset, self.lags)
+        self._emit(rec.CONFIRM_PASS, desc.beam, [rec.confirm_payload(*best, last_write_cycle=last_write)],
                    slot=desc.slot, cell=desc.cell, lag_base=desc.lag_base)
 
     def _track_result(self, desc, real, imag):

@@ -433,6 +433,40 @@ def test_cell_rows_follow_the_window():
     assert model.status() & (1 << 13)
 
 
+def cell_last_writes(lags, references):
+    model = cm.Correlator(lags)
+    for cell, reference in enumerate(references):
+        model.write(cm.CELL_SETUP + cell, 1 | 0x40 | (reference << 12))
+    fill_window(model, 0)
+    model.run()
+    return [[record.words[1] >> 32 for record in model.records if record.cell == cell]
+            for cell in range(len(references))]
+
+
+def test_confirmation_pass_last_write():
+    # odd slots in write order, each the last word of a lag
+    assert [cm.slot_lag(slot) for slot in range(1, 32, 2)] == [0, 1, 8, 9, 2, 3, 10, 11, 4, 5, 12, 13, 6, 7, 14, 15]
+    assert cm.confirm_last_write(0, 16) == 83
+    assert cm.confirm_last_write(0, 12) == 79
+    assert cm.confirm_last_write(-15, 16) == 83
+    assert cm.confirm_last_write(63, 16) == 53
+    assert cm.confirm_last_write(57, 16) == 77
+    assert cm.confirm_last_write(59, 12) == 69
+
+    # D = 401 leaves only lag 0 of the fifth pass on a row (row 63), and D = 807
+    # puts lags 0 to 6 of the first pass below row 0
+    assert cell_last_writes(16, [401, 807]) == [[83, 83, 83, 83, 53], [83, 83, 83, 83, 77]]
+    assert cell_last_writes(12, [401, 807]) == [[79, 79, 79, 79, 79, 69], [79] * 6]
+
+    # with d & 7 = 0 the fifth pass writes no row and ends with the last slot
+    assert cm.confirm_last_write(64, 16) == 83
+    model = cm.Correlator()
+    model.write(cm.CELL_SETUP, 1 | 0x40 | (400 << 12))
+    fill_window(model, 0)
+    model.run()
+    assert model.records[-1].words[1] == 83 << 32
+
+
 def test_lags_parameter():
     with pytest.raises(ValueError):
         cm.Correlator(lags=14)

@@ -715,6 +715,46 @@ def drift():
     case.read(cm.BEAM_DELAY)
     case.read(cm.CELL_SETUP + 1)
     case.read(cm.STATUS, 0x3FFF)
+    confirm_rows(case, 1, PSS[1], serving_signals(0, SSS[0], 1500, 0))
+    return case
+
+
+# D of cells 0 and 1 with follow 1. With d & 7 = 1 the last pass maps only its
+# first lags to rows, and with d & 7 = 7 the first pass maps none of lags 0 to 6.
+CONFIRM_ROWS = (401, 807)
+
+
+def confirm_rows(case, slot, replica, signals=()):
+    """One window of beam 0 for both cells at CONFIRM_ROWS, whose outer passes write part of a lane."""
+    for cell, reference in enumerate(CONFIRM_ROWS):
+        case.write(cm.CELL_SETUP + cell, cell_setup(0, slot, reference, follow=True))
+
+    # a PSS on row 63 of cell 0 and on row 0 of cell 1
+    first = len(case.model.records)
+    planted = list(signals) + [(replica, CONFIRM_ROWS[0] + 63, 1.8, 3000), (replica, CONFIRM_ROWS[1], 1.8, -5000)]
+    _, words = case.new_burst(0, planted)
+    case.send_burst(0, words, case.ring_late + 300)
+    case.model.run()
+    records = case.model.records[first:]
+
+    # the case is void if every pass ends with the last word slot
+    ends = {cell: [record.words[1] >> 32 for record in records
+                   if record.kind == rec.CONFIRM_PASS and record.cell == cell] for cell in range(cm.CELLS)}
+    for cell, cycles in ends.items():
+        case.notes.append(f"cell {cell} at D = {CONFIRM_ROWS[cell]}: passes end in pass cycles "
+                          f"{' '.join(map(str, cycles))}")
+    if ends[0][-1] == cm.confirm_last_write(0, case.lags):
+        raise RuntimeError(f"{case.name}: the last pass of cell 0 ends with the last word of a full pass")
+    passes = sum(record.kind in PASS_RECORD_KIND.values() for record in records)
+    case.wait_records(case.after_passes(0, passes))
+    case.read(cm.STATUS, 0x3FFF)
+
+
+def confirm_rows12():
+    case = Case("confirm_rows12", lags=12)
+    setup_beam(case, 0, 40)
+    case.load_replica(0, PSS[0])
+    confirm_rows(case, 0, PSS[0])
     return case
 
 
@@ -1568,6 +1608,7 @@ GENERATORS = {
     "workload12": lambda: workload(12),
     "credit": credit,
     "drift": drift,
+    "confirm_rows12": confirm_rows12,
     "replica_load": replica_load,
     "skip": skip,
     "tracker_burst": tracker_burst,
