@@ -56,3 +56,7 @@ PNR_ROUTE_OVERFLOW = awk '/GRT-0096/ {table = 1; total = ""} table && $$1 == "To
 # succeeds when the simulator's log $(2) reports a failed assertion in a scope
 # that matches $(1)
 SIM_ASSERTION_FAILED = grep -A1 'concurrent assertion failed' $(2) | grep -qE 'Scope: .*$(1)'
+
+# a metal change's patch logic mapped to spare kinds: $(1) the netlist, $(2)
+# the logic's source, $(3) its module
+ECO_LOGIC_RUN = gatesyn tools/eco_logic.tcl $(1) $(2) $(3)
