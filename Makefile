@@ -123,14 +123,27 @@ pin-table: $(FLOW_DIR)/pin_spread.py flow/pins.tsv
 	python3 $(FLOW_DIR)/pin_spread.py --table flow/pins.tsv --source "flow/pins.tsv, the pins of release 2.0" \
 	    $(PIN_SPREAD_ARGS) --out $(PIN_TABLE)
 
-# metal-only change
-# A change starts from the base's routed database once its DEF and GDS match
-# the release digests. Its patch gates take spare cells, the nets that gain or
+# metal-only changes
+# A change starts from the routed database of the stage before it: the first
+# from the base once its DEF and GDS match the release digests, the second
+# from the first. Its patch gates take spare cells, the nets that gain or
 # lose a pin are routed again on M4 and below with every other net held, and
-# its files take the stage's name. FINAL_STAGE=12_eco leaves the change out.
-FINAL_STAGE = 13_metal_eco
-CHANGED = $(filter 13_metal_eco,$(FINAL_STAGE))
-ECO_PATCH = eco/ring_reset.patch
+# its files take the stage's name. The copy of the RTL takes the patches of
+# every change up to FINAL_STAGE. FINAL_STAGE=13_metal_eco signs off release
+# 2.3's change alone, and FINAL_STAGE=12_eco leaves both out.
+FINAL_STAGE = 14_metal_eco
+CHANGES = 13_metal_eco 14_metal_eco
+CHANGED = $(filter $(CHANGES),$(FINAL_STAGE))
+CHANGE_STAGES = $(if $(filter 14_metal_eco,$(FINAL_STAGE)),$(CHANGES),$(filter 13_metal_eco,$(FINAL_STAGE)))
+13_metal_eco_BASE = 12_eco
+13_metal_eco_PATCH = eco/ring_reset.patch
+13_metal_eco_GATES = eco/ring_reset_gates.v
+13_metal_eco_PREFIX = eco_
+14_metal_eco_BASE = 13_metal_eco
+14_metal_eco_PATCH = eco/port_rules.patch
+14_metal_eco_GATES = eco/port_rules_gates.v
+14_metal_eco_PREFIX = rules_
+ECO_PATCH = $(foreach change,$(CHANGE_STAGES),$($(change)_PATCH))
 ECO_COPY = build/eco/copy
 ECO_SOURCES = $(shell git ls-files rtl model tb tests design.json design_1200.json 2>/dev/null)
 # the copy and its synthesis serve both parts
@@ -138,16 +151,8 @@ ECO_STAMPS = build/eco/stamps
 ECO_SYNTH = build/eco/synth
 ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
 ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(RTL_FILES))
-ECO_FOLDER = $(RESULTS)/eco
-ECO_GATES = eco/ring_reset_gates.v
-ECO_PATCH_TABLE = $(ECO_FOLDER)/patch.tsv
 ECO_TOP_LAYER = M4
-export ECO_FOLDER ECO_PATCH_TABLE ECO_TOP_LAYER FINAL_STAGE
-
-$(ECO_PATCH_TABLE): $(ECO_GATES) $(FLOW_DIR)/eco_patch.py
-	@test -n "$(ECO_GATES)" || { echo "metal eco: no ECO_GATES given"; exit 1; }
-	@mkdir -p $(ECO_FOLDER)
-	python3 $(FLOW_DIR)/eco_patch.py $(ECO_GATES) --kinds $(SPARE_GATES) --flop $(SPARE_FLOP) --out $@
+export ECO_TOP_LAYER FINAL_STAGE
 
 $(RESULTS)/reports/base_digests.txt: $(RESULTS)/12_eco.gds $(BASE_DIGESTS) $(FLOW_DIR)/digests.py
 	@mkdir -p $(RESULTS)/reports
@@ -158,24 +163,58 @@ $(RESULTS)/reports/base_digests.txt: $(RESULTS)/12_eco.gds $(BASE_DIGESTS) $(FLO
 	    --out $(RESULTS)/reports/base_digests.tmp --against $(BASE_DIGESTS)
 	mv $(RESULTS)/reports/base_digests.tmp $@
 
-$(STAMPS)/13_metal_eco: $(STAMPS)/12_eco FORCE
-	@$(stamp) $(STAMPS)/12_eco $(FLOW_DIR)/13_metal_eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_finish.tcl \
-	    $(FLOW_DIR)/load.tcl $(CORNERS_LOAD) $(ECO_GATES) $(FLOW_DIR)/eco_patch.py \
-	    $(call values,SIGNAL_LAYERS ECO_TOP_LAYER ROUTE_THREADS PHYSICAL_CELLS SPARE_GATES SPARE_FLOP ECO_HOLD_MARGIN)
+# $(1) the change's stage; its folder holds the patch table and the files
+# between its three sessions
+define metal_change
+$(RESULTS)/eco$(if $(filter 13_metal_eco,$(1)),,_$(1))/patch.tsv: $($(1)_GATES) $(FLOW_DIR)/eco_patch.py
+	@mkdir -p $$(@D)
+	python3 $(FLOW_DIR)/eco_patch.py $($(1)_GATES) --kinds $$(SPARE_GATES) --flop $$(SPARE_FLOP) --out $$@
 
-$(RESULTS)/13_metal_eco.odb: $(STAMPS)/13_metal_eco $(RESULTS)/12_eco.odb $(RESULTS)/reports/base_digests.txt \
-    $(ECO_PATCH_TABLE)
+$(STAMPS)/$(1): $(STAMPS)/$($(1)_BASE) FORCE
+	@$$(stamp) $(STAMPS)/$($(1)_BASE) $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_finish.tcl \
+	    $(FLOW_DIR)/load.tcl $$(CORNERS_LOAD) $($(1)_GATES) $(FLOW_DIR)/eco_patch.py \
+	    $$(call values,SIGNAL_LAYERS ECO_TOP_LAYER ROUTE_THREADS PHYSICAL_CELLS SPARE_GATES SPARE_FLOP ECO_HOLD_MARGIN)
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1) $(RESULTS)/$($(1)_BASE).odb $(RESULTS)/reports/base_digests.txt \
+    $(RESULTS)/eco$(if $(filter 13_metal_eco,$(1)),,_$(1))/patch.tsv
 	@mkdir -p $(RESULTS)/logs $(RESULTS)/reports
-	rm -rf $(ECO_FOLDER)/connected.odb $(ECO_FOLDER)/connected.def $(ECO_FOLDER)/wiring.txt
-	$(call PNR_STAGE,13_metal_eco) $(FLOW_DIR)/13_metal_eco.tcl
-	$(call PNR_STAGE,13_metal_eco_route) $(FLOW_DIR)/eco_route.tcl
-	$(call PNR_STAGE,13_metal_eco_finish) $(FLOW_DIR)/eco_finish.tcl
+	rm -rf $(RESULTS)/eco$(if $(filter 13_metal_eco,$(1)),,_$(1))/{connected.odb,connected.def,wiring.txt}
+	export ECO_FOLDER=$(RESULTS)/eco$(if $(filter 13_metal_eco,$(1)),,_$(1)) ECO_BASE=$($(1)_BASE) ECO_STAGE=$(1) \
+	    ECO_NET_PREFIX=$($(1)_PREFIX); \
+	ECO_PATCH_TABLE=$$$$ECO_FOLDER/patch.tsv; export ECO_PATCH_TABLE; \
+	$$(call PNR_STAGE,$(1)) $(FLOW_DIR)/metal_eco.tcl && \
+	$$(call PNR_STAGE,$(1)_route) $(FLOW_DIR)/eco_route.tcl && \
+	$$(call PNR_STAGE,$(1)_finish) $(FLOW_DIR)/eco_finish.tcl
 
-$(RESULTS)/13_metal_eco.def $(RESULTS)/13_metal_eco.v $(RESULTS)/13_metal_eco.spef \
-    $(RESULTS)/13_metal_eco.spares.tsv: $(RESULTS)/13_metal_eco.odb
+$(RESULTS)/$(1).def $(RESULTS)/$(1).v $(RESULTS)/$(1).spef $(RESULTS)/$(1).spares.tsv: $(RESULTS)/$(1).odb
+endef
+
+$(foreach change,$(CHANGES),$(eval $(call metal_change,$(change))))
+
+# The second change's gates come from its logic, synthesized into the spare
+# kinds (AO32 left out, since a group holds one), its flops into spare scan
+# flops, and written from inputs to outputs. The file is committed.
+ECO_LOGIC = eco/port_rules_logic.sv
+ECO_LOGIC_CELLS = INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L \
+    AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+
+.PHONY: eco-gates eco-gates-check
+eco-gates: $(ECO_LOGIC) $(FLOW_DIR)/eco_gates.py tools/eco_logic.tcl
+	@mkdir -p build/eco/logic
+	LIBERTY_FILES="$(LIBERTY_FILES)" ECO_LOGIC_CELLS="$(ECO_LOGIC_CELLS)" \
+	    $(call ECO_LOGIC_RUN,build/eco/logic/port_rules.v,$(ECO_LOGIC),port_rules_patch) > build/eco/logic/synth.log 2>&1 \
+	    || { tail -n 20 build/eco/logic/synth.log; exit 1; }
+	python3 $(FLOW_DIR)/eco_gates.py $(ECO_LOGIC) build/eco/logic/port_rules.v --prefix rules --out $(14_metal_eco_GATES)
+
+# the committed gates are what the logic gives
+eco-gates-check:
+	@cp $(14_metal_eco_GATES) build/eco/committed_gates.v 2>/dev/null || { echo "eco-gates-check: no $(14_metal_eco_GATES)"; exit 1; }
+	@$(MAKE) --no-print-directory eco-gates > /dev/null
+	@if cmp -s $(14_metal_eco_GATES) build/eco/committed_gates.v; then echo "eco-gates-check: $(14_metal_eco_GATES) is what its logic gives"; \
+	else cp build/eco/committed_gates.v $(14_metal_eco_GATES); echo "eco-gates-check: $(14_metal_eco_GATES) differs from its logic's synthesis"; exit 1; fi
 
 .PHONY: metal-eco
-metal-eco: $(RESULTS)/13_metal_eco.gds $(ECO_NETLIST)
+metal-eco: $(RESULTS)/$(FINAL_STAGE).gds $(ECO_NETLIST)
 
 
 # layout streams, with the cells' own layouts; the SRAMs have none and stay
@@ -304,10 +343,10 @@ equivalence: $(RESULTS)/$(EQUIV_STAGE).odb
 # its own, and the base's synthesis, which the layout was built from, leads
 # on to the layout: with the copy's steps alone the search found no relation
 # between the registers and ended undecided.
-ROUTED_EQUIV = $(if $(filter 13_metal_eco,$(FINAL_STAGE)),EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH)/stages \
+ROUTED_EQUIV = $(if $(CHANGED),EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH)/stages \
     EQUIV_BASE_HINTS=$(RESULTS)/synth/stages)
 
-equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(NETLIST) $(if $(filter 13_metal_eco,$(FINAL_STAGE)),$(ECO_NETLIST))
+equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(NETLIST) $(if $(CHANGED),$(ECO_NETLIST))
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equivalence_routed \
 	    $(ROUTED_EQUIV)
 
@@ -315,8 +354,8 @@ equivalence-routed: $(RESULTS)/$(FINAL_STAGE).odb $(NETLIST) $(if $(filter 13_me
 # alters the ring node, so the proof must find the difference or stay
 # undecided; ending equal, or not running, fails the target.
 .PHONY: equivalence-frozen
-equivalence-frozen: $(RESULTS)/13_metal_eco.odb $(NETLIST) $(ECO_NETLIST)
-	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=13_metal_eco EQUIV_DIR=$(RESULTS)/equivalence_frozen \
+equivalence-frozen: $(RESULTS)/$(FINAL_STAGE).odb $(NETLIST) $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equivalence_frozen \
 	    EQUIV_HINTS=$(ECO_SYNTH)/stages EQUIV_BASE_HINTS=$(RESULTS)/synth/stages EQUIV_RUN=true
 	@start=$$(date +%s); \
 	( cd "$$(cd $(RESULTS)/equivalence_frozen && pwd -P)" && $(EQUIV_RUN) job.yaml > run.log 2>&1 ); status=$$?; \
@@ -344,7 +383,7 @@ start-table: $(TIMING_SDC) $(SHIFT_SDC) $(FLOW_DIR)/timing_groups.tcl $(FLOW_DIR
 # the start table's endpoints, read from START_ENDS (the ends.tsv of a start
 # table on an earlier layout), timed on this layout at SS and grouped as the
 # start table grouped them
-START_ENDS ?= $(RESULTS)/reports/start_13_metal_eco_func_1200/ends.tsv
+START_ENDS ?= $(RESULTS)/reports/start_$(FINAL_STAGE)_func_1200/ends.tsv
 GROUP_COMPARE = $(RESULTS)/reports/group_compare_$(TIMING_STAGE)
 
 .PHONY: group-compare
@@ -468,7 +507,7 @@ $(ECO_COPY)/design.json: $(ECO_STAMPS)/eco_copy
 	@test -n "$(ECO_PATCH)" || { echo "eco copy: no ECO_PATCH given"; exit 1; }
 	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
 	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_COPY)
-	patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
+	for patch in $(ECO_PATCH); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || exit 1; done
 	python3 flow/copy_design.py $(ECO_COPY)
 
 # the fan-in cones of the ring node's registers that the change alters, in the
@@ -564,7 +603,7 @@ ci-function-1200:
 
 # the same on the change's patched copy
 ci-eco-function: $(ECO_COPY)/design.json
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml --only $(CI_SIGNOFF_CHECKS) --out build/ci/eco_function
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_rules.toml --only $(CI_SIGNOFF_CHECKS) --out build/ci/eco_function
 
 # the four-state power-on run on the patched copy's synthesized netlist, with
 # the stated reset sequence and with the reset check's lengths
@@ -573,7 +612,7 @@ ci-power-on: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-power-on-bad POWER_ON_NETLIST=$(ECO_NETLIST) POWER_ON_DIR=$(CHECKS)/power_on_synth
 
 ci-eco-function-1200: $(ECO_COPY)/design.json
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco_1200.toml --only lock,design,bench --out build/ci/eco_function_1200
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_rules_1200.toml --only lock,design,bench --out build/ci/eco_function_1200
 
 ci:
 	@passed=0; failed=0; \
@@ -766,7 +805,7 @@ cell-functions: $(RESULTS)/$(CELL_FUNCTIONS_STAGE).odb $(FLOW_DIR)/cell_function
 # On the changed layout the spares that the change took are held to its list.
 SPARES_STAGE ?= $(FINAL_STAGE)
 SPARES_DATABASE ?= $(RESULTS)/$(SPARES_STAGE).odb
-SPARES_USED ?= $(if $(filter 13_metal_eco,$(SPARES_STAGE)),$(RESULTS)/$(SPARES_STAGE).spares.tsv)
+SPARES_USED ?= $(if $(filter $(CHANGES),$(SPARES_STAGE)),$(RESULTS)/$(SPARES_STAGE).spares.tsv)
 SPARES_FOLDER ?= $(RESULTS)/reports
 SPARES_CHECK = python3 $(FLOW_DIR)/check_spares.py --gates $(SPARE_GATES) --high-gates $(SPARE_HIGH_GATES) \
     --flop $(SPARE_FLOP) --flops $(SPARE_FLOPS) --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) \
@@ -836,13 +875,13 @@ spares: $(SPARES_DATABASE) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/check_spares.py
 # the rule each breaks: its clock moved behind a clock gate or onto the port
 # net ahead of the tree, its scan enable tied low, and its output cut from the
 # scan successor or from the patch. Each copy writes its list as the layout
-# then stands. These cases run by default when FINAL_STAGE is 13_metal_eco, and
-# at any stage with SPARES_BAD_CHANGED=$(RESULTS)/13_metal_eco.odb given.
+# then stands. These cases run by default when FINAL_STAGE is a change, and
+# at any stage with SPARES_BAD_CHANGED=$(RESULTS)/14_metal_eco.odb given.
 SPARES_BAD = $(BUILD)/spares_bad
 SPARES_BAD_DATABASE ?= $(RESULTS)/12_eco.odb
 SPARES_BAD_FAULTS = drive missing clock placed halo use
 SPARES_BAD_LIST = tests/cases/spares_bad/used_on_ties.tsv
-SPARES_BAD_CHANGED ?= $(if $(filter 13_metal_eco,$(FINAL_STAGE)),$(RESULTS)/13_metal_eco.odb)
+SPARES_BAD_CHANGED ?= $(if $(CHANGED),$(RESULTS)/$(FINAL_STAGE).odb)
 SPARES_BAD_CHANGED_USED = $(patsubst %.odb,%.spares.tsv,$(SPARES_BAD_CHANGED))
 SPARES_BAD_TAKEN_FAULTS = clock_flop taken_gated taken_unbuffered taken_tied_enable taken_no_successor taken_no_patch
 
@@ -909,7 +948,7 @@ spares-bad: $(SPARES_BAD_DATABASE) $(SPARES_BAD_CHANGED) $(SPARES_BAD_CHANGED_US
 	    for fault in $(SPARES_BAD_TAKEN_FAULTS); do \
 	        folder=$(SPARES_BAD)/$$fault; rm -rf $$folder; mkdir -p $$folder; \
 	        SPARES_FAULT=$$fault SPARES_DATABASE=$(SPARES_BAD_CHANGED) SPARES_USED=$(SPARES_BAD_CHANGED_USED) \
-	            SPARES_COPY=$$folder/13_metal_eco.odb \
+	            SPARES_COPY=$$folder/changed.odb \
 	            $(call PNR_SCRIPT,$$folder/break.log) tests/cases/spares_bad/break_spares.tcl > $$folder/break.txt \
 	            || { echo "spares-bad: the $$fault copy could not be made"; exit 1; }; \
 	        read -r _ _ _ name group detail < <(grep "^spares bad:" $$folder/break.txt); \
@@ -924,14 +963,14 @@ spares-bad: $(SPARES_BAD_DATABASE) $(SPARES_BAD_CHANGED) $(SPARES_BAD_CHANGED_US
 	            taken_no_patch) rule="output drives no load of the patch" ;; \
 	            *) echo "spares-bad: no rule is named for the $$fault copy"; exit 1 ;; \
 	        esac; \
-	        refused $$fault $$folder/13_metal_eco.odb $$folder/used.tsv "^FAIL used spare $$name $$rule"; \
+	        refused $$fault $$folder/changed.odb $$folder/used.tsv "^FAIL used spare $$name $$rule"; \
 	    done; \
 	fi
 
 # mask layers that the metal change alters, by an XOR of the two streams
 # Neither a front-end layer nor a metal or via above M4 may differ.
 MASKS_BASE ?= $(RESULTS)/12_eco.gds
-MASKS_CHANGED ?= $(RESULTS)/13_metal_eco.gds
+MASKS_CHANGED ?= $(RESULTS)/$(FINAL_STAGE).gds
 MASKS_REPORT ?= $(RESULTS)/reports/masks.txt
 MASK_XOR = $(or $(PYTHON_EXE),python3) $(FLOW_DIR)/mask_xor.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
     --tech-lef $(TECH_LEF) --top $(DESIGN) --threads $(THREADS)

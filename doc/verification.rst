@@ -27,7 +27,8 @@ Runs
      - ``m_axis_tready`` low and released at random during back-to-back passes
    * - ``+case=drift``
      - a drifting delay: the prompt stays at lag 6, and both a fixed and a
-       co-drifting candidate build up in one bin row
+       co-drifting candidate build up in one bin row; then cells at D = 401
+       and 807 whose outer passes write part of a lane
    * - ``+case=replica_load``
      - an SSS load during a search, with BUSY answers retried
    * - ``+case=skip``
@@ -65,16 +66,30 @@ Runs
        window start, one for each value of W mod 8, with a 3-pass search on
        each beam that must report what beam 0's reported
    * - ``make bench-lags12``
-     - the workload on a LAGS 12 build
+     - the workload on a LAGS 12 build, and the cells at D = 401 and 807
+       (``confirm_rows12``)
    * - ``make bench-coast-limit-bad``
      - the ``coast_limit_bad`` case, a sixteenth coast owed on beam 3, which
        must fail the run on the tracker's coast limit assertion
 
-Every pass is also held to its exact latency: 77 cycles for search and
-tracking passes and 83 for confirmation passes (79 at LAGS 12). In the
-realignment test, where each search is started on a COMPLETE window with no
-other work queued, the first search pass must start 4 cycles after the accept
-cycle that the peak list carries.
+Every pass is also held to its exact latency. Search and tracking passes
+end 77 cycles after pass cycle 0. A confirmation pass ends with the write of
+the last word of the last lane that maps to a row of 0 to 63, so its latency
+depends on the pass's row offset, which its record does not carry. The model
+therefore gives the pass cycle in bits 63:32 of the expected payload, and the
+testbench compares the latency with it (``last bin write in pass cycle N,
+its expected record gives M``). Word slot s is written in pass cycle 52 + s
+and holds lag {s[2], s[4:3], s[1]}, and a lane's last word is at its odd
+slot. The pass therefore ends in pass cycle 52 + s for the largest odd slot s
+whose lag is below LAGS and whose row lies in 0 to 63. A full pass ends in 83
+(79 at LAGS 12), and so does the fifth pass at LAGS 16 with d & 7 = 0, which
+writes no row. In the cells at D = 401 and 807 of ``drift`` and
+``confirm_rows12``, the last pass of cell 0 ends in 53 (69 at LAGS 12) and the
+last pass of cell 1 in 77 at LAGS 16.
+
+In the realignment test, where each search is started on a COMPLETE window
+with no other work queued, the first search pass must start 4 cycles after
+the accept cycle that the peak list carries.
 
 Every run counts the words taken at ``s_axis`` against the words that its
 drivers placed there, and fails on a transfer beyond them. A valid left high
@@ -133,6 +148,12 @@ between them, because the bench takes at most twelve runs.
      - the ``collision`` case with all twelve states of beams 0 to 3
        demanded
      - the run fails on the states that it does not show
+   * - confirmation pass latency
+     - the RTL of the release 2.3 copy, which ends every confirmation pass in
+       pass cycle 83 (79 at LAGS 12)
+     - 43 errors in the power, drift, skip, collision and saturate runs and
+       1 in ``confirm_rows12``, such as ``last bin write in pass cycle 83,
+       its expected record gives 53``
    * - tracker order (records of beam 2)
      - configured mutant 102, round-robin pointer moved only by register
        writes

@@ -81,9 +81,10 @@ puts [format "change: touched nets' wire %.2f um before the change, %.2f um afte
 
 # timing as signed off, on the extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/13_metal_eco.spef
-read_spef $results/13_metal_eco.spef
-set timing $results/reports/13_metal_eco_timing.txt
+set stage $::env(ECO_STAGE)
+write_spef $results/$stage.spef
+read_spef $results/$stage.spef
+set timing $results/reports/${stage}_timing.txt
 report_wns > $timing
 report_tns >> $timing
 report_wns -min >> $timing
@@ -127,7 +128,34 @@ foreach {delay corner margin} $margins {
     }
 }
 
-write_db $results/13_metal_eco.odb
-write_def $results/13_metal_eco.def
-write_verilog -remove_cells $::env(PHYSICAL_CELLS) $results/13_metal_eco.v
-file copy -force $eco/spares_used.tsv $results/13_metal_eco.spares.tsv
+write_db $results/$stage.odb
+write_def $results/$stage.def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $results/$stage.v
+
+# the spares used by every change on the base, this one's last
+set comments {}
+set used {}
+foreach table [list $results/$::env(ECO_BASE).spares.tsv $eco/spares_used.tsv] {
+    if {![file exists $table]} continue
+    set file [open $table]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    if {![string match "end\t*" [lindex $lines end]]} {
+        error "spares table $table has no end line"
+    }
+    set own {}
+    foreach line [lrange $lines 0 end-1] {
+        if {[string match #* $line]} {
+            lappend own $line
+        } else {
+            lappend used $line
+        }
+    }
+    if {[llength $comments] == 0} {
+        set comments $own
+    }
+}
+set out [open $results/$stage.spares.tsv w]
+puts $out [join [concat $comments $used] \n]
+puts $out "end\t[llength $used]"
+close $out

@@ -4,13 +4,16 @@ import re
 import sys
 from collections import Counter
 
-PORT = re.compile(r'\(\*\s*(net|pin)\s*=\s*"([^"]+)"\s*\*\)\s*(input|output)\s+(\w+)')
+PORT = re.compile(r'\(\*\s*(net|net_at|pin|register)\s*=\s*"([^"]+)"\s*\*\)\s*(input|output)\s+(\w+)')
+INPUT_KINDS = {"net": "input", "net_at": "input_at"}
+OUTPUT_KINDS = {"pin": "output", "register": "output_register"}
 GATE = re.compile(r'^\s*(?:\(\*\s*clock\s*=\s*"(\w+)"\s*\*\)\s*)?(\w+_ASAP7_75t_\w+)\s+(\w+)\s*\((.*?)\);', re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\((\w+)\)")
 
 
 # The patch netlist as lines for the layout script: its inputs with the nets
-# they read, its outputs with the register pins they take over, and its gates
+# they read (by name, or as the net on a pin), its outputs with the pins they
+# take over (a register input is taken ahead of its hold buffers), and its gates
 # with every pin's net, in the order they are written. A flop is a spare flop
 # on the clock that its clock attribute names, and only its D pin and its
 # output belong to the patch.
@@ -34,9 +37,12 @@ def main():
     lines = []
     names = {name for _, _, _, name in ports}
     for kind, target, direction, name in ports:
-        if (direction == "input") != (kind == "net"):
-            sys.exit(f"eco_patch.py: {direction} {name} must name a {'net' if direction == 'input' else 'pin'}")
-        lines.append(f"{direction}\t{name}\t{target}")
+        kinds = INPUT_KINDS if direction == "input" else OUTPUT_KINDS
+        if kind not in kinds:
+            sys.exit(f"eco_patch.py: {direction} {name} must name {' or '.join(kinds)}")
+        if kind != "net" and "/" not in target:
+            sys.exit(f"eco_patch.py: {direction} {name} names no instance pin")
+        lines.append(f"{kinds[kind]}\t{name}\t{target}")
 
     driven = {}
     read = Counter()

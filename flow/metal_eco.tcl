@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $results/12_eco.odb
+read_db $results/$::env(ECO_BASE).odb
 set block [ord::get_db_block]
 set eco $::env(ECO_FOLDER)
+set prefix $::env(ECO_NET_PREFIX)
 file mkdir $eco
 
 proc centre {inst} {
@@ -23,8 +24,10 @@ set count -1
 foreach line [split [read $table] \n] {
     set fields [split $line \t]
     switch [lindex $fields 0] {
-        input { dict set inputs [lindex $fields 1] [lindex $fields 2] }
-        output { dict set outputs [lindex $fields 1] [lindex $fields 2] }
+        input { dict set inputs [lindex $fields 1] [list net [lindex $fields 2]] }
+        input_at { dict set inputs [lindex $fields 1] [list pin [lindex $fields 2]] }
+        output { dict set outputs [lindex $fields 1] [list pin [lindex $fields 2]] }
+        output_register { dict set outputs [lindex $fields 1] [list register [lindex $fields 2]] }
         gate { lappend gates [lrange $fields 1 end] }
         flop { lappend flops [lrange $fields 1 end] }
         end { set count [lindex $fields 1] }
@@ -37,14 +40,40 @@ if {$count != [llength $gates] + [llength $flops]} {
     error "patch table: $count cells announced, [expr {[llength $gates] + [llength $flops]}] read"
 }
 
+proc split_pin {target} {
+    set slash [string last / $target]
+    list [string range $target 0 [expr {$slash - 1}]] [string range $target [expr {$slash + 1}] end]
+}
+
+proc find_pin {block target} {
+    lassign [split_pin $target] instance pin
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+        return NULL
+    }
+    $inst findITerm $pin
+}
+
 # nets of the patch
-# An input reads a net of the base layout, an output is a new net that takes
-# over a register pin, and a wire between two gates is a new net.
+# An input reads a net of the base layout, by name or as the net on a pin, an
+# output is a new net that takes over a pin, and a wire between two gates is
+# a new net. An output that takes over a register input takes the input of
+# the hold buffers in front of it, so that their delay stays on the path.
 set nets {}
 set touched {}
 set places {}
-dict for {port name} $inputs {
-    set net [$block findNet $name]
+dict for {port source} $inputs {
+    lassign $source kind name
+    if {$kind eq "pin"} {
+        set iterm [find_pin $block $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "patch input $port: no net on pin $name in the base layout"
+        }
+        set net [$iterm getNet]
+        set name [$net getName]
+    } else {
+        set net [$block findNet $name]
+    }
     if {$net eq "NULL"} {
         error "patch input $port: no net $name in the base layout"
     }
@@ -57,18 +86,35 @@ dict for {port name} $inputs {
     }
 }
 set moved {}
-dict for {port target} $outputs {
-    set instance [string range $target 0 [expr {[string last / $target] - 1}]]
-    set pin [string range $target [expr {[string last / $target] + 1}] end]
-    set inst [$block findInst $instance]
-    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+dict for {port destination} $outputs {
+    lassign $destination kind target
+    set iterm [find_pin $block $target]
+    if {$iterm eq "NULL"} {
         error "patch output $port: no pin $target in the base layout"
     }
-    set net [odb::dbNet_create $block eco_$port]
+    if {$kind eq "register"} {
+        while {1} {
+            set net [$iterm getNet]
+            set driver NULL
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq "NULL" || [llength [$net getITerms]] != 2 \
+                || ![regexp {^hold\d+$} [[$driver getInst] getName]]} break
+            set iterm [[$driver getInst] findITerm A]
+            puts "change: output $port goes ahead of [[$driver getInst] getName]"
+        }
+    }
+    set net [odb::dbNet_create $block $prefix$port]
+    if {$net eq "NULL"} {
+        error "patch output $port: net $prefix$port exists in the base layout"
+    }
     dict set nets $port $net
     dict set touched [$net getName] $net
-    dict set moved $port [$inst findITerm $pin]
-    dict lappend places $port [centre $inst]
+    dict set moved $port $iterm
+    dict lappend places $port [centre [$iterm getInst]]
 }
 # spare flop for each flop of the patch
 # Only a free spare flop clocked from a leaf buffer of the named clock's tree,
@@ -95,21 +141,47 @@ proc clock_port {net} {
     return ""
 }
 
-set target_x 0
-set target_y 0
-dict for {port iterm} $moved {
-    lassign [centre [$iterm getInst]] x y
-    set target_x [expr {$target_x + $x}]
-    set target_y [expr {$target_y + $y}]
+# parts of the patch that share no net, each flop with the outputs of its own
+set part {}
+proc part_of {port} {
+    global part
+    while {[dict exists $part $port] && [dict get $part $port] ne $port} {
+        set port [dict get $part $port]
+    }
+    return $port
 }
-if {[dict size $moved] > 0} {
-    set target_x [expr {$target_x / [dict size $moved]}]
-    set target_y [expr {$target_y / [dict size $moved]}]
+foreach cell [concat $gates $flops] {
+    set first ""
+    foreach connection [lrange $cell [expr {[lsearch -glob $cell *=*]}] end] {
+        set port [lindex [split $connection =] 1]
+        if {$first eq ""} {
+            set first [part_of $port]
+            dict set part $first $first
+        } else {
+            dict set part [part_of $port] $first
+        }
+    }
 }
+
 set used {}
 set taken {}
 foreach flop $flops {
     lassign $flop name master clock
+    set flop_part [part_of [lindex [split [lindex $flop 3] =] 1]]
+    set target_x 0
+    set target_y 0
+    set count 0
+    dict for {port iterm} $moved {
+        if {[part_of $port] ne $flop_part} continue
+        lassign [centre [$iterm getInst]] x y
+        set target_x [expr {$target_x + $x}]
+        set target_y [expr {$target_y + $y}]
+        incr count
+    }
+    if {$count > 0} {
+        set target_x [expr {$target_x / $count}]
+        set target_y [expr {$target_y / $count}]
+    }
     set candidates {}
     foreach inst [$block getInsts] {
         if {![regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} continue
@@ -160,7 +232,7 @@ foreach flop $flops {
             dict set nets $port $net
         } else {
             if {![dict exists $nets $port]} {
-                dict set nets $port [odb::dbNet_create $block eco_$port]
+                dict set nets $port [odb::dbNet_create $block $prefix$port]
             }
             set net [dict get $nets $port]
             set old [$iterm getNet]
@@ -184,7 +256,7 @@ foreach gate $gates {
     foreach connection [lrange $gate 2 end] {
         lassign [split $connection =] pin port
         if {![dict exists $nets $port]} {
-            set net [odb::dbNet_create $block eco_$port]
+            set net [odb::dbNet_create $block $prefix$port]
             dict set nets $port $net
             dict set touched [$net getName] $net
         }

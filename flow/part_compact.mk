@@ -14,12 +14,14 @@ GRADES_SDC = constraints/grades.sdc
 SIGNOFF_GRADES = 1200 1000
 RELEASED_CONFIG = signoff/$(DESIGN)_compact_1200.toml
 RELEASED_CONFIG_1000 = signoff/$(DESIGN)_compact.toml
-# Once the final stage is the metal-only change, the change's own
-# configurations judge it; the released ones keep judging the frozen design.
-SIGNOFF_CONFIG = $(if $(CHANGED),signoff/$(DESIGN)_compact_eco_1200.toml,$(RELEASED_CONFIG))
-SIGNOFF_OUT = build/signoff/$(DESIGN)_compact$(if $(CHANGED),_eco)_1200
-SIGNOFF_CONFIG_1000 = $(if $(CHANGED),signoff/$(DESIGN)_compact_eco.toml,$(RELEASED_CONFIG_1000))
-SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)_compact$(if $(CHANGED),_eco)
+# Once the final stage is a metal-only change, that change's own
+# configurations judge it (_eco for release 2.3's, _rules for release 2.7's);
+# the released ones keep judging the frozen design.
+CHANGE_CONFIG = $(if $(filter 14_metal_eco,$(FINAL_STAGE)),_rules,$(if $(CHANGED),_eco))
+SIGNOFF_CONFIG = $(if $(CHANGED),signoff/$(DESIGN)_compact$(CHANGE_CONFIG)_1200.toml,$(RELEASED_CONFIG))
+SIGNOFF_OUT = build/signoff/$(DESIGN)_compact$(CHANGE_CONFIG)_1200
+SIGNOFF_CONFIG_1000 = $(if $(CHANGED),signoff/$(DESIGN)_compact$(CHANGE_CONFIG).toml,$(RELEASED_CONFIG_1000))
+SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)_compact$(CHANGE_CONFIG)
 HANDOFF_GRADE_NAME = 1.2 GHz
 
 # outline
@@ -96,7 +98,7 @@ VIEWS_DIR = views/compact
 # the base is held to its release's digests before the change starts, and
 # the release of the change to a table of both layouts
 BASE_DIGESTS = runs/release_2_2_digests.txt
-RELEASE_DIGESTS = $(if $(CHANGED),runs/release_2_3_compact_digests.txt,$(BASE_DIGESTS))
+RELEASE_DIGESTS = $(if $(filter 14_metal_eco,$(FINAL_STAGE)),runs/release_2_7_compact_digests.txt,$(if $(CHANGED),runs/release_2_3_compact_digests.txt,$(BASE_DIGESTS)))
 INTEGRATION_SECTION = Compact part
 
 # pin table

@@ -13,12 +13,14 @@ GRADES_SDC = constraints/grades.sdc
 SIGNOFF_GRADES = 1200 1000
 RELEASED_CONFIG = signoff/$(DESIGN)_1200.toml
 RELEASED_CONFIG_1000 = signoff/$(DESIGN).toml
-# Once the final stage is the metal-only change, the change's own
-# configurations judge it; the released ones keep judging the frozen design.
-SIGNOFF_CONFIG = $(if $(CHANGED),signoff/$(DESIGN)_eco_1200.toml,$(RELEASED_CONFIG))
-SIGNOFF_OUT = build/signoff/$(DESIGN)$(if $(CHANGED),_eco)_1200
-SIGNOFF_CONFIG_1000 = $(if $(CHANGED),signoff/$(DESIGN)_eco.toml,$(RELEASED_CONFIG_1000))
-SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)$(if $(CHANGED),_eco)
+# Once the final stage is a metal-only change, that change's own
+# configurations judge it (_eco for release 2.3's, _rules for release 2.7's);
+# the released ones keep judging the frozen design.
+CHANGE_CONFIG = $(if $(filter 14_metal_eco,$(FINAL_STAGE)),_rules,$(if $(CHANGED),_eco))
+SIGNOFF_CONFIG = $(if $(CHANGED),signoff/$(DESIGN)$(CHANGE_CONFIG)_1200.toml,$(RELEASED_CONFIG))
+SIGNOFF_OUT = build/signoff/$(DESIGN)$(CHANGE_CONFIG)_1200
+SIGNOFF_CONFIG_1000 = $(if $(CHANGED),signoff/$(DESIGN)$(CHANGE_CONFIG).toml,$(RELEASED_CONFIG_1000))
+SIGNOFF_OUT_1000 = build/signoff/$(DESIGN)$(CHANGE_CONFIG)
 HANDOFF_GRADE_NAME = 1.2 GHz
 
 # outline
@@ -78,7 +80,7 @@ VIEWS_DIR = views
 # the base is held to its release's digests before the change starts, and
 # the release of the change to a table of both layouts
 BASE_DIGESTS = runs/release_2_0_digests.txt
-RELEASE_DIGESTS = $(if $(CHANGED),runs/release_2_3_digests.txt,$(BASE_DIGESTS))
+RELEASE_DIGESTS = $(if $(filter 14_metal_eco,$(FINAL_STAGE)),runs/release_2_7_digests.txt,$(if $(CHANGED),runs/release_2_3_digests.txt,$(BASE_DIGESTS)))
 INTEGRATION_SECTION =
 
 # regions for the density and congestion maps, um: the array channel between

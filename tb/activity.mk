@@ -53,7 +53,7 @@ SURVIVOR_DIR = $(BUILD)/survivors
 SURVIVOR_CONFIG = signoff/correlator_survivor.toml
 # a copy of the frozen design with the change's patch and then patch $(2), in $(1)
 patched_copy = rm -rf $(1) && mkdir -p $(1) && tar cf - $(ECO_SOURCES) | tar xf - -C $(1) \
-    && patch -s -p1 --no-backup-if-mismatch -d $(1) < $(ECO_PATCH) \
+    && for patch in $(ECO_PATCH); do patch -s -p1 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; done \
     && patch -s -p1 --no-backup-if-mismatch -d $(1) < $(2) && python3 flow/copy_design.py $(1)
 
 check-activity-survivors:

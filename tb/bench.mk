@@ -1,16 +1,25 @@
 # The sign-off bench builds the default LAGS 16. The LAGS 12 build runs here,
 # because a define given only to the bench would not reach the RTL that the
-# mutant runs read.
+# mutant runs read. It runs the released RTL, the patched copy.
 BENCH_BUILD = build/bench/lags12
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+LAGS12_DESIGN = $(ECO_COPY)/design.json
+LAGS12_FILES = $(shell python3 -c 'import json; d = json.load(open("$(LAGS12_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+LAGS12_CASES = workload12 confirm_rows12
 
 .PHONY: bench-lags12
-bench-lags12:
+bench-lags12: $(LAGS12_DESIGN)
 	@mkdir -p $(BENCH_BUILD)
-	$(call SIM_BENCH,-DCORRELATOR_LAGS=12 +case=workload12 +period_ns=1,$(BENCH_FILES)) \
-	    > $(BENCH_BUILD)/workload12.log 2>&1
-	@grep -E '^(FIGURE|BENCH)' $(BENCH_BUILD)/workload12.log
-	@test "$$(grep -v '^- ' $(BENCH_BUILD)/workload12.log | tail -n 1)" = "BENCH PASS"
+	@status=0; \
+	for case in $(LAGS12_CASES); do \
+	    log=$(BENCH_BUILD)/$$case.log; \
+	    $(call SIM_BENCH,-DCORRELATOR_LAGS=12 +case=$$case +period_ns=1,$(LAGS12_FILES)) > $$log 2>&1; \
+	    grep -E '^(FIGURE|BENCH)' $$log | sed "s/^/$$case: /"; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	        echo "bench-lags12: $$case did not pass ($$log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # The change's bench against the frozen RTL, at each grade's clk period. Its
 # ring reset checks must fail there, so the target passes only when every run
