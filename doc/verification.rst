@@ -59,12 +59,15 @@ Runs
        core reset between two ring edges, an access in the first cycle after
        each reset, and back-to-back accesses with ``clk`` at 100 ns, whose
        requests wait for the acknowledge of the access before to fall, two
-       frames whose first byte arrives in the synchronized ring reset; a
+       frames whose first byte arrives in the synchronized ring reset, and
+       strobe runs of other than seven bytes; a
        second SEARCH_START answered BUSY while a 12-pass search is held
        running by the output stall; then window realignment: the same
        window samples captured by every beam from a burst placed for its own
        window start, one for each value of W mod 8, with a 3-pass search on
-       each beam that must report what beam 0's reported
+       each beam that must report what beam 0's reported; then core resets
+       over acknowledged accesses (section Strobe runs and acknowledged
+       accesses)
    * - ``make bench-lags12``
      - the workload on a LAGS 12 build, and the cells at D = 401 and 807
        (``confirm_rows12``)
@@ -333,6 +336,114 @@ RTLs: that check met the first search only while it waited for beam 0's
 window, which depended on how many traffic words were sent before. From
 release 2.6 the check meets a search held by the output stall (section
 Runs).
+
+Strobe runs and acknowledged accesses
+-------------------------------------
+
+The ring reset test sends strobe runs that are not frames, after the frames
+at the ring reset's release, with ``clk`` at the run's own period and no other
+ring traffic. Each run is built from a DELAY_GAIN write of 0x00001234 (bytes
+``00 01 07 34 12 00 00``): the write cut to 1, 2, 3 and 6 bytes, the write
+followed by 1, 2, 6 and 7 more bytes (runs of 8, 9, 13 and 14 bytes), and the
+write followed at once by a CARRIER_GAIN_F write, one run of 14 bytes. No
+response may come out within 100 ``ring_clk`` cycles after the run, and
+DELAY_GAIN and CARRIER_GAIN_F must read back the values written before it.
+Bytes forwarded from a run are allowed.
+
+The core reset test ends with three handshake cases, run with ``clk`` at the
+run's own period, at 1.0 ns if that differs, and at 30 ns, ``ring_clk`` at
+10 ns. The bench takes the apply cycle as the cycle that starts at the third
+``clk`` edge after the ``ring_clk`` edge that raises the request, which is
+the second edge after the frame's last byte. Except in the ID read, ``rst_n``
+falls in the middle of a ``clk`` cycle after the apply cycle and stays low for
+3 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Access
+     - Core reset
+     - Required
+   * - REPLICA_DATA to a word of slot 6, then CARRIER_GAIN_P
+     - ``rst_n`` falls 0 to 23 cycles after the apply cycle, with the
+       acknowledge high
+     - OK, REPLICA_ADDR and CARRIER_GAIN_P read 0 after the reset, and the
+       next tracking pass of beam 3 (slot 6 and W = 0 after the reset)
+       reports early, prompt and late equal to the bench's sums over the
+       new word
+   * - ID read, after a CARRIER_GAIN_F read that returned 0x00000104
+     - ``rst_n`` low for 400 ns from the ``ring_clk`` cycle after the last
+       byte, so that the request rises after the core reset and before the
+       node sees it
+     - ERROR with data 0
+   * - SEARCH_START while a search waits, answered BUSY
+     - first cycle of the synchronized reset within about 12 ns of two
+       ``ring_clk`` cycles after the acknowledge, in steps of one ``clk``
+       cycle (two steps at 30 ns)
+     - BUSY
+
+Every error of these checks begins with ``strobe run of`` or with ``core
+reset in the handshake``. On the RTL of 415479d, ``+test=core_reset`` alone
+fails with 65 errors at 1.0 ns and 136 at 0.833 ns, and the full run adds ten
+strobe run errors at either period, for example::
+
+   ERROR strobe run of 8 bytes from a DELAY_GAIN write answered OK: frame 00001234078100
+   ERROR core reset in the handshake, clk 1.000 ns, rst_n low as the ID read's request rises:
+       answered ERROR with data 0x00000104, expected ERROR with data 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Check
+     - 415479d
+     - 65e0a46
+   * - runs of 8, 9, 13 and 14 bytes
+     - answered OK and applied
+     - neither
+   * - runs of 1, 2, 3 and 6 bytes
+     - neither answered nor applied
+     - neither
+   * - REPLICA_DATA and CARRIER_GAIN_P, 0 to 23 cycles
+     - ERROR for 0 to 22 and OK for 23 at 1.0 ns, ERROR for all at
+       0.833 ns, OK for all at 30 ns
+     - OK
+   * - ID read
+     - ERROR with 0x00000104
+     - ERROR with 0
+   * - SEARCH_START
+     - ERROR for 6 to 22 cycles and BUSY for 23 to 30 at 1.0 ns, ERROR for
+       7 to 28 and BUSY for 29 to 37 at 0.833 ns, BUSY at 30 ns
+     - BUSY
+
+The old RTL answers OK and BUSY at 30 ns, because the node takes the status
+before the synchronized reset reaches the handshake. At 1.0 ns the last
+REPLICA_DATA and CARRIER_GAIN_P offset falls after that sampling edge, and the
+SEARCH_START sweep spans the edge. The short runs pass on both RTLs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - runs of 1, 2, 3 and 6 bytes
+     - a ring node that also ends a frame at its sixth byte
+     - ``strobe run of 6 bytes from a DELAY_GAIN write answered OK``
+   * - tracking pass of beam 3
+     - bit 0 of every REPLICA_DATA word flipped on its way to the store
+     - early, prompt and late differ from the bench's sums from the first
+       offset on
+   * - REPLICA_ADDR and CARRIER_GAIN_P after the reset
+     - a register file that leaves a core reset for IDLE, so that it applies
+       a held request again
+     - ``register 0x20 reads 0x00000001`` and ``register 0x05 reads
+       0x00006a00``
+
+The write of CARRIER_GAIN_P is seen only through its answer and the reset
+value that follows, since no ring access can read it between its apply cycle
+and the reset.
 
 Tracker through stalls
 ----------------------

@@ -18,6 +18,7 @@ set_dont_use $barred
 set_design_rules -same_polarity
 
 read_rtl -top $top $source
+read_sdc $::env(ECO_LOGIC_SDC)
 synthesize -effort high
 write_netlist -flat -noattr $out
 report_cell_usage
