@@ -199,9 +199,9 @@ ECO_LOGIC_CELLS = INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21
     AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
 
 .PHONY: eco-gates eco-gates-check
-eco-gates: $(ECO_LOGIC) $(FLOW_DIR)/eco_gates.py tools/eco_logic.tcl
+eco-gates: $(ECO_LOGIC) $(FLOW_DIR)/eco_gates.py tools/eco_logic.tcl constraints/eco_logic.sdc
 	@mkdir -p build/eco/logic
-	LIBERTY_FILES="$(LIBERTY_FILES)" ECO_LOGIC_CELLS="$(ECO_LOGIC_CELLS)" \
+	LIBERTY_FILES="$(LIBERTY_FILES)" ECO_LOGIC_CELLS="$(ECO_LOGIC_CELLS)" ECO_LOGIC_SDC=constraints/eco_logic.sdc \
 	    $(call ECO_LOGIC_RUN,build/eco/logic/port_rules.v,$(ECO_LOGIC),port_rules_patch) > build/eco/logic/synth.log 2>&1 \
 	    || { tail -n 20 build/eco/logic/synth.log; exit 1; }
 	python3 $(FLOW_DIR)/eco_gates.py $(ECO_LOGIC) build/eco/logic/port_rules.v --prefix rules --out $(14_metal_eco_GATES)
@@ -579,7 +579,8 @@ FORCE:
 # Every step runs even after one fails, and the last line counts them.
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = ci-model ci-cases ci-function ci-function-1200 ci-eco-function ci-eco-function-1200 ci-power-on \
-    bench-ring-reset-frozen bench-coast-limit-bad bench-lags12 check-activity check-activity-frozen check-activity-survivors check-activity-bad
+    bench-ring-reset-frozen bench-port-rules-before bench-coast-limit-bad bench-lags12 eco-gates-check check-activity \
+    check-activity-frozen check-activity-survivors check-activity-bad
 # the layout steps, run for each part in its own build folder
 CI_PART_STEPS = ci-flow equivalence early check-floorplan check-floorplan-bad memory-arrivals-bad check-outline-bad \
     check-slvt-bad
@@ -970,6 +971,8 @@ spares-bad: $(SPARES_BAD_DATABASE) $(SPARES_BAD_CHANGED) $(SPARES_BAD_CHANGED_US
 # mask layers that the metal change alters, by an XOR of the two streams
 # Neither a front-end layer nor a metal or via above M4 may differ.
 MASKS_BASE ?= $(RESULTS)/12_eco.gds
+# the highest metal that the changes may alter, set by part
+MASKS_GOAL ?= M4
 MASKS_CHANGED ?= $(RESULTS)/$(FINAL_STAGE).gds
 MASKS_REPORT ?= $(RESULTS)/reports/masks.txt
 MASK_XOR = $(or $(PYTHON_EXE),python3) $(FLOW_DIR)/mask_xor.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -978,7 +981,7 @@ MASK_XOR = $(or $(PYTHON_EXE),python3) $(FLOW_DIR)/mask_xor.py --lyt $(PLATFORM_
 .PHONY: masks masks-bad
 masks: $(MASKS_BASE) $(MASKS_CHANGED) $(FLOW_DIR)/mask_xor.py
 	@mkdir -p $(dir $(MASKS_REPORT))
-	$(MASK_XOR) --report $(MASKS_REPORT) $(MASKS_BASE) $(MASKS_CHANGED)
+	$(MASK_XOR) --goal $(MASKS_GOAL) --report $(MASKS_REPORT) $(MASKS_BASE) $(MASKS_CHANGED)
 
 # The base against itself must differ nowhere, and against a copy with one
 # M2 rectangle added only on M2. Copies with a gate rectangle and with an M5

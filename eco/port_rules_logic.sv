@@ -14,11 +14,8 @@ module port_rules_patch (
   (* net = "u_register_file._0021_" *) input state_1,
   (* net_at = "u_register_file.state[0]$_SDFFE_PP0P_/QN" *) input state_0_n,
   (* net_at = "u_register_file.state[1]$_SDFFE_PP0P_/QN" *) input state_1_n,
-  (* net_at = "u_register_file.u_sync_request.sync_stage2$_DFF_P_/QN" *) input request_n,
-  (* net_at = "u_register_file._1529_/A" *) input reset_n,
-  (* net_at = "u_register_file._1544_/C" *) input reset,
+  (* net_at = "u_register_file._1531_/A1" *) input request_seen,
   (* net_at = "u_register_file.ring_ack$_SDFFE_PP0P_/QN" *) input ack_n,
-  (* net = "u_register_file._0022_" *) input state_apply,
   (* net_at = "u_register_file.access_op[0]$_DFFE_PP_/QN" *) input op_0_n,
   (* net_at = "u_register_file.state[0]$_SDFFE_PP0P_/D" *) input state_0_base,
   (* net_at = "u_register_file.state[1]$_SDFFE_PP0P_/D" *) input state_1_base,
@@ -31,34 +28,29 @@ module port_rules_patch (
 
   // confirmation pass end: the last written lane
   (* clock = "clk" *) input clk,
-  (* net_at = "u_detector.g_desc_bank[0].desc[35]$_DFF_P_/QN" *) input bank_0_row_0_n,
+  (* net_at = "u_detector.tag[60]$_DFF_P_/QN" *) input slot_parity_n,
+  (* net_at = "u_detector.tag[61]$_DFF_P_/QN" *) input slot_last_n,
+  (* net_at = "u_detector.u_bin_accumulator._3607_/Y" *) input slot_row_0,
   (* net_at = "u_detector.g_desc_bank[0].desc[36]$_DFF_P_/QN" *) input bank_0_row_1_n,
-  (* net_at = "u_detector.g_desc_bank[0].desc[37]$_DFF_P_/QN" *) input bank_0_row_2_n,
-  (* net_at = "u_detector.g_desc_bank[0].desc[38]$_DFF_P_/QN" *) input bank_0_row_3_n,
-  (* net_at = "u_detector.g_desc_bank[0].desc[39]$_DFF_P_/QN" *) input bank_0_row_4_n,
-  (* net_at = "u_detector.g_desc_bank[0].desc[40]$_DFF_P_/QN" *) input bank_0_row_5_n,
-  (* net_at = "u_detector.g_desc_bank[0].desc[41]$_DFF_P_/QN" *) input bank_0_row_6_n,
-  (* net_at = "u_detector.g_desc_bank[0].desc[42]$_DFF_P_/QN" *) input bank_0_row_7_n,
-  (* net_at = "u_detector.g_desc_bank[1].desc[35]$_DFF_P_/QN" *) input bank_1_row_0_n,
   (* net_at = "u_detector.g_desc_bank[1].desc[36]$_DFF_P_/QN" *) input bank_1_row_1_n,
-  (* net_at = "u_detector.g_desc_bank[1].desc[37]$_DFF_P_/QN" *) input bank_1_row_2_n,
+  (* net_at = "u_detector.u_bin_accumulator._3613_/Y" *) input slot_row_2,
+  (* net_at = "u_detector.g_desc_bank[0].desc[38]$_DFF_P_/QN" *) input bank_0_row_3_n,
   (* net_at = "u_detector.g_desc_bank[1].desc[38]$_DFF_P_/QN" *) input bank_1_row_3_n,
-  (* net_at = "u_detector.g_desc_bank[1].desc[39]$_DFF_P_/QN" *) input bank_1_row_4_n,
-  (* net_at = "u_detector.g_desc_bank[1].desc[40]$_DFF_P_/QN" *) input bank_1_row_5_n,
-  (* net_at = "u_detector.g_desc_bank[1].desc[41]$_DFF_P_/QN" *) input bank_1_row_6_n,
-  (* net_at = "u_detector.g_desc_bank[1].desc[42]$_DFF_P_/QN" *) input bank_1_row_7_n,
+  (* net_at = "u_detector.u_bin_accumulator._3619_/Y" *) input slot_row_4,
+  (* net_at = "u_detector.u_bin_accumulator._3623_/Y" *) input slot_row_5,
+  (* net_at = "u_detector.u_bin_accumulator._3634_/Y" *) input slot_row_6,
+  (* net_at = "u_detector.u_bin_accumulator._3633_/Y" *) input slot_row_7_n,
   (* net_at = "u_detector.g_desc_bank[0].desc[61]$_DFF_P_/QN" *) input bank_0_kind_0_n,
-  (* net_at = "u_detector.g_desc_bank[0].desc[62]$_DFF_P_/QN" *) input bank_0_kind_1_n,
+  (* net_at = "u_detector._1007_/B1" *) input bank_0_kind_1,
   (* net_at = "u_detector.g_desc_bank[1].desc[61]$_DFF_P_/QN" *) input bank_1_kind_0_n,
   (* net_at = "u_detector.g_desc_bank[1].desc[62]$_DFF_P_/QN" *) input bank_1_kind_1_n,
-  (* net_at = "u_detector.tag[108]$_DFF_P_/QN" *) input early_parity_n,
   (* net_at = "u_detector.tag[111]$_SDFF_PP0_/QN" *) input before_valid_n,
   (* net_at = "u_detector.tag[109]$_DFF_P_/QN" *) input before_last_n,
-  (* net_at = "u_scheduler.cycle_count[0]$_SDFF_PP0_/QN" *) input cycle_0_n,
-  (* net_at = "u_scheduler.cycle_count[1]$_SDFF_PP0_/QN" *) input cycle_1_n,
-  (* net_at = "u_scheduler.cycle_count[2]$_SDFF_PP0_/QN" *) input cycle_2_n,
-  (* net_at = "u_scheduler.cycle_count[3]$_SDFF_PP0_/QN" *) input cycle_3_n,
-  (* net_at = "u_scheduler.cycle_count[4]$_SDFF_PP0_/QN" *) input cycle_4_n,
+  (* net_at = "u_scheduler._1293_/A" *) input cycle_0,
+  (* net_at = "u_detector._1011_/A1" *) input cycle_1,
+  (* net_at = "u_scheduler._1297_/A" *) input cycle_2,
+  (* net_at = "u_detector._1016_/A1" *) input cycle_3,
+  (* net_at = "u_detector._1019_/A1" *) input cycle_4,
   (* register = "u_detector.last_write_cycle[1]$_DFF_P_/D" *) output write_cycle_1,
   (* register = "u_detector.last_write_cycle[2]$_DFF_P_/D" *) output write_cycle_2,
   (* register = "u_detector.last_write_cycle[3]$_DFF_P_/D" *) output write_cycle_3,
@@ -72,14 +64,18 @@ module port_rules_patch (
 
   // handshake
   // In a core reset the base next state is CHECK with the acknowledge low,
-  // so the held access is added to it.
-  logic held;
+  // so an access in ACK with its request high is added to it; out of reset
+  // the base keeps such an access anyway. In CHECK the base next state bit 0
+  // is the inverted core reset.
+  logic acknowledged;
+  logic state_apply;
 
-  assign held = state_0 && state_1 && !request_n && reset;
-  assign state_0_next = state_0_base || held;
-  assign state_1_next = state_1_base || held;
-  assign ack_next = ack_base || (held && !ack_n);
-  assign response_enable = state_apply || (state_0_n && state_1_n && !request_n && reset_n);
+  assign acknowledged = state_0 && state_1 && request_seen;
+  assign state_apply = !state_0_n ? 1'b0 : state_1;
+  assign state_0_next = state_0_base || acknowledged;
+  assign state_1_next = state_1_base || acknowledged;
+  assign ack_next = ack_base || (acknowledged && !ack_n);
+  assign response_enable = state_apply || (state_0_n && state_1_n && request_seen && state_0_base);
   assign read_not_applied = !op_0_n || !state_apply;
 
   localparam int LAGS = 16;
@@ -102,39 +98,41 @@ module port_rules_patch (
   endfunction
 
   // confirmation pass end
-  // The end offset of the pass at tag 7 is registered, and so are the two
-  // terms of the borrow into bit 5 of the count one cycle ahead, while its
-  // last word slot is at tag 7. The base's borrow chain then starts at the
-  // terms' registers, and the end offset's bit 0 is 0.
+  // The end offset is registered while the pass's last word slot is at tag
+  // 4, from the slot's descriptor, and the two terms of the borrow into bit 5
+  // of the count one cycle ahead, while it is at tag 7. The base's borrow
+  // chain then starts at the terms' registers. Bit 0 of an offset is 0.
+  logic parity;
   logic [7:0] row_offset;
   logic [1:0] kind;
   logic [4:0] offset;
-  logic [4:1] early_offset;
-  logic early_above;
-  logic early_level;
+  logic [4:1] end_offset;
+  logic end_above;
+  logic end_level;
   logic [4:0] cycle;
   logic [4:0] next_cycle;
 
-  assign row_offset = !early_parity_n
-      ? ~{bank_1_row_7_n, bank_1_row_6_n, bank_1_row_5_n, bank_1_row_4_n,
-          bank_1_row_3_n, bank_1_row_2_n, bank_1_row_1_n, bank_1_row_0_n}
-      : ~{bank_0_row_7_n, bank_0_row_6_n, bank_0_row_5_n, bank_0_row_4_n,
-          bank_0_row_3_n, bank_0_row_2_n, bank_0_row_1_n, bank_0_row_0_n};
-  assign kind = !early_parity_n ? ~{bank_1_kind_1_n, bank_1_kind_0_n} : ~{bank_0_kind_1_n, bank_0_kind_0_n};
+  assign parity = !slot_parity_n;
+  assign row_offset = {!slot_row_7_n, slot_row_6, slot_row_5, slot_row_4,
+                       parity ? !bank_1_row_3_n : !bank_0_row_3_n, slot_row_2,
+                       parity ? !bank_1_row_1_n : !bank_0_row_1_n, slot_row_0};
+  assign kind = parity ? ~{bank_1_kind_1_n, bank_1_kind_0_n} : {bank_0_kind_1, !bank_0_kind_0_n};
   assign offset = kind == PASS_CONFIRM ? confirm_end_offset(row_offset) : 5'd6;
-  assign cycle = ~{cycle_4_n, cycle_3_n, cycle_2_n, cycle_1_n, cycle_0_n};
+  assign cycle = {cycle_4, cycle_3, cycle_2, cycle_1, cycle_0};
   assign next_cycle = cycle + 5'd1;
 
   always_ff @(posedge clk) begin
-    early_offset <= offset[4:1];
+    if (!slot_last_n) begin
+      end_offset <= offset[4:1];
+    end
     if (!before_valid_n && !before_last_n) begin
-      early_above <= next_cycle[4] && !early_offset[4];
-      early_level <= next_cycle[4] == early_offset[4] && next_cycle[3:1] >= early_offset[3:1];
+      end_above <= next_cycle[4] && !end_offset[4];
+      end_level <= next_cycle[4] == end_offset[4] && next_cycle[3:1] >= end_offset[3:1];
     end
   end
 
-  assign {write_cycle_4, write_cycle_3, write_cycle_2, write_cycle_1} = cycle[4:1] - early_offset;
-  assign no_borrow_high = early_above;
-  assign no_borrow_low = early_level;
+  assign {write_cycle_4, write_cycle_3, write_cycle_2, write_cycle_1} = cycle[4:1] - end_offset;
+  assign no_borrow_high = end_above;
+  assign no_borrow_low = end_level;
 
 endmodule

@@ -100,6 +100,8 @@ VIEWS_DIR = views/compact
 BASE_DIGESTS = runs/release_2_2_digests.txt
 RELEASE_DIGESTS = $(if $(filter 14_metal_eco,$(FINAL_STAGE)),runs/release_2_7_compact_digests.txt,$(if $(CHANGED),runs/release_2_3_compact_digests.txt,$(BASE_DIGESTS)))
 INTEGRATION_SECTION = Compact part
+# release 2.7's change loses one M5 segment on this part
+MASKS_GOAL = $(if $(filter 14_metal_eco,$(FINAL_STAGE)),M5,M4)
 
 # pin table
 # Release 2.0's pins on the same edges in the same order: the west group

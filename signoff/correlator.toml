@@ -1,4 +1,4 @@
-include = ["signoff/correlator.limits.toml", "signoff/correlator_common.toml"]
+include = ["signoff/correlator.limits.toml", "signoff/correlator_common.toml", "signoff/correlator_lane_end.toml"]
 design = "design.json"
 
 # the one layout, closed at 1.2 GHz and judged here at 1.0 GHz

@@ -1,4 +1,4 @@
-include = ["signoff/correlator_1200.limits.toml", "signoff/correlator_common.toml"]
+include = ["signoff/correlator_1200.limits.toml", "signoff/correlator_common.toml", "signoff/correlator_lane_end.toml"]
 design = "design_1200.json"
 
 # the one layout, closed at 1.2 GHz and also judged by signoff/correlator.toml

@@ -73,11 +73,6 @@ text = ["if (beam_state == WINDOW_FILLING) begin"]
 reason = "a burst start is skipped only on a locked beam, and a beam is locked only once its window is COMPLETE, so a skipped start never meets a FILLING window"
 
 [[coverage.exclude]]
-module = "detector"
-text = ["else if (tag[DEPTH].lane_valid[2]) begin", "else if (tag[DEPTH].lane_valid[1]) begin"]
-reason = "the corner turn marks lanes 0 and 1 valid in every slot and lanes 2 and 3 together, so lane 2 is never the last valid lane and a slot without lane 1 never ends a pass"
-
-[[coverage.exclude]]
 module = "search_maximum"
 text = ["end else if (cycle_first) begin"]
 reason = "lanes 0 and 1 are valid in every slot, so the first cycle of a pass always holds a candidate and always wins"

@@ -1,4 +1,4 @@
-include = ["signoff/correlator_compact.limits.toml", "signoff/correlator_common.toml"]
+include = ["signoff/correlator_compact.limits.toml", "signoff/correlator_common.toml", "signoff/correlator_lane_end.toml"]
 design = "design.json"
 
 # the compact part at 1.0 GHz: the one compact layout, closed at 1.2 GHz and

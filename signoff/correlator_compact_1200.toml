@@ -1,4 +1,4 @@
-include = ["signoff/correlator_compact_1200.limits.toml", "signoff/correlator_common.toml"]
+include = ["signoff/correlator_compact_1200.limits.toml", "signoff/correlator_common.toml", "signoff/correlator_lane_end.toml"]
 design = "design_1200.json"
 
 # the compact part at 1.2 GHz: the one compact layout, closed at 1.2 GHz and

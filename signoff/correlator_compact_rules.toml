@@ -21,8 +21,10 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "build/compact/flow/13_metal_eco.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-# the change's wires stay on M4 and below
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+# The change's wires stay on M4 and below. The register file's APPLY strobe
+# gains the response gate's new enable in its place, and its one M5 segment,
+# with the two vias below it, goes when it is routed again on M4 and below.
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the change takes spare cells and rewires metal only, on release 2.3's layout"
 
 [[goal]]

@@ -1,4 +1,4 @@
-include = ["signoff/correlator.limits.toml", "signoff/correlator_common.toml"]
+include = ["signoff/correlator.limits.toml", "signoff/correlator_common.toml", "signoff/correlator_lane_end.toml"]
 design = "build/eco/copy/design.json"
 
 # the ring reset rule at any core clock, in metal only on the base layers of

@@ -4,16 +4,18 @@
 BENCH_BUILD = build/bench/lags12
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 LAGS12_DESIGN = $(ECO_COPY)/design.json
-LAGS12_FILES = $(shell python3 -c 'import json; d = json.load(open("$(LAGS12_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+LAGS12_FILES = python3 -c 'import json; d = json.load(open("$(LAGS12_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))'
 LAGS12_CASES = workload12 confirm_rows12
 
 .PHONY: bench-lags12
-bench-lags12: $(LAGS12_DESIGN)
+bench-lags12:
+	@$(MAKE) --no-print-directory eco-copy
 	@mkdir -p $(BENCH_BUILD)
-	@status=0; \
+	@files="$$($(LAGS12_FILES))" || exit 1; \
+	status=0; \
 	for case in $(LAGS12_CASES); do \
 	    log=$(BENCH_BUILD)/$$case.log; \
-	    $(call SIM_BENCH,-DCORRELATOR_LAGS=12 +case=$$case +period_ns=1,$(LAGS12_FILES)) > $$log 2>&1; \
+	    $(call SIM_BENCH,-DCORRELATOR_LAGS=12 +case=$$case +period_ns=1,$$files) > $$log 2>&1; \
 	    grep -E '^(FIGURE|BENCH)' $$log | sed "s/^/$$case: /"; \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
 	        echo "bench-lags12: $$case did not pass ($$log)"; status=1; \
@@ -69,3 +71,40 @@ bench-coast-limit-bad:
 	    echo "bench-coast-limit-bad: the run failed, but not on the coast limit assertion ($$log)"; exit 1; \
 	fi; \
 	echo "bench-coast-limit-bad: the coast limit assertion failed the run ($$log)"
+
+# The change's bench against release 2.3's RTL (the frozen RTL with the ring
+# reset patch), which lacks the port rules. The target passes only when the
+# directed run fails on the strobe runs and on the handshake through a core
+# reset, and the drift case on the confirmation pass's last bin write.
+PORT_RULES_BUILD = build/bench/port_rules_before
+PORT_RULES_COPY = $(PORT_RULES_BUILD)/copy
+PORT_RULES_RUNS = test=ring_reset,core_reset case=drift
+PORT_RULES_ERRORS_test = 'ERROR strobe run of [0-9]+ bytes' 'ERROR core reset in the handshake, clk [0-9.]+ ns'
+PORT_RULES_ERRORS_case = 'last bin write in pass cycle [0-9]+, its expected record gives'
+
+.PHONY: bench-port-rules-before
+bench-port-rules-before:
+	@$(MAKE) --no-print-directory eco-copy
+	@rm -rf $(PORT_RULES_COPY) && mkdir -p $(PORT_RULES_COPY)
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(PORT_RULES_COPY)
+	@patch -s -p1 --no-backup-if-mismatch -d $(PORT_RULES_COPY) < $(13_metal_eco_PATCH)
+	@python3 flow/copy_design.py $(PORT_RULES_COPY)
+	@files="$$($(RING_RESET_FILES) $(PORT_RULES_COPY)/design.json $(ECO_COPY)/design.json)" || exit 1; \
+	status=0; \
+	for run in $(PORT_RULES_RUNS); do \
+	    log=$(PORT_RULES_BUILD)/$${run%%=*}.log; \
+	    $(call SIM_BENCH,+$$run +period_ns=1,$$files) > $$log 2>&1; \
+	    last="$$(grep -v '^- ' $$log | tail -n 1)"; \
+	    echo "+$$run on release 2.3's RTL: $$last ($$log)"; \
+	    if ! echo "$$last" | grep -qE '^BENCH FAIL \([0-9]+ errors\)$$'; then \
+	        echo "bench-port-rules-before: +$$run did not fail"; status=1; continue; \
+	    fi; \
+	    case $$run in test=*) errors="$(PORT_RULES_ERRORS_test)" ;; *) errors="$(PORT_RULES_ERRORS_case)" ;; esac; \
+	    eval "set -- $$errors"; \
+	    for error in "$$@"; do \
+	        count=$$(grep -cE "$$error" $$log); \
+	        echo "  $$count errors matching '$$error'"; \
+	        [ "$$count" -gt 0 ] || { echo "bench-port-rules-before: +$$run failed, but not on '$$error'"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
