@@ -78,6 +78,7 @@ bench-coast-limit-bad:
 # reset, and the drift case on the confirmation pass's last bin write.
 PORT_RULES_BUILD = build/bench/port_rules_before
 PORT_RULES_COPY = $(PORT_RULES_BUILD)/copy
+PORT_RULES_BEFORE = $(13_metal_eco_PATCH)
 PORT_RULES_RUNS = test=ring_reset,core_reset case=drift
 PORT_RULES_ERRORS_test = 'ERROR strobe run of [0-9]+ bytes' 'ERROR core reset in the handshake, clk [0-9.]+ ns'
 PORT_RULES_ERRORS_case = 'last bin write in pass cycle [0-9]+, its expected record gives'
@@ -87,7 +88,7 @@ bench-port-rules-before:
 	@$(MAKE) --no-print-directory eco-copy
 	@rm -rf $(PORT_RULES_COPY) && mkdir -p $(PORT_RULES_COPY)
 	@tar cf - $(ECO_SOURCES) | tar xf - -C $(PORT_RULES_COPY)
-	@patch -s -p1 --no-backup-if-mismatch -d $(PORT_RULES_COPY) < $(13_metal_eco_PATCH)
+	@patch -s -p1 --no-backup-if-mismatch -d $(PORT_RULES_COPY) < $(PORT_RULES_BEFORE)
 	@python3 flow/copy_design.py $(PORT_RULES_COPY)
 	@files="$$($(RING_RESET_FILES) $(PORT_RULES_COPY)/design.json $(ECO_COPY)/design.json)" || exit 1; \
 	status=0; \
