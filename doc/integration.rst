@@ -139,8 +139,8 @@ Supplies
 ========
 
 ``VDD`` and ``VSS`` are the block's M9 straps, 0.4 um wide, running north to
-south over the full core height and alternating at a 3.78 um pitch (7.56 um
-between straps of one net). They are the supply pins of the abstract, and the
+south over the full core height. Each net's straps repeat every 3.78 um, and
+the two nets alternate every 1.89 um. They are the supply pins of the abstract, and the
 chip grid must contact them from above, with vias on every strap it crosses.
 M8 carries the block's horizontal supply straps, 0.08 um wide, with centre
 lines 10.8 um apart from 6.615 um above the die's south edge, alternating
@@ -253,8 +253,10 @@ seven strobed bytes in consecutive cycles, and frames are separated by at
 least one idle cycle. Inputs must arrive within 4.5 ns of the mean clock
 arrival and outputs are valid 4.5 ns after it, which leaves 1.0 ns of the
 10 ns cycle for the wires between ring nodes. A frame passing through is
-delayed by two cycles, and an access for this node takes 23 to 25 cycles
-from the first byte of the request to the last byte of the response. The
+delayed by two cycles, and an access for this node takes 21 cycles, counting
+the first byte of the request and the last byte of the response, with
+``clk`` at either grade's period. A slower ``clk`` lengthens the core's part
+of the handshake. The
 master keeps one transaction outstanding. The frame format, statuses and
 handshake are in Correlator interface, section Register ring.
 
@@ -386,8 +388,8 @@ between 95.3 and 100.4 um on the north edge, and the south pins from 18.2 to
 for this part.
 
 ``VDD`` and ``VSS`` are the block's M9 straps, 0.4 um wide, running north to
-south over the full core height and alternating at a 3.788 um pitch (7.576 um
-between straps of one net), 89 in all. M8 carries the block's horizontal
+south over the full core height, 89 in all. Each net's straps repeat every
+3.788 um, and the two nets alternate every 1.894 um. M8 carries the block's horizontal
 supply straps, 0.08 um wide, with centre lines 10.8 um apart from 6.615 um
 above the die's south edge, as in release 2.0's part. Fed over all its straps,
 the block's own static drop at the power workload is 1.19% on ``VDD`` and

@@ -192,7 +192,10 @@ cycle two cycles after the word that completes a window is accepted, which is
 the cycle of the completion (Correlator specification, section Capture
 window). It is high otherwise. A word that is presented must be held until it
 is accepted. Words are written to the capture banks in the order in which they
-are accepted.
+are accepted. A word accepted in cycle t is in the input register in cycle
+t + 1 and joins the write queue at the end of that cycle, unless it is
+dropped. It leaves the queue in the first cycle from t + 2 in which no pass
+reads its bank, and the bank is written in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -269,8 +272,8 @@ Header word
      - 0
    * - 31:0
      - cycle: the start cycle (pass records), the cycle in which the search
-       was accepted (peak list), the cycle in which the update was written
-       (tracker update)
+       was accepted, the cycle after its SEARCH_START's apply cycle (peak
+       list), the cycle in which the update was written (tracker update)
 
 The start cycle is the cycle counter in pass cycle 0, the pass's first
 capture read. The counter reads 0 in the first cycle after the core reset
@@ -318,7 +321,9 @@ Confirmation pass, one word:
    * - 31:30
      - 0
    * - 63:32
-     - cycle of the pass's last bin write
+     - cycle of the pass's last bin write, the write of the last word of its
+       last lane that maps to a row of 0 to 63, or start cycle + 83 if the
+       pass wrote no row
 
 Tracking pass, four words:
 
@@ -465,14 +470,18 @@ answered OK returns the register value, and any other read returns 0. A
 write, and a request with a bad op, returns the request's data whatever its
 status. The response starts only when the input register, ``ring_in_strobe``
 and the output are all idle, and it is followed by at least one idle cycle.
-An access takes 23 to 25 ``ring_clk`` cycles from the first byte of the
-request to the last byte of the response.
+An access takes 21 ``ring_clk`` cycles, counting the first byte of the
+request and the last byte of the response, with ``clk`` at either grade's
+period. A slower ``clk`` lengthens the core's part of the handshake.
 
 The ring master keeps one transaction outstanding, and waits for its response
 before sending the next request. A request for this node that arrives while
 the node still owes a response is dropped without a response. A frame of any
-kind that arrives while the node sends its response (seven bytes and the idle
-cycle after them) is dropped whole. A strobe run of other than seven bytes is
+kind whose first byte is on ``ring_in_data`` from the cycle before the
+response's first byte is on ``ring_out_data`` to five cycles after it is
+dropped whole. A frame whose first byte comes six or more cycles after the
+response's first byte is received or forwarded as usual, and a forwarded
+frame leaves after the response's idle cycle. A strobe run of other than seven bytes is
 not a frame: this node never answers it, its bytes may be forwarded, and the
 master discards such runs.
 
@@ -482,6 +491,13 @@ the access once and raises the acknowledge with the status and read data
 held. The ring side takes the response and drops the request, the core drops
 the acknowledge, and the ring side waits for the acknowledge to fall before it
 raises the next request. Every access is therefore applied at most once.
+
+The ring node raises the request at the second ``ring_clk`` edge after the
+edge that samples the request's last byte. The core applies the access in the
+cycle that begins at the second ``clk`` edge after the first ``clk`` edge that
+follows, its apply cycle. A read, CYCLE included, samples the register in
+that cycle, and a write takes effect from the next cycle. The rules below that
+count from an access being applied count from this cycle.
 
 Registers
 =========
@@ -510,9 +526,13 @@ reset value on a core reset.
      - RO
      - 0
      - [3:0] window COMPLETE per beam, [7:4] locked per beam, [8] search
-       queued or running, until the last word of its peak list has been
-       taken by the result stream, [9] search waiting for its window, [10]
-       replica word pending, [11] commit waiting, [13:12] cell out of window
+       queued or running, until four cycles after the last word of its peak
+       list has been written into the result FIFO, whether or not
+       ``m_axis`` has sent it, [9] search waiting for its window, [10]
+       replica word pending, [11] commit waiting, [13:12] cell out of window.
+       At a window completion bits 3:0 and 7:4 change in the completion
+       cycle, and bits 8, 9 and 13:12 in the next cycle. A read in the cycle
+       in which a burst start is decided still shows the window COMPLETE.
    * - 0x02
      - TRACK_ENABLE
      - RW
@@ -529,7 +549,10 @@ reset value on a core reset.
      - WO
      -
      - any write starts the search set in SEARCH_SETUP. BAD if that setup
-       is out of range, otherwise BUSY while STATUS bit 8 or 9 is set
+       is out of range, otherwise BUSY while STATUS bit 8 or 9 is set. An
+       accepted write is taken in the cycle after its apply cycle, whose
+       window state decides whether the search waits. A search queued then
+       starts its first pass (pass cycle 0) four cycles later.
    * - 0x05
      - CARRIER_GAIN_P
      - RW
@@ -621,9 +644,22 @@ setup: its lag base wraps at 11 bits and its slot at 3 bits, and a lag base
 beyond the window gives results that this document does not specify.
 
 A write to BEAM_DELAY, BEAM_RATE, BEAM_FREQ or BEAM_PHASE waits in a one-word
-buffer in the tracker and is applied between two tracker steps. A step takes
-about 18 core cycles, so the buffer is empty long before the next access can
-arrive over the ring.
+buffer in the tracker and is applied between two tracker steps. The buffer
+empties in the first cycle after the write's apply cycle in which no tracker
+step and no update record is in progress. BEAM_RATE, BEAM_FREQ and BEAM_PHASE
+take the value in the next cycle. A BEAM_DELAY write holds the sequencer for
+5 cycles and sets the next window start 6 cycles after the buffer empties. A
+read in the cycle in which a step writes its update returns the value from
+before the step.
+
+The buffer waits at most 33 ``clk`` cycles: a measurement step of 18 cycles,
+the wait of its update record for the grant behind a peak list (up to 10
+cycles), and the record's four words. Two applied accesses are at least 21
+``ring_clk`` cycles less one ``clk`` cycle apart, so with ``clk`` at 6 ns or
+faster the buffer is always empty before the next access is applied. With a
+slower ``clk`` the host must leave at least 33 ``clk`` cycles between two
+writes to these registers, because a write that finds the buffer full
+replaces the word in it, and both are answered OK.
 
 After a core reset the replica store keeps its words, but the slot pointers
 return to their reset values. If a commit has swapped a pointer, the SSS
@@ -669,6 +705,10 @@ Requests that meet
      - BAD, not BUSY, since the request itself is bad. Nothing starts, and
        the waiting, queued or running search is not affected. While the core
        is in reset the answer is ERROR, as for any access.
+   * - SEARCH_START, and a burst start of its beam decided in the search's
+       accept cycle, on a COMPLETE window
+     - The burst start goes first. The window restarts, and the search waits
+       for the new window (STATUS bit 9).
    * - SEARCH_START while the search beam's window is not COMPLETE
      - OK. The search waits (STATUS bit 9) and is queued when the window
        completes, after the tracking and confirmation passes that the
@@ -688,6 +728,10 @@ Requests that meet
        then the beam's slot pointer and the spare pointer swap at the first
        pass boundary (a cycle in which a pass starts, or a cycle with no pass
        running).
+   * - REPLICA_COMMIT with no word pending
+     - The pointers swap at the first pass boundary from two cycles after
+       the commit's apply cycle, so a tracking pass chosen in the cycle after
+       the apply cycle still uses the old slot.
    * - REPLICA_COMMIT while a commit waits
      - BUSY, not applied.
    * - commit and tracking passes
@@ -767,9 +811,11 @@ behind it is in reset.
      - framing state, response state and the ring side of the handshake,
        except an access whose frame was complete (below)
    * - Ports during the reset
-     - ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` low. A record being sent is
-       cut off without ``m_axis_tlast`` and must be discarded by the
-       receiver.
+     - ``s_axis_tready`` is low from the ``clk`` edge after the first one
+       that samples ``rst_n`` low, and ``m_axis_tvalid`` and
+       ``m_axis_tlast`` from the edge after that, so a word can still leave
+       ``m_axis`` in between. A record being sent is cut off without
+       ``m_axis_tlast`` and must be discarded by the receiver.
      - ``ring_out_strobe`` low. Incoming bytes are neither forwarded nor
        answered.
    * - The other domain sees
@@ -778,7 +824,8 @@ behind it is in reset.
      - An access whose frame was complete is handed on to the core and
        applied once. The core sees no other change.
    * - First cycle after
-     - ``s_axis_tready`` is high and a word is accepted. A burst-start word
+     - It begins at the ``clk`` edge after the first one that samples
+       ``rst_n`` high. ``s_axis_tready`` is high and a word is accepted. A burst-start word
        opens a window at W_b = 0. ``m_axis_tvalid`` stays low until a record
        is ready.
      - A frame whose first byte is on ``ring_in_data`` in the last cycle of
@@ -794,16 +841,21 @@ reset are lost with the rest of the core state.
 A core reset in the middle of a ring access ends that access with ERROR, and
 ERROR always means that the access is not in effect. Once the ring node has
 raised its request it waits for the core's own answer. If the request was
-raised before or during the reset, the core, on leaving reset, acknowledges it
-with ERROR without applying it and waits for it to fall. If the frame ends
-while the ring node sees the core in reset, the node answers ERROR at once.
-The only exception is an access that the core had applied and acknowledged
-before the reset, which ends with OK. Its effect on registers is then cleared
-by the reset, although a REPLICA_DATA word may already be in the replica
-store. In each case the next access is handled normally. The ring node sees
-the core leave reset up to four ``ring_clk`` cycles late, so an access that
-ends within four cycles of the release of ``rst_n`` is answered ERROR (not
-applied) or OK (applied once).
+raised before or during the reset and not yet applied, the core, on leaving
+reset, acknowledges it with ERROR and read data 0 without applying it and
+waits for it to fall. An access whose apply cycle is already a cycle of the
+synchronized reset is lost with the core state and answered so too. If the
+frame ends while the ring node sees the core in reset, the node answers ERROR
+at once. The only exception is an access that the core had applied and
+acknowledged before the reset: the core keeps its acknowledge, status and
+read data through the reset until the ring node lowers the request, so the
+access ends with the status it was given, OK where it took effect. Its effect
+on registers is then cleared by the reset, although a REPLICA_DATA word may
+already be in the replica store. In each case the next access is handled
+normally. The ring node sees the core leave reset up to four ``ring_clk``
+cycles late, so an access that ends within four ``ring_clk`` cycles after the
+core's first cycle out of reset is answered ERROR (not applied) or OK
+(applied once).
 
 A ring reset in the middle of a ring access loses the frame if its last byte
 had not arrived: it is neither applied nor answered. A frame is complete if

@@ -140,7 +140,11 @@ sample. Word j of beam b is stored in capture bank j mod 4 at address
 Each beam's window is EMPTY after reset, FILLING from an accepted burst start
 until complete, and COMPLETE once word 255 has been queued for writing. The
 ``window_complete`` pulse of the beam is given in that cycle. A burst start
-while FILLING restarts the fill. A burst start while the beam is locked
+while FILLING restarts the fill. A burst start is decided in the cycle after it is
+accepted, and is skipped if its beam is locked in that cycle. A beam stays
+locked through pass cycle 31 of its last pass, and STATUS bits 7:4 clear in
+pass cycle 32. A skip decided in the cycle in which a header of the beam is
+written is reported in that header. A burst start while the beam is locked
 (section Scheduler) is skipped: nothing of that burst is stored, the window
 stays COMPLETE with its old contents, the skip is reported in the beam's next
 record, and the tracker runs a coast step for the beam if its tracking is
@@ -186,7 +190,8 @@ pointer of beam b is 3 + b, and the spare slot pointer is 7. Pass cycle c
 reads word c of the pass's slot.
 
 A replica word from the ring is held in a pending register and written in the
-first cycle in which no pass reads the store. Back-to-back passes read the
+first cycle, from two cycles after its REPLICA_DATA's apply cycle, in which no
+pass is in pass cycles 0 to 31 (a ``pass_start`` cycle is free). Back-to-back passes read the
 store in every cycle, so the pending word waits for the first gap between
 passes. A commit swaps a beam's SSS slot pointer with the spare pointer. It is
 held until no word is pending and then takes effect at the first pass
@@ -304,7 +309,8 @@ stays in its row from burst to burst.
 Each bin is 16-bit unsigned and is updated as ``bin = min(65535, bin + mag)``,
 except in the first burst after a CELL_SETUP write of the cell (the cell is
 fresh), when ``bin = mag``. The fresh flag is taken into the descriptors when
-the passes are queued. The bins of cell n live in bin memory n at word address
+the passes are queued. The flag stays set through bursts in which the cell is
+out of the window, until the cell's passes are queued. The bins of cell n live in bin memory n at word address
 {row[5:0], half}, where half 0 holds bins 0 to 3 and half 1 bins 4 to 7, bin
 4 x half + i in bits 16i + 15 to 16i. Bins are kept across bursts and resets.
 The pass reports its largest updated bin (ties go to the smaller row, then the
@@ -399,13 +405,22 @@ unsigned. A product of a 16-bit signed error and a
 exact in 32-bit signed. The delay NCO is in units of 1/4,096 sample, and its
 integer part is the SSS offset from burst start. rate_b is the beam's 32-bit
 signed delay rate per burst. The next window start takes effect at the
-beam's next accepted burst start. A step takes about 18 cycles.
+beam's next accepted burst start. A measurement step can start in the cycle
+of ``epl_valid``. A step that starts in cycle t writes its update in cycle
+t + 18, the cycle that the update record carries. The next step can start in
+the last cycle of a coast step, or in the cycle after the last word of an
+update record has been written into the result FIFO. A step uses KP, KF and
+KD as they are in the cycle in which it starts.
 
 A skipped burst of a tracked beam runs a coast step, the same step with
 e_c = e_d = 0, so the window prediction and the carrier phase stay in step
 with the bursts. A coast step writes no record. For each beam a measurement
 goes before a coast, and a coast waits while a measurement of the beam is
-still expected, so the steps of a beam follow the order of its bursts.
+still expected, so the steps of a beam follow the order of its bursts. A
+window of the beam that completes while coasts of earlier bursts are still
+owed is placed without them, and its measurement step runs first. At 7.68
+Msps per beam a window takes far longer to fill than owed coasts take to run,
+so this needs a faster sample input.
 
 A measurement is expected from a window completion with the beam's
 TRACK_ENABLE bit set until the tracking pass delivers its early, prompt and
@@ -458,7 +473,8 @@ Tracking passes go first, then confirmation passes, then search passes. One
 pass starts at most every 32 cycles, and back-to-back passes start exactly 32
 cycles apart. A pass starts when work is queued and the result credit covers
 its record words. A tracking pass also needs its beam's holding register free.
-A pass is chosen in the cycle before its ``pass_start``.
+A pass is chosen in the cycle before its ``pass_start``. Work queued in cycle
+C is chosen in C + 1 at the earliest, so its pass cycle 0 is C + 3.
 
 The priority is strict. If the highest-priority pass that is ready lacks
 credit, no pass starts. Among tracking passes the lowest beam goes first, and
@@ -497,8 +513,8 @@ The result FIFO holds 32 words and the credit starts at 32. The credit for a
 pass's record words is taken when the pass starts and returned one word at a
 time as words leave ``m_axis``, because the records of a pass are written
 after its last bin write, when later passes have already started. The
-return strobe is registered, so a word's credit comes back in the cycle after
-it leaves.
+return strobe is registered, so a word that leaves ``m_axis`` in cycle t
+returns its credit to a pass chosen in cycle t + 2 or later.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +544,7 @@ Pass latency
 The pass latency runs from pass cycle 0 to the pass's last bin write and must
 not exceed 90 cycles, because the tracker time-stamps by cycle count. For a
 confirmation pass the last bin write is the write of the last word of its last
-valid lane. For search and tracking passes it is the cycle in which the
+valid lane that maps to a row of 0 to 63. For search and tracking passes it is the cycle in which the
 magnitude of the pass's last FFT output is registered. The schedule at LAGS
 16, in cycles after pass cycle 0, is:
 
@@ -565,12 +581,18 @@ magnitude of the pass's last FFT output is registered. The schedule at LAGS
      - 77
    * - early, prompt and late to the tracker (``epl_valid``)
      - 87
-   * - first record word to the result stream
+   * - first record word written into the result FIFO (on ``m_axis``
+       three cycles later with the port idle and ready)
      - 88
 
-A confirmation pass ends at 83, which leaves 7 cycles below the bound, and a
-search or tracking pass ends at 77. At LAGS 12 the last pair carries only
-lanes 0 and 1, so a confirmation pass ends at 79. The latency does not change
+A confirmation pass ends at 83 at the latest, which leaves 7 cycles below the
+bound, and a search or tracking pass ends at 77. At LAGS 12 the last pair
+carries only lanes 0 and 1, so a confirmation pass ends at 79 at the latest.
+Bin write s of a pass (0 to 31) is in pass cycle 52 + s, and lane l of pair p
+writes its last word in slot 8p + 2l + 1. A pass whose top lags fall beyond
+row 63 therefore ends earlier: at LAGS 16 with d & 7 = 1 the fifth pass
+writes only lag 0 and ends at 53. A pass that writes no row (LAGS 16,
+d & 7 = 0, its fifth pass) reports 83. The latency does not change
 with capture traffic, because capture never stalls the array. The figure that
 the workload run measures is recorded in runs/.
 
@@ -677,7 +699,9 @@ qualified crossing through two-flop ``sync_cell`` synchronizers). Each
 crossing has a ``set_max_delay`` of 1 ns with the hold check cut, and so do
 the asynchronous reset inputs. No other clock is created in either mode.
 
-The ring node's inputs and outputs are registered. A response and a request
+The ring node's inputs and outputs are registered. A frame ends at its
+seventh strobed byte only when ``ring_in_strobe`` is low in the cycle after
+it, so a longer strobe run is no frame. A response and a request
 for this node both carry hop 0, and only bit 7 of the command byte tells them
 apart. The node therefore decides on byte 0 while it sits in the input
 register and byte 1 is on ``ring_in_data``. Forwarding delays every byte by
@@ -692,8 +716,11 @@ their contents through resets.
   result FIFO and credit, registers, slot pointers and tracker state return to
   their reset values. ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
   ring node keeps forwarding frames and answers those for this node with
-  ERROR. When the core leaves reset and finds a request high, it answers it
-  with ERROR without applying it, then waits for the request to fall.
+  ERROR. An access that the core has acknowledged keeps its acknowledge,
+  status and read data through the reset until the request falls. When the
+  core leaves reset and finds any other request high, it answers it with
+  ERROR and read data 0 without applying it, then waits for the request to
+  fall.
 * Ring reset alone (``ring_rst_n``). The ring node drops frames and returns
   its side of the handshake to idle. After the reset it waits for the
   acknowledge to fall before it raises a new request, so an access the core
@@ -892,8 +919,9 @@ Routing and power grid
 Signals route on M1 to M7. The supply grid has M1 and M2 rails along the cell
 rows and M8 (horizontal) and M9 (vertical) straps, joined by via stacks to the
 rails and to the M4 supply stripes of the macros. The M9 straps are 0.4 um
-wide and alternate between the nets at a 3.78 um pitch, so every memory, even
-an 8.36 um wide one, has two straps of each net across it. The M8 straps are
+wide. Each net's straps repeat every 3.78 um and the two nets alternate every
+1.89 um, so every memory, even an 8.36 um wide one, has two straps of each net
+across it. The M8 straps are
 0.08 um wide and lie midway between two rails, where they leave the rails' via
 stacks to M9 clear. The block's supply pins are its M9 straps.
 
@@ -1061,8 +1089,9 @@ byte-equal to release 2.1's compact LEF, whose pins are on release 2.0's
 edges in its order.
 
 The supply grid keeps its layers and widths, with the pitches fitted to the
-outline. At 3.788 um the 89 M9 straps lie within 0.07 um of symmetric across
-the 168.102 um core (3.78 um would leave 0.3 um more on the east side), and
+outline. With each net's straps every 3.788 um, the two nets alternating
+every 1.894 um, the 89 M9 straps lie within 0.07 um of symmetric across the
+168.102 um core (3.78 um would leave 0.3 um more on the east side), and
 at 21.6 um the 12 M8 straps lie within 0.6 um of symmetric across its
 129.33 um. Each memory still has two M9 straps of each net across it.
 

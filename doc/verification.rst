@@ -384,7 +384,7 @@ falls in the middle of a ``clk`` cycle after the apply cycle and stays low for
      - BUSY
 
 Every error of these checks begins with ``strobe run of`` or with ``core
-reset in the handshake``. On the RTL of 415479d, ``+test=core_reset`` alone
+reset in the handshake``. On release 2.3's RTL (``make bench-port-rules-before``), ``+test=core_reset`` alone
 fails with 65 errors at 1.0 ns and 136 at 0.833 ns, and the full run adds ten
 strobe run errors at either period, for example::
 
@@ -397,8 +397,8 @@ strobe run errors at either period, for example::
    :widths: 36 32 32
 
    * - Check
-     - 415479d
-     - 65e0a46
+     - release 2.3
+     - release 2.7
    * - runs of 8, 9, 13 and 14 bytes
      - answered OK and applied
      - neither
