@@ -109,7 +109,8 @@ def read_integration(path, section=None):
     shift = search(r"In mode ``shift`` both clocks run at (\d+) MHz and ``(\w+)`` is held at ([01])", whole, path,
                    "shift mode clocks")
     found = search(r"``VDD`` and ``VSS`` are the block's (M\d) straps, ([\d.]+) um wide, running north to south over "
-                   r"the full core height and alternating at a ([\d.]+) um pitch", text, path, "supply straps")
+                   r"the full core height(?:, \d+ in all)?\. Each net's straps repeat every ([\d.]+) um", text, path,
+                   "supply straps")
     straps = {"layer": found.group(1), "width": float(found.group(2)), "pitch": float(found.group(3))}
     found = search(r"M8 carries the block's horizontal supply straps, ([\d.]+) um wide, with centre lines ([\d.]+) um "
                    r"apart from ([\d.]+) um above the die's south edge", text, path, "M8 straps")

@@ -163,6 +163,35 @@ foreach cell [concat $gates $flops] {
     }
 }
 
+# A taken flop's output net gains the patch's loads and is routed again on
+# ECO_TOP_LAYER and below, so a flop whose output is routed above it would
+# change those masks.
+set top_level [[[[ord::get_db] getTech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+proc routed_above {net level} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $level} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set used {}
 set taken {}
 foreach flop $flops {
@@ -205,6 +234,8 @@ foreach flop $flops {
             }
         }
         if {!$tied} continue
+        set output [[$inst findITerm QN] getNet]
+        if {$output ne "NULL" && [routed_above $output $top_level]} continue
         lassign [centre $inst] x y
         lappend candidates [list [expr {abs($x - $target_x) + abs($y - $target_y)}] $inst $group]
     }

@@ -36,7 +36,7 @@ check-activity-1200: $(ECO_COPY)/design.json
 	$(MAKE) --no-print-directory check-activity ACTIVITY_DESIGN=$(ECO_COPY)/design_1200.json \
 	    ACTIVITY_DIR=$(BUILD)/activity/copy_1200
 
-# survivors of sign-off's mutant draws, each a source edit of release 2.3's
+# survivors of sign-off's mutant draws, each a source edit of the patched
 # copy (tests/cases/survivors/survivors.tsv gives the row it reproduces)
 # Each copy's bench must pass every run, in the check and in sign-off's bench
 # run. A caught survivor must fail the check with its line, and a standing one
