@@ -14,7 +14,7 @@ index ec95e7b..bc1b943 100644
      .rst(rst),
      .fo_valid(fo_valid),
 diff --git a/rtl/detector.sv b/rtl/detector.sv
-index e31908a..95cbaa1 100644
+index e31908a..7a373e7 100644
 --- a/rtl/detector.sv
 +++ b/rtl/detector.sv
 @@ -1,5 +1,8 @@
@@ -26,7 +26,7 @@ index e31908a..95cbaa1 100644
  (
    input  logic clk,
    input  logic rst,
-@@ -216,30 +219,55 @@ module detector
+@@ -216,30 +219,60 @@ module detector
  
    // end of pass
    // Tag 8 is the write stage of the last word slot. A confirmation pass ends
@@ -52,17 +52,20 @@ index e31908a..95cbaa1 100644
 +    return offset;
 +  endfunction
 +
-+  // The offset is registered while the pass's last word slot is at tag 4,
-+  // from the slot's descriptor, and the borrow that it takes from bit 5 of
-+  // the cycle count a cycle ahead, while the slot is at tag 7. The count's
-+  // borrow chain then starts at registers, since the offset's logic and the
-+  // chain do not fit in one cycle. Bit 0 of an offset is 0. Tag 4's last
-+  // flag alone loads the offset: it is set only with the valid flag, and one
-+  // left by a core reset loads a value that no pass end reads.
++  // The slot descriptor's row offset and kind are registered while the
++  // pass's last word slot is at tag 4, the offset from them a cycle later,
++  // and the borrow that the offset takes from bit 5 of the cycle count a
++  // cycle ahead, from the count's next value, while the slot is at tag 7. The count's borrow chain then
++  // starts at registers, since the offset's logic and the chain do not fit
++  // in one cycle. Bit 0 of an offset is 0. Tag 4's last flag alone loads the
++  // descriptor: it is set only with the valid flag, and one left by a core
++  // reset loads a value that no pass end reads.
    logic pass_end;
 -  pass_kind_t end_kind;
 -  logic [4:0] end_offset;
-+  logic [4:0] slot_end_offset;
++  logic signed [7:0] end_row_offset;
++  logic end_confirm;
++  logic [4:0] end_offset_full;
 +  logic [4:1] end_offset;
 +  logic [4:0] next_cycle_low;
 +  logic end_above;
@@ -74,8 +77,8 @@ index e31908a..95cbaa1 100644
  
    assign pass_end = tag[DEPTH].valid && tag[DEPTH].last;
 -  assign end_kind = desc_bank[tag[DEPTH].parity].kind;
-+  assign slot_end_offset = slot_kind == PASS_CONFIRM ? confirm_end_offset(slot_row_offset) : 5'd6;
-+  assign next_cycle_low = cycle_count[4:0] + 5'd1;
++  assign end_offset_full = end_confirm ? confirm_end_offset(end_row_offset) : 5'd6;
++  assign next_cycle_low = rst ? 5'd0 : cycle_count[4:0] + 5'd1;
  
 -  always_comb begin
 -    if (end_kind != PASS_CONFIRM) begin
@@ -90,15 +93,17 @@ index e31908a..95cbaa1 100644
 -      end_offset = 5'd6;
 +  always_ff @(posedge free_clk) begin
 +    if (tag[4].last) begin
-+      end_offset <= slot_end_offset[4:1];
++      end_row_offset <= slot_row_offset;
++      end_confirm <= slot_kind == PASS_CONFIRM;
 +    end
++    end_offset <= end_offset_full[4:1];
 +    if (tag[DEPTH-1].valid && tag[DEPTH-1].last) begin
 +      end_above <= next_cycle_low[4] && !end_offset[4];
 +      end_level <= next_cycle_low[4] == end_offset[4] && next_cycle_low[3:1] >= end_offset[3:1];
      end
    end
  
-@@ -254,7 +282,8 @@ module detector
+@@ -254,7 +287,8 @@ module detector
    );
  
    always_ff @(posedge last_write_clk) begin
