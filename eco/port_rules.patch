@@ -14,7 +14,7 @@ index ec95e7b..bc1b943 100644
      .rst(rst),
      .fo_valid(fo_valid),
 diff --git a/rtl/detector.sv b/rtl/detector.sv
-index e31908a..7a373e7 100644
+index e31908a..8510e97 100644
 --- a/rtl/detector.sv
 +++ b/rtl/detector.sv
 @@ -1,5 +1,8 @@
@@ -26,7 +26,7 @@ index e31908a..7a373e7 100644
  (
    input  logic clk,
    input  logic rst,
-@@ -216,30 +219,60 @@ module detector
+@@ -216,31 +219,63 @@ module detector
  
    // end of pass
    // Tag 8 is the write stage of the last word slot. A confirmation pass ends
@@ -55,7 +55,9 @@ index e31908a..7a373e7 100644
 +  // The slot descriptor's row offset and kind are registered while the
 +  // pass's last word slot is at tag 4, the offset from them a cycle later,
 +  // and the borrow that the offset takes from bit 5 of the cycle count a
-+  // cycle ahead, from the count's next value, while the slot is at tag 7. The count's borrow chain then
++  // cycle ahead, while the slot is at tag 7, and 0 in other cycles. The
++  // count plus one reaches the offset when its bits 4 to 1 pass the offset
++  // less one, or meet it with bit 0 set, unless the count wraps. The count's borrow chain then
 +  // starts at registers, since the offset's logic and the chain do not fit
 +  // in one cycle. Bit 0 of an offset is 0. Tag 4's last flag alone loads the
 +  // descriptor: it is set only with the valid flag, and one left by a core
@@ -67,7 +69,7 @@ index e31908a..7a373e7 100644
 +  logic end_confirm;
 +  logic [4:0] end_offset_full;
 +  logic [4:1] end_offset;
-+  logic [4:0] next_cycle_low;
++  logic [4:1] end_offset_less;
 +  logic end_above;
 +  logic end_level;
    logic [31:0] last_write_cycle;
@@ -78,7 +80,7 @@ index e31908a..7a373e7 100644
    assign pass_end = tag[DEPTH].valid && tag[DEPTH].last;
 -  assign end_kind = desc_bank[tag[DEPTH].parity].kind;
 +  assign end_offset_full = end_confirm ? confirm_end_offset(end_row_offset) : 5'd6;
-+  assign next_cycle_low = rst ? 5'd0 : cycle_count[4:0] + 5'd1;
++  assign end_offset_less = end_offset - 4'd1;
  
 -  always_comb begin
 -    if (end_kind != PASS_CONFIRM) begin
@@ -95,15 +97,16 @@ index e31908a..7a373e7 100644
 +    if (tag[4].last) begin
 +      end_row_offset <= slot_row_offset;
 +      end_confirm <= slot_kind == PASS_CONFIRM;
-+    end
-+    end_offset <= end_offset_full[4:1];
-+    if (tag[DEPTH-1].valid && tag[DEPTH-1].last) begin
-+      end_above <= next_cycle_low[4] && !end_offset[4];
-+      end_level <= next_cycle_low[4] == end_offset[4] && next_cycle_low[3:1] >= end_offset[3:1];
      end
++    end_offset <= end_offset_full[4:1];
++    end_above <= tag[DEPTH-1].valid && tag[DEPTH-1].last
++                 && (end_offset == 4'd0 || (cycle_count[4:0] != 5'd31 && cycle_count[4:1] > end_offset_less));
++    end_level <= tag[DEPTH-1].valid && tag[DEPTH-1].last && cycle_count[4:0] != 5'd31
++                 && cycle_count[4:1] == end_offset_less && cycle_count[0];
    end
  
-@@ -254,7 +287,8 @@ module detector
+   logic last_write_clk;
+@@ -254,7 +289,8 @@ module detector
    );
  
    always_ff @(posedge last_write_clk) begin

@@ -46,10 +46,7 @@ module port_rules_patch (
   (* net_at = "u_detector.g_desc_bank[1].desc[62]$_DFF_P_/QN" *) input bank_1_kind_1_n,
   (* net_at = "u_detector.tag[111]$_SDFF_PP0_/QN" *) input before_valid_n,
   (* net_at = "u_detector.tag[109]$_DFF_P_/QN" *) input before_last_n,
-  (* net_at = "u_scheduler.cycle_count[1]$_SDFF_PP0_/D" *) input next_cycle_1,
-  (* net_at = "u_scheduler.cycle_count[2]$_SDFF_PP0_/D" *) input next_cycle_2,
-  (* net_at = "u_scheduler.cycle_count[3]$_SDFF_PP0_/D" *) input next_cycle_3,
-  (* net_at = "u_scheduler.cycle_count[4]$_SDFF_PP0_/D" *) input next_cycle_4,
+  (* net_at = "u_scheduler._1293_/A" *) input cycle_0,
   (* net_at = "u_detector._1011_/A1" *) input cycle_1,
   (* net_at = "u_scheduler._1297_/A" *) input cycle_2,
   (* net_at = "u_detector._1016_/A1" *) input cycle_3,
@@ -104,9 +101,10 @@ module port_rules_patch (
   // The slot descriptor's row offset and kind are registered while the
   // pass's last word slot is at tag 4, the end offset from them a cycle
   // later, and the two terms of the borrow into bit 5 of the count one cycle
-  // ahead, from the count's next value, while the slot is at tag 7. The
-  // base's borrow chain then starts at the terms' registers. Bit 0 of an
-  // offset is 0.
+  // ahead, while the slot is at tag 7, and 0 otherwise. The count plus one
+  // reaches the offset when its bits 4 to 1 pass the offset less one, or meet
+  // it with bit 0 set, unless the count wraps. The base's borrow chain then
+  // starts at the terms' registers. Bit 0 of an offset is 0.
   logic parity;
   logic [7:0] row_offset;
   logic [1:0] kind;
@@ -116,10 +114,24 @@ module port_rules_patch (
   logic [4:1] end_offset;
   logic end_above;
   logic end_level;
-  logic [4:1] cycle;
-  logic [4:1] next_cycle;
+  logic [4:0] cycle;
+  logic [4:1] offset_less;
 
-  assign parity = !slot_parity_n;
+  // The slot's last flag and parity come from single flops that already
+  // drive their own loads, so they enter through spare buffers. The last
+  // flag selects the hold of nine registers, so each polarity has a buffer
+  // of its own, and the holds are written out as AO22 cells.
+  logic slot_last_inverted;
+  logic hold_load;
+  logic hold_keep;
+  logic slot_parity_n_buffered;
+
+  (* keep *) INVx1_ASAP7_75t_L u_last_invert (.A(slot_last_n), .Y(slot_last_inverted));
+  (* keep *) BUFx4_ASAP7_75t_L u_load_buffer (.A(slot_last_inverted), .Y(hold_load));
+  (* keep *) BUFx4_ASAP7_75t_L u_keep_buffer (.A(slot_last_n), .Y(hold_keep));
+  (* keep *) BUFx2_ASAP7_75t_L u_parity_buffer (.A(slot_parity_n), .Y(slot_parity_n_buffered));
+
+  assign parity = !slot_parity_n_buffered;
   assign row_offset = {!slot_row_7_n, slot_row_6, slot_row_5, slot_row_4,
                        parity ? !bank_1_row_3_n : !bank_0_row_3_n, slot_row_2,
                        parity ? !bank_1_row_1_n : !bank_0_row_1_n, slot_row_0};
@@ -129,31 +141,39 @@ module port_rules_patch (
   // The cycle count's inverters also drive its incrementer, whose longest
   // path meets the clock with the least margin, so each bit enters through
   // a spare buffer placed beside its inverter.
-  logic [4:1] cycle_in;
+  logic [4:0] cycle_in;
 
-  for (genvar b = 1; b < 5; b++) begin : g_cycle
+  for (genvar b = 0; b < 5; b++) begin : g_cycle
     (* keep *) BUFx2_ASAP7_75t_L u_buffer (
       .A(cycle_in[b]),
       .Y(cycle[b])
     );
   end
 
-  assign cycle_in = {cycle_4, cycle_3, cycle_2, cycle_1};
-  assign next_cycle = {next_cycle_4, next_cycle_3, next_cycle_2, next_cycle_1};
+  assign cycle_in = {cycle_4, cycle_3, cycle_2, cycle_1, cycle_0};
+  assign offset_less = end_offset - 4'd1;
 
-  always_ff @(posedge clk) begin
-    if (!slot_last_n) begin
-      end_row_offset <= row_offset;
-      end_confirm <= kind == PASS_CONFIRM;
-    end
-    end_offset <= offset[4:1];
-    if (!before_valid_n && !before_last_n) begin
-      end_above <= next_cycle[4] && !end_offset[4];
-      end_level <= next_cycle[4] == end_offset[4] && next_cycle[3:1] >= end_offset[3:1];
-    end
+  logic [8:0] held;
+
+  for (genvar b = 0; b < 9; b++) begin : g_hold
+    (* keep *) AO22x1_ASAP7_75t_L u_hold (
+      .A1(hold_load),
+      .A2(b == 8 ? kind == PASS_CONFIRM : row_offset[b]),
+      .B1(hold_keep),
+      .B2(b == 8 ? end_confirm : end_row_offset[b]),
+      .Y(held[b])
+    );
   end
 
-  assign {write_cycle_4, write_cycle_3, write_cycle_2, write_cycle_1} = cycle - end_offset;
+  always_ff @(posedge clk) begin
+    {end_confirm, end_row_offset} <= held;
+    end_offset <= offset[4:1];
+    end_above <= !before_valid_n && !before_last_n
+                 && (end_offset == 4'd0 || (cycle != 5'd31 && cycle[4:1] > offset_less));
+    end_level <= !before_valid_n && !before_last_n && cycle != 5'd31 && cycle[4:1] == offset_less && cycle[0];
+  end
+
+  assign {write_cycle_4, write_cycle_3, write_cycle_2, write_cycle_1} = cycle[4:1] - end_offset;
   assign no_borrow_high = end_above;
   assign no_borrow_low = end_level;
 
