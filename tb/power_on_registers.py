@@ -247,10 +247,14 @@ def matches(rtl_name, patterns):
 
 
 def read_spares(path):
-    """The spare flops that a change uses, from its spares list: rows "used"
+    """The spare flops that the changes use, from their spares list: rows "used"
     (spare, group, master, patch gate, pins) and "flop" (the same with the
-    flop's clock ahead of its pins), closed by "end" and the row count."""
+    flop's clock ahead of its pins), closed by "end" and the row count. A flop
+    on ring_clk stands for the ring node's response_dropped, a handshake
+    register with a reset; a flop on clk stands for one of the detector's end
+    offset registers, which have no reset in the RTL. Returns both lists."""
     flops = []
+    unreset = []
     rows = 0
     count = None
     with open(path) as table:
@@ -260,7 +264,9 @@ def read_spares(path):
                 continue
             if fields[0] == "used" and len(fields) == 6 or fields[0] == "flop" and len(fields) == 7:
                 rows += 1
-                if fields[0] == "flop" or FLOP_CELL.match(fields[3]):
+                if fields[0] == "flop" and fields[5] == "clk":
+                    unreset.append(fields[1])
+                elif fields[0] == "flop" or FLOP_CELL.match(fields[3]):
                     flops.append(fields[1])
             elif fields[0] == "end" and len(fields) == 2 and fields[1].isdigit() and count is None:
                 count = int(fields[1])
@@ -268,7 +274,7 @@ def read_spares(path):
                 sys.exit(f"power-on registers: unparsed line in {path}: {line.strip()}")
     if count != rows:
         sys.exit(f"power-on registers: {path} ends with {count} rows, {rows} read")
-    return flops
+    return flops, unreset
 
 
 def escaped(name):
@@ -287,7 +293,7 @@ def main():
     modules = read_rtl(arguments.rtl)
     if arguments.top not in modules:
         sys.exit(f"power-on registers: no module {arguments.top} in the RTL")
-    change_flops = read_spares(arguments.spares) if arguments.spares else []
+    change_flops, change_unreset = read_spares(arguments.spares) if arguments.spares else ([], [])
 
     with open(arguments.netlist) as netlist:
         text = netlist.read()
@@ -306,6 +312,9 @@ def main():
         if not FLOP_CELL.match(cell):
             continue
         if SPARE.match(name):
+            if name in change_unreset:
+                left_out["the changes' flops of registers without a reset"] += 1
+                continue
             groups["handshake" if name in change_flops else "spare"].append(name)
             continue
         path, module, register = classify(name, modules, arguments.top)
@@ -331,6 +340,7 @@ def main():
 
     missing = [key for key in NAMED if key not in named]
     missing += [spare for spare in change_flops if spare not in groups["handshake"]]
+    missing += [spare for spare in change_unreset if spare not in [name for _, name in cells]]
     if missing:
         sys.exit(f"power-on registers: not in the netlist: {' '.join(missing)}")
     if unmatched:
@@ -378,7 +388,8 @@ def main():
     print(f"power-on registers: {sum(in_part.values())} flops of {len(in_part)} registers reset only in some "
           f"struct members left out: {' '.join(sorted(in_part))}")
     if arguments.spares:
-        print(f"power-on registers: the change's flops from {arguments.spares}: {' '.join(change_flops) or 'none'}")
+        print(f"power-on registers: the changes' handshake flops from {arguments.spares}: {' '.join(change_flops) or 'none'}")
+        print(f"power-on registers: the changes' flops of registers without a reset, left out: {' '.join(change_unreset) or 'none'}")
 
 
 if __name__ == "__main__":

@@ -65,12 +65,12 @@ if {$fault in $taken_faults} {
         if {[lindex $fields 0] in {used flop}} {
             dict set listed [lindex $fields 1] 1
         }
-        if {[lindex $fields 0] eq "flop"} {
+        if {[lindex $fields 0] eq "flop" && [lindex $fields 5] eq "ring_clk"} {
             set taken_line $fields
         }
     }
     if {$taken_line eq ""} {
-        error "break spares: $::env(SPARES_USED) lists no flop"
+        error "break spares: $::env(SPARES_USED) lists no flop on ring_clk"
     }
     lassign $taken_line _ taken_name taken_group master _ taken_clock
     set taken [$block findInst $taken_name]
@@ -326,7 +326,7 @@ if {$fault in $taken_faults} {
             continue
         }
         set inst [$block findInst [lindex $fields 1]]
-        if {[lindex $fields 0] eq "flop"} {
+        if {[lindex $fields 0] eq "flop" && [lindex $fields 1] eq $taken_name} {
             set inst $spare
             set fields [lreplace $fields 1 2 $name $group]
             set pins {}
