@@ -1074,6 +1074,90 @@ run release_2_6.
        section Result output
      - done
 
+Port rules: ring framing, the handshake through a core reset and the confirmation pass end
+=========================================================================================
+
+Three faults were found at the block's ports in release 2.6, each against a
+rule of the interface or the specification (P1 to P3). The change that mends
+them in metal only on release 2.3's layouts met two faults of its own in its
+first layout runs (P4 and P5). Statuses are those of run release_2_7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 26 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - A strobe run of eight or nine bytes is answered OK and applied, and
+       runs of 13 and 14 bytes are applied, because the ring node ends a
+       frame at its seventh byte whatever follows it.
+     - high
+     - A frame ends only when ``ring_in_strobe`` is low in the cycle after
+       its seventh byte.
+     - the strobe runs of the ring reset test (1, 2, 3, 6, 8, 9, 13 and 14
+       bytes, and two writes in one run); ``make bench-port-rules-before``
+     - passes; 10 strobe run errors on release 2.3's RTL
+   * - P2
+     - A core reset withdraws an acknowledge that the ring side has not yet
+       taken, so an applied access is answered ERROR, CHECK rewrites the
+       status while the ring side samples it, and its ERROR carries the
+       previous read's data.
+     - high
+     - The acknowledge, status and read data are held through a core reset
+       until the request falls, and CHECK answers ERROR with read data 0. An
+       RTL assertion holds status and read data while the acknowledge stays
+       high.
+     - the handshake cases of the core reset test (REPLICA_DATA and
+       CARRIER_GAIN_P, an ID read, a BUSY SEARCH_START);
+       ``make bench-port-rules-before``
+     - passes; 50 handshake errors on release 2.3's RTL at 1.0 and 0.833 ns.
+       The cases at 30 ns pass on the old RTL too
+   * - P3
+     - A confirmation pass whose top lags fall beyond row 63 reports pass
+       cycle 83 (79 at LAGS 12), because the end offset sees only which
+       memory lanes exist.
+     - high
+     - The end offset comes from the pass's row offset: the last word of the
+       last lane that maps to a row, or 83 for a pass that writes no row.
+     - the latency of every confirmation pass against its expected record,
+       in all twelve runs and ``confirm_rows12``; the cells at D = 401 and
+       807 in ``drift``
+     - passes; 14 errors in ``drift`` and 43 over the twelve runs on release
+       2.3's RTL
+   * - P4
+     - The first gates of the change put the end offset logic in front of
+       the base's borrow chain into bits 5 to 31 and missed the clock by
+       722 ps at 1.2 GHz.
+     - high
+     - The RTL registers the slot descriptor's row offset and kind at tag 4,
+       the end offset a cycle later, and the two terms of the borrow into
+       bit 5 a cycle ahead from that cycle's count, 0 in other cycles, in 15
+       spare flops. The patch logic is mapped for delay and reads the count
+       and the tag flags through spare buffers, since a first read at the
+       count's own inverter cost its incrementer 32 ps and a first hold
+       select broke the slew limit on 23 pins.
+     - the change's paths through the patch at SS and FF; sign-off's slack,
+       electrical and equivalence checks
+     - passes: sign-off setup at SS at 1.2 GHz +28.5 and +22.2 ps
+       (release 2.3: +33.4 and +22.2 ps)
+   * - P5
+     - The first gates read nets routed on M5 to M7 (the cycle count, the
+       core reset tree, three descriptor bits), which lose those shapes when
+       routed again on M4 and below, and sign-off's frozen check failed.
+     - high
+     - The patch reads only nets routed on M4 and below in both parts and no
+       reset net, and takes only spare flops whose outputs are routed on M4
+       and below. On the compact part the register file's APPLY strobe,
+       which gives up the response gate's enable pin, still loses one M5
+       segment, and that part's configurations freeze V5 and above.
+     - sign-off's frozen check; ``make masks``
+     - passes, with M5 and V4 changed on the compact part only
+
 Runs and checks
 ===============
 
@@ -1141,6 +1225,13 @@ Runs and checks
    * - ``make masks``
      - release 1.3's GDS and the changed one compared layer by layer, failing
        on any front-end layer
+   * - ``make bench-port-rules-before``
+     - the port rules change's bench on release 2.3's RTL, failing on the
+       strobe runs, the handshake through a core reset and the confirmation
+       pass's last bin write
+   * - ``make eco-gates-check``
+     - the committed gates of the port rules change equal to its logic's
+       synthesis
    * - ``make start-table``, ``make group-compare``
      - a layout's failing endpoints grouped by unit and cause, and the same
        endpoints timed on a later layout

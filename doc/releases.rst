@@ -16,7 +16,10 @@ outline, memory places and pins, and signs that one layout off at both
 grades; release 2.1's compact layout rebuilds from its own commit. Release
 2.3 changes the ring reset rule in metal only on the base layers of both
 parts, and release 2.4 keeps its layouts and adds a check of the RTL's
-activity. Each release was built by ``make
+activity. Releases 2.5 and 2.6 keep them too and change the bench. Release
+2.7 changes both parts in metal only again, on release 2.3's layouts, for
+the ring framing, the handshake through a core reset and the confirmation
+pass's last bin write. Each release was built by ``make
 signoff`` from an empty build folder, and the record of its run is in runs/
 under the run's name. The abstract and timing views of each release are
 committed in ``views/`` at its commit, and sign-off holds them to the ones
@@ -1317,3 +1320,77 @@ Open at release 2.6:
   only, four corner-turn registers load in every idle cycle, the routed
   proof against the frozen RTL ends undecided, and release 2.3's open items
   stand.
+
+Release 2.7
+===========
+
+Release 2.7 is commit 9366a47. Its figures come from run release_2_7 (record
+in runs/). It changes both parts in metal only again, on release 2.3's
+layouts, for three faults at the block's ports, and the limits stay locked.
+
+* A strobe run of other than seven bytes is no frame: the ring node ends a
+  frame at its seventh byte only when ``ring_in_strobe`` is low in the next
+  cycle. Release 2.6 answered runs of eight and nine bytes with OK and
+  applied them, and applied runs of 13 and 14 bytes.
+* An access that the core has acknowledged keeps its acknowledge, status and
+  read data through a core reset until the request falls, and CHECK answers
+  any other request with ERROR and read data 0. Release 2.6 withdrew the
+  acknowledge at the reset, answered applied writes with ERROR, could change
+  the status while the ring side sampled it, and gave an ERROR the previous
+  read's data.
+* A confirmation pass reports the write of the last word of its last lane
+  that maps to a row, or start cycle + 83 if it writes no row. Release 2.6
+  reported start + 83 (79 at LAGS 12) for every confirmation pass.
+
+The RTL and bench changes are one patch, ``eco/port_rules.patch``, applied
+after ``eco/ring_reset.patch`` to the copy. The RTL adds 15 registers in the
+detector: the descriptor's row offset and kind taken at tag 4, the end
+offset, and two terms of its borrow into bit 5 of the cycle count, because
+the offset logic and the count's borrow chain do not fit in one cycle.
+``make signoff`` runs the stage ``14_metal_eco`` on ``13_metal_eco``. Its
+gates come from ``eco/port_rules_logic.sv`` mapped into spare kinds
+(``make eco-gates``): 117 gates and 15 spare flops, which read only nets
+routed on M4 and below in both parts and no reset net. The touched nets are
+routed again on M2 to M4. On the compact part one net, the register file's
+APPLY strobe, gives up the response gate's enable pin and loses its one M5
+segment, so that part's configurations freeze V5 and above. The change has
+its own four sign-off configurations (``signoff/*_rules*.toml``) with a
+``[frozen]`` table on release 2.3's routed DEF.
+
+The testbench gains strobe runs of 1 to 14 bytes and three handshake cases
+around a core reset at 1.0, 0.833 and 30 ns, and every confirmation pass is
+held to the pass cycle that the model gives in its expected payload. The
+``drift`` case gains cells at D = 401 and 807, and ``confirm_rows12`` runs
+them at LAGS 12. ``make bench-port-rules-before`` shows the new bench failing
+on release 2.3's RTL on all three rules.
+
+Sign-off of the clean build of 9366a47 (``make signoff
+SIGNOFF_FLAGS=--record``): SIGNOFF PASS for ``signoff/correlator_rules.toml``
+(setup +37.0 ps at SS, hold +5.1 ps at FF, 60.583 mW, 1.02% drop),
+``signoff/correlator_compact_rules_1200.toml`` (+22.2 and +6.0 ps, 71.367 mW,
+1.19%) and ``signoff/correlator_compact_rules.toml`` (+42.9 and +6.0 ps,
+60.404 mW, 1.01%), 29 passed each. The run of
+``signoff/correlator_rules_1200.toml`` was stopped twice by the machine
+running out of memory; its slack and electrical checks pass on the same
+layout (+28.5 and +5.1 ps) in the session's build. Both routed netlists are
+EQUIVALENT to the patched copy. CI passed 32 of 32 steps on 9366a47 in 23
+minutes.
+
+Open at release 2.7:
+
+* The sign-off of release 2.0's part at 1.2 GHz did not finish, ``--release``
+  was not run, and the compact part's survivor and bad-case activity checks
+  did not finish in the clean build (runs/release_2_7.rst).
+* On the compact part, V4 and M5 change on one net, against the goal of no
+  layer above M4.
+* The bound of 33 ``clk`` cycles on the BEAM_* buffer is derived from the
+  RTL and not run.
+* The handshake cases at 30 ns and the strobe runs of 1, 2, 3 and 6 bytes
+  pass on release 2.3's RTL too.
+* The model repeats the RTL's mapping of word slots to lags, so a misreading
+  shared by both would not be caught.
+* As at release 2.6: no run commits a replica for beam 1 or 3, the
+  grant-wait arrival state is run as a measurement held through the wait,
+  ``tracker_burst`` does not compare the skipped bit, the activity check runs
+  at LAGS 16 only, the routed proof against the frozen RTL ends undecided,
+  and release 2.3's open items stand.

@@ -989,6 +989,19 @@ survivors and the third draw's tracker gate survivor, so the fourth draw
 rises from 25 to 27 of 30 and 16 to 17 of 20, and the third from 27 to 28 of
 30. No draw fell.
 
+Release 2.7's RTL, release 2.3's copy with the port rules patch, draws
+other mutants, since its detector, register file and ring node differ. On
+it the configured draw (in CI and in both sign-offs) catches 29 of 30 and 19
+of 20, with the survivors of the configured draw before it, and the second
+(``--seed 2``, ``build/mutants_seed2`` in a clone at 9366a47) 30 of 30 and
+14 of 20, with the second draw's six control survivors. A second draw on the
+change's first RTL, whose end offset was computed in the cycle of the pass
+end, left one survivor in the new code: the floor of the row range dropped
+from the end offset, which is equivalent under its guard, because a pass
+reaches at most 7 rows below row 0 and the lag that it writes last (15, or 7
+at LAGS 12) then still maps to a row. It is listed with its edit. The third
+and fourth draws were not run on release 2.7's RTL.
+
 At release 2.0, with the search setup check in the RTL and the bench as
 locked, both draws give the verdicts of release 1.4's copy, with the same
 survivors. The compact part of release 2.1 has the same RTL and bench, and
@@ -1056,7 +1069,8 @@ was written as edits after its run; S7 was added after that run to state one
 of its reasons, and no bench run, case, rule, window or idle list changed.
 Release 2.6's bench catches four of these rows, and its held-out draw (seed
 5) was written as edits after its run, with S8 added after that run to state
-one reason.
+one reason. From release 2.7 the edits apply to the copy with both patches,
+and one row of a draw on the port rules change's first RTL joins them.
 
 .. list-table::
    :header-rows: 1
@@ -1229,6 +1243,11 @@ one reason.
        only a draining search fails in every run
      - sign-off's mutant runs use a model without the RTL's assertions, so
        there it survived
+   * - second, on the port rules change's first RTL
+     - ``detector.sv:235``, ``row >= 9'sd0`` dropped from the end offset
+     - standing, equivalent under its guard
+     - a confirmation pass's row offset is at least -7, so its last written
+       lag (15, or 7 at LAGS 12) maps to a row either way
 
 Of the nine survivors of the configured and second draws, five are caught
 (three by A1, one by A2, one by A3) and four stand with their reasons

@@ -336,3 +336,15 @@ that rests on them is an estimate.
      - 0
      - 9,238 and 9,210, unchanged
      - release_2_6.rst
+   * - release_2_7
+     - 9366a47
+     - release 2.3's layouts changed again in metal only (stage
+       14_metal_eco) from an empty folder; three of the four sign-offs PASS,
+       release 2.0's at 1.2 GHz stopped by the machine's memory
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 9,238 and 9,210, unchanged (spare cells taken)
+     - release_2_7.rst

@@ -113,6 +113,44 @@ correlator_compact_eco_1200,setup_slack_ns,0.022219
 correlator_compact_eco_1200,synth_cells,49552
 correlator_compact_eco_1200,timed_endpoints,64802
 correlator_compact_eco_1200,wire_length_um,340913
+correlator_compact_rules,bench_activity_start_ns,102749
+correlator_compact_rules,bench_handover_cycles,9782
+correlator_compact_rules,bench_lags_per_pass,16
+correlator_compact_rules,bench_pass_cycles,32
+correlator_compact_rules,bench_pass_latency_cycles,77
+correlator_compact_rules,cell_area_um2,9210.26
+correlator_compact_rules,core_area_um2,21740.6
+correlator_compact_rules,die_area_um2,22387.8
+correlator_compact_rules,excepted_endpoints,622
+correlator_compact_rules,exceptions,13
+correlator_compact_rules,handover_cycles_at_16_lags,9782
+correlator_compact_rules,hold_slack_ns,0.005983
+correlator_compact_rules,max_delays_ns,1
+correlator_compact_rules,period_ns,1
+correlator_compact_rules,power_mw,60.4036
+correlator_compact_rules,setup_slack_ns,0.042888
+correlator_compact_rules,synth_cells,49222
+correlator_compact_rules,timed_endpoints,64832
+correlator_compact_rules,wire_length_um,345045
+correlator_compact_rules_1200,bench_activity_start_ns,85690
+correlator_compact_rules_1200,bench_handover_cycles,9761
+correlator_compact_rules_1200,bench_lags_per_pass,16
+correlator_compact_rules_1200,bench_pass_cycles,32
+correlator_compact_rules_1200,bench_pass_latency_cycles,77
+correlator_compact_rules_1200,cell_area_um2,9210.26
+correlator_compact_rules_1200,core_area_um2,21740.6
+correlator_compact_rules_1200,die_area_um2,22387.8
+correlator_compact_rules_1200,excepted_endpoints,622
+correlator_compact_rules_1200,exceptions,13
+correlator_compact_rules_1200,handover_cycles_at_16_lags,9761
+correlator_compact_rules_1200,hold_slack_ns,0.005983
+correlator_compact_rules_1200,max_delays_ns,1
+correlator_compact_rules_1200,period_ns,0.833
+correlator_compact_rules_1200,power_mw,71.367
+correlator_compact_rules_1200,setup_slack_ns,0.022219
+correlator_compact_rules_1200,synth_cells,49222
+correlator_compact_rules_1200,timed_endpoints,64832
+correlator_compact_rules_1200,wire_length_um,345045
 correlator_eco,bench_activity_start_ns,102749
 correlator_eco,bench_handover_cycles,9782
 correlator_eco,bench_lags_per_pass,16
@@ -151,3 +189,22 @@ correlator_eco_1200,setup_slack_ns,0.033362
 correlator_eco_1200,synth_cells,49552
 correlator_eco_1200,timed_endpoints,64850
 correlator_eco_1200,wire_length_um,371249
+correlator_rules,bench_activity_start_ns,102749
+correlator_rules,bench_handover_cycles,9782
+correlator_rules,bench_lags_per_pass,16
+correlator_rules,bench_pass_cycles,32
+correlator_rules,bench_pass_latency_cycles,77
+correlator_rules,cell_area_um2,9238.12
+correlator_rules,core_area_um2,27227
+correlator_rules,die_area_um2,27950.7
+correlator_rules,excepted_endpoints,622
+correlator_rules,exceptions,13
+correlator_rules,handover_cycles_at_16_lags,9782
+correlator_rules,hold_slack_ns,0.005107
+correlator_rules,max_delays_ns,1
+correlator_rules,period_ns,1
+correlator_rules,power_mw,60.5835
+correlator_rules,setup_slack_ns,0.037035
+correlator_rules,synth_cells,49222
+correlator_rules,timed_endpoints,64880
+correlator_rules,wire_length_um,375746
