@@ -208,3 +208,22 @@ correlator_rules,setup_slack_ns,0.037035
 correlator_rules,synth_cells,49222
 correlator_rules,timed_endpoints,64880
 correlator_rules,wire_length_um,375746
+correlator_rules_1200,bench_activity_start_ns,85690
+correlator_rules_1200,bench_handover_cycles,9761
+correlator_rules_1200,bench_lags_per_pass,16
+correlator_rules_1200,bench_pass_cycles,32
+correlator_rules_1200,bench_pass_latency_cycles,77
+correlator_rules_1200,cell_area_um2,9238.12
+correlator_rules_1200,core_area_um2,27227
+correlator_rules_1200,die_area_um2,27950.7
+correlator_rules_1200,excepted_endpoints,622
+correlator_rules_1200,exceptions,13
+correlator_rules_1200,handover_cycles_at_16_lags,9761
+correlator_rules_1200,hold_slack_ns,0.005107
+correlator_rules_1200,max_delays_ns,1
+correlator_rules_1200,period_ns,0.833
+correlator_rules_1200,power_mw,71.5731
+correlator_rules_1200,setup_slack_ns,0.028471
+correlator_rules_1200,synth_cells,49222
+correlator_rules_1200,timed_endpoints,64880
+correlator_rules_1200,wire_length_um,375746
