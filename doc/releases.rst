@@ -1364,23 +1364,27 @@ held to the pass cycle that the model gives in its expected payload. The
 them at LAGS 12. ``make bench-port-rules-before`` shows the new bench failing
 on release 2.3's RTL on all three rules.
 
-Sign-off of the clean build of 9366a47 (``make signoff
-SIGNOFF_FLAGS=--record``): SIGNOFF PASS for ``signoff/correlator_rules.toml``
-(setup +37.0 ps at SS, hold +5.1 ps at FF, 60.583 mW, 1.02% drop),
-``signoff/correlator_compact_rules_1200.toml`` (+22.2 and +6.0 ps, 71.367 mW,
-1.19%) and ``signoff/correlator_compact_rules.toml`` (+42.9 and +6.0 ps,
-60.404 mW, 1.01%), 29 passed each. The run of
-``signoff/correlator_rules_1200.toml`` was stopped twice by the machine
-running out of memory; its slack and electrical checks pass on the same
-layout (+28.5 and +5.1 ps) in the session's build. Both routed netlists are
-EQUIVALENT to the patched copy. CI passed 32 of 32 steps on 9366a47 in 23
-minutes.
+Sign-off of a clean build of e4fb4c8, which holds 9366a47's layout inputs
+and two fixed project checks (``make signoff SIGNOFF_FLAGS=--record``, 70
+minutes): SIGNOFF PASS, 29 passed each, for
+``signoff/correlator_rules_1200.toml`` (setup +28.5 ps at SS, hold +5.1 ps at
+FF, 71.573 mW, 1.20% drop), ``signoff/correlator_rules.toml`` (+37.0 and
++5.1 ps, 60.583 mW, 1.02%), ``signoff/correlator_compact_rules_1200.toml``
+(+22.2 and +6.0 ps, 71.367 mW, 1.19%) and
+``signoff/correlator_compact_rules.toml`` (+42.9 and +6.0 ps, 60.404 mW,
+1.01%), and every project check of both parts passed. The changed layouts
+matched the digest tables and the views the committed ones. Both routed
+netlists are EQUIVALENT to the patched copy. An earlier clean build of
+9366a47 gave the same three verdicts for the others, but its 1.2 GHz run of
+release 2.0's part was stopped by the machine running out of memory, and two
+project checks failed in themselves on the new clk flops (record of run
+release_2_7, section Sign-off).
+The release sign-off (``--release``) of the four configurations gave
+SIGNOFF PASS, 31 passed each, with the lock and the record compared. CI passed
+32 of 32 steps on 9366a47 in 23 minutes.
 
 Open at release 2.7:
 
-* The sign-off of release 2.0's part at 1.2 GHz did not finish, ``--release``
-  was not run, and the compact part's survivor and bad-case activity checks
-  did not finish in the clean build (runs/release_2_7.rst).
 * On the compact part, V4 and M5 change on one net, against the goal of no
   layer above M4.
 * The bound of 33 ``clk`` cycles on the BEAM_* buffer is derived from the

@@ -964,6 +964,27 @@ with ``--seed 2`` for the second draw:
      - 27 of 30
      - 18 of 20
      - ``build/mutants_seed5``
+   * - configured, release 2.7
+     - release 2.7's copy, the four sign-offs of ``make signoff``
+     - 29 of 30
+     - 19 of 20
+     - ``build/signoff/correlator_rules*``,
+       ``build/compact/signoff/correlator_compact_rules*``
+   * - second (``--seed 2``), release 2.7
+     - release 2.7's copy, ``signoff/correlator_rules.toml``
+     - 30 of 30
+     - 14 of 20
+     - ``build/mutants_seed2``
+   * - third (``--seed 3``), release 2.7
+     - release 2.7's copy, ``signoff/correlator_rules.toml``
+     - 28 of 30
+     - 17 of 20
+     - ``build/mutants_seed3``
+   * - fourth (``--seed 4``), release 2.7
+     - release 2.7's copy, ``signoff/correlator_rules.toml``
+     - 27 of 30
+     - 17 of 20
+     - ``build/mutants_seed4``
 
 Release 2.5's bench catches two survivors of the third draw (``--seed 3``,
 held out until release 2.4): the lane 2 history bit in the ``saturate`` run
@@ -999,8 +1020,13 @@ change's first RTL, whose end offset was computed in the cycle of the pass
 end, left one survivor in the new code: the floor of the row range dropped
 from the end offset, which is equivalent under its guard, because a pass
 reaches at most 7 rows below row 0 and the lag that it writes last (15, or 7
-at LAGS 12) then still maps to a row. It is listed with its edit. The third
-and fourth draws were not run on release 2.7's RTL.
+at LAGS 12) then still maps to a row. It is listed with its edit. The second,
+third and fourth draws ran again in the clean build of e4fb4c8, on the
+final copy (the rows for release 2.7 above): 30 of 30 and 14 of 20, 28 of 30
+and 17 of 20, 27 of 30 and 17 of 20. Each survivor of the three draws is a
+row of ``tests/cases/survivors/survivors.tsv`` with the same change, so the
+new RTL gave no new survivor there, and the third and fourth draws give
+release 2.6's figures.
 
 At release 2.0, with the search setup check in the RTL and the bench as
 locked, both draws give the verdicts of release 1.4's copy, with the same

@@ -337,10 +337,10 @@ that rests on them is an estimate.
      - 9,238 and 9,210, unchanged
      - release_2_6.rst
    * - release_2_7
-     - 9366a47
+     - 9366a47 (signed off as e4fb4c8, the same layout inputs)
      - release 2.3's layouts changed again in metal only (stage
-       14_metal_eco) from an empty folder; three of the four sign-offs PASS,
-       release 2.0's at 1.2 GHz stopped by the machine's memory
+       14_metal_eco) from an empty folder; the four change sign-offs and
+       every project check (PASS), and the four with ``--release`` (PASS)
      - 0
      - 0
      - 0

@@ -96,8 +96,10 @@ V5 and above and ``make masks`` allows M5 there.
 Sign-off
 ========
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 9366a47 with an
-empty build folder built both bases (equal to release 2.0's and 2.2's
+``make signoff SIGNOFF_FLAGS=--record`` ran twice, each time in a clean
+clone with an empty build folder.
+
+The first, of 9366a47, built both bases (equal to release 2.0's and 2.2's
 digests), stage 13 and stage 14 of both parts with digests equal to
 ``runs/release_2_7_digests.txt`` and ``runs/release_2_7_compact_digests.txt``,
 and the views equal to the committed ones.
@@ -116,38 +118,100 @@ and the views equal to the committed ones.
 
    * - Figure
      - Release 2.3
-     - Release 2.7
+     - Release 2.7 (second build below)
    * - setup at SS, 1.2 / 1.0 GHz
      - +33.4 / +38.0 ps; compact +22.2 / +42.4 ps
-     - +28.5 ps (session build) / +37.0 ps; compact +22.2 / +42.9 ps
+     - +28.5 / +37.0 ps; compact +22.2 / +42.9 ps
    * - hold at FF
      - +5.1 ps; compact +6.1 ps
      - +5.1 ps; compact +6.0 ps
-   * - power at 1.0 GHz
-     - 60.559 mW; compact 60.380 mW
-     - 60.583 mW; compact 60.404 mW
+   * - power at 1.2 / 1.0 GHz
+     - 71.544 / 60.559 mW; compact 71.339 / 60.380 mW
+     - 71.573 / 60.583 mW; compact 71.367 / 60.404 mW
    * - spares used
      - 17
      - 149 (132 more: 117 gates, 15 flops)
 
-The run of ``signoff/correlator_rules_1200.toml`` was stopped by the
-machine running out of memory, once beside CI and mutant draws and once
-again on its own rerun beside CI, after its slack, frozen, power and IR
-checks had passed; ``check-handoff`` at 1.2 GHz then had no report. The
-power-on and spare bad-case checks failed on the new clk flops in the checks
-themselves (fixed in 1de4c5b); both pass on the same layout in the
-session's build. The lock is N/A in the build clone, which has no locked
-limits beside it; ``signoff run --only lock`` passes for the four
-configurations in the tree. CI (``.ci/run`` with an empty HOME in a clean
-clone) passed 32 of 32 steps on 9366a47 in 23 minutes.
+In that first build the run of ``signoff/correlator_rules_1200.toml`` was
+stopped by the machine running out of memory, once beside CI and mutant
+draws and once again on its own rerun beside CI, after its slack, frozen,
+power and IR checks had passed; ``check-handoff`` at 1.2 GHz then had no
+report. The power-on and spare bad-case checks failed on the new clk flops
+in the checks themselves: the first took them for handshake registers, the
+second rewrote the wrong flop row. Both checks were fixed in 1de4c5b. CI
+(``.ci/run`` with an empty HOME in a clean clone) passed 32 of 32 steps on
+9366a47 in 23 minutes.
+
+The second build, of e4fb4c8, ran alone on the machine in 70 minutes.
+e4fb4c8 holds 9366a47's layout inputs with the two fixed checks and the
+documents. Both bases matched release 2.0's and 2.2's digests, ``make
+check-digests`` then matched ``runs/release_2_7_digests.txt`` and
+``runs/release_2_7_compact_digests.txt``, and ``make views`` for both parts
+left the committed views unchanged. All four configurations passed, and every
+project check of both parts passed (``make signoff`` exited 0): the
+hand-off check at both grades with the abstract check, the routed netlist
+EQUIVALENT to the patched copy, SRAM arrivals, spares and their bad cases,
+masks, eco-cones, the four-state power-on run and its bad case, outline,
+SLVT, and the activity checks with every survivor and bad case. Its record
+rows are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS correlator_rules_1200: 29 passed; not applicable: lock, antenna, levels, faults, record
+   SIGNOFF PASS correlator_rules: 29 passed; not applicable: lock, antenna, levels, faults, record
+   SIGNOFF PASS correlator_compact_rules_1200: 29 passed; not applicable: lock, antenna, levels, faults, record
+   SIGNOFF PASS correlator_compact_rules: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+The lock is N/A in the build clone, which has no locked limits beside it.
+
+The release sign-off then ran in the working tree at e4fb4c8, with the
+second build's record rows added to ``runs/signoff.csv``, on the working
+build, whose changed layouts match the same digest tables (``make
+check-digests`` for both parts): ``make signoff-part
+SIGNOFF_FLAGS=--release PROJECT_CHECKS=`` for each part, one sign-off at a
+time. Two runs side by side were stopped by the machine running out of
+memory (the processes of one sign-off run held about 27 GB at once), and the first run of
+``signoff/correlator_rules_1200.toml`` failed its record check, since the
+row was not yet in the tree; each was run again alone.
+
+.. code-block:: text
+
+   SIGNOFF PASS correlator_rules_1200: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS correlator_rules: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS correlator_compact_rules_1200: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS correlator_compact_rules: 31 passed; not applicable: antenna, levels, faults
+
+Mutant draws
+============
+
+``signoff run signoff/correlator_rules.toml --only bench,coverage,mutants
+--seed N`` on the second build's patched copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - configured (the four sign-offs)
+     - 29 of 30
+     - 19 of 20
+   * - second (``--seed 2``)
+     - 30 of 30 (1 more proved equivalent)
+     - 14 of 20
+   * - third (``--seed 3``)
+     - 28 of 30
+     - 17 of 20
+   * - fourth (``--seed 4``)
+     - 27 of 30
+     - 17 of 20
+
+Every survivor of these draws is a row of
+``tests/cases/survivors/survivors.tsv``, which the activity check runs.
 
 Not run or open
 ===============
 
-* ``signoff run --release`` was not run, the sign-off of release 2.0's part
-  at 1.2 GHz did not finish, and the compact part's survivor and bad-case
-  activity checks did not finish in the clean build.
-* The third and fourth mutant draws were not run on release 2.7's RTL.
 * The BEAM_* buffer's bound of 33 ``clk`` cycles is derived from the RTL and
   not run.
 * The handshake cases at 30 ns and the strobe runs of 1, 2, 3 and 6 bytes
