@@ -194,8 +194,9 @@ window). It is high otherwise. A word that is presented must be held until it
 is accepted. Words are written to the capture banks in the order in which they
 are accepted. A word accepted in cycle t is in the input register in cycle
 t + 1 and joins the write queue at the end of that cycle, unless it is
-dropped. It leaves the queue in the first cycle from t + 2 in which no pass
-reads its bank, and the bank is written in the next cycle.
+dropped. It is written to its bank in the first cycle, from t + 3 and after
+the write of the word before it, in which no pass reads that bank, and leaves
+the queue at the end of the cycle before.
 
 .. list-table::
    :header-rows: 1
